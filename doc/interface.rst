@@ -1,0 +1,303 @@
+PRU Interface Specification
+===========================
+
+This document gives what is seen at the PRU's ports and registers, fully enough to verify the block from. Number
+formats and the covariance function are in the PRU Specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 75 MHz
+   * - ``clk_rx``
+     - in
+     - 1
+     -
+     - Receive clock from the downconverter, 50 MHz, with its data
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - AHB fabric clock, 60 MHz
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Scan shift clock, 20 MHz, used only when ``test_mode`` is 1
+   * - ``rst_core_n``, ``rst_rx_n``, ``rst_fab_n``
+     - in
+     - 1 each
+     - asynchronous
+     - Active-low resets of the core, receive and fabric domains
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` for every flip-flop and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable; also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - Scan chains (``scan_out`` is 0 in the RTL; chains are stitched in the layout)
+   * - ``rx_h_i``, ``rx_h_q``, ``rx_v_i``, ``rx_v_q``
+     - in
+     - 14 each
+     - ``clk_rx``
+     - H and V samples, 14-bit signed
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk_rx``
+     - A sample is present
+   * - ``rx_burst``
+     - in
+     - 1
+     - ``clk_rx``
+     - High for the burst of a pulse
+   * - ``rx_dwell``
+     - in
+     - 1
+     - ``clk_rx``
+     - With the first burst sample of a pulse: the pulse is the first of a dwell
+   * - ``mo_data``
+     - out
+     - 192
+     - ``clk_core``
+     - Finished sums of one gate: hh, vv, hv_re, hv_im, r1_re, r1_im from bit 0 upwards, 32 bits each
+   * - ``mo_gate``
+     - out
+     - 9
+     - ``clk_core``
+     - Gate index of ``mo_data``
+   * - ``mo_valid``, ``mo_ready``
+     - out, in
+     - 1 each
+     - ``clk_core``
+     - Handshake: a word moves at a rising edge where both are 1
+   * - ``ahb_*``
+     - 
+     - 
+     - ``clk_fab``
+     - AHB-Lite slave: ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready`` in; ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp`` out
+
+Receive input
+-------------
+
+Every rising edge of ``clk_rx`` with ``rx_valid`` high delivers one sample of each channel. The receiver cannot
+stall, so the PRU has no backpressure here.
+
+A pulse is a burst followed by its gate samples:
+
+* The burst is the run of samples with ``rx_burst`` high. ``rx_burst`` is a level: it rises with the first burst
+  sample, stays high (``rx_valid`` may drop inside the burst) and falls after the last. The PRU tags the last burst
+  sample at the first ``clk_rx`` edge at which ``rx_burst`` is low, so the burst closes without waiting for the next
+  sample.
+* ``rx_dwell`` is read with the first burst sample only; when high, the pulse starts a new dwell.
+* The gate samples are the samples with ``rx_burst`` low that follow, gate 0 first.
+* The pulse ends when the next burst starts.
+
+Rules and what happens when they are broken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - If broken
+   * - A burst has 4 to 128 samples
+     - Fewer than 4: the pulse is invalid, its gates are dropped, PULSE_ERROR counts it. More than 128: the first 128
+       are used and PULSE_ERROR counts the pulse.
+   * - A pulse has at most G = GATES + 1 gate samples
+     - Samples beyond G are dropped and counted in GATE_EXCESS.
+   * - A dwell has at most 128 pulses
+     - Further pulses are dropped until the next dwell starts, and each is counted in PULSE_ERROR.
+   * - Gate samples follow a valid burst
+     - Gate samples with no valid burst before them (after reset, after an invalid burst, or while pulses are ignored
+       until a dwell start) are dropped and counted in GATE_EXCESS.
+   * - The first gate sample comes at least 0.5 us after the last burst sample (the receive window)
+     - Up to 12 gate samples at 50 MHz may follow the burst directly; they wait in the input FIFO. Beyond that the
+       FIFO overflows: samples are dropped and counted in RX_OVERFLOW, and the sums of those gates are wrong.
+   * - Gates lie GATE_SPACING ``clk_rx`` cycles apart, gate 0 GATE_DELAY cycles after the last burst sample
+     - The data path is unaffected; the correction phase is then wrong for the gates that break it.
+   * - After a first pulse that lowered the gate count from G_old to G, the next pulse's first gate sample comes at
+       least G_old - G + 40 ``clk_core`` cycles after this pulse's last gate sample
+     - The next pulse's gates wait in the input FIFO during the flush and may overflow it.
+
+The input FIFO never stalls the writer. When it is full, a sample is dropped and RX_OVERFLOW counts it.
+
+Moment output
+-------------
+
+During the first pulse of a dwell the PRU sends, for every gate of the finished dwell, one word on ``mo_data`` with
+the gate's index on ``mo_gate``, in increasing gate order. Gates of the finished dwell above the new dwell's gate count
+follow after the pulse's last gate. ``mo_valid`` stays high until ``mo_ready`` takes the word.
+
+The output FIFO holds 4 words. A finished word cannot be read again once its gate has been overwritten, so a word that
+meets a full FIFO, with no word leaving at the same edge, is dropped and counted in MO_DROP. In a first pulse whose
+gates arrive in every core cycle, one word stands in the FIFO while ``mo_ready`` is high. ``mo_ready`` may then be low
+for at most 3 consecutive rising edges of ``clk_core`` without loss; the fourth consecutive low edge drops one word,
+and every further low edge one more. At the 50 MHz receive rate (two gates in three core cycles) 4 consecutive low
+edges never lose a word. After a stall the FIFO drains only as fast as gates arrive more slowly than one a cycle.
+
+Registers
+---------
+
+The registers are 32 bits wide and take 32-bit accesses only (``ahb_hsize`` = 2) at word-aligned addresses. The slave
+has no wait states. Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5052_5501
+     - Block identifier and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0
+     - [0] ACQUIRE: the tracker reloads its state from the first pulse of every dwell
+   * - 0x008
+     - GATES
+     - RW
+     - 0x1FF
+     - [8:0] gates per pulse minus one
+   * - 0x00C
+     - GATE_DELAY
+     - RW
+     - 25
+     - [11:0] ``clk_rx`` cycles from the last burst sample to gate 0
+   * - 0x010
+     - GATE_SPACING
+     - RW
+     - 1
+     - [7:0] ``clk_rx`` cycles from one gate to the next
+   * - 0x014
+     - K1
+     - RW
+     - 0x8000
+     - [15:0] phase gain, K1 / 2^16
+   * - 0x018
+     - K2
+     - RW
+     - 0x199A
+     - [15:0] drift gain, K2 / 2^16
+   * - 0x01C
+     - STATUS
+     - RO
+     - 0x0
+     - [0] CFG_BUSY: a configuration set is on its way to the core; [1] CORE_RESET: the core domain is in reset;
+       [2] RX_RESET: the receive domain is in reset
+   * - 0x020
+     - RX_OVERFLOW
+     - RO
+     - 0
+     - [15:0] receive samples dropped at a full input FIFO
+   * - 0x024
+     - MO_DROP
+     - RO
+     - 0
+     - [15:0] finished words lost (full output FIFO, or never sent before a new dwell)
+   * - 0x028
+     - GATE_EXCESS
+     - RO
+     - 0
+     - [15:0] gate samples dropped
+   * - 0x02C
+     - PULSE_ERROR
+     - RO
+     - 0
+     - [15:0] pulses dropped or cut (burst length, pulse count)
+   * - 0x030
+     - TRACK_X1
+     - RO
+     - 0
+     - Tracker state x1 after the last valid pulse
+   * - 0x034
+     - TRACK_X2
+     - RO
+     - 0
+     - Tracker state x2 after the last valid pulse
+   * - 0x038
+     - DWELL
+     - RO
+     - 0
+     - [15:0] dwells started since the core reset; [23:16] pulses of the finished dwell now being sent (saturates
+       at 255)
+
+The counters are 16 bits and stop at 0xFFFF. Each is cleared only by the reset of the domain that counts it
+(RX_OVERFLOW by ``rst_rx_n``, the others by ``rst_core_n``). The core's status reaches the register slave within
+about 40 ``clk_core`` cycles; RX_OVERFLOW within 4 ``clk_fab`` cycles.
+
+An access to an address outside the table, a write to a read-only register, or a size other than 32 bits gets the
+two-cycle ERROR response and changes nothing.
+
+Configuration
+-------------
+
+A write to CTRL, GATES, GATE_DELAY, GATE_SPACING, K1 or K2 takes effect in the register at once (read-back shows the
+new value) and sends the whole configuration set to the core. The core holds the last set it received and loads it at
+the start of the next dwell, so a dwell never runs with a mix of old and new values. Writes that come while a set is on
+its way are gathered into one further send. A dwell that starts within about 20 ``clk_core`` cycles of a write may still
+run with the old set.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain. Each must stay low for at
+least 100 ns (five ``clk_rx`` cycles), so that it reaches every synchronizer that takes it in the other domains.
+Resets may be asserted alone or together, in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone, it does
+   * - ``rst_core_n``
+     - Clears the core: sequencer, tracker (it acquires again), pipelines, output FIFO (words in it are lost) and the
+       core's counters. Clears the input FIFO on both sides. The SRAMs keep their contents but hold no dwell: Fin is
+       zero, so the first dwell after the reset sends nothing. The core returns to the reset configuration; the
+       register slave then sends its current set again, which loads at the first dwell start.
+       ``mo_valid`` is low from the reset on.
+   * - ``rst_rx_n``
+     - Clears the input FIFO on both sides and RX_OVERFLOW. The core drops the pulse in progress and ignores pulses until
+       one carries ``rx_dwell``; the sums of the dwell in progress stay and are sent at that dwell start.
+   * - ``rst_fab_n``
+     - Clears the registers to their reset values and sends that set to the core, where it loads at the next dwell
+       start. The core and receive domains go on.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* Receive: no sample is written or counted while either ``rst_rx_n`` or ``rst_core_n`` is low, nor until both
+  sides have left reset.
+* Moment output: ``mo_valid`` is low while ``rst_core_n`` is low.
+* AHB: ``ahb_hreadyout`` is low while ``rst_fab_n`` is low, so a transfer to the PRU waits. In the first cycle after the
+  reset ends, the slave gives the two-cycle ERROR response unless it samples a new address phase in that cycle. A
+  master that had a transfer waiting on the PRU therefore sees ERROR; when the PRU is not selected the bus ignores its
+  response.
+
+The first access after a reset ends is served normally when it comes at least one cycle of its own clock after the
+release reaches that domain: 2 ``clk_fab`` edges for the AHB slave, and 2 ``clk_rx`` and 3 ``clk_core`` edges for
+the receive input.

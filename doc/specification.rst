@@ -1,0 +1,377 @@
+PRU Specification
+=================
+
+The PRU is the polarimetric phase-referencing and covariance unit of the weather radar's signal processor. It sits
+between the receiver's digital downconverter and the moment estimator. The two magnetrons (H and V) fire with
+independent random start phases and slightly different frequencies. For every pulse the PRU measures each
+transmitter's burst, coheres every range gate of each channel to its own burst phase, removes from V the phase that the
+H-V frequency difference accumulates between the burst and the gate, and accumulates six covariance terms for each of
+up to 512 gates over a dwell of up to 128 pulses. The finished sums of a dwell leave on the moment output while the
+first pulse of the next dwell overwrites them.
+
+The block is one level, ``pru``, on sky130hd at 75 MHz, with seven 512 x 32 SRAM macros. The ports, registers, resets
+and the rules that a user must keep are in the PRU Interface Specification. This document gives the function, the
+number formats of every stage and the pipeline, so that a bit-exact model can be written from it.
+
+Data flow
+---------
+
+All datapath units run on ``clk_core`` and take one gate of both channels per cycle during a pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input FIFO
+     - ``pru_rx_fifo``
+     - 16 x 59-bit dual-clock FIFO from ``clk_rx`` to ``clk_core``, with the last-burst-sample tag
+   * - Sequencer
+     - ``pru_seq``
+     - Pulse and dwell state, gate counter, overwrite frontier, flush of surplus finished gates, clock-gate enables
+   * - Burst analyzer
+     - ``pru_burst``
+     - Burst sums and lag-1 sums of both channels, four vectoring CORDICs
+   * - Tracker
+     - ``pru_tracker``
+     - Two-state steady-state Kalman filter on the H-V frequency difference; NCO start phase and step
+   * - Correction NCO
+     - ``pru_corr_nco``
+     - 24-bit correction phase accumulator stepped once a gate; phase to phasor table for V
+   * - Cohering rotators
+     - ``pru_rotator`` (H and V)
+     - Rotation of each channel by the conjugate of its phasor, rounded to 12 bits
+   * - Previous-H store
+     - ``pru_prev_h``
+     - SRAM 7, the previous pulse's cohered H of every gate
+   * - Covariance lanes
+     - ``pru_lane`` (six)
+     - Product, read capture, first-pulse select, 32-bit add and write-back, one SRAM each
+   * - Output stage
+     - ``pru_out``
+     - 4-entry FIFO of finished words (201 bits), valid/ready
+   * - Register slave
+     - ``pru_ahb_regs``
+     - AHB-Lite slave on ``clk_fab``, configuration and status crossings
+
+Signal model
+------------
+
+A pulse delivers, on both channels at once, first the burst (the transmitters' own pulses, sampled by the receiver)
+and then the gate samples. The burst analyzer measures, for channel c in {H, V}, the burst phase theta_c and the
+per-sample phase advance alpha_c, which is the transmitter's frequency offset from the receiver's local oscillator.
+The echo of channel c at a gate that lies k receive samples after the burst's centre carries the phase
+theta_c + alpha_c * k on top of the target's own phase. The H rotator removes theta_H. The V rotator removes theta_V
+and the correction (alpha_V - alpha_H) * k, so that both channels keep the same residual alpha_H * k, which cancels
+in the cross-covariance and in the lag-1 term. With exact measurements the correction equals the phase that the
+frequency difference accumulates from the burst's centre to each gate.
+
+The start phases theta_V - theta_H are uniform over a turn from pulse to pulse and carry nothing to track. The
+tracker therefore measures only wrap(alpha_V - alpha_H), in which both start phases cancel, and smooths it over
+pulses with a two-state filter: the differential phase step per receive sample, and its drift per pulse.
+
+Number formats
+--------------
+
+Phases are fractions of a turn in two's complement, wrapping modulo one turn. A 24-bit phase has a step of 2^-24
+turn. All shifts are arithmetic (towards minus infinity) and all additions wrap modulo their width unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - Receive samples I, Q
+     - 14-bit signed
+   * - Burst sum S_c (each part)
+     - 21-bit signed, exact
+   * - Burst lag-1 sum L_c (each part)
+     - 36-bit signed, exact
+   * - Burst length N
+     - 8-bit unsigned, 4 to 128
+   * - Phases theta_c, alpha_c, NCO phase, rotator phase
+     - 24-bit, turns
+   * - Tracker states x1, x2
+     - 32-bit signed, 2^-32 turn per receive sample
+   * - Gains K1, K2
+     - 16-bit unsigned, value K / 2^16
+   * - Phasor parts
+     - PHASOR_WIDTH-bit signed
+   * - Cohered samples
+     - 12-bit signed
+   * - Products and sums
+     - 32-bit two's complement
+
+Burst analyzer
+~~~~~~~~~~~~~~
+
+For each channel the analyzer takes the burst samples s[n] = I[n] + jQ[n], n = 0 to N - 1, in the order received, and
+forms
+
+* S = sum of s[n] over n = 0 to N - 1,
+* L = sum of s[n] * conj(s[n - 1]) over n = 1 to N - 1, where the real part of each term is
+  I[n] I[n-1] + Q[n] Q[n-1] and the imaginary part Q[n] I[n-1] - I[n] Q[n-1].
+
+Only the first 128 samples of a burst are used. A burst of fewer than 4 samples makes the pulse invalid (PRU
+Interface Specification, section Receive input).
+
+Four vectoring CORDICs then give theta_c = angle(S_c) and alpha_c = angle(L_c). Each CORDIC works on 28-bit signed
+x and y and a 24-bit angle z:
+
+1. Input: for S, x_in = Re(S) * 2^4 and y_in = Im(S) * 2^4. For L, x_in = Re(L) >> 10 and y_in = Im(L) >> 10.
+2. Pre-rotation: if x_in < 0 then x = -x_in, y = -y_in, z = 2^23 (half a turn); otherwise x = x_in, y = y_in, z = 0.
+3. Sixteen iterations, i = 0 to 15. If y >= 0: x' = x + (y >> i), y' = y - (x >> i), z' = z + a_i.
+   Otherwise: x' = x - (y >> i), y' = y + (x >> i), z' = z - a_i. Both x' and y' use the old x and y.
+4. The result is z modulo 2^24.
+
+The constants are a_i = round(2^24 * atan(2^-i) / (2 * pi)), rounded to nearest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - a_i
+     - i
+     - a_i
+   * - 0
+     - 2097152
+     - 8
+     - 10430
+   * - 1
+     - 1238021
+     - 9
+     - 5215
+   * - 2
+     - 654136
+     - 10
+     - 2608
+   * - 3
+     - 332050
+     - 11
+     - 1304
+   * - 4
+     - 166669
+     - 12
+     - 652
+   * - 5
+     - 83416
+     - 13
+     - 326
+   * - 6
+     - 41718
+     - 14
+     - 163
+   * - 7
+     - 20860
+     - 15
+     - 81
+
+The CORDIC gain (about 1.647) and the pre-rotation keep |x| and |y| below 2^27, so 28 bits never overflow.
+
+Tracker
+~~~~~~~
+
+Once a pulse for every valid pulse, with K1, K2, GATE_DELAY and GATE_SPACING from the active configuration:
+
+1. Measurement: z = (alpha_V - alpha_H) modulo 2^24, as a 24-bit signed value; Z = z * 2^8 (32-bit).
+2. Acquisition: on the first valid pulse after a core reset, and on the first pulse of every dwell when CTRL.ACQUIRE
+   is 1, x1 = Z and x2 = 0.
+3. Otherwise: p = x1 + x2; e = Z - p; x1 = p + ((K1 * e) >> 16); x2 = x2 + ((K2 * e) >> 16). All values are 32-bit and
+   wrap; the products are exact (48 bits) before the shift.
+4. NCO start phase: c0 = (x1 * D2) >> 9, modulo 2^24, with D2 = 2 * GATE_DELAY + N - 1 (the number of half samples from
+   the burst's centre to gate 0; N is the number of burst samples used).
+5. NCO step: s = (x1 * GATE_SPACING) >> 8, modulo 2^24.
+
+x1 and x2 use the new values of step 3 in steps 4 and 5. The states are kept from pulse to pulse and across dwells.
+
+Correction NCO
+~~~~~~~~~~~~~~
+
+The correction phase of gate 0 is c0, and that of gate g + 1 is (corr(g) + s) modulo 2^24: a 24-bit add that closes in
+one cycle. The V rotator's phase for gate g is (theta_V + corr(g)) modulo 2^24, and the H rotator's phase is theta_H
+for every gate of the pulse.
+
+Phasor table
+~~~~~~~~~~~~
+
+With W = PHASOR_WIDTH, a 24-bit phase phi gives the table index idx = ((phi + 2^(23 - W)) >> (24 - W)) modulo 2^W. The
+quadrant q is the top two bits of idx and k the lower W - 2 bits. The quarter-wave table holds 2^(W - 2) entries
+
+* C_k = round(A * cos(2 * pi * k / 2^W)), S_k = round(A * sin(2 * pi * k / 2^W)), rounded to nearest,
+* A = floor(2^(W - 1) / sqrt(2)) - 1, that is 89, 180, 361, 723 and 1447 for W = 8 to 12.
+
+The phasor (P_re, P_im) is (C_k, S_k) for q = 0, (-S_k, C_k) for q = 1, (-C_k, -S_k) for q = 2 and (S_k, -C_k) for q = 3.
+
+The gain A / 2^(W - 1) lies just under 1/sqrt(2). It keeps the largest rotated sample, a full-scale sample
+(|I| = |Q| = 8192) at any phase, inside 12 bits after rounding, so the rotators need no saturation. For W = 10 the
+worst case is 11585.2 * 361.52 = 4,188,284, below the 4,193,280 at which the rounded result would reach 2048.
+
+Cohering rotators
+~~~~~~~~~~~~~~~~~
+
+Each rotator multiplies the sample by the conjugate of its phasor and rounds:
+
+* re = (I * P_re + Q * P_im + 2^W) >> (W + 1)
+* im = (Q * P_re - I * P_im + 2^W) >> (W + 1)
+
+The results are 12-bit signed and, by the gain above, never overflow. The cohered samples are H = (h_i, h_q) and
+V = (v_i, v_q).
+
+Covariance lanes
+~~~~~~~~~~~~~~~~
+
+For gate g of pulse p, with P = the previous pulse's cohered H of the same gate (zero where the rule below says so):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - SRAM word
+     - Product
+   * - hh
+     - power H
+     - h_i^2 + h_q^2
+   * - vv
+     - power V
+     - v_i^2 + v_q^2
+   * - hv_re
+     - cross H-V, real
+     - h_i v_i + h_q v_q
+   * - hv_im
+     - cross H-V, imaginary
+     - h_q v_i - h_i v_q
+   * - r1_re
+     - lag-1 of H, real
+     - h_i p_i + h_q p_q
+   * - r1_im
+     - lag-1 of H, imaginary
+     - h_q p_i - h_i p_q
+
+Every product fits 24 bits, and 128 of them fit 31 bits (2^23 * 2^7 = 2^30), so the 32-bit sums never saturate or
+wrap in a dwell of at most 128 pulses. On a gate's first pulse of a dwell the lane writes the product alone; on later
+pulses it writes the read word plus the product.
+
+The previous-H SRAM holds {8'b0, h_q, h_i} for every gate that the last valid pulse reached (bits 11:0 are h_i, bits
+23:12 are h_q; the top byte is not written). The lag-1 lanes use P = 0 for gate g when g is at or above the number of
+gates that the preceding valid pulse of the same dwell reached. That count is zero on the first pulse of every dwell
+and after a FIFO reset, so each dwell's lag-1 sums have one term fewer than its pulses, and a gate that the previous
+pulse did not reach never pairs with an older pulse.
+
+Dwell and pulse rules
+---------------------
+
+The sequencer keeps, besides the active gate count G (GATES + 1 from the active configuration):
+
+* the frontier F, the lowest gate not yet overwritten in the current dwell,
+* the finished count Fin, the number of gates below which the SRAMs hold the finished dwell's sums and have not been
+  sent yet (zero after a core reset, because the memories then hold no dwell),
+* the reach R, the number of gates that the preceding valid pulse of the dwell reached.
+
+At the start of a dwell (a valid pulse whose first burst sample carries ``rx_dwell``), the configuration loads, Fin
+takes the old dwell's F (gates from F up to the old Fin that were never sent are counted in MO_DROP and lost), F and R
+become zero, and the pulse count becomes one.
+
+For every gate sample g of a valid pulse (g < G):
+
+* if g >= F (first-pulse path): the lanes write the product alone; if g < Fin, the read word is the finished sum of
+  gate g and goes to the output; F becomes g + 1;
+* otherwise (accumulate path): the lanes write the read word plus the product.
+
+When gate G - 1 of a pulse has been taken and Fin > G, the sequencer reads gates G to Fin - 1 (the flush), one a cycle,
+and sends them; no lane writes during the flush. Fin then drops to F, so that every finished gate is sent once.
+
+A pulse that ends early (its next burst starts, or a FIFO reset) keeps F where it got to: the next pulse of the dwell
+takes the first-pulse path from F upwards, and sends any finished gates there. R becomes the number of gates the
+pulse reached.
+
+After a FIFO reset (``rst_rx_n`` or ``rst_core_n``) the pulse in progress is dropped, and pulses are ignored until
+one carries ``rx_dwell``. This keeps a receive reset that hides a dwell's first pulse from merging two dwells.
+
+After a core reset the first dwell sends nothing, because Fin is zero.
+
+Pipeline
+--------
+
+Cycles are ``clk_core`` cycles. The depths below are fixed by the RTL and stated here for the testbench.
+
+Burst-to-gate latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The latency is counted from the cycle in which the last burst sample (the entry with the last-burst tag) leaves the
+input FIFO to the rising edge at which the cohered samples of gate 0 stand in the rotators' output registers (the first
+corrected gate). The limit is 36 cycles, because the receive window opens 0.5 us (37.5 cycles) after the burst. The
+stage-by-stage budget is in the table below; the RTL fixes each number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Integrator close (last product and sum)
+     - 2
+   * - CORDIC: load and pre-rotation, 16 iterations at two a cycle
+     - 9
+   * - Measurement and innovation
+     - 2
+   * - Gain multiplies
+     - 3
+   * - State update, NCO start phase and step
+     - 3
+   * - Gate 0 from the FIFO, NCO phase and V phase sum
+     - 2
+   * - Phasor table
+     - 2
+   * - Rotator multiply and round
+     - 3
+   * - Total (limit 36)
+     - 26
+
+For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 4 ``clk_core``
+cycles, and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
+cycles.
+
+Lane read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let edge 0 be the rising edge at which gate g's cohered samples stand in the rotator output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Lanes
+     - Previous-H store
+   * - -1
+     -
+     - read address g latched by SRAM 7 (port 1)
+   * - 0
+     - cohered samples; read address g at the pins
+     - previous H of gate g captured
+   * - 1
+     - SRAM latches read address g (port 1); first product stage
+     - SRAM 7 latches write address g and the cohered H (port 0)
+   * - 2
+     - read word captured (data came after the falling edge); product complete
+     -
+   * - 3
+     - sum registered; finished word written into the output FIFO; mo_valid rises
+     -
+   * - 4
+     - SRAM latches write address g and the sum (port 0)
+     -
+
+Within a pulse a read and a write never meet on one address: the write of gate g (edge 4) meets the read of gate g + 3.
+Between pulses the burst path (at least 20 cycles) separates the last write of one pulse from the first read of the
+next. The two ports of a macro are never used on one address in one cycle.
+
+Sizing
+------
+
+PHASOR_WIDTH sets both phasor tables and the rotators' multiplier widths, and moves the cell count most. It is set at
+the first synthesis to come nearest 39,000 cells; the counts and the choice are recorded below.
+
+Floorplan and clocking
+----------------------
+
+The floorplan, clock tree and skew schedule are derived in the PRU Integration Notes.
