@@ -1,0 +1,124 @@
+PRU Design Review
+=================
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the timing, area and power budgets. A second reading of the plan against the requirements added
+cases S1 to S6. Each case below held for the plan as first written; the specification now carries its fix. No
+requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tracker measured wrap(theta_V - theta_H), which is uniform over a turn from pulse to pulse because the
+       magnetrons start at independent random phases. A coherent target then gave a mean rho_hv of 0.1 to 0.4.
+     - critical
+     - The burst analyzer also forms each channel's lag-1 sum, and the tracker measures wrap(alpha_V - alpha_H), in
+       which both start phases cancel (PRU Specification, section Tracker).
+     - Bench: new random start phases on every pulse, drifting frequency difference, bit-exact sums and a rho_hv bound
+   * - R2
+     - The lag-1 sum paired the first pulse of a dwell with the last pulse of the dwell before.
+     - major
+     - The previous H counts as zero on the first pulse of every dwell.
+     - Bench: dwell boundary after an unrelated dwell
+   * - R3
+     - A first pulse cut short, or a change of gate count at a dwell start, lost finished gates or sent stale ones.
+     - critical
+     - The sequencer keeps the frontier and the finished count; late gates finish in the next pulse; surplus finished
+       gates are read and sent after the pulse's last gate.
+     - Bench: receive reset inside a first pulse; gate count raised and lowered
+   * - R4
+     - A reset of one side of the input FIFO let the core read stale entries, or the writer refill and overflow.
+     - critical
+     - Either reset clears both sides; nothing is written or counted until both have left reset.
+     - Bench: one-side resets at many pointer phases, at the minimum length
+   * - R5
+     - After a one-side reset the core's configuration depended on the handshake's toggle parity, and a write during a
+       core reset was never acknowledged.
+     - major
+     - A four-phase handshake; the register slave resends the whole set after its own reset and after the core leaves
+       reset, and never waits on the core while it is in reset.
+     - Bench: one-side resets after odd and even write counts; write during core reset
+   * - R6
+     - The end of a burst was seen only with the next sample, 37 cycles later when the receive window holds the gates
+       back, which broke the 36-cycle budget.
+     - major
+     - The receive side tags the last burst sample when ``rx_burst`` falls.
+     - Bench: latency figure with ``rx_valid`` low from the burst to the window
+   * - R7
+     - Latency and throughput runs with gates directly behind the burst overflowed the 16-entry FIFO.
+     - major
+     - Runs keep the 0.5 us window; the interface states how many gates may follow a burst directly; the overflow
+       count is a listed crossing.
+     - Bench figures ``gate_rate_pct`` and ``burst_latency_cycles``; overflow run
+   * - R8
+     - A short ``mo_ready`` stall in a first pulse overflowed the output FIFO after the gate was overwritten.
+     - major
+     - The interface states the longest stall that loses nothing at each input rate, and that a word beyond it is
+       dropped and counted.
+     - Bench: stall at the limit and one edge past it
+   * - R9
+     - A planned transition exception on the SRAM address and mask pins was untrue: a clkinv_16 meets 0.04 ns at ss.
+     - critical
+     - No exception; a clkinv_16 within about 25 um of each of the 154 pins.
+     - Sign-off electrical check; floorplan check of driver distance
+   * - R10
+     - With no channel east of the east SRAM column, its pins had 6.7 um of room.
+     - critical
+     - A 100 um channel west of, between and east of the columns.
+     - Global route without overflow at the macro faces; floorplan check
+   * - R11
+     - ``clk_core`` insertion was near its 3.0 ns cap before any offset.
+     - major
+     - No late register group; the clock pin above the sinks' centre; a fast clock mux; a tree trial on the first
+       placed floorplan.
+     - Clock report at every corner after the tree and after routing
+   * - R12
+     - Large early offsets on the SRAM clock pins could not meet one target within 0.15 ns at every corner.
+     - major
+     - Every offset at most about 0.45 ns, measured at every corner.
+     - Clock report against the schedule at ss, tt and ff
+   * - S1
+     - A receive reset cleared the core-side FIFO state asynchronously while the sequencer and lanes kept running, so
+       the empty flag and read data could change inside their setup window and corrupt a gate address.
+     - critical
+     - Each side takes the other domain's reset through its own synchronizer as a synchronous clear that stops FIFO
+       accesses; the pointer synchronizers have three stages, one more than the reset's, so a cleared pointer arrives
+       after accesses have stopped.
+     - Bench: receive reset swept over the core clock phase in mid-pulse, with later sums checked exactly
+   * - S2
+     - Only ``rx_valid`` cycles enter the FIFO, so the time from the burst to the gates and the gate spacing were lost,
+       and the correction could be wrong by a large part of a turn.
+     - critical
+     - Registers GATE_DELAY and GATE_SPACING; the NCO starts at x1 times the half-sample distance from the burst's
+       centre to gate 0, and steps by x1 times the spacing.
+     - Bench: several delays and spacings, bit-exact and against the signal model
+   * - S3
+     - A full-scale sample rotated by 45 degrees did not fit 12 bits, so a strong echo's power depended on the
+       transmitter's random phase.
+     - major
+     - Phasor gain A / 2^(W-1) just under 1/sqrt(2), which fits every rotated sample after rounding.
+     - Bench: full-scale samples at 45 degrees
+   * - S4
+     - After a short or dropped pulse, gates it did not reach paired the next pulse with an older one in the lag-1 sums.
+     - major
+     - The sequencer keeps the reach of the preceding pulse; the previous H counts as zero at and above it, and the
+       reach clears on a FIFO reset.
+     - Bench: short pulse followed by a full one
+   * - S5
+     - A receive reset that hid a dwell's only ``rx_dwell`` pulse merged two dwells into one.
+     - major
+     - After a FIFO reset the core ignores pulses until one carries ``rx_dwell``.
+     - Bench: receive reset throughout a first pulse
+   * - S6
+     - An AHB write issued while the fabric reset was low alone was lost with an OKAY response.
+     - major
+     - ``ahb_hreadyout`` is low during the reset, and the first response after it is ERROR unless a new address phase
+       is sampled.
+     - Bench: AHB write during the fabric reset
