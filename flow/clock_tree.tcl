@@ -1,0 +1,213 @@
+set block [ord::get_db_block]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir skew_schedule.tcl]
+
+namespace eval clock_tree {
+  variable pad_cells {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  }
+  variable candidates_per_pin 3
+
+  proc scenes {} {
+    if {[info commands ::sta::scenes] ne ""} { return [lmap scene [sta::scenes] { $scene name }] }
+    lmap corner [sta::corners] { $corner name }
+  }
+
+  # Latency of the clock's rising edge at a pin, midway between early and late.
+  proc arrival {pin clock scene} {
+    set option [expr {[info commands ::sta::scenes] ne "" ? "-scene" : "-corner"}]
+    sta::with_output_to_variable text [list report_arrival $option $scene -digits 5 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      error "clock_tree: no rising $clock arrival at [get_full_name $pin] in $scene"
+    }
+    expr {($early + $late) / 2.0}
+  }
+
+  proc register_mean {clock scene} {
+    variable means
+    if {![info exists means($clock,$scene)]} {
+      set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+      if {![llength $pins]} { error "clock_tree: $clock reaches no register" }
+      set sum 0.0
+      foreach pin $pins { set sum [expr {$sum + [arrival $pin $clock $scene]}] }
+      set means($clock,$scene) [expr {$sum / [llength $pins]}]
+    }
+    return $means($clock,$scene)
+  }
+
+  proc is_buffer {master} {
+    regexp {__(clk)?(buf|inv)_[0-9]+$} [$master getName]
+  }
+
+  # Tree nets below a root that carry the clock uninverted, each with the output pin that drives it.
+  proc upright_nets {root} {
+    set found {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net inverted]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          if {!$inverted} { lappend found [list $net $iterm] }
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![is_buffer [$inst getMaster]]} continue
+        set out [[$inst getFirstOutput] getNet]
+        if {$out eq "NULL"} continue
+        lappend pending $out [expr {[string match *inv* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+      }
+    }
+    return $found
+  }
+
+  proc distance {a b} {
+    lassign [$a getAvgXY] ok ax ay
+    lassign [$b getAvgXY] ok bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+  }
+}
+
+# SCHEDULED PINS OFF THE TREE
+# The tree is built without the pins of offset groups, which are hung on it afterwards at the depth and with the
+# pad that meet their targets.
+set scheduled {}
+dict for {group spec} $skew_schedule {
+  if {[dict get $spec target] == 0} continue
+  set pins [uplevel #0 [dict get $spec query]]
+  if {![llength $pins]} { error "clock_tree: the query of $group matches nothing" }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set root [$iterm getNet]
+    if {$root eq "NULL"} { error "clock_tree: [get_full_name $pin] has no clock net" }
+    lappend scheduled [list $group [get_full_name $pin] $iterm $root]
+    $iterm disconnect
+  }
+}
+
+# CLOCK TREES
+# Skew is bounded, so the tree spends none of it on data paths.
+clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 24 -sink_clustering_max_diameter 80
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SCHEDULED OFFSETS
+set scene_names [clock_tree::scenes]
+set aims {}
+foreach entry $scheduled {
+  lassign $entry group pin_name iterm root
+  set clock [dict get $skew_schedule $group clock]
+  if {![dict exists $aims $group]} {
+    foreach scene $scene_names {
+      dict set aims $group $scene [expr {[clock_tree::register_mean $clock $scene] + [dict get $skew_schedule $group target]}]
+    }
+    puts "clock_tree: $group aims at [dict get $aims $group] ns"
+  }
+}
+
+# Candidate nets: near the pin, early enough to leave room for a pad at the slow corner.
+set slow [lindex $scene_names 0]
+set first_clock [dict get $skew_schedule [lindex $scheduled 0 0] clock]
+foreach scene $scene_names {
+  if {[clock_tree::register_mean $first_clock $scene] > [clock_tree::register_mean $first_clock $slow]} { set slow $scene }
+}
+set tree_arrivals {}
+set choices {}
+set index 0
+foreach entry $scheduled {
+  lassign $entry group pin_name iterm root
+  set clock [dict get $skew_schedule $group clock]
+  set aim [dict get $aims $group $slow]
+  set ranked {}
+  foreach candidate [clock_tree::upright_nets $root] {
+    lassign $candidate net driver
+    if {![dict exists $tree_arrivals [$net getName]]} {
+      dict set tree_arrivals [$net getName] [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]
+    }
+    set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
+    if {$room < 0.12 || $room > 0.9} continue
+    lappend ranked [list [clock_tree::distance $driver $iterm] $net $driver]
+  }
+  if {![llength $ranked]} { error "clock_tree: no tree net early enough for $pin_name" }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_tree::candidates_per_pin - 1}]]
+
+  # Hang the pin on the nearest candidate and pad it there.
+  lassign [lindex $ranked 0] far net driver
+  $iterm connect $net
+  lassign [$driver getAvgXY] ok x y
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -buffer_cell [lindex $clock_tree::pad_cells 0] \
+             -buffer_name clock_offset_pad_$index -net_name clock_offset_$index \
+             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  lappend choices [list $entry $ranked [sta::sta_to_db_inst $pad]]
+  incr index
+}
+
+# Try every candidate net and pad cell; keep, for each pin, what comes nearest its target at all corners.
+set best {}
+for {set candidate 0} {$candidate < $clock_tree::candidates_per_pin} {incr candidate} {
+  foreach cell $clock_tree::pad_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "clock_tree: no cell $cell" }
+    set tried {}
+    foreach choice $choices {
+      lassign $choice entry ranked pad
+      if {$candidate >= [llength $ranked]} continue
+      lassign [lindex $ranked $candidate] far net driver
+      set input [$pad findITerm A]
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        lassign [$driver getAvgXY] ok x y
+        $pad setLocation $x $y
+      }
+      $pad swapMaster $master
+      lappend tried $choice
+    }
+    estimate_parasitics -placement
+    foreach choice $tried {
+      lassign $choice entry ranked pad
+      lassign $entry group pin_name iterm root
+      set clock [dict get $skew_schedule $group clock]
+      set miss 0.0
+      foreach scene $scene_names {
+        set miss [expr {max($miss, abs([clock_tree::arrival [sta::db_to_sta_pin $iterm] $clock $scene] - [dict get $aims $group $scene]))}]
+      }
+      if {![dict exists $best $pin_name] || $miss < [lindex [dict get $best $pin_name] 0]} {
+        dict set best $pin_name [list $miss $candidate $cell]
+      }
+    }
+  }
+}
+
+foreach choice $choices {
+  lassign $choice entry ranked pad
+  lassign $entry group pin_name iterm root
+  lassign [dict get $best $pin_name] miss candidate cell
+  lassign [lindex $ranked $candidate] far net driver
+  set input [$pad findITerm A]
+  $input disconnect
+  $input connect $net
+  lassign [$driver getAvgXY] ok x y
+  $pad setLocation $x $y
+  $pad swapMaster [[ord::get_db] findMaster $cell]
+  set_dont_touch [sta::db_to_sta_inst $pad]
+  puts [format "clock_tree: %-40s %-30s %s  worst miss %.3f ns" $pin_name [$net getName] $cell $miss]
+  if {$miss > 0.1} { puts "clock_tree: warning: $pin_name misses its target by [format %.3f $miss] ns" }
+}
+detailed_placement
+
+# TIMING REPAIR BEHIND THE TREE
+# The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands.
+set ::clock_tree_built 1
+set sdc_files [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC)
+                     : [file join [file dirname $flow_dir] constraints pru_func.sdc]}]
+foreach sdc $sdc_files { read_sdc $sdc }
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup_margin 0.0 -hold_margin 0.1
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency -digits 3

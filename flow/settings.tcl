@@ -1,0 +1,71 @@
+# SETUP
+set DESIGN_NAME pru
+set PLATFORM_DIR $::env(FLOW_HOME)/platforms/sky130hd
+set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
+set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
+set SRAM_CELL sky130_sram_2kbyte_1rw1r_32x512_8
+set SRAM_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set ADDITIONAL_LEFS [list $SRAM_DIR/lef/$SRAM_CELL.lef]
+set LIB_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set SLOW_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
+set FAST_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
+set DONT_USE_CELLS {*probe* *lpflow*}
+set POWER_NET VPWR
+set GROUND_NET VGND
+
+# FLOORPLAN
+set CORE_UTILIZATION 46                  ;# cells with scan twins, and the macros
+set DIE_ASPECT_RATIO 1.5                 ;# width over height
+set CORE_MARGIN 15                     ;# rounded up to the site grid
+set PLACE_SITE unithd
+set MACRO_PLACE_HALO 20
+set MACRO_CHANNEL 100                    ;# west of, between and east of the columns
+set MACRO_EDGE_GAP 70                    ;# outer rows from the core's north and south edges
+set MACRO_TOP_GRID {6.9 0.8}             ;# top edges this far above a multiple of the pitch
+set WEST_REGION_MIN 200
+set MACRO_COLUMNS {
+    {u_lane_r1_re u_lane_r1_im}
+    {u_lane_hv_re u_lane_hv_im}
+    {u_lane_hh u_lane_vv}
+}
+set MACRO_SPINE u_prev_h                 ;# at the spine's west end, read port north
+set MACRO_READ_PIN dout1
+set MACRO_WRITE_CONTROL_PIN clk0         ;# port 0 controls face the west region
+set TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+set TAP_DISTANCE 14
+set ROW_MIN_WIDTH 14                     ;# shorter rows would get no tap
+set IO_PLACER_H met3
+set IO_PLACER_V met2
+set PIN_CORNER_CLEARANCE 30
+
+# Pin groups: side, span along it, port patterns in order
+set PIN_GROUPS {
+    {west  spine        {rx_h_i* rx_h_q* clk_rx rx_v_i* rx_v_q* rx_valid rx_burst rx_dwell}}
+    {east  spine        {mo_data* mo_gate* mo_valid mo_ready}}
+    {south west_region  {ahb_hsel ahb_hwrite ahb_hready ahb_htrans* ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp}}
+    {north channel_1    {rst_rx_n rst_fab_n clk_fab scan_in* clk_core scan_out* scan_clk test_mode scan_en rst_core_n}}
+}
+
+# PDN
+set PDN_RAIL_WIDTH 0.48
+set PDN_MET4 {1.6 27.14 13.57}           ;# width, pitch, offset
+set PDN_MET5 {1.6 27.2 13.6}
+set PDN_PIN_LENGTH 3.2                   ;# supply pins at both ends of every met5 strap
+
+# PLACE
+set PLACE_DENSITY 0.50
+set GPL_TIMING_DRIVEN 1
+set GPL_ROUTABILITY_DRIVEN 0
+set DRIVER_CELL sky130_fd_sc_hd__clkinv_16
+set DRIVER_PINS {addr0* addr1* wmask0*}
+set DRIVER_MAX_DISTANCE 25
+set DRIVER_BUFFER sky130_fd_sc_hd__buf_12 ;# keeps the driver's own input slew short
+set DRIVER_SEARCH 40                     ;# window around each pin, in microns
+set CELL_PAD_CONB 1                      ;# sites either side of conb_1
+
+# ROUTE
+set MIN_ROUTING_LAYER met1
+set MAX_ROUTING_LAYER met4
+set MIN_CLK_ROUTING_LAYER met3
+set GLOBAL_ROUTE_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set MACRO_FACE_REACH 30                  ;# congestion this close counts at the macro face

@@ -1,0 +1,56 @@
+# SKEW SCHEDULE
+# Each group: the clock it is measured in, a query for its clock pins, its target offset in ns from the mean clock
+# arrival at that clock's registers (negative is early), and the reason. The clock tree step realizes every group
+# with a nonzero target, and the clock report holds every group to its target within 0.15 ns at every corner.
+
+set skew_schedule {
+  sram_clocks {
+    clock clk_core
+    target -0.25
+    query {get_pins {*.u_sram.u_macro/clk0 *.u_sram.u_macro/clk1}}
+    reason {Read data leave the macros after the falling edge and have half a period to reach the capture
+      registers, while the address, mask and write data into the same macros have time to spare. An early macro
+      clock moves that time to the reads. Offsets built from cells scale by about 2.7 from the fast to the slow
+      corner, so the target stays under 0.45 ns to hold within 0.15 ns at every corner. A late macro clock would add
+      hold exposure at the fast corner on both ports and is not used.}
+  }
+  correction_loop {
+    clock clk_core
+    target 0.0
+    query {get_pins -of_objects [get_cells u_corr_nco.*] -filter "is_register_clock"}
+    reason {The correction phase accumulator closes its add in one cycle, so launch and capture share one edge and
+      no offset can help it.}
+  }
+  tracker_loop {
+    clock clk_core
+    target 0.0
+    query {get_pins -of_objects [get_cells u_tracker.*] -filter "is_register_clock"}
+    reason {The tracker state updates from itself every pulse and cannot borrow skew.}
+  }
+  burst_loop {
+    clock clk_core
+    target 0.0
+    query {get_pins -of_objects [get_cells u_burst.*] -filter "is_register_clock"}
+    reason {The burst integrators and the phase loop feed back on themselves each cycle and cannot borrow skew.}
+  }
+  core_ports {
+    clock clk_core
+    target 0.0
+    query {get_pins -of_objects [concat [get_fanin -to [get_ports {mo_data* mo_gate* mo_valid}] -startpoints_only -only_cells -flat] \
+      [get_fanout -from [get_ports mo_ready] -endpoints_only -only_cells -flat]] -filter "is_register_clock"}
+    reason {The moment output budgets count from the mean clock arrival, so their registers stay at it.}
+  }
+  fabric_ports {
+    clock clk_fab
+    target 0.0
+    query {get_pins -of_objects [concat [get_fanin -to [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}] -startpoints_only -only_cells -flat] \
+      [get_fanout -from [get_ports {ahb_h*}] -endpoints_only -only_cells -flat]] -filter "is_register_clock"}
+    reason {The AHB budgets count from the mean clock arrival, so their registers stay at it.}
+  }
+  receive_ports {
+    clock clk_rx
+    target 0.0
+    query {get_pins -of_objects [get_fanout -from [get_ports rx_*] -endpoints_only -only_cells -flat] -filter "is_register_clock"}
+    reason {The receive inputs are timed against the clk_rx pin, so their registers take no offset beyond the tree's own.}
+  }
+}
