@@ -86,8 +86,16 @@ dict for {group spec} $skew_schedule {
 }
 
 # CLOCK TREES
-# Skew is bounded, so the tree spends none of it on data paths.
-clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 24 -sink_clustering_max_diameter 80
+# In shift mode every flop runs on scan_clk through its domain's mux, and paths between the domains keep their
+# hold checks there. The trees are therefore built with scan_clk beside the functional clocks and the muxes left
+# free, so that the tree builder balances the three domains against each other. The muxes keep their cells.
+set_dont_touch [get_cells {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux}]
+if {![llength [get_clocks -quiet scan_clk]]} {
+  create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
+}
+set_clock_groups -asynchronous -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_rx clk_fab}]
+unset_case_analysis [get_ports test_mode]
+clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 24
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -198,15 +206,23 @@ foreach choice $choices {
 detailed_placement
 
 # TIMING REPAIR BEHIND THE TREE
-# The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands.
+# The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands. Hold in
+# shift mode is repaired after the functional repair, and the functional constraints are read last.
 set ::clock_tree_built 1
-set sdc_files [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC)
-                     : [file join [file dirname $flow_dir] constraints pru_func.sdc]}]
-foreach sdc $sdc_files { read_sdc $sdc }
-set_propagated_clock [all_clocks]
+set root_dir [file dirname $flow_dir]
+set func_sdc [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC) : [file join $root_dir constraints pru_func.sdc]}]
+set shift_sdc [expr {[info exists ::env(CLOCK_TREE_SHIFT_SDC)] ? $::env(CLOCK_TREE_SHIFT_SDC) : [file join $root_dir constraints pru_shift.sdc]}]
+read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
+
+read_sdc $shift_sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+
+read_sdc $func_sdc
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -60,6 +60,28 @@ set largest [tcl::mathfunc::max {*}$distances]
 puts $report [format "largest SRAM pin driver distance %.2f um" $largest]
 close $report
 puts [format "place: largest SRAM pin driver distance %.2f um" $largest]
+
+# Where each unit landed, by the name of its top-level instance
+set units [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [regexp {^(u_[a-z0-9_]+)[./]} [$inst getName] -> unit]} {
+        set box [$inst getBBox]
+        dict lappend units $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set report [open $PNR_DIR/reports/place_units.rpt w]
+puts $report [format "%-18s %6s %9s %9s   %s" unit named x_um y_um "x and y of the middle 80%, um"]
+dict for {unit points} $units {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set count [llength $points]
+    set low [expr {$count / 10}]
+    set high [expr {$count - 1 - $count / 10}]
+    puts $report [format "%-18s %6d %9.1f %9.1f   %.0f-%.0f %.0f-%.0f" $unit $count \
+        [um [lindex $xs [expr {$count / 2}]]] [um [lindex $ys [expr {$count / 2}]]] \
+        [um [lindex $xs $low]] [um [lindex $xs $high]] [um [lindex $ys $low]] [um [lindex $ys $high]]]
+}
+close $report
 report_design_area
 if {$timed} {
     estimate_parasitics -placement

@@ -81,6 +81,12 @@ namespace eval scan {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
   }
 
+  proc may_end {flop} {
+    set inst [[ord::get_db_block] findInst [lindex $flop 0]]
+    expr {![string match *meta_q* [lindex $flop 0]]
+          && ([$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL")}
+  }
+
   proc place_new {inst x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -167,17 +173,26 @@ foreach region [scan::bisect $flops $scan::chain_count] {
     lappend order {*}[scan::snake [lindex $group 2]]
   }
 
-  # A chain must not end on a synchronizer's first stage, which would put a crossing on scan_out.
+  # The last flop drives scan_out in functional mode too, so it must be known right after reset, and a
+  # synchronizer's first stage there would put a crossing on the port. The chain therefore ends on a flop with an
+  # asynchronous clear or preset that is no first stage, taken from the last tree or, failing that, with its tree.
   set last [expr {[llength $order] - 1}]
-  if {[string match *meta_q* [lindex $order $last 0]]} {
-    for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-      if {[lindex $order $i 4] eq [lindex $order $last 4] && ![string match *meta_q* [lindex $order $i 0]]} break
-    }
-    if {$i < 0} { error "scan_stitch: chain region ends in a tree of synchronizer first stages only" }
-    set swap [lindex $order $i]
-    lset order $i [lindex $order $last]
-    lset order $last $swap
+  set found -1
+  for {set i $last} {$i >= 0} {incr i -1} {
+    if {[scan::may_end [lindex $order $i]]} { set found $i; break }
   }
+  if {$found < 0} { error "scan_stitch: a chain region holds no flop with a reset to end on" }
+  set tree [lindex $order $found 4]
+  if {$tree ne [lindex $order $last 4]} {
+    set moved [lsearch -all -inline -index 4 $order $tree]
+    set order [concat [lsearch -all -inline -not -index 4 $order $tree] $moved]
+    for {set i $last} {$i >= 0} {incr i -1} {
+      if {[scan::may_end [lindex $order $i]]} { set found $i; break }
+    }
+  }
+  set swap [lindex $order $found]
+  lset order $found [lindex $order $last]
+  lset order $last $swap
   lappend chains $order
 }
 
@@ -250,25 +265,32 @@ foreach inst [$block getInsts] {
 }
 
 # SCAN ENABLE TREE
-# Every scan enable pin, flops and clock gates alike, is taken off the old net and its buffers and given a tree of
-# its own, built bottom up by location.
+# Every scan enable pin, flops and clock gates alike, is taken off the buffers and inverters that placement gave
+# scan_en and gets a tree of its own, built bottom up by location.
 set enable_root [scan::port_net $block scan_en]
-set pending [list $enable_root]
+set pending [list $enable_root 0]
 set enable_pins {}
-set old_buffers {}
+set old_cells {}
 while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
+  set pending [lassign $pending net inverted]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCE"} {
+      if {$inverted} { error "scan_stitch: [$inst getName] takes scan_en inverted" }
       lappend enable_pins $iterm
-    } elseif {[scan::is_buffer [$inst getMaster]] && ![string match *inv* [[$inst getMaster] getName]]} {
-      lappend old_buffers $inst
-      lappend pending [[$inst getFirstOutput] getNet]
+    } elseif {[scan::is_buffer [$inst getMaster]]} {
+      lappend old_cells $inst
+      lappend pending [[$inst getFirstOutput] getNet] [expr {[string match *inv* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
     }
   }
+}
+set all_enable_pins 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCE] ne "NULL"} { incr all_enable_pins }
+}
+if {[llength $enable_pins] != $all_enable_pins} {
+  error "scan_stitch: scan_en reaches [llength $enable_pins] of the $all_enable_pins scan enable pins"
 }
 set loads {}
 foreach iterm $enable_pins {
@@ -276,7 +298,7 @@ foreach iterm $enable_pins {
   lappend loads [list $iterm $x $y]
   $iterm disconnect
 }
-foreach inst $old_buffers {
+foreach inst [lreverse $old_cells] {
   set out [[$inst getFirstOutput] getNet]
   if {[$out getITermCount] + [$out getBTermCount] <= 1} {
     odb::dbInst_destroy $inst

@@ -53,7 +53,7 @@ set PDN_MET5 {1.6 27.2 13.6}
 set PDN_PIN_LENGTH 3.2                   ;# supply pins at both ends of every met5 strap
 
 # PLACE
-set PLACE_DENSITY 0.50
+set PLACE_DENSITY 0.35                    ;# 0.5 and 0.6 overflowed east of the previous-H SRAM
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 0
 set DRIVER_CELL sky130_fd_sc_hd__clkinv_16
