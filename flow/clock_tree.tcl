@@ -8,6 +8,7 @@ namespace eval clock_tree {
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
   }
   variable candidates_per_pin 3
+  variable gate_group 48
 
   proc scenes {} {
     if {[info commands ::sta::scenes] ne ""} { return [lmap scene [sta::scenes] { $scene name }] }
@@ -61,6 +62,26 @@ namespace eval clock_tree {
     return $found
   }
 
+  # Split items {object x y} into parts of equal count, halving the longer side each time.
+  proc bisect {items parts} {
+    if {$parts <= 1} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    set left [expr {$parts / 2}]
+    set cut [expr {int(round(double([llength $items]) * $left / $parts))}]
+    concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $left] \
+           [bisect [lrange $sorted $cut end] [expr {$parts - $left}]]
+  }
+
+  proc centroid {items} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+
   proc distance {a b} {
     lassign [$a getAvgXY] ok ax ay
     lassign [$b getAvgXY] ok bx by
@@ -84,6 +105,44 @@ dict for {group spec} $skew_schedule {
     $iterm disconnect
   }
 }
+
+# CLOCK GATE COPIES
+# One gate per enable serves registers spread over a millimetre or more, and the tree below it then set the latency
+# of the whole domain. Each gate is copied once for every group of about 48 of its registers by location, each copy
+# beside its group, so that the tree reaches the copies as sinks and each copy drives a local subtree. The copies
+# share the gate's clock and enable, so a scan chain that passes from one to another stays on one tree.
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set parts [expr {([llength $sinks] + $clock_tree::gate_group - 1) / $clock_tree::gate_group}]
+  set groups [clock_tree::bisect $sinks $parts]
+  $inst setLocation {*}[clock_tree::centroid [lindex $groups 0]]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+    foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block [$gated getName]_copy$index]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $net
+    }
+    $copy setLocation {*}[clock_tree::centroid $group]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+puts "clock_tree: $copies clock gate copies"
+detailed_placement
 
 # CLOCK TREES
 # In shift mode every flop runs on scan_clk through its domain's mux, and paths between the domains keep their

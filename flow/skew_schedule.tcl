@@ -6,13 +6,14 @@
 set skew_schedule {
   sram_clocks {
     clock clk_core
-    target -0.25
+    target -0.15
     query {get_pins {*.u_sram.u_macro/clk0 *.u_sram.u_macro/clk1}}
     reason {Read data leave the macros after the falling edge and have half a period to reach the capture
       registers, while the address, mask and write data into the same macros have time to spare. An early macro
-      clock moves that time to the reads. Offsets built from cells scale by about 2.7 from the fast to the slow
-      corner, so the target stays under 0.45 ns to hold within 0.15 ns at every corner. A late macro clock would add
-      hold exposure at the fast corner on both ports and is not used.}
+      clock moves that time to the reads. An offset built from cells and the wire to a macro pin grows by 2.7 times or
+      more from the fast to the slow corner, and the placed floorplan gave about 0.34 ns at ss against 0.11 ns at ff,
+      so the target is kept to 0.15 ns, which both corners reach within 0.15 ns. A late macro clock would add hold
+      exposure at the fast corner on both ports and is not used.}
   }
   correction_loop {
     clock clk_core
