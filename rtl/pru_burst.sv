@@ -69,10 +69,18 @@ module pru_burst (
         lag_im_q[c] <= lag_im_q[c] + 36'(sample_q[c] * prev_i_q[c]) - 36'(sample_i[c] * prev_q_q[c]);
       end
     end
-    if (smp_first) begin
-      count_q <= 8'd1;
-    end else begin
-      count_q <= count_q + 8'd1;
+  end
+
+  // BURST LENGTH
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      count_q <= '0;
+    end else if (smp_valid) begin
+      if (smp_first) begin
+        count_q <= 8'd1;
+      end else begin
+        count_q <= count_q + 8'd1;
+      end
     end
   end
 
