@@ -1,0 +1,158 @@
+BUILD := build
+THREADS ?= 4
+DESIGN ?= design.json
+SIGNOFF_CONFIG ?= signoff/pru.toml
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth eq eq-placed early early-placed bench ci ci-function ci-mutants signoff views
+
+all: synth
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_SRAM := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+
+# DESIGN
+design_field = $(shell python3 scripts/design_field.py $(DESIGN) $1)
+RTL_TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+RTL_DEFINES := $(call design_field,defines)
+RTL_RESETS := $(call design_field,resets)
+RTL_RESET_LEVELS := $(call design_field,reset_levels)
+
+SDC_FUNC := constraints/pru_func.sdc
+SDC_SHIFT := constraints/pru_shift.sdc
+
+# CONTENT STAMPS
+# $(call content_stamp,STAMP,INPUTS,SETTINGS_VARIABLE) makes a rule that rewrites STAMP only when the content
+# of the inputs or the value of the settings changes. A stage depends on its stamp, so touching a file or
+# rewriting it unchanged redoes nothing. Settings must hold no single quote.
+define content_stamp
+$1: $2 FORCE
+	@printf '%s\n' '$$($3)' | scripts/stamp.sh $$@ $2
+endef
+
+include tools/tools.mk
+
+# SYNTHESIS
+SYN_DIR := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/pru.v
+SYN_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(LIB_SLOW) $(LIB_SRAM) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SYN_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESETS) tool=$(SYNTHESIS_VERSION)
+
+$(eval $(call content_stamp,$(SYN_DIR)/synth.stamp,$(SYN_INPUTS),SYN_SETTINGS))
+
+$(SYN_NETLIST): $(SYN_DIR)/synth.stamp scripts/netlist_summary.py
+	@test -n "$(RTL_TOP)" || { echo "synthesis: $(DESIGN) names no top module"; exit 1; }
+	$(run_synthesis)
+	@python3 scripts/netlist_summary.py $@ --top $(RTL_TOP) --lib $(LIB_SLOW) --lib $(LIB_SRAM) \
+		> $(SYN_DIR)/reports/summary.txt || { cat $(SYN_DIR)/reports/summary.txt; exit 1; }
+	@sed -n '2,3p;/^area/p' $(SYN_DIR)/reports/summary.txt
+	@cat $(SYN_DIR)/reports/time.txt
+
+synth: $(SYN_NETLIST)
+
+# LAYOUT
+# The stages, their targets and the files they leave are in flow/flow.mk.
+PNR_DIR ?= $(BUILD)/pnr
+PNR_THREADS ?= $(THREADS)
+NETLIST ?= $(SYN_NETLIST)
+SDC_FILE ?= $(SDC_FUNC)
+CI_PLACED_DEF ?= $(PNR_DIR)/ci/pru_placed.def
+CI_PLACED_NETLIST ?= $(PNR_DIR)/ci/pru_placed.v
+CI_FLOORPLAN_CHECK ?= ci-place
+FINAL_DEF ?= $(PNR_DIR)/final/pru.def
+FINAL_GDS ?= $(PNR_DIR)/final/pru.gds
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+$(CI_PLACED_DEF) $(CI_PLACED_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(CI_FLOORPLAN_CHECK):
+	@echo "layout: flow/flow.mk is missing, so $@ cannot be built"; exit 1
+endif
+
+# EQUIVALENCE
+EQ_DIR := $(BUILD)/eq
+EQ_INPUTS := $(RTL_FILES) tools/equivalence.yaml tools/tools.mk scripts/drop_outputs.py $(LIB_SLOW) $(LIB_SRAM)
+EQ_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESET_LEVELS) tool=$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION)
+
+$(eval $(call content_stamp,$(EQ_DIR)/synth.stamp,$(SYN_NETLIST) $(EQ_INPUTS),EQ_SETTINGS))
+$(eval $(call content_stamp,$(EQ_DIR)/placed.stamp,$(CI_PLACED_NETLIST) $(EQ_INPUTS),EQ_SETTINGS))
+
+$(EQ_DIR)/synth/verdict.txt: $(EQ_DIR)/synth.stamp
+	$(call run_equivalence,$(EQ_DIR)/synth,$(SYN_NETLIST),$(SYN_DIR)/stages)
+
+$(EQ_DIR)/placed/verdict.txt: $(EQ_DIR)/placed.stamp
+	$(call run_equivalence,$(EQ_DIR)/placed,$(CI_PLACED_NETLIST),$(SYN_DIR)/stages)
+
+eq: $(EQ_DIR)/synth/verdict.txt
+eq-placed: $(EQ_DIR)/placed/verdict.txt
+
+# SIGN-OFF
+# Constraints and taps before routing, on the synthesized netlist and on the placed design.
+early: $(SYN_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST) --out $(SYN_DIR)/early
+
+early-placed: $(CI_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(BUILD)/ci/signoff-early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Every level from this checkout to GDS, then the whole sign-off run and the project's own checks.
+SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
+SIGNOFF_OWN_CHECKS ?=
+
+signoff: $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS)
+	signoff run $(SIGNOFF_CONFIG)
+
+# CONTINUOUS INTEGRATION
+ci:
+	scripts/ci.sh
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff-function
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/ci/signoff-mutants
+
+print-%:
+	@echo '$($*)'
+
+# HAND-OFF VIEWS
+# GDS, LEF, netlist, SPEF and SDC, and Liberty at each corner, each Liberty file from a session of its own.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_INPUTS := $(FINAL_DEF) scripts/write_views.tcl $(SDC_FUNC)
+view_lib = $(if $(filter ss_%,$1),$(LIB_SLOW),$(if $(filter ff_%,$1),$(LIB_FAST),$(LIB_TYPICAL)))
+
+define write_views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$1 VIEW_COMMON=$2 FINAL_DEF=$(FINAL_DEF) SDC_FILE=$(SDC_FUNC) \
+		TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LIB_CELLS=$(call view_lib,$1) LIB_SRAM=$(LIB_SRAM) \
+		$(PNR) -exit scripts/write_views.tcl > $(VIEWS_DIR)/views_$1.log 2>&1 \
+		|| { tail -n 30 $(VIEWS_DIR)/views_$1.log; exit 1; }
+endef
+
+$(VIEWS_DIR)/pru.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/pru.lef: $(VIEW_INPUTS)
+	$(call write_views,ss_100C_1v60,1)
+
+$(VIEWS_DIR)/pru_%.lib: $(VIEW_INPUTS)
+	$(call write_views,$*,0)
+
+views: $(VIEWS_DIR)/pru.gds $(VIEWS_DIR)/pru.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pru_$(corner).lib)

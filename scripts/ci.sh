@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs the continuous-integration steps in order, each through make with its own log in build/ci. A step whose
+# prerequisite failed counts as failed and is not started.
+set -u
+cd "$(dirname "$0")/.."
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+declare -A result
+
+step() {
+    local name=$1 needs=$2
+    shift 2
+    for need in $needs; do
+        if [[ ${result[$need]} != pass ]]; then
+            result[$name]=fail
+            failed=$((failed + 1))
+            echo "FAIL  $name (not run, because $need failed)"
+            return
+        fi
+    done
+    local start=$SECONDS
+    if "$@" > "$logs/$name.log" 2>&1; then
+        result[$name]=pass
+        passed=$((passed + 1))
+        echo "PASS  $name ($((SECONDS - start)) s)"
+    else
+        result[$name]=fail
+        failed=$((failed + 1))
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $logs/$name.log:"
+        tail -n 25 "$logs/$name.log" | sed 's/^/      /'
+    fi
+}
+
+step function "" make ci-function
+step mutants "function" make ci-mutants
+step synthesis "" make synth
+step placement "synthesis" make "$(make -s print-CI_PLACED_DEF)" "$(make -s print-CI_PLACED_NETLIST)"
+step equivalence "placement" make eq-placed
+step early "placement" make early-placed
+step floorplan "placement" make "$(make -s print-CI_FLOORPLAN_CHECK)"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
