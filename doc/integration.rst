@@ -51,7 +51,7 @@ Pins
    * - East
      - ``mo_*`` (203)
    * - South
-     - ``ahb_*`` (87)
+     - ``ahb_*`` (86)
    * - North
      - ``clk_core``, ``clk_fab``, ``scan_clk``, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 

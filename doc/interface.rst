@@ -148,7 +148,8 @@ During the first pulse of a dwell the PRU sends, for every gate of the finished 
 the gate's index on ``mo_gate``, in increasing gate order. Gates of the finished dwell above the new dwell's gate count
 follow after the pulse's last gate. ``mo_valid`` stays high until ``mo_ready`` takes the word.
 
-The output FIFO holds 4 words. A finished word cannot be read again once its gate has been overwritten, so a word that
+The output FIFO holds 4 words: an output register, which drives ``mo_data``, ``mo_gate`` and ``mo_valid`` straight
+from flip-flops, and 3 words behind it. A finished word cannot be read again once its gate has been overwritten, so a word that
 meets a full FIFO, with no word leaving at the same edge, is dropped and counted in MO_DROP. In a first pulse whose
 gates arrive in every core cycle, one word stands in the FIFO while ``mo_ready`` is high. ``mo_ready`` may then be low
 for at most 3 consecutive rising edges of ``clk_core`` without loss; the fourth consecutive low edge drops one word,
@@ -224,12 +225,14 @@ has no wait states. Fields not listed read 0 and ignore writes.
      - GATE_EXCESS
      - RO
      - 0
-     - [15:0] gate samples dropped
+     - [15:0] gate samples read from the input FIFO and not used (beyond G, with no valid burst before them, or in
+       a dropped or ignored pulse)
    * - 0x02C
      - PULSE_ERROR
      - RO
      - 0
-     - [15:0] pulses dropped or cut (burst length, pulse count)
+     - [15:0] bursts of fewer than 4 or more than 128 samples, and pulses beyond 128 in a dwell (pulses ignored
+       while waiting for a dwell start and pulses cut by a reset are not counted)
    * - 0x030
      - TRACK_X1
      - RO

@@ -268,7 +268,10 @@ The sequencer keeps, besides the active gate count G (GATES + 1 from the active 
   sent yet (zero after a core reset, because the memories then hold no dwell),
 * the reach R, the number of gates that the preceding valid pulse of the dwell reached.
 
-At the start of a dwell (a valid pulse whose first burst sample carries ``rx_dwell``), the configuration loads, Fin
+A pulse is valid when its burst has at least 4 samples, the core is not ignoring pulses, and the dwell has had fewer
+than 128 pulses. A dwell starts at the last sample of a valid burst whose first sample carries ``rx_dwell``; a burst
+that carries ``rx_dwell`` but is too short starts nothing, and the core then ignores pulses until a valid dwell start,
+so that two dwells never merge. At the start of a dwell the configuration loads, Fin
 takes the old dwell's F (gates from F up to the old Fin that were never sent are counted in MO_DROP and lost), F and R
 become zero, and the pulse count becomes one.
 
@@ -285,6 +288,9 @@ A pulse that ends early (its next burst starts, or a FIFO reset) keeps F where i
 takes the first-pulse path from F upwards, and sends any finished gates there. R becomes the number of gates the
 pulse reached.
 
+R changes only at the end of a valid pulse; an invalid or dropped pulse in between leaves it alone. The flush reads
+only the SRAMs, so it runs to its end through a FIFO reset.
+
 After a FIFO reset (``rst_rx_n`` or ``rst_core_n``) the pulse in progress is dropped, and pulses are ignored until
 one carries ``rx_dwell``. This keeps a receive reset that hides a dwell's first pulse from merging two dwells.
 
@@ -300,32 +306,47 @@ Burst-to-gate latency
 
 The latency is counted from the cycle in which the last burst sample (the entry with the last-burst tag) leaves the
 input FIFO to the rising edge at which the cohered samples of gate 0 stand in the rotators' output registers (the first
-corrected gate). The limit is 36 cycles, because the receive window opens 0.5 us (37.5 cycles) after the burst. The
-stage-by-stage budget is in the table below; the RTL fixes each number.
+corrected gate). The limit is 36 cycles, because the receive window opens 0.5 us (37.5 cycles) after the burst. Edge 1 ends the
+cycle in which the last burst sample leaves the FIFO.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - Integrator close (last product and sum)
+     - Edges
+   * - Sequencer sample register, then the last multiply-accumulate
      - 2
+     - 1 to 2
    * - CORDIC: load and pre-rotation, 16 iterations at two a cycle
      - 9
+     - 3 to 11
    * - Measurement and innovation
      - 2
-   * - Gain multiplies
-     - 3
+     - 12 to 13
+   * - Gain multiplies (partial products, then their sum)
+     - 2
+     - 14 to 15
    * - State update, NCO start phase and step
      - 3
-   * - Gate 0 from the FIFO, NCO phase and V phase sum
-     - 2
+     - 16 to 18
+   * - Gate 0: sequencer gate register, NCO phase, rounded table index
+     - 3
+     - 19 to 21
    * - Phasor table
      - 2
+     - 22 to 23
    * - Rotator multiply and round
      - 3
+     - 24 to 26
    * - Total (limit 36)
      - 26
+     -
+
+The 10 cycles to spare stay unused. Only one burst is in flight: after the last sample of a valid burst the sequencer
+takes nothing more from the FIFO (no gate and no sample of the next burst) until the tracker's results are final, and
+it takes gate 0 in that same cycle. The active configuration changes only at a dwell start, so it never changes while
+the tracker works.
 
 For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 4 ``clk_core``
 cycles, and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
