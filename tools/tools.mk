@@ -24,7 +24,9 @@ endef
 # EQUIVALENCE
 # $(call run_equivalence,FOLDER,NETLIST,HINTS) proves NETLIST equal to the RTL in functional mode, with scan_en
 # held low and scan_out taken off both sides. The checker refuses links and inputs in its own folder, so it runs
-# in the real folder with its inputs one folder below. Only exit 0 passes.
+# in the real folder with its inputs one folder below. Where the reference holds values that the RTL leaves
+# open (x, undriven nets, full_case, parallel_case), such a value may match anything, as in synthesis; the
+# findings that caused it are printed. Only exit 0 passes.
 EQUIVALENCE_BUDGET_S ?= 1800
 
 define run_equivalence
@@ -37,8 +39,12 @@ define run_equivalence
 		> reference.log 2>&1 || { tail -n 30 reference.log; exit 1; }
 	@python3 scripts/drop_outputs.py $2 $1/inputs/netlist.v --top $(RTL_TOP) --port scan_out
 	@cp -rL $3 $1/inputs/hints
-	@sed -e 's|@TOP@|$(RTL_TOP)|g' -e 's|@LIB_SLOW@|$(LIB_SLOW)|g' -e 's|@LIB_SRAM@|$(LIB_SRAM)|g' \
-		-e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|g' tools/equivalence.yaml > $1/job.yaml
+	@if grep -E "^(x|undriven|full_case|parallel_case) " $1/inputs/findings.txt; then \
+		echo "equivalence: the RTL leaves the values above open, so they may match anything"; golden_x=dont_care; \
+	else golden_x=free; fi; \
+	sed -e 's|@TOP@|$(RTL_TOP)|g' -e 's|@LIB_SLOW@|$(LIB_SLOW)|g' -e 's|@LIB_SRAM@|$(LIB_SRAM)|g' \
+		-e "s|@GOLDEN_X@|$$golden_x|g" -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|g' \
+		tools/equivalence.yaml > $1/job.yaml
 	@cd $$(realpath $1) && eqcheck --config job.yaml > equivalence.log 2>&1 \
 		|| { status=$$?; tail -n 20 equivalence.log; echo "equivalence: exit $$status, not proved"; exit 1; }
 	@grep -o "Verdict: .*" $1/equivalence.log | tee $1/verdict.txt
