@@ -29,7 +29,6 @@ RTL_FILES := $(call design_field,files)
 RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_RESETS := $(call design_field,resets)
-RTL_RESET_LEVELS := $(call design_field,reset_levels)
 
 SDC_FUNC := constraints/pru_func.sdc
 SDC_SHIFT := constraints/pru_shift.sdc
@@ -85,7 +84,7 @@ endif
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/eq
 EQ_INPUTS := $(RTL_FILES) tools/equivalence.yaml tools/tools.mk scripts/drop_outputs.py $(LIB_SLOW) $(LIB_SRAM)
-EQ_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESET_LEVELS) tool=$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION)
+EQ_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) tool=$(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION)
 
 $(eval $(call content_stamp,$(EQ_DIR)/synth.stamp,$(SYN_NETLIST) $(EQ_INPUTS),EQ_SETTINGS))
 $(eval $(call content_stamp,$(EQ_DIR)/placed.stamp,$(CI_PLACED_NETLIST) $(EQ_INPUTS),EQ_SETTINGS))

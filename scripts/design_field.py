@@ -16,8 +16,6 @@ def main():
     resets = [entry for entry in [design.get("reset")] + (design.get("more_resets") or []) if entry]
     if field == "resets":
         value = [entry["port"] for entry in resets]
-    elif field == "reset_levels":
-        value = ", ".join(f"{entry['port']}: {int(entry.get('active') == 'high')}" for entry in resets)
     else:
         value = design.get(field)
     if value is None:
