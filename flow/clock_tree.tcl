@@ -7,7 +7,7 @@ namespace eval clock_tree {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
   }
-  variable candidates_per_pin 3
+  variable candidates_per_pin 6
   variable gate_group 48
 
   proc scenes {} {
@@ -80,6 +80,18 @@ namespace eval clock_tree {
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+
+  # Where a net comes nearest a pin: the distance and the place of its nearest driver or load.
+  proc nearest {net iterm} {
+    lassign [$iterm getAvgXY] ok px py
+    set best ""
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] ok x y
+      set far [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $far < [lindex $best 0]} { set best [list $far $x $y] }
+    }
+    return $best
   }
 
   proc distance {a b} {
@@ -192,16 +204,15 @@ foreach entry $scheduled {
       dict set tree_arrivals [$net getName] [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]
     }
     set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
-    if {$room < 0.12 || $room > 0.9} continue
-    lappend ranked [list [clock_tree::distance $driver $iterm] $net $driver]
+    if {$room < 0.0 || $room > 0.6} continue
+    lappend ranked [list {*}[clock_tree::nearest $net $iterm] $net]
   }
   if {![llength $ranked]} { error "clock_tree: no tree net early enough for $pin_name" }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_tree::candidates_per_pin - 1}]]
 
-  # Hang the pin on the nearest candidate and pad it there.
-  lassign [lindex $ranked 0] far net driver
+  # Hang the pin on the nearest candidate and pad it where that net comes nearest.
+  lassign [lindex $ranked 0] far x y net
   $iterm connect $net
-  lassign [$driver getAvgXY] ok x y
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -buffer_cell [lindex $clock_tree::pad_cells 0] \
              -buffer_name clock_offset_pad_$index -net_name clock_offset_$index \
@@ -220,12 +231,11 @@ for {set candidate 0} {$candidate < $clock_tree::candidates_per_pin} {incr candi
     foreach choice $choices {
       lassign $choice entry ranked pad
       if {$candidate >= [llength $ranked]} continue
-      lassign [lindex $ranked $candidate] far net driver
+      lassign [lindex $ranked $candidate] far x y net
       set input [$pad findITerm A]
       if {[$input getNet] ne $net} {
         $input disconnect
         $input connect $net
-        lassign [$driver getAvgXY] ok x y
         $pad setLocation $x $y
       }
       $pad swapMaster $master
@@ -251,11 +261,10 @@ foreach choice $choices {
   lassign $choice entry ranked pad
   lassign $entry group pin_name iterm root
   lassign [dict get $best $pin_name] miss candidate cell
-  lassign [lindex $ranked $candidate] far net driver
+  lassign [lindex $ranked $candidate] far x y net
   set input [$pad findITerm A]
   $input disconnect
   $input connect $net
-  lassign [$driver getAvgXY] ok x y
   $pad setLocation $x $y
   $pad swapMaster [[ord::get_db] findMaster $cell]
   set_dont_touch [sta::db_to_sta_inst $pad]

@@ -1,6 +1,5 @@
 set script [file normalize [info script]]
 set root [file dirname [file dirname $script]]
-source [file join $root flow skew_schedule.tcl]
 
 # LIMITS
 set insertion_limits {clk_core 3.0 clk_rx 3.5 clk_fab 3.5 scan_clk 3.5}
@@ -24,6 +23,7 @@ proc need_file {path} {
   return $path
 }
 
+source [need_file [setting CLOCK_REPORT_SCHEDULE [file join $root flow skew_schedule.tcl]]]
 set pdk [setting PDK_ROOT]/sky130A/libs.ref
 set platform [setting PLATFORM_DIR [setting FLOW_HOME]/platforms/sky130hd]
 set out_dir [file normalize [setting CLOCK_REPORT_DIR build/clk/report]]

@@ -3,6 +3,7 @@ module scan_flush_tb;
 
   localparam int CHAINS = 8;
   localparam int EXTRA = 64;
+  localparam int MAX_BITS = 8192;
 
   logic clk_core = 1'b0;
   logic clk_rx = 1'b0;
@@ -36,7 +37,7 @@ module scan_flush_tb;
 
   // One pseudo-random bit stream per chain, shifted in on falling edges and expected back length cycles later.
   int length [CHAINS];
-  bit pattern [CHAINS][$];
+  bit pattern [CHAINS][MAX_BITS];
   int errors [CHAINS];
   int seen [CHAINS];
   int longest;
@@ -48,12 +49,20 @@ module scan_flush_tb;
     longest = 0;
     for (int c = 0; c < CHAINS; c++) begin
       string name;
+      int given;
       name = $sformatf("length%0d=%%d", c);
-      if (!$value$plusargs(name, length[c]) || length[c] <= 0) begin
+      given = 0;
+      if ($value$plusargs(name, given)) length[c] = given;
+      else length[c] = 0;
+      if (length[c] <= 0) begin
         $display("scan_flush: no length given for chain %0d", c);
         $finish;
       end
       if (length[c] > longest) longest = length[c];
+      if (length[c] + EXTRA > MAX_BITS) begin
+        $display("scan_flush: chain %0d is longer than the testbench holds", c);
+        $finish;
+      end
       errors[c] = 0;
       seen[c] = 0;
     end
@@ -63,7 +72,7 @@ module scan_flush_tb;
       #10 scan_clk = 1'b0;
       for (int c = 0; c < CHAINS; c++) begin
         lfsr = {lfsr[30:0], lfsr[31] ^ lfsr[21] ^ lfsr[1] ^ lfsr[0]};
-        pattern[c].push_back(lfsr[0]);
+        pattern[c][t] = lfsr[0];
         scan_in[c] = lfsr[0];
       end
       #10 scan_clk = 1'b1;
