@@ -43,7 +43,7 @@ foreach master {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_
 
 # BUILD
 synthesize -stages $out/stages
-write_netlist $out/pru.v
+write_netlist $out/netlist.v
 
 # REPORTS
 report_results > $out/reports/results.txt
