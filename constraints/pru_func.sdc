@@ -79,7 +79,7 @@ set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_fab]
 # Once the flops are swapped for scan flops, scan_in feeds the first flop of each chain and scan_out the last,
 # which matter only while shifting, so both are timed in shift mode alone. The delays only tie the ports to a
 # clock for the false paths to cut. Before the swap the scan ports have no path at all.
-if {[llength [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} {
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} {
     set_input_delay 0.0 -clock clk_core [get_ports scan_in*]
     set_output_delay 0.0 -clock clk_core [get_ports scan_out*]
     set_false_path -from [get_ports scan_in*]
