@@ -2,6 +2,7 @@ BUILD := build
 THREADS ?= 4
 DESIGN ?= design.json
 SIGNOFF_CONFIG ?= signoff/pru.toml
+SIGNOFF_RUN = signoff run -j $(THREADS)
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth eq eq-placed early early-placed bench ci ci-function ci-mutants signoff views
@@ -52,13 +53,20 @@ SYN_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) define
 
 $(eval $(call content_stamp,$(SYN_DIR)/synth.stamp,$(SYN_INPUTS),SYN_SETTINGS))
 
-$(SYN_NETLIST): $(SYN_DIR)/synth.stamp scripts/netlist_summary.py
+# The netlist is copied to $(SYN_NETLIST) only when its content changed, so that the layout stages, which follow
+# its date, are not redone for a new build of the same netlist.
+$(SYN_DIR)/synth.done: $(SYN_DIR)/synth.stamp scripts/netlist_summary.py
 	@test -n "$(RTL_TOP)" || { echo "synthesis: $(DESIGN) names no top module"; exit 1; }
 	$(run_synthesis)
-	@python3 scripts/netlist_summary.py $@ --top $(RTL_TOP) --lib $(LIB_SLOW) --lib $(LIB_SRAM) \
+	@python3 scripts/netlist_summary.py $(SYN_DIR)/netlist.v --top $(RTL_TOP) --lib $(LIB_SLOW) --lib $(LIB_SRAM) \
 		> $(SYN_DIR)/reports/summary.txt || { cat $(SYN_DIR)/reports/summary.txt; exit 1; }
 	@sed -n '2,3p;/^area/p' $(SYN_DIR)/reports/summary.txt
 	@cat $(SYN_DIR)/reports/time.txt
+	@cmp -s $(SYN_DIR)/netlist.v $(SYN_NETLIST) || cp $(SYN_DIR)/netlist.v $(SYN_NETLIST)
+	@touch $@
+
+$(SYN_NETLIST): $(SYN_DIR)/synth.done
+	@test -f $@ || cp $(SYN_DIR)/netlist.v $@
 
 synth: $(SYN_NETLIST)
 
@@ -101,30 +109,30 @@ eq-placed: $(EQ_DIR)/placed/verdict.txt
 # SIGN-OFF
 # Constraints and taps before routing, on the synthesized netlist and on the placed design.
 early: $(SYN_NETLIST)
-	signoff run $(SIGNOFF_CONFIG) --early $(SYN_NETLIST) --out $(SYN_DIR)/early
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(SYN_NETLIST) --out $(SYN_DIR)/early
 
 early-placed: $(CI_PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(BUILD)/ci/signoff-early
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(BUILD)/ci/signoff-early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Every level from this checkout to GDS, then the whole sign-off run and the project's own checks.
 SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
 SIGNOFF_OWN_CHECKS ?=
 
 signoff: $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS)
-	signoff run $(SIGNOFF_CONFIG)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG)
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff-function
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff-function
 
 ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/ci/signoff-mutants
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/ci/signoff-mutants
 
 print-%:
 	@echo '$($*)'
