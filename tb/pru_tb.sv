@@ -1,0 +1,2030 @@
+`timescale 1ns/1ps
+module pru_tb;
+  import pru_ref_pkg::*;
+
+  localparam int PHASOR_WIDTH = 10;   // must equal the default of pru, which the bench does not override
+  localparam real TURN = 6.28318530717958647692;
+
+  // PORTS
+  logic clk_core = 1'b0;
+  logic clk_rx = 1'b0;
+  logic clk_fab = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_rx_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  wire [7:0] scan_out;
+  logic [13:0] rx_h_i = 14'd0;
+  logic [13:0] rx_h_q = 14'd0;
+  logic [13:0] rx_v_i = 14'd0;
+  logic [13:0] rx_v_q = 14'd0;
+  logic rx_valid = 1'b0;
+  logic rx_burst = 1'b0;
+  logic rx_dwell = 1'b0;
+  wire [191:0] mo_data;
+  wire [8:0] mo_gate;
+  wire mo_valid;
+  logic mo_ready = 1'b0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = 12'd0;
+  logic [1:0] ahb_htrans = 2'd0;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = 32'd0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+
+  pru dut (
+    .clk_core(clk_core),
+    .clk_rx(clk_rx),
+    .clk_fab(clk_fab),
+    .scan_clk(scan_clk),
+    .rst_core_n(rst_core_n),
+    .rst_rx_n(rst_rx_n),
+    .rst_fab_n(rst_fab_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_h_i(rx_h_i),
+    .rx_h_q(rx_h_q),
+    .rx_v_i(rx_v_i),
+    .rx_v_q(rx_v_q),
+    .rx_valid(rx_valid),
+    .rx_burst(rx_burst),
+    .rx_dwell(rx_dwell),
+    .mo_data(mo_data),
+    .mo_gate(mo_gate),
+    .mo_valid(mo_valid),
+    .mo_ready(mo_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  prng random;
+  pru_model model;
+  int errors = 0;
+  bit checking = 1'b0;
+  realtime watchdog_ns = 5.0e6;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 60)
+      $display("ERROR %0.3f ns: %s", $realtime, text);
+    else if (errors == 61)
+      $display("ERROR further errors not printed");
+  endfunction
+
+  function automatic void note(string text);
+    $display("%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  // CLOCKS
+  realtime core_period = 13.333;
+  realtime rx_period = 20.0;
+  realtime fab_period = 16.666;
+  realtime scan_period = 50.0;
+  realtime core_phase = 3.1;
+  realtime rx_phase = 7.3;
+  realtime fab_phase = 11.7;
+  realtime core_next_edge = 0.0;
+  realtime rx_next_edge = 0.0;
+  realtime core_last_edge = 0.0;
+  longint core_cycle = 0;
+  bit clocks_run = 1'b0;
+  event core_sample;
+  event rx_sample;
+  event fab_sample;
+
+  // Each monitor samples 20 ps before the rising edge, and every input changes 1 ns after it.
+  initial begin : core_clock
+    realtime t;
+    wait (clocks_run);
+    t = $realtime + core_phase;
+    core_next_edge = t;
+    forever begin
+      #(t - 0.02 - $realtime);
+      -> core_sample;
+      #(t - $realtime);
+      clk_core = 1'b1;
+      core_cycle++;
+      core_last_edge = t;
+      core_next_edge = t + core_period;
+      #(t + core_period / 2.0 - $realtime);
+      clk_core = 1'b0;
+      t = t + core_period;
+    end
+  end
+
+  // A change of rx_period takes effect at the next rising edge.
+  initial begin : rx_clock
+    realtime t;
+    realtime period;
+    wait (clocks_run);
+    t = $realtime + rx_phase;
+    rx_next_edge = t;
+    forever begin
+      #(t - 0.02 - $realtime);
+      -> rx_sample;
+      #(t - $realtime);
+      clk_rx = 1'b1;
+      period = rx_period;
+      rx_next_edge = t + period;
+      #(t + period / 2.0 - $realtime);
+      clk_rx = 1'b0;
+      t = t + period;
+    end
+  end
+
+  initial begin : fab_clock
+    realtime t;
+    wait (clocks_run);
+    t = $realtime + fab_phase;
+    forever begin
+      #(t - 0.02 - $realtime);
+      -> fab_sample;
+      #(t - $realtime);
+      clk_fab = 1'b1;
+      #(t + fab_period / 2.0 - $realtime);
+      clk_fab = 1'b0;
+      t = t + fab_period;
+    end
+  end
+
+  initial begin : scan_clock
+    wait (clocks_run);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // RECEIVE DRIVER
+  typedef struct {
+    bit valid;
+    bit burst;
+    bit dwell;
+    bit drop;           // the bench expects the input FIFO to be full for this sample
+    sample_t sample;
+  } rx_entry_t;
+
+  rx_entry_t rx_queue [$];
+  rx_entry_t rx_on_pins;
+  bit rx_pause = 1'b0;
+  realtime rx_blackout_start = 1.0e12;
+  realtime rx_blackout_end = 0.0;
+
+  function automatic rx_entry_t idle_entry();
+    rx_entry_t e;
+    e.valid = 1'b0;
+    e.burst = 1'b0;
+    e.dwell = 1'b0;
+    e.drop = 1'b0;
+    e.sample.hi = 0;
+    e.sample.hq = 0;
+    e.sample.vi = 0;
+    e.sample.vq = 0;
+    return e;
+  endfunction
+
+  initial begin : rx_driver
+    rx_on_pins = idle_entry();
+    wait (clocks_run);
+    forever begin
+      @(posedge clk_rx);
+      #1;
+      if (!rx_pause && rx_queue.size() > 0 &&
+          !(rx_next_edge >= rx_blackout_start && rx_next_edge < rx_blackout_end))
+        rx_on_pins = rx_queue.pop_front();
+      else
+        rx_on_pins = idle_entry();
+      rx_valid = rx_on_pins.valid;
+      rx_burst = rx_on_pins.burst;
+      if (rx_on_pins.valid) begin
+        rx_h_i = 14'(rx_on_pins.sample.hi);
+        rx_h_q = 14'(rx_on_pins.sample.hq);
+        rx_v_i = 14'(rx_on_pins.sample.vi);
+        rx_v_q = 14'(rx_on_pins.sample.vq);
+        rx_dwell = rx_on_pins.dwell;
+      end else begin
+        rx_h_i = 14'(random.bits32());
+        rx_h_q = 14'(random.bits32());
+        rx_v_i = 14'(random.bits32());
+        rx_v_q = 14'(random.bits32());
+        rx_dwell = random.chance(30);
+      end
+    end
+  end
+
+  // RECEIVE TRACKING
+  // The model takes each sample at the edge where the PRU takes it.
+  sample_t burst_buffer [$];
+  bit burst_open = 1'b0;
+  bit burst_dwell = 1'b0;
+  realtime burst_last_sample = 0.0;
+  realtime last_burst_close = 0.0;
+  realtime last_burst_last_sample = 0.0;
+  bit last_burst_dwell = 1'b0;
+  int bursts_closed = 0;
+  bit model_active = 1'b0;
+  realtime gate0_accept_time = 0.0;
+
+  initial begin : rx_tracker
+    rx_entry_t e;
+    wait (clocks_run);
+    forever begin
+      @(rx_sample);
+      e = rx_on_pins;
+      if (!model_active || rst_rx_n !== 1'b1 || rst_core_n !== 1'b1)
+        continue;
+      if (e.burst) begin
+        if (!burst_open) begin
+          burst_open = 1'b1;
+          burst_dwell = e.dwell;
+          burst_buffer.delete();
+        end
+        if (e.valid) begin
+          burst_buffer.push_back(e.sample);
+          burst_last_sample = rx_next_edge;
+        end
+      end else begin
+        if (burst_open) begin
+          burst_open = 1'b0;
+          model.burst(burst_buffer, burst_dwell);
+          last_burst_close = rx_next_edge;
+          last_burst_last_sample = burst_last_sample;
+          last_burst_dwell = burst_dwell;
+          bursts_closed++;
+        end
+        if (e.valid) begin
+          if (e.drop) begin
+            model.rx_overflow++;
+          end else begin
+            if (model.in_pulse && model.gate == 0)
+              gate0_accept_time = rx_next_edge;
+            model.gate_sample(e.sample, rx_next_edge);
+          end
+        end
+      end
+    end
+  end
+
+  // MOMENT OUTPUT
+  localparam int READY_HIGH = 0;
+  localparam int READY_SAFE_STALLS = 1;
+  localparam int READY_MANUAL = 2;
+  int ready_mode = READY_HIGH;
+  bit ready_manual = 1'b1;
+  int stall_left = 0;
+  int stall_after_gate = -1;
+  int stall_length = 0;
+  int high_run = 0;
+
+  initial begin : mo_driver
+    wait (clocks_run);
+    forever begin
+      @(posedge clk_core);
+      #1;
+      if (stall_left > 0) begin
+        mo_ready = 1'b0;
+        stall_left--;
+        high_run = 0;
+      end else begin
+        case (ready_mode)
+          READY_HIGH: mo_ready = 1'b1;
+          READY_SAFE_STALLS: begin
+            // stalls of one to four edges, far enough apart for the output FIFO to drain at 50 MHz
+            if (high_run >= 40 && random.chance(4)) begin
+              stall_left = random.range(1, 4) - 1;
+              mo_ready = 1'b0;
+              high_run = 0;
+            end else begin
+              mo_ready = 1'b1;
+              high_run++;
+            end
+          end
+          default: mo_ready = ready_manual;
+        endcase
+      end
+    end
+  end
+
+  bit hold_word = 1'b0;
+  logic [191:0] held_data;
+  logic [8:0] held_gate;
+  int words_received = 0;
+  int loss_allowance = 0;
+  int losses_seen = 0;
+  int lost_gates [$];
+  bit group_cut [int];
+  bit measure_rate = 1'b0;
+  int rate_words = 0;
+  longint rate_first = 0;
+  longint rate_last = 0;
+  realtime gate0_valid_edge = 0.0;
+  int gate0_words = 0;
+  int received_gate [$];
+  int received_data [$][LANES];
+  bit keep_received = 1'b0;
+
+  function automatic bit lanes_equal(logic [191:0] data, int lanes[LANES]);
+    for (int l = 0; l < LANES; l++)
+      if (int'(data[32*l +: 32]) != lanes[l])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void report_word(logic [191:0] data, logic [8:0] gate, word_t w);
+    string lane_name [LANES] = '{"hh", "vv", "hv_re", "hv_im", "r1_re", "r1_im"};
+    for (int l = 0; l < LANES; l++)
+      if (int'(data[32*l +: 32]) != w.data[l])
+        fail($sformatf("gate %0d lane %s: expected %0d, got %0d%s", gate, lane_name[l], w.data[l],
+                       int'(data[32*l +: 32]), w.ambiguous ? $sformatf(" (or %0d)", w.alt[l]) : ""));
+  endfunction
+
+  function automatic void take_word(logic [191:0] data, logic [8:0] gate);
+    word_t w;
+    bit as_data;
+    bit as_alt;
+    words_received++;
+    if (keep_received) begin
+      int lanes [LANES];
+      for (int l = 0; l < LANES; l++)
+        lanes[l] = int'(data[32*l +: 32]);
+      received_gate.push_back(int'(gate));
+      received_data.push_back(lanes);
+    end
+    if (model.expected.size() == 0) begin
+      fail($sformatf("unexpected moment word for gate %0d", gate));
+      return;
+    end
+    while (loss_allowance > 0 && model.expected.size() > 1 && model.expected[0].gate != int'(gate)) begin
+      lost_gates.push_back(model.expected[0].gate);
+      void'(model.expected.pop_front());
+      losses_seen++;
+      loss_allowance--;
+    end
+    w = model.expected.pop_front();
+    if (w.gate != int'(gate)) begin
+      fail($sformatf("moment word for gate %0d where gate %0d was expected", gate, w.gate));
+      return;
+    end
+    as_data = lanes_equal(data, w.data);
+    as_alt = w.ambiguous && lanes_equal(data, w.alt);
+    if (!w.ambiguous) begin
+      if (!as_data)
+        report_word(data, gate, w);
+    end else if (as_alt && !as_data) begin
+      if (group_cut.exists(w.group))
+        fail($sformatf("gate %0d holds the cut pulse although a lower gate did not", gate));
+    end else if (as_data && !as_alt) begin
+      group_cut[w.group] = 1'b1;
+    end else if (!as_data) begin
+      report_word(data, gate, w);
+    end
+  endfunction
+
+  initial begin : mo_monitor
+    wait (clocks_run);
+    forever begin
+      @(core_sample);
+      if (!checking)
+        continue;
+      if (rst_core_n !== 1'b1) begin
+        if (mo_valid !== 1'b0)
+          fail("mo_valid is high while rst_core_n is low");
+        hold_word = 1'b0;
+        continue;
+      end
+      if (hold_word && (mo_valid !== 1'b1 || mo_data !== held_data || mo_gate !== held_gate))
+        fail("moment word changed or withdrew before mo_ready took it");
+      if (mo_valid === 1'b1 && !hold_word && mo_gate == 9'd0) begin
+        gate0_valid_edge = core_last_edge;
+        gate0_words++;
+      end
+      if (mo_valid === 1'b1 && mo_ready === 1'b1) begin
+        take_word(mo_data, mo_gate);
+        if (measure_rate) begin
+          if (rate_words == 0)
+            rate_first = core_cycle;
+          rate_last = core_cycle;
+          rate_words++;
+        end
+        if (int'(mo_gate) == stall_after_gate) begin
+          stall_left = stall_length;
+          stall_after_gate = -1;
+        end
+      end
+      hold_word = (mo_valid === 1'b1) && (mo_ready !== 1'b1);
+      held_data = mo_data;
+      held_gate = mo_gate;
+    end
+  end
+
+  // AHB BUS
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [2:0] size;
+    logic [1:0] trans;
+    logic [31:0] wdata;
+    bit expect_error;
+    int id;
+  } ahb_request_t;
+
+  ahb_request_t ahb_queue [$];
+  ahb_request_t address_phase;
+  bit address_valid = 1'b0;
+  ahb_request_t data_phase;
+  bit data_valid = 1'b0;
+  bit bus_dsel = 1'b1;
+  bit bus_dsel_next = 1'b1;
+  bit ahb_select_idle = 1'b1;     // hsel stays high with IDLE transfers between accesses
+  bit ahb_random_mode = 1'b0;     // random transfers before the first reset
+  int next_request_id = 1;
+  bit done_error [int];
+  logic [31:0] done_data [int];
+  int error_cycle = 0;
+  int post_reset_edge = -1;
+  bit post_reset_hresp3 = 1'b0;
+  bit post_reset_served = 1'b0;
+
+  assign ahb_hready = bus_dsel ? ahb_hreadyout : 1'b1;
+
+  function automatic void check_response(bit expect_ready, bit expect_resp, string where);
+    if (ahb_hreadyout !== expect_ready || ahb_hresp !== expect_resp)
+      fail($sformatf("AHB %s: hreadyout %b hresp %b, expected %b %b", where, ahb_hreadyout, ahb_hresp,
+                     expect_ready, expect_resp));
+  endfunction
+
+  initial begin : ahb_master
+    bit ready;
+    bit sampled;
+    wait (clocks_run);
+    forever begin
+      @(fab_sample);
+      ready = (ahb_hready === 1'b1);
+      sampled = ready && ahb_hsel && ahb_htrans[1] && address_valid;
+
+      // response checks
+      if (checking) begin
+        if (rst_fab_n !== 1'b1) begin
+          if (ahb_hreadyout !== 1'b0)
+            fail("ahb_hreadyout is high while rst_fab_n is low");
+          post_reset_edge = 0;
+        end else if (post_reset_edge >= 0) begin
+          // the response counts only where the bus has the PRU in its data phase
+          post_reset_edge++;
+          if (post_reset_edge <= 3) begin
+            if (bus_dsel && ahb_hreadyout !== 1'b0)
+              fail($sformatf("ahb_hreadyout high at edge %0d after the fabric reset ended", post_reset_edge));
+            if (post_reset_edge == 3)
+              post_reset_hresp3 = ahb_hresp;
+          end else if (bus_dsel && post_reset_edge == 4 && !post_reset_hresp3) begin
+            check_response(1'b0, 1'b1, "first ERROR cycle after the fabric reset");
+          end else if (bus_dsel) begin
+            check_response(1'b1, 1'b1, "second ERROR cycle after the fabric reset");
+            post_reset_edge = -1;
+          end
+          if (post_reset_edge >= 3 && sampled) begin
+            post_reset_served = 1'b1;
+            post_reset_edge = -1;
+          end
+        end else if (bus_dsel) begin
+          if (data_valid && data_phase.expect_error) begin
+            if (error_cycle == 0) begin
+              check_response(1'b0, 1'b1, $sformatf("first ERROR cycle of address 0x%03h", data_phase.address));
+              error_cycle = 1;
+            end else begin
+              check_response(1'b1, 1'b1, $sformatf("second ERROR cycle of address 0x%03h", data_phase.address));
+              error_cycle = 0;
+            end
+          end else begin
+            check_response(1'b1, 1'b0, data_valid ? $sformatf("OKAY of address 0x%03h", data_phase.address) :
+                                                    "idle data phase");
+          end
+        end
+      end
+
+      // bus state at this edge
+      if (ready) begin
+        if (bus_dsel && data_valid) begin
+          done_error[data_phase.id] = (ahb_hresp === 1'b1);
+          done_data[data_phase.id] = ahb_hrdata;
+          if ((ahb_hresp === 1'b1) != data_phase.expect_error && checking)
+            fail($sformatf("AHB %s of 0x%03h ended with %s", data_phase.write ? "write" : "read",
+                           data_phase.address, (ahb_hresp === 1'b1) ? "ERROR" : "OKAY"));
+          if (ahb_hresp !== 1'b1 && data_phase.write)
+            model.write_register(data_phase.address, data_phase.wdata);
+        end
+        data_valid = sampled;
+        if (sampled) begin
+          data_phase = address_phase;
+          // a transfer taken while the slave is in reset waits and then ends with ERROR
+          if (rst_fab_n !== 1'b1 || (post_reset_edge >= 0 && post_reset_edge < 3))
+            data_phase.expect_error = 1'b1;
+        end
+        error_cycle = 0;
+        bus_dsel_next = ahb_hsel;
+        if (sampled || !ahb_htrans[1])
+          address_valid = 1'b0;
+      end else if (bus_dsel && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0 && address_valid) begin
+        // first ERROR cycle: the master withdraws the next transfer and repeats it later
+        ahb_queue.push_front(address_phase);
+        address_valid = 1'b0;
+        bus_dsel_next = bus_dsel;
+      end else begin
+        bus_dsel_next = bus_dsel;
+      end
+
+      @(posedge clk_fab);
+      #1;
+      bus_dsel = bus_dsel_next;
+      if (data_valid && data_phase.write)
+        ahb_hwdata = data_phase.wdata;
+      else
+        ahb_hwdata = random.bits32();
+      if (!address_valid && ahb_queue.size() > 0) begin
+        address_phase = ahb_queue.pop_front();
+        address_valid = 1'b1;
+      end
+      if (address_valid) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = address_phase.trans;
+        ahb_haddr = address_phase.address;
+        ahb_hwrite = address_phase.write;
+        ahb_hsize = address_phase.size;
+      end else if (ahb_random_mode) begin
+        ahb_hsel = random.chance(50);
+        ahb_htrans = 2'(random.bits32());
+        ahb_haddr = 12'(random.bits32());
+        ahb_hwrite = random.chance(50);
+        ahb_hsize = 3'(random.bits32());
+      end else begin
+        ahb_hsel = ahb_select_idle;
+        ahb_htrans = {1'b0, random.chance(30)};
+        ahb_haddr = 12'(random.bits32());
+        ahb_hwrite = random.chance(50);
+        ahb_hsize = 3'(random.bits32());
+      end
+    end
+  end
+
+  // STIMULUS
+  realtime cut_window = 500.0;    // receive samples this close before a receive reset may be cut
+
+  // SIGNALS
+  localparam int TARGET_COHERENT = 0;
+  localparam int TARGET_RANDOM = 1;
+  localparam int TARGET_FULL_SCALE = 2;
+  localparam int TARGET_MIXED = 3;
+  localparam int TARGET_WEAK = 4;
+
+  typedef struct {
+    real alpha_h;           // turns per receive sample
+    real alpha_dv;          // alpha_v - alpha_h
+    real drift;             // change of alpha_dv per pulse
+    real burst_amplitude;
+    real target_amplitude;
+    real noise;
+    int target;
+    real v_scale;
+    real dp_phase;          // turns
+    real burst_phase;       // fixed start phase of both bursts when fixed_phase is set
+    bit fixed_phase;
+  } scene_t;
+
+  scene_t scene;
+
+  // per pulse
+  real pulse_theta_h;
+  real pulse_theta_v;
+  real pulse_alpha_v;
+  int pulses_generated = 0;
+
+  typedef struct {
+    bit dwell;
+    int burst_samples;
+    int burst_gaps;     // rx_valid-low cycles inside the burst
+    int delay;          // receive cycles from the last burst sample to gate 0
+    int spacing;
+    int gates;          // gate samples sent
+    int tail;           // idle receive cycles after the last gate
+    int pause_after;    // gate after which the receiver pauses, or -1
+    int pause;          // length of that pause in receive cycles
+    int drop_from;      // gate samples from here up to drop_to are expected to meet a full FIFO
+    int drop_to;
+    bit burst_same;     // repeat the last burst exactly
+  } pulse_t;
+
+  sample_t repeated_burst [$];
+
+  // rho_hv of a coherent target with noise-free bursts is 1 less half the variance of the V-H phase error.
+  // Phasor steps of 2^-10 turn on both channels give 6e-6 rad^2, table and rounding errors 3e-6, and a tracker
+  // error under 5e-6 turn per sample over at most 700 samples 4.8e-4, so 1 - rho_hv stays under 2.5e-4 and the
+  // bound leaves a margin of eight.
+  localparam real RHO_BOUND = 0.998;
+
+  // PROCEDURES
+  // The procedures sit in a class, so the simulator compiles each of them once and not at every call.
+  class procedures;
+
+    // AHB ACCESS
+    function automatic int ahb_issue(bit write, logic [11:0] address, logic [31:0] wdata,
+                                     logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10);
+      ahb_request_t r;
+      r.write = write;
+      r.address = address;
+      r.size = size;
+      r.trans = trans;
+      r.wdata = wdata;
+      r.expect_error = pru_model::access_error(address, write, size);
+      r.id = next_request_id++;
+      ahb_queue.push_back(r);
+      return r.id;
+    endfunction
+
+    task automatic ahb_wait(int id, output logic [31:0] data, output bit error);
+      int guard;
+      guard = 0;
+      while (!done_error.exists(id) && guard < 2000) begin
+        @(posedge clk_fab);
+        guard++;
+      end
+      if (!done_error.exists(id)) begin
+        fail($sformatf("AHB transfer %0d never completed", id));
+        data = 32'd0;
+        error = 1'b1;
+        return;
+      end
+      data = done_data[id];
+      error = done_error[id];
+      done_error.delete(id);
+      done_data.delete(id);
+    endtask
+
+    task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
+      logic [31:0] unused;
+      bit error;
+      ahb_wait(ahb_issue(1'b1, address, data, size), unused, error);
+    endtask
+
+    task automatic ahb_read(logic [11:0] address, output logic [31:0] data, input logic [2:0] size = 3'd2);
+      bit error;
+      ahb_wait(ahb_issue(1'b0, address, 32'd0, size), data, error);
+    endtask
+
+    // REGISTER CHECKS
+    task automatic check_register(logic [11:0] address, string name);
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit checked;
+      ahb_read(address, value);
+      expected = model.read_register(address, checked);
+      if (checked && value !== expected)
+        fail($sformatf("register %s: expected 0x%08h (%0d), got 0x%08h (%0d)", name, expected, expected,
+                       value, value));
+    endtask
+
+    task automatic check_registers();
+      check_register(REG_ID, "ID");
+      check_register(REG_CTRL, "CTRL");
+      check_register(REG_GATES, "GATES");
+      check_register(REG_GATE_DELAY, "GATE_DELAY");
+      check_register(REG_GATE_SPACING, "GATE_SPACING");
+      check_register(REG_K1, "K1");
+      check_register(REG_K2, "K2");
+      check_register(REG_STATUS, "STATUS");
+      check_register(REG_RX_OVERFLOW, "RX_OVERFLOW");
+      check_register(REG_MO_DROP, "MO_DROP");
+      check_register(REG_GATE_EXCESS, "GATE_EXCESS");
+      check_register(REG_PULSE_ERROR, "PULSE_ERROR");
+      check_register(REG_TRACK_X1, "TRACK_X1");
+      check_register(REG_TRACK_X2, "TRACK_X2");
+      check_register(REG_DWELL, "DWELL");
+    endtask
+
+    task automatic configure(config_t c);
+      ahb_write(REG_CTRL, {31'd0, c.acquire});
+      ahb_write(REG_GATES, 32'(c.gates));
+      ahb_write(REG_GATE_DELAY, 32'(c.delay));
+      ahb_write(REG_GATE_SPACING, 32'(c.spacing));
+      ahb_write(REG_K1, 32'(c.k1));
+      ahb_write(REG_K2, 32'(c.k2));
+      config_settle();
+    endtask
+
+    // A dwell that starts within about 20 core cycles of a write may still take the old set.
+    task automatic config_settle();
+      repeat (60)
+        @(posedge clk_core);
+    endtask
+
+    // CONFIGURATION
+    function automatic config_t make_config(int gates, int delay, int spacing, bit acquire = 1'b0,
+                                            int k1 = 16'h8000, int k2 = 16'h199A);
+      config_t c;
+      c.gates = gates - 1;
+      c.delay = delay;
+      c.spacing = spacing;
+      c.acquire = acquire;
+      c.k1 = k1;
+      c.k2 = k2;
+      return c;
+    endfunction
+
+    // RESETS
+    function automatic realtime next_edge_after(realtime next_edge, realtime period, realtime t);
+      realtime e;
+      e = next_edge;
+      while (e < t)
+        e = e + period;
+      return e;
+    endfunction
+
+    // First receive edge at which a sample is served normally after a release at the current time:
+    // one clk_rx cycle after both the second clk_rx and the third clk_core edge.
+    function automatic realtime receive_ready_edge();
+      realtime rx_second;
+      realtime core_third;
+      realtime reach;
+      rx_second = rx_next_edge + rx_period;
+      core_third = core_next_edge + 2.0 * core_period;
+      reach = (rx_second > core_third) ? rx_second : core_third;
+      return next_edge_after(rx_next_edge, rx_period, reach + rx_period - 0.001);
+    endfunction
+
+    // Asserts the chosen resets now, holds them for length ns and releases them.
+    task automatic reset_pulse(bit core, bit rx, bit fab, realtime length);
+      bit fifo;
+      fifo = core || rx;
+      if (fifo) begin
+        rx_blackout_start = $realtime + length;
+        rx_blackout_end = 1.0e12;
+      end
+      if (core)
+        rst_core_n = 1'b0;
+      if (rx)
+        rst_rx_n = 1'b0;
+      if (fab)
+        rst_fab_n = 1'b0;
+      if (model_active) begin
+        if (rx && !core)
+          model.cut_uncertain($realtime, cut_window);
+        if (core) begin
+          model.core_reset();
+          group_cut.delete();
+        end
+        if (rx)
+          model.rx_reset();
+        if (fab)
+          model.fab_reset();
+      end
+      if (fab && data_valid && bus_dsel)
+        data_phase.expect_error = 1'b1;
+      burst_open = burst_open && !fifo;
+      #(length);
+      if (core)
+        rst_core_n = 1'b1;
+      if (rx)
+        rst_rx_n = 1'b1;
+      if (fab)
+        rst_fab_n = 1'b1;
+      if (fifo)
+        rx_blackout_end = receive_ready_edge();
+    endtask
+
+    // Starts reset_pulse at time t_start without waiting for it.
+    task automatic reset_at(realtime t_start, bit core, bit rx, bit fab, realtime length);
+      fork
+        begin
+          wait_until(t_start);
+          reset_pulse(core, rx, fab, length);
+        end
+      join_none
+    endtask
+
+    task automatic wait_fifo_ready();
+      while ($realtime < rx_blackout_end && rx_blackout_end < 1.0e11)
+        @(posedge clk_rx);
+    endtask
+
+    // SIGNALS
+    function automatic scene_t default_scene();
+      scene_t s;
+      s.alpha_h = 1.3e-3;
+      s.alpha_dv = 2.1e-4;
+      s.drift = 1.5e-6;
+      s.burst_amplitude = 5200.0;
+      s.target_amplitude = 1800.0;
+      s.noise = 0.0;
+      s.target = TARGET_MIXED;
+      s.v_scale = 0.85;
+      s.dp_phase = 0.07;
+      s.burst_phase = 0.125;
+      s.fixed_phase = 1'b0;
+      return s;
+    endfunction
+
+    function automatic int quantize(real value);
+      int v;
+      v = int'($floor(value + 0.5));
+      if (v > 8191)
+        v = 8191;
+      if (v < -8192)
+        v = -8192;
+      return v;
+    endfunction
+
+    function automatic sample_t burst_sample(int t);
+      sample_t s;
+      real ph;
+      real pv;
+      ph = TURN * (pulse_theta_h + scene.alpha_h * real'(t));
+      pv = TURN * (pulse_theta_v + pulse_alpha_v * real'(t));
+      s.hi = quantize(scene.burst_amplitude * $cos(ph) + scene.noise * random.gauss());
+      s.hq = quantize(scene.burst_amplitude * $sin(ph) + scene.noise * random.gauss());
+      s.vi = quantize(scene.burst_amplitude * $cos(pv) + scene.noise * random.gauss());
+      s.vq = quantize(scene.burst_amplitude * $sin(pv) + scene.noise * random.gauss());
+      return s;
+    endfunction
+
+    function automatic sample_t corner_sample();
+      sample_t s;
+      s.hi = random.chance(50) ? -8192 : 8191;
+      s.hq = random.chance(50) ? -8192 : 8191;
+      s.vi = random.chance(50) ? -8192 : 8191;
+      s.vq = random.chance(50) ? -8192 : 8191;
+      if (random.chance(50)) begin
+        s.hq = s.hi;
+        s.vq = s.vi;
+      end
+      return s;
+    endfunction
+
+    function automatic sample_t gate_sample_value(int t, int gate);
+      sample_t s;
+      real ph;
+      real pv;
+      real t_re;
+      real t_im;
+      int kind;
+      kind = scene.target;
+      if (kind == TARGET_MIXED) begin
+        case ((gate * 7 + pulses_generated * 3) % 16)
+          0, 1, 2: kind = TARGET_RANDOM;
+          3: kind = TARGET_FULL_SCALE;
+          default: kind = TARGET_COHERENT;
+        endcase
+      end
+      case (kind)
+        TARGET_RANDOM: begin
+          s.hi = random.range(-8192, 8191);
+          s.hq = random.range(-8192, 8191);
+          s.vi = random.range(-8192, 8191);
+          s.vq = random.range(-8192, 8191);
+        end
+        TARGET_FULL_SCALE: s = corner_sample();
+        default: begin
+          t_re = scene.target_amplitude * random.gauss() / 1.41421356;
+          t_im = scene.target_amplitude * random.gauss() / 1.41421356;
+          if (kind == TARGET_WEAK) begin
+            t_re = 20.0 * random.gauss();
+            t_im = 20.0 * random.gauss();
+          end
+          ph = TURN * (pulse_theta_h + scene.alpha_h * real'(t));
+          pv = TURN * (pulse_theta_v + pulse_alpha_v * real'(t) + scene.dp_phase);
+          s.hi = quantize(t_re * $cos(ph) - t_im * $sin(ph) + scene.noise * random.gauss());
+          s.hq = quantize(t_re * $sin(ph) + t_im * $cos(ph) + scene.noise * random.gauss());
+          s.vi = quantize(scene.v_scale * (t_re * $cos(pv) - t_im * $sin(pv)) + scene.noise * random.gauss());
+          s.vq = quantize(scene.v_scale * (t_re * $sin(pv) + t_im * $cos(pv)) + scene.noise * random.gauss());
+        end
+      endcase
+      return s;
+    endfunction
+
+    // PULSES
+    function automatic rx_entry_t sample_entry(sample_t s, bit burst, bit dwell);
+      rx_entry_t e;
+      e.valid = 1'b1;
+      e.burst = burst;
+      e.dwell = dwell;
+      e.drop = 1'b0;
+      e.sample = s;
+      return e;
+    endfunction
+
+    function automatic pulse_t make_pulse(bit dwell, int burst_samples, int delay, int spacing, int gates,
+                                          int tail);
+      pulse_t p;
+      p.dwell = dwell;
+      p.burst_samples = burst_samples;
+      p.burst_gaps = 0;
+      p.delay = delay;
+      p.spacing = spacing;
+      p.gates = gates;
+      p.tail = tail;
+      p.pause_after = -1;
+      p.pause = 0;
+      p.drop_from = -1;
+      p.drop_to = -1;
+      p.burst_same = 1'b0;
+      return p;
+    endfunction
+
+    task automatic queue_pulse(pulse_t p);
+      rx_entry_t e;
+      int t;
+      int t_last;
+      int gaps_left;
+      int placed;
+      int t_gate;
+      sample_t s;
+      sample_t burst [$];
+      if (scene.fixed_phase) begin
+        pulse_theta_h = scene.burst_phase;
+        pulse_theta_v = scene.burst_phase;
+      end else begin
+        pulse_theta_h = random.uniform();
+        pulse_theta_v = random.uniform();
+      end
+      pulse_alpha_v = scene.alpha_h + scene.alpha_dv;
+      t = 0;
+      placed = 0;
+      gaps_left = p.burst_gaps;
+      while (placed < p.burst_samples) begin
+        if (placed > 0 && gaps_left > 0 && random.chance(20)) begin
+          e = idle_entry();
+          e.burst = 1'b1;
+          rx_queue.push_back(e);
+          gaps_left--;
+        end else begin
+          if (p.burst_same && repeated_burst.size() > placed)
+            s = repeated_burst[placed];
+          else
+            s = burst_sample(t);
+          burst.push_back(s);
+          rx_queue.push_back(sample_entry(s, 1'b1, (placed == 0) ? p.dwell : random.chance(50)));
+          placed++;
+        end
+        t++;
+      end
+      if (!p.burst_same)
+        repeated_burst = burst;
+      t_last = t - 1;
+      for (int g = 0; g < p.gates; g++) begin
+        t_gate = t_last + p.delay + g * p.spacing;
+        if (p.pause_after >= 0 && g > p.pause_after)
+          t_gate = t_gate + p.pause;
+        while (t < t_gate) begin
+          rx_queue.push_back(idle_entry());
+          t++;
+        end
+        e = sample_entry(gate_sample_value(t, g), 1'b0, random.chance(50));
+        e.drop = (g >= p.drop_from && g <= p.drop_to);
+        rx_queue.push_back(e);
+        t++;
+      end
+      if (p.gates == 0) begin
+        rx_queue.push_back(idle_entry());
+        t++;
+      end
+      for (int k = 0; k < p.tail; k++)
+        rx_queue.push_back(idle_entry());
+      scene.alpha_dv = scene.alpha_dv + scene.drift;
+      pulses_generated++;
+    endtask
+
+    task automatic queue_idle(int cycles);
+      for (int k = 0; k < cycles; k++)
+        rx_queue.push_back(idle_entry());
+    endtask
+
+    task automatic wait_rx_below(int entries);
+      while (rx_queue.size() >= entries)
+        @(posedge clk_rx);
+    endtask
+
+    task automatic wait_rx_empty();
+      wait_rx_below(1);
+      repeat (3)
+        @(posedge clk_rx);
+    endtask
+
+    // Idle receive cycles that cover the flush after a pulse that lowered the gate count.
+    function automatic int flush_tail(int gates_old, int gates_new);
+      int cycles;
+      cycles = gates_old - gates_new;
+      if (cycles < 0)
+        cycles = 0;
+      return int'($ceil(real'(cycles + 48) * core_period / rx_period)) + 2;
+    endfunction
+
+    // QUIET POINTS
+    task automatic drain_words(int limit_cycles = 4000);
+      int n;
+      n = 0;
+      while (model.expected.size() > 0 && n < limit_cycles) begin
+        @(posedge clk_core);
+        n++;
+      end
+      if (model.expected.size() > 0) begin
+        fail($sformatf("%0d moment words never came, the first for gate %0d", model.expected.size(),
+                       model.expected[0].gate));
+        model.expected.delete();
+      end
+    endtask
+
+    task automatic settle(int core_cycles = 120);
+      wait_rx_empty();
+      repeat (core_cycles)
+        @(posedge clk_core);
+      drain_words();
+      repeat (60)
+        @(posedge clk_core);
+    endtask
+
+    task automatic checkpoint(string label);
+      settle();
+      check_registers();
+      if (model.model_errors > 0)
+        fail($sformatf("%0d reference model errors", model.model_errors));
+      model.model_errors = 0;
+      note($sformatf("checkpoint %s: %0d words so far, %0d errors", label, words_received, errors));
+    endtask
+
+    // START
+    task automatic wait_until(realtime t);
+      if (t > $realtime)
+        #(t - $realtime);
+    endtask
+
+    task automatic start_clocks();
+      core_phase = 1.0 + 12.0 * random.uniform();
+      rx_phase = 1.0 + 18.0 * random.uniform();
+      fab_phase = 1.0 + 15.0 * random.uniform();
+      clocks_run = 1'b1;
+      #0;
+    endtask
+
+    task automatic power_on_reset();
+      model_active = 1'b1;
+      rst_core_n = 1'b0;
+      rst_rx_n = 1'b0;
+      rst_fab_n = 1'b0;
+      #1;
+      checking = 1'b1;
+      #199;
+      rst_core_n = 1'b1;
+      rst_rx_n = 1'b1;
+      rst_fab_n = 1'b1;
+      rx_blackout_start = 0.0;
+      rx_blackout_end = receive_ready_edge();
+      repeat (8)
+        @(posedge clk_fab);
+    endtask
+
+    // TEST HELPERS
+    task automatic queue_gates(int count, int spacing);
+      rx_entry_t e;
+      for (int g = 0; g < count; g++) begin
+        for (int k = 1; k < spacing; k++)
+          rx_queue.push_back(idle_entry());
+        e = sample_entry(gate_sample_value(g * spacing, g), 1'b0, random.chance(50));
+        rx_queue.push_back(e);
+      end
+    endtask
+
+    task automatic queue_dwell(int pulses, int burst_samples, int gates, int tail);
+      for (int k = 0; k < pulses; k++)
+        queue_pulse(make_pulse(k == 0, burst_samples, model.registers.delay, model.registers.spacing, gates, tail));
+    endtask
+
+    // Waits until the model has taken gate g of the pulse in progress.
+    task automatic wait_gate(int g);
+      int guard;
+      guard = 0;
+      while (!(model.in_pulse && model.gate > g) && guard < 200000) begin
+        @(posedge clk_rx);
+        guard++;
+      end
+      if (guard >= 200000)
+        fail($sformatf("gate %0d of the pulse never arrived", g));
+    endtask
+
+    task automatic expect_losses(int count, int first_gate, int last_gate);
+      if (losses_seen != count)
+        fail($sformatf("%0d moment words lost where %0d were expected", losses_seen, count));
+      foreach (lost_gates[k])
+        if (lost_gates[k] < first_gate || lost_gates[k] > last_gate)
+          fail($sformatf("lost word of gate %0d lies outside gates %0d to %0d", lost_gates[k], first_gate, last_gate));
+      model.mo_drop += losses_seen;
+      losses_seen = 0;
+      loss_allowance = 0;
+      lost_gates.delete();
+    endtask
+
+    // rho_hv of every gate kept since keep_received was set
+    task automatic check_rho(string label, real bound);
+      real hh;
+      real vv;
+      real re;
+      real im;
+      real rho;
+      real worst;
+      int n;
+      worst = 1.0;
+      n = 0;
+      foreach (received_gate[k]) begin
+        hh = real'(received_data[k][0]);
+        vv = real'(received_data[k][1]);
+        re = real'(received_data[k][2]);
+        im = real'(received_data[k][3]);
+        if (hh <= 0.0 || vv <= 0.0) begin
+          fail($sformatf("%s: gate %0d has no power", label, received_gate[k]));
+          continue;
+        end
+        rho = $sqrt(re * re + im * im) / $sqrt(hh * vv);
+        if (rho < worst)
+          worst = rho;
+        if (rho < bound)
+          fail($sformatf("%s: gate %0d rho_hv %0.5f below %0.4f", label, received_gate[k], rho, bound));
+        n++;
+      end
+      note($sformatf("%s: lowest rho_hv %0.6f over %0d gates (bound %0.4f)", label, worst, n, bound));
+      received_gate.delete();
+      received_data.delete();
+      keep_received = 1'b0;
+    endtask
+
+    // WORKLOAD
+    task automatic test_workload();
+      config_t c;
+      pulse_t p;
+      c = make_config(512, 25, 1);
+      configure(c);
+      scene = default_scene();
+      ready_mode = READY_SAFE_STALLS;
+      for (int d = 0; d < 6; d++) begin
+        for (int k = 0; k < ((d == 5) ? 1 : 3); k++) begin
+          p = make_pulse(k == 0, random.range(16, 48), model.registers.delay, model.registers.spacing, 512,
+                         random.chance(30) ? random.range(1, 3) : random.range(8, 40));
+          p.burst_gaps = random.chance(30) ? random.range(1, 4) : 0;
+          queue_pulse(p);
+          wait_rx_below(300);
+          if (k == 2) begin
+            c.delay = random.range(25, 40);
+            c.spacing = (d == 2) ? 2 : 1;
+            c.k1 = random.range(16'h2000, 16'hC000);
+            c.k2 = random.range(16'h0800, 16'h3000);
+            c.acquire = random.chance(30);
+            configure(c);
+          end
+        end
+      end
+      checkpoint("workload");
+    endtask
+
+    // THROUGHPUT AND OUTPUT STALLS
+    task automatic test_throughput();
+      int rate;
+      configure(make_config(512, 38, 1));
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+      queue_pulse(make_pulse(1, 32, 38, 1, 512, 40));
+      wait_rx_empty();
+      repeat (60)
+        @(posedge clk_core);
+
+      // gate rate in a first pulse
+      rate_words = 0;
+      measure_rate = 1'b1;
+      queue_pulse(make_pulse(1, 32, 38, 1, 512, 40));
+      wait_rx_empty();
+      repeat (60)
+        @(posedge clk_core);
+      measure_rate = 1'b0;
+      if (rate_words != 512)
+        fail($sformatf("%0d words in the measured first pulse, expected 512", rate_words));
+      rate = (rate_words > 0) ? (rate_words * 100) / int'(rate_last - rate_first + 1) : 0;
+      note($sformatf("%0d words in %0d core cycles", rate_words, rate_last - rate_first + 1));
+      $display("FIGURE gate_rate_pct %0d", rate);
+
+      // mo_ready low for three edges loses nothing
+      stall_after_gate = 100;
+      stall_length = 3;
+      queue_pulse(make_pulse(1, 32, 38, 1, 512, 40));
+      settle();
+      expect_losses(0, 0, 0);
+
+      // the fourth low edge loses exactly one word
+      loss_allowance = 1;
+      stall_after_gate = 200;
+      stall_length = 4;
+      queue_pulse(make_pulse(1, 32, 38, 1, 512, 40));
+      settle();
+      expect_losses(1, 201, 212);
+
+      queue_pulse(make_pulse(1, 32, 38, 1, 512, 40));
+      checkpoint("throughput");
+    endtask
+
+    // BURST-TO-GATE LATENCY
+    task automatic test_latency();
+      int worst;
+      int latency;
+      int marker;
+      int guard;
+      bit window;
+      int delay;
+      realtime span;
+      worst = -1000;
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+      for (int d = 0; d < 14; d++) begin
+        window = (d % 3 == 2);
+        delay = window ? 25 : 1;
+        configure(make_config(12, delay, 1));
+        marker = gate0_words;
+        queue_pulse(make_pulse(1, random.range(8, 64), delay, 1, 12, 110 + random.range(0, 7)));
+        if (d % 2 == 1)
+          queue_pulse(make_pulse(0, random.range(8, 64), delay, 1, 12, 110));
+        if (d > 0) begin
+          guard = 0;
+          while (gate0_words == marker && guard < 5000) begin
+            @(posedge clk_core);
+            guard++;
+          end
+          if (gate0_words == marker) begin
+            fail("no word for gate 0 in a first pulse");
+          end else if (window) begin
+            // the burst closes when rx_burst falls, so gate 0 goes straight through once it arrives
+            span = gate0_valid_edge - gate0_accept_time;
+            if (span > 2.0 * rx_period + 20.0 * core_period)
+              fail($sformatf("gate 0 word %0.1f ns after gate 0 arrived in the receive window", span));
+          end else begin
+            span = gate0_valid_edge - (last_burst_last_sample + 2.0 * rx_period);
+            latency = int'($ceil(span / core_period)) - 4 - 3;
+            if (latency > worst)
+              worst = latency;
+            note($sformatf("burst-to-gate latency %0d cycles", latency));
+          end
+        end
+        wait_rx_empty();
+      end
+      if (worst < 0)
+        fail("no burst-to-gate latency was measured");
+      $display("FIGURE burst_latency_cycles %0d", worst);
+      checkpoint("latency");
+    endtask
+
+    // INPUT ERRORS, OVERFLOW AND STALLS
+    task automatic test_errors();
+      pulse_t p;
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+
+      // FIFO overflow: a fast receive clock fills the FIFO while the core works on the burst
+      configure(make_config(64, 25, 1));
+      queue_pulse(make_pulse(1, 16, 25, 1, 64, 40));
+      settle();
+      for (int round = 0; round < 2; round++) begin
+        rx_period = 5.0;
+        repeat (4)
+          @(posedge clk_rx);
+        p = make_pulse(round == 1, 4, 27, 1, 24, 100);
+        p.drop_from = 16;
+        p.drop_to = 23;
+        queue_pulse(p);
+        queue_gates(48, 4);
+        queue_idle(60);
+        wait_rx_empty();
+        rx_period = 20.0;
+        checkpoint($sformatf("overflow %0d", round));
+      end
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      checkpoint("receive reset clears RX_OVERFLOW");
+
+      // stall of four edges at 50 MHz loses nothing
+      configure(make_config(128, 25, 1));
+      stall_after_gate = 30;
+      stall_length = 4;
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+
+      // malformed pulses
+      queue_pulse(make_pulse(0, 3, 25, 1, 10, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 128, 30));
+      queue_pulse(make_pulse(0, 140, 25, 1, 128, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 134, 30));
+      checkpoint("malformed pulses");
+      expect_losses(0, 0, 0);
+
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      queue_gates(10, 2);
+      queue_idle(30);
+      queue_pulse(make_pulse(0, 24, 25, 1, 20, 30));
+      queue_pulse(make_pulse(1, 140, 25, 1, 128, 30));
+      checkpoint("gates without a burst, long dwell burst");
+
+      // extreme configuration values: the sums follow the formulas whatever the signal
+      configure(make_config(32, 0, 0, 1'b0, 16'h0000, 16'h0000));
+      queue_pulse(make_pulse(1, 24, 25, 1, 32, flush_tail(128, 32)));
+      queue_pulse(make_pulse(0, 24, 25, 1, 32, 30));
+      wait_rx_below(40);
+      configure(make_config(32, 4095, 255, 1'b1, 16'hFFFF, 16'hFFFF));
+      queue_pulse(make_pulse(1, 128, 25, 1, 32, 30));
+      queue_pulse(make_pulse(0, 128, 25, 1, 32, 30));
+      queue_pulse(make_pulse(0, 4, 25, 1, 32, 30));
+      wait_rx_below(40);
+      configure(make_config(128, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      checkpoint("extreme configuration");
+
+      // more than 128 pulses in a dwell
+      configure(make_config(2, 1, 1, 1'b1));
+      queue_pulse(make_pulse(1, 4, 1, 1, 2, flush_tail(128, 2)));
+      for (int k = 0; k < 129; k++) begin
+        p = make_pulse(0, 4, 1, 1, 2, 26);
+        p.burst_same = 1'b1;
+        queue_pulse(p);
+        wait_rx_below(200);
+      end
+      queue_pulse(make_pulse(1, 4, 1, 1, 2, 26));
+      checkpoint("pulse limit");
+    endtask
+
+    // COUNTER LIMITS
+    task automatic test_counters();
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+      configure(make_config(16, 25, 1));
+      queue_dwell(2, 16, 16, 20);
+      checkpoint("start");
+
+      // every gate sample without a burst counts, up to 0xFFFF
+      queue_gates(65540, 1);
+      checkpoint("GATE_EXCESS limit");
+
+      // the core takes at most 75 of every 200 MHz samples, so 110000 samples drop more than 0xFFFF
+      rx_period = 5.0;
+      repeat (4)
+        @(posedge clk_rx);
+      queue_gates(110000, 1);
+      wait_rx_empty();
+      rx_period = 20.0;
+      repeat (4)
+        @(posedge clk_rx);
+      model.rx_overflow = 68750;
+      checkpoint("RX_OVERFLOW limit");
+
+      // each counter clears with the reset of its own domain only
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      checkpoint("receive reset");
+      reset_pulse(1'b1, 1'b0, 1'b0, 100.0);
+      checkpoint("core reset");
+      queue_dwell(2, 16, 16, 20);
+      queue_pulse(make_pulse(1, 16, 25, 1, 16, 20));
+      checkpoint("after the limits");
+    endtask
+
+    // REGISTERS AND CONFIGURATION
+    task automatic test_config();
+      logic [11:0] rw_address [6] = '{REG_CTRL, REG_GATES, REG_GATE_DELAY, REG_GATE_SPACING, REG_K1, REG_K2};
+      logic [11:0] ro_address [9] = '{REG_ID, REG_STATUS, REG_RX_OVERFLOW, REG_MO_DROP, REG_GATE_EXCESS,
+                                      REG_PULSE_ERROR, REG_TRACK_X1, REG_TRACK_X2, REG_DWELL};
+      logic [11:0] bad_address [12] = '{12'h03C, 12'h040, 12'h044, 12'h080, 12'h100, 12'h7FC, 12'hFFC, 12'h001,
+                                        12'h002, 12'h003, 12'h006, 12'h00B};
+      logic [31:0] value;
+      logic [31:0] data;
+      bit error;
+      int id [8];
+      config_t c;
+      int g;
+      bit core;
+      int writes;
+      realtime offset;
+      int marker;
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+
+      // register map
+      check_registers();
+      foreach (rw_address[k]) begin
+        ahb_write(rw_address[k], 32'hFFFF_FFFF);
+        check_register(rw_address[k], "all ones");
+        value = random.bits32();
+        ahb_write(rw_address[k], value);
+        check_register(rw_address[k], "random value");
+        ahb_write(rw_address[k], 32'd0);
+        check_register(rw_address[k], "zero");
+      end
+      configure(reset_config());
+      foreach (ro_address[k])
+        ahb_write(ro_address[k], random.bits32());
+      foreach (bad_address[k]) begin
+        ahb_write(bad_address[k], random.bits32());
+        ahb_read(bad_address[k], data);
+      end
+      for (int size = 0; size < 8; size++) begin
+        if (size == 2)
+          continue;
+        ahb_write(REG_K1, random.bits32(), 3'(size));
+        ahb_write(REG_GATES, random.bits32(), 3'(size));
+        ahb_read(REG_K2, data, 3'(size));
+      end
+      check_registers();
+
+      // back-to-back transfers, one with ERROR in the middle, and SEQ transfers
+      value = random.bits32();
+      id[0] = ahb_issue(1'b1, REG_K1, value);
+      id[1] = ahb_issue(1'b0, REG_K1, 0);
+      id[2] = ahb_issue(1'b1, REG_K1, ~value, 3'd1);
+      id[3] = ahb_issue(1'b0, REG_K1, 0, 3'd2, 2'b11);
+      id[4] = ahb_issue(1'b0, REG_ID, 0);
+      id[5] = ahb_issue(1'b1, REG_GATE_DELAY, ~value, 3'd2, 2'b11);
+      id[6] = ahb_issue(1'b0, REG_GATE_DELAY, 0);
+      id[7] = ahb_issue(1'b0, 12'h03C, 0);
+      for (int k = 0; k < 8; k++) begin
+        ahb_wait(id[k], data, error);
+        if ((k == 1 || k == 3) && data !== (value & 32'hFFFF))
+          fail($sformatf("back-to-back read of K1 gave 0x%08h", data));
+        if (k == 4 && data !== ID_VALUE)
+          fail($sformatf("back-to-back read of ID gave 0x%08h", data));
+        if (k == 6 && data !== (~value & 32'hFFF))
+          fail($sformatf("back-to-back read of GATE_DELAY gave 0x%08h", data));
+      end
+
+      // CFG_BUSY while a set is on its way
+      id[0] = ahb_issue(1'b1, REG_K2, 32'h1234);
+      id[1] = ahb_issue(1'b0, REG_ID, 0);
+      id[2] = ahb_issue(1'b0, REG_STATUS, 0);
+      ahb_wait(id[0], data, error);
+      ahb_wait(id[1], data, error);
+      ahb_wait(id[2], data, error);
+      if (data[0] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h just after a configuration write, CFG_BUSY expected", data));
+      configure(reset_config());
+      checkpoint("register map");
+
+      // configuration loads only at a dwell start
+      configure(make_config(16, 25, 1));
+      marker = bursts_closed;
+      queue_pulse(make_pulse(1, 24, 25, 1, 20, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 16, 30));
+      wait_bursts(marker + 2);
+      wait_gate(4);
+      c = make_config(8, 30, 2, 1'b0, 16'h3000, 16'h0900);
+      configure(c);
+      queue_pulse(make_pulse(0, 24, 25, 1, 20, 30));
+      queue_pulse(make_pulse(1, 24, 30, 2, 12, flush_tail(16, 8)));
+      queue_pulse(make_pulse(0, 24, 30, 2, 8, 30));
+      wait_rx_empty();
+      ahb_write(REG_GATES, 32'd15);
+      config_settle();
+      queue_pulse(make_pulse(1, 24, 30, 2, 16, 30));
+      queue_pulse(make_pulse(0, 24, 30, 2, 16, 30));
+      queue_pulse(make_pulse(1, 24, 30, 2, 16, 30));
+      checkpoint("configuration at the dwell start");
+
+      // one-side resets after odd and even write counts, swept over the configuration handshake
+      for (int k = 0; k < 16; k++) begin
+        core = (k % 2 == 0);
+        writes = 1 + (k / 2) % 2;
+        offset = 0.3 + 12.7 * real'(k / 2) + 3.1 * real'(k % 2);
+        g = 3 + (k % 6);
+        if (writes == 2)
+          ahb_write(REG_K1, 32'(random.range(16'h2000, 16'hE000)));
+        ahb_write(REG_GATES, 32'(g - 1));
+        reset_at($realtime + offset, core, 1'b0, !core, 100.0);
+        #(offset + 100.0 + 1500.0);
+        wait_fifo_ready();
+        queue_pulse(make_pulse(1, 8, 25, 1, 10, 40));
+        queue_pulse(make_pulse(0, 8, 25, 1, 10, 40));
+        settle();
+        check_register(REG_GATES, "GATES after the reset");
+        check_register(REG_K1, "K1 after the reset");
+        check_register(REG_GATE_EXCESS, "GATE_EXCESS after the reset");
+        check_register(REG_TRACK_X1, "TRACK_X1 after the reset");
+        check_register(REG_TRACK_X2, "TRACK_X2 after the reset");
+        check_register(REG_DWELL, "DWELL after the reset");
+      end
+      checkpoint("handshake sweep");
+
+      // AHB transfers that meet the fabric reset
+      ahb_select_idle = 1'b0;
+      repeat (2)
+        @(posedge clk_fab);
+      reset_at($realtime + 5.0, 1'b0, 1'b0, 1'b1, 150.0);
+      #40;
+      ahb_write(REG_GATES, 32'd77);
+      ahb_select_idle = 1'b1;
+      check_register(REG_GATES, "GATES after a write during the fabric reset");
+
+      id[0] = ahb_issue(1'b1, REG_K2, 32'h0777);
+      while (!(data_valid && data_phase.id == id[0]))
+        @(posedge clk_fab);
+      #3;
+      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
+      ahb_wait(id[0], data, error);
+      check_register(REG_K2, "K2 after a write cut by the fabric reset");
+
+      // an access in the first cycle after the fabric reset, with the bus on another slave
+      ahb_select_idle = 1'b0;
+      repeat (2)
+        @(posedge clk_fab);
+      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
+      @(posedge clk_fab);
+      #2;
+      id[0] = ahb_issue(1'b0, REG_GATES, 0);
+      ahb_wait(id[0], data, error);
+      if (data !== 32'h1FF || error)
+        fail($sformatf("first access after the fabric reset: 0x%08h, error %b", data, error));
+      if (!post_reset_served)
+        fail("the first access after the fabric reset did not come in the first cycle");
+      post_reset_served = 1'b0;
+
+      // and in the second cycle, while the slave gives its ERROR to no transfer
+      repeat (2)
+        @(posedge clk_fab);
+      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
+      repeat (2)
+        @(posedge clk_fab);
+      #2;
+      id[0] = ahb_issue(1'b0, REG_K1, 0);
+      ahb_wait(id[0], data, error);
+      if (data !== 32'h8000 || error)
+        fail($sformatf("access in the second cycle after the fabric reset: 0x%08h, error %b", data, error));
+      if (!post_reset_served)
+        fail("the access in the second cycle after the fabric reset came late");
+      post_reset_served = 1'b0;
+      ahb_select_idle = 1'b1;
+      configure(make_config(16, 25, 1));
+      checkpoint("fabric reset transfers");
+
+      // a write during the core reset is served at once and loads at the first dwell start
+      reset_at($realtime + 1.0, 1'b1, 1'b0, 1'b0, 1200.0);
+      #400;
+      ahb_write(REG_GATES, 32'd5);
+      ahb_read(REG_STATUS, data);
+      if (data[1] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h during the core reset", data));
+      #900;
+      wait_fifo_ready();
+      queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
+      queue_pulse(make_pulse(0, 8, 25, 1, 9, 40));
+      reset_at($realtime + 3000.0, 1'b0, 1'b1, 1'b0, 1000.0);
+      #3500;
+      ahb_read(REG_STATUS, data);
+      if (data[2] !== 1'b1)
+        fail($sformatf("STATUS 0x%08h during the receive reset", data));
+      #600;
+      wait_fifo_ready();
+      queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
+      checkpoint("write during the core reset");
+    endtask
+
+    // RESETS IN TRAFFIC
+    task automatic wait_bursts(int count);
+      int guard;
+      guard = 0;
+      while (bursts_closed < count && guard < 400000) begin
+        @(posedge clk_rx);
+        guard++;
+      end
+      if (bursts_closed < count)
+        fail("a queued burst never closed");
+    endtask
+
+    task automatic test_resets();
+      pulse_t p;
+      int marker;
+      int gates;
+      int samples;
+      logic [31:0] data;
+      bit error;
+      int id;
+      realtime t;
+      realtime delta [11] = '{0.03, 0.06, 0.2, 0.5, 1.0, 2.0, 3.5, 5.0, 7.0, 9.5, 12.5};
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+      configure(make_config(96, 25, 1));
+      queue_dwell(2, 24, 96, 30);
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 96, 30));
+      checkpoint("after the random start");
+
+      // core reset in a first pulse, its words on the way out
+      marker = bursts_closed;
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      wait_bursts(marker + 1);
+      wait_gate(40);
+      #(random.range(0, 13000) / 1000.0);
+      reset_pulse(1'b1, 1'b0, 1'b0, 100.0);
+      ahb_read(REG_ID, data);
+      if (data !== ID_VALUE)
+        fail("ID read right after the core reset");
+      wait_fifo_ready();
+      queue_pulse(make_pulse(0, 24, 25, 1, 30, 30));
+      queue_dwell(2, 24, 96, 30);
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      checkpoint("core reset in a first pulse");
+
+      // receive reset in a later pulse, at a gate the bench cannot know exactly
+      marker = bursts_closed;
+      queue_pulse(make_pulse(0, 24, 25, 1, 96, 30));
+      wait_bursts(marker + 1);
+      wait_gate(50);
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      ahb_read(REG_ID, data);
+      if (data !== ID_VALUE)
+        fail("ID read right after the receive reset");
+      wait_fifo_ready();
+      queue_pulse(make_pulse(0, 24, 25, 1, 30, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 96, 30));
+      checkpoint("receive reset in a later pulse");
+
+      // receive reset in a first pulse, with words waiting in the output FIFO
+      ready_mode = READY_MANUAL;
+      ready_manual = 1'b1;
+      p = make_pulse(1, 24, 25, 1, 96, 30);
+      p.pause_after = 69;
+      p.pause = 160;
+      marker = bursts_closed;
+      stall_after_gate = 65;
+      stall_length = 1000000;
+      queue_pulse(p);
+      wait_bursts(marker + 1);
+      wait_gate(69);
+      repeat (40)
+        @(posedge clk_core);
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      stall_left = 0;
+      mo_ready = 1'b1;
+      ready_mode = READY_HIGH;
+      wait_fifo_ready();
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      checkpoint("receive reset in a first pulse");
+
+      // fabric reset in mid-traffic; the core goes on and loads the reset set at the next dwell start
+      configure(make_config(96, 30, 1, 1'b0, 16'h5000, 16'h1000));
+      marker = bursts_closed;
+      queue_dwell(2, 24, 96, 30);
+      wait_bursts(marker + 2);
+      wait_gate(20);
+      void'(ahb_issue(1'b0, REG_ID, 0));
+      void'(ahb_issue(1'b0, REG_GATES, 0));
+      void'(ahb_issue(1'b0, REG_K1, 0));
+      repeat (2)
+        @(posedge clk_fab);
+      #5;
+      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
+      repeat (20)
+        @(posedge clk_fab);
+      done_error.delete();
+      done_data.delete();
+      config_settle();
+      queue_pulse(make_pulse(1, 24, 25, 1, 100, 40));
+      wait_rx_empty();
+      configure(make_config(96, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, flush_tail(100, 96)));
+      checkpoint("fabric reset in mid-traffic");
+
+      // all resets together, and the first access on every port after them
+      marker = bursts_closed;
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      wait_bursts(marker + 1);
+      wait_gate(30);
+      rx_pause = 1'b1;
+      @(posedge clk_rx);
+      #2;
+      rx_queue.delete();
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      ahb_select_idle = 1'b0;
+      repeat (2)
+        @(posedge clk_fab);
+      reset_pulse(1'b1, 1'b1, 1'b1, 100.0);
+      rx_pause = 1'b0;
+      @(posedge clk_fab);
+      #2;
+      id = ahb_issue(1'b0, REG_ID, 0);
+      ahb_wait(id, data, error);
+      if (data !== ID_VALUE || error || !post_reset_served)
+        fail("first AHB access after all resets was not served in its first cycle");
+      post_reset_served = 1'b0;
+      ahb_select_idle = 1'b1;
+      marker = bursts_closed;
+      wait_bursts(marker + 1);
+      if (!last_burst_dwell || last_burst_close > rx_blackout_end + 60.0 * rx_period)
+        fail("the first receive sample after the resets was not taken");
+      configure(make_config(96, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      checkpoint("all resets together");
+
+      // receive reset just before a core clock edge in mid-pulse
+      foreach (delta[k]) begin
+        marker = bursts_closed;
+        queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+        queue_pulse(make_pulse(0, 16, 25, 1, 48, 20));
+        wait_bursts(marker + 2);
+        wait_gate(10 + k);
+        t = next_edge_after(core_next_edge, core_period, $realtime + delta[k] + 1.0) - delta[k];
+        wait_until(t);
+        reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+        wait_fifo_ready();
+        settle();
+        check_register(REG_GATE_EXCESS, $sformatf("GATE_EXCESS after a receive reset %0.2f ns before a core edge",
+                                                  delta[k]));
+      end
+      queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+      checkpoint("receive reset before a core edge");
+
+      // resets of one side at many FIFO pointer phases, in gaps and in pulses
+      for (int k = 0; k < 16; k++) begin
+        samples = 4 + (k * 5) % 13;
+        gates = 20 + (k * 7) % 29;
+        marker = bursts_closed;
+        queue_pulse(make_pulse(1, samples, 25, 1, gates, 20));
+        queue_pulse(make_pulse(0, samples + 1, 25, 1, gates, 20));
+        if (k % 4 < 2) begin
+          wait_rx_empty();
+          #(random.range(0, 20000) / 1000.0);
+        end else begin
+          wait_bursts(marker + 2);
+          wait_gate(gates / 2);
+          t = next_edge_after(rx_next_edge, rx_period, $realtime + 1.5) + 2.5 * real'(k % 8) - 1.0;
+          wait_until(t);
+        end
+        reset_pulse(k % 2 == 1, k % 2 == 0, 1'b0, 100.0);
+        wait_fifo_ready();
+      end
+      queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+      queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+      checkpoint("pointer phases");
+
+      // receive reset over the whole first pulse of a dwell: its pulses are ignored, nothing merges
+      queue_dwell(2, 24, 96, 30);
+      wait_rx_empty();
+      reset_at($realtime + 10.0, 1'b0, 1'b1, 1'b0, 3600.0);
+      #20;
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 10));
+      #3700;
+      wait_fifo_ready();
+      queue_pulse(make_pulse(0, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
+      checkpoint("receive reset over a first pulse");
+
+      // the first receive sample after each reset, at the third clk_rx edge after the release
+      for (int k = 0; k < 6; k++)
+        first_sample_after(k % 3 == 1 || k % 3 == 2, k % 3 == 0 || k % 3 == 2);
+      checkpoint("first receive sample after each reset");
+    endtask
+
+    // Releases the chosen resets where the third clk_core edge comes before the second clk_rx edge, so the
+    // third clk_rx edge is the first at which the interface promises to take a sample, and starts a dwell there.
+    task automatic first_sample_after(bit core, bit rx);
+      realtime release_time;
+      realtime rx_first;
+      realtime core_first;
+      int marker;
+      settle();
+      configure(reset_config());
+      release_time = rx_next_edge + 200.0;
+      forever begin
+        rx_first = next_edge_after(rx_next_edge, rx_period, release_time);
+        core_first = next_edge_after(core_next_edge, core_period, release_time);
+        if (rx_first - release_time > 12.0 && core_first + 2.0 * core_period < rx_first + rx_period - 1.0 &&
+            core_first - release_time > 0.5)
+          break;
+        release_time = release_time + 0.7;
+      end
+      rx_pause = 1'b1;
+      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
+      marker = bursts_closed;
+      wait_until(release_time - 100.0);
+      reset_pulse(core, rx, 1'b0, 100.0);
+      rx_pause = 1'b0;
+      if (rx_blackout_end > rx_first + 2.0 * rx_period + 0.01)
+        fail("the bench did not place the first sample on the third clk_rx edge");
+      wait_bursts(marker + 1);
+      if (!last_burst_dwell)
+        fail("the dwell start after the reset was not seen by the bench");
+      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
+      settle();
+      check_register(REG_DWELL, $sformatf("DWELL after a dwell start on the first edge after reset %b%b", core, rx));
+      check_register(REG_GATE_EXCESS, "GATE_EXCESS after the first sample");
+      check_register(REG_PULSE_ERROR, "PULSE_ERROR after the first sample");
+    endtask
+
+    // REVIEW CASES
+    task automatic test_review();
+      config_t c;
+      pulse_t p;
+      scene = default_scene();
+      scene.target = TARGET_COHERENT;
+      ready_mode = READY_HIGH;
+
+      // new start phases on every pulse, drifting frequency difference, rho_hv of a coherent target
+      configure(make_config(512, 25, 1));
+      keep_received = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        queue_pulse(make_pulse(k == 0, 32, 25, 1, 512, 20));
+        wait_rx_below(300);
+      end
+      c = make_config(128, 40, 3);
+      configure(c);
+      queue_pulse(make_pulse(1, 32, 40, 3, 128, flush_tail(512, 128)));
+      settle(20);
+      check_rho("tracking dwell", RHO_BOUND);
+
+      // gate delay and spacing set: the correction follows them
+      keep_received = 1'b1;
+      for (int k = 1; k < 6; k++) begin
+        queue_pulse(make_pulse(0, 32, 40, 3, 128, 20));
+        wait_rx_below(200);
+      end
+      configure(make_config(64, 25, 1));
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, flush_tail(128, 64)));
+      settle(20);
+      check_rho("delay 40, spacing 3", RHO_BOUND);
+      checkpoint("tracking");
+
+      // a dwell of weak weather after one of strong clutter: no lag-1 pair across the boundary
+      scene.target_amplitude = 2000.0;
+      for (int k = 1; k < 4; k++)
+        queue_pulse(make_pulse(0, 32, 25, 1, 64, 20));
+      settle(20);
+      scene.target = TARGET_WEAK;
+      for (int k = 0; k < 4; k++)
+        queue_pulse(make_pulse(k == 0, 32, 25, 1, 64, 20));
+      settle(20);
+      keep_received = 1'b1;
+      scene.target = TARGET_MIXED;
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      settle(20);
+      foreach (received_gate[k])
+        if (received_data[k][4] > 1000 || received_data[k][4] < -1000 || received_data[k][5] > 1000 ||
+            received_data[k][5] < -1000)
+          fail($sformatf("lag-1 sum of weak gate %0d is %0d %0d", received_gate[k], received_data[k][4],
+                         received_data[k][5]));
+      received_gate.delete();
+      received_data.delete();
+      keep_received = 1'b0;
+      checkpoint("dwell boundary");
+
+      // a first pulse cut short by the next burst; gate count lowered and raised
+      queue_pulse(make_pulse(1, 32, 25, 1, 30, 1));
+      queue_pulse(make_pulse(0, 32, 25, 1, 64, 20));
+      wait_rx_empty();
+      configure(make_config(32, 25, 1));
+      queue_pulse(make_pulse(1, 32, 25, 1, 32, flush_tail(64, 32)));
+      queue_pulse(make_pulse(0, 32, 25, 1, 32, 20));
+      wait_rx_empty();
+      configure(make_config(64, 25, 1));
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      queue_pulse(make_pulse(0, 32, 25, 1, 64, 20));
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      checkpoint("cut first pulse and gate count changes");
+
+      // full-scale samples at 45 degrees on both channels
+      scene.fixed_phase = 1'b1;
+      scene.alpha_h = 0.0;
+      scene.alpha_dv = 0.0;
+      scene.drift = 0.0;
+      scene.target = TARGET_FULL_SCALE;
+      for (int k = 0; k < 6; k++) begin
+        scene.burst_phase = 0.125 + 0.25 * real'(k % 4) + ((k >= 4) ? 0.0004 * real'(k - 3) : 0.0);
+        queue_pulse(make_pulse(k == 0, 32, 25, 1, 64, 20));
+      end
+      scene = default_scene();
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      checkpoint("full scale at 45 degrees");
+
+      // a short pulse followed by a full one: the lag-1 term is zero above the short pulse's reach
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      queue_pulse(make_pulse(0, 32, 25, 1, 20, 1));
+      queue_pulse(make_pulse(0, 32, 25, 1, 64, 20));
+      queue_pulse(make_pulse(1, 32, 25, 1, 64, 20));
+      checkpoint("short pulse then a full one");
+    endtask
+
+    // RANDOM START
+    task automatic random_start();
+      rx_entry_t e;
+      ahb_random_mode = 1'b1;
+      ready_mode = READY_SAFE_STALLS;
+      for (int k = 0; k < 60; k++) begin
+        e = idle_entry();
+        e.valid = random.chance(60);
+        e.burst = random.chance(30);
+        e.dwell = random.chance(30);
+        e.sample.hi = random.range(-8192, 8191);
+        e.sample.hq = random.range(-8192, 8191);
+        e.sample.vi = random.range(-8192, 8191);
+        e.sample.vq = random.range(-8192, 8191);
+        rx_queue.push_back(e);
+      end
+      #(800.0 + random.range(0, 40000) / 1000.0);
+      rx_pause = 1'b1;
+      rx_queue.delete();
+      ahb_random_mode = 1'b0;
+      model_active = 1'b1;
+      rst_core_n = 1'b0;
+      rst_rx_n = 1'b0;
+      rst_fab_n = 1'b0;
+      #1;
+      checking = 1'b1;
+      ready_mode = READY_HIGH;
+      #99;
+      rst_core_n = 1'b1;
+      rst_rx_n = 1'b1;
+      rst_fab_n = 1'b1;
+      rx_blackout_start = 0.0;
+      rx_blackout_end = receive_ready_edge();
+      rx_pause = 1'b0;
+      repeat (8)
+        @(posedge clk_fab);
+    endtask
+
+  endclass
+
+  procedures run;
+
+  // MAIN
+  initial begin : watchdog
+    wait (clocks_run);
+    #(watchdog_ns);
+    $display("ERROR watchdog: run %s had not finished by %0.0f ns", test_name, watchdog_ns);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    real period;
+    int hash;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    hash = 0;
+    for (int k = 0; k < test_name.len(); k++)
+      hash = hash * 31 + int'(test_name[k]);
+    random = new(longint'(seed) * 64'd1000003 + longint'(hash));
+    model = new(PHASOR_WIDTH);
+    run = new();
+    scene = run.default_scene();
+    if (test_name == "throughput")
+      rx_period = core_period;
+    note($sformatf("run %s, seed %0d", test_name, seed));
+    run.start_clocks();
+    if (test_name == "resets")
+      run.random_start();
+    else
+      run.power_on_reset();
+    case (test_name)
+      "workload": run.test_workload();
+      "throughput": run.test_throughput();
+      "latency": run.test_latency();
+      "errors": run.test_errors();
+      "config": run.test_config();
+      "counters": run.test_counters();
+      "resets": run.test_resets();
+      "review": run.test_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (cordic_overflows != 0)
+      fail($sformatf("%0d CORDIC values left 28 bits", cordic_overflows));
+    if (rotator_overflows != 0)
+      fail($sformatf("%0d rotated samples left 12 bits", rotator_overflows));
+    if (model.model_errors != 0)
+      fail($sformatf("%0d reference model errors", model.model_errors));
+    note($sformatf("%0d moment words checked, %0d errors", words_received, errors));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
