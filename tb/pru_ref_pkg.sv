@@ -494,12 +494,14 @@ package pru_ref_pkg;
       burst_result_t r;
       bit acquire;
       end_pulse();
-      if (samples.size() < BURST_MIN) begin
-        pulse_error++;
-        return;
-      end
       if (ignoring && !dwell)
         return;
+      if (samples.size() < BURST_MIN) begin
+        pulse_error++;
+        if (dwell)
+          ignoring = 1'b1;
+        return;
+      end
       if (!dwell && pulses >= PULSE_LIMIT) begin
         pulse_error++;
         return;

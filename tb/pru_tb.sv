@@ -1339,8 +1339,19 @@ module pru_tb;
       queue_gates(10, 2);
       queue_idle(30);
       queue_pulse(make_pulse(0, 24, 25, 1, 20, 30));
+      queue_pulse(make_pulse(0, 2, 25, 1, 20, 30));
       queue_pulse(make_pulse(1, 140, 25, 1, 128, 30));
       checkpoint("gates without a burst, long dwell burst");
+
+      // a dwell start with a short burst starts nothing, and pulses are ignored until a valid one
+      queue_pulse(make_pulse(0, 24, 25, 1, 128, 30));
+      queue_pulse(make_pulse(1, 3, 25, 1, 20, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 128, 30));
+      queue_pulse(make_pulse(0, 3, 25, 1, 20, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 128, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      checkpoint("short dwell burst");
 
       // extreme configuration values: the sums follow the formulas whatever the signal
       configure(make_config(32, 0, 0, 1'b0, 16'h0000, 16'h0000));
