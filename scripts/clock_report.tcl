@@ -90,7 +90,8 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   }
   close $table
 
-  # Achieved schedule: the mean offset of each group, and its members farthest from the target.
+  # Achieved schedule: a group's offset is the mean over its pins. The pins of an offset group are each padded to
+  # the target, so every one of them must meet it too; the spread of a group at zero is the domain's skew.
   set table [open [file join $out_dir skew_schedule_achieved.txt] w]
   puts $table [format "%-16s %-9s %7s  %-6s %7s %7s %7s %5s  %s" group clock target corner mean min max pins result]
   dict for {group spec} $skew_schedule {
@@ -104,10 +105,13 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       set fields [dict get $groups $group $corner]
       set low [dict get $fields min]
       set high [dict get $fields max]
-      set verdict [expr {abs($low - $target) <= $offset_tolerance && abs($high - $target) <= $offset_tolerance ? "met" : "MISSED"}]
+      set mean [dict get $fields mean]
+      set met [expr {abs($mean - $target) <= $offset_tolerance}]
+      if {$target != 0 && (abs($low - $target) > $offset_tolerance || abs($high - $target) > $offset_tolerance)} { set met 0 }
+      set verdict [expr {$met ? "met" : "MISSED"}]
       if {$verdict ne "met"} { set failed 1 }
       puts $table [format "%-16s %-9s %7.3f  %-6s %7.3f %7.3f %7.3f %5d  %s" $group [dict get $spec clock] $target $corner \
-                     [dict get $fields mean] $low $high [dict get $fields pins] $verdict]
+                     $mean $low $high [dict get $fields pins] $verdict]
     }
   }
   close $table

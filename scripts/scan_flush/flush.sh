@@ -18,9 +18,15 @@ if [ "$(echo "$lengths" | wc -w)" -ne 8 ]; then
 fi
 
 # The kit's flops get one time unit from clock to output, so the clock tree, whose cells have none, cannot race them.
+# SIMULATE, when given, is the team simulator's command up to its sources, with scan_flush_tb named as the top;
+# otherwise Icarus runs the test.
 mkdir -p "$work"
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_flush_tb -o "$work/scan_flush.vvp" \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$root/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-  "$netlist" "$here/scan_flush_tb.sv"
-vvp -n "$work/scan_flush.vvp" $lengths | tee "$work/scan_flush.log"
+sources="$cells/primitives.v $cells/sky130_fd_sc_hd.v $root/tb/sky130_sram_2kbyte_1rw1r_32x512_8.v $netlist $here/scan_flush_tb.sv"
+if [ -n "${SIMULATE:-}" ]; then
+  $SIMULATE -DFUNCTIONAL -DUNIT_DELAY=#1 $sources $lengths > "$work/scan_flush.log" 2>&1 || true
+else
+  iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_flush_tb -o "$work/scan_flush.vvp" $sources
+  vvp -n "$work/scan_flush.vvp" $lengths > "$work/scan_flush.log" 2>&1 || true
+fi
+grep "^scan_flush:" "$work/scan_flush.log"
 grep -q "^scan_flush: PASSED" "$work/scan_flush.log"

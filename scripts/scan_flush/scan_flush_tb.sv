@@ -55,13 +55,11 @@ module scan_flush_tb;
       if ($value$plusargs(name, given)) length[c] = given;
       else length[c] = 0;
       if (length[c] <= 0) begin
-        $display("scan_flush: no length given for chain %0d", c);
-        $finish;
+        $fatal(1, "scan_flush: no length given for chain %0d", c);
       end
       if (length[c] > longest) longest = length[c];
       if (length[c] + EXTRA > MAX_BITS) begin
-        $display("scan_flush: chain %0d is longer than the testbench holds", c);
-        $finish;
+        $fatal(1, "scan_flush: chain %0d is longer than the testbench holds", c);
       end
       errors[c] = 0;
       seen[c] = 0;
@@ -99,8 +97,11 @@ module scan_flush_tb;
         $display("scan_flush: chain %0d of %0d flops: %0d bits shifted through", c, length[c], seen[c]);
       end
     end
-    if (failed) $display("scan_flush: FAILED, %0d broken chains", failed);
-    else $display("scan_flush: PASSED");
+    if (failed) begin
+      $display("scan_flush: FAILED, %0d broken chains", failed);
+      $fatal(1, "scan_flush: broken chain");
+    end
+    $display("scan_flush: PASSED");
     $finish;
   end
 
