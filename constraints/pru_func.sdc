@@ -61,27 +61,25 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 
 # CROSSINGS
-# Each crossing below passes a two-flop synchronizer, a Gray-coded pointer or count, or data held still by a
+# Each functional crossing passes a two-flop synchronizer, a Gray-coded pointer or count, or data held still by a
 # synchronized handshake. Its delay is bounded to one clk_core period, the shortest, so that a Gray code changes
-# one bit per capture, and hold between the unrelated clocks is not checked.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks clk_fab]
-set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_fab]
+# one bit per capture, and hold between the unrelated clocks is not checked. Each line covers both clocks that a
+# launching clock can reach, because the stitched scan chains add links between any two of them.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks {clk_core clk_fab}]
+set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks {clk_core clk_fab}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rx clk_fab}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_rx clk_fab}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx}]
+set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx}]
 
 # SCAN PORTS
 # Once the flops are swapped for scan flops, scan_in feeds the first flop of each chain and scan_out the last,
-# which matter only while shifting, so both are timed in shift mode alone. The delays only tie the ports to a
-# clock for the false paths to cut. Before the swap the scan ports have no path at all.
+# which matter only while shifting and are timed against their budgets in shift mode. Here they are tied to
+# clk_core, so that no endpoint is left untimed, and their paths are only bounded like those of an asynchronous
+# input. Before the swap the scan ports have no path at all.
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} {
     set_input_delay 0.0 -clock clk_core [get_ports scan_in*]
     set_output_delay 0.0 -clock clk_core [get_ports scan_out*]
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to [get_ports scan_out*]
+    set_max_delay 13.333 -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay 13.333 -ignore_clock_latency -to [get_ports scan_out*]
 }

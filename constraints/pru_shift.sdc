@@ -41,11 +41,12 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs still and ignores the functional outputs while the chains shift, so
-# no path through them is timed here. The delays only tie the ports to scan_clk for the false paths to cut.
+# The tester holds the functional inputs still and ignores the functional outputs while the chains shift. The
+# ports are tied to scan_clk, so that no endpoint is left untimed, and their paths are only bounded like those of
+# an asynchronous input.
 set functional_inputs [get_ports {rx_* mo_ready ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
 set functional_outputs [get_ports {mo_data* mo_gate* mo_valid ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay 0.0 -clock scan_clk $functional_inputs
 set_output_delay 0.0 -clock scan_clk $functional_outputs
-set_false_path -from $functional_inputs
-set_false_path -to $functional_outputs
+set_max_delay 13.333 -ignore_clock_latency -from $functional_inputs
+set_max_delay 13.333 -ignore_clock_latency -to $functional_outputs
