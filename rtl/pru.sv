@@ -2,7 +2,7 @@
 module pru
   import pru_pkg::*;
 #(
-  parameter int PHASOR_WIDTH = 10
+  parameter int PHASOR_WIDTH = 12
 ) (
   input  logic         clk_core,
   input  logic         clk_rx,

@@ -2,7 +2,7 @@
 module pru_tb;
   import pru_ref_pkg::*;
 
-  localparam int PHASOR_WIDTH = 10;   // must equal the default of pru, which the bench does not override
+  localparam int PHASOR_WIDTH = 12;   // must equal the default of pru, which the bench does not override
   localparam real TURN = 6.28318530717958647692;
 
   // PORTS
