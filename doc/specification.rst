@@ -390,7 +390,10 @@ Sizing
 ------
 
 PHASOR_WIDTH sets both phasor tables and the rotators' multiplier widths, and moves the cell count most. It is set at
-the first synthesis to come nearest 39,000 cells; the counts and the choice are recorded below.
+the first synthesis to come nearest 39,000 cells. The first synthesis of the whole design at W = 10 gave 33,925
+cells (5,899 registers, 0.340 mm2 of standard cells). The burst-to-gate units alone, synthesized at each width, grow by
+about 1,170 cells from 10 to 11 and 2,150 from 10 to 12, because the tables and the rotator multipliers widen. No width
+in the range reaches 39,000, so W = 12 (about 36,100 cells) is the nearest, and the RTL's default is 12.
 
 Floorplan and clocking
 ----------------------
