@@ -63,8 +63,7 @@ module pru_rx_fifo (
   logic [ENTRY_WIDTH-1:0] entry_word [DEPTH];
 
   // RESET STATES
-  // Each side takes the other's reset state through a synchronizer as a synchronous clear. Both start high, so that
-  // neither side moves until it knows that the other has left reset.
+  // Each side takes the other's reset state through a synchronizer as a synchronous clear.
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       rx_resetting_q <= 1'b1;
@@ -81,16 +80,18 @@ module pru_rx_fifo (
     end
   end
 
+  // This synchronizer has no reset and follows the core through a receive reset, so that the receive side knows the
+  // core's state at its own release and takes samples from the third clk_rx edge after it.
   pru_sync #(
-    .STAGES      (2),
-    .RESET_VALUE (1'b1)
+    .STAGES (2)
   ) u_core_reset_sync (
     .clk   (clk_rx),
-    .rst_n (rst_rx_n),
+    .rst_n (1'b1),
     .d     (core_resetting_q),
     .q     (rx_clear)
   );
 
+  // The core side starts cleared and waits until it has seen the receive side out of reset.
   pru_sync #(
     .STAGES      (2),
     .RESET_VALUE (1'b1)
