@@ -140,7 +140,8 @@ set ::clock_tree_built 1
 read_sdc [need_file [dict get $modes $mode]]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
-  read_spef [need_file [file join $::env(CLOCK_REPORT_SPEF_DIR) $corner.spef]]
+  # Parasitics are named by the library's corner, as the sign-off run writes them.
+  read_spef [need_file [file join $::env(CLOCK_REPORT_SPEF_DIR) [regsub {^sky130_fd_sc_hd__(.*)\.lib$} [dict get $libraries $corner] {\1}].spef]]
 } else {
   puts "clock_report: no parasitics given, so wires are estimated from the placement"
   source [need_file $platform/setRC.tcl]
