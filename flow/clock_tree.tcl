@@ -94,11 +94,6 @@ namespace eval clock_tree {
     return $best
   }
 
-  proc distance {a b} {
-    lassign [$a getAvgXY] ok ax ay
-    lassign [$b getAvgXY] ok bx by
-    expr {abs($ax - $bx) + abs($ay - $by)}
-  }
 }
 
 # SCHEDULED PINS OFF THE TREE
