@@ -252,7 +252,7 @@ has no wait states. Fields not listed read 0 and ignore writes.
 
 The counters are 16 bits and stop at 0xFFFF. Each is cleared only by the reset of the domain that counts it
 (RX_OVERFLOW by ``rst_rx_n``, the others by ``rst_core_n``). The core's status reaches the register slave within
-about 40 ``clk_core`` cycles; RX_OVERFLOW within 4 ``clk_fab`` cycles.
+16 ``clk_core`` cycles; RX_OVERFLOW within 3 ``clk_fab`` edges.
 
 An access to an address outside the table, a write to a read-only register, or a size other than 32 bits gets the
 two-cycle ERROR response and changes nothing.
@@ -293,14 +293,23 @@ Resets may be asserted alone or together, in any order.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* Receive: no sample is written or counted while either ``rst_rx_n`` or ``rst_core_n`` is low, nor until both
-  sides have left reset.
-* Moment output: ``mo_valid`` is low while ``rst_core_n`` is low.
-* AHB: ``ahb_hreadyout`` is low while ``rst_fab_n`` is low, so a transfer to the PRU waits. In the first cycle after the
-  reset ends, the slave gives the two-cycle ERROR response unless it samples a new address phase in that cycle. A
-  master that had a transfer waiting on the PRU therefore sees ERROR; when the PRU is not selected the bus ignores its
-  response.
+* Receive: no sample is delivered to the core, and none is counted, while either ``rst_rx_n`` or ``rst_core_n`` is low.
+  In the first two ``clk_rx`` edges after ``rst_core_n`` falls, a sample may still enter the FIFO and one overflow may
+  still be counted; the clear removes that sample, and it is never delivered. The first sample taken after a reset is
+  the one at the later of the third ``clk_rx`` edge after ``rst_rx_n`` rises, and the second ``clk_rx`` edge after the
+  third ``clk_core`` edge after ``rst_core_n`` rises.
+* Moment output: ``mo_valid`` is low while ``rst_core_n`` is low, from the first ``clk_core`` edge of the reset.
+* AHB: ``ahb_hreadyout`` is low while ``rst_fab_n`` is low, from the first ``clk_fab`` edge of the reset, so a transfer
+  to the PRU waits. If ``ahb_hready`` is low at the first ``clk_fab`` edge after the release (a transfer was waiting on
+  the PRU), the slave ends that transfer with the two-cycle ERROR response; otherwise it is ready at once. Transfers
+  whose address phase is sampled at the first or second ``clk_fab`` edge after the release also get ERROR; from the
+  third edge on, transfers are served normally. When the PRU is not selected, the bus ignores its response.
 
-The first access after a reset ends is served normally when it comes at least one cycle of its own clock after the
-release reaches that domain: 2 ``clk_fab`` edges for the AHB slave, and 2 ``clk_rx`` and 3 ``clk_core`` edges for
-the receive input.
+After ``rst_fab_n`` the status registers (MO_DROP to DWELL) read 0 until the first status set arrives from the core,
+and that set may be as old as the reset. RX_OVERFLOW reads 0 for 3 ``clk_fab`` edges after the release and while
+RX_RESET is 1. STATUS.CORE_RESET and STATUS.RX_RESET read 1 for the first 2 edges. STATUS.CFG_BUSY is 1 from a
+configuration write or a reset until the core has taken the set, including while the core is in reset.
+
+Outputs are defined from the first edge of their own clock after power-up; before it, a flip-flop that powers up at a
+random value and is held in reset by an asynchronous reset that was low from the start may still show that value in
+simulation.
