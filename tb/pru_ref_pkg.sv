@@ -374,6 +374,7 @@ package pru_ref_pkg;
 
     // expected moment words
     word_t expected [$];
+    int flushed;          // words of the last flush
 
     int model_errors;
 
@@ -393,6 +394,7 @@ package pru_ref_pkg;
         end
       end
       groups = 0;
+      flushed = 0;
       model_errors = 0;
       rx_overflow = 0;
       core_reset();
@@ -599,6 +601,7 @@ package pru_ref_pkg;
       if (gate == gate_count && finished > gate_count) begin
         for (int g = gate_count; g < finished; g++)
           push_word(g);
+        flushed = finished - gate_count;
         finished = frontier;
       end
     endfunction

@@ -244,6 +244,7 @@ module pru_tb;
   int bursts_closed = 0;
   bit model_active = 1'b0;
   realtime gate0_accept_time = 0.0;
+  realtime last_gate_time = 0.0;
 
   initial begin : rx_tracker
     rx_entry_t e;
@@ -276,9 +277,15 @@ module pru_tb;
           if (e.drop) begin
             model.rx_overflow++;
           end else begin
-            if (model.in_pulse && model.gate == 0)
+            // the stimulus must leave room for a flush before the next pulse's gates
+            if (model.in_pulse && model.gate == 0) begin
               gate0_accept_time = rx_next_edge;
+              if (model.flushed > 0 && rx_next_edge < last_gate_time + real'(model.flushed + 40) * core_period)
+                fail($sformatf("bench stimulus: gate 0 follows a flush of %0d words too closely", model.flushed));
+              model.flushed = 0;
+            end
             model.gate_sample(e.sample, rx_next_edge);
+            last_gate_time = rx_next_edge;
           end
         end
       end
@@ -608,6 +615,7 @@ module pru_tb;
     real dp_phase;          // turns
     real burst_phase;       // fixed start phase of both bursts when fixed_phase is set
     bit fixed_phase;
+    bit wide;               // each pulse draws its offsets, burst amplitude and burst kind over the full range
   } scene_t;
 
   scene_t scene;
@@ -615,7 +623,10 @@ module pru_tb;
   // per pulse
   real pulse_theta_h;
   real pulse_theta_v;
+  real pulse_alpha_h;
   real pulse_alpha_v;
+  real pulse_amplitude;
+  bit pulse_random_burst;
   int pulses_generated = 0;
 
   typedef struct {
@@ -636,9 +647,9 @@ module pru_tb;
   sample_t repeated_burst [$];
 
   // rho_hv of a coherent target with noise-free bursts is 1 less half the variance of the V-H phase error.
-  // Phasor steps of 2^-10 turn on both channels give 6e-6 rad^2, table and rounding errors 3e-6, and a tracker
-  // error under 5e-6 turn per sample over at most 700 samples 4.8e-4, so 1 - rho_hv stays under 2.5e-4 and the
-  // bound leaves a margin of eight.
+  // Phasor steps of 2^-PHASOR_WIDTH turn on both channels give at most 6e-6 rad^2 (W = 10), table and rounding
+  // errors 3e-6, and a tracker error under 5e-6 turn per sample over at most 700 samples 4.8e-4, so 1 - rho_hv
+  // stays under 2.5e-4 and the bound leaves a margin of eight.
   localparam real RHO_BOUND = 0.998;
 
   // PROCEDURES
@@ -839,6 +850,7 @@ module pru_tb;
       s.dp_phase = 0.07;
       s.burst_phase = 0.125;
       s.fixed_phase = 1'b0;
+      s.wide = 1'b0;
       return s;
     endfunction
 
@@ -856,12 +868,19 @@ module pru_tb;
       sample_t s;
       real ph;
       real pv;
-      ph = TURN * (pulse_theta_h + scene.alpha_h * real'(t));
+      if (pulse_random_burst) begin
+        s.hi = random.range(-8192, 8191);
+        s.hq = random.range(-8192, 8191);
+        s.vi = random.range(-8192, 8191);
+        s.vq = random.range(-8192, 8191);
+        return s;
+      end
+      ph = TURN * (pulse_theta_h + pulse_alpha_h * real'(t));
       pv = TURN * (pulse_theta_v + pulse_alpha_v * real'(t));
-      s.hi = quantize(scene.burst_amplitude * $cos(ph) + scene.noise * random.gauss());
-      s.hq = quantize(scene.burst_amplitude * $sin(ph) + scene.noise * random.gauss());
-      s.vi = quantize(scene.burst_amplitude * $cos(pv) + scene.noise * random.gauss());
-      s.vq = quantize(scene.burst_amplitude * $sin(pv) + scene.noise * random.gauss());
+      s.hi = quantize(pulse_amplitude * $cos(ph) + scene.noise * random.gauss());
+      s.hq = quantize(pulse_amplitude * $sin(ph) + scene.noise * random.gauss());
+      s.vi = quantize(pulse_amplitude * $cos(pv) + scene.noise * random.gauss());
+      s.vq = quantize(pulse_amplitude * $sin(pv) + scene.noise * random.gauss());
       return s;
     endfunction
 
@@ -908,7 +927,7 @@ module pru_tb;
             t_re = 20.0 * random.gauss();
             t_im = 20.0 * random.gauss();
           end
-          ph = TURN * (pulse_theta_h + scene.alpha_h * real'(t));
+          ph = TURN * (pulse_theta_h + pulse_alpha_h * real'(t));
           pv = TURN * (pulse_theta_v + pulse_alpha_v * real'(t) + scene.dp_phase);
           s.hi = quantize(t_re * $cos(ph) - t_im * $sin(ph) + scene.noise * random.gauss());
           s.hq = quantize(t_re * $sin(ph) + t_im * $cos(ph) + scene.noise * random.gauss());
@@ -964,7 +983,16 @@ module pru_tb;
         pulse_theta_h = random.uniform();
         pulse_theta_v = random.uniform();
       end
+      pulse_alpha_h = scene.alpha_h;
       pulse_alpha_v = scene.alpha_h + scene.alpha_dv;
+      pulse_amplitude = scene.burst_amplitude;
+      pulse_random_burst = 1'b0;
+      if (scene.wide) begin
+        pulse_alpha_h = random.uniform() - 0.5;
+        pulse_alpha_v = pulse_alpha_h + random.uniform() - 0.5;
+        pulse_amplitude = 10.0 ** (1.3 + 2.6 * random.uniform());
+        pulse_random_burst = random.chance(20);
+      end
       t = 0;
       placed = 0;
       gaps_left = p.burst_gaps;
@@ -1182,9 +1210,10 @@ module pru_tb;
       scene = default_scene();
       ready_mode = READY_SAFE_STALLS;
       for (int d = 0; d < 6; d++) begin
+        scene.wide = (d == 3 || d == 4);
         for (int k = 0; k < ((d == 5) ? 1 : 3); k++) begin
-          p = make_pulse(k == 0, random.range(16, 48), model.registers.delay, model.registers.spacing, 512,
-                         random.chance(30) ? random.range(1, 3) : random.range(8, 40));
+          p = make_pulse(k == 0, scene.wide ? random.range(4, 128) : random.range(16, 48), model.registers.delay,
+                         model.registers.spacing, 512, random.chance(30) ? random.range(1, 3) : random.range(8, 40));
           p.burst_gaps = random.chance(30) ? random.range(1, 4) : 0;
           queue_pulse(p);
           wait_rx_below(300);
@@ -1367,9 +1396,22 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
       checkpoint("extreme configuration");
 
+      // bursts over their full range: offsets, amplitudes, lengths and random samples
+      scene.wide = 1'b1;
+      configure(make_config(16, 25, 1, 1'b0, 16'h6000, 16'h2000));
+      for (int k = 0; k < 40; k++) begin
+        p = make_pulse(k % 8 == 0, random.range(4, 128), 25, 1, 16, (k == 0) ? flush_tail(128, 16) : 30);
+        p.burst_gaps = random.chance(25) ? random.range(1, 6) : 0;
+        queue_pulse(p);
+        wait_rx_below(200);
+      end
+      scene.wide = 1'b0;
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      checkpoint("bursts over their full range");
+
       // more than 128 pulses in a dwell
       configure(make_config(2, 1, 1, 1'b1));
-      queue_pulse(make_pulse(1, 4, 1, 1, 2, flush_tail(128, 2)));
+      queue_pulse(make_pulse(1, 4, 1, 1, 2, flush_tail(16, 2)));
       for (int k = 0; k < 129; k++) begin
         p = make_pulse(0, 4, 1, 1, 2, 26);
         p.burst_same = 1'b1;
@@ -1378,6 +1420,18 @@ module pru_tb;
       end
       queue_pulse(make_pulse(1, 4, 1, 1, 2, 26));
       checkpoint("pulse limit");
+
+      // a long burst right behind a flush, with the next gate 0 at the time the interface asks for
+      configure(make_config(128, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      wait_rx_empty();
+      configure(make_config(16, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 1));
+      queue_pulse(make_pulse(0, 128, 25, 1, 16, 30));
+      settle();
+      check_register(REG_RX_OVERFLOW, "RX_OVERFLOW after a long burst behind a flush");
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      checkpoint("long burst after a flush");
     endtask
 
     // COUNTER LIMITS
@@ -1767,6 +1821,24 @@ module pru_tb;
       end
       queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
       checkpoint("receive reset before a core edge");
+
+      // core reset in mid-pulse, swept over a core clock cycle
+      for (int k = 0; k < 8; k++) begin
+        marker = bursts_closed;
+        queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+        queue_pulse(make_pulse(0, 16, 25, 1, 48, 20));
+        wait_bursts(marker + 1 + k % 2);
+        wait_gate(12 + k);
+        t = next_edge_after(core_next_edge, core_period, $realtime + 1.0) + core_period * real'(k) / 8.0 + 0.05;
+        wait_until(t);
+        reset_pulse(1'b1, 1'b0, 1'b0, 100.0);
+        wait_fifo_ready();
+        settle();
+        check_register(REG_GATE_EXCESS, "GATE_EXCESS after a core reset in mid-pulse");
+      end
+      queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+      queue_pulse(make_pulse(1, 16, 25, 1, 48, 20));
+      checkpoint("core reset in mid-pulse");
 
       // resets of one side at many FIFO pointer phases, in gaps and in pulses
       for (int k = 0; k < 16; k++) begin
