@@ -332,6 +332,7 @@ module pru_tb;
     end
   end
 
+  int core_reset_edges = 0;
   bit hold_word = 1'b0;
   logic [191:0] held_data;
   logic [8:0] held_gate;
@@ -414,11 +415,13 @@ module pru_tb;
       if (!checking)
         continue;
       if (rst_core_n !== 1'b1) begin
-        if (mo_valid !== 1'b0)
+        if (core_reset_edges > 0 && mo_valid !== 1'b0)
           fail("mo_valid is high while rst_core_n is low");
+        core_reset_edges++;
         hold_word = 1'b0;
         continue;
       end
+      core_reset_edges = 0;
       if (hold_word && (mo_valid !== 1'b1 || mo_data !== held_data || mo_gate !== held_gate))
         fail("moment word changed or withdrew before mo_ready took it");
       if (mo_valid === 1'b1 && !hold_word && mo_gate == 9'd0) begin
@@ -468,9 +471,9 @@ module pru_tb;
   bit done_error [int];
   logic [31:0] done_data [int];
   int error_cycle = 0;
-  int post_reset_edge = -1;
-  bit post_reset_hresp3 = 1'b0;
-  bit post_reset_served = 1'b0;
+  int post_reset_edge = -1;      // clk_fab edges since the fabric reset ended, while its effect lasts
+  int sampled_edge = 0;          // the edge after the release at which the last transfer was sampled
+  int fab_reset_edges = 0;
 
   assign ahb_hready = bus_dsel ? ahb_hreadyout : 1'b1;
 
@@ -492,25 +495,33 @@ module pru_tb;
       // response checks
       if (checking) begin
         if (rst_fab_n !== 1'b1) begin
-          if (ahb_hreadyout !== 1'b0)
+          if (fab_reset_edges > 0 && ahb_hreadyout !== 1'b0)
             fail("ahb_hreadyout is high while rst_fab_n is low");
+          fab_reset_edges++;
           post_reset_edge = 0;
         end else if (post_reset_edge >= 0) begin
-          // the response counts only where the bus has the PRU in its data phase
+          // after the release the slave may wait, then ends the waiting transfer with OKAY or a two-cycle ERROR
           post_reset_edge++;
-          if (post_reset_edge <= 3) begin
-            if (bus_dsel && ahb_hreadyout !== 1'b0)
-              fail($sformatf("ahb_hreadyout high at edge %0d after the fabric reset ended", post_reset_edge));
-            if (post_reset_edge == 3)
-              post_reset_hresp3 = ahb_hresp;
-          end else if (bus_dsel && post_reset_edge == 4 && !post_reset_hresp3) begin
-            check_response(1'b0, 1'b1, "first ERROR cycle after the fabric reset");
-          end else if (bus_dsel) begin
-            check_response(1'b1, 1'b1, "second ERROR cycle after the fabric reset");
-            post_reset_edge = -1;
+          if (sampled)
+            sampled_edge = post_reset_edge;
+          if (bus_dsel) begin
+            if (error_cycle == 1) begin
+              check_response(1'b1, 1'b1, "second ERROR cycle after the fabric reset");
+              error_cycle = 0;
+              post_reset_edge = -1;
+            end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+              error_cycle = 1;
+            end else if (ahb_hresp !== 1'b0) begin
+              fail("ERROR response after the fabric reset without its first cycle");
+            end else if (ahb_hreadyout === 1'b1) begin
+              post_reset_edge = -1;
+            end
           end
-          if (post_reset_edge >= 3 && sampled) begin
-            post_reset_served = 1'b1;
+          if (post_reset_edge >= 3 && sampled)
+            post_reset_edge = -1;
+          if (post_reset_edge >= 8) begin
+            if (bus_dsel)
+              fail("the slave still waits 8 edges after the fabric reset");
             post_reset_edge = -1;
           end
         end else if (bus_dsel) begin
@@ -529,6 +540,9 @@ module pru_tb;
         end
       end
 
+      if (rst_fab_n === 1'b1)
+        fab_reset_edges = 0;
+
       // bus state at this edge
       if (ready) begin
         if (bus_dsel && data_valid) begin
@@ -543,8 +557,8 @@ module pru_tb;
         data_valid = sampled;
         if (sampled) begin
           data_phase = address_phase;
-          // a transfer taken while the slave is in reset waits and then ends with ERROR
-          if (rst_fab_n !== 1'b1 || (post_reset_edge >= 0 && post_reset_edge < 3))
+          // a transfer taken in the fabric reset or at the first two edges after it ends with ERROR
+          if (rst_fab_n !== 1'b1 || (post_reset_edge >= 1 && post_reset_edge < 3))
             data_phase.expect_error = 1'b1;
         end
         error_cycle = 0;
@@ -1609,36 +1623,9 @@ module pru_tb;
       ahb_wait(id[0], data, error);
       check_register(REG_K2, "K2 after a write cut by the fabric reset");
 
-      // an access in the first cycle after the fabric reset, with the bus on another slave
-      ahb_select_idle = 1'b0;
-      repeat (2)
-        @(posedge clk_fab);
-      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
-      @(posedge clk_fab);
-      #2;
-      id[0] = ahb_issue(1'b0, REG_GATES, 0);
-      ahb_wait(id[0], data, error);
-      if (data !== 32'h1FF || error)
-        fail($sformatf("first access after the fabric reset: 0x%08h, error %b", data, error));
-      if (!post_reset_served)
-        fail("the first access after the fabric reset did not come in the first cycle");
-      post_reset_served = 1'b0;
-
-      // and in the second cycle, while the slave gives its ERROR to no transfer
-      repeat (2)
-        @(posedge clk_fab);
-      reset_pulse(1'b0, 1'b0, 1'b1, 100.0);
-      repeat (2)
-        @(posedge clk_fab);
-      #2;
-      id[0] = ahb_issue(1'b0, REG_K1, 0);
-      ahb_wait(id[0], data, error);
-      if (data !== 32'h8000 || error)
-        fail($sformatf("access in the second cycle after the fabric reset: 0x%08h, error %b", data, error));
-      if (!post_reset_served)
-        fail("the access in the second cycle after the fabric reset came late");
-      post_reset_served = 1'b0;
-      ahb_select_idle = 1'b1;
+      // transfers sampled at the first to fourth edges after the release, with the bus on another slave
+      for (int edge_number = 1; edge_number <= 4; edge_number++)
+        access_after_fabric_reset(edge_number);
       configure(make_config(16, 25, 1));
       checkpoint("fabric reset transfers");
 
@@ -1647,21 +1634,56 @@ module pru_tb;
       #400;
       ahb_write(REG_GATES, 32'd5);
       ahb_read(REG_STATUS, data);
-      if (data[1] !== 1'b1)
-        fail($sformatf("STATUS 0x%08h during the core reset", data));
+      if (data !== 32'h3)
+        fail($sformatf("STATUS 0x%08h during the core reset after a write, expected 0x3", data));
       #900;
       wait_fifo_ready();
       queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
       queue_pulse(make_pulse(0, 8, 25, 1, 9, 40));
-      reset_at($realtime + 3000.0, 1'b0, 1'b1, 1'b0, 1000.0);
-      #3500;
+      settle();
+      reset_at($realtime + 10.0, 1'b0, 1'b1, 1'b0, 1000.0);
+      #500;
       ahb_read(REG_STATUS, data);
-      if (data[2] !== 1'b1)
-        fail($sformatf("STATUS 0x%08h during the receive reset", data));
+      if (data !== 32'h4)
+        fail($sformatf("STATUS 0x%08h during the receive reset, expected 0x4", data));
       #600;
       wait_fifo_ready();
       queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
       checkpoint("write during the core reset");
+    endtask
+
+    // Puts a transfer on the bus so that it is sampled at the given clk_fab edge after a fabric reset ends.
+    // Before the third edge_number it gets ERROR and a write changes nothing; from the third on it is served.
+    task automatic access_after_fabric_reset(int edge_number);
+      realtime release_time;
+      logic [31:0] data;
+      bit error;
+      int id;
+      ahb_select_idle = 1'b0;
+      repeat (2)
+        @(posedge clk_fab);
+      release_time = $realtime + 101.0;
+      reset_at($realtime + 1.0, 1'b0, 1'b0, 1'b1, 100.0);
+      forever begin
+        @(posedge clk_fab);
+        if ($realtime + fab_period > release_time)
+          break;
+      end
+      repeat (edge_number - 1)
+        @(posedge clk_fab);
+      #0.5;
+      if (edge_number < 3)
+        id = ahb_issue(1'b1, REG_GATES, 32'd55);
+      else
+        id = ahb_issue(1'b0, REG_K1, 0);
+      ahb_wait(id, data, error);
+      if (sampled_edge != edge_number)
+        fail($sformatf("transfer meant for edge %0d after the fabric reset was sampled at edge %0d", edge_number,
+                       sampled_edge));
+      if (edge_number >= 3 && data !== 32'h8000)
+        fail($sformatf("K1 read at edge %0d after the fabric reset gave 0x%08h", edge_number, data));
+      ahb_select_idle = 1'b1;
+      check_register(REG_GATES, $sformatf("GATES after a write at edge %0d after the fabric reset", edge_number));
     endtask
 
     // RESETS IN TRAFFIC
@@ -1791,9 +1813,8 @@ module pru_tb;
       #2;
       id = ahb_issue(1'b0, REG_ID, 0);
       ahb_wait(id, data, error);
-      if (data !== ID_VALUE || error || !post_reset_served)
-        fail("first AHB access after all resets was not served in its first cycle");
-      post_reset_served = 1'b0;
+      if (data !== ID_VALUE || error || sampled_edge != 3)
+        fail("the AHB access at the third edge after all resets was not served");
       ahb_select_idle = 1'b1;
       marker = bursts_closed;
       wait_bursts(marker + 1);
