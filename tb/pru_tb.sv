@@ -9,7 +9,13 @@ module pru_tb;
   logic clk_core = 1'b0;
   logic clk_rx = 1'b0;
   logic clk_fab = 1'b0;
-  logic scan_clk = 1'b0;
+  logic scan_clock_free = 1'b0;
+  logic unrelated_clock = 1'b0;
+  bit scan_follows_core = 1'b0;
+  wire scan_clk = scan_follows_core ? clk_core : scan_clock_free;
+  wire clk_core_pin = scan_follows_core ? unrelated_clock : clk_core;
+  wire clk_rx_pin = scan_follows_core ? ~unrelated_clock : clk_rx;
+  wire clk_fab_pin = scan_follows_core ? unrelated_clock : clk_fab;
   logic rst_core_n = 1'b1;
   logic rst_rx_n = 1'b1;
   logic rst_fab_n = 1'b1;
@@ -40,9 +46,9 @@ module pru_tb;
   wire ahb_hresp;
 
   pru dut (
-    .clk_core(clk_core),
-    .clk_rx(clk_rx),
-    .clk_fab(clk_fab),
+    .clk_core(clk_core_pin),
+    .clk_rx(clk_rx_pin),
+    .clk_fab(clk_fab_pin),
     .scan_clk(scan_clk),
     .rst_core_n(rst_core_n),
     .rst_rx_n(rst_rx_n),
@@ -171,7 +177,16 @@ module pru_tb;
     wait (clocks_run);
     forever begin
       #(scan_period / 2.0);
-      scan_clk = ~scan_clk;
+      scan_clock_free = ~scan_clock_free;
+    end
+  end
+
+  // In test mode the functional clock pins carry this, so a flop left on them would fail.
+  initial begin : unrelated_clock_source
+    wait (clocks_run && scan_follows_core);
+    forever begin
+      #3.55;
+      unrelated_clock = ~unrelated_clock;
     end
   end
 
@@ -1119,8 +1134,8 @@ module pru_tb;
 
     task automatic start_clocks();
       core_phase = 1.0 + 12.0 * random.uniform();
-      rx_phase = 1.0 + 18.0 * random.uniform();
-      fab_phase = 1.0 + 15.0 * random.uniform();
+      rx_phase = scan_follows_core ? core_phase : 1.0 + 18.0 * random.uniform();
+      fab_phase = scan_follows_core ? core_phase : 1.0 + 15.0 * random.uniform();
       clocks_run = 1'b1;
       #0;
     endtask
@@ -2031,6 +2046,33 @@ module pru_tb;
       checkpoint("short pulse then a full one");
     endtask
 
+    // TEST MODE
+    // Every flop runs on scan_clk and the resets bypass their synchronizers. The bench drives all its clocks from
+    // the one waveform on scan_clk, so its own timing holds for the single clock.
+    task automatic test_scan();
+      scene = default_scene();
+      ready_mode = READY_SAFE_STALLS;
+      configure(make_config(32, 25, 1, 1'b0, 16'h7000, 16'h1800));
+      queue_dwell(3, 24, 32, 30);
+      queue_dwell(2, 24, 32, 30);
+      queue_pulse(make_pulse(1, 24, 25, 1, 40, 30));
+      checkpoint("test mode traffic");
+      reset_pulse(1'b0, 1'b1, 1'b0, 200.0);
+      wait_fifo_ready();
+      queue_dwell(2, 24, 32, 30);
+      checkpoint("receive reset in test mode");
+      reset_pulse(1'b1, 1'b0, 1'b0, 200.0);
+      wait_fifo_ready();
+      configure(make_config(32, 25, 1));
+      queue_dwell(2, 24, 32, 30);
+      queue_pulse(make_pulse(1, 24, 25, 1, 32, 30));
+      checkpoint("core reset in test mode");
+      reset_pulse(1'b0, 1'b0, 1'b1, 200.0);
+      repeat (8)
+        @(posedge clk_fab);
+      checkpoint("fabric reset in test mode");
+    endtask
+
     // RANDOM START
     task automatic random_start();
       rx_entry_t e;
@@ -2100,6 +2142,13 @@ module pru_tb;
     scene = run.default_scene();
     if (test_name == "throughput")
       rx_period = core_period;
+    if (test_name == "scan") begin
+      test_mode = 1'b1;
+      core_period = scan_period;
+      rx_period = scan_period;
+      fab_period = scan_period;
+      scan_follows_core = 1'b1;
+    end
     note($sformatf("run %s, seed %0d", test_name, seed));
     run.start_clocks();
     if (test_name == "resets")
@@ -2113,6 +2162,7 @@ module pru_tb;
       "errors": run.test_errors();
       "config": run.test_config();
       "counters": run.test_counters();
+      "scan": run.test_scan();
       "resets": run.test_resets();
       "review": run.test_review();
       default: fail($sformatf("unknown test %s", test_name));
