@@ -1912,6 +1912,25 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
       checkpoint("receive reset over a first pulse");
 
+      // a flush runs to its end through a receive reset
+      configure(make_config(512, 25, 1));
+      queue_dwell(1, 24, 512, 30);
+      wait_rx_empty();
+      configure(make_config(64, 25, 1));
+      marker = words_received;
+      queue_pulse(make_pulse(1, 24, 25, 1, 64, flush_tail(512, 64)));
+      wait_bursts(bursts_closed + 1);
+      wait_gate(62);
+      repeat (150)
+        @(posedge clk_core);
+      if (words_received - marker > 300)
+        fail("the flush was over before the receive reset could meet it");
+      reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      wait_fifo_ready();
+      queue_pulse(make_pulse(1, 24, 25, 1, 64, 30));
+      queue_pulse(make_pulse(1, 24, 25, 1, 64, 30));
+      checkpoint("flush through a receive reset");
+
       // the first receive sample after each reset, at the third clk_rx edge after the release
       for (int k = 0; k < 6; k++)
         first_sample_after(k % 3 == 1 || k % 3 == 2, k % 3 == 0 || k % 3 == 2);
