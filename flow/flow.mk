@@ -1,21 +1,37 @@
 PNR_DIR ?= build/pnr
 NETLIST ?= build/syn/pru.v
 SDC_FILE ?= constraints/pru_func.sdc
+SHIFT_SDC_FILE ?= constraints/pru_shift.sdc
 PNR_THREADS ?= 8
 PNR ?= $(OPENROAD_EXE)
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 PLACE_IMAGE_RESOLUTION ?= 2
+FINAL_DEF ?= $(PNR_DIR)/final/pru.def
+FINAL_GDS ?= $(PNR_DIR)/final/pru.gds
+FINAL_NETLIST ?= $(PNR_DIR)/final/pru.v
+FINAL_IMAGE ?= $(PNR_DIR)/final/pru.png
+PNR_VIEWS_DIR ?= $(PNR_DIR)/views
+SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+PNR_SRAM_LEF := $(PNR_DIR)/lef/$(SRAM).lef
 
-FLOW_STAGES = SETUP FLOORPLAN PDN PLACE SCAN ROUTE
-PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) THREADS=$(PNR_THREADS)
+# Signoff's timing folder of an earlier run (timing/ and parasitics/), for the ECO; empty for the flow's own
+ECO_SIGNOFF ?=
 
-# A stage writes its log, and shows its end when it fails.
+PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
+	THREADS=$(PNR_THREADS) SRAM_LEF=$(PNR_SRAM_LEF)
+
+# A stage writes its log and its run time, and shows the end of the log when it fails.
 define run_stage
 	@test -n "$(PNR)" || { echo "PNR is not set: give the layout tool as PNR or OPENROAD_EXE"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "$(1): $(PNR_DIR)/logs/$(1).log"
-	@$(PNR_ENV) $(2) $(PNR) -exit -no_init -threads $(PNR_THREADS) $(3) > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	@$(PNR_ENV) $(2) /usr/bin/time -f "$(1) wall %e s, peak %M kB" -o $(PNR_DIR)/logs/$(1).time \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) $(3) > $(PNR_DIR)/logs/$(1).log 2>&1 \
 		|| { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	@cat $(PNR_DIR)/logs/$(1).time
+	@grep -h "^figures:" $(PNR_DIR)/logs/$(1).log || true
 endef
 
 # SETTINGS BY STAGE
@@ -26,7 +42,18 @@ $(PNR_DIR)/settings/%.tcl: flow/settings.tcl
 		'/^# [A-Z ]+$$/ { inside = ($$0 == section) } inside' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SETUP_DEPS = flow/setup.tcl $(PNR_DIR)/settings/setup.tcl
+# SRAM LEF WITH ANTENNA GATE AREA
+# The kit's abstract states no gate area, so the antenna checks would pass
+# every net into the macro. Each input gets 0.06 um2 in a run-time copy.
+$(PNR_SRAM_LEF): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	@awk '{ print } /^ *DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@.new
+	@inputs=$$(grep -c "DIRECTION INPUT" $<); added=$$(grep -c "ANTENNAGATEAREA" $@.new); \
+		test $$inputs -gt 0 -a $$added -eq $$inputs \
+		|| { echo "SRAM LEF: $$added gate areas for $$inputs inputs"; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+SETUP_DEPS = flow/setup.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF)
 
 # STAGES
 $(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/floorplan.tcl
@@ -35,34 +62,101 @@ $(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETUP_DEPS) $(PNR_
 $(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/pdn.tcl
 	$(call run_stage,2_2_pdn,,flow/pdn.tcl)
 
-$(PNR_DIR)/3_1_gpl.odb: $(PNR_DIR)/2_2_pdn.odb $(wildcard $(SDC_FILE)) flow/place.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/place.tcl
+$(PNR_DIR)/2_3_scan_swap.odb: $(PNR_DIR)/2_2_pdn.odb flow/scan.tcl flow/scan_swap.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/scan.tcl
+	$(call run_stage,2_3_scan_swap,SCAN_STEP=swap,flow/scan.tcl)
+
+$(PNR_DIR)/3_1_gpl.odb: $(PNR_DIR)/2_3_scan_swap.odb $(wildcard $(SDC_FILE)) flow/place.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/place.tcl
 	$(call run_stage,3_1_gpl,PLACE_STEP=global,flow/place.tcl)
 
-$(PNR_DIR)/3_2_scan.odb: $(PNR_DIR)/3_1_gpl.odb flow/scan.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/scan.tcl
-	$(call run_stage,3_2_scan,,flow/scan.tcl)
+$(PNR_DIR)/3_2_scan.odb: $(PNR_DIR)/3_1_gpl.odb flow/scan.tcl flow/scan_stitch.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/scan.tcl
+	$(call run_stage,3_2_scan,SCAN_STEP=stitch,flow/scan.tcl)
 
-$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan.odb flow/place.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/place.tcl
+$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan.odb $(wildcard $(SDC_FILE)) flow/place.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/place.tcl
 	$(call run_stage,3_3_place,PLACE_STEP=detail,flow/place.tcl)
 
-$(PNR_DIR)/3_4_groute.odb: $(PNR_DIR)/3_3_place.odb flow/route.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/route.tcl
-	$(call run_stage,3_4_groute,ROUTE_STEP=trial,flow/route.tcl)
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_place.odb $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/cts.tcl \
+		flow/clock_tree.tcl flow/skew_schedule.tcl $(SETUP_DEPS)
+	$(call run_stage,4_1_cts,,flow/cts.tcl)
+
+$(PNR_DIR)/5_1_groute.odb: $(PNR_DIR)/4_1_cts.odb $(wildcard $(SDC_FILE)) flow/route.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/route.tcl
+	$(call run_stage,5_1_groute,ROUTE_STEP=global,flow/route.tcl)
+
+$(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_groute.odb $(wildcard $(SDC_FILE)) flow/route.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/route.tcl
+	$(call run_stage,5_2_route,ROUTE_STEP=detail,flow/route.tcl)
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/eco.tcl flow/route.tcl \
+		$(SETUP_DEPS) $(PNR_DIR)/settings/eco.tcl $(PNR_DIR)/settings/route.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
+	$(call run_stage,5_3_eco,ECO_SIGNOFF=$(ECO_SIGNOFF),flow/eco.tcl)
+
+$(PNR_DIR)/6_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(PNR_DIR)/5_3_eco.odb flow/finish.tcl $(SETUP_DEPS) \
+		$(PNR_DIR)/settings/finish.tcl
+	$(call run_stage,6_final,FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST),flow/finish.tcl)
+
+# GDS AND PICTURES
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/finish.tcl $(PNR_SRAM_LEF)
+	@echo "gds: $(PNR_DIR)/logs/gds.log"
+	@$(PNR_ENV) /usr/bin/time -f "gds wall %e s, peak %M kB" -o $(PNR_DIR)/logs/gds.time \
+		$(KLAYOUT) -zz -rd def_file=$(FINAL_DEF) -rd gds=$@ -rd settings=flow/settings.tcl -r flow/merge_gds.py \
+		> $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@cat $(PNR_DIR)/logs/gds.time
+	@tail -n 3 $(PNR_DIR)/logs/gds.log
 
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_3_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/3_3_place.def IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/3_3_place.def IMAGE_FILE=$@ IMAGE_LAYERS=0 SRAM_LEF=$(PNR_SRAM_LEF) \
 		IMAGE_RESOLUTION=$(PLACE_IMAGE_RESOLUTION) $(OPENROAD) -exit -no_init -no_splash flow/image.tcl \
 		> $(PNR_DIR)/logs/place_image.log 2>&1
+
+$(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_LAYERS=1 SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/final_image.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Liberty for each corner from a session of its own, so that no corner's
+# clock-to-output leaks into another's.
+PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PNR_VIEW_INPUTS := $(PNR_DIR)/6_final.odb flow/views.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/views.tcl $(wildcard $(SDC_FILE))
+
+$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEW_INPUTS)
+	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+
+$(PNR_VIEWS_DIR)/pru.lef: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+
+# CLOCK AND HOLD REPORTS ON THE FINAL LAYOUT
+$(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl flow/skew_schedule.tcl \
+		$(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
+	@mkdir -p $(@D)
+	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(@D) \
+		$(PNR) -exit -no_init -threads 4 scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
+		|| { tail -n 30 $(@D)/clock_report.log; exit 1; }
+
+$(PNR_DIR)/reports/hold_area.txt: $(FINAL_DEF) scripts/hold_area.tcl
+	HOLD_AREA_DEF=$(FINAL_DEF) $(PNR) -exit -no_init scripts/hold_area.tcl > $@.log 2>&1 \
+		|| { tail -n 20 $@.log; exit 1; }
+	@tail -n 5 $@.log | tee $@
 
 # CONTINUOUS INTEGRATION
 # Global placement, the placement and constraint checks, and the floorplan check.
 $(PNR_DIR)/ci/pru_placed.def $(PNR_DIR)/ci/pru_placed.v &: $(PNR_DIR)/3_1_gpl.odb flow/check.tcl $(SETUP_DEPS)
 	$(call run_stage,ci_checks,,flow/check.tcl)
 
-.PHONY: floorplan pdn place scan groute place-image ci-place check-floorplan
+.PHONY: floorplan pdn scan-swap place scan cts groute route eco finish gds final-image pnr-views \
+	clock-report hold-area place-image ci-place check-floorplan
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
+scan-swap: $(PNR_DIR)/2_3_scan_swap.odb
 scan: $(PNR_DIR)/3_2_scan.odb
 place: $(PNR_DIR)/3_3_place.odb
-groute: $(PNR_DIR)/3_4_groute.odb
+cts: $(PNR_DIR)/4_1_cts.odb
+groute: $(PNR_DIR)/5_1_groute.odb
+route: $(PNR_DIR)/5_2_route.odb
+eco: $(PNR_DIR)/5_3_eco.odb
+finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE)
+gds: $(FINAL_GDS)
+final-image: $(FINAL_IMAGE)
+pnr-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) $(PNR_VIEWS_DIR)/pru.lef
+clock-report: $(PNR_DIR)/reports/clock/clock_report.txt
+hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png
 
 ci-place: $(PNR_DIR)/ci/pru_placed.def
@@ -70,5 +164,5 @@ ci-place: $(PNR_DIR)/ci/pru_placed.def
 		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/3_3_place.odb
-	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_3_place.def \
+	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_3_place.def SCAN_CHECK=stitched \
 		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 if {$::env(PLACE_STEP) eq "global"} {
-    load_stage 2_2_pdn
+    load_stage 2_3_scan_swap
     set timed [read_constraints]
 
     # GLOBAL PLACEMENT
@@ -15,6 +15,10 @@ if {$::env(PLACE_STEP) eq "global"} {
     }
     global_placement {*}$options
     global_connect
+    if {$timed} {
+        estimate_parasitics -placement
+    }
+    report_figures 3_1_gpl $timed
     save_stage 3_1_gpl
     exit
 }
@@ -37,6 +41,11 @@ foreach pair [sram_driver_pairs] {
         -location $location -buffer_name ${name}_buffer -net_name ${name}_input]
     set_dont_touch [list $name $buffer]
 }
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the wire inside
+# the block does not load the outside driver.
+buffer_ports
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -85,10 +94,9 @@ close $report
 report_design_area
 if {$timed} {
     estimate_parasitics -placement
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
     report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/place_setup.rpt
     report_checks -path_delay max -slack_max 0 -group_path_count 100 -format end >> $PNR_DIR/reports/place_setup.rpt
 }
+report_figures 3_3_place $timed
 
 save_stage 3_3_place

@@ -1,68 +1,155 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 3_3_place
+set ::clock_tree_built 1
+set block_name [expr {$::env(ROUTE_STEP) eq "global" ? "4_1_cts" : "5_1_groute"}]
+load_stage $block_name
 set block [ord::get_db_block]
-set timed [read_constraints]
-
-# GLOBAL ROUTE
+if {![read_constraints]} {
+    error "route: routing is judged on timing and needs the constraints"
+}
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
-foreach {layer adjustment} $GLOBAL_ROUTE_ADJUSTMENT {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt -allow_congestion -verbose
 
-# CONGESTION AT THE MACRO FACES
-# Each overflow marker of the congestion report is given to the nearest
-# macro face when it lies within reach of it.
-set macros {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macros [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    }
+# Stops the stage, keeping the rejected database for a look
+proc reject {stage reason} {
+    write_db $::PNR_DIR/${stage}_rejected.odb
+    write_def $::PNR_DIR/${stage}_rejected.def
+    error "route: $reason; kept as ${stage}_rejected"
 }
-set markers 0
-set overflow 0
-set worst 0
-set faces [dict create]
-set report [open $PNR_DIR/reports/groute_congestion.rpt]
-foreach line [split [read $report] \n] {
-    if {[regexp {congestion:([0-9]+)} $line -> congestion]} {
-        incr overflow $congestion
-        set worst [expr {max($worst, $congestion)}]
+
+if {$::env(ROUTE_STEP) eq "global"} {
+    # GLOBAL ROUTE
+    # The capacity adjustments are set here and not before placement, where
+    # the placer would read them too and pack the cells.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+    foreach {layer adjustment} $GLOBAL_ROUTE_ADJUSTMENT {
+        set_global_routing_layer_adjustment $layer $adjustment
     }
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-        continue
+    global_route -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt -allow_congestion -verbose
+    estimate_parasitics -global_routing
+    report_figures 5_1_groute_first
+
+    # REPAIR ON THE GLOBAL ROUTES
+    # The tree step repaired on placement estimates, which the global routes
+    # lengthen, so the long paths are repaired again here.
+    if {$GLOBAL_ROUTE_REPAIR} {
+        global_route -start_incremental
+        repair_design
+        repair_timing -setup_margin 0.0 -hold_margin $GLOBAL_ROUTE_HOLD_MARGIN
+        detailed_placement
+        global_route -end_incremental -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt
+        global_connect
+        estimate_parasitics -global_routing
     }
-    incr markers
-    set nearest {}
-    foreach macro $macros {
-        lassign $macro name mx0 my0 mx1 my1
-        set dx [expr {max(0, $mx0 - $x1, $x0 - $mx1)}]
-        set dy [expr {max(0, $my0 - $y1, $y0 - $my1)}]
-        set face [expr {$dy >= $dx ? ($y0 >= $my1 ? "north" : "south") : ($x0 >= $mx1 ? "east" : "west")}]
-        if {$nearest eq {} || $dx + $dy < [lindex $nearest 0]} {
-            set nearest [list [expr {$dx + $dy}] "$name $face"]
+
+    # CONGESTION AT THE MACRO FACES
+    # Each overflow marker of the congestion report is given to the nearest
+    # macro face when it lies within reach of it.
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         }
     }
-    if {[lindex $nearest 0] <= $MACRO_FACE_REACH} {
-        dict incr faces [lindex $nearest 1]
+    set markers 0
+    set overflow 0
+    set worst 0
+    set faces [dict create]
+    if {![file exists $PNR_DIR/reports/groute_congestion.rpt]} {
+        error "route: global routing wrote no congestion report"
     }
+    set report [open $PNR_DIR/reports/groute_congestion.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {congestion:([0-9]+)} $line -> congestion]} {
+            incr overflow $congestion
+            set worst [expr {max($worst, $congestion)}]
+        }
+        if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            continue
+        }
+        incr markers
+        set nearest {}
+        foreach macro $macros {
+            lassign $macro name mx0 my0 mx1 my1
+            set dx [expr {max(0, $mx0 - $x1, $x0 - $mx1)}]
+            set dy [expr {max(0, $my0 - $y1, $y0 - $my1)}]
+            set face [expr {$dy >= $dx ? ($y0 >= $my1 ? "north" : "south") : ($x0 >= $mx1 ? "east" : "west")}]
+            if {$nearest eq {} || $dx + $dy < [lindex $nearest 0]} {
+                set nearest [list [expr {$dx + $dy}] "$name $face"]
+            }
+        }
+        if {[lindex $nearest 0] <= $MACRO_FACE_REACH} {
+            dict incr faces [lindex $nearest 1]
+        }
+    }
+    close $report
+    set summary [open $PNR_DIR/reports/groute.rpt w]
+    puts $summary "overflow markers $markers, total overflow $overflow tracks, worst $worst tracks on one gcell edge"
+    puts $summary "markers within $MACRO_FACE_REACH um of a macro face: [tcl::mathop::+ 0 {*}[dict values $faces]]"
+    dict for {face count} $faces {
+        puts $summary [format "  %-40s %4d" $face $count]
+    }
+    close $summary
+    puts "route: overflow markers $markers, total overflow $overflow tracks, worst $worst, at macro faces [tcl::mathop::+ 0 {*}[dict values $faces]]"
+
+    # TIMING ON THE GLOBAL ROUTES
+    report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/groute_setup.rpt
+    report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/groute_setup.rpt
+    report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/groute_hold.rpt
+    set figures [report_figures 5_1_groute]
+
+    # ANTENNAS
+    # The SRAM inputs carry gate area only in the flow's copy of their LEF,
+    # so the nets into them are repaired here too.
+    repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN
+    set antennas [check_antennas -report_file $PNR_DIR/reports/groute_antenna.rpt]
+    global_connect
+    check_placement -verbose
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $DIODE_CELL} {
+            incr diodes
+        }
+    }
+    puts "route: $diodes diodes, $antennas antenna violations left on the global routes"
+
+    # GATE TO DETAILED ROUTING
+    # Overflow counts against the adjusted capacity, which holds back part of
+    # met1 and met2 for pin access. A gcell edge one track into that reserve
+    # still has free tracks, so only more than that stops the run.
+    if {$worst > $ROUTE_OVERFLOW_WORST || $overflow > $ROUTE_OVERFLOW_LIMIT} {
+        reject 5_1_groute "global routing left $overflow tracks of overflow, $worst on one gcell edge"
+    }
+    if {[dict get $figures setup_wns_ss] < $ROUTE_SETUP_GATE} {
+        reject 5_1_groute "setup at ss is [dict get $figures setup_wns_ss] ns on the global routes, below $ROUTE_SETUP_GATE ns"
+    }
+    save_stage 5_1_groute
+    exit
 }
+
+# DETAILED ROUTE
+# Signals keep to met1 to met4, since met5 carries the supply straps.
+detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+    -output_drc $PNR_DIR/reports/route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT -verbose 1
+
+# ROUTING CHECKS
+if {![file exists $PNR_DIR/reports/route_drc.rpt]} {
+    error "route: the router wrote no violation report"
+}
+set report [open $PNR_DIR/reports/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-set summary [open $PNR_DIR/reports/groute.rpt w]
-puts $summary "overflow markers $markers, total overflow $overflow tracks, worst $worst tracks on one gcell edge"
-puts $summary "markers within $MACRO_FACE_REACH um of a macro face: [tcl::mathop::+ 0 {*}[dict values $faces]]"
-dict for {face count} $faces {
-    puts $summary [format "  %-40s %4d" $face $count]
+set antennas [check_antennas -report_file $PNR_DIR/reports/route_antenna.rpt]
+puts "route: $markers routing violations, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+    reject 5_2_route "$markers routing violations and $antennas antenna violations left"
 }
-close $summary
-puts "route: overflow markers $markers, total overflow $overflow tracks, worst $worst, at macro faces [tcl::mathop::+ 0 {*}[dict values $faces]]"
+save_stage 5_2_route
 
-if {$timed} {
-    estimate_parasitics -global_routing
-    report_worst_slack -max -digits 3
-    report_tns -max -digits 3
-}
-
-save_stage 3_4_groute
+# TIMING ON EXTRACTED PARASITICS
+extract_corners $PNR_DIR/spef 5_2_route
+report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/route_setup.rpt
+report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/route_setup.rpt
+report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/route_hold.rpt
+report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/route_hold.rpt
+report_figures 5_2_route

@@ -5,13 +5,20 @@ set TECH_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd.tlef
 set SC_LEF $PLATFORM_DIR/lef/sky130_fd_sc_hd_merged.lef
 set SRAM_CELL sky130_sram_2kbyte_1rw1r_32x512_8
 set SRAM_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-set ADDITIONAL_LEFS [list $SRAM_DIR/lef/$SRAM_CELL.lef]
+# The flow reads a copy of the SRAM LEF with antenna gate areas on its inputs,
+# which the kit's copy lacks. Its geometry is the kit's, so the checks outside
+# the flow may read either.
+set SRAM_LEF [expr {[info exists ::env(SRAM_LEF)] ? $::env(SRAM_LEF) : "$SRAM_DIR/lef/$SRAM_CELL.lef"}]
+set ADDITIONAL_LEFS [list $SRAM_LEF]
 set LIB_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set SLOW_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
 set FAST_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
 set DONT_USE_CELLS {*probe* *lpflow*}
 set POWER_NET VPWR
 set GROUND_NET VGND
+set CELL_PAD_CONB 1                      ;# sites either side of conb_1, before every legalization
+set RCX_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set RCX_RULES {ss max ff min}            ;# extraction rules of each timing corner
 
 # FLOORPLAN
 set CORE_UTILIZATION 46                  ;# cells with scan twins, and the macros
@@ -61,7 +68,6 @@ set DRIVER_PINS {addr0* addr1* wmask0*}
 set DRIVER_MAX_DISTANCE 25
 set DRIVER_BUFFER sky130_fd_sc_hd__buf_12 ;# keeps the driver's own input slew short
 set DRIVER_SEARCH 40                     ;# window around each pin, in microns
-set CELL_PAD_CONB 1                      ;# sites either side of conb_1
 
 # ROUTE
 set MIN_ROUTING_LAYER met1
@@ -69,3 +75,34 @@ set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
 set GLOBAL_ROUTE_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set MACRO_FACE_REACH 30                  ;# congestion this close counts at the macro face
+set GLOBAL_ROUTE_REPAIR 1
+set GLOBAL_ROUTE_HOLD_MARGIN 0.1         ;# as in the tree step
+set DIODE_CELL sky130_fd_sc_hd__diode_2
+set ANTENNA_RATIO_MARGIN 30
+set ANTENNA_ITERATIONS 5
+set ROUTE_OVERFLOW_WORST 1               ;# tracks over the adjusted capacity on one gcell edge
+set ROUTE_OVERFLOW_LIMIT 20              ;# tracks over the adjusted capacity in all
+set ROUTE_SETUP_GATE -0.1                ;# worst ss setup slack at global route that detailed routing needs
+set DETAIL_ROUTE_TIME_LIMIT 3600         ;# seconds, then the route stops with its violations
+
+# ECO
+set ECO_SIGNOFF_CORNERS {ss ss_100C_1v60 ff ff_n40C_1v95}
+set ECO_SETUP_MARGIN 0.0
+set ECO_HOLD_CELL sky130_fd_sc_hd__dlygate4sd3_1
+set ECO_HOLD_FALLBACK_CELL sky130_fd_sc_hd__buf_1
+set ECO_HOLD_LIMIT 0.5                   ;# ns of hold miss that one delay cell mends at ff
+set ECO_ANTENNA_ROUNDS 3
+
+# FINISH
+set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set CELL_GDS $PLATFORM_DIR/gds/sky130_fd_sc_hd.gds
+set SRAM_GDS $SRAM_DIR/gds/$SRAM_CELL.gds
+set LAYER_TECH $PLATFORM_DIR/sky130hd.lyt
+set FINAL_IMAGE_RESOLUTION 4            ;# microns a pixel
+
+# VIEWS
+set VIEW_CORNERS {
+    ss_100C_1v60 {sky130_fd_sc_hd__ss_100C_1v60.lib max}
+    tt_025C_1v80 {sky130_fd_sc_hd__tt_025C_1v80.lib nom}
+    ff_n40C_1v95 {sky130_fd_sc_hd__ff_n40C_1v95.lib min}
+}

@@ -119,3 +119,77 @@ proc sram_driver_pairs {} {
     }
     return $pairs
 }
+
+# STAGE FIGURES
+# Worst and total slack of one corner, in ns. Both spellings of the timer's
+# call are tried, since scenes replaced corners in newer versions.
+proc corner_slack {corner side} {
+    set object [sta::find_corner $corner]
+    foreach {worst total} {worst_slack_scene total_negative_slack_scene_cmd worst_slack_corner total_negative_slack_corner_cmd} {
+        if {[info commands ::sta::$worst] ne ""} {
+            return [list [expr {[sta::$worst $object $side] * 1e9}] [expr {[sta::$total $object $side] * 1e9}]]
+        }
+    }
+    error "setup: the timer has no worst slack by corner"
+}
+
+# Cell area leaves out fill, taps and macros; utilization counts cells, taps
+# and macros over the core, as sign-off does.
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set cell_area 0.0
+    set used_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set type [$master getType]
+        if {$type in {CORE_SPACER CORE_ANTENNACELL} || [string match *__fill_* [$master getName]]} {
+            continue
+        }
+        set used_area [expr {$used_area + $area}]
+        if {[$master isBlock] || $type eq "CORE_WELLTAP"} {
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    return [list cells $cells cell_area_um2 [format %.0f $cell_area] \
+        utilization_pct [format %.2f [expr {100.0 * $used_area / $core_area}]]]
+}
+
+# One line of figures for the stage, printed and kept in the reports
+proc report_figures {stage {timed 1}} {
+    set figures [list stage $stage]
+    if {$timed} {
+        lassign [corner_slack ss max] wns tns
+        lappend figures setup_wns_ss [format %.3f $wns] setup_tns_ss [format %.3f $tns]
+        lassign [corner_slack ff min] wns tns
+        lappend figures hold_wns_ff [format %.3f $wns] hold_tns_ff [format %.3f $tns]
+        lassign [corner_slack ss min] wns tns
+        lappend figures hold_wns_ss [format %.3f $wns]
+    }
+    lappend figures {*}[design_figures]
+    set file [open $::PNR_DIR/reports/$stage.figures w]
+    puts $file $figures
+    close $file
+    puts "figures: $figures"
+    return $figures
+}
+
+# PARASITICS
+# Extracted once for each corner with the kit's rules, and read back by
+# corner. The router's patches do not survive extraction, so a stage saves
+# its database first.
+proc extract_corners {folder prefix} {
+    file mkdir $folder
+    foreach {corner rules} $::RCX_RULES {
+        extract_parasitics -ext_model_file $::RCX_DIR/rules.openrcx.sky130A.$rules.calibre
+        write_spef $folder/${prefix}_$corner.spef
+    }
+    foreach {corner rules} $::RCX_RULES {
+        read_spef -corner $corner $folder/${prefix}_$corner.spef
+    }
+}

@@ -1,0 +1,23 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 3_3_place
+if {![read_constraints]} {
+    error "cts: the clock tree needs the constraints"
+}
+
+# CLOCK TREE, SCHEDULE AND REPAIR
+# The clock tree step legalizes several times, so the tie cell padding is
+# set before it starts.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
+global_connect
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $PNR_DIR/reports/cts_skew.rpt
+report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_setup.rpt
+report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_hold.rpt
+report_figures 4_1_cts
+
+save_stage 4_1_cts

@@ -1,0 +1,286 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_2_route
+set block [ord::get_db_block]
+if {![read_constraints]} {
+    error "eco: the fixes come from timing and need the constraints"
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set signoff_dir [expr {[info exists ::env(ECO_SIGNOFF)] ? $::env(ECO_SIGNOFF) : ""}]
+
+# PARASITICS
+# Sign-off's own where a sign-off run is given, else those of the route
+# step. Both are read, not extracted here, so the router's patches stay.
+foreach {corner signoff_corner} $ECO_SIGNOFF_CORNERS {
+    set spef [expr {$signoff_dir ne "" ? "$signoff_dir/parasitics/$signoff_corner.spef" : "$PNR_DIR/spef/5_2_route_$corner.spef"}]
+    if {![file exists $spef]} {
+        error "eco: no parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+}
+
+# LIST OF FIXES
+# Each failing endpoint as {side pin slack}, and each pin over its slew or
+# capacitance limit. Sign-off's tables and reports give every mode at every
+# corner; without them the flow's own reports of the functional mode are
+# written and read.
+proc violators {report} {
+    set pins {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+
+set fixes {}
+set electrical {}
+if {$signoff_dir ne ""} {
+    set tables [glob -nocomplain $signoff_dir/timing/*/*/sta.tsv]
+    if {![llength $tables]} {
+        error "eco: no timing tables under $signoff_dir/timing"
+    }
+    foreach table $tables {
+        set file [open $table]
+        foreach line [split [read $file] \n] {
+            set fields [split $line \t]
+            if {[lindex $fields 0] ne "slack"} {
+                continue
+            }
+            lassign $fields - side role port slack pin
+            if {$slack < 0.0 && $role in {setup hold} && !$port} {
+                lappend fixes [list $side $pin $slack]
+            }
+        }
+        close $file
+        foreach kind {max_slew max_capacitance} {
+            set report [file join [file dirname $table] $kind.rpt]
+            if {![file exists $report]} {
+                error "eco: no $kind report beside $table"
+            }
+            lappend electrical {*}[violators $report]
+        }
+    }
+} else {
+    foreach {side corner} {max ss min ff min ss} {
+        set report $PNR_DIR/reports/eco_[expr {$side eq "max" ? "setup" : "hold"}]_$corner.rpt
+        report_checks -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+            -format end -digits 4 -no_line_splits > $report
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+                lappend fixes [list $side $pin $slack]
+            }
+        }
+        close $file
+    }
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $PNR_DIR/reports/eco_electrical.rpt
+    set electrical [violators $PNR_DIR/reports/eco_electrical.rpt]
+}
+set electrical [lsort -unique $electrical]
+
+# The worst slack of each endpoint and side. A hold miss beyond what one
+# delay cell gives is left for the report, since it points at the
+# constraints or the tree rather than at a missing cell.
+set worst [dict create]
+foreach fix $fixes {
+    lassign $fix side pin slack
+    if {![dict exists $worst $side $pin] || $slack < [dict get $worst $side $pin]} {
+        dict set worst $side $pin $slack
+    }
+}
+set setup_ends [expr {[dict exists $worst max] ? [dict get $worst max] : {}}]
+set hold_ends {}
+set hold_left {}
+if {[dict exists $worst min]} {
+    dict for {pin slack} [dict get $worst min] {
+        if {-$slack > $ECO_HOLD_LIMIT} {
+            dict set hold_left $pin $slack
+        } else {
+            dict set hold_ends $pin $slack
+        }
+    }
+}
+puts "eco: [dict size $setup_ends] setup and [dict size $hold_ends] hold endpoints to fix,\
+    [dict size $hold_left] hold endpoints beyond $ECO_HOLD_LIMIT ns left, [llength $electrical] pins over a limit"
+set file [open $PNR_DIR/reports/eco_fixes.txt w]
+dict for {pin slack} $setup_ends {
+    puts $file "setup $pin $slack"
+}
+dict for {pin slack} $hold_ends {
+    puts $file "hold $pin $slack"
+}
+dict for {pin slack} $hold_left {
+    puts $file "hold_left $pin $slack"
+}
+foreach pin $electrical {
+    puts $file "limit $pin"
+}
+close $file
+
+if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical]} {
+    puts "eco: nothing to fix, the routed database is kept"
+    save_stage 5_3_eco
+    report_figures 5_3_eco
+    exit
+}
+
+# STATE BEFORE THE EDITS
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+
+global_route -start_incremental
+
+# SLEW AND CAPACITANCE
+if {[llength $electrical]} {
+    repair_design
+}
+
+# SETUP
+if {[dict size $setup_ends]} {
+    repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+}
+
+# HOLD
+# A delay cell in front of each failing endpoint. Where that breaks setup in
+# the functional mode, a buffer takes its place, and where that fails too
+# the endpoint is left for the report.
+set added 0
+set pads {}
+dict for {pin_name slack} $hold_ends {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        error "eco: the report names $pin_name, which the database lacks"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set pad [insert_buffer -load_pins $pin -buffer_cell $ECO_HOLD_CELL -buffer_name eco_hold_$added \
+        -net_name eco_hold_net_$added -location [list [um $x] [um $y]]]
+    lappend pads [list $pin_name [sta::sta_to_db_inst $pad]]
+    incr added
+}
+if {[llength $pads]} {
+    foreach entry $pads {
+        lassign $entry pin_name pad
+        foreach cell [list $ECO_HOLD_CELL $ECO_HOLD_FALLBACK_CELL] {
+            $pad swapMaster [[ord::get_db] findMaster $cell]
+            set setup [get_property [get_pins $pin_name] slack_max]
+            if {$setup >= 0.0} {
+                break
+            }
+        }
+        puts [format "eco: %-60s hold %.3f, %s, setup now %.3f" $pin_name [dict get $hold_ends $pin_name] \
+            [[$pad getMaster] getName] $setup]
+    }
+}
+puts "eco: $added delay cells added"
+
+# LEGALIZATION
+# Cells that the edits left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
+        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The router's antenna diodes may stand beside a tie cell, which the padding
+# check would refuse. The layout deck judges those, so the check runs
+# without the padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+global_connect
+
+# TOUCHED NETS
+# A net whose pins changed, or whose cells moved or were resized, loses its
+# wires and is routed again.
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name] || [dict get $before_insts $name]
+        ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        lappend moved $inst
+    }
+}
+set touched [dict create]
+foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND}
+        && (![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $moved] cells new, moved or resized, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+
+# DETAILED ROUTE
+# Rerouted long nets can break the antenna rule again, so the repair and the
+# route are repeated a few times.
+for {set round 1} {1} {incr round} {
+    detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
+        -output_drc $PNR_DIR/reports/eco_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT -verbose 1
+    set antennas [check_antennas -report_file $PNR_DIR/reports/eco_antenna.rpt]
+    if {$antennas == 0 || $round >= $ECO_ANTENNA_ROUNDS} {
+        break
+    }
+    repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN
+    global_connect
+}
+if {![file exists $PNR_DIR/reports/eco_drc.rpt]} {
+    error "eco: the router wrote no violation report"
+}
+set report [open $PNR_DIR/reports/eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "eco: $markers routing violations, $antennas antenna violations"
+if {$markers > 0 || $antennas > 0} {
+    write_db $PNR_DIR/5_3_eco_rejected.odb
+    error "eco: $markers routing violations and $antennas antenna violations left; kept as 5_3_eco_rejected"
+}
+save_stage 5_3_eco
+
+# TIMING AFTER THE ECO
+extract_corners $PNR_DIR/spef 5_3_eco
+report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 200 -format end > $PNR_DIR/reports/eco_after_setup.rpt
+report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -format end > $PNR_DIR/reports/eco_after_hold.rpt
+report_figures 5_3_eco
