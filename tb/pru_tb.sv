@@ -1487,6 +1487,23 @@ module pru_tb;
       model.rx_overflow = 68750;
       checkpoint("RX_OVERFLOW limit");
 
+      // a full dwell and two empty dwell starts lose 512 finished words, so 128 rounds pass 0xFFFF
+      rx_period = core_period;
+      repeat (4)
+        @(posedge clk_rx);
+      configure(make_config(512, 38, 1));
+      for (int k = 0; k < 128; k++) begin
+        queue_pulse(make_pulse(1, 4, 38, 1, 512, 20));
+        queue_pulse(make_pulse(1, 4, 38, 1, 0, 40));
+        queue_pulse(make_pulse(1, 4, 38, 1, 0, 40));
+        wait_rx_below(700);
+      end
+      wait_rx_empty();
+      rx_period = 20.0;
+      repeat (4)
+        @(posedge clk_rx);
+      checkpoint("MO_DROP limit");
+
       // each counter clears with the reset of its own domain only
       reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
       checkpoint("receive reset");
@@ -1661,6 +1678,7 @@ module pru_tb;
       ahb_read(REG_STATUS, data);
       if (data !== 32'h4)
         fail($sformatf("STATUS 0x%08h during the receive reset, expected 0x4", data));
+      check_register(REG_RX_OVERFLOW, "RX_OVERFLOW during the receive reset");
       #600;
       wait_fifo_ready();
       queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
