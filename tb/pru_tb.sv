@@ -1353,7 +1353,7 @@ module pru_tb;
     endtask
 
     // INPUT ERRORS, OVERFLOW AND STALLS
-    task automatic test_errors();
+    task automatic test_inputs();
       pulse_t p;
       scene = default_scene();
       ready_mode = READY_HIGH;
@@ -2196,7 +2196,7 @@ module pru_tb;
       "workload": run.test_workload();
       "throughput": run.test_throughput();
       "latency": run.test_latency();
-      "errors": run.test_errors();
+      "inputs": run.test_inputs();
       "config": run.test_config();
       "counters": run.test_counters();
       "scan": run.test_scan();
