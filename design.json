@@ -73,7 +73,15 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=latency",
+      "+test=inputs",
+      "+test=config",
+      "+test=resets",
+      "+test=review",
+      "+test=counters",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

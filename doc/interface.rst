@@ -135,9 +135,10 @@ Rules and what happens when they are broken:
        FIFO overflows: samples are dropped and counted in RX_OVERFLOW, and the sums of those gates are wrong.
    * - Gates lie GATE_SPACING ``clk_rx`` cycles apart, gate 0 GATE_DELAY cycles after the last burst sample
      - The data path is unaffected; the correction phase is then wrong for the gates that break it.
-   * - After a first pulse that lowered the gate count from G_old to G, the next pulse's first gate sample comes at
+   * - After a first pulse that lowered the gate count from G_old to G, the next pulse's first burst sample comes at
        least G_old - G + 40 ``clk_core`` cycles after this pulse's last gate sample
-     - The next pulse's gates wait in the input FIFO during the flush and may overflow it.
+     - The sequencer takes nothing from the input FIFO during the flush, so the next burst waits there and may
+       overflow it.
 
 The input FIFO never stalls the writer. When it is full, a sample is dropped and RX_OVERFLOW counts it.
 

@@ -348,8 +348,8 @@ takes nothing more from the FIFO (no gate and no sample of the next burst) until
 it takes gate 0 in that same cycle. The active configuration changes only at a dwell start, so it never changes while
 the tracker works.
 
-For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 4 ``clk_core``
-cycles, and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
+For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 3 ``clk_core``
+cycles (the cycle in which the sample leaves the FIFO is the latency's first), and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
 cycles.
 
 Lane read-modify-write
