@@ -150,7 +150,7 @@ global_route -start_incremental
 
 # SLEW AND CAPACITANCE
 if {[llength $electrical]} {
-    repair_design
+    repair_electrical
 }
 
 # SETUP
@@ -159,13 +159,14 @@ if {[dict size $setup_ends]} {
 }
 
 # HOLD
-# A delay cell in front of each failing endpoint. Where that breaks setup in
-# the functional mode, a buffer takes its place, and where that fails too
-# the endpoint is left for the report.
+# A delay cell in front of each failing endpoint, or a plain buffer where the
+# delay cell would break setup in the functional mode. Reports name pins
+# without escapes, so the brackets are escaped for the pin query.
 set added 0
 set pads {}
 dict for {pin_name slack} $hold_ends {
-    set pin [get_pins -quiet $pin_name]
+    set query [string map {[ \\[ ] \\]} $pin_name]
+    set pin [get_pins -quiet $query]
     if {$pin eq ""} {
         error "eco: the report names $pin_name, which the database lacks"
     }
@@ -173,22 +174,20 @@ dict for {pin_name slack} $hold_ends {
     lassign [$iterm getAvgXY] ok x y
     set pad [insert_buffer -load_pins $pin -buffer_cell $ECO_HOLD_CELL -buffer_name eco_hold_$added \
         -net_name eco_hold_net_$added -location [list [um $x] [um $y]]]
-    lappend pads [list $pin_name [sta::sta_to_db_inst $pad]]
+    lappend pads [list $pin_name $query [sta::sta_to_db_inst $pad]]
     incr added
 }
-if {[llength $pads]} {
-    foreach entry $pads {
-        lassign $entry pin_name pad
-        foreach cell [list $ECO_HOLD_CELL $ECO_HOLD_FALLBACK_CELL] {
-            $pad swapMaster [[ord::get_db] findMaster $cell]
-            set setup [get_property [get_pins $pin_name] slack_max]
-            if {$setup >= 0.0} {
-                break
-            }
+foreach entry $pads {
+    lassign $entry pin_name query pad
+    foreach cell [list $ECO_HOLD_CELL $ECO_HOLD_FALLBACK_CELL] {
+        $pad swapMaster [[ord::get_db] findMaster $cell]
+        set setup [get_property [get_pins $query] slack_max]
+        if {$setup >= 0.0} {
+            break
         }
-        puts [format "eco: %-60s hold %.3f, %s, setup now %.3f" $pin_name [dict get $hold_ends $pin_name] \
-            [[$pad getMaster] getName] $setup]
     }
+    puts [format "eco: %-60s hold %.3f, %s, setup now %.3f" $pin_name [dict get $hold_ends $pin_name] \
+        [[$pad getMaster] getName] $setup]
 }
 puts "eco: $added delay cells added"
 

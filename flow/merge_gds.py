@@ -4,20 +4,27 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 on sys.exit with a message, so a failure prints
+# its reason and exits with 1.
+def fail(message):
+    print(f"gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
 # SETTINGS
 # The paths come from the flow's own settings, read by tclsh.
 names = ["DESIGN_NAME", "TECH_LEF", "SC_LEF", "SRAM_LEF", "CELL_GDS", "SRAM_GDS", "LAYER_TECH"]
 script = f"source {settings}\n" + "".join(f"puts \"{name}\\t${name}\"\n" for name in names)
 result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
-if result.returncode != 0:
-    sys.exit(f"gds: cannot read {settings}: {result.stderr.strip()}")
-value = dict(line.split("\t", 1) for line in result.stdout.splitlines())
+value = dict(line.split("\t", 1) for line in result.stdout.splitlines() if "\t" in line)
+missing = [name for name in names if name not in value]
+if result.returncode != 0 or missing:
+    fail(f"cannot read {missing} from {settings}: {result.stderr.strip()}")
 
 # CELL LAYOUTS
 cells = pya.Layout()
 for path in (value["CELL_GDS"], value["SRAM_GDS"]):
     cells.read(os.path.abspath(path))
-drawn = {cell.name for cell in cells.each_cell()}
 
 # DEF WITH THE KIT'S LAYER MAP
 # The LEF files are named in full, because the technology file looks for them
@@ -29,6 +36,7 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.abspath(value[name]) for name in ("TECH_LEF", "SC_LEF", "SRAM_LEF")]
 lefdef.read_lef_with_def = False
 lefdef.macro_layouts = [cells]
+lefdef.macro_resolution_mode = 2
 lefdef.produce_placement_blockages = False
 lefdef.produce_regions = False
 layout = pya.Layout()
@@ -36,14 +44,25 @@ layout.read(def_file, options)
 
 top = layout.top_cells()
 if len(top) != 1 or top[0].name != value["DESIGN_NAME"]:
-    sys.exit(f"gds: expected one top cell {value['DESIGN_NAME']}, found {[cell.name for cell in top]}")
+    fail(f"expected one top cell {value['DESIGN_NAME']}, found {[cell.name for cell in top]}")
 top = top[0]
 
-# Every placed master must come with its drawn layout, not the LEF abstract.
-abstract = sorted({layout.cell(index).name for index in top.each_child_cell()
-                   if not layout.cell(index).name.startswith("VIA") and layout.cell(index).name not in drawn})
-if abstract:
-    sys.exit(f"gds: no drawn layout for {len(abstract)} cells: {abstract[:10]}")
+# Every placed master must be its drawn layout, not the LEF abstract: the
+# SRAM's LEF names no FOREIGN cell, and without one the abstract would be
+# taken silently.
+def contents(layout, cell):
+    return (cell.child_instances(), sum(cell.shapes(index).size() for index in layout.layer_indexes()))
+
+wrong = []
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if cell.name.startswith("VIA"):
+        continue
+    source = cells.cell(cell.name)
+    if source is None or contents(layout, cell) != contents(cells, source):
+        wrong.append(cell.name)
+if wrong:
+    fail(f"{len(wrong)} cells differ from their drawn layout: {sorted(wrong)[:10]}")
 
 # PIN SHAPES ON DRAWING
 # The block's pins are written on datatype 16 only, which the deck does not

@@ -49,7 +49,7 @@ buffer_ports
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
-repair_design
+repair_electrical
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
 detailed_placement

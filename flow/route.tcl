@@ -33,7 +33,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # lengthen, so the long paths are repaired again here.
     if {$GLOBAL_ROUTE_REPAIR} {
         global_route -start_incremental
-        repair_design
+        repair_electrical
         repair_timing -setup_margin 0.0 -hold_margin $GLOBAL_ROUTE_HOLD_MARGIN
         detailed_placement
         global_route -end_incremental -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt

@@ -193,3 +193,18 @@ proc extract_corners {folder prefix} {
         read_spef -corner $corner $folder/${prefix}_$corner.spef
     }
 }
+
+# REPAIR OF SLEW AND CAPACITANCE
+# The functional constraints hold scan_en at 0, which hides its buffer tree
+# from the repair, although it switches in shift mode. It is freed for the
+# repair and held again after it.
+proc repair_electrical {} {
+    set held [expr {$::SDC_FILE ne ""}]
+    if {$held} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design
+    if {$held} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+}
