@@ -23,6 +23,7 @@ set_case_analysis 0 [get_ports scan_en]
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_max_transition 1.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95

@@ -17,6 +17,7 @@ set_case_analysis 1 [get_ports scan_en]
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
+set_max_transition 1.5 [current_design]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -41,12 +42,12 @@ set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 
 # FUNCTIONAL PORTS
-# The tester holds the functional inputs still and ignores the functional outputs while the chains shift. The
-# ports are tied to scan_clk, so that no endpoint is left untimed, and their paths are only bounded like those of
-# an asynchronous input.
+# The tester holds the functional inputs still and ignores the functional outputs while the chains shift. It
+# drives them with the scan inputs' timing, so they change no earlier than 20 ns after a scan_clk edge; the ports
+# keep their hold check against that, and the outputs are bounded like those of an asynchronous path.
 set functional_inputs [get_ports {rx_* mo_ready ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
 set functional_outputs [get_ports {mo_data* mo_gate* mo_valid ahb_hrdata* ahb_hreadyout ahb_hresp}]
-set_input_delay 0.0 -clock scan_clk $functional_inputs
+set_input_delay {*}$scan_arrival -max 20.0 $functional_inputs
+set_input_delay {*}$scan_arrival -min 20.0 $functional_inputs
 set_output_delay 0.0 -clock scan_clk $functional_outputs
-set_max_delay 13.333 -ignore_clock_latency -from $functional_inputs
 set_max_delay 13.333 -ignore_clock_latency -to $functional_outputs
