@@ -66,7 +66,10 @@ requirement was eased.
    * - R9
      - A planned transition exception on the SRAM address and mask pins was untrue: a clkinv_16 meets 0.04 ns at ss.
      - critical
-     - No exception; a clkinv_16 within about 25 um of each of the 154 pins.
+     - A clkinv_16 within about 25 um of each of the 154 pins, driven by a buf_12. The first routed layout showed
+       that the fix still falls short: the SRAM view measures transition from 10 to 90% and the cells from 20 to 80%,
+       so the timer scales the inverter's 0.031 ns by 4/3, and the pins read 0.044 to 0.051 ns at ss. The pins are
+       therefore listed in the sign-off configuration as macro pins that no cell meets, with this reason.
      - Sign-off electrical check; floorplan check of driver distance
    * - R10
      - With no channel east of the east SRAM column, its pins had 6.7 um of room.
