@@ -8,21 +8,40 @@ namespace eval clock_tree {
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
   }
   variable candidates_per_pin 6
-  variable gate_group 48
+  variable gate_group 48                          ;# registers behind one clock gate copy
+  variable gate_span 400                          ;# microns, width plus height of a copy's registers
+  variable tap_leaves 14                          ;# gates and free clusters on one tap
+  variable tap_span 500
+  variable branch_fanout 8                        ;# taps under one branch node
+  variable inverter sky130_fd_sc_hd__clkinv_16
+  variable buffer sky130_fd_sc_hd__clkbuf_16
+  variable leaf_skew 0.3
+  variable balance_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  }
+  variable balance_window 0.15                    ;# ns at the slow corner below the aim, left as it is
+  variable balance_quantile 0.75                  ;# share of a domain's leaves at or before the aim
+  variable ndr clock_double_width
+  variable mux_cell sky130_fd_sc_hd__mux2_8
 
   proc scenes {} {
     if {[info commands ::sta::scenes] ne ""} { return [lmap scene [sta::scenes] { $scene name }] }
     lmap corner [sta::corners] { $corner name }
   }
 
-  # Latency of the clock's rising edge at a pin, midway between early and late.
+  # Latency of the clock's rising edge at a pin, midway between early and late. Behind an odd number of
+  # inverters the edge arrives falling.
   proc arrival {pin clock scene} {
     set option [expr {[info commands ::sta::scenes] ne "" ? "-scene" : "-corner"}]
     sta::with_output_to_variable text [list report_arrival $option $scene -digits 5 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-      error "clock_tree: no rising $clock arrival at [get_full_name $pin] in $scene"
+    set number {(-?[0-9][0-9.]*):(-?[0-9][0-9.]*)}
+    foreach line [split $text \n] {
+      if {![string match "($clock ^)*" [string trim $line]]} continue
+      if {[regexp " r $number" $line -> early late] || [regexp " f $number" $line -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+      }
     }
-    expr {($early + $late) / 2.0}
+    error "clock_tree: no $clock arrival at [get_full_name $pin] in $scene"
   }
 
   proc register_mean {clock scene} {
@@ -38,7 +57,7 @@ namespace eval clock_tree {
   }
 
   proc is_buffer {master} {
-    regexp {__(clk)?(buf|inv)_[0-9]+$} [$master getName]
+    regexp {__(buf|bufbuf|clkbuf|inv|bufinv|clkinv|clkinvlp)_[0-9]+$} [$master getName]
   }
 
   # Tree nets below a root that carry the clock uninverted, each with the output pin that drives it.
@@ -62,6 +81,75 @@ namespace eval clock_tree {
     return $found
   }
 
+  proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "clock_tree: [$net getName] has no driver"
+  }
+
+  # Register clock pins below a net, through buffers and inverters.
+  proc sink_pins {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer [$inst getMaster]]} {
+          set out [[$inst getFirstOutput] getNet]
+          if {$out ne "NULL"} { lappend pending $out }
+        } else {
+          lappend found [sta::db_to_sta_pin $iterm]
+        }
+      }
+    }
+    return $found
+  }
+
+  # Buffers and inverters that placement repair put on a clock port's net, which scan_clk is outside the
+  # functional constraints, are taken out so that the port drives its muxes again.
+  proc strip_port_buffers {port} {
+    set block [ord::get_db_block]
+    set port_net [[$block findBTerm $port] getNet]
+    set removed 0
+    while 1 {
+      set chain ""
+      foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} { set chain [$iterm getInst]; break }
+      }
+      if {$chain eq ""} break
+      set inverted 0
+      set cells {}
+      set loads {}
+      set pending [list $chain 0]
+      while {[llength $pending]} {
+        set pending [lassign $pending inst inverted]
+        lappend cells $inst
+        if {[string match *inv* [[$inst getMaster] getName]]} { set inverted [expr {!$inverted}] }
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          if {[is_buffer [[$iterm getInst] getMaster]]} {
+            lappend pending [$iterm getInst] $inverted
+          } elseif {$inverted} {
+            error "clock_tree: $port reaches [[$iterm getInst] getName] inverted through repair cells"
+          } else {
+            lappend loads $iterm
+          }
+        }
+      }
+      foreach iterm $loads { $iterm disconnect; $iterm connect $port_net }
+      foreach inst $cells {
+        set net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+        incr removed
+      }
+    }
+    if {$removed} { puts "clock_tree: $removed repair cells taken off $port" }
+  }
+
   # Split items {object x y} into parts of equal count, halving the longer side each time.
   proc bisect {items parts} {
     if {$parts <= 1} { return [list $items] }
@@ -74,6 +162,15 @@ namespace eval clock_tree {
     set cut [expr {int(round(double([llength $items]) * $left / $parts))}]
     concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $left] \
            [bisect [lrange $sorted $cut end] [expr {$parts - $left}]]
+  }
+
+  # Halve items until each part holds at most count of them within span microns (width plus height).
+  proc compact {items count span} {
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] < 2 || ([llength $items] <= $count && $extent <= $span * 1000)} { return [list $items] }
+    concat {*}[lmap part [bisect $items 2] { compact $part $count $span }]
   }
 
   proc centroid {items} {
@@ -94,6 +191,166 @@ namespace eval clock_tree {
     return $best
   }
 
+  # A new clock cell at a place, driving a new net of its own.
+  proc new_cell {master_name name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "clock_tree: no cell $master_name" }
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst getFirstOutput] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    variable trunk_nets
+    variable trunk_cells
+    lappend trunk_nets $net
+    lappend trunk_cells $inst
+    return [list $inst $net]
+  }
+
+  # A free place, clear of the macros and their halos, from which the root reaches the farthest node by the
+  # shortest way.
+  proc hub_place {root_x root_y nodes} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set halo [expr {round($::MACRO_PLACE_HALO * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    set step [expr {25 * [$block getDbUnitsPerMicron]}]
+    set best {}
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+      for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+        set inside 0
+        foreach box $macros {
+          lassign $box x0 y0 x1 y1
+          if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { set inside 1; break }
+        }
+        if {$inside} continue
+        set far 0
+        set sum 0
+        foreach node $nodes {
+          set distance [expr {abs($x - [lindex $node 1]) + abs($y - [lindex $node 2])}]
+          set far [expr {max($far, $distance)}]
+          incr sum $distance
+        }
+        set cost [expr {abs($x - $root_x) + abs($y - $root_y) + $far + 0.05 * $sum / [llength $nodes]}]
+        if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $x $y] }
+      }
+    }
+    lrange $best 1 2
+  }
+
+  # Inverter trunk from a clock mux to its gates and free register clusters: taps among the leaves, branch
+  # nodes above the taps, a hub and a root beside the mux. Above the taps every child has a driver of its own
+  # at its parent's place, so that no inverter drives more than one long wire.
+  proc build_trunk {domain mux_name} {
+    variable gate_group
+    variable gate_span
+    variable tap_leaves
+    variable tap_span
+    variable branch_fanout
+    variable inverter
+    variable buffer
+    variable leaf_nets
+    set block [ord::get_db_block]
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} { error "clock_tree: no instance $mux_name" }
+    set root_net [[$mux getFirstOutput] getNet]
+
+    set gates {}
+    set free {}
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {[[[$iterm getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+        lappend gates [list $iterm $x $y]
+      } else {
+        lappend free [list $iterm $x $y]
+      }
+    }
+    foreach item [concat $gates $free] { [lindex $item 0] disconnect }
+
+    # Free registers take a cluster buffer where a gate would stand, so that both reach the leaf level alike.
+    set leaves $gates
+    foreach gate $gates { lappend leaf_nets [list [[[[lindex $gate 0] getInst] findITerm GCLK] getNet] $domain] }
+    set index 0
+    if {[llength $free]} {
+      foreach group [compact $free $gate_group $gate_span] {
+        lassign [centroid $group] x y
+        lassign [new_cell $buffer ${domain}_free_$index $x $y] inst net
+        foreach item $group { [lindex $item 0] connect $net }
+        lappend leaf_nets [list $net $domain]
+        lappend leaves [list [$inst findITerm A] $x $y]
+        incr index
+      }
+    }
+
+    # TAPS
+    set nodes {}
+    set taps 0
+    foreach group [compact $leaves $tap_leaves $tap_span] {
+      lassign [centroid $group] x y
+      lassign [new_cell $inverter ${domain}_tap_$taps $x $y] inst net
+      foreach item $group { [lindex $item 0] connect $net }
+      lappend nodes [list [list [$inst findITerm A]] $x $y]
+      incr taps
+    }
+    set inversions 1
+    set shape [list $taps]
+
+    # BRANCHES
+    if {[llength $nodes] > $branch_fanout} {
+      set parts [expr {([llength $nodes] + $branch_fanout - 1) / $branch_fanout}]
+      set next {}
+      set branch 0
+      foreach group [bisect $nodes $parts] {
+        lassign [centroid $group] x y
+        set inputs {}
+        set child 0
+        foreach node $group {
+          lassign [new_cell $inverter ${domain}_branch_${branch}_$child $x $y] inst net
+          foreach pin [lindex $node 0] { $pin connect $net }
+          lappend inputs [$inst findITerm A]
+          incr child
+        }
+        lappend next [list $inputs $x $y]
+        incr branch
+      }
+      set nodes $next
+      incr inversions
+      lappend shape $branch
+    }
+
+    # HUB
+    lassign [$mux getLocation] mux_x mux_y
+    if {[llength $nodes] > 1} {
+      lassign [hub_place $mux_x $mux_y $nodes] x y
+      set inputs {}
+      set child 0
+      foreach node $nodes {
+        lassign [new_cell $inverter ${domain}_hub_$child $x $y] inst net
+        foreach pin [lindex $node 0] { $pin connect $net }
+        lappend inputs [$inst findITerm A]
+        incr child
+      }
+      set nodes [list [list $inputs $x $y]]
+      incr inversions
+      lappend shape $child
+    }
+
+    # ROOT
+    # The gates must see the clock upright, so the root inverts only where the levels below it do.
+    set cell [expr {$inversions % 2 ? $inverter : $buffer}]
+    lassign [new_cell $cell ${domain}_root $mux_x $mux_y] inst net
+    [$inst findITerm A] connect $root_net
+    foreach pin [lindex $nodes 0 0] { $pin connect $net }
+    puts "clock_tree: $domain trunk of [llength $gates] gates and $index free clusters, taps and levels above: $shape, root $cell"
+  }
 }
 
 # SCHEDULED PINS OFF THE TREE
@@ -113,11 +370,30 @@ dict for {group spec} $skew_schedule {
   }
 }
 
+# LOCKUP LATCHES
+# Stitching leaves each lockup latch beside the flop that it feeds, while its clock is that of the flop before
+# it, which may lie a millimetre away. Each latch moves beside the flop that drives it, so that it joins the
+# clock group of that flop and no leaf tree reaches across the die for it.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match *__dlxtn_* [[$inst getMaster] getName]]} continue
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} continue
+  foreach iterm [$data getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      incr moved
+      break
+    }
+  }
+}
+puts "clock_tree: $moved lockup latches moved beside their launching flops"
+
 # CLOCK GATE COPIES
-# One gate per enable serves registers spread over a millimetre or more, and the tree below it then set the latency
-# of the whole domain. Each gate is copied once for every group of about 48 of its registers by location, each copy
-# beside its group, so that the tree reaches the copies as sinks and each copy drives a local subtree. The copies
-# share the gate's clock and enable, so a scan chain that passes from one to another stays on one tree.
+# Registers of one enable lie far apart, and one gate for all of them would leave a deep tree below it. Each gate
+# is copied for every group of at most 48 of its registers that lie within 400 um (width plus height), and each
+# copy stands at the centre of its group. The copies share the gate's clock and enable, so a scan chain that
+# passes from one to another stays on one tree.
 set copies 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm GCLK] eq "NULL"} continue
@@ -129,8 +405,8 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set parts [expr {([llength $sinks] + $clock_tree::gate_group - 1) / $clock_tree::gate_group}]
-  set groups [clock_tree::bisect $sinks $parts]
+  if {![llength $sinks]} continue
+  set groups [clock_tree::compact $sinks $clock_tree::gate_group $clock_tree::gate_span]
   $inst setLocation {*}[clock_tree::centroid [lindex $groups 0]]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -149,24 +425,122 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock_tree: $copies clock gate copies"
+
+# CLOCK MUXES
+# Every clock passes its domain's mux, so the muxes take the strongest size, which is 0.1 ns faster at ss.
+foreach mux {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux} {
+  [$block findInst $mux] swapMaster [[ord::get_db] findMaster $clock_tree::mux_cell]
+}
+
+# RECEIVE MUX DRIVERS
+# clk_rx enters on the west edge and scan_clk on the north edge, and placement leaves the receive mux between
+# them, a millimetre from either. Each clock reaches it through a strong buffer at its own pin.
+set dbu [$block getDbUnitsPerMicron]
+set rx_mux_drivers {}
+foreach port {clk_core clk_rx clk_fab scan_clk} { clock_tree::strip_port_buffers $port }
+foreach {port pin} {clk_rx A0 scan_clk A1} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] ok x y
+  set driver [insert_buffer -load_pins [list [get_pins u_clk_rx_mux.u_mux/$pin]] -buffer_cell $clock_tree::buffer \
+    -buffer_name ${port}_rx_mux_driver -net_name ${port}_rx_mux -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  lappend rx_mux_drivers [sta::sta_to_db_inst $driver]
+}
+
+# TRUNKS
+# The receive mux drivers count as trunk, for the routing rule and to keep repair off them.
+set clock_tree::trunk_nets [lmap driver $rx_mux_drivers { [$driver getFirstOutput] getNet }]
+set clock_tree::trunk_cells $rx_mux_drivers
+set clock_tree::leaf_nets {}
+clock_tree::build_trunk clk_core u_clk_core_mux.u_mux
+clock_tree::build_trunk clk_rx u_clk_rx_mux.u_mux
+clock_tree::build_trunk clk_fab u_clk_fab_mux.u_mux
 detailed_placement
 
-# CLOCK TREES
-# In shift mode every flop runs on scan_clk through its domain's mux, and paths between the domains keep their
-# hold checks there. The trees are therefore built with scan_clk beside the functional clocks and the muxes left
-# free, so that the tree builder balances the three domains against each other. The muxes keep their cells.
+# Trunk nets go at double width and spacing on met3 and met4, which the router keeps for the clock.
+create_ndr -name $clock_tree::ndr -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach net $clock_tree::trunk_nets { assign_ndr -ndr $clock_tree::ndr -net [$net getName] }
 set_dont_touch [get_cells {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux}]
-if {![llength [get_clocks -quiet scan_clk]]} {
-  create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
-}
-set_clock_groups -asynchronous -group [get_clocks scan_clk] -group [get_clocks {clk_core clk_rx clk_fab}]
-unset_case_analysis [get_ports test_mode]
-clock_tree_synthesis -max_skew 0.4 -sink_clustering_size 24
+
+# LEAF TREES
+# Each domain is built alone and is balanced within itself. In shift mode the domains run on scan_clk with
+# different latencies, and the hold repair in shift mode below mends the paths between them.
+clock_tree_synthesis -clk_nets [get_nets [lmap leaf $clock_tree::leaf_nets { [lindex $leaf 0] getName }]] \
+  -max_skew $clock_tree::leaf_skew -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SCHEDULED OFFSETS
+# LEAF BALANCE
+# Leaves whose latest register comes early by more than the window below the aim get a delay cell in front of their
+# gate or cluster buffer, sized to the lag at the slow corner. The aim is the latency that three quarters of a
+# domain's leaves reach, so that the latest set no pace for the rest, and no pad is longer than 0.45 ns at ss,
+# because routing takes more off the trunk than off a pad.
 set scene_names [clock_tree::scenes]
+set slow [lindex $scene_names 0]
+foreach scene $scene_names {
+  if {[clock_tree::register_mean clk_core $scene] > [clock_tree::register_mean clk_core $slow]} { set slow $scene }
+}
+set leaves {}
+foreach leaf $clock_tree::leaf_nets {
+  lassign $leaf net clock
+  set pins [clock_tree::sink_pins $net]
+  if {![llength $pins]} continue
+  set driver [clock_tree::driver_inst $net]
+  set input [expr {[$driver findITerm CLK] ne "NULL" ? [$driver findITerm CLK] : [$driver findITerm A]}]
+  set latest [tcl::mathfunc::max {*}[lmap pin $pins { clock_tree::arrival $pin $clock $slow }]]
+  dict lappend leaves $clock [list $input $latest]
+}
+set clock_tree::balance {}
+foreach cell $clock_tree::balance_cells {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "clock_tree: no cell $cell" }
+}
+set pads 0
+dict for {clock list} $leaves {
+  set means [lsort -real [lmap leaf $list { lindex $leaf 1 }]]
+  set aim [lindex $means [expr {int($clock_tree::balance_quantile * ([llength $means] - 1))}]]
+  puts [format "clock_tree: %s leaves at the slow corner: first %.3f, median %.3f, aim %.3f, last %.3f ns" $clock \
+          [lindex $means 0] [lindex $means [expr {[llength $means] / 2}]] $aim [lindex $means end]]
+  foreach leaf $list {
+    lassign $leaf input mean
+    set lag [expr {$aim - $mean}]
+    if {$lag < $clock_tree::balance_window} continue
+    lassign [$input getAvgXY] ok x y
+    set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] -buffer_cell [lindex $clock_tree::balance_cells 0] \
+               -buffer_name clock_balance_pad_$pads -net_name clock_balance_$pads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    lappend clock_tree::balance [list [sta::sta_to_db_inst $pad] $input $clock [expr {$mean + $lag}] 0]
+    incr pads
+  }
+}
+# Each pad steps through the cells towards its aim, a few rounds with all of them at once.
+for {set round 0} {$round < 6 && $pads} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  set next {}
+  foreach entry $clock_tree::balance {
+    lassign $entry pad input clock aim step
+    set pins [clock_tree::sink_pins [[[$input getInst] getFirstOutput] getNet]]
+    set miss [expr {$aim - [tcl::mathfunc::max {*}[lmap pin $pins { clock_tree::arrival $pin $clock $slow }]]}]
+    set last [expr {[llength $clock_tree::balance_cells] - 1}]
+    if {$miss > 0.08 && $step < $last} {
+      incr step
+      $pad swapMaster [[ord::get_db] findMaster [lindex $clock_tree::balance_cells $step]]
+      incr moved
+    }
+    lappend next [list $pad $input $clock $aim $step]
+  }
+  set clock_tree::balance $next
+  if {!$moved} break
+}
+foreach entry $clock_tree::balance { [lindex $entry 0] setDoNotTouch 1 }
+foreach inst $clock_tree::trunk_cells { $inst setDoNotTouch 1 }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { $inst setDoNotTouch 1 }
+}
+puts "clock_tree: $pads leaves padded"
+detailed_placement
+estimate_parasitics -placement
+
+# SCHEDULED OFFSETS
+array unset clock_tree::means
 set aims {}
 foreach entry $scheduled {
   lassign $entry group pin_name iterm root
@@ -180,11 +554,6 @@ foreach entry $scheduled {
 }
 
 # Candidate nets: near the pin, early enough to leave room for a pad at the slow corner.
-set slow [lindex $scene_names 0]
-set first_clock [dict get $skew_schedule [lindex $scheduled 0 0] clock]
-foreach scene $scene_names {
-  if {[clock_tree::register_mean $first_clock $scene] > [clock_tree::register_mean $first_clock $slow]} { set slow $scene }
-}
 set tree_arrivals {}
 set choices {}
 set index 0
@@ -199,7 +568,7 @@ foreach entry $scheduled {
       dict set tree_arrivals [$net getName] [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]
     }
     set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
-    if {$room < 0.0 || $room > 0.6} continue
+    if {$room < 0.0 || $room > 0.9} continue
     lappend ranked [list {*}[clock_tree::nearest $net $iterm] $net]
   }
   if {![llength $ranked]} { error "clock_tree: no tree net early enough for $pin_name" }
@@ -208,7 +577,6 @@ foreach entry $scheduled {
   # Hang the pin on the nearest candidate and pad it where that net comes nearest.
   lassign [lindex $ranked 0] far x y net
   $iterm connect $net
-  set dbu [[$block getTech] getDbUnitsPerMicron]
   set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -buffer_cell [lindex $clock_tree::pad_cells 0] \
              -buffer_name clock_offset_pad_$index -net_name clock_offset_$index \
              -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
@@ -281,6 +649,12 @@ repair_timing -setup_margin 0.0 -hold_margin 0.1
 detailed_placement
 
 read_sdc $shift_sdc
+# Hold buffers on the functional inputs must leave their functional budgets intact, which the shift constraints
+# do not show, so these paths are bounded here by period less budget and setup uncertainty.
+set_max_delay [expr {16.666 - 7.5 - 0.6}] -ignore_clock_latency \
+  -from [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
+set_max_delay [expr {13.333 - 6.0 - 0.4}] -ignore_clock_latency -from [get_ports mo_ready]
+set_max_delay [expr {20.0 - 9.0 - 0.6}] -ignore_clock_latency -from [get_ports rx_*]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1
 detailed_placement
