@@ -71,11 +71,11 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   }
 
   set table [open [file join $out_dir clock_report.txt] w]
-  puts $table [format "%-10s %-6s %10s %8s %8s %8s  %s" clock corner insertion limit skew limit result]
+  puts $table [format "%-10s %-6s %10s %8s %8s %8s %8s  %s" clock corner insertion limit skew limit spread result]
   foreach clock [lsort [dict keys $clocks]] {
     foreach corner $corners {
       if {![dict exists $clocks $clock $corner]} {
-        puts $table [format "%-10s %-6s %10s %8s %8s %8s  %s" $clock $corner - - - - "not measured"]
+        puts $table [format "%-10s %-6s %10s %8s %8s %8s %8s  %s" $clock $corner - - - - - "not measured"]
         set failed 1
         continue
       }
@@ -85,7 +85,8 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       set skew [dict get $fields skew]
       set verdict [expr {$insertion <= $limit && $skew <= $skew_limit ? "met" : "MISSED"}]
       if {$verdict ne "met"} { set failed 1 }
-      puts $table [format "%-10s %-6s %10.3f %8.2f %8.3f %8.2f  %s" $clock $corner $insertion $limit $skew $skew_limit $verdict]
+      puts $table [format "%-10s %-6s %10.3f %8.2f %8.3f %8.2f %8.3f  %s" $clock $corner $insertion $limit $skew $skew_limit \
+                     [dict get $fields spread] $verdict]
     }
   }
   close $table
@@ -151,8 +152,33 @@ if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
 # Latency of the clock's rising edge at a pin, midway between early and late; empty where it does not arrive.
 proc latency {pin clock} {
   sta::with_output_to_variable text [list report_arrival -digits 5 $pin]
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} { return "" }
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} { return "" }
   expr {($early + $late) / 2.0}
+}
+
+# The clock mux whose tree drives a register clock pin, found by walking up through buffers, delay cells and gates.
+proc domain_mux {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    if {[info exists ::net_domain([$net getName])]} { return $::net_domain([$net getName]) }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match u_clk_*_mux.u_mux [$driver getName]]} {
+      set ::net_domain([$net getName]) [$driver getName]
+      return [$driver getName]
+    }
+    set input ""
+    foreach name {CLK A} {
+      set iterm [$driver findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input $iterm; break }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 set result [open [file join $out_dir clock_report_${mode}_$corner.txt] w]
@@ -162,6 +188,7 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
     set time [latency $pin $clock]
     if {$time eq ""} { error "clock_report: no rising $clock latency at [get_full_name $pin]" }
     dict set times [get_full_name $pin] $time
+    set pin_of([get_full_name $pin]) $pin
   }
   if {![dict size $times]} { error "clock_report: $clock reaches no register" }
   set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
@@ -193,10 +220,31 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
                     min [format %.4f [tcl::mathfunc::min {*}$offsets]] max [format %.4f [tcl::mathfunc::max {*}$offsets]] \
                     pins [llength $offsets]]
   }
-  set skew [expr {[tcl::mathfunc::max {*}[dict values $plain]] - [tcl::mathfunc::min {*}[dict values $plain]]}]
+  # Scheduled pins keep their offsets under every clock that reaches them, as under scan_clk in shift mode.
+  dict for {group spec} $skew_schedule {
+    if {[dict get $spec clock] eq $clock || [dict get $spec target] == 0} continue
+    foreach pin [uplevel #0 [dict get $spec query]] { dict unset plain [get_full_name $pin] }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}[dict values $plain]] - [tcl::mathfunc::min {*}[dict values $plain]]}]
+
+  # A clock that passes several muxes (scan_clk in shift mode) has one tree behind each, and its skew is that of
+  # the worst tree. The trees are not balanced against each other, so their spread is only reported.
+  set trees {}
+  dict for {name time} $plain {
+    set mux [domain_mux $pin_of($name)]
+    if {$mux eq ""} { error "clock_report: no clock mux drives $name" }
+    dict lappend trees $mux $time
+  }
+  set skew 0.0
+  dict for {mux list} $trees {
+    set tree_skew [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+    set skew [expr {max($skew, $tree_skew)}]
+    puts [format "clock_report: %s %s %-9s tree of %-22s skew %.3f  latest %.3f  over %d registers" \
+            $mode $corner $clock $mux $tree_skew [tcl::mathfunc::max {*}$list] [llength $list]]
+  }
   puts $result [list clock $clock insertion [format %.4f $insertion] skew [format %.4f $skew] \
-                  mean [format %.4f $mean] registers [dict size $times]]
-  puts [format "clock_report: %s %s %-9s insertion %.3f  skew %.3f  mean %.3f  over %d registers" \
-          $mode $corner $clock $insertion $skew $mean [dict size $times]]
+                  spread [format %.4f $spread] mean [format %.4f $mean] registers [dict size $times]]
+  puts [format "clock_report: %s %s %-9s insertion %.3f  skew %.3f  spread %.3f  mean %.3f  over %d registers" \
+          $mode $corner $clock $insertion $skew $spread $mean [dict size $times]]
 }
 close $result
