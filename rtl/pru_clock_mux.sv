@@ -6,7 +6,7 @@ module pru_clock_mux (
   output logic clk_out
 );
 
-  sky130_fd_sc_hd__mux2_4 u_mux (
+  sky130_fd_sc_hd__mux2_8 u_mux (
     .A0 (clk_func),
     .A1 (clk_scan),
     .S  (test_mode),
