@@ -52,7 +52,9 @@ write_timing_model -library_name pru_$corner $views/pru_$corner.lib
 # PHYSICAL, NETLIST AND CONSTRAINT VIEWS
 # Written once, from the typical session.
 if {[string match tt_* $corner]} {
-    write_abstract_lef $views/pru.lef
+    # Each routing layer is closed over the die but for the pins, which
+    # keeps the abstract small and leaves nothing for the top to squeeze in.
+    write_abstract_lef -bloat_occupied_layers $views/pru.lef
     write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $views/pru.v
     write_sdc $views/pru.sdc
 }
