@@ -375,6 +375,7 @@ package pru_ref_pkg;
     // expected moment words
     word_t expected [$];
     int flushed;          // words of the last flush
+    int burst_gap;        // core cycles the next burst must keep from the last gate sample, or 0
 
     int model_errors;
 
@@ -395,6 +396,7 @@ package pru_ref_pkg;
       end
       groups = 0;
       flushed = 0;
+      burst_gap = 0;
       model_errors = 0;
       rx_overflow = 0;
       core_reset();
@@ -418,6 +420,7 @@ package pru_ref_pkg;
 
     function void core_reset();
       fifo_reset();
+      burst_gap = 0;
       active = reset_config();
       frontier = 0;
       finished = 0;
@@ -479,7 +482,10 @@ package pru_ref_pkg;
       history_old.delete();
     endfunction
 
+    // A first pulse that lowers the gate count below the finished gates is followed by a flush, and the next
+    // burst must keep G_old - G + 40 core cycles from its last gate sample.
     function void start_dwell();
+      int gates_old;
       if (finished > frontier)
         mo_drop += finished - frontier;
       finished = frontier;
@@ -488,7 +494,10 @@ package pru_ref_pkg;
       finished_pulses = pulses;
       pulses = 1;
       dwells++;
+      gates_old = active.gates + 1;
       active = registers;
+      if (finished > active.gates + 1)
+        burst_gap = gates_old - (active.gates + 1) + 40;
     endfunction
 
     // A closed burst; dwell is the rx_dwell flag of its first sample.
@@ -496,6 +505,7 @@ package pru_ref_pkg;
       burst_result_t r;
       bit acquire;
       end_pulse();
+      burst_gap = 0;
       if (ignoring && !dwell)
         return;
       if (samples.size() < BURST_MIN) begin
@@ -602,6 +612,8 @@ package pru_ref_pkg;
         for (int g = gate_count; g < finished; g++)
           push_word(g);
         flushed = finished - gate_count;
+        if (burst_gap < flushed + 40)
+          burst_gap = flushed + 40;
         finished = frontier;
       end
     endfunction

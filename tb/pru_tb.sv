@@ -260,6 +260,7 @@ module pru_tb;
   bit model_active = 1'b0;
   realtime gate0_accept_time = 0.0;
   realtime last_gate_time = 0.0;
+  bit flush_rule_broken = 1'b0;   // the next burst breaks the flush rule on purpose
 
   initial begin : rx_tracker
     rx_entry_t e;
@@ -271,6 +272,13 @@ module pru_tb;
         continue;
       if (e.burst) begin
         if (!burst_open) begin
+          // the stimulus must leave room for a flush before the next burst
+          if (model.burst_gap > 0 && rx_next_edge < last_gate_time + real'(model.burst_gap) * core_period) begin
+            if (!flush_rule_broken)
+              fail($sformatf("bench stimulus: burst %0.1f ns after the last gate, the flush asks %0d core cycles",
+                             rx_next_edge - last_gate_time, model.burst_gap));
+            flush_rule_broken = 1'b0;
+          end
           burst_open = 1'b1;
           burst_dwell = e.dwell;
           burst_buffer.delete();
@@ -292,13 +300,8 @@ module pru_tb;
           if (e.drop) begin
             model.rx_overflow++;
           end else begin
-            // the stimulus must leave room for a flush before the next pulse's gates
-            if (model.in_pulse && model.gate == 0) begin
+            if (model.in_pulse && model.gate == 0)
               gate0_accept_time = rx_next_edge;
-              if (model.flushed > 0 && rx_next_edge < last_gate_time + real'(model.flushed + 40) * core_period)
-                fail($sformatf("bench stimulus: gate 0 follows a flush of %0d words too closely", model.flushed));
-              model.flushed = 0;
-            end
             model.gate_sample(e.sample, rx_next_edge);
             last_gate_time = rx_next_edge;
           end
@@ -1084,6 +1087,11 @@ module pru_tb;
         @(posedge clk_rx);
     endtask
 
+    // Idle receive cycles that put the next burst on the first clk_rx edge that the flush rule allows.
+    function automatic int flush_limit_tail(int gates_old, int gates_new);
+      return int'($ceil(real'(gates_old - gates_new + 40) * core_period / rx_period)) - 1;
+    endfunction
+
     // Idle receive cycles that cover the flush after a pulse that lowered the gate count.
     function automatic int flush_tail(int gates_old, int gates_new);
       int cycles;
@@ -1337,8 +1345,9 @@ module pru_tb;
             if (span > 2.0 * rx_period + 20.0 * core_period)
               fail($sformatf("gate 0 word %0.1f ns after gate 0 arrived in the receive window", span));
           end else begin
+            // the input FIFO takes 2 clk_rx and 3 clk_core cycles before the latency's first, the output 3 after it
             span = gate0_valid_edge - (last_burst_last_sample + 2.0 * rx_period);
-            latency = int'($ceil(span / core_period)) - 4 - 3;
+            latency = int'($ceil(span / core_period)) - 3 - 3;
             if (latency > worst)
               worst = latency;
             note($sformatf("burst-to-gate latency %0d cycles", latency));
@@ -1450,17 +1459,56 @@ module pru_tb;
       queue_pulse(make_pulse(1, 4, 1, 1, 2, 26));
       checkpoint("pulse limit");
 
-      // a long burst right behind a flush, with the next gate 0 at the time the interface asks for
+      // a long burst at the earliest receive edge that the flush rule allows loses nothing
       configure(make_config(128, 25, 1));
       queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
       wait_rx_empty();
       configure(make_config(16, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, flush_limit_tail(128, 16)));
+      queue_pulse(make_pulse(0, 128, 25, 1, 16, 30));
+      settle();
+      check_register(REG_RX_OVERFLOW, "RX_OVERFLOW after a long burst at the flush limit");
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      checkpoint("long burst at the flush limit");
+
+      // the same burst 2 clk_rx cycles behind the flush overflows the FIFO; only the count is stated
+      configure(make_config(128, 25, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      wait_rx_empty();
+      configure(make_config(16, 25, 1));
+      flush_rule_broken = 1'b1;
       queue_pulse(make_pulse(1, 24, 25, 1, 16, 1));
       queue_pulse(make_pulse(0, 128, 25, 1, 16, 30));
       settle();
-      check_register(REG_RX_OVERFLOW, "RX_OVERFLOW after a long burst behind a flush");
-      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
-      checkpoint("long burst after a flush");
+      if (flush_rule_broken)
+        fail("bench stimulus: the burst behind the flush kept the flush rule");
+      check_overflow_seen("a long burst behind a flush");
+      checkpoint("long burst behind a flush");
+
+      // twelve gates at 50 MHz directly behind bursts of every length wait in the FIFO and lose nothing
+      configure(make_config(64, 1, 1));
+      for (int k = 0; k < 7; k++) begin
+        p = make_pulse(k % 3 == 0, (k < 2) ? 4 : ((k < 4) ? 128 : random.range(5, 127)), 1, 1, 64, 30);
+        p.burst_gaps = (k == 5) ? 3 : 0;
+        p.pause_after = 11;
+        p.pause = 25;
+        queue_pulse(p);
+        wait_rx_empty();
+        check_register(REG_RX_OVERFLOW, "RX_OVERFLOW after twelve gates directly behind a burst");
+      end
+      checkpoint("twelve gates behind the burst");
+    endtask
+
+    // RX_OVERFLOW after a broken flush rule: samples were dropped and counted. What else they did is not
+    // stated, so both FIFO domains and the core are reset before the bench goes on.
+    task automatic check_overflow_seen(string label);
+      logic [31:0] value;
+      ahb_read(REG_RX_OVERFLOW, value);
+      if (value == 32'd0)
+        fail($sformatf("RX_OVERFLOW is 0 after %s", label));
+      note($sformatf("RX_OVERFLOW %0d after %s", value, label));
+      reset_pulse(1'b1, 1'b1, 1'b0, 100.0);
+      wait_fifo_ready();
     endtask
 
     // COUNTER LIMITS
@@ -1824,7 +1872,7 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 100, 40));
       wait_rx_empty();
       configure(make_config(96, 25, 1));
-      queue_pulse(make_pulse(1, 24, 25, 1, 96, flush_tail(100, 96)));
+      queue_pulse(make_pulse(1, 24, 25, 1, 96, flush_tail(512, 96)));
       checkpoint("fabric reset in mid-traffic");
 
       // all resets together, and the first access on every port after them
