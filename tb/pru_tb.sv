@@ -1148,7 +1148,16 @@ module pru_tb;
       #0;
     endtask
 
+    // The resets fall only after a few edges of every clock. A reset synchronizer that powers up at 0 would
+    // otherwise give its domain no falling reset edge, and flops on an idle gated clock would keep their random
+    // power-up values in simulation.
     task automatic power_on_reset();
+      repeat (4) begin
+        @(posedge clk_core);
+        @(posedge clk_rx);
+        @(posedge clk_fab);
+      end
+      #1;
       model_active = 1'b1;
       rst_core_n = 1'b0;
       rst_rx_n = 1'b0;
@@ -1512,6 +1521,8 @@ module pru_tb;
     endtask
 
     // COUNTER LIMITS
+    // Each limit needs about 65,536 core cycles of gate samples, so the receive clock runs at the core's rate
+    // wherever the core takes every sample.
     task automatic test_counters();
       scene = default_scene();
       ready_mode = READY_HIGH;
@@ -1519,37 +1530,32 @@ module pru_tb;
       queue_dwell(2, 16, 16, 20);
       checkpoint("start");
 
-      // every gate sample without a burst counts, up to 0xFFFF
-      queue_gates(65540, 1);
+      // gate samples beyond G count, up to 0xFFFF, and the core takes one a cycle without an overflow
+      set_rx_period(core_period);
+      queue_pulse(make_pulse(0, 16, 38, 1, 16 + 65540, 20));
+      wait_rx_empty();
+      set_rx_period(20.0);
       checkpoint("GATE_EXCESS limit");
 
-      // the core takes at most 75 of every 200 MHz samples, so 110000 samples drop more than 0xFFFF
-      rx_period = 5.0;
-      repeat (4)
-        @(posedge clk_rx);
-      queue_gates(110000, 1);
+      // the core takes at most one sample a core cycle, so 90000 samples at 400 MHz drop more than 73000
+      set_rx_period(2.5);
+      queue_gates(90000, 1);
       wait_rx_empty();
-      rx_period = 20.0;
-      repeat (4)
-        @(posedge clk_rx);
-      model.rx_overflow = 68750;
+      set_rx_period(20.0);
+      model.rx_overflow = 73000;
       checkpoint("RX_OVERFLOW limit");
 
-      // a full dwell and two empty dwell starts lose 512 finished words, so 128 rounds pass 0xFFFF
-      rx_period = core_period;
-      repeat (4)
-        @(posedge clk_rx);
+      // a full first pulse and an empty dwell start lose 512 finished words at the next dwell start
+      set_rx_period(core_period);
       configure(make_config(512, 38, 1));
       for (int k = 0; k < 128; k++) begin
-        queue_pulse(make_pulse(1, 4, 38, 1, 512, 20));
-        queue_pulse(make_pulse(1, 4, 38, 1, 0, 40));
+        queue_pulse(make_pulse(1, 4, 38, 1, 512, 4));
         queue_pulse(make_pulse(1, 4, 38, 1, 0, 40));
         wait_rx_below(700);
       end
+      queue_pulse(make_pulse(1, 4, 38, 1, 0, 40));
       wait_rx_empty();
-      rx_period = 20.0;
-      repeat (4)
-        @(posedge clk_rx);
+      set_rx_period(20.0);
       checkpoint("MO_DROP limit");
 
       // each counter clears with the reset of its own domain only
@@ -1560,6 +1566,12 @@ module pru_tb;
       queue_dwell(2, 16, 16, 20);
       queue_pulse(make_pulse(1, 16, 25, 1, 16, 20));
       checkpoint("after the limits");
+    endtask
+
+    task automatic set_rx_period(realtime period);
+      rx_period = period;
+      repeat (4)
+        @(posedge clk_rx);
     endtask
 
     // REGISTERS AND CONFIGURATION
