@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 3_1_gpl
+load_stage 3_2_scan
 set block [ord::get_db_block]
 set timed [read_constraints]
 set failures {}

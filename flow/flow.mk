@@ -136,8 +136,9 @@ $(PNR_DIR)/reports/hold_area.txt: $(FINAL_DEF) scripts/hold_area.tcl
 	@tail -n 5 $@.log | tee $@
 
 # CONTINUOUS INTEGRATION
-# Global placement, the placement and constraint checks, and the floorplan check.
-$(PNR_DIR)/ci/pru_placed.def $(PNR_DIR)/ci/pru_placed.v &: $(PNR_DIR)/3_1_gpl.odb flow/check.tcl $(SETUP_DEPS)
+# Global placement with the scan chains stitched, the placement and constraint checks, and the floorplan check.
+# Before stitching, every scan data pin is open and unconstrained.
+$(PNR_DIR)/ci/pru_placed.def $(PNR_DIR)/ci/pru_placed.v &: $(PNR_DIR)/3_2_scan.odb flow/check.tcl $(SETUP_DEPS)
 	$(call run_stage,ci_checks,,flow/check.tcl)
 
 .PHONY: floorplan pdn scan-swap place scan cts groute route eco finish gds final-image pnr-views \
