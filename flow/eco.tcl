@@ -10,21 +10,20 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 set signoff_dir [expr {[info exists ::env(ECO_SIGNOFF)] ? $::env(ECO_SIGNOFF) : ""}]
 
 # PARASITICS
-# Sign-off's own where a sign-off run is given, else those of the route
-# step. Both are read, not extracted here, so the router's patches stay.
-foreach {corner signoff_corner} $ECO_SIGNOFF_CORNERS {
-    set spef [expr {$signoff_dir ne "" ? "$signoff_dir/parasitics/$signoff_corner.spef" : "$PNR_DIR/spef/5_2_route_$corner.spef"}]
-    if {![file exists $spef]} {
-        error "eco: no parasitics at $spef"
-    }
-    read_spef -corner $corner $spef
+# The route step's own, which fit this database exactly. Sign-off judges the
+# final layout, which an earlier round of this stage may have changed, and
+# its parasitics of a split net are wrong for the net before the split. They
+# are read, not extracted here, so that the router's patches stay.
+foreach {corner rules} $RCX_RULES {
+    read_spef -corner $corner $PNR_DIR/spef/5_2_route_$corner.spef
 }
 
 # LIST OF FIXES
 # Each failing endpoint as {side pin slack}, and each pin over its slew or
-# capacitance limit. Sign-off's tables and reports give every mode at every
-# corner; without them the flow's own reports of the functional mode are
-# written and read.
+# capacitance limit. The flow's own reports of the functional mode are
+# always written and read, since the sign-off run may have judged a layout
+# that an earlier ECO had already changed. Sign-off's tables and reports add
+# every mode at every corner.
 proc violators {report} {
     set pins {}
     set file [open $report]
@@ -38,7 +37,23 @@ proc violators {report} {
 }
 
 set fixes {}
-set electrical {}
+foreach {side corner} {max ss min ff min ss} {
+    set report $PNR_DIR/reports/eco_[expr {$side eq "max" ? "setup" : "hold"}]_$corner.rpt
+    report_checks -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
+        -format end -digits 4 -no_line_splits > $report
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
+            lappend fixes [list $side $pin $slack]
+        }
+    }
+    close $file
+}
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $PNR_DIR/reports/eco_electrical.rpt
+set_case_analysis 0 [get_ports scan_en]
+set electrical [violators $PNR_DIR/reports/eco_electrical.rpt]
+
 if {$signoff_dir ne ""} {
     set tables [glob -nocomplain $signoff_dir/timing/*/*/sta.tsv]
     if {![llength $tables]} {
@@ -65,21 +80,6 @@ if {$signoff_dir ne ""} {
             lappend electrical {*}[violators $report]
         }
     }
-} else {
-    foreach {side corner} {max ss min ff min ss} {
-        set report $PNR_DIR/reports/eco_[expr {$side eq "max" ? "setup" : "hold"}]_$corner.rpt
-        report_checks -path_delay $side -corner $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1 \
-            -format end -digits 4 -no_line_splits > $report
-        set file [open $report]
-        foreach line [split [read $file] \n] {
-            if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} {
-                lappend fixes [list $side $pin $slack]
-            }
-        }
-        close $file
-    }
-    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $PNR_DIR/reports/eco_electrical.rpt
-    set electrical [violators $PNR_DIR/reports/eco_electrical.rpt]
 }
 set electrical [lsort -unique $electrical]
 

@@ -16,7 +16,7 @@ SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 PNR_SRAM_LEF := $(PNR_DIR)/lef/$(SRAM).lef
 
-# Signoff's timing folder of an earlier run (timing/ and parasitics/), for the ECO; empty for the flow's own
+# A sign-off run whose timing tables and reports the ECO adds to its own; empty for the flow's own alone
 ECO_SIGNOFF ?=
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \

@@ -86,7 +86,6 @@ set ROUTE_SETUP_GATE -0.1                ;# worst ss setup slack at global route
 set DETAIL_ROUTE_TIME_LIMIT 3600         ;# seconds, then the route stops with its violations
 
 # ECO
-set ECO_SIGNOFF_CORNERS {ss ss_100C_1v60 ff ff_n40C_1v95}
 set ECO_SETUP_MARGIN 0.0
 set ECO_HOLD_CELL sky130_fd_sc_hd__dlygate4sd3_1
 set ECO_HOLD_FALLBACK_CELL sky130_fd_sc_hd__buf_1
