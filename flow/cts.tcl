@@ -1,5 +1,22 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# REPORTS
+# In a session of their own: the tree step reads the functional and the shift
+# constraints on top of each other, and its last timing mixes the two modes.
+if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "report"} {
+    set ::clock_tree_built 1
+    load_stage 4_1_cts
+    if {![read_constraints]} {
+        error "cts: the reports need the constraints"
+    }
+    estimate_parasitics -placement
+    report_clock_skew -digits 3 > $PNR_DIR/reports/cts_skew.rpt
+    report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_setup.rpt
+    report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_hold.rpt
+    report_figures 4_1_cts
+    exit
+}
+
 load_stage 3_3_place
 if {![read_constraints]} {
     error "cts: the clock tree needs the constraints"
@@ -12,12 +29,5 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -rig
 source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 global_connect
 check_placement -verbose
-
-# REPORTS
-estimate_parasitics -placement
-report_clock_skew -digits 3 > $PNR_DIR/reports/cts_skew.rpt
-report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_setup.rpt
-report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/cts_hold.rpt
-report_figures 4_1_cts
 
 save_stage 4_1_cts

@@ -77,6 +77,7 @@ $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan.odb $(wildcard $(SDC_FILE)) flow/p
 $(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_place.odb $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/cts.tcl \
 		flow/clock_tree.tcl flow/skew_schedule.tcl $(SETUP_DEPS)
 	$(call run_stage,4_1_cts,,flow/cts.tcl)
+	$(call run_stage,4_1_cts_report,CTS_STEP=report,flow/cts.tcl)
 
 $(PNR_DIR)/5_1_groute.odb: $(PNR_DIR)/4_1_cts.odb $(wildcard $(SDC_FILE)) flow/route.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/route.tcl
 	$(call run_stage,5_1_groute,ROUTE_STEP=global,flow/route.tcl)
