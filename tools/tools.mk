@@ -49,3 +49,18 @@ define run_equivalence
 		|| { status=$$?; tail -n 20 equivalence.log; echo "equivalence: exit $$status, not proved"; exit 1; }
 	@grep -o "Verdict: .*" $1/equivalence.log | tee $1/verdict.txt
 endef
+
+# OWN SIMULATIONS
+# The scan flush and the four-state reset check run on the team simulator, which simulates in four states. The
+# kit's cell models give each flop one time unit from clock to output.
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_FLUSH_SIMULATE = $(SIMULATOR) sim --top scan_flush_tb
+
+# $(call run_reset_xcheck,FOLDER,SOURCES) runs the reset check on the RTL or on a netlist.
+define run_reset_xcheck
+	@mkdir -p $1
+	$(SIMULATOR) sim -DFUNCTIONAL -DUNIT_DELAY=#1 $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+		tb/sky130_sram_2kbyte_1rw1r_32x512_8.v $2 scripts/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb \
+		> $1/reset_xcheck.log 2>&1 || { tail -n 20 $1/reset_xcheck.log; exit 1; }
+	@grep "^reset_xcheck: PASSED" $1/reset_xcheck.log
+endef
