@@ -118,11 +118,37 @@ bench:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
 # Every level from this checkout to GDS, then the whole sign-off run and the project's own checks.
+# The own checks run after the sign-off run, whose extracted parasitics the clock report reads, and every one of
+# them runs even when another fails.
 SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
-SIGNOFF_OWN_CHECKS ?=
+SIGNOFF_OUT := $(BUILD)/signoff/pru
 
-signoff: $(SIGNOFF_LAYOUT) $(SIGNOFF_OWN_CHECKS)
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG)
+signoff: $(SIGNOFF_LAYOUT)
+	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+
+# OWN CHECKS
+# Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
+# at every corner on sign-off's parasitics, the hold-buffer share, and the floorplan and scan targets.
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: own-checks scan-flush reset-xcheck clock-report-signoff
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan
+
+scan-flush: $(FINAL_NETLIST)
+	SIMULATE="$(SCAN_FLUSH_SIMULATE)" scripts/scan_flush/flush.sh $(FINAL_NETLIST) $(PNR_DIR)/reports/scan_chains.txt \
+		$(CHECKS_DIR)/scan_flush
+
+reset-xcheck: $(FINAL_NETLIST)
+	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_rtl,$(RTL_FILES))
+	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_netlist,$(FINAL_NETLIST))
+
+clock-report-signoff: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/clock
+	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
+		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
+	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log
 
 # CONTINUOUS INTEGRATION
 ci:
