@@ -257,6 +257,7 @@ module pru_tb;
   realtime last_burst_last_sample = 0.0;
   bit last_burst_dwell = 1'b0;
   int bursts_closed = 0;
+  longint samples_delivered = 0;   // rx_valid edges, for the overflow count
   bit model_active = 1'b0;
   realtime gate0_accept_time = 0.0;
   realtime last_gate_time = 0.0;
@@ -268,6 +269,8 @@ module pru_tb;
     forever begin
       @(rx_sample);
       e = rx_on_pins;
+      if (e.valid)
+        samples_delivered++;
       if (!model_active || rst_rx_n !== 1'b1 || rst_core_n !== 1'b1)
         continue;
       if (e.burst) begin
@@ -566,11 +569,14 @@ module pru_tb;
         if (bus_dsel && data_valid) begin
           done_error[data_phase.id] = (ahb_hresp === 1'b1);
           done_data[data_phase.id] = ahb_hrdata;
-          if ((ahb_hresp === 1'b1) != data_phase.expect_error && checking)
-            fail($sformatf("AHB %s of 0x%03h ended with %s", data_phase.write ? "write" : "read",
-                           data_phase.address, (ahb_hresp === 1'b1) ? "ERROR" : "OKAY"));
-          if (ahb_hresp !== 1'b1 && data_phase.write)
-            model.write_register(data_phase.address, data_phase.wdata);
+          // The response at the first edge of the fabric reset is not judged, and a write that ends there is lost.
+          if (rst_fab_n === 1'b1) begin
+            if ((ahb_hresp === 1'b1) != data_phase.expect_error && checking)
+              fail($sformatf("AHB %s of 0x%03h ended with %s", data_phase.write ? "write" : "read",
+                             data_phase.address, (ahb_hresp === 1'b1) ? "ERROR" : "OKAY"));
+            if (ahb_hresp !== 1'b1 && data_phase.write)
+              model.write_register(data_phase.address, data_phase.wdata);
+          end
         end
         data_valid = sampled;
         if (sampled) begin
@@ -665,6 +671,7 @@ module pru_tb;
     bit dwell;
     int burst_samples;
     int burst_gaps;     // rx_valid-low cycles inside the burst
+    int burst_trail;    // rx_valid-low cycles after the last burst sample with rx_burst still high
     int delay;          // receive cycles from the last burst sample to gate 0
     int spacing;
     int gates;          // gate samples sent
@@ -987,6 +994,7 @@ module pru_tb;
       p.dwell = dwell;
       p.burst_samples = burst_samples;
       p.burst_gaps = 0;
+      p.burst_trail = 0;
       p.delay = delay;
       p.spacing = spacing;
       p.gates = gates;
@@ -1048,6 +1056,12 @@ module pru_tb;
       if (!p.burst_same)
         repeated_burst = burst;
       t_last = t - 1;
+      for (int k = 0; k < p.burst_trail; k++) begin
+        e = idle_entry();
+        e.burst = 1'b1;
+        rx_queue.push_back(e);
+        t++;
+      end
       for (int g = 0; g < p.gates; g++) begin
         t_gate = t_last + p.delay + g * p.spacing;
         if (p.pause_after >= 0 && g > p.pause_after)
@@ -1372,6 +1386,8 @@ module pru_tb;
 
     // INPUT ERRORS, OVERFLOW AND STALLS
     task automatic test_inputs();
+      int wide_delay [5] = '{25, 300, 4095, 1234, 60};
+      int wide_spacing [5] = '{1, 255, 16, 77, 200};
       pulse_t p;
       scene = default_scene();
       ready_mode = READY_HIGH;
@@ -1380,20 +1396,22 @@ module pru_tb;
       configure(make_config(64, 25, 1));
       queue_pulse(make_pulse(1, 16, 25, 1, 64, 40));
       settle();
-      for (int round = 0; round < 2; round++) begin
-        rx_period = 5.0;
-        repeat (4)
-          @(posedge clk_rx);
-        p = make_pulse(round == 1, 4, 27, 1, 24, 100);
+      // Each round moves the FIFO pointers by 5 entries, so the full FIFO meets every entry, and loses 1 to 8 gates.
+      for (int round = 0; round < 16; round++) begin
+        queue_gates(1, 2);
+        wait_rx_empty();
+        set_rx_period(5.0);
+        p = make_pulse(round % 4 == 1, 4, 27, 1, 16 + round % 8 + 1, 100);
         p.drop_from = 16;
-        p.drop_to = 23;
+        p.drop_to = 16 + round % 8;
         queue_pulse(p);
         queue_gates(48, 4);
         queue_idle(60);
         wait_rx_empty();
-        rx_period = 20.0;
-        checkpoint($sformatf("overflow %0d", round));
+        set_rx_period(20.0);
+        check_register(REG_RX_OVERFLOW, $sformatf("RX_OVERFLOW after overflow round %0d", round));
       end
+      checkpoint("overflow rounds");
       reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
       checkpoint("receive reset clears RX_OVERFLOW");
 
@@ -1429,6 +1447,16 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
       checkpoint("short dwell burst");
 
+      // long bursts whose last samples meet the FIFO full while the core works on the first 128: the samples lost
+      // are counted, the first 128 are used and the gates follow as usual
+      for (int length = 144; length <= 147; length++) begin
+        queue_pulse(make_pulse(0, length, 25, 1, 128, 30));
+        wait_rx_empty();
+        take_overflow(length - 128, $sformatf("a burst of %0d samples", length));
+      end
+      queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
+      checkpoint("long bursts into a full FIFO");
+
       // extreme configuration values: the sums follow the formulas whatever the signal
       configure(make_config(32, 0, 0, 1'b0, 16'h0000, 16'h0000));
       queue_pulse(make_pulse(1, 24, 25, 1, 32, flush_tail(128, 32)));
@@ -1443,12 +1471,16 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 128, 30));
       checkpoint("extreme configuration");
 
-      // bursts over their full range: offsets, amplitudes, lengths and random samples
+      // bursts over their full range: offsets, amplitudes, lengths, random samples, rx_burst held past the last
+      // sample, and gate delays and spacings up to their register limits
       scene.wide = 1'b1;
-      configure(make_config(16, 25, 1, 1'b0, 16'h6000, 16'h2000));
       for (int k = 0; k < 40; k++) begin
+        if (k % 8 == 0)
+          configure(make_config(16, wide_delay[k / 8], wide_spacing[k / 8], k == 16, random.range(16'h1000, 16'hF000),
+                                random.range(16'h0400, 16'hC000)));
         p = make_pulse(k % 8 == 0, random.range(4, 128), 25, 1, 16, (k == 0) ? flush_tail(128, 16) : 30);
         p.burst_gaps = random.chance(25) ? random.range(1, 6) : 0;
+        p.burst_trail = random.chance(25) ? random.range(1, 3) : 0;
         queue_pulse(p);
         wait_rx_below(200);
       end
@@ -1508,6 +1540,18 @@ module pru_tb;
       checkpoint("twelve gates behind the burst");
     endtask
 
+    // Samples lost to a full FIFO that the bench cannot place exactly: RX_OVERFLOW may rise by up to limit, and the
+    // model takes the new value.
+    task automatic take_overflow(int limit, string label);
+      logic [31:0] value;
+      ahb_read(REG_RX_OVERFLOW, value);
+      if (int'(value) < model.rx_overflow || int'(value) > model.rx_overflow + limit)
+        fail($sformatf("RX_OVERFLOW %0d after %s, expected %0d to %0d", value, label, model.rx_overflow,
+                       model.rx_overflow + limit));
+      note($sformatf("%0d samples lost after %s", int'(value) - model.rx_overflow, label));
+      model.rx_overflow = int'(value);
+    endtask
+
     // RX_OVERFLOW after a broken flush rule: samples were dropped and counted. What else they did is not
     // stated, so both FIFO domains and the core are reset before the bench goes on.
     task automatic check_overflow_seen(string label);
@@ -1524,6 +1568,12 @@ module pru_tb;
     // Each limit needs about 65,536 core cycles of gate samples, so the receive clock runs at the core's rate
     // wherever the core takes every sample.
     task automatic test_counters();
+      longint first_sample;
+      longint first_cycle;
+      longint estimate;
+      longint lowest;
+      longint highest;
+      logic [31:0] value;
       scene = default_scene();
       ready_mode = READY_HIGH;
       configure(make_config(16, 25, 1));
@@ -1537,9 +1587,21 @@ module pru_tb;
       set_rx_period(20.0);
       checkpoint("GATE_EXCESS limit");
 
-      // the core takes at most one sample a core cycle, so 90000 samples at 400 MHz drop more than 73000
+      // The core takes one gate sample a cycle, so 90000 samples at 400 MHz drop more than 73000. On the way,
+      // RX_OVERFLOW lags the samples less the core cycles by at most the FIFO, its crossing and 3 clk_fab edges.
       set_rx_period(2.5);
+      first_sample = samples_delivered;
+      first_cycle = core_cycle;
       queue_gates(90000, 1);
+      while (rx_queue.size() > 4000) begin
+        #1500;
+        ahb_read(REG_RX_OVERFLOW, value);
+        estimate = (samples_delivered - first_sample) - (core_cycle - first_cycle);
+        lowest = (estimate - 60 < 65535) ? estimate - 60 : 65535;
+        highest = (estimate + 10 < 65535) ? estimate + 10 : 65535;
+        if (longint'(value) < lowest || longint'(value) > highest)
+          fail($sformatf("RX_OVERFLOW %0d while it climbs, expected %0d to %0d", value, lowest, highest));
+      end
       wait_rx_empty();
       set_rx_period(20.0);
       model.rx_overflow = 73000;
@@ -1672,6 +1734,23 @@ module pru_tb;
       queue_pulse(make_pulse(0, 24, 30, 2, 16, 30));
       queue_pulse(make_pulse(1, 24, 30, 2, 16, 30));
       checkpoint("configuration at the dwell start");
+
+      // a write that comes while a set is on its way reaches the core in one more send, at every distance
+      configure(make_config(16, 25, 1));
+      for (int gap = 0; gap < 12; gap++) begin
+        ahb_write(REG_K1, 32'(random.range(16'h1000, 16'hF000)));
+        repeat (gap)
+          @(posedge clk_fab);
+        ahb_write(REG_K2, 32'(random.range(16'h0400, 16'hC000)));
+        config_settle();
+        queue_pulse(make_pulse(1, 8, 25, 1, 16, 30));
+        queue_pulse(make_pulse(0, 8, 25, 1, 16, 30));
+        wait_rx_empty();
+        repeat (30)
+          @(posedge clk_core);
+        check_register(REG_TRACK_X2, $sformatf("TRACK_X2 after writes %0d clk_fab edges apart", gap));
+      end
+      checkpoint("writes during a send");
 
       // one-side resets after odd and even write counts, swept over the configuration handshake
       for (int k = 0; k < 16; k++) begin
