@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-set block_name [expr {$::env(ROUTE_STEP) eq "global" ? "4_1_cts" : "5_1_groute"}]
-load_stage $block_name
+set previous [expr {$::env(ROUTE_STEP) eq "global" ? "4_1_cts" : "5_1_groute"}]
+load_stage $previous
 set block [ord::get_db_block]
 if {![read_constraints]} {
     error "route: routing is judged on timing and needs the constraints"
