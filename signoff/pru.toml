@@ -16,6 +16,7 @@ sdc = ["constraints/pru_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/pnr/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.macro_pin]]
