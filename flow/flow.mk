@@ -162,7 +162,7 @@ hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png
 
 ci-place: $(PNR_DIR)/ci/pru_placed.def
-	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< \
+	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched \
 		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/3_3_place.odb

@@ -341,22 +341,39 @@ proc scan_flop {inst} {
     return [regexp {__se?df} [[$inst getMaster] getName]]
 }
 
-proc next_in_chain {net} {
+# From a net, the next element of its chain: the scan flop whose SCD pin it reaches, or the scan output, through
+# at most a few buffers, inverters and lockup latches. A Q net also feeds functional logic, so the search looks for
+# an SCD pin or the port first and follows only single-input cells of those kinds.
+proc next_in_chain {net out_net depth} {
+    if {$net eq $out_net} {
+        return end
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SCD"} {
+            return [$iterm getInst]
+        }
+    }
+    if {$depth == 0} {
+        return NULL
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[scan_flop $inst]} {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return $inst
-            }
+        if {![regexp {__(buf|inv|clkbuf|clkinv|dlxtn|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
             continue
         }
-        set outputs [lmap other [$inst getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]
-        set inputs [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
-        if {[llength $outputs] == 1 && [llength $inputs] <= 2 && [[lindex $outputs 0] getNet] ne "NULL"} {
-            return [list through [[lindex $outputs 0] getNet]]
+        if {[[$iterm getMTerm] getName] ni {A D}} {
+            continue
+        }
+        foreach other [$inst getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                set found [next_in_chain [$other getNet] $out_net [expr {$depth - 1}]]
+                if {$found ne "NULL"} {
+                    return $found
+                }
+            }
         }
     }
     return NULL
@@ -379,20 +396,17 @@ if {$scan_mode ne "stitched"} {
         set length 0
         set steps 0
         set ended 0
+        set out [$block findBTerm "scan_out\[$k\]"]
+        set out_net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
         while {$net ne "NULL" && $steps < 100000} {
             incr steps
-            set out [$block findBTerm "scan_out\[$k\]"]
-            if {$out ne "NULL" && [$out getNet] eq $net} {
+            set next [next_in_chain $net $out_net 6]
+            if {$next eq "end"} {
                 set ended 1
                 break
             }
-            set next [next_in_chain $net]
             if {$next eq "NULL"} {
                 break
-            }
-            if {[lindex $next 0] eq "through"} {
-                set net [lindex $next 1]
-                continue
             }
             incr length
             set q [$next findITerm Q]
