@@ -1607,7 +1607,8 @@ module pru_tb;
       model.rx_overflow = 73000;
       checkpoint("RX_OVERFLOW limit");
 
-      // a full first pulse and an empty dwell start lose 512 finished words at the next dwell start
+      // a full first pulse and an empty dwell start lose 512 finished words at the next dwell start, so 128 rounds
+      // and a last dwell start lose 65536
       set_rx_period(core_period);
       configure(make_config(512, 38, 1));
       for (int k = 0; k < 128; k++) begin
