@@ -135,8 +135,9 @@ Rules and what happens when they are broken:
        FIFO overflows: samples are dropped and counted in RX_OVERFLOW, and the sums of those gates are wrong.
    * - Gates lie GATE_SPACING ``clk_rx`` cycles apart, gate 0 GATE_DELAY cycles after the last burst sample
      - The data path is unaffected; the correction phase is then wrong for the gates that break it.
-   * - After a first pulse that lowered the gate count from G_old to G, the next pulse's first burst sample comes at
-       least G_old - G + 40 ``clk_core`` cycles after this pulse's last gate sample
+   * - After a pulse that ends with a flush of N finished gates above the gate count (PRU Specification, section
+       Dwell and pulse rules), the next pulse's first burst sample comes at least N + 40 ``clk_core`` cycles after
+       this pulse's last gate sample
      - The sequencer takes nothing from the input FIFO during the flush, so the next burst waits there and may
        overflow it.
 
