@@ -15,9 +15,11 @@ namespace eval clock_tree {
   variable branch_fanout 8                        ;# taps under one branch node
   variable inverter sky130_fd_sc_hd__clkinv_16
   variable buffer sky130_fd_sc_hd__clkbuf_16
-  variable leaf_skew 0.3
+  variable node_cell sky130_fd_sc_hd__clkbuf_16   ;# branch and hub nodes
+  variable leaf_buffer sky130_fd_sc_hd__clkbuf_16 ;# behind each clock gate
   variable balance_cells {
-    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
   }
   variable balance_window 0.15                    ;# ns at the slow corner below the aim, left as it is
   variable balance_quantile 0.75                  ;# share of a domain's leaves at or before the aim
@@ -245,9 +247,11 @@ namespace eval clock_tree {
     lrange $best 1 2
   }
 
-  # Inverter trunk from a clock mux to its gates and free register clusters: taps among the leaves, branch
+  # Trunk from a clock mux to its gates and free register clusters: inverting taps among the leaves, branch
   # nodes above the taps, a hub and a root beside the mux. Above the taps every child has a driver of its own
-  # at its parent's place, so that no inverter drives more than one long wire.
+  # at its parent's place, so that no cell drives more than one long wire. Branch and hub nodes are buffers,
+  # since each node net carries up to nine of them over a millimetre or more, and an inverter's input there
+  # loads it five times as much: with clkinv_16 nodes the hub alone took 0.5 ns at ss.
   proc build_trunk {domain mux_name} {
     variable gate_group
     variable gate_span
@@ -255,6 +259,7 @@ namespace eval clock_tree {
     variable tap_span
     variable branch_fanout
     variable inverter
+    variable node_cell
     variable buffer
     variable leaf_nets
     set block [ord::get_db_block]
@@ -313,7 +318,7 @@ namespace eval clock_tree {
         set inputs {}
         set child 0
         foreach node $group {
-          lassign [new_cell $inverter ${domain}_branch_${branch}_$child $x $y] inst net
+          lassign [new_cell $node_cell ${domain}_branch_${branch}_$child $x $y] inst net
           foreach pin [lindex $node 0] { $pin connect $net }
           lappend inputs [$inst findITerm A]
           incr child
@@ -322,7 +327,7 @@ namespace eval clock_tree {
         incr branch
       }
       set nodes $next
-      incr inversions
+      if {[string match *inv* $node_cell]} { incr inversions }
       lappend shape $branch
     }
 
@@ -333,13 +338,13 @@ namespace eval clock_tree {
       set inputs {}
       set child 0
       foreach node $nodes {
-        lassign [new_cell $inverter ${domain}_hub_$child $x $y] inst net
+        lassign [new_cell $node_cell ${domain}_hub_$child $x $y] inst net
         foreach pin [lindex $node 0] { $pin connect $net }
         lappend inputs [$inst findITerm A]
         incr child
       }
       set nodes [list [list $inputs $x $y]]
-      incr inversions
+      if {[string match *inv* $node_cell]} { incr inversions }
       lappend shape $child
     }
 
@@ -460,19 +465,49 @@ create_ndr -name $clock_tree::ndr -width {met3 *2 met4 *2} -spacing {met3 *2 met
 foreach net $clock_tree::trunk_nets { assign_ndr -ndr $clock_tree::ndr -net [$net getName] }
 set_dont_touch [get_cells {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux}]
 
-# LEAF TREES
-# Each domain is built alone and is balanced within itself. In shift mode the domains run on scan_clk with
-# different latencies, and the hold repair in shift mode below mends the paths between them.
-clock_tree_synthesis -clk_nets [get_nets [lmap leaf $clock_tree::leaf_nets { [lindex $leaf 0] getName }]] \
-  -max_skew $clock_tree::leaf_skew -apply_ndr none
+# LEAF BUFFERS
+# Each gate copy drives one clkbuf_16 at the centre of its registers, and each free cluster buffer drives its
+# registers directly, so every leaf has one stage below its gate or cluster buffer. The tree builder gave gates
+# of 25 to 48 registers three or four levels, up to 1.0 ns below the gate, which set both the insertion delay and
+# the skew. In shift mode the domains run on scan_clk with different latencies, and the hold repair in shift mode
+# below mends the paths between them.
+set leaf_buffers 0
+foreach leaf $clock_tree::leaf_nets {
+  set net [lindex $leaf 0]
+  set driver [clock_tree::driver_inst $net]
+  if {[[$driver getMaster] findMTerm GCLK] eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {![llength $sinks]} continue
+  lassign [clock_tree::centroid $sinks] x y
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree::leaf_buffer] clock_leaf_$leaf_buffers]
+  set leaf_net [odb::dbNet_create $block clock_leaf_${leaf_buffers}_net]
+  $leaf_net setSigType CLOCK
+  [$inst getFirstOutput] connect $leaf_net
+  foreach sink $sinks {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $leaf_net
+  }
+  [$inst findITerm A] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  incr leaf_buffers
+}
+puts "clock_tree: $leaf_buffers leaf buffers behind the clock gates"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # LEAF BALANCE
 # Leaves whose latest register comes early by more than the window below the aim get a delay cell in front of their
 # gate or cluster buffer, sized to the lag at the slow corner. The aim is the latency that three quarters of a
-# domain's leaves reach, so that the latest set no pace for the rest, and no pad is longer than 0.45 ns at ss,
-# because routing takes more off the trunk than off a pad.
+# domain's leaves reach, so that the latest set no pace for the rest. The pad cells go up in delay to about 0.5 ns
+# at ss, because routing takes more off the trunk than off a pad.
 set scene_names [clock_tree::scenes]
 set slow [lindex $scene_names 0]
 foreach scene $scene_names {
