@@ -8,6 +8,7 @@ namespace eval clock_tree {
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
   }
   variable candidates_per_pin 6
+  variable offset_allowance {ss 0.06 ff 0.02}    ;# ns, see SCHEDULED OFFSETS
   variable gate_group 48                          ;# registers behind one clock gate copy
   variable gate_span 400                          ;# microns, width plus height of a copy's registers
   variable tap_leaves 14                          ;# gates and free clusters on one tap
@@ -575,6 +576,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # SCHEDULED OFFSETS
+# The pads aim later than the target by the offset allowance of each corner. Routed and extracted, the pad wires to
+# the macro clock pins come out faster than their placement estimate. On the routed trial the SRAM pins came 0.05 ns
+# (ss) and 0.02 ns (ff) earlier against the register mean, on average, than the tree step had measured.
 array unset clock_tree::means
 set aims {}
 foreach entry $scheduled {
@@ -582,7 +586,8 @@ foreach entry $scheduled {
   set clock [dict get $skew_schedule $group clock]
   if {![dict exists $aims $group]} {
     foreach scene $scene_names {
-      dict set aims $group $scene [expr {[clock_tree::register_mean $clock $scene] + [dict get $skew_schedule $group target]}]
+      dict set aims $group $scene [expr {[clock_tree::register_mean $clock $scene] + [dict get $skew_schedule $group target]
+        + [dict get $clock_tree::offset_allowance $scene]}]
     }
     puts "clock_tree: $group aims at [dict get $aims $group] ns"
   }
