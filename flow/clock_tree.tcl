@@ -9,8 +9,8 @@ namespace eval clock_tree {
   }
   variable candidates_per_pin 6
   variable offset_allowance {ss 0.06 ff 0.02}    ;# ns, see SCHEDULED OFFSETS
-  variable gate_group 48                          ;# registers behind one clock gate copy
-  variable gate_span 400                          ;# microns, width plus height of a copy's registers
+  variable gate_group 16                          ;# registers behind one clock gate copy
+  variable gate_span 200                          ;# microns, width plus height of a copy's registers
   variable tap_leaves 14                          ;# gates and free clusters on one tap
   variable tap_span 500
   variable branch_fanout 8                        ;# taps under one branch node
@@ -397,7 +397,7 @@ puts "clock_tree: $moved lockup latches moved beside their launching flops"
 
 # CLOCK GATE COPIES
 # Registers of one enable lie far apart, and one gate for all of them would leave a deep tree below it. Each gate
-# is copied for every group of at most 48 of its registers that lie within 400 um (width plus height), and each
+# is copied for every group of at most 16 of its registers that lie within 200 um (width plus height), and each
 # copy stands at the centre of its group. The copies share the gate's clock and enable, so a scan chain that
 # passes from one to another stays on one tree.
 set copies 0
@@ -468,10 +468,11 @@ set_dont_touch [get_cells {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux
 
 # LEAF BUFFERS
 # Each gate copy drives one clkbuf_16 at the centre of its registers, and each free cluster buffer drives its
-# registers directly, so every leaf has one stage below its gate or cluster buffer. The tree builder gave gates
+# registers directly, so every register sits one stage below its gate or cluster buffer. The tree builder gave gates
 # of 25 to 48 registers three or four levels, up to 1.0 ns below the gate, which set both the insertion delay and
-# the skew. In shift mode the domains run on scan_clk with different latencies, and the hold repair in shift mode
-# below mends the paths between them.
+# the skew. A leaf buffer with more than 16 registers breaks sign-off's clock slew limit of 150 ps at tt (48 left
+# 1,685 clock pins over it). In shift mode the domains run on scan_clk with different latencies, and the hold repair
+# in shift mode below mends the paths between them.
 set leaf_buffers 0
 foreach leaf $clock_tree::leaf_nets {
   set net [lindex $leaf 0]
