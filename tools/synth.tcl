@@ -35,7 +35,7 @@ read_sdc -read_dir /opt/signoff $env(SYN_SDC)
 
 # INSTANTIATED CELLS
 # Clock gates, clock muxes and the SRAM pin drivers stay as written, without buffers on their outputs.
-foreach master {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__mux2_4 sky130_fd_sc_hd__clkinv_16} {
+foreach master {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__mux2_8 sky130_fd_sc_hd__clkinv_16} {
     set cells [get_cells -hierarchical -filter "ref_name == $master" *]
     puts "keeping [llength $cells] instances of $master"
     if {[llength $cells]} { set_dont_touch $cells }
