@@ -103,6 +103,43 @@ scales about 2.7 times from the fast to the slow corner, so every offset stays w
 within 0.15 ns at every corner. The loops (NCO accumulator, tracker state, burst integrators) and every port register
 take no offset. The schedule is one file in the flow, which names each group by query, its target and its reason.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Target (ns)
+     - Why
+   * - SRAM clock pins (clk0, clk1 of all seven macros)
+     - ``clk_core``
+     - -0.15
+     - The reads gain what the address and write paths can spare; the placed floorplan gave 0.34 ns at ss against
+       0.11 ns at ff for the same pads, so only a small target meets 0.15 ns at every corner
+   * - Correction accumulator, tracker, burst analyzer
+     - ``clk_core``
+     - 0
+     - Single-cycle loops
+   * - Moment-output and AHB port registers
+     - ``clk_core``, ``clk_fab``
+     - 0
+     - Port budgets count from the mean clock arrival
+   * - Receive port registers
+     - ``clk_rx``
+     - 0
+     - Inputs are timed against the ``clk_rx`` pin
+
+Each clock tree is built by the flow as its own trunk, from the domain's clock mux through clkbuf_16 branch and hub
+nodes on a double-width, double-spacing rule on met3 and met4, to the clock gates. Each clock gate is copied for
+every 16 of its registers within 200 um, and each copy drives one clkbuf_16 at the centre of its registers; free
+registers are grouped the same way. Balance pads of up to about 0.45 ns even out the leaves. The SRAM clock pins hang
+on the tree net that comes nearest to each pin, padded to the target; the pads aim 0.06 ns (ss) and 0.02 ns (ff)
+later than the target, because routing makes their wires faster than the placement estimate. The domains are not
+balanced against each other: scan chains cross trees only through lockup latches, and the remaining shift-mode hold
+paths between trees get hold buffers.
+
+In shift mode every domain runs on ``scan_clk`` through its own mux, so skew is held within each mux's tree, and the
+spread between the trees is reported but not limited; the lockup latches make the chains tolerant of it.
+
 Test
 ----
 
