@@ -1,0 +1,74 @@
+Runs
+====
+
+Each row is one run of the layout flow that decided something. Slacks are in ns at the slow corner for setup and at
+the fast corner for hold, from the flow's own timing at its last stage, or from sign-off where the row says so.
+Overflow is in tracks over the adjusted global-routing capacity; DRC is the router's violation count after detailed
+routing, or the kit deck where sign-off ran it. Area is standard-cell area in um2 without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - First placement, PHASOR_WIDTH 10
+     - 75c927b
+     - global route
+     - +0.327
+     - 0
+     - not run
+     - 5
+     - not run
+     - 340,823 (synthesis)
+   * - First tree trials (runs/clock_insertion.rst)
+     - 6f6aab2 to 23ee43c
+     - detailed route
+     - -0.59 (no repair after routing)
+     - not recorded
+     - +0.08
+     - not recorded
+     - 0
+     - not recorded
+   * - First flow to GDS, PHASOR_WIDTH 10, sign-off of 11 groups
+     - acd11f8
+     - GDS
+     - +0.719 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 5
+     - 0, deck clean
+     - 469,838
+   * - PHASOR_WIDTH 12, overflow gate at 20 tracks
+     - eb7cd02
+     - global route, rejected
+     - +0.974
+     - 0
+     - +0.101
+     - 53
+     - not run
+     - 472,777
+   * - First whole sign-off (runs/first_signoff.rst)
+     - de79e8c
+     - GDS, SIGNOFF FAIL
+     - +1.016 (sign-off)
+     - 0
+     - +0.004 (sign-off)
+     - 53
+     - 0, deck clean
+     - 473,520
+   * - Clock leaves of 16 registers, SIGNOFF PASS (runs/final_signoff.rst)
+     - 97f159a
+     - GDS
+     - +0.764 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 38
+     - 0, deck clean
+     - 489,974
