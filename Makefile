@@ -174,28 +174,8 @@ print-%:
 	@echo '$($*)'
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SPEF and SDC, and Liberty at each corner, each Liberty file from a session of its own.
-VIEWS_DIR := $(BUILD)/views
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_INPUTS := $(FINAL_DEF) scripts/write_views.tcl $(SDC_FUNC)
-view_lib = $(if $(filter ss_%,$1),$(LIB_SLOW),$(if $(filter ff_%,$1),$(LIB_FAST),$(LIB_TYPICAL)))
-
-define write_views
-	@mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$1 VIEW_COMMON=$2 FINAL_DEF=$(FINAL_DEF) SDC_FILE=$(SDC_FUNC) \
-		TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LIB_CELLS=$(call view_lib,$1) LIB_SRAM=$(LIB_SRAM) \
-		$(PNR) -exit scripts/write_views.tcl > $(VIEWS_DIR)/views_$1.log 2>&1 \
-		|| { tail -n 30 $(VIEWS_DIR)/views_$1.log; exit 1; }
-endef
-
-$(VIEWS_DIR)/pru.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS_DIR)/pru.lef: $(VIEW_INPUTS)
-	$(call write_views,ss_100C_1v60,1)
-
-$(VIEWS_DIR)/pru_%.lib: $(VIEW_INPUTS)
-	$(call write_views,$*,0)
-
-views: $(VIEWS_DIR)/pru.gds $(VIEWS_DIR)/pru.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pru_$(corner).lib)
+# GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner, each corner from a session of its own; the layout
+# flow writes them (flow/views.tcl) into $(PNR_VIEWS_DIR), and the GDS is copied beside them.
+views: pnr-views $(FINAL_GDS)
+	cp $(FINAL_GDS) $(PNR_VIEWS_DIR)/pru.gds
+	@ls $(PNR_VIEWS_DIR)

@@ -68,7 +68,7 @@ Everything is built by make from this checkout into `build/`:
 | `make synth` | Synthesized netlist at the slow corner (`build/syn/pru.v`) |
 | `make eq` | Synthesized netlist proved equal to the RTL |
 | `make finish` | Floorplan, power grid, scan, placement, clock trees, routing, ECO, fill, final DEF, netlist, GDS and picture (`build/pnr/final/`) |
-| `make pnr-views` | Hand-off views: LEF, Liberty at ss, tt and ff, netlist, SPEF and SDC (`build/pnr/views/`) |
+| `make views` | Hand-off views: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist and SDC (`build/pnr/views/`) |
 | `make signoff` | All of the above, then the sign-off command and the project's own checks |
 | `make ci` | The test command: the bench, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
