@@ -165,7 +165,7 @@ ci:
 	scripts/ci.sh
 
 ci-function:
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/ci/signoff-function
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(BUILD)/ci/signoff-function
 
 ci-mutants:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/ci/signoff-mutants
