@@ -40,7 +40,7 @@ timing view, derated by 10%, and are estimates.
 `signoff run signoff/pru.toml` gave **SIGNOFF PASS** on the layout of commit 97f159a, and every own check passed:
 the scan flush of all eight chains, the four-state reset check on the RTL and on the final netlist, the clock report
 against the skew schedule at ss, tt and ff, the hold-buffer share, and the floorplan and scan targets. CI (`make ci`)
-runs the bench, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the
+runs the bench, coverage, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the
 floorplan check.
 
 RTL freeze: the RTL is frozen at commit 97f159a (it has not changed since a1dfea5). An RTL change after it needs a
@@ -70,7 +70,7 @@ Everything is built by make from this checkout into `build/`:
 | `make finish` | Floorplan, power grid, scan, placement, clock trees, routing, ECO, fill, final DEF, netlist, GDS and picture (`build/pnr/final/`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist and SDC (`build/pnr/views/`) |
 | `make signoff` | All of the above, then the sign-off command and the project's own checks |
-| `make ci` | The test command: the bench, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
+| `make ci` | The test command: the bench, coverage, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
 The layout stages are redone when the content of their inputs changes. Each stage saves its database in
 `build/pnr/`.
