@@ -72,7 +72,8 @@ Everything is built by make from this checkout into `build/`:
 | `make signoff` | All of the above, then the sign-off command and the project's own checks |
 | `make ci` | The test command: the bench, coverage, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
-The layout stages are redone when the content of their inputs changes. Each stage saves its database in
+The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
+their inputs changes. Each stage saves its database in
 `build/pnr/`.
 
 ## Tools
