@@ -146,3 +146,21 @@ Test
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``scan_clk`` through its domain's clock mux,
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
+
+Layout flow
+-----------
+
+The flow in flow/ runs one stage per file and saves a database after each. Choices that an integrator may meet:
+
+* Each SRAM address and mask pin has a clkinv_16, driven by a buf_12, fixed beside it at the floorplan (at most
+  24.2 um away). The macro's 0.04 ns transition limit is measured from 10 to 90% and the cells' from 20 to 80%, so
+  the pins read 0.044 to 0.052 ns at ss; they are listed in the sign-off configuration as pins that no cell meets.
+* The flow's copy of the SRAM LEF gives every input pin an antenna gate area of 0.06 um2, since the kit's LEF states
+  none, and antenna repair then protects the nets into the macros.
+* Every port that switches has a buffer, inserted at placement.
+* Timing is repaired after the tree and again at global routing, with a hold margin of 0.1 ns.
+* Global routing may end up to 2 tracks over the adjusted capacity on an edge and 60 in all, where every such edge
+  still has free tracks; detailed routing must then finish with no violation.
+* The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, and leaves
+  hold misses over 0.5 ns to the report.
+* The hand-off LEF closes every used layer over the die except at the pins.
