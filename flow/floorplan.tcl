@@ -5,7 +5,8 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # OUTLINE
-# Every flop is counted as its scan twin, so the outline holds after the swap.
+# The outline is frozen. Every flop is counted as its scan twin for the
+# utilization, which then holds after the swap.
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
@@ -35,22 +36,10 @@ foreach library [$db getLibs] {
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 
-# Margins on the site grid. The core height then follows from
-# (r H + c) H = A with c = 2 (r my - mx), so that the die has the aspect ratio.
-set margin_x [expr {ceil($CORE_MARGIN / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil($CORE_MARGIN / $row_height - 1e-6) * $row_height}]
-set core_area_target [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set c [expr {2.0 * ($DIE_ASPECT_RATIO * $margin_y - $margin_x)}]
-set core_height [expr {(-$c + sqrt($c * $c + 4.0 * $DIE_ASPECT_RATIO * $core_area_target)) / (2.0 * $DIE_ASPECT_RATIO)}]
-set core_width [expr {$DIE_ASPECT_RATIO * $core_height + $c}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
+lassign $DIE_AREA die_x0 die_y0 die_width die_height
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan -site $PLACE_SITE \
     -die_area [list 0 0 $die_width $die_height] \

@@ -21,9 +21,11 @@ set RCX_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set RCX_RULES {ss max ff min}            ;# extraction rules of each timing corner
 
 # FLOORPLAN
-set CORE_UTILIZATION 46                  ;# cells with scan twins, and the macros
-set DIE_ASPECT_RATIO 1.5                 ;# width over height
-set CORE_MARGIN 15                     ;# rounded up to the site grid
+# The outline was frozen with the RTL at 46% utilization of the core by the cells, counted as their scan twins,
+# and the macros, at a width of 1.5 times the height and with margins of 15 um rounded up to the site grid.
+set DIE_AREA {0 0 2829.46 1887.68}
+set CORE_AREA {15.18 16.32 2814.28 1871.36}
+set CORE_UTILIZATION 46                  ;# planned at the freeze, within 1 point
 set PLACE_SITE unithd
 set MACRO_PLACE_HALO 20
 set MACRO_CHANNEL 100                    ;# west of, between and east of the columns

@@ -38,7 +38,6 @@ foreach file [list $floorplan_def $placed_def] {
 }
 # SETTINGS
 result [expr {$CORE_UTILIZATION == 46}] settings "core utilization $CORE_UTILIZATION%"
-result [expr {$DIE_ASPECT_RATIO == 1.5}] settings "die aspect ratio $DIE_ASPECT_RATIO"
 result [expr {$MACRO_PLACE_HALO >= 20}] settings "macro halo $MACRO_PLACE_HALO um"
 result [expr {$MAX_ROUTING_LAYER eq "met4" && $MIN_CLK_ROUTING_LAYER ne "met5"}] settings \
     "signal and clock routing up to $MAX_ROUTING_LAYER"
@@ -88,6 +87,13 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {$aspect >= 1.485 && $aspect <= 1.515}] aspect \
     [format "die %.2f x %.2f um, width over height %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+
+# Outline frozen with the RTL
+set outline [format "die %.2f %.2f %.2f %.2f, core %.2f %.2f %.2f %.2f" \
+    [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
+    [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set frozen "die 0.00 0.00 2829.46 1887.68, core 15.18 16.32 2814.28 1871.36"
+result [expr {$outline eq $frozen}] outline "$outline, frozen $frozen"
 
 # MACROS
 set macros {}
