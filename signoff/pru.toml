@@ -1,4 +1,4 @@
-include = "signoff/pru.limits.toml"
+include = ["signoff/pru.limits.toml", "signoff/pru_faults.toml"]
 design = "design.json"
 
 [files]
