@@ -140,22 +140,38 @@ signoff: $(SIGNOFF_LAYOUT)
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
 # at every corner on sign-off's parasitics, the hold-buffer share, and the floorplan and scan targets.
+# Each check that reads the layout also has a form ending in -built, which judges the files as they stand and makes
+# no layout stage first. The planted faults use these forms, because a copy of the build keeps only the files that
+# the checks read and make would otherwise redo the flow for the others.
 CHECKS_DIR := $(BUILD)/checks
 
-.PHONY: own-checks scan-flush reset-xcheck clock-report-signoff
+.PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
+	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
 own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan
+own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built
 
 scan-flush: $(FINAL_NETLIST)
+scan-flush scan-flush-built:
 	SIMULATE="$(SCAN_FLUSH_SIMULATE)" scripts/scan_flush/flush.sh $(FINAL_NETLIST) $(PNR_DIR)/reports/scan_chains.txt \
 		$(CHECKS_DIR)/scan_flush
 
-reset-xcheck: $(FINAL_NETLIST)
+reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
+reset-xcheck-built: reset-xcheck-rtl reset-xcheck-netlist-built
+
+reset-xcheck-rtl:
 	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_rtl,$(RTL_FILES))
+
+reset-xcheck-netlist: $(FINAL_NETLIST)
+reset-xcheck-netlist reset-xcheck-netlist-built:
 	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_netlist,$(FINAL_NETLIST))
 
+# Another folder of SPEF under sign-off's names may stand in for its parasitics.
+CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+
 clock-report-signoff: $(FINAL_DEF)
+clock-report-signoff clock-report-signoff-built:
 	@mkdir -p $(CHECKS_DIR)/clock
-	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
 		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
 	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log

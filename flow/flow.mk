@@ -131,10 +131,18 @@ $(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl
 		$(PNR) -exit -no_init -threads 4 scripts/clock_report.tcl > $(@D)/clock_report.log 2>&1 \
 		|| { tail -n 30 $(@D)/clock_report.log; exit 1; }
 
-$(PNR_DIR)/reports/hold_area.txt: $(FINAL_DEF) scripts/hold_area.tcl
-	HOLD_AREA_DEF=$(FINAL_DEF) $(PNR) -exit -no_init scripts/hold_area.tcl > $@.log 2>&1 \
-		|| { tail -n 20 $@.log; exit 1; }
-	@tail -n 5 $@.log | tee $@
+HOLD_AREA_REPORT := $(PNR_DIR)/reports/hold_area.txt
+
+define run_hold_area
+	@mkdir -p $(dir $(HOLD_AREA_REPORT))
+	@rm -f $(HOLD_AREA_REPORT)
+	HOLD_AREA_DEF=$(FINAL_DEF) $(PNR) -exit -no_init -threads $(PNR_THREADS) scripts/hold_area.tcl \
+		> $(HOLD_AREA_REPORT).log 2>&1 || { tail -n 20 $(HOLD_AREA_REPORT).log; exit 1; }
+	@tail -n 5 $(HOLD_AREA_REPORT).log | tee $(HOLD_AREA_REPORT)
+endef
+
+$(HOLD_AREA_REPORT): $(FINAL_DEF) scripts/hold_area.tcl
+	$(run_hold_area)
 
 # CONTINUOUS INTEGRATION
 # Global placement with the scan chains stitched, the placement and constraint checks, and the floorplan check.
@@ -143,7 +151,7 @@ $(PNR_DIR)/ci/pru_placed.def $(PNR_DIR)/ci/pru_placed.v &: $(PNR_DIR)/3_2_scan.o
 	$(call run_stage,ci_checks,,flow/check.tcl)
 
 .PHONY: floorplan pdn scan-swap place scan cts groute route eco finish gds final-image pnr-views \
-	clock-report hold-area place-image ci-place check-floorplan
+	clock-report hold-area hold-area-built place-image ci-place check-floorplan check-floorplan-built
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
 scan-swap: $(PNR_DIR)/2_3_scan_swap.odb
@@ -165,6 +173,10 @@ ci-place: $(PNR_DIR)/ci/pru_placed.def
 	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched \
 		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+hold-area-built:
+	$(run_hold_area)
+
 check-floorplan: $(PNR_DIR)/3_3_place.odb
+check-floorplan check-floorplan-built:
 	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_3_place.def SCAN_CHECK=stitched \
-		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+		$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/check_floorplan.tcl
