@@ -18,3 +18,14 @@ command = "make scan-flush-built THREADS=1"
 says = "scan_flush: FAILED, 1 broken chains"
 needs = ["build/pnr/final/pru.v", "build/pnr/reports/scan_chains.txt"]
 release = true
+
+# Clock report
+# A copy of the build holds no sign-off run folder but its report, so the report reads the views' parasitics here.
+[[fault]]
+name = "sram_clock_on_late_leaf"
+build = "FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
+command = "sh tests/faults/view_parasitics.sh build/pnr/views build/faults/parasitics && make clock-report-signoff-built CLOCK_REPORT_SPEF_DIR=build/faults/parasitics THREADS=1"
+says = "clock_report: FAILED"
+needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef", "build/pnr/views/pru_tt_025C_1v80.spef",
+         "build/pnr/views/pru_ff_n40C_1v95.spef"]
+release = true
