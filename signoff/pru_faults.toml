@@ -29,3 +29,12 @@ says = "clock_report: FAILED"
 needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef", "build/pnr/views/pru_tt_025C_1v80.spef",
          "build/pnr/views/pru_ff_n40C_1v95.spef"]
 release = true
+
+# Hold-buffer share
+[[fault]]
+name = "hold_cells_over_share"
+build = "FAULT_DEF=build/pnr/final/pru.def openroad -exit -no_init -no_splash -threads 1 tests/faults/add_hold_cells.tcl"
+command = "make hold-area-built THREADS=1"
+says = "hold_area: FAILED"
+needs = ["build/pnr/final/pru.def"]
+release = true
