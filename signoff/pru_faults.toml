@@ -38,3 +38,28 @@ command = "make hold-area-built THREADS=1"
 says = "hold_area: FAILED"
 needs = ["build/pnr/final/pru.def"]
 release = true
+
+# Floorplan and scan targets
+[[fault]]
+name = "macro_turned"
+build = "FAULT_DEF=build/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/turn_macro.tcl"
+command = "make check-floorplan-built THREADS=1"
+says = "FAIL  orientation: u_lane_hh.u_sram.u_macro"
+needs = ["build/pnr/2_1_floorplan.def", "build/pnr/3_3_place.def"]
+release = true
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "FAULT_DEF=build/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/move_pin.tcl"
+command = "make check-floorplan-built THREADS=1"
+says = "1 on a wrong side {mo_valid north}"
+needs = ["build/pnr/2_1_floorplan.def", "build/pnr/3_3_place.def"]
+release = true
+
+[[fault]]
+name = "outline_moved"
+build = "FAULT_DEF=build/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/move_outline.tcl"
+command = "make check-floorplan-built THREADS=1"
+says = "FAIL  outline:"
+needs = ["build/pnr/2_1_floorplan.def", "build/pnr/3_3_place.def"]
+release = true

@@ -14,3 +14,16 @@ read_def $fault_def
 set block [ord::get_db_block]
 set dbu_per_um [$block getDbUnitsPerMicron]
 
+# Replaces every shape of a port's pin with one box, on its old layer unless one is given
+proc place_pin {bterm x1 y1 x2 y2 {layer ""}} {
+    set old [$bterm getBPins]
+    if {$layer eq ""} {
+        set layer [[lindex [[lindex $old 0] getBoxes] 0] getTechLayer]
+    }
+    foreach bpin $old {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+}
