@@ -4,6 +4,9 @@ PRU Integration Notes
 These notes give the PRU's floorplan, clocking and port timing as the chip integration sees them, and derive the main
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
+Measured figures are marked with the run they come from. Until the release run replaces them, they are those of the
+final sign-off run of commit 97f159a (``make signoff``), and of the project's scripts on that layout.
+
 Floorplan
 ---------
 
@@ -16,8 +19,8 @@ and about 0.45 mm2 of standard cells with their scan flops fill 46% of the core 
 * the north row sits 70 um below the core's north edge and the south row 70 um above its south edge, so the spine
   between them is 1,880 - 2 x (70 + 416.5) = 907 um high.
 
-The flow computes the outline from the synthesized netlist at every run. It prints the figures that it used, and the
-run records in runs/ hold them.
+The outline was fixed when the RTL was frozen. The die is 2,829.46 x 1,887.68 um (5.341 mm2, ratio 1.4989) around a
+core of 2,799.10 x 1,855.04 um, and the flow fails its floorplan check if it moves.
 
 .. list-table::
    :header-rows: 1
@@ -41,27 +44,57 @@ N, FN, S or FS only, so that its met4 supply straps run north-south under the me
 Pins
 ----
 
+Every signal pin is a 0.14 um (met2) or 0.3 um (met3) wide rectangle that touches its edge of the die. The supply pins
+are the ends of the met5 straps on the east and west edges.
+
 .. list-table::
    :header-rows: 1
 
    * - Side
+     - Layer
      - Pins
    * - West
+     - met3
      - ``rx_*`` (59) and ``clk_rx`` beside them
    * - East
+     - met3
      - ``mo_*`` (203)
    * - South
+     - met2
      - ``ahb_*`` (86)
    * - North
-     - ``clk_core``, ``clk_fab``, ``scan_clk``, resets, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - met2
+     - ``clk_core``, ``clk_fab``, ``scan_clk``, ``rst_*``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+   * - East and west
+     - met5
+     - ``VPWR``, ``VGND``
 
 Power
 -----
 
 Standard cells have met1 rails and met4 straps. Met5 straps run east-west across the whole die and over the macros,
-joined to each macro's met4 supply pins. The block is fed at both ends of every met5 strap on the east and west edges,
-as the chip's ring will feed it. The static drop budget is 3% of the supply on each rail with each SRAM at 8 mW; the
-chip's own drop to the block's edge comes on top of this and is the integrator's.
+joined to each macro's met4 supply pins. The block is fed at both ends of every met5 strap, which are its supply pins
+(136 for ``VPWR`` and 136 for ``VGND``) on the east and west edges, and the chip's ring must reach every one of them.
+
+The requirement allows a static drop of 3% of the supply on each rail, with each SRAM at 8 mW. The drops of the levels
+add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
+measured the block with ideal supplies on all its pins.
+
+.. list-table:: Static IR drop at 1.8 V (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Left for the chip grid
+     - Worst point
+   * - ``VPWR``
+     - 0.398% (7.16 mV)
+     - 2.60% (46.8 mV)
+     - ``u_lane_hv_im.u_sram.u_macro``
+   * - ``VGND``
+     - 0.395% (7.11 mV)
+     - 2.61% (46.9 mV)
+     - ``u_lane_hv_im.u_sram.u_macro``
 
 Clocks
 ------
@@ -140,12 +173,193 @@ paths between trees get hold buffers.
 In shift mode every domain runs on ``scan_clk`` through its own mux, so skew is held within each mux's tree, and the
 spread between the trees is reported but not limited; the lockup latches make the chains tolerant of it.
 
+Clock arrival
+~~~~~~~~~~~~~
+
+The integrator balances ``clk_core`` at the block's pin against the moment estimator and the fabric bridge, which share
+the clock. The mean arrival at the block's registers is what the port budgets count from, so it is the figure to match
+at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
+spread within each domain without the scheduled offsets.
+
+.. list-table:: Clock arrival after the pin in ns (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Latest
+     - Skew
+   * - ``clk_core``
+     - ss / tt / ff
+     - 2.517 / 1.413 / 0.966
+     - 2.680 / 1.533 / 1.063
+     - 0.363 / 0.238 / 0.183
+   * - ``clk_rx``
+     - ss / tt / ff
+     - 2.474 / 1.386 / 0.944
+     - 2.562 / 1.452 / 0.992
+     - 0.184 / 0.126 / 0.090
+   * - ``clk_fab``
+     - ss / tt / ff
+     - 2.253 / 1.312 / 0.918
+     - 2.306 / 1.355 / 0.950
+     - 0.130 / 0.080 / 0.059
+   * - ``scan_clk`` (shift mode)
+     - ss / tt / ff
+     - 2.647 / 1.492 / 1.016
+     - 2.889 / 1.651 / 1.112
+     - 0.363 / 0.238 / 0.183
+
+The mean is sign-off's mean clock arrival at the port registers, and the latest arrival and skew come from the clock
+report (scripts/clock_report.tcl). The achieved skew schedule of the same run is in the run records.
+
+Port timing
+-----------
+
+Every input is driven by a sky130_fd_sc_hd__buf_4 and every output loads 10 fF in the constraints. The budgets below
+are the external delays that the constraints allow, and the slack is what the routed block leaves on top of them at
+its worst path of the interface, in either direction. The moment-output and AHB budgets count from the mean arrival
+of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
+The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
+
+.. list-table:: Port budgets and slack in ns (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Counted from
+     - Setup slack at ss
+     - Hold slack at ss / ff
+   * - Receive (``rx_*``)
+     - ``clk_rx``
+     - input 9.0 max, 0.0 min
+     - ``clk_rx`` pin
+     - 6.598
+     - 1.722 / 0.444
+   * - Moment output (``mo_*``)
+     - ``clk_core``
+     - output 5.3, ``mo_ready`` input 6.0
+     - mean arrival
+     - 1.601
+     - 0.931 / 0.303
+   * - AHB-Lite (``ahb_*``)
+     - ``clk_fab``
+     - input 7.5, output 8.3
+     - mean arrival
+     - 3.180
+     - 0.605 / 0.101
+   * - Scan (``scan_in``, ``scan_out``, shift mode)
+     - ``scan_clk``
+     - input 20.0, output 20.0
+     - mean arrival
+     - 23.160
+     - 1.223 / 0.330
+
+The worst moment-output path runs from ``mo_ready`` to the enable of an output-buffer clock gate. The slack comes from
+scripts/worst_paths.tcl, whose whole-design figures equal sign-off's.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, and each must stay low for
+at least 100 ns (five ``clk_rx`` cycles) so that it reaches every synchronizer that takes it. The PRU Interface
+Specification, section Resets, gives the full behaviour. At the ports a reset of one domain alone does this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+   * - ``rst_core_n``
+     - ``mo_valid`` is low from the first ``clk_core`` edge of the reset, and words in the output FIFO are lost. No
+       receive sample is taken. The first dwell after the reset sends nothing. AHB accesses go on.
+   * - ``rst_rx_n``
+     - No receive sample is taken or counted. The pulse in progress is dropped and pulses are ignored until one carries
+       ``rx_dwell``. The moment output and AHB go on.
+   * - ``rst_fab_n``
+     - ``ahb_hreadyout`` is low from the first ``clk_fab`` edge of the reset, so a transfer to the PRU waits. Transfers
+       sampled at the first two ``clk_fab`` edges after the release get the ERROR response. The configuration returns
+       to its reset values at the next dwell start. The receive input and moment output go on.
+
+In test mode the synchronizers are bypassed and each reset port drives its domain directly. Its paths are bounded by a
+maximum delay of 13.333 ns in both modes, and its hold check is cut.
+
 Test
 ----
 
 In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``scan_clk`` through its domain's clock mux,
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
+
+.. list-table:: Scan chains (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Lockup latches
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - 743
+     - 11
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - 742
+     - 18
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - 742
+     - 26
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - 742
+     - 24
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - 742
+     - 18
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - 742
+     - 10
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - 742
+     - 18
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 742
+     - 12
+
+A load therefore takes 743 ``scan_clk`` cycles. The layout flow writes the chains' order in its scan report, and the
+scan flush check shifts a pattern through every chain of the final netlist.
+
+The shift-mode constraints (constraints/pru_shift.sdc) hold ``test_mode`` and ``scan_en`` at 1 and create ``scan_clk``
+alone, at 50 ns with 1.0 ns setup and 0.05 ns hold uncertainty. ``scan_in`` and ``scan_out`` have 20 ns each, counted
+from the mean arrival of ``scan_clk``. The tester holds the functional inputs still while shifting, and they are timed
+as changing no earlier than 20 ns after a ``scan_clk`` edge. The functional outputs are only bounded. In functional
+mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
+
+Hold buffers
+------------
+
+.. list-table:: Hold-buffer area (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - Cells
+     - Area (um2)
+     - Share of standard-cell area
+   * - 346 hold buffers and 8 delay cells
+     - 2,979.1 of 489,973.7
+     - 0.61% (limit 8%)
+
+Figures that rest on the SRAM's typical view
+--------------------------------------------
+
+The sky130 SRAM macro comes with a timing view at the typical corner only. Sign-off times it at every corner with that
+view and a derate of 10% in place of the cells' 5%, so these figures are estimates:
+
+* the slack of the SRAM read paths (from ``dout1`` to the capture registers) and of the address, mask, data and select
+  paths into the macros, at every corner;
+* the achieved SRAM clock offsets (the group ``sram_clocks``), because the view sets the load of the macro clock pins;
+* the macro power (85.2 mW of the block's 121.2 mW on the workload);
+* hold at the macro pins at ff, where the real macro may be faster than its typical view.
+
+The static IR drop takes each SRAM at 8 mW, as the requirements state, and does not rest on the view. Every port path
+starts and ends at a register or a clock gate, not at a macro, so the block's port timing and its Liberty views do not
+depend on it.
 
 Layout flow
 -----------
@@ -164,3 +378,54 @@ The flow in flow/ runs one stage per file and saves a database after each. Choic
 * The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, and leaves
   hold misses over 0.5 ns to the report.
 * The hand-off LEF closes every used layer over the die except at the pins.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/pnr/views/``: the LEF abstract, the netlist, the functional SDC
+as the timer holds it (``pru.sdc``, with each port budget's reference pin written out), and a Liberty timing view and
+a SPEF at each of ss, tt and ff. Each Liberty view and SPEF comes from a session with that corner alone. The views'
+SDC leaves out the ports' driving cells, so that a driver is not counted twice at the top.
+
+We read them as an integrator would with scripts/read_views.py, which prints a PASS or FAIL line for each item and
+fails on any FAIL. It compares the LEF's outline with the routed die and its pins with the table in section Pins, the
+GDS's top cell, outline and pins with the LEF, and the netlist's ports with the LEF and each Liberty view. At each
+corner it reads the SDC and the SPEF on the netlist and looks for warnings, and times the block from those three views
+to compare every clocked port's arcs in the Liberty view with the block's own timing, within 5 ps.
+
+.. list-table:: Views as read (final sign-off run, 97f159a)
+   :header-rows: 1
+
+   * - View
+     - Result
+   * - LEF
+     - Outline equals the die (2,829.46 x 1,887.68 um). All 375 pins lie on the edges and layers of section Pins.
+   * - GDS
+     - Top cell ``pru`` with the LEF's outline. Every LEF pin has its label, pin shape and drawn metal.
+   * - Netlist
+     - 373 ports, the LEF's signal pins
+   * - SDC (functional)
+     - Reads on the netlist with no warning at ss, tt and ff
+   * - SPEF at ss, tt, ff
+     - Reads on the netlist with no warning. The timer reports 286 drivers without parasitics, which were not examined
+   * - Liberty at ss, tt, ff, inputs
+     - Setup and hold of 103 inputs against their clock within 3.7 ps (ss), 1.8 ps (tt) and 1.8 ps (ff) of the
+       block's timing with the constraints' derates
+   * - Liberty at ss, tt, ff, outputs
+     - Clock-to-output arcs of 241 outputs are up to 341 ps (ss), 183 ps (tt) and 118 ps (ff) earlier than the
+       block's timing. They leave out the constraints' derates of 5%, and without them still differ by up to 31 ps
+       (ss), 18 ps (tt) and 13 ps (ff)
+
+What these views do not give the integrator yet:
+
+* The clock-to-output arcs are optimistic by the figures above. Until the views carry the derates, the integrator
+  must allow that much at the top on the paths from the moment-output and AHB outputs.
+* No shift-mode SDC is written among the views. The shift constraints are constraints/pru_shift.sdc in this
+  repository, which sources the sign-off helper for its port budgets.
+* The views folder of the run held no GDS, so the script read the layout's own GDS (``build/pnr/final/pru.gds``),
+  which ``make views`` copies there.
+* The Liberty arcs of the resets and of the scan ports are not compared, because the functional constraints bound
+  them only by a maximum delay. Their clock tree path, pulse width and period arcs are not compared either.
+* The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
+  that lie under their own block's obstruction.
+* The SPEF is read but not compared with sign-off's extraction.
