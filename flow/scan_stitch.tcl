@@ -159,8 +159,51 @@ if {[llength $flops] < $scan::chain_count} {
 
 # CHAINS BY LOCATION
 # Within a chain, each clock tree's flops stay together, so a lockup latch is needed only where the tree changes.
+set regions [scan::bisect $flops $scan::chain_count]
+
+# A region of datapath flops alone, such as the burst analyzer's, has no flop to end on. It trades its flop
+# nearest to another region for that region's nearest flop with a reset, so that the chains keep their lengths.
+proc centre_of {region} {
+  set xs [lmap flop $region { lindex $flop 1 }]
+  set ys [lmap flop $region { lindex $flop 2 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+for {set r 0} {$r < [llength $regions]} {incr r} {
+  set region [lindex $regions $r]
+  if {[llength [lmap flop $region { if {![scan::may_end $flop]} continue; set flop }]]} continue
+  lassign [centre_of $region] cx cy
+  set best {}
+  for {set o 0} {$o < [llength $regions]} {incr o} {
+    if {$o == $r} continue
+    set other [lindex $regions $o]
+    set ends [lsearch -all [lmap flop $other { scan::may_end $flop }] 1]
+    if {[llength $ends] < 2} continue
+    foreach index $ends {
+      lassign [lindex $other $index] name x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $o $index] }
+    }
+  }
+  if {$best eq {}} { error "scan_stitch: no region can spare a flop with a reset to end on" }
+  lassign $best distance o index
+  set other [lindex $regions $o]
+  lassign [centre_of $other] ox oy
+  set give {}
+  for {set i 0} {$i < [llength $region]} {incr i} {
+    lassign [lindex $region $i] name x y
+    set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+    if {$give eq {} || $distance < [lindex $give 0]} { set give [list $distance $i] }
+  }
+  set taken [lindex $other $index]
+  lset other $index [lindex $region [lindex $give 1]]
+  lset region [lindex $give 1] $taken
+  lset regions $r $region
+  lset regions $o $other
+  puts "scan_stitch: region $r takes [lindex $taken 0] from region $o to end on"
+}
+
 set chains {}
-foreach region [scan::bisect $flops $scan::chain_count] {
+foreach region $regions {
   set trees {}
   foreach flop $region { dict lappend trees [lrange $flop 3 4] $flop }
   set ranked {}
