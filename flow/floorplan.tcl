@@ -192,6 +192,22 @@ foreach inst $placed {
         [expr {min($core_x1, [um [$box xMax]] + $MACRO_PLACE_HALO)}] \
         [expr {min($core_y1, [um [$box yMax]] + $MACRO_PLACE_HALO)}]]
 }
+
+# CHANNEL MOUTHS
+# Wires from the west region turn into the two channels beside the spine
+# macro at its column's west face, and leave them at its east face, where the
+# first vertical channel meets the spine. Soft blockages keep global placement
+# off those mouths.
+set spine_macro [find_macro $MACRO_SPINE]
+set mouth_x0 [expr {[um [[$spine_macro getBBox] xMin]] - $MACRO_PLACE_HALO}]
+set mouth_x1 [expr {[um [[$spine_macro getBBox] xMax]] + $MACRO_PLACE_HALO}]
+set next_column [expr {[lindex $column_x 1] - $MACRO_PLACE_HALO}]
+set mouths [list [expr {$mouth_x0 - $MOUTH_BLOCKAGE}] $spine_y0 $mouth_x0 $spine_y1 $mouth_x1 $spine_y0 $next_column $spine_y1]
+foreach {x0 y0 x1 y1} $mouths {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setSoft
+    puts [format "floorplan: soft blockage at %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
+}
 cut_rows -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
 
 # SRAM PIN DRIVERS

@@ -6,6 +6,7 @@ PNR_THREADS ?= 8
 PNR ?= $(OPENROAD_EXE)
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
+PYTHON_EXE ?= python3
 PLACE_IMAGE_RESOLUTION ?= 2
 FINAL_DEF ?= $(PNR_DIR)/final/pru.def
 FINAL_GDS ?= $(PNR_DIR)/final/pru.gds
@@ -107,6 +108,17 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_3_place.odb flow/image.tcl
 		IMAGE_RESOLUTION=$(PLACE_IMAGE_RESOLUTION) $(OPENROAD) -exit -no_init -no_splash flow/image.tcl \
 		> $(PNR_DIR)/logs/place_image.log 2>&1
 
+# Cells coloured by unit, and the congestion map of a new global route with the flow's settings, both on the
+# globally routed layout
+UNIT_IMAGE ?= $(PNR_DIR)/units.png
+CONGESTION_IMAGE ?= $(PNR_DIR)/congestion.png
+$(UNIT_IMAGE) $(CONGESTION_IMAGE) &: $(PNR_DIR)/5_1_groute.odb flow/unit_image.tcl flow/unit_image.py flow/units.tcl \
+		flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/5_1_groute.def UNIT_BOXES=$(PNR_DIR)/units.txt \
+		CONGESTION_IMAGE=$(CONGESTION_IMAGE) SRAM_LEF=$(PNR_SRAM_LEF) $(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) \
+		flow/unit_image.tcl > $(PNR_DIR)/logs/unit_image.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/unit_image.log; exit 1; }
+	$(PYTHON_EXE) flow/unit_image.py $(PNR_DIR)/units.txt $(UNIT_IMAGE)
+
 $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_LAYERS=1 SRAM_LEF=$(PNR_SRAM_LEF) \
 		$(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1 \
@@ -161,13 +173,14 @@ cts: $(PNR_DIR)/4_1_cts.odb
 groute: $(PNR_DIR)/5_1_groute.odb
 route: $(PNR_DIR)/5_2_route.odb
 eco: $(PNR_DIR)/5_3_eco.odb
-finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE)
+finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE) $(UNIT_IMAGE) $(CONGESTION_IMAGE)
 gds: $(FINAL_GDS)
 final-image: $(FINAL_IMAGE)
 pnr-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) $(PNR_VIEWS_DIR)/pru.lef
 clock-report: $(PNR_DIR)/reports/clock/clock_report.txt
 hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png
+unit-images: $(UNIT_IMAGE) $(CONGESTION_IMAGE)
 
 ci-place: $(PNR_DIR)/ci/pru_placed.def
 	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched \

@@ -4,6 +4,50 @@ if {$::env(PLACE_STEP) eq "global"} {
     load_stage 2_3_scan_swap
     set timed [read_constraints]
 
+    # GUIDES
+    # Left free, the placer pulled the burst analyzer into the spine, whose
+    # channels beside the previous-H SRAM then overflowed in global routing.
+    # Global placement alone keeps it in the north of the west region, beside
+    # the receive FIFO that feeds it. The guide is removed before legalization,
+    # so that repair and clock buffers are not bound by it.
+    set block [ord::get_db_block]
+    set groups {}
+    foreach {name units box} $PLACE_GUIDES {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $GUIDE_TYPE
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+        lappend groups [list [odb::dbGroup_create $region $name] $region $units [expr {($x1 - $x0) * ($y1 - $y0)}]]
+    }
+    set padded {}
+    dict for {inst unit} [cell_units] {
+        foreach group $groups {
+            if {$unit in [lindex $group 2]} {
+                [lindex $group 0] addInst $inst
+            }
+        }
+        if {$unit in $PADDED_UNITS} {
+            lappend padded [$inst getName]
+        }
+    }
+    foreach group $groups {
+        lassign $group handle region units box_area
+        set area 0.0
+        foreach inst [$handle getInsts] {
+            set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+        }
+        puts [format "place: %s, %d cells of %.0f um2 guided into %.0f um2" [$handle getName] \
+            [llength [$handle getInsts]] $area $box_area]
+    }
+
+    # PADDING
+    # The correction NCO's and the rotators' logic is dense in pins, and its
+    # own nets overflowed the channel north of the previous-H SRAM.
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left $UNIT_PADDING -right $UNIT_PADDING
+    }
+    puts "place: [llength $padded] cells of $PADDED_UNITS padded by $UNIT_PADDING sites"
+
     # GLOBAL PLACEMENT
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
     set options [list -density $PLACE_DENSITY]
@@ -14,6 +58,10 @@ if {$::env(PLACE_STEP) eq "global"} {
         lappend options -routability_driven
     }
     global_placement {*}$options
+    foreach group $groups {
+        odb::dbGroup_destroy [lindex $group 0]
+        odb::dbRegion_destroy [lindex $group 1]
+    }
     global_connect
     if {$timed} {
         estimate_parasitics -placement
@@ -26,20 +74,47 @@ if {$::env(PLACE_STEP) eq "global"} {
 load_stage 3_2_scan
 set timed [read_constraints]
 
-# SRAM PIN DRIVER BUFFERS
+# SRAM PIN DRIVER INPUTS
 # A clkinv_16 keeps the SRAM pin under 0.04 ns at ss only while its own input
-# slew stays under about 0.12 ns, and its 38 fF input is too much for a shared
-# address net. Each driver therefore gets a buffer of its own in the next row.
+# edge is sharp, and a buffer's rising output is too slow for its 38 fF input.
+# Each driver therefore gets a chain of its own in the next row: a buffer that
+# takes it off the shared address net, then two inverters, which keep the
+# driven polarity.
+set block [ord::get_db_block]
+if {[llength [lsearch -all $DRIVER_INPUT_CELLS *inv*]] % 2} {
+    error "place: the SRAM pin driver input chain $DRIVER_INPUT_CELLS inverts"
+}
 foreach pair [sram_driver_pairs] {
     set driver [[lindex $pair 1] getInst]
     set name [$driver getName]
     set box [$driver getBBox]
     set away [expr {[$box yMin] < [[[[lindex $pair 0] getInst] getBBox] yMin] ? -1 : 1}]
-    set location [list [um [$box xMin]] [um [expr {[$box yMin] + $away * [$box dy]}]]]
+    set x [$box xMin]
+    set y [expr {[$box yMin] + $away * [$box dy]}]
     unset_dont_touch $name
-    set buffer [insert_buffer -buffer_cell $DRIVER_BUFFER -load_pins [get_pins $name/A] \
-        -location $location -buffer_name ${name}_buffer -net_name ${name}_input]
-    set_dont_touch [list $name $buffer]
+
+    set net [get_nets -of_objects [get_pins $name/A]]
+    disconnect_pin $net [get_pins $name/A]
+    set chain {}
+    foreach cell $DRIVER_INPUT_CELLS {
+        set stage ${name}_input_[llength $chain]
+        make_instance $stage $cell
+        connect_pin $net $stage/A
+        make_net ${stage}_out
+        set net ${stage}_out
+        connect_pin $net [get_pins -of_objects [get_cells $stage] -filter "direction == output"]
+        lappend chain $stage
+    }
+    connect_pin $net $name/A
+
+    foreach stage [lreverse $chain] {
+        set inst [$block findInst $stage]
+        $inst setLocation $x $y
+        $inst setOrient [expr {[$driver getOrient] eq "R0" ? "MX" : "R0"}]
+        $inst setPlacementStatus PLACED
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+    set_dont_touch [concat $name $chain]
 }
 
 # PORT BUFFERS

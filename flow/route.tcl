@@ -24,6 +24,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     foreach {layer adjustment} $GLOBAL_ROUTE_ADJUSTMENT {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+    file delete $PNR_DIR/reports/groute_congestion.rpt
     global_route -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt -allow_congestion -verbose
     estimate_parasitics -global_routing
     report_figures 5_1_groute_first
@@ -36,10 +37,27 @@ if {$::env(ROUTE_STEP) eq "global"} {
         repair_electrical
         repair_timing -setup_margin 0.0 -hold_margin $GLOBAL_ROUTE_HOLD_MARGIN
         detailed_placement
-        global_route -end_incremental -congestion_report_file $PNR_DIR/reports/groute_congestion.rpt
+        global_route -end_incremental
         global_connect
         estimate_parasitics -global_routing
     }
+
+    # OVERFLOW
+    # The router writes its congestion report only where it leaves overflow,
+    # so the report is removed first, and the route's own total decides. The
+    # whole design is routed again after the repair, so that the total covers
+    # every net.
+    set congestion_file $PNR_DIR/reports/groute_congestion.rpt
+    file delete $congestion_file
+    tee -variable ::route_log [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
+    puts $::route_log
+    if {![regexp -line {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)\s*$} $::route_log -> total]} {
+        error "route: the global route printed no congestion total"
+    }
+    if {$total > 0 && ![file exists $congestion_file]} {
+        error "route: global routing left $total tracks of overflow and wrote no congestion report"
+    }
+    estimate_parasitics -global_routing
 
     # CONGESTION AT THE MACRO FACES
     # Each overflow marker of the congestion report is given to the nearest
@@ -55,11 +73,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set overflow 0
     set worst 0
     set faces [dict create]
-    if {![file exists $PNR_DIR/reports/groute_congestion.rpt]} {
-        error "route: global routing wrote no congestion report"
+    set lines {}
+    if {[file exists $congestion_file]} {
+        set report [open $congestion_file]
+        set lines [split [read $report] \n]
+        close $report
     }
-    set report [open $PNR_DIR/reports/groute_congestion.rpt]
-    foreach line [split [read $report] \n] {
+    foreach line $lines {
         if {[regexp {congestion:([0-9]+)} $line -> congestion]} {
             incr overflow $congestion
             set worst [expr {max($worst, $congestion)}]
@@ -82,7 +102,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
             dict incr faces [lindex $nearest 1]
         }
     }
-    close $report
+    if {$overflow != $total} {
+        error "route: the congestion report gives $overflow tracks of overflow, the route $total"
+    }
     set summary [open $PNR_DIR/reports/groute.rpt w]
     puts $summary "overflow markers $markers, total overflow $overflow tracks, worst $worst tracks on one gcell edge"
     puts $summary "markers within $MACRO_FACE_REACH um of a macro face: [tcl::mathop::+ 0 {*}[dict values $faces]]"
@@ -114,10 +136,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     puts "route: $diodes diodes, $antennas antenna violations left on the global routes"
 
     # GATE TO DETAILED ROUTING
-    # Overflow counts against the adjusted capacity, which holds back part of
-    # met1 and met2 for pin access. A gcell edge one track into that reserve
-    # still has free tracks, so only more than that stops the run.
-    if {$worst > $ROUTE_OVERFLOW_WORST || $overflow > $ROUTE_OVERFLOW_LIMIT} {
+    if {$overflow > 0} {
         reject 5_1_groute "global routing left $overflow tracks of overflow, $worst on one gcell edge"
     }
     if {[dict get $figures setup_wns_ss] < $ROUTE_SETUP_GATE} {

@@ -29,6 +29,7 @@ set CORE_UTILIZATION 46                  ;# planned at the freeze, within 1 poin
 set PLACE_SITE unithd
 set MACRO_PLACE_HALO 20
 set MACRO_CHANNEL 100                    ;# west of, between and east of the columns
+set MOUTH_BLOCKAGE 40                     ;# soft, west of the spine macro's column, across its channels' mouths
 set MACRO_EDGE_GAP 70                    ;# outer rows from the core's north and south edges
 set MACRO_TOP_GRID {6.9 0.8}             ;# top edges this far above a multiple of the pitch
 set WEST_REGION_MIN 200
@@ -62,13 +63,19 @@ set PDN_MET5 {1.6 27.2 13.6}
 set PDN_PIN_LENGTH 3.2                   ;# supply pins at both ends of every met5 strap
 
 # PLACE
-set PLACE_DENSITY 0.35                    ;# 0.5 and 0.6 overflowed east of the previous-H SRAM
+set PLACE_DENSITY 0.35                    ;# 0.5 and 0.6 overflowed east of the previous-H SRAM, 0.3 too
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 0
+set PLACE_GUIDES {
+    burst_guide   {u_burst}                    {15.18 1200 440 1871.36}
+}
+set GUIDE_TYPE INCLUSIVE
+set PADDED_UNITS {u_corr_nco u_rot_h u_rot_v}
+set UNIT_PADDING 1                      ;# sites either side, in global placement
 set DRIVER_CELL sky130_fd_sc_hd__clkinv_16
 set DRIVER_PINS {addr0* addr1* wmask0*}
 set DRIVER_MAX_DISTANCE 25
-set DRIVER_BUFFER sky130_fd_sc_hd__buf_12 ;# keeps the driver's own input slew short
+set DRIVER_INPUT_CELLS {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}   ;# in that order ahead of each driver
 set DRIVER_SEARCH 40                     ;# window around each pin, in microns
 
 # ROUTE
@@ -82,11 +89,6 @@ set GLOBAL_ROUTE_HOLD_MARGIN 0.1         ;# as in the tree step
 set DIODE_CELL sky130_fd_sc_hd__diode_2
 set ANTENNA_RATIO_MARGIN 30
 set ANTENNA_ITERATIONS 5
-# The overflow counts against the adjusted capacity, and every edge over it still had free real tracks. With the
-# phasor width at 12 the spine west of the cross lanes gave 53 tracks, at most 2 on an edge, and detailed routing
-# then finished with no violation, which the route stage requires in any case.
-set ROUTE_OVERFLOW_WORST 2               ;# tracks over the adjusted capacity on one gcell edge
-set ROUTE_OVERFLOW_LIMIT 60              ;# tracks over the adjusted capacity in all
 set ROUTE_SETUP_GATE -0.1                ;# worst ss setup slack at global route that detailed routing needs
 set DETAIL_ROUTE_TIME_LIMIT 3600         ;# seconds, then the route stops with its violations
 

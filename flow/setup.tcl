@@ -120,6 +120,8 @@ proc sram_driver_pairs {} {
     return $pairs
 }
 
+source [file join [file dirname [info script]] units.tcl]
+
 # STAGE FIGURES
 # Worst and total slack of one corner, in ns. Both spellings of the timer's
 # call are tried, since scenes replaced corners in newer versions.
