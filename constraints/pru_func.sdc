@@ -24,6 +24,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_transition 1.5 [current_design]
+# The SRAM address and mask pins keep the macro view's own 0.04 ns limit at every corner, which the drivers beside
+# them meet. The timer takes set_max_transition on the design, ports and clocks only, so no pin list is given here.
 
 # DERATES
 set_timing_derate -early 0.95
