@@ -6,14 +6,16 @@
 set skew_schedule {
   sram_clocks {
     clock clk_core
-    target -0.15
+    target -0.12
     query {get_pins {*.u_sram.u_macro/clk0 *.u_sram.u_macro/clk1}}
     reason {Read data leave the macros after the falling edge and have half a period to reach the capture
       registers, while the address, mask and write data into the same macros have time to spare. An early macro
-      clock moves that time to the reads. An offset built from cells and the wire to a macro pin grows by 2.7 times or
-      more from the fast to the slow corner, and the placed floorplan gave about 0.34 ns at ss against 0.11 ns at ff,
-      so the target is kept to 0.15 ns, which both corners reach within 0.15 ns. A late macro clock would add hold
-      exposure at the fast corner on both ports and is not used.}
+      clock moves that time to the reads. The offset is built by taking the macro pins off the tree above its last
+      levels, so it scales with the cells from corner to corner: the routed layout of the RTL freeze gave means of
+      -0.187 ns at ss and -0.050 ns at ff against a target of -0.15 ns, with its latest pin at ff 0.009 ns inside
+      the band. The target is therefore set between the corners' offsets, where the tree step, which balances its
+      miss over the corners, builds about -0.17 ns at ss and -0.06 ns at ff, each well inside the band. A late
+      macro clock would add hold exposure at the fast corner on both ports and is not used.}
   }
   correction_loop {
     clock clk_core
