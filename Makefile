@@ -147,7 +147,7 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
 	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
-own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan worst-paths read-views
 own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built
 
 scan-flush: $(FINAL_NETLIST)
@@ -172,9 +172,27 @@ clock-report-signoff: $(FINAL_DEF)
 clock-report-signoff clock-report-signoff-built:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
+		CLOCK_REPORT_RUN="the sign-off run" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) \
 		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
 	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log
+
+# Worst setup and hold path of each path group, each mode and corner, on sign-off's parasitics, timed as sign-off
+# times them. The layout tool's timer differs from sign-off's by some tens of picoseconds, so OpenROAD reads the
+# final DEF here.
+.PHONY: worst-paths read-views
+worst-paths: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)/worst_paths
+	WORST_PATHS_DEF=$(FINAL_DEF) WORST_PATHS_DIR=$(CHECKS_DIR)/worst_paths WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
+		WORST_PATHS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json WORST_PATHS_THREADS=$(THREADS) \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(CHECKS_DIR)/worst_paths.log 2>&1 \
+		|| { tail -n 40 $(CHECKS_DIR)/worst_paths.log; exit 1; }
+	@tail -n 14 $(CHECKS_DIR)/worst_paths.log
+
+# The hand-off views read as an integrator would.
+read-views: views
+	READ_VIEWS_DIR=$(PNR_VIEWS_DIR) READ_VIEWS_DEF=$(FINAL_DEF) READ_VIEWS_OUT=$(CHECKS_DIR)/views_read \
+		READ_VIEWS_THREADS=$(THREADS) python3 scripts/read_views.py
 
 # CONTINUOUS INTEGRATION
 ci:
