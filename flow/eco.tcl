@@ -149,8 +149,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # SLEW AND CAPACITANCE
+# Sign-off's extraction can put a pin just over a limit that the flow's own
+# parasitics keep it under, so the repair keeps a margin below the limits.
 if {[llength $electrical]} {
-    repair_electrical
+    repair_electrical -slew_margin $ECO_ELECTRICAL_MARGIN -cap_margin $ECO_ELECTRICAL_MARGIN
 }
 
 # SETUP

@@ -202,6 +202,39 @@ for {set r 0} {$r < [llength $regions]} {incr r} {
   puts "scan_stitch: region $r takes [lindex $taken 0] from region $o to end on"
 }
 
+# A synchronizer's first stage alone in its tree within a region would stand before a lockup latch, so its second
+# stage joins it in that region.
+set block [ord::get_db_block]
+for {set r 0} {$r < [llength $regions]} {incr r} {
+  foreach flop [lindex $regions $r] {
+    lassign $flop name x y domain tree
+    if {![string match *meta_q* $name]} continue
+    set mates [lsearch -all -inline -index 4 [lindex $regions $r] $tree]
+    if {[llength [lsearch -all -inline -not -index 0 $mates *meta_q*]]} continue
+    set second {}
+    set nets [list [[[$block findInst $name] findITerm Q] getNet]]
+    while {$second eq {} && [llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "D"} { set second [[$iterm getInst] getName] }
+        if {$pin eq "A" && [string match *__buf_* $master]} { lappend nets [[[$iterm getInst] findITerm X] getNet] }
+      }
+    }
+    if {$second eq {}} { error "scan_stitch: $name drives no second stage" }
+    for {set o 0} {$o < [llength $regions]} {incr o} {
+      set at [lsearch -index 0 [lindex $regions $o] $second]
+      if {$at < 0} continue
+      set entry [lindex $regions $o $at]
+      lset regions $o [lreplace [lindex $regions $o] $at $at]
+      lset regions $r [linsert [lindex $regions $r] end $entry]
+      puts "scan_stitch: $second joins the region of $name"
+      break
+    }
+  }
+}
+
 set chains {}
 foreach region $regions {
   set trees {}
@@ -236,6 +269,21 @@ foreach region $regions {
   set swap [lindex $order $found]
   lset order $found [lindex $order $last]
   lset order $last $swap
+
+  # A synchronizer's first stage must feed nothing but its second stage and the next flop's scan input, so it
+  # never stands last before a lockup latch: it trades places with the nearest earlier flop of its own tree.
+  for {set i 0} {$i < $last} {incr i} {
+    set tree [lindex $order $i 4]
+    if {$tree eq [lindex $order [expr {$i + 1}] 4] || ![string match *meta_q* [lindex $order $i 0]]} continue
+    set j [expr {$i - 1}]
+    while {$j >= 0 && [lindex $order $j 4] eq $tree && [string match *meta_q* [lindex $order $j 0]]} { incr j -1 }
+    if {$j < 0 || [lindex $order $j 4] ne $tree} {
+      error "scan_stitch: [lindex $order $i 0] is alone in its tree before a lockup latch"
+    }
+    set swap [lindex $order $j]
+    lset order $j [lindex $order $i]
+    lset order $i $swap
+  }
   lappend chains $order
 }
 

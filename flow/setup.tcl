@@ -200,12 +200,12 @@ proc extract_corners {folder prefix} {
 # The functional constraints hold scan_en at 0, which hides its buffer tree
 # from the repair, although it switches in shift mode. It is freed for the
 # repair and held again after it.
-proc repair_electrical {} {
+proc repair_electrical {args} {
     set held [expr {$::SDC_FILE ne ""}]
     if {$held} {
         unset_case_analysis [get_ports scan_en]
     }
-    repair_design
+    repair_design {*}$args
     if {$held} {
         set_case_analysis 0 [get_ports scan_en]
     }
