@@ -379,6 +379,11 @@ package pru_ref_pkg;
 
     int model_errors;
 
+    // SRAM writes, one for each gate taken in every lane and in the previous-H store
+    longint gate_writes;
+    longint write_slack;           // gates a reset may have cut before their write
+    realtime write_times [$];
+
     function new(int phasor_width);
       width = phasor_width;
       registers = reset_config();
@@ -399,6 +404,8 @@ package pru_ref_pkg;
       burst_gap = 0;
       model_errors = 0;
       rx_overflow = 0;
+      gate_writes = 0;
+      write_slack = 0;
       core_reset();
     endfunction
 
@@ -408,7 +415,12 @@ package pru_ref_pkg;
     endfunction
 
     // RESETS
+    // A gate taken within the last microsecond may still wait in the input FIFO or the pipeline when a reset cuts it.
     function void fifo_reset();
+      while (write_times.size() > 0 && write_times[0] < $realtime - 1000.0)
+        void'(write_times.pop_front());
+      write_slack += write_times.size();
+      write_times.delete();
       in_pulse = 1'b0;
       ignoring = 1'b1;
       reach = 0;
@@ -597,6 +609,10 @@ package pru_ref_pkg;
       end
       prev_i[gate] = hi;
       prev_q[gate] = hq;
+      gate_writes++;
+      write_times.push_back(t_accept);
+      if (write_times.size() > 64)
+        void'(write_times.pop_front());
       history_gate.push_back(gate);
       history_time.push_back(t_accept);
       history_first.push_back(first);

@@ -634,6 +634,52 @@ module pru_tb;
   // STIMULUS
   realtime cut_window = 500.0;    // receive samples this close before a receive reset may be cut
 
+  // SRAM WRITES
+  // Every lane and the previous-H store write their SRAM once for each gate taken, and at no other time. The counts
+  // start when the first reset ends, since a random start may write before it.
+  localparam int SRAMS = 7;
+  localparam string SRAM_UNITS [SRAMS] = '{"u_lane_hh.", "u_lane_vv.", "u_lane_hv_re.", "u_lane_hv_im.", "u_lane_r1_re.",
+                                         "u_lane_r1_im.", "u_prev_h."};
+  longint unsigned sram_writes_start [string];
+  bit sram_counting = 1'b0;
+
+  function automatic void start_sram_count();
+    sram_writes_start = sram_activity::writes;
+    sram_counting = 1'b1;
+  endfunction
+
+  function automatic bit name_has(string name, string part);
+    for (int k = 0; k + part.len() <= name.len(); k++)
+      if (name.substr(k, k + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_sram_writes(string label);
+    longint writes;
+    int found;
+    if (!sram_counting) begin
+      fail($sformatf("%s: SRAM writes were never counted", label));
+      return;
+    end
+    if (sram_activity::writes.size() != SRAMS)
+      fail($sformatf("%s: %0d SRAM instances counted their writes, not %0d", label, sram_activity::writes.size(), SRAMS));
+    foreach (SRAM_UNITS[u]) begin
+      found = 0;
+      foreach (sram_activity::writes[name]) begin
+        if (!name_has(name, SRAM_UNITS[u]))
+          continue;
+        found++;
+        writes = longint'(sram_activity::writes[name]) - longint'(sram_writes_start[name]);
+        if (writes > model.gate_writes || writes < model.gate_writes - model.write_slack)
+          fail($sformatf("%s: %s wrote its SRAM %0d times for %0d gates taken (%0d of them possibly cut by a reset)",
+                         label, name, writes, model.gate_writes, model.write_slack));
+      end
+      if (found != 1)
+        fail($sformatf("%s: %0d SRAM instances in %s", label, found, SRAM_UNITS[u]));
+    end
+  endfunction
+
   // SIGNALS
   localparam int TARGET_COHERENT = 0;
   localparam int TARGET_RANDOM = 1;
@@ -1142,6 +1188,7 @@ module pru_tb;
     task automatic checkpoint(string label);
       settle();
       check_registers();
+      check_sram_writes(label);
       if (model.model_errors > 0)
         fail($sformatf("%0d reference model errors", model.model_errors));
       model.model_errors = 0;
@@ -1179,6 +1226,7 @@ module pru_tb;
       #1;
       checking = 1'b1;
       #199;
+      start_sram_count();
       rst_core_n = 1'b1;
       rst_rx_n = 1'b1;
       rst_fab_n = 1'b1;
@@ -2278,6 +2326,7 @@ module pru_tb;
       checking = 1'b1;
       ready_mode = READY_HIGH;
       #99;
+      start_sram_count();
       rst_core_n = 1'b1;
       rst_rx_n = 1'b1;
       rst_fab_n = 1'b1;
@@ -2350,6 +2399,8 @@ module pru_tb;
       fail($sformatf("%0d rotated samples left 12 bits", rotator_overflows));
     if (model.model_errors != 0)
       fail($sformatf("%0d reference model errors", model.model_errors));
+    run.settle();
+    check_sram_writes("end of run");
     note($sformatf("%0d moment words checked, %0d errors", words_received, errors));
     if (errors == 0)
       $display("BENCH PASS");

@@ -1,5 +1,11 @@
 // Behavioural model of the 512 x 32 dual-port SRAM macro for simulation.
 `timescale 1ns/1ps
+
+// Writes through port 0 of every instance, by its hierarchical name, for the bench to compare with the gates it sent.
+package sram_activity;
+  longint unsigned writes [string];
+endpackage
+
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
@@ -15,6 +21,12 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 );
 
   reg [31:0] mem [0:511];
+  string instance_name;
+
+  initial begin
+    instance_name = $sformatf("%m");
+    sram_activity::writes[instance_name] = 0;
+  end
 
   // PORT 0 INPUT REGISTERS
   reg       csb0_q;
@@ -43,6 +55,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   // Read data leaves the macro after the falling edge, as the macro's timing view states.
   always @(negedge clk0) begin
     if (!csb0_q && !web0_q) begin
+      sram_activity::writes[instance_name]++;
       if (wmask0_q[0]) mem[addr0_q][7:0] <= din0_q[7:0];
       if (wmask0_q[1]) mem[addr0_q][15:8] <= din0_q[15:8];
       if (wmask0_q[2]) mem[addr0_q][23:16] <= din0_q[23:16];
