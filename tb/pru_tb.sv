@@ -916,6 +916,33 @@ module pru_tb;
       join_none
     endtask
 
+    // Reads DWELL while a core reset that starts at t holds, and expects the set from before the reset in every
+    // read that ends before the release.
+    task automatic check_status_through_core_reset(realtime t);
+      logic [31:0] set_before;
+      logic [31:0] data;
+      realtime release_time;
+      bit checked;
+      int reads;
+      set_before = model.read_register(REG_DWELL, checked);
+      wait_until(t);
+      release_time = t + 100.0;
+      reset_at(t, 1'b1, 1'b0, 1'b0, 100.0);
+      #0.01;
+      reads = 0;
+      while ($realtime < release_time) begin
+        ahb_read(REG_DWELL, data);
+        if ($realtime > release_time)
+          break;
+        reads++;
+        if (data !== set_before)
+          fail($sformatf("DWELL read 0x%08h during a core reset, the set from before it was 0x%08h", data, set_before));
+      end
+      if (reads == 0)
+        fail("no DWELL read ended within the core reset");
+      wait_fifo_ready();
+    endtask
+
     task automatic wait_fifo_ready();
       while ($realtime < rx_blackout_end && rx_blackout_end < 1.0e11)
         @(posedge clk_rx);
@@ -1990,6 +2017,40 @@ module pru_tb;
       queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
       queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
       checkpoint("receive reset in a first pulse");
+
+      // core reset while the fabric reset is held: the core runs its next dwell with the reset set, not the last set sent
+      configure(make_config(24, 30, 2, 1'b1, 16'h6000, 16'h0C00));
+      queue_dwell(1, 24, 24, 30);
+      checkpoint("a set that differs from the reset set");
+      rst_fab_n = 1'b0;
+      model.fab_reset();
+      #20;
+      reset_pulse(1'b1, 1'b0, 1'b0, 100.0);
+      wait_fifo_ready();
+      marker = bursts_closed;
+      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 48, 30));
+      wait_bursts(marker + 1);
+      repeat (60)
+        @(posedge clk_core);
+      rst_fab_n = 1'b1;
+      repeat (8)
+        @(posedge clk_fab);
+      config_settle();
+      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
+      checkpoint("core reset while the fabric reset is held");
+
+      // core reset in each cycle of the status handshake: the status registers keep a set from before the reset
+      for (int k = 0; k < 32; k++) begin
+        queue_pulse(make_pulse(1, 16, 25, 1, 8, 20));
+        wait_rx_empty();
+        repeat (60)
+          @(posedge clk_core);
+        check_status_through_core_reset(next_edge_after(core_next_edge, core_period, $realtime + 1.0) +
+                                        core_period * real'(k) / 2.0 + 0.05);
+      end
+      queue_pulse(make_pulse(1, 16, 25, 1, 8, 20));
+      checkpoint("core reset in each cycle of the status handshake");
 
       // fabric reset in mid-traffic; the core goes on and loads the reset set at the next dwell start
       configure(make_config(96, 30, 1, 1'b0, 16'h5000, 16'h1000));
