@@ -20,11 +20,21 @@ read_liberty $LIB_DIR/$library
 read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
 read_db $PNR_DIR/6_final.odb
 
+# PARASITICS
+# Read before the constraints, because the port budgets take their reference
+# pins from the clock arrivals of the routed layout.
+set spef $views/pru_$corner.spef
+extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.$rules.calibre
+write_spef $spef
+read_spef $spef
+
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The integrator's own drivers take the place of ours, and a driving cell
 # on the clock ports would be counted into every arc of the model.
 set input [open $SDC_FILE]
-set output [open $views/pru_views.sdc w]
+file mkdir $views/source
+set filtered $views/source/func_$corner.sdc
+set output [open $filtered w]
 set dropped 0
 foreach line [split [read $input] \n] {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
@@ -39,23 +49,203 @@ if {$dropped == 0} {
     error "views: $SDC_FILE has no set_driving_cell to leave out"
 }
 set ::clock_tree_built 1
-read_sdc $views/pru_views.sdc
+read_sdc $filtered
+# Read again, as sign-off does, so that the loads set by the constraints
+# reach the reduced nets.
+read_spef $spef
 
-# PARASITICS
-extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.$rules.calibre
-write_spef $views/pru_$corner.spef
-read_spef $views/pru_$corner.spef
-
-# TIMING MODEL
-write_timing_model -library_name pru_$corner $views/pru_$corner.lib
-
-# PHYSICAL, NETLIST AND CONSTRAINT VIEWS
-# Written once, from the typical session.
+# CONSTRAINT, PHYSICAL AND NETLIST VIEWS
+# Written once, from the typical session, before the arc timing below
+# changes the port loads and clock transitions.
 if {[string match tt_* $corner]} {
+    write_sdc $views/pru.sdc
     # Each routing layer is closed over the die but for the pins, which
     # keeps the abstract small and leaves nothing for the top to squeeze in.
     write_abstract_lef -bloat_occupied_layers $views/pru.lef
     write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $views/pru.v
-    write_sdc $views/pru.sdc
 }
+
+# TIMING MODEL
+set model $views/pru_$corner.model.lib
+write_timing_model -library_name pru_$corner $model
+
+# OUTPUT ARC TABLES
+# Every point of each clock-to-output delay table is timed again here, derates
+# included, at the clock transition and output load of that point. The model
+# writer leaves the derates out of these arcs, and runs up to 31 ps early even
+# without them. Its input checks agree with the timer and are kept.
+set file [open $model]
+set lines [split [read $file] \n]
+close $file
+
+set templates {}
+set tables {}
+set open_template ""
+set direction ""
+set table ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {$table ne ""} {
+        if {[regexp {^\s*values\(} $line]} {
+            set first $index
+            while {![regexp {\);\s*$} [lindex $lines $index]]} {
+                incr index
+            }
+            lappend tables [dict create port $pin clock $related type $type early $early \
+                table $table template $table_template first $first last $index]
+            set table ""
+        } elseif {![regexp {^\s*$} $line]} {
+            error "views: unexpected line $index in a delay table of $pin: $line"
+        }
+    } elseif {[regexp {^\s*lu_table_template\(([^)]+)\)\s*\{} $line -> open_template]} {
+        dict set templates $open_template {}
+    } elseif {$open_template ne "" && [regexp {^\s*(variable_[123])\s*:\s*(\w+)\s*;} $line -> key value]} {
+        dict set templates $open_template $key $value
+    } elseif {$open_template ne "" && [regexp {^\s*(index_[123])\s*\("([^"]*)"\)\s*;} $line -> key value]} {
+        dict set templates $open_template $key [split [string map {" " ""} $value] ,]
+    } elseif {$open_template ne "" && [regexp {^\s*\}} $line]} {
+        set open_template ""
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        set direction ""
+    } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set related ""
+        set type ""
+        set early 0
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+        # The writer marks the early group of each arc with a condition.
+        set early 1
+    } elseif {$direction eq "output" && [regexp {^\s*(cell_rise|cell_fall)\(([^)]+)\)\s*\{} $line -> table table_template]} {
+        if {$type ni {rising_edge falling_edge}} {
+            error "views: $pin has a $type delay arc, which is not timed here"
+        }
+    }
+}
+if {![llength $tables]} {
+    error "views: the model has no clock-to-output arc"
+}
+
+# Points of each table, in the order of its values
+set slews {}
+set loads {}
+set points {}
+foreach arc $tables {
+    set axes [dict get $templates [dict get $arc template]]
+    set rows {{}}
+    foreach key {variable_1 variable_2 variable_3} index {index_1 index_2 index_3} {
+        if {![dict exists $axes $key]} {
+            break
+        }
+        switch [dict get $axes $key] {
+            input_net_transition { set axis slew }
+            total_output_net_capacitance { set axis load }
+            default { error "views: [dict get $arc template] has the axis [dict get $axes $key]" }
+        }
+        set expanded {}
+        foreach row $rows {
+            foreach value [dict get $axes $index] {
+                lappend expanded [concat $row [list $axis $value]]
+            }
+        }
+        set rows $expanded
+    }
+    set table_points {}
+    foreach row $rows {
+        set point [dict merge {slew 0 load 0} $row]
+        if {![dict exists $row load]} {
+            error "views: [dict get $arc template] has no load axis"
+        }
+        lappend table_points $point
+        dict set slews [dict get $arc clock] [dict get $point slew] 1
+        dict set loads [dict get $arc port] [dict get $point load] 1
+    }
+    lappend points $table_points
+}
+
+# In each round every clock port takes one of its transitions and every
+# output one of its loads. An arc depends on its own clock and output alone.
+proc nth {values round} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {min($round, [llength $sorted] - 1)}]]
+}
+set slew_rounds [tcl::mathfunc::max {*}[lmap {clock values} $slews { dict size $values }]]
+set load_rounds [tcl::mathfunc::max {*}[lmap {port values} $loads { dict size $values }]]
+set arrivals {}
+for {set slew_round 0} {$slew_round < $slew_rounds} {incr slew_round} {
+    dict for {clock values} $slews {
+        set_input_transition [nth [dict keys $values] $slew_round] [get_ports $clock]
+    }
+    for {set load_round 0} {$load_round < $load_rounds} {incr load_round} {
+        dict for {port values} $loads {
+            set_load [nth [dict keys $values] $load_round] [get_ports $port]
+        }
+        dict for {port values} $loads {
+            set load [nth [dict keys $values] $load_round]
+            with_output_to_variable report [list report_arrival -digits 6 [get_ports $port]]
+            foreach {whole clock mark rise_min rise_max fall_min fall_max} [regexp -all -inline -line \
+                    {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)\s*$} $report] {
+                if {![dict exists $slews $clock]} {
+                    continue
+                }
+                set slew [nth [dict keys [dict get $slews $clock]] $slew_round]
+                dict set arrivals $port $clock $mark $slew $load \
+                    [dict create cell_rise [list $rise_min $rise_max] cell_fall [list $fall_min $fall_max]]
+            }
+        }
+    }
+}
+
+# Each table rewritten with the timed delays, one line for each row
+set change 0.0
+set rewritten {}
+foreach arc $tables table_points $points {
+    dict with arc {}
+    set mark [expr {$type eq "rising_edge" ? "^" : "v"}]
+    set values {}
+    foreach point $table_points {
+        set key [list $port $clock $mark [dict get $point slew] [dict get $point load]]
+        if {![dict exists $arrivals {*}$key]} {
+            error "views: no arrival at $port from $clock $mark at [dict get $point slew] ns and [dict get $point load] pF"
+        }
+        set value [lindex [dict get $arrivals {*}$key $table] [expr {$early ? 0 : 1}]]
+        if {![string is double -strict $value]} {
+            error "views: the arrival at $port from $clock reads $value"
+        }
+        lappend values [format %.5f $value]
+    }
+    set old {}
+    foreach {whole row} [regexp -all -inline {"([^"]*)"} [join [lrange $lines $first $last] ""]] {
+        lappend old {*}[split [string map {" " ""} $row] ,]
+    }
+    if {[llength $old] != [llength $values]} {
+        error "views: $table of $port from $clock holds [llength $old] values, its template [llength $values]"
+    }
+    foreach before $old after $values {
+        set change [expr {max($change, abs($after - $before))}]
+    }
+    set columns [llength [dict get $templates $template [expr {[dict exists $templates $template index_2] ? "index_2" : "index_1"}]]]
+    set rows {}
+    for {set start 0} {$start < [llength $values]} {incr start $columns} {
+        lappend rows "\"[join [lrange $values $start [expr {$start + $columns - 1}]] ,]\""
+    }
+    set indent [lindex [regexp -inline {^\s*} [lindex $lines $first]] 0]
+    dict set rewritten $first "${indent}values([join $rows ",\\\n$indent"]);"
+    for {set skipped [expr {$first + 1}]} {$skipped <= $last} {incr skipped} {
+        dict set rewritten $skipped {}
+    }
+}
+set output [open $views/pru_$corner.lib w]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![dict exists $rewritten $index]} {
+        puts $output [lindex $lines $index]
+    } elseif {[dict get $rewritten $index] ne ""} {
+        puts $output [dict get $rewritten $index]
+    }
+}
+close $output
+file delete $model
+puts [format "views: %d output delay tables timed at %d transitions and %d loads, by up to %.3f ns from the model" \
+    [llength $tables] $slew_rounds $load_rounds $change]
 puts "views: $corner written to $views"
