@@ -208,8 +208,7 @@ print-%:
 	@echo '$($*)'
 
 # HAND-OFF VIEWS
-# GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner, each corner from a session of its own; the layout
-# flow writes them (flow/views.tcl) into $(PNR_VIEWS_DIR), and the GDS is copied beside them.
-views: pnr-views $(FINAL_GDS)
-	cp $(FINAL_GDS) $(PNR_VIEWS_DIR)/pru.gds
+# GDS, LEF, netlist, the SDC of each mode, and SPEF and Liberty at each corner, into $(PNR_VIEWS_DIR); the layout
+# flow writes them (flow/views.tcl) and copies the GDS beside them.
+views: pnr-views
 	@ls $(PNR_VIEWS_DIR)

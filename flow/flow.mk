@@ -126,14 +126,25 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 
 # HAND-OFF VIEWS
 # Liberty for each corner from a session of its own, so that no corner's
-# clock-to-output leaks into another's.
+# clock-to-output leaks into another's. The typical session also writes the
+# LEF, the netlist and the functional SDC, and a shift-mode session on its
+# parasitics writes the shift SDC.
 PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PNR_VIEW_INPUTS := $(PNR_DIR)/6_final.odb flow/views.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/views.tcl $(wildcard $(SDC_FILE))
+PNR_VIEW_FILES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) \
+	$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru_shift.sdc $(PNR_VIEWS_DIR)/pru.gds
 
 $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEW_INPUTS)
 	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
-$(PNR_VIEWS_DIR)/pru.lef: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+
+$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib $(wildcard $(SHIFT_SDC_FILE))
+	$(call run_stage,views_shift,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+
+$(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CLOCK AND HOLD REPORTS ON THE FINAL LAYOUT
 $(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl flow/skew_schedule.tcl \
@@ -176,7 +187,7 @@ eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE) $(UNIT_IMAGE) $(CONGESTION_IMAGE)
 gds: $(FINAL_GDS)
 final-image: $(FINAL_IMAGE)
-pnr-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) $(PNR_VIEWS_DIR)/pru.lef
+pnr-views: $(PNR_VIEW_FILES)
 clock-report: $(PNR_DIR)/reports/clock/clock_report.txt
 hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set corner $::env(VIEW_CORNER)
 set views $::env(PNR_VIEWS_DIR)
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 if {![dict exists $VIEW_CORNERS $corner]} {
     error "views: no corner $corner in the settings"
 }
@@ -22,18 +23,34 @@ read_db $PNR_DIR/6_final.odb
 
 # PARASITICS
 # Read before the constraints, because the port budgets take their reference
-# pins from the clock arrivals of the routed layout.
+# pins from the clock arrivals of the routed layout. A shift-mode session
+# reads the extraction of the functional session at its corner.
 set spef $views/pru_$corner.spef
-extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.$rules.calibre
-write_spef $spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.$rules.calibre
+    write_spef $spef
+}
 read_spef $spef
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The integrator's own drivers take the place of ours, and a driving cell
 # on the clock ports would be counted into every arc of the model.
-set input [open $SDC_FILE]
+switch $mode {
+    func {
+        set sdc $SDC_FILE
+        set view_sdc $views/pru.sdc
+    }
+    shift {
+        set sdc $::env(SHIFT_SDC_FILE)
+        set view_sdc $views/pru_shift.sdc
+    }
+    default {
+        error "views: no mode $mode"
+    }
+}
+set input [open $sdc]
 file mkdir $views/source
-set filtered $views/source/func_$corner.sdc
+set filtered $views/source/${mode}_$corner.sdc
 set output [open $filtered w]
 set dropped 0
 foreach line [split [read $input] \n] {
@@ -46,7 +63,7 @@ foreach line [split [read $input] \n] {
 close $input
 close $output
 if {$dropped == 0} {
-    error "views: $SDC_FILE has no set_driving_cell to leave out"
+    error "views: $sdc has no set_driving_cell to leave out"
 }
 set ::clock_tree_built 1
 read_sdc $filtered
@@ -54,11 +71,18 @@ read_sdc $filtered
 # reach the reduced nets.
 read_spef $spef
 
+# SHIFT MODE
+if {$mode eq "shift"} {
+    write_sdc $view_sdc
+    puts "views: shift constraints written to $view_sdc"
+    exit
+}
+
 # CONSTRAINT, PHYSICAL AND NETLIST VIEWS
 # Written once, from the typical session, before the arc timing below
 # changes the port loads and clock transitions.
 if {[string match tt_* $corner]} {
-    write_sdc $views/pru.sdc
+    write_sdc $view_sdc
     # Each routing layer is closed over the die but for the pins, which
     # keeps the abstract small and leaves nothing for the top to squeeze in.
     write_abstract_lef -bloat_occupied_layers $views/pru.lef
