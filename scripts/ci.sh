@@ -36,6 +36,7 @@ step() {
 
 step function "" make ci-function
 step mutants "function" make ci-mutants
+step mutant-proofs "" tests/mutants/prove.py build/ci/mutant-proofs
 step synthesis "" make synth
 step placement "synthesis" make "$(make -s print-CI_PLACED_DEF)" "$(make -s print-CI_PLACED_NETLIST)"
 step equivalence "placement" make eq-placed
