@@ -399,3 +399,42 @@ Floorplan and clocking
 ----------------------
 
 The floorplan, clock tree and skew schedule are derived in the PRU Integration Notes.
+
+Testbench
+---------
+
+The testbench checks the moment words and every register against its reference model in nine runs. It also holds
+the design to three rules that the moment words and registers would show late or not at all.
+
+* SRAM writes. The testbench's SRAM model counts the writes of each instance. Every lane and the previous-H store
+  write their SRAM once for each gate taken (a gate sample within the gate count of a valid pulse) and at no other
+  time. A gate taken within 1 us before a reset may be cut by it, so after a reset the count may fall short by that
+  many gates, never more.
+* Status through a core reset. While ``rst_core_n`` is low, the status registers keep a set taken before the reset.
+  The resets run asserts the core reset at every half cycle over 16 cycles of the status handshake and reads DWELL
+  until the release.
+* Configuration with the fabric in reset. A core reset returns the core to the reset configuration also while
+  ``rst_fab_n`` holds the register slave, so a dwell that starts then runs with the reset set, not with the last set
+  that the slave sent.
+
+Three mutants of the RTL change nothing at the block's ports that the PRU Interface Specification fixes, and are
+proved instead of tested. Each proof compares the mutated module with the RTL as it stands, from a start of zeros, with
+clocks and asynchronous resets free to change at any time. Each proof must also find the difference in a control
+mutant that does change the ports, and CI runs all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Proved
+   * - The register slave's status capture enabled while its acknowledge is high
+     - Every port of the slave equal, for every core side that changes the status set only after its request was low
+       at two ``clk_fab`` edges. The core side meets this, because it loads a set only once its synchronized
+       acknowledge is low, and not during a core reset.
+   * - The core side's status request flop without reset
+     - Every port equal, except ``status_req`` from the fall of ``rst_core_n`` to the next rising edge of
+       ``clk_core``. The flop's reset value is also its next value in reset.
+   * - The sequencer's sample register clocked in every cycle
+     - Every port of the sequencer equal, except the sample outputs where no unit takes them: ``smp_data`` while
+       ``smp_valid`` is low, and ``gate_data`` of entries that are not written (flush entries and idle cycles). That
+       the lanes and the previous-H store write only entries with the write bit is tested by the SRAM write count.
