@@ -38,6 +38,17 @@ CORE_RESETTING_RESET = block("""
   end
 """)
 
+SAMPLE_VALID_RESET = block("""
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      smp_valid_q <= 1'b0;
+      smp_first_q <= 1'b0;
+      smp_last_q <= 1'b0;
+      smp_ok_q <= 1'b0;
+    end else begin
+      smp_valid_q <= pass_sample;
+""")
+
 # name: (module, the miter's top, RTL files, (text, mutant's text), (text, control's text))
 PROOFS = {
     "status_capture": (
@@ -56,6 +67,21 @@ PROOFS = {
     core_resetting_q <= 1'b0;
   end
 """))),
+    "sample_valid": (
+        "pru_seq", "sample_valid", ["pru_pkg.sv", "pru_clock_gate.sv", "pru_seq.sv"],
+        (SAMPLE_VALID_RESET, block("""
+  always_ff @(posedge clk_core) begin
+    smp_valid_q <= pass_sample;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      smp_first_q <= 1'b0;
+      smp_last_q <= 1'b0;
+      smp_ok_q <= 1'b0;
+    end else begin
+""")),
+        (SAMPLE_VALID_RESET, SAMPLE_VALID_RESET.replace("      smp_valid_q <= pass_sample;", "      smp_valid_q <= 1'b0;"))),
     "sample_gate": (
         "pru_seq", "sample_gate", ["pru_pkg.sv", "pru_clock_gate.sv", "pru_seq.sv"],
         ("    .enable  (pass_sample || take_gate),", "    .enable  (1'b1),"),
