@@ -417,7 +417,7 @@ the design to three rules that the moment words and registers would show late or
   ``rst_fab_n`` holds the register slave, so a dwell that starts then runs with the reset set, not with the last set
   that the slave sent.
 
-Three mutants of the RTL change nothing at the block's ports that the PRU Interface Specification fixes, and are
+Four mutants of the RTL change nothing at the block's ports that the PRU Interface Specification fixes, and are
 proved instead of tested. Each proof compares the mutated module with the RTL as it stands, from a start of zeros, with
 clocks and asynchronous resets free to change at any time. Each proof must also find the difference in a control
 mutant that does change the ports, and CI runs all of them.
@@ -432,8 +432,12 @@ mutant that does change the ports, and CI runs all of them.
        at two ``clk_fab`` edges. The core side meets this, because it loads a set only once its synchronized
        acknowledge is low, and not during a core reset.
    * - The core side's status request flop without reset
-     - Every port equal, except ``status_req`` from the fall of ``rst_core_n`` to the next rising edge of
-       ``clk_core``. The flop's reset value is also its next value in reset.
+     - Every port of the core side equal, except ``status_req`` from the fall of ``rst_core_n`` to the next rising
+       edge of ``clk_core``. The flop's reset value is also its next value in reset.
+   * - The sequencer's burst sample valid flop without reset
+     - Every port of the sequencer equal, except ``smp_valid`` from the fall of ``rst_core_n`` to the next rising
+       edge of ``clk_core``, for every reset that spans a rising edge. The burst analyzer then takes one more sample
+       in its integrators, which the first sample of the next burst overwrites.
    * - The sequencer's sample register clocked in every cycle
      - Every port of the sequencer equal, except the sample outputs where no unit takes them: ``smp_data`` while
        ``smp_valid`` is low, and ``gate_data`` of entries that are not written (flush entries and idle cycles). That
