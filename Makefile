@@ -121,8 +121,9 @@ bench:
 # The own checks run after the sign-off run, whose extracted parasitics the clock report reads, and every one of
 # them runs even when another fails.
 # The ECO stage takes its fixes from sign-off's own timing and electrical tables: a first run of those checks on
-# the routed layout feeds it, and the whole run then judges the layout after the ECO. SIGNOFF_FLAGS may add
-# --record.
+# the routed layout feeds it, and the whole run then judges the layout after the ECO. The hand-off views are
+# written before the whole run, whose planted clock fault reads their parasitics. SIGNOFF_FLAGS may add --record
+# and --release.
 SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
 SIGNOFF_OUT := $(BUILD)/signoff/pru
 SIGNOFF_ECO_INPUT := $(BUILD)/signoff-eco
@@ -133,7 +134,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	-$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_ECO_INPUT) > $(BUILD)/signoff-eco.log 2>&1
 	@test -f $(SIGNOFF_ECO_INPUT)/report.json || { tail -n 30 $(BUILD)/signoff-eco.log; exit 1; }
 	@grep -E "^(PASS|FAIL|ERROR) " $(BUILD)/signoff-eco.log
-	$(MAKE) finish ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
+	$(MAKE) finish views ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT) || status=1; exit $$status
 
