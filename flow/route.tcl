@@ -43,8 +43,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
 
     # OVERFLOW
-    # The router writes its congestion report only where it leaves overflow,
-    # so the report is removed first, and the route's own total decides. The
+    # The report is removed first, and the route's own total decides. The
     # whole design is routed again after the repair, so that the total covers
     # every net.
     set congestion_file $PNR_DIR/reports/groute_congestion.rpt
@@ -56,6 +55,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
     }
     if {$total > 0 && ![file exists $congestion_file]} {
         error "route: global routing left $total tracks of overflow and wrote no congestion report"
+    }
+    # A route with no overflow still writes the markers of the first route
+    # into its report, and warns that they are old (GRT-1279). They are not
+    # counted then.
+    set stale_markers [expr {$total == 0 && [file exists $congestion_file]}]
+    if {$stale_markers && ![string match *GRT-1279* $::route_log]} {
+        error "route: the route left no overflow, but its congestion report holds markers that it does not call old"
     }
     estimate_parasitics -global_routing
 
@@ -74,7 +80,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     set worst 0
     set faces [dict create]
     set lines {}
-    if {[file exists $congestion_file]} {
+    if {[file exists $congestion_file] && !$stale_markers} {
         set report [open $congestion_file]
         set lines [split [read $report] \n]
         close $report
