@@ -66,10 +66,11 @@ requirement was eased.
    * - R9
      - A planned transition exception on the SRAM address and mask pins was untrue: a clkinv_16 meets 0.04 ns at ss.
      - critical
-     - A clkinv_16 within about 25 um of each of the 154 pins, driven by a buf_12. The first routed layout showed
-       that the fix still falls short: the SRAM view measures transition from 10 to 90% and the cells from 20 to 80%,
-       so the timer scales the inverter's 0.031 ns by 4/3, and the pins read 0.044 to 0.051 ns at ss. The pins are
-       therefore listed in the sign-off configuration as macro pins that no cell meets, with this reason.
+     - A clkinv_16 within about 25 um of each of the 154 pins. The SRAM view measures transition from 10 to 90% and
+       the cells from 20 to 80%, so the timer scales the inverter's output by 4/3. Driven by a buf_12, whose rising
+       output is slow into the inverter's 38 fF input, the pins read 0.044 to 0.052 ns at ss, and they were for a
+       time listed as macro pins that no cell meets. Each inverter now takes its input through a buf_4, a clkinv_8
+       and a clkinv_16 of its own, and the pins meet 0.04 ns at every corner with no exception.
      - Sign-off electrical check; floorplan check of driver distance
    * - R10
      - With no channel east of the east SRAM column, its pins had 6.7 um of room.
@@ -85,7 +86,9 @@ requirement was eased.
    * - R12
      - Large early offsets on the SRAM clock pins could not meet one target within 0.15 ns at every corner.
      - major
-     - Every offset at most about 0.45 ns, measured at every corner.
+     - Every offset at most about 0.45 ns, measured at every corner. An offset built from cells scales with them
+       from corner to corner, so the SRAM clock target lies between the offsets that the corners reach (-0.12 ns),
+       and every group keeps at least 0.03 ns inside its band at ss, tt and ff.
      - Clock report against the schedule at ss, tt and ff
    * - S1
      - A receive reset cleared the core-side FIFO state asynchronously while the sequencer and lanes kept running, so

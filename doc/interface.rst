@@ -307,6 +307,11 @@ No port accepts a transfer while the logic behind it is in reset:
   whose address phase is sampled at the first or second ``clk_fab`` edge after the release also get ERROR; from the
   third edge on, transfers are served normally. When the PRU is not selected, the bus ignores its response.
 
+While ``rst_core_n`` alone is low, the status registers keep the set that they took from the core before the reset.
+A core reset returns the core to the reset configuration even while ``rst_fab_n`` holds the register slave, so a
+dwell that starts before the slave sends again runs with the reset values. The core offers a new status set only
+after its request was seen low at two ``clk_fab`` edges, and it keeps the set unchanged while the slave takes it.
+
 After ``rst_fab_n`` the status registers (MO_DROP to DWELL) read 0 until the first status set arrives from the core,
 and that set may be as old as the reset. RX_OVERFLOW reads 0 for 3 ``clk_fab`` edges after the release and while
 RX_RESET is 1. STATUS.CORE_RESET and STATUS.RX_RESET read 1 for the first 2 edges. STATUS.CFG_BUSY is 1 from a
