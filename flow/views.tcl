@@ -83,7 +83,7 @@ if {$mode eq "shift"} {
 # changes the port loads and clock transitions.
 if {[string match tt_* $corner]} {
     write_sdc $view_sdc
-    # Each routing layer is closed over the die but for the pins, which
+    # Each routing layer is closed over the whole die, pins included, which
     # keeps the abstract small and leaves nothing for the top to squeeze in.
     write_abstract_lef -bloat_occupied_layers $views/pru.lef
     write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $views/pru.v
