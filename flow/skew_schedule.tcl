@@ -6,18 +6,17 @@
 set skew_schedule {
   sram_clocks {
     clock clk_core
-    target -0.09
+    target -0.12
     query {get_pins {*.u_sram.u_macro/clk0 *.u_sram.u_macro/clk1}}
     reason {Read data leave the macros after the falling edge and have half a period to reach the capture
       registers, while the address, mask and write data into the same macros have time to spare. An early macro
       clock moves that time to the reads. The offset is built by taking the macro pins off the tree above its last
-      levels, so it scales with the cells, about four times from ff to ss, and the pins of one corner spread by
-      about 0.08 ns. The routed layout of the RTL freeze gave means of -0.187 ns at ss and -0.050 ns at ff against a
-      target of -0.15 ns, with its latest pin at ff 0.009 ns inside the band, and a target of -0.12 ns gave
-      -0.152 and -0.038 ns, with the latest pin at ff 0.023 ns inside. The target is therefore set nearer the middle
-      of the pins' range over the corners, so that each corner keeps about 0.03 ns or more inside the band. The
-      reads keep over 3 ns of setup slack at ss, so the smaller offset costs no path. A late macro clock would add
-      hold exposure at the fast corner on both ports and is not used.}
+      levels, so it scales with the cells, about four times from ff to ss, and the tree step, which balances each
+      pin's miss over the corners, leaves the pins of one corner about 0.08 to 0.1 ns apart. On the routed layouts
+      the latest pin at ff came 0.009 ns inside the band at a target of -0.15 ns, 0.023 ns at -0.12 ns and 0.010 ns
+      at -0.09 ns, since the pins follow the target at every corner, so -0.12 ns is kept. The reads keep over 3 ns
+      of setup slack at ss. A late macro clock would add hold exposure at the fast corner on both ports and is not
+      used.}
   }
 
   correction_loop {
