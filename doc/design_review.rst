@@ -87,8 +87,8 @@ requirement was eased.
      - Large early offsets on the SRAM clock pins could not meet one target within 0.15 ns at every corner.
      - major
      - Every offset at most about 0.45 ns, measured at every corner. An offset built from cells scales with them
-       from corner to corner, so the SRAM clock target lies between the offsets that the corners reach (-0.12 ns),
-       and every group keeps at least 0.03 ns inside its band at ss, tt and ff.
+       from corner to corner, so the SRAM clock target lies between the offsets that the corners reach (-0.12 ns).
+       The latest SRAM pin at ff then sits 0.023 ns inside its band, short of the 0.03 ns aimed at.
      - Clock report against the schedule at ss, tt and ff
    * - S1
      - A receive reset cleared the core-side FIFO state asynchronously while the sequencer and lanes kept running, so
