@@ -5,7 +5,7 @@ These notes give the PRU's floorplan, clocking and port timing as the chip integ
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
 Measured figures are marked with the run they come from. Until the release run replaces them, they are those of the
-final sign-off run of commit 97f159a (``make signoff``), and of the project's scripts on that layout.
+sign-off run of commit d5b3dd7 (``make signoff``), and of the project's scripts on that layout.
 
 Floorplan
 ---------
@@ -80,7 +80,7 @@ The requirement allows a static drop of 3% of the supply on each rail, with each
 add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
 measured the block with ideal supplies on all its pins.
 
-.. list-table:: Static IR drop at 1.8 V (final sign-off run, 97f159a)
+.. list-table:: Static IR drop at 1.8 V (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - Rail
@@ -88,13 +88,13 @@ measured the block with ideal supplies on all its pins.
      - Left for the chip grid
      - Worst point
    * - ``VPWR``
-     - 0.398% (7.16 mV)
-     - 2.60% (46.8 mV)
+     - 0.397% (7.15 mV)
+     - 2.60% (46.9 mV)
      - ``u_lane_hv_im.u_sram.u_macro``
    * - ``VGND``
-     - 0.395% (7.11 mV)
+     - 0.394% (7.10 mV)
      - 2.61% (46.9 mV)
-     - ``u_lane_hv_im.u_sram.u_macro``
+     - ``u_lane_hv_re.u_sram.u_macro``
 
 Clocks
 ------
@@ -132,9 +132,10 @@ a Gray-coded pointer or count, or data held under a synchronized request, and is
 the 3.0 ns cap that the moment estimator and fabric bridge share. No register group is scheduled late for that reason.
 The SRAM clock pins are scheduled slightly early: their read data comes after the falling edge, and the early clock
 gives the reads the time that the address and write paths into the same macros can spare. An offset built from cells
-scales about 2.7 times from the fast to the slow corner, so every offset stays within about 0.45 ns to meet one target
-within 0.15 ns at every corner. The loops (NCO accumulator, tracker state, burst integrators) and every port register
-take no offset. The schedule is one file in the flow, which names each group by query, its target and its reason.
+scales with them from the fast to the slow corner (the SRAM clock offset about four times), so every offset stays
+within about 0.4 ns to meet one target within 0.15 ns at every corner. The loops (NCO accumulator, tracker state,
+burst integrators) and every port register take no offset. The schedule is one file in the flow, which names each
+group by query, its target and its reason.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +146,10 @@ take no offset. The schedule is one file in the flow, which names each group by 
      - Why
    * - SRAM clock pins (clk0, clk1 of all seven macros)
      - ``clk_core``
-     - -0.15
-     - The reads gain what the address and write paths can spare; the placed floorplan gave 0.34 ns at ss against
-       0.11 ns at ff for the same pads, so only a small target meets 0.15 ns at every corner
+     - -0.12
+     - The reads gain what the address and write paths can spare. The pins follow the target at every corner, and
+       of the targets tried on the routed layouts (-0.15, -0.12 and -0.09 ns) this one leaves the latest pin at ff
+       the most room inside its band
    * - Correction accumulator, tracker, burst analyzer
      - ``clk_core``
      - 0
@@ -181,7 +183,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (final sign-off run, 97f159a)
+.. list-table:: Clock arrival after the pin in ns (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - Clock
@@ -191,27 +193,29 @@ spread within each domain without the scheduled offsets.
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.517 / 1.413 / 0.966
-     - 2.680 / 1.533 / 1.063
-     - 0.363 / 0.238 / 0.183
+     - 2.436 / 1.365 / 0.932
+     - 2.596 / 1.482 / 1.029
+     - 0.351 / 0.239 / 0.185
    * - ``clk_rx``
      - ss / tt / ff
-     - 2.474 / 1.386 / 0.944
-     - 2.562 / 1.452 / 0.992
-     - 0.184 / 0.126 / 0.090
+     - 2.482 / 1.388 / 0.942
+     - 2.664 / 1.490 / 1.014
+     - 0.404 / 0.198 / 0.128
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.253 / 1.312 / 0.918
-     - 2.306 / 1.355 / 0.950
-     - 0.130 / 0.080 / 0.059
+     - 2.145 / 1.214 / 0.832
+     - 2.240 / 1.275 / 0.877
+     - 0.152 / 0.105 / 0.078
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.647 / 1.492 / 1.016
-     - 2.889 / 1.651 / 1.112
-     - 0.363 / 0.238 / 0.183
+     - 2.544 / 1.428 / 0.971
+     - 2.828 / 1.589 / 1.075
+     - 0.404 / 0.239 / 0.185
 
 The mean is sign-off's mean clock arrival at the port registers, and the latest arrival and skew come from the clock
-report (scripts/clock_report.tcl). The achieved skew schedule of the same run is in the run records.
+report (scripts/clock_report.tcl). The achieved skew schedule of the same run, each group against its target at ss,
+tt and ff, is runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.152 ns (ss), -0.065 ns
+(tt) and -0.038 ns (ff) against their target of -0.12 ns.
 
 Port timing
 -----------
@@ -222,7 +226,7 @@ its worst path of the interface, in either direction. The moment-output and AHB 
 of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
 The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
 
-.. list-table:: Port budgets and slack in ns (final sign-off run, 97f159a)
+.. list-table:: Port budgets and slack in ns (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - Interface
@@ -235,26 +239,26 @@ The receive inputs are timed against the ``clk_rx`` pin, since the downconverter
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 6.598
-     - 1.722 / 0.444
+     - 6.435
+     - 1.618 / 0.396
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 1.601
-     - 0.931 / 0.303
+     - 2.233
+     - 0.789 / 0.217
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 3.180
-     - 0.605 / 0.101
+     - 2.902
+     - 0.640 / 0.140
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 23.160
-     - 1.223 / 0.330
+     - 22.883
+     - 1.457 / 0.469
 
 The worst moment-output path runs from ``mo_ready`` to the enable of an output-buffer clock gate. The slack comes from
 scripts/worst_paths.tcl, whose whole-design figures equal sign-off's.
@@ -292,36 +296,36 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``sca
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
 
-.. list-table:: Scan chains (final sign-off run, 97f159a)
+.. list-table:: Scan chains (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - Chain
      - Flip-flops
      - Lockup latches
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 743
-     - 11
-   * - ``scan_in[1]`` to ``scan_out[1]``
      - 742
-     - 18
+     - 10
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - 743
+     - 33
    * - ``scan_in[2]`` to ``scan_out[2]``
      - 742
      - 26
    * - ``scan_in[3]`` to ``scan_out[3]``
      - 742
-     - 24
+     - 25
    * - ``scan_in[4]`` to ``scan_out[4]``
      - 742
-     - 18
+     - 17
    * - ``scan_in[5]`` to ``scan_out[5]``
      - 742
-     - 10
+     - 31
    * - ``scan_in[6]`` to ``scan_out[6]``
      - 742
-     - 18
+     - 6
    * - ``scan_in[7]`` to ``scan_out[7]``
      - 742
-     - 12
+     - 9
 
 A load therefore takes 743 ``scan_clk`` cycles. The layout flow writes the chains' order in its scan report, and the
 scan flush check shifts a pattern through every chain of the final netlist.
@@ -335,15 +339,15 @@ mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
 Hold buffers
 ------------
 
-.. list-table:: Hold-buffer area (final sign-off run, 97f159a)
+.. list-table:: Hold-buffer area (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - Cells
      - Area (um2)
      - Share of standard-cell area
-   * - 346 hold buffers and 8 delay cells
-     - 2,979.1 of 489,973.7
-     - 0.61% (limit 8%)
+   * - 394 hold buffers and 9 delay cells
+     - 3,274.4 of 489,504.5
+     - 0.67% (limit 8%)
 
 Figures that rest on the SRAM's typical view
 --------------------------------------------
@@ -354,7 +358,7 @@ view and a derate of 10% in place of the cells' 5%, so these figures are estimat
 * the slack of the SRAM read paths (from ``dout1`` to the capture registers) and of the address, mask, data and select
   paths into the macros, at every corner;
 * the achieved SRAM clock offsets (the group ``sram_clocks``), because the view sets the load of the macro clock pins;
-* the macro power (85.2 mW of the block's 121.2 mW on the workload);
+* the macro power (85.2 mW of the block's 121.5 mW on the workload in the sign-off run of commit d5b3dd7);
 * hold at the macro pins at ff, where the real macro may be faster than its typical view.
 
 The static IR drop takes each SRAM at 8 mW, as the requirements state, and does not rest on the view. Every port path
@@ -366,66 +370,81 @@ Layout flow
 
 The flow in flow/ runs one stage per file and saves a database after each. Choices that an integrator may meet:
 
-* Each SRAM address and mask pin has a clkinv_16, driven by a buf_12, fixed beside it at the floorplan (at most
-  24.2 um away). The macro's 0.04 ns transition limit is measured from 10 to 90% and the cells' from 20 to 80%, so
-  the pins read 0.044 to 0.052 ns at ss; they are listed in the sign-off configuration as pins that no cell meets.
+* Each SRAM address and mask pin has a clkinv_16 fixed beside it at the floorplan (at most 24.2 um away), which takes
+  its input through a buf_4, a clkinv_8 and a clkinv_16 of its own in the next row. The macro's 0.04 ns transition
+  limit is measured from 10 to 90% and the cells' from 20 to 80%, so the timer scales a driver's transition by 4/3 at
+  these pins, and they meet the macro's own limit at every corner.
 * The flow's copy of the SRAM LEF gives every input pin an antenna gate area of 0.06 um2, since the kit's LEF states
   none, and antenna repair then protects the nets into the macros.
+* Global placement holds the burst analyzer in the north of the west region, pads the correction NCO's and the
+  rotators' cells by a site, and keeps cells off the mouths of the channels beside the previous-H SRAM. Global
+  routing must then leave no overflow.
 * Every port that switches has a buffer, inserted at placement.
 * Timing is repaired after the tree and again at global routing, with a hold margin of 0.1 ns.
-* Global routing may end up to 2 tracks over the adjusted capacity on an edge and 60 in all, where every such edge
-  still has free tracks; detailed routing must then finish with no violation.
-* The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, and leaves
-  hold misses over 0.5 ns to the report.
-* The hand-off LEF closes every used layer over the die except at the pins.
+* The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, repairs slew
+  and capacitance 5% inside their limits, and leaves hold misses over 0.5 ns to the report.
+* The hand-off LEF's obstructions cover every routing layer over the whole die, the pins included.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/pnr/views/``: the LEF abstract, the netlist, the functional SDC
-as the timer holds it (``pru.sdc``, with each port budget's reference pin written out), and a Liberty timing view and
-a SPEF at each of ss, tt and ff. Each Liberty view and SPEF comes from a session with that corner alone. The views'
-SDC leaves out the ports' driving cells, so that a driver is not counted twice at the top.
+``make views`` writes the hand-off views into ``build/pnr/views/``: the GDS, the LEF abstract, the netlist, the SDC of
+each mode as the timer holds it (``pru.sdc`` for the functional mode, with each port budget's reference pin written
+out, and ``pru_shift.sdc``), and a Liberty timing view and a SPEF at each of ss, tt and ff. Each Liberty view and SPEF
+comes from a session with that corner alone, and the shift SDC from a session of its own on the typical parasitics.
+The views' SDC leaves out the ports' driving cells, so that a driver is not counted twice at the top.
 
-We read them as an integrator would with scripts/read_views.py, which prints a PASS or FAIL line for each item and
-fails on any FAIL. It compares the LEF's outline with the routed die and its pins with the table in section Pins, the
-GDS's top cell, outline and pins with the LEF, and the netlist's ports with the LEF and each Liberty view. At each
-corner it reads the SDC and the SPEF on the netlist and looks for warnings, and times the block from those three views
-to compare every clocked port's arcs in the Liberty view with the block's own timing, within 5 ps.
+The model writer leaves the constraints' derates out of the clock-to-output arcs, and is early even without them. The
+flow therefore times every point of each clock-to-output table again with the derates, at the clock transition and
+output load of that point, and writes those delays into the Liberty view (flow/views.tcl). The setup and hold arcs of
+the inputs are the model writer's own.
 
-.. list-table:: Views as read (final sign-off run, 97f159a)
+We read the views as an integrator would with scripts/read_views.py, which prints a PASS or FAIL line for each item
+and fails on any FAIL. It checks that all eleven files are present, and compares the LEF's outline with the routed die
+and its pins with the table in section Pins, the GDS's top cell, outline and pins with the LEF, and the netlist's ports
+with the LEF and each Liberty view. At each corner it reads the functional SDC and the SPEF on the netlist and looks
+for warnings, and times the block from those three views to compare every clocked port's arcs in the Liberty view with
+the block's own timing, within 5 ps.
+
+.. list-table:: Views as read (sign-off run of commit d5b3dd7)
    :header-rows: 1
 
    * - View
      - Result
+   * - All
+     - 11 files present
    * - LEF
      - Outline equals the die (2,829.46 x 1,887.68 um). All 375 pins lie on the edges and layers of section Pins.
    * - GDS
      - Top cell ``pru`` with the LEF's outline. Every LEF pin has its label, pin shape and drawn metal.
    * - Netlist
-     - 373 ports, the LEF's signal pins
+     - 373 ports, the LEF's signal pins and the pins of each Liberty view
    * - SDC (functional)
      - Reads on the netlist with no warning at ss, tt and ff
+   * - SDC (shift)
+     - Present
    * - SPEF at ss, tt, ff
-     - Reads on the netlist with no warning. The timer reports 286 drivers without parasitics, which were not examined
+     - Reads on the netlist with no warning. The timer reports 273 drivers without parasitics, which were not
+       examined
    * - Liberty at ss, tt, ff, inputs
-     - Setup and hold of 103 inputs against their clock within 3.7 ps (ss), 1.8 ps (tt) and 1.8 ps (ff) of the
+     - 396 setup and hold arcs of 103 inputs within 3.4 ps (ss), 1.3 ps (tt) and 2.3 ps (ff) of the
        block's timing with the constraints' derates
    * - Liberty at ss, tt, ff, outputs
-     - Clock-to-output arcs of 241 outputs are up to 341 ps (ss), 183 ps (tt) and 118 ps (ff) earlier than the
-       block's timing. They leave out the constraints' derates of 5%, and without them still differ by up to 31 ps
-       (ss), 18 ps (tt) and 13 ps (ff)
+     - 950 clock-to-output arcs of 239 outputs within 3.7 ps (ss), 1.5 ps (tt) and 1.0 ps (ff) of
+       the block's timing with the constraints' derates
 
-What these views do not give the integrator yet:
+Timed without the derates, the block would differ from these views by up to 395 ps on the inputs and
+333 ps on the outputs at ss, so the views carry the derates.
 
-* The clock-to-output arcs are optimistic by the figures above. Until the views carry the derates, the integrator
-  must allow that much at the top on the paths from the moment-output and AHB outputs.
-* No shift-mode SDC is written among the views. The shift constraints are constraints/pru_shift.sdc in this
-  repository, which sources the sign-off helper for its port budgets.
-* The views folder of the run held no GDS, so the script read the layout's own GDS (``build/pnr/final/pru.gds``),
-  which ``make views`` copies there.
-* The Liberty arcs of the resets and of the scan ports are not compared, because the functional constraints bound
-  them only by a maximum delay. Their clock tree path, pulse width and period arcs are not compared either.
+What the views still leave to the integrator:
+
+* The Liberty arcs of the resets are not compared, because the functional constraints bound them only by a maximum
+  delay and give them no clocked path. The same holds for the setup arcs of ``scan_in``, the late arcs of
+  ``scan_out``, and every arc of ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]`` and
+  ``scan_out[5]``, whose chains end on ``clk_fab`` or ``clk_rx`` flops and so have their hold cut as crossings. The
+  hold arcs of ``scan_in`` and the early arcs of ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are compared
+  with the rest. The clock pins' tree path, pulse width and period arcs are not compared either.
+* The shift-mode SDC is only checked to be present. The script does not read it on the netlist.
 * The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
   that lie under their own block's obstruction.
 * The SPEF is read but not compared with sign-off's extraction.
