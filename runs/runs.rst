@@ -72,3 +72,57 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 38
      - 0, deck clean
      - 489,974
+   * - Burst analyzer guide, padding, channel-mouth blockages, SRAM driver chains (runs/layout_closure.rst)
+     - 06e842a
+     - detailed route
+     - +0.842
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 488,283
+   * - First sign-off of the closure layout, stopped in DRC
+     - 6ee1d17
+     - GDS, sign-off without DRC
+     - +0.977 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 0
+     - not run
+     - 488,283
+   * - Trial sign-off, SRAM clock target -0.12 ns, all checks but the record passed
+     - 9729522
+     - GDS
+     - +0.971 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0, deck clean
+     - 489,504
+   * - Record trial, SRAM clock target -0.09 ns, SIGNOFF PASS with --record
+     - 424b368
+     - GDS
+     - +0.953 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - 0
+     - 0, deck clean
+     - 488,883
+   * - Record run of the release layout, SRAM clock target -0.12 ns, SIGNOFF PASS with --record
+     - d5b3dd7
+     - GDS
+     - +0.971 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0, deck clean
+     - 489,504
+   * - Release 1.0, SIGNOFF PASS with --release (runs/release_1.0.rst)
+     - 88de183
+     - GDS
+     - +0.971 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 0
+     - 0, deck clean
+     - 489,505
