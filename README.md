@@ -10,53 +10,79 @@ with seven 512 x 32 SRAM macros, four clocks and a scheduled clock skew.
 
 ## Targets and results
 
-All figures come from the final sign-off run (runs/final_signoff.rst) of commit 97f159a, a fresh clone built with
-`make signoff`, unless the row says otherwise. Figures on paths into and out of the SRAMs rest on their typical-only
-timing view, derated by 10%, and are estimates.
+Release 1.0 is signed off. All figures come from its sign-off run (runs/release_1.0.rst) on a fresh clone of commit
+88de183, built with `make signoff SIGNOFF_FLAGS=--release`, unless the row says otherwise. Figures on paths into
+and out of the SRAMs, the SRAM clock offsets and the macro power rest on the macro's typical-only timing view,
+derated by 10%, and are estimates.
 
 | Target (requirements) | Limit | Measured |
 | --- | --- | --- |
-| Setup at ss, 1.60 V, 100 C, functional mode | >= 0 ns | +0.764 ns (shift mode +5.249 ns) |
-| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.440 ns at ss, +0.079 ns at ff (both modes) |
+| Setup at ss, 1.60 V, 100 C, functional mode | >= 0 ns | +0.971 ns (shift mode +6.856 ns) |
+| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.406 ns at ss, +0.076 ns at ff (both modes) |
 | Setup uncertainty clk_core, clk_rx and clk_fab, scan_clk; hold uncertainty | 0.4, 0.6, 1.0; 0.05 ns | as limited, in both SDCs (sign-off `sdc`: pass) |
-| clk_core insertion, scheduled offsets included | <= 3.0 ns | 2.680 ns at ss, 1.533 at tt, 1.063 at ff |
-| Insertion of clk_rx, clk_fab, scan_clk | <= 3.5 ns | 2.562, 2.306, 2.889 ns at ss |
-| Skew within each domain, apart from the scheduled offsets | <= 0.6 ns | clk_core 0.363, clk_rx 0.184, clk_fab 0.130, scan_clk 0.363 within each mux tree (0.539 across them) at ss |
-| Every scheduled offset after routing | within 0.15 ns of target | all 7 groups met at ss, tt and ff; SRAM clocks (target -0.15 ns) at -0.220 to -0.144 ns at ss, -0.083 to -0.009 ns at ff (estimate) |
-| Hold buffers | < 8% of standard-cell area | 0.61% (346 hold buffers and 8 delay cells, 2,979 um2) |
-| Outline | 1.5:1, long side east-west | die 2,829.46 x 1,887.68 um, ratio 1.4989 |
-| Starting utilization | 46% | 45.97% at the floorplan; 48.73% after routing |
+| clk_core insertion, scheduled offsets included | <= 3.0 ns | 2.596 ns at ss, 1.482 at tt, 1.029 at ff |
+| Insertion of clk_rx, clk_fab, scan_clk | <= 3.5 ns | 2.664, 2.240, 2.828 ns at ss |
+| Skew within each domain, apart from the scheduled offsets | <= 0.6 ns | clk_core 0.351, clk_rx 0.404, clk_fab 0.152 at ss; scan_clk 0.404 within each domain's tree (0.644 across the three trees, which the chains cross only through lockup latches) |
+| Every scheduled offset after routing | within 0.15 ns of target | all 7 groups met at ss, tt and ff (runs/skew_schedule_achieved.rst); SRAM clocks (target -0.12 ns) at -0.204 to -0.082 ns at ss and -0.070 to +0.007 ns at ff (estimate) |
+| Hold buffers | < 8% of standard-cell area | 0.67% (394 hold buffers and 9 delay cells, 3,274 um2) |
+| Outline | 1.5:1, long side east-west | die 2,829.46 x 1,887.68 um (5.341 mm2), ratio 1.4989, frozen with the RTL |
+| Starting utilization | 46% | 45.97% at the floorplan; 48.72% after routing |
 | Layers | signals met1 to met4, power met5 | no signal above met4 (floorplan check, sign-off `routing`) |
-| Static IR drop, each SRAM at 8 mW | <= 3% per rail | 0.40% (7.2 mV), fed at the met5 strap ends on the east and west edges |
+| SRAM address and mask pin transition | 0.04 ns (the macro's view) | 0.0388 ns at ss, 0.0252 at tt, 0.0191 at ff |
+| Global routing | no overflow | 0 tracks over the adjusted capacity |
+| Static IR drop, each SRAM at 8 mW | <= 3% per rail | 0.40% (7.1 mV), fed at the met5 strap ends on the east and west edges |
 | Last burst sample to first corrected gate | <= 36 core cycles | 26 (bench figure `burst_latency_cycles`) |
 | Throughput | one gate of both channels per core cycle | 100 gates per 100 cycles (bench figure `gate_rate_pct`) |
 | Correction phase accumulator | 24-bit add in one cycle | single-cycle loop, no timing exception, zero scheduled offset |
-| Size | about 39,000 cells, PHASOR_WIDTH 8 to 12 | 36,297 synthesized cells at PHASOR_WIDTH 12, the width nearest 39,000; 43,364 placed cells after scan, trees and repair |
-| Power at 75 MHz on the workload | | 121.2 mW, of which 85.2 mW in the SRAMs (estimate) |
-| DRC, LVS, antennas | clean | clean (kit deck, SRAMs as black boxes; density not checked) |
+| Size | about 39,000 cells, PHASOR_WIDTH 8 to 12 | 36,297 synthesized cells at PHASOR_WIDTH 12, the width nearest 39,000; 43,933 placed cells after scan, trees and repair |
+| Power at 75 MHz on the workload | | 121.5 mW, of which 85.2 mW in the SRAMs (estimate) |
+| DRC, LVS, antennas | clean | clean (kit deck, SRAMs as black boxes; density rules not run) |
 
 ## Status
 
-`signoff run signoff/pru.toml` gave **SIGNOFF PASS** on the layout of commit 97f159a, and every own check passed:
-the scan flush of all eight chains, the four-state reset check on the RTL and on the final netlist, the clock report
-against the skew schedule at ss, tt and ff, the hold-buffer share, and the floorplan and scan targets. CI (`make ci`)
-runs the bench, coverage, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the
-floorplan check.
+Release 1.0 is signed off: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit 88de183, with
+the planted faults of every own check caught, and every own check passed on the release build: the scan flush of all
+eight chains, the four-state reset check on the RTL and on the final netlist, the clock report against the skew
+schedule at ss, tt and ff, the hold-buffer share, the floorplan and scan targets, the worst-path table of each path
+group, and the reading of the hand-off views. runs/release_1.0.rst records the run. CI (`make ci`) runs the bench,
+coverage, mutants, the mutant proofs, synthesis, the flow through global placement, equivalence, the early sign-off
+run and the floorplan check.
+
+The integrator's material is in the PRU Integration Notes (doc/integration.rst): pins, clocks and their insertion at
+each corner, port budgets, resets, IR drop, scan, hold buffers and the views. The skew schedule as achieved after
+routing is runs/skew_schedule_achieved.rst, which the clock report writes.
 
 RTL freeze: the RTL is frozen at commit 97f159a (it has not changed since a1dfea5). An RTL change after it needs a
-reason from a report, a review finding or a failing test, written in its commit message. At 46% starting utilization
-the outline is a die of 2,829.46 x 1,887.68 um (5.341 mm2) around a core of 2,799.10 x 1,855.04 um (5.192 mm2).
+reason from a report, a review finding or a failing test, written in its commit message. The layout keeps the
+outline frozen with it, a die of 2,829.46 x 1,887.68 um around a core of 2,799.10 x 1,855.04 um, and the floorplan
+check fails when the outline moves.
 
-Open points:
+Closed since the RTL freeze (runs/layout_closure.rst):
 
-- The locked limits give a planned size of 78,000 cells where the requirements say about 39,000. The item stands in
-  `signoff/pending` (`limit_cells`); the size check passes against either figure.
-- Six mutants survive in the drawn sets (28 of 30 and 16 of 20 caught). The bench's analysis finds that none changes
-  a port behaviour that the specification fixes; this is argued, not proved.
+- Global routing had 38 tracks of overflow in the spine beside the previous-H SRAM, where the placer had put the
+  burst analyzer. Global placement now holds the burst analyzer in the west region, pads the correction NCO and the
+  rotators, and keeps cells off the channel mouths; routing has no overflow and its gate is zero.
+- The SRAM address and mask pins were listed as pins that no cell meets (0.044 to 0.052 ns at ss). Each driver now
+  takes its input through a chain of its own, and the pins meet the macro's 0.04 ns at every corner.
+- The surviving mutants: three are caught by new bench checks (SRAM writes per gate, status and configuration
+  through a core reset), and four that change nothing the specification fixes are proved equivalent at their
+  module's ports (tests/mutants/, run in CI). The release run's draw caught 30 of 30 and 17 of 20.
+- The hand-off views now time their clock-to-output arcs with the constraints' derates and include the shift-mode
+  SDC and the GDS.
+
+Open points and estimates:
+
+- The latest SRAM clock pin at ff sits 0.023 ns inside its offset band, short of the 0.03 ns aimed at. The tree step
+  leaves the pins of one corner about 0.1 ns apart, and moving the target moves the pins with it.
+- Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
+  set still until its request has been seen low twice, the status request and sample valid flops without reset
+  differ at their unit's ports until the first clock edge of a reset, and the sample clock gate is proved at the
+  sequencer's ports only, where it changes samples that no unit takes; that those samples never reach a written word
+  is argued, and the bench's write count holds them out of the SRAMs.
 - All SRAM timing and power figures are estimates, because the macro has a typical view only.
-- The latest SRAM clock pin at ff is 0.009 ns inside its offset band; another placement may need the pads re-aimed.
-- Global routing leaves 38 tracks over the adjusted capacity (at most 2 on an edge, all with free real tracks) in
-  the spine west of the cross lanes; detailed routing is clean.
+- The limiting path is in the lanes, from the V rotator's output into the vv lane's product register (+0.971 ns at
+  ss), through a chain of full adders; the correction loop follows at +1.027 ns.
+- DRC runs without the kit's density rules, and the SRAMs are black boxes to DRC and LVS.
 - The design is one flat level, so no flat-timing script across a hierarchy applies.
 
 ## Building
@@ -69,7 +95,7 @@ Everything is built by make from this checkout into `build/`:
 | `make eq` | Synthesized netlist proved equal to the RTL |
 | `make finish` | Floorplan, power grid, scan, placement, clock trees, routing, ECO, fill, final DEF, netlist, GDS and picture (`build/pnr/final/`) |
 | `make views` | Hand-off views: GDS, LEF, Liberty and SPEF at ss, tt and ff, netlist and SDC (`build/pnr/views/`) |
-| `make signoff` | All of the above, then the sign-off command and the project's own checks |
+| `make signoff` | All of the above, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the sign-off run |
 | `make ci` | The test command: the bench, coverage, mutants, synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
@@ -80,8 +106,9 @@ their inputs changes. Each stage saves its database in
 
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it signs the design off.
 Synthesis, the router, the simulator and the equivalence checker are the team's tools; `tools/README.rst` says which
-tool runs each step, with their versions. OpenROAD draws the pictures, KLayout merges the GDS, and Icarus Verilog
-can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
+tool runs each step, with their versions. OpenROAD draws the pictures and times the worst-path tables and the
+reading of the views, KLayout merges the GDS and draws the cells by unit, Yosys with ABC runs the mutant proofs, and
+Icarus Verilog can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
 
 ## Layout of the repository
 
@@ -91,8 +118,9 @@ can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SR
 | `tb/` | Top-level testbench, reference model and the SRAM's simulation model |
 | `constraints/` | Functional and shift-mode SDC |
 | `flow/` | Layout flow: one Tcl file per stage, settings by stage, the skew schedule, and `flow.mk` |
-| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check) and build helpers |
+| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check, worst paths, reading of the views) and build helpers |
 | `signoff/` | Sign-off configuration, the locked limits, and the pending list |
 | `doc/` | Specification, interface specification, integration notes and design review |
-| `runs/` | Run table, run records, sign-off excerpts and the layout picture |
+| `runs/` | Run table, run records, sign-off excerpts, the achieved skew schedule and the layout pictures |
+| `tests/` | Faults planted in copies of the project for the own checks, and the mutant proofs |
 | `tools/` | Everything that names the team's tools |
