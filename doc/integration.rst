@@ -4,8 +4,8 @@ PRU Integration Notes
 These notes give the PRU's floorplan, clocking and port timing as the chip integration sees them, and derive the main
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
-Measured figures are marked with the run they come from. Until the release run replaces them, they are those of the
-sign-off run of commit d5b3dd7 (``make signoff``), and of the project's scripts on that layout.
+Measured figures are marked with the run they come from: the release 1.0 run of commit 88de183 (``make signoff
+SIGNOFF_FLAGS=--release``), and the project's scripts on that layout.
 
 Floorplan
 ---------
@@ -80,7 +80,7 @@ The requirement allows a static drop of 3% of the supply on each rail, with each
 add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
 measured the block with ideal supplies on all its pins.
 
-.. list-table:: Static IR drop at 1.8 V (sign-off run of commit d5b3dd7)
+.. list-table:: Static IR drop at 1.8 V (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - Rail
@@ -183,7 +183,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (sign-off run of commit d5b3dd7)
+.. list-table:: Clock arrival after the pin in ns (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - Clock
@@ -226,7 +226,7 @@ its worst path of the interface, in either direction. The moment-output and AHB 
 of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
 The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
 
-.. list-table:: Port budgets and slack in ns (sign-off run of commit d5b3dd7)
+.. list-table:: Port budgets and slack in ns (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - Interface
@@ -296,7 +296,7 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``sca
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
 
-.. list-table:: Scan chains (sign-off run of commit d5b3dd7)
+.. list-table:: Scan chains (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - Chain
@@ -339,7 +339,7 @@ mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
 Hold buffers
 ------------
 
-.. list-table:: Hold-buffer area (sign-off run of commit d5b3dd7)
+.. list-table:: Hold-buffer area (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - Cells
@@ -358,7 +358,7 @@ view and a derate of 10% in place of the cells' 5%, so these figures are estimat
 * the slack of the SRAM read paths (from ``dout1`` to the capture registers) and of the address, mask, data and select
   paths into the macros, at every corner;
 * the achieved SRAM clock offsets (the group ``sram_clocks``), because the view sets the load of the macro clock pins;
-* the macro power (85.2 mW of the block's 121.5 mW on the workload in the sign-off run of commit d5b3dd7);
+* the macro power (85.2 mW of the block's 121.5 mW on the workload in the release 1.0 run);
 * hold at the macro pins at ff, where the real macro may be faster than its typical view.
 
 The static IR drop takes each SRAM at 8 mW, as the requirements state, and does not rest on the view. Every port path
@@ -406,7 +406,7 @@ with the LEF and each Liberty view. At each corner it reads the functional SDC a
 for warnings, and times the block from those three views to compare every clocked port's arcs in the Liberty view with
 the block's own timing, within 5 ps.
 
-.. list-table:: Views as read (sign-off run of commit d5b3dd7)
+.. list-table:: Views as read (release 1.0 run, 88de183)
    :header-rows: 1
 
    * - View
