@@ -159,12 +159,21 @@ scan-flush scan-flush-built:
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck-built: reset-xcheck-rtl reset-xcheck-netlist-built
 
+# The register list is first matched to the flops of the RTL or of the netlist, which writes the module that the
+# testbench reads them through.
+RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --top $(RTL_TOP) --out $1/reset_xcheck_registers.sv
+
 reset-xcheck-rtl:
-	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_rtl,$(RTL_FILES))
+	@mkdir -p $(CHECKS_DIR)/reset_xcheck_rtl
+	$(call RESET_XCHECK_REGISTERS,$(CHECKS_DIR)/reset_xcheck_rtl) --lib $(LIB_TYPICAL) --lib $(LIB_SRAM) \
+		$(foreach folder,$(RTL_INCLUDES),--include $(folder)) $(foreach define,$(RTL_DEFINES),--define $(define)) $(RTL_FILES)
+	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_rtl,$(RTL_FILES) $(CHECKS_DIR)/reset_xcheck_rtl/reset_xcheck_registers.sv)
 
 reset-xcheck-netlist: $(FINAL_NETLIST)
 reset-xcheck-netlist reset-xcheck-netlist-built:
-	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_netlist,$(FINAL_NETLIST))
+	@mkdir -p $(CHECKS_DIR)/reset_xcheck_netlist
+	$(call RESET_XCHECK_REGISTERS,$(CHECKS_DIR)/reset_xcheck_netlist) --netlist $(FINAL_NETLIST)
+	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_netlist,$(FINAL_NETLIST) $(CHECKS_DIR)/reset_xcheck_netlist/reset_xcheck_registers.sv)
 
 # Another folder of SPEF under sign-off's names may stand in for its parasitics.
 CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics

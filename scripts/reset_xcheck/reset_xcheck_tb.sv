@@ -3,6 +3,7 @@ module reset_xcheck_tb;
 
   localparam realtime RESET_LENGTH = 100.0;  // the specification's shortest reset
   localparam realtime SETTLE = 2000.0;
+  localparam int REPORT_LIMIT = 20;
 
   logic clk_core = 1'b0;
   logic clk_rx = 1'b0;
@@ -36,24 +37,72 @@ module reset_xcheck_tb;
     .ahb_hresp(ahb_hresp)
   );
 
-  // CONTROL OUTPUTS
-  // Checked on every edge of every clock once the first reset has lasted its full length.
-  logic checking = 1'b0;
-  int unknown = 0;
-  string phase = "power-up";
+  // WATCHED REGISTERS
+  // The module is written for the RTL or for the netlist by scripts/reset_xcheck/registers.py.
+  reset_xcheck_registers registers ();
 
-  task automatic check_outputs(input string clock);
-    if (checking && $isunknown({mo_valid, ahb_hreadyout, ahb_hresp, scan_out})) begin
-      if (unknown < 10)
-        $display("reset_xcheck: %s, %t, %s edge: mo_valid %b ahb_hreadyout %b ahb_hresp %b scan_out %b",
-                 phase, $realtime, clock, mo_valid, ahb_hreadyout, ahb_hresp, scan_out);
-      unknown++;
+  // WATCHED OUTPUTS
+  // mo_data and mo_gate hold no word until the first one is sent and are read only under mo_valid, so mo_valid
+  // stands for them.
+  localparam int OUTPUT_BITS = 43;
+
+  wire [OUTPUT_BITS-1:0] outputs = {scan_out, mo_valid, ahb_hrdata, ahb_hreadyout, ahb_hresp};
+
+  // CHECKS
+  // Outputs and registers are checked on every edge of every clock once the first reset has lasted its full length.
+  // Each register is reported once, the first time it is seen unknown.
+  logic checking = 1'b0;
+  string phase = "power-up";
+  int unknown_edges = 0;
+  int unknown_registers = 0;
+  int wrong_values = 0;
+  bit reported [];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 1);
+    reported = new[registers.COUNT];
+  end
+
+  task automatic check_unknown(input string clock);
+    if (!checking) return;
+    if ($isunknown(outputs)) begin
+      if (unknown_edges < REPORT_LIMIT)
+        $display("reset_xcheck: %s, %t, %s edge: mo_valid %b ahb_hreadyout %b ahb_hresp %b scan_out %b ahb_hrdata %h",
+                 phase, $realtime, clock, mo_valid, ahb_hreadyout, ahb_hresp, scan_out, ahb_hrdata);
+      unknown_edges++;
+    end
+    for (int index = 0; index < registers.COUNT; index++) begin
+      if (!reported[index] && $isunknown(registers.now[index])) begin
+        reported[index] = 1'b1;
+        unknown_registers++;
+        $display("reset_xcheck: %s, %t, %s edge: %s is unknown (%h)", phase, $realtime, clock,
+                 registers.name(index), registers.now[index]);
+      end
     end
   endtask
 
-  always @(posedge clk_core) #1 check_outputs("clk_core");
-  always @(posedge clk_rx) #1 check_outputs("clk_rx");
-  always @(posedge clk_fab) #1 check_outputs("clk_fab");
+  always @(posedge clk_core) #1 check_unknown("clk_core");
+  always @(posedge clk_rx) #1 check_unknown("clk_rx");
+  always @(posedge clk_fab) #1 check_unknown("clk_fab");
+
+  // Reset values at the end of a reset, for every register that one of the asserted resets clears.
+  task automatic check_values(input logic [2:0] asserted);
+    for (int index = 0; index < registers.COUNT; index++) begin
+      if ((registers.clears[index] & asserted) != 3'b000 && registers.now[index] !== registers.expected[index]) begin
+        wrong_values++;
+        $display("reset_xcheck: %s, %t: %s is %h, its reset value is %h", phase, $realtime, registers.name(index),
+                 registers.now[index], registers.expected[index]);
+      end
+    end
+    if (asserted[0] && mo_valid !== 1'b0) begin
+      wrong_values++;
+      $display("reset_xcheck: %s, %t: mo_valid is %b while rst_core_n is low", phase, $realtime, mo_valid);
+    end
+    if (asserted[2] && ahb_hreadyout !== 1'b0) begin
+      wrong_values++;
+      $display("reset_xcheck: %s, %t: ahb_hreadyout is %b while rst_fab_n is low", phase, $realtime, ahb_hreadyout);
+    end
+  endtask
 
   task automatic pulse(input bit core, input bit rx, input bit fab, input string name);
     phase = name;
@@ -61,6 +110,7 @@ module reset_xcheck_tb;
     if (rx) rst_rx_n = 1'b0;
     if (fab) rst_fab_n = 1'b0;
     #(RESET_LENGTH);
+    check_values({fab, rx, core});
     rst_core_n = 1'b1;
     rst_rx_n = 1'b1;
     rst_fab_n = 1'b1;
@@ -72,6 +122,7 @@ module reset_xcheck_tb;
   initial begin
     #(RESET_LENGTH);
     checking = 1'b1;
+    check_values(3'b111);
     rst_core_n = 1'b1;
     rst_rx_n = 1'b1;
     rst_fab_n = 1'b1;
@@ -80,11 +131,17 @@ module reset_xcheck_tb;
     pulse(0, 1, 0, "rst_rx_n alone");
     pulse(0, 0, 1, "rst_fab_n alone");
     pulse(1, 1, 1, "all resets");
-    if (unknown) begin
-      $display("reset_xcheck: FAILED, %0d clock edges saw an unknown control output", unknown);
-      $fatal(1, "reset_xcheck: unknown control output after reset");
+
+    if (registers.LIST_FAULTS)
+      $display("reset_xcheck: the register list does not match the design in %0d places, printed before the run",
+               registers.LIST_FAULTS);
+    if (registers.LIST_FAULTS || unknown_edges || unknown_registers || wrong_values) begin
+      $display("reset_xcheck: FAILED, %0d list faults, %0d clock edges with an unknown output, %0d unknown registers, %0d wrong reset values",
+               registers.LIST_FAULTS, unknown_edges, unknown_registers, wrong_values);
+      $fatal(1, "reset_xcheck: unknown or wrong state after reset");
     end
-    $display("reset_xcheck: PASSED");
+    $display("reset_xcheck: PASSED, %0d output bits and %0d registers (%0d bits) known after every reset",
+             OUTPUT_BITS, registers.COUNT, registers.BITS);
     $finish;
   end
 

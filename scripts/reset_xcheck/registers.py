@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+RESETS = ("core", "rx", "fab")
+ASYNC_CELLS = {"$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre"}
+SYNC_CELLS = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
+ASYNC_PORTS = ("ARST", "ALOAD", "SET", "CLR")
+LITERAL = re.compile(r"^(\d+)'[bodh][0-9a-fA-F_xXzZ]+$")
+
+
+class ListError(Exception):
+    pass
+
+
+def fail(message):
+    print(f"reset_xcheck: FAILED, {message}")
+    sys.exit(1)
+
+
+# REGISTER LIST
+def literal_width(text):
+    body = text.strip()
+    if body.startswith("{") and body.endswith("}"):
+        parts = [part.strip() for part in body[1:-1].split(",")]
+    else:
+        parts = [body]
+    width = 0
+    for part in parts:
+        match = LITERAL.match(part)
+        if not match:
+            raise ListError(f"'{part}' is not a sized literal")
+        width += int(match.group(1))
+    return width
+
+
+def expand(path):
+    match = re.search(r"\[(\d+)\.\.(\d+)\]", path)
+    if not match:
+        return [path]
+    first, last = int(match.group(1)), int(match.group(2))
+    paths = []
+    for index in range(first, last + 1):
+        paths += expand(path[:match.start()] + f"[{index}]" + path[match.end():])
+    return paths
+
+
+def read_list(path):
+    registers = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        try:
+            fields = text.split(None, 3)
+            if len(fields) != 4:
+                raise ListError("expected a register, its reset, the resets that also clear it, and its value")
+            name, reset, also, value = fields
+            if reset not in RESETS + ("-",):
+                raise ListError(f"unknown reset '{reset}'")
+            also_resets = [] if also == "-" else also.split(",")
+            for other in also_resets:
+                if other not in RESETS:
+                    raise ListError(f"unknown reset '{other}'")
+            vector = re.match(r"^(.*)\[(\d+):(\d+)\]$", name)
+            if vector:
+                base, msb, lsb = vector.group(1), int(vector.group(2)), int(vector.group(3))
+            else:
+                base, msb, lsb = name, None, None
+            if msb is not None and msb < lsb:
+                raise ListError("ranges are written [msb:lsb]")
+            width = 1 if msb is None else msb - lsb + 1
+            if literal_width(value) != width:
+                raise ListError(f"the value has {literal_width(value)} bits, the register {width}")
+            if reset == "-" and not also_resets:
+                raise ListError("no reset clears it")
+        except ListError as error:
+            fail(f"{path}:{number}: {error}")
+        for scope_path in expand(base):
+            registers.append({
+                "path": scope_path, "msb": msb, "lsb": lsb, "width": width, "reset": reset,
+                "clears": ([reset] if reset != "-" else []) + also_resets, "value": value,
+                "name": scope_path if msb is None else f"{scope_path}[{msb}:{lsb}]"})
+    names = collections.Counter(register["path"] for register in registers)
+    twice = [name for name, count in names.items() if count > 1]
+    if twice:
+        fail(f"{path} lists {', '.join(twice)} more than once")
+    return registers
+
+
+def bits_of(register):
+    if register["msb"] is None:
+        return [0]
+    return list(range(register["msb"], register["lsb"] - 1, -1))
+
+
+# RTL FLOPS
+# Synthesis-free elaboration: every flop bit under each of its visible names, and whether it has an active
+# asynchronous reset or load.
+def rtl_flops(arguments):
+    with tempfile.TemporaryDirectory() as folder:
+        netlist = os.path.join(folder, "design.json")
+        commands = [f"read_liberty -lib {library}" for library in arguments.lib]
+        options = [f"-I {folder_name}" for folder_name in arguments.include]
+        options += [f"-D {define}" for define in arguments.define]
+        commands.append(f"read_slang {' '.join(options)} --top {arguments.top} {' '.join(arguments.sources)}")
+        commands += ["flatten", "opt_clean", f"write_json {netlist}"]
+        try:
+            run = subprocess.run(["yosys", "-q", "-p", "; ".join(commands)], capture_output=True, text=True)
+        except OSError as error:
+            fail(f"the RTL could not be elaborated: {error}")
+        if run.returncode != 0:
+            print(run.stdout[-3000:], run.stderr[-3000:])
+            fail("the RTL could not be elaborated to list its flops")
+        module = json.load(open(netlist))["modules"][arguments.top]
+
+    names = collections.defaultdict(list)
+    for name, net in module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        offset = net.get("offset", 0)
+        count = len(net["bits"])
+        for position, bit in enumerate(net["bits"]):
+            index = offset + (count - 1 - position if net.get("upto") else position)
+            names[bit].append((name, index))
+
+    flops = {}
+    for cell in module["cells"].values():
+        kind = cell["type"]
+        if kind not in ASYNC_CELLS and kind not in SYNC_CELLS:
+            continue
+        controls = [bit for port in ASYNC_PORTS for bit in cell["connections"].get(port, [])]
+        active = kind in ASYNC_CELLS and any(isinstance(bit, int) for bit in controls)
+        for bit in cell["connections"]["Q"]:
+            for key in names.get(bit, []):
+                flops[key] = {"async": active, "reference": None, "id": bit}
+    return flops
+
+
+def rtl_reference(register, flops):
+    if any((register["path"], bit) not in flops for bit in bits_of(register)):
+        return None
+    if register["msb"] is None:
+        return f"reset_xcheck_tb.dut.{register['path']}"
+    return f"reset_xcheck_tb.dut.{register['path']}[{register['msb']}:{register['lsb']}]"
+
+
+# NETLIST FLOPS
+# Instances keep the register's name and bit, then '$' and the kind of flop that synthesis made of it.
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(")
+
+
+def netlist_flops(path, top):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"the netlist cannot be read: {error}")
+    start = re.search(rf"^\s*module\s+{re.escape(top)}\b", text, re.MULTILINE)
+    if not start:
+        fail(f"{path} holds no module {top}")
+    end = text.find("endmodule", start.end())
+    body = text[start.end():end]
+
+    flops = {}
+    unnamed = []
+    duplicates = []
+    for _cell, instance, pins_text in INSTANCE.findall(body):
+        pins = set(PIN.findall(pins_text))
+        if "CLK" not in pins or "Q" not in pins:
+            continue
+        active = "RESET_B" in pins or "SET_B" in pins
+        name = instance[1:] if instance.startswith("\\") else instance
+        source = name.split("$", 1)[0]
+        match = re.match(r"^(.*)\[(\d+)\]$", source)
+        key = (match.group(1), int(match.group(2))) if match else (source, 0)
+        if not source:
+            unnamed.append((name, active))
+            continue
+        if key in flops:
+            duplicates.append(name)
+        reference = f"reset_xcheck_tb.dut.{instance} .Q" if instance.startswith("\\") \
+            else f"reset_xcheck_tb.dut.{instance}.Q"
+        flops[key] = {"async": active, "reference": reference, "id": name}
+    if not flops:
+        fail(f"{path} holds no flops under {top}")
+    return flops, unnamed, duplicates
+
+
+# MATCHING
+def match(registers, flops):
+    faults = []
+    claimed = set()
+    for register in registers:
+        for bit in bits_of(register):
+            key = (register["path"], bit)
+            label = register["path"] if register["msb"] is None else f"{register['path']}[{bit}]"
+            flop = flops.get(key)
+            if flop is None:
+                faults.append(f"{label} is listed but no flop of that name was found")
+                continue
+            claimed.add(flop["id"])
+            if register["reset"] != "-" and not flop["async"]:
+                faults.append(f"{label} is listed with reset {register['reset']} but its flop has no "
+                              "asynchronous reset")
+            if register["reset"] == "-" and flop["async"]:
+                faults.append(f"{label} is listed without a reset of its own but its flop has one")
+    # A flop may stand under several names (a register and the port it drives), and one of them is enough.
+    unlisted = {}
+    for key, flop in sorted(flops.items()):
+        if flop["async"] and flop["id"] not in claimed:
+            unlisted.setdefault(flop["id"], key)
+    for path, bit in unlisted.values():
+        faults.append(f"{path}[{bit}] has an asynchronous reset but is not in the list")
+    return faults
+
+
+# TESTBENCH MODULE
+def write_module(path, registers, references, faults, origin):
+    lines = [
+        f"// Generated by scripts/reset_xcheck/registers.py from scripts/reset_xcheck/registers.txt and {origin}.",
+        "module reset_xcheck_registers;",
+        "",
+        f"  localparam int COUNT = {len(registers)};",
+        f"  localparam int LIST_FAULTS = {len(faults)};",
+        f"  localparam int BITS = {sum(register['width'] for register in registers)};",
+        "",
+        "  wire  [63:0] now [COUNT];",
+        "  logic [63:0] expected [COUNT];",
+        "  logic [2:0]  clears [COUNT];      // rst_fab_n, rst_rx_n, rst_core_n",
+        "",
+    ]
+    for index, (register, reference) in enumerate(zip(registers, references)):
+        lines.append(f"  assign now[{index}] = 64'({reference});")
+    lines += ["", "  initial begin"]
+    for index, register in enumerate(registers):
+        mask = sum(1 << RESETS.index(reset) for reset in register["clears"])
+        lines.append(f"    expected[{index}] = 64'({register['value']});")
+        lines.append(f"    clears[{index}] = 3'b{mask:03b};")
+    lines += ["  end", "", "  function automatic string name(input int index);", "    case (index)"]
+    for index, register in enumerate(registers):
+        lines.append(f"      {index}: return \"{register['name']}\";")
+    lines += ["      default: return \"?\";", "    endcase", "  endfunction", "", "endmodule", ""]
+    with open(path, "w") as output:
+        output.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--list", default=os.path.join(os.path.dirname(__file__), "registers.txt"))
+    parser.add_argument("--top", default="pru")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--include", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("sources", nargs="*")
+    arguments = parser.parse_args()
+
+    registers = read_list(arguments.list)
+
+    if arguments.netlist:
+        flops, unnamed, duplicates = netlist_flops(arguments.netlist, arguments.top)
+        origin = arguments.netlist
+    else:
+        if not arguments.sources:
+            fail("no RTL sources given")
+        flops, unnamed, duplicates = rtl_flops(arguments), [], []
+        origin = "the RTL"
+
+    faults = match(registers, flops)
+    faults += [f"flop {name} is more than one flop of one register bit" for name in duplicates]
+    faults += [f"flop {name} has an asynchronous reset but no register name" for name, active in unnamed if active]
+
+    # Bits without a flop read as unknown, so the simulation fails on them as well as on the count of faults.
+    references = []
+    for register in registers:
+        if arguments.netlist:
+            parts = []
+            for bit in bits_of(register):
+                flop = flops.get((register["path"], bit))
+                parts.append(flop["reference"] if flop else "1'bx")
+            references.append("{" + ", ".join(parts) + "}" if len(parts) > 1 else parts[0])
+        else:
+            references.append(rtl_reference(register, flops) or f"{register['width']}'bx")
+
+    write_module(arguments.out, registers, references, faults, origin)
+
+    by_reset = collections.Counter()
+    for register in registers:
+        by_reset[register["reset"]] += register["width"]
+    flop_count = len({flop["id"] for flop in flops.values() if flop["async"]})
+    print(f"reset_xcheck: {len(registers)} registers, "
+          + ", ".join(f"{by_reset[reset]} bits on {reset}" for reset in RESETS)
+          + f", {by_reset['-']} without a reset of their own; {flop_count} flops with an asynchronous reset in "
+          + origin)
+    for fault in faults:
+        print(f"reset_xcheck: list: {fault}")
+
+
+if __name__ == "__main__":
+    main()
