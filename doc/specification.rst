@@ -442,3 +442,112 @@ mutant that does change the ports, and CI runs all of them.
      - Every port of the sequencer equal, except the sample outputs where no unit takes them: ``smp_data`` while
        ``smp_valid`` is low, and ``gate_data`` of entries that are not written (flush entries and idle cycles). That
        the lanes and the previous-H store write only entries with the write bit is tested by the SRAM write count.
+
+Reset check
+-----------
+
+The four-state reset check runs the RTL and the final netlist in the simulator from a state in which every flop is
+unknown. The clocks run at their frequencies, every other input is held idle and known, and the resets are asserted
+for their shortest length of 100 ns (PRU Interface Specification, section Resets): all three from power-up, then
+each alone, then all three together, 2 us apart. The check fails when
+
+* a watched output or register is unknown at a rising clock edge after the first reset has lasted its length,
+* at the end of a reset, a register that this reset clears does not hold the value in the table below,
+* ``mo_valid`` is not 0 at the end of a core reset, or ``ahb_hreadyout`` is not 0 at the end of a fabric reset,
+* the register list does not match the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Bits
+     - Watched
+   * - ``scan_out``
+     - 8
+     - Yes. The last flop of every chain has a reset.
+   * - ``mo_valid``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 3
+     - Yes
+   * - ``ahb_hrdata``
+     - 32
+     - Yes. It is 0 outside the data phase of a read.
+   * - ``mo_data``, ``mo_gate``
+     - 201
+     - No. They hold no word from power-up until the first word is sent, and a core reset leaves the last word on
+       them. They are defined only while ``mo_valid`` is 1, so ``mo_valid`` is watched for them.
+
+The watched registers are those with an asynchronous reset, and the synchronizer that carries the core's reset state
+into the receive domain. A register that another domain's reset also clears, through a synchronizer, must hold its
+value at the end of that reset too, because the shortest reset spans every such synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Registers
+     - Bits
+     - Value
+     - Also cleared by
+   * - ``rst_core_n``
+     - Reset synchronizer, sequencer state, gate and pulse counts, stream valid flags and gate tag, burst length and
+       CORDIC sequence, tracker step flags and states x1 and x2, gate pipeline valid flags, output FIFO control, core
+       counters (MO_DROP, GATE_EXCESS, PULSE_ERROR, DWELL)
+     - 306
+     - 0, but 1 for ``hunting_q`` (pulses are ignored until a dwell start)
+     - ``rst_rx_n`` for ``hunting_q``
+   * - ``rst_core_n``
+     - Active configuration and pending configuration set
+     - 124
+     - The reset values of the registers (PRU Interface Specification, section Registers), with G = 512
+     -
+   * - ``rst_core_n``
+     - Configuration and status handshake, core side (synchronizers, acknowledge, request, reset state)
+     - 7
+     - 0, but 1 for the acknowledge synchronizer and the reset state
+     -
+   * - ``rst_core_n``
+     - Input FIFO, core side (read pointers, write pointer synchronizers, receive reset synchronizer, reset state)
+     - 28
+     - 0, but 1 for the receive reset synchronizer and the reset state
+     - ``rst_rx_n``, all but the reset state
+   * - ``rst_rx_n``
+     - Reset synchronizer, input FIFO receive side (port and stage flags, write pointers, read pointer
+       synchronizers, reset state), RX_OVERFLOW count and its Gray copy
+     - 64
+     - 0, but 1 for the reset state
+     - ``rst_core_n`` for the stage valid flag, write pointers and read pointer synchronizers
+   * - None
+     - Core reset state synchronizer in the receive domain
+     - 2
+     - 1
+     - ``rst_core_n``
+   * - ``rst_fab_n``
+     - Reset synchronizer, slave response state, configuration registers
+     - 70
+     - The reset values of the registers, and 1 for the wake flag
+     -
+   * - ``rst_fab_n``
+     - Configuration and status handshake, fabric side (reset state, acknowledge and request synchronizers,
+       request, pending and valid flags, RX_OVERFLOW synchronizers)
+     - 60
+     - 0, but 1 for the reset state and configuration acknowledge synchronizers and the pending flag
+     - ``rst_core_n`` and ``rst_rx_n`` for their reset state synchronizers, ``rst_core_n`` for the pending flag,
+       ``rst_rx_n`` for the RX_OVERFLOW synchronizers
+
+These 182 registers (661 bits) are listed in scripts/reset_xcheck/registers.txt. Data registers that no reset clears
+are not watched, because each is used only under a valid flag, enable or request that is watched:
+
+* receive port and stage data, and the 16 input FIFO entries,
+* the sequencer's sample register and previous-H address pipeline,
+* burst integrators and CORDIC datapaths,
+* tracker datapath (measurement, innovation, gains, NCO start and step, held burst phases),
+* NCO phase, phase indexes and gate tag stages,
+* rotator datapaths, previous-H capture, lane products, read captures, sums and lane tag stages,
+* output FIFO words and the output register (``mo_data``, ``mo_gate``),
+* the status snapshot, the status registers of the slave, the configuration send register and the slave's address
+  register.
+
+Before each run the list is matched to the design. On the RTL the check takes the flops from an elaboration of the
+sources, and on the netlist the flop instances, which keep the register name and bit that synthesis gives them.
+Every listed bit must be found exactly once, every flop with an asynchronous reset or set must be listed, and a
+listed bit that is not found reads as unknown.
