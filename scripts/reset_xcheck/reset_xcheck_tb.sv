@@ -136,8 +136,9 @@ module reset_xcheck_tb;
       $display("reset_xcheck: the register list does not match the design in %0d places, printed before the run",
                registers.LIST_FAULTS);
     if (registers.LIST_FAULTS || unknown_edges || unknown_registers || wrong_values) begin
-      $display("reset_xcheck: FAILED, %0d list faults, %0d clock edges with an unknown output, %0d unknown registers, %0d wrong reset values",
-               registers.LIST_FAULTS, unknown_edges, unknown_registers, wrong_values);
+      $write("reset_xcheck: FAILED, %0d list faults, %0d clock edges with an unknown output, ", registers.LIST_FAULTS,
+             unknown_edges);
+      $display("%0d unknown registers, %0d wrong reset values", unknown_registers, wrong_values);
       $fatal(1, "reset_xcheck: unknown or wrong state after reset");
     end
     $display("reset_xcheck: PASSED, %0d output bits and %0d registers (%0d bits) known after every reset",
