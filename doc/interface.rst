@@ -148,7 +148,9 @@ Moment output
 
 During the first pulse of a dwell the PRU sends, for every gate of the finished dwell, one word on ``mo_data`` with
 the gate's index on ``mo_gate``, in increasing gate order. Gates of the finished dwell above the new dwell's gate count
-follow after the pulse's last gate. ``mo_valid`` stays high until ``mo_ready`` takes the word.
+follow after the pulse's last gate. ``mo_valid`` stays high until ``mo_ready`` takes the word. ``mo_data`` and
+``mo_gate`` are defined only while ``mo_valid`` is high: the output register has no reset, so they are unknown from
+power-up until the first word, and a core reset leaves the last word on them.
 
 The output FIFO holds 4 words: an output register, which drives ``mo_data``, ``mo_gate`` and ``mo_valid`` straight
 from flip-flops, and 3 words behind it. A finished word cannot be read again once its gate has been overwritten, so a word that
