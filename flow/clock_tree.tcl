@@ -677,13 +677,155 @@ foreach choice $choices {
 }
 detailed_placement
 
-# TIMING REPAIR BEHIND THE TREE
-# The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands. Hold in
-# shift mode is repaired after the functional repair, and the functional constraints are read last.
 set ::clock_tree_built 1
 set root_dir [file dirname $flow_dir]
 set func_sdc [expr {[info exists ::env(CLOCK_TREE_SDC)] ? $::env(CLOCK_TREE_SDC) : [file join $root_dir constraints pru_func.sdc]}]
 set shift_sdc [expr {[info exists ::env(CLOCK_TREE_SHIFT_SDC)] ? $::env(CLOCK_TREE_SHIFT_SDC) : [file join $root_dir constraints pru_shift.sdc]}]
+
+# SCAN CLOCK BRANCHES
+# In shift mode scan_clk is one clock over every flop, and it reaches them through the three domains' trees, whose
+# registers lie up to 0.5 ns apart at ss. Delay cells on the scan input of each early mux move its tree into the
+# span of the widest tree, so that scan_clk's skew over all flops is about that of its worst tree.
+# The functional clocks pass the muxes' other input and see none of them.
+namespace eval clock_tree {
+  variable scan_muxes {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux}
+  variable scan_cells {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+  }
+  variable scan_stages 6
+
+  # The clock mux whose tree drives a pin, found through buffers, delay cells and clock gates.
+  proc mux_above {iterm} {
+    variable scan_muxes
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_inst $net]
+      if {[$driver getName] in $scan_muxes} { return [$driver getName] }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} { set input [$driver findITerm A] }
+      if {$input eq "NULL"} { return "" }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # Earliest and latest scan_clk arrival over each tree's registers, less the arrival at its mux output.
+  proc scan_trees {scenes skip} {
+    set trees {}
+    foreach pin [all_registers -clock scan_clk -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {$name in $skip} continue
+      set mux [mux_above [sta::sta_to_db_pin $pin]]
+      if {$mux eq ""} { error "clock_tree: no clock mux drives $name" }
+      foreach scene $scenes {
+        set time [arrival $pin scan_clk $scene]
+        if {![dict exists $trees $mux $scene]} {
+          dict set trees $mux $scene [list $time $time]
+        } else {
+          lassign [dict get $trees $mux $scene] low high
+          dict set trees $mux $scene [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
+        }
+      }
+    }
+    return $trees
+  }
+
+  proc mux_arrival {mux scene} {
+    arrival [get_pins $mux/X] scan_clk $scene
+  }
+}
+
+read_sdc $shift_sdc
+estimate_parasitics -placement
+set scheduled_pins [lmap entry $scheduled { lindex $entry 1 }]
+set scan_trees [clock_tree::scan_trees $scene_names $scheduled_pins]
+set scan_depths {}
+foreach mux $clock_tree::scan_muxes {
+  if {![dict exists $scan_trees $mux]} { error "clock_tree: scan_clk reaches no register behind $mux" }
+  foreach scene $scene_names {
+    lassign [dict get $scan_trees $mux $scene] low high
+    set at_mux [clock_tree::mux_arrival $mux $scene]
+    dict set scan_depths $mux $scene [list [expr {$low - $at_mux}] [expr {$high - $at_mux}]]
+    puts [format "clock_tree: scan_clk behind %-22s %s %.3f to %.3f ns" $mux $scene $low $high]
+  }
+}
+
+# Each early mux takes a chain of delay cells on its scan input, stage by stage. A stage takes the cell that brings
+# the middle of the tree's arrivals nearest the middle of the widest tree at ss, and the chain ends where no cell
+# comes nearer than the chain without it. The narrower trees then lie inside the widest one.
+set scan_reference ""
+foreach mux $clock_tree::scan_muxes {
+  lassign [dict get $scan_depths $mux $slow] below above
+  if {$scan_reference eq "" || $above - $below > $scan_width} {
+    set scan_reference $mux
+    set scan_width [expr {$above - $below}]
+  }
+}
+proc scan_middle {mux scene} {
+  lassign [dict get $::scan_depths $mux $scene] below above
+  expr {[clock_tree::mux_arrival $mux $scene] + ($below + $above) / 2.0}
+}
+set aim [scan_middle $scan_reference $slow]
+puts [format "clock_tree: scan_clk trees aim at the middle of the %s tree, %.3f ns at %s" $scan_reference $aim $slow]
+set scan_added 0
+foreach mux $clock_tree::scan_muxes {
+  if {$mux eq $scan_reference} continue
+  for {set stage 0} {$stage < $clock_tree::scan_stages} {incr stage} {
+    set before [expr {abs([scan_middle $mux $slow] - $aim)}]
+    set input [[$block findInst $mux] findITerm A1]
+    set source [$input getNet]
+    lassign [$input getAvgXY] ok x y
+    unset_dont_touch [get_cells $mux]
+    set cell [insert_buffer -load_pins [list [sta::db_to_sta_pin $input]] -buffer_cell [lindex $clock_tree::scan_cells 0] \
+                -buffer_name scan_clk_balance_$scan_added -net_name scan_clk_balance_$scan_added \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+    set_dont_touch [get_cells $mux]
+    set cell [sta::sta_to_db_inst $cell]
+    [[$cell getFirstOutput] getNet] setSigType CLOCK
+    set choice [list "" $before]
+    foreach name $clock_tree::scan_cells {
+      $cell swapMaster [[ord::get_db] findMaster $name]
+      estimate_parasitics -placement
+      set miss [expr {abs([scan_middle $mux $slow] - $aim)}]
+      if {$miss < [lindex $choice 1]} { set choice [list $name $miss] }
+    }
+    lassign $choice name miss
+    if {$name eq ""} {
+      set net [[$cell getFirstOutput] getNet]
+      unset_dont_touch [get_cells $mux]
+      $input disconnect
+      $input connect $source
+      set_dont_touch [get_cells $mux]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      estimate_parasitics -placement
+      break
+    }
+    $cell swapMaster [[ord::get_db] findMaster $name]
+    $cell setDoNotTouch 1
+    incr scan_added
+    puts [format "clock_tree: %s scan input stage %d %s, middle %.3f ns from the aim at %s" $mux $stage $name $miss $slow]
+  }
+}
+estimate_parasitics -placement
+foreach scene $scene_names {
+  set low 1e9
+  set high -1e9
+  foreach mux $clock_tree::scan_muxes {
+    set at_mux [clock_tree::mux_arrival $mux $scene]
+    lassign [dict get $scan_depths $mux $scene] below above
+    set low [expr {min($low, $at_mux + $below)}]
+    set high [expr {max($high, $at_mux + $above)}]
+  }
+  puts [format "clock_tree: scan_clk over all trees at %s: %.3f to %.3f ns, skew %.3f ns" $scene $low $high [expr {$high - $low}]]
+}
+puts "clock_tree: $scan_added delay cells on the scan inputs of the clock muxes"
+detailed_placement
+
+# TIMING REPAIR BEHIND THE TREE
+# The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands. Hold in
+# shift mode is repaired after the functional repair, and the functional constraints are read last.
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup_margin 0.0 -hold_margin 0.1
