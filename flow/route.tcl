@@ -42,6 +42,21 @@ if {$::env(ROUTE_STEP) eq "global"} {
         estimate_parasitics -global_routing
     }
 
+    # ANTENNAS
+    # The SRAM inputs carry gate area only in the flow's copy of their LEF,
+    # so the nets into them are repaired here too. The repair adds diodes and
+    # repeaters, so it comes before the route that is judged below, which is
+    # the one that detailed routing starts from.
+    repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN
+    global_connect
+    check_placement -verbose
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $DIODE_CELL} {
+            incr diodes
+        }
+    }
+
     # OVERFLOW
     # The report is removed first, and the route's own total decides. The
     # whole design is routed again after the repair, so that the total covers
@@ -125,20 +140,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/groute_setup.rpt
     report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/groute_hold.rpt
     set figures [report_figures 5_1_groute]
-
-    # ANTENNAS
-    # The SRAM inputs carry gate area only in the flow's copy of their LEF,
-    # so the nets into them are repaired here too.
-    repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN
     set antennas [check_antennas -report_file $PNR_DIR/reports/groute_antenna.rpt]
-    global_connect
-    check_placement -verbose
-    set diodes 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $DIODE_CELL} {
-            incr diodes
-        }
-    }
     puts "route: $diodes diodes, $antennas antenna violations left on the global routes"
 
     # GATE TO DETAILED ROUTING
