@@ -19,6 +19,7 @@ set GROUND_NET VGND
 set CELL_PAD_CONB 1                      ;# sites either side of conb_1, before every legalization
 set RCX_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set RCX_RULES {ss max ff min}            ;# extraction rules of each timing corner
+set RCX_CUT_RESISTANCE {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}   ;# ohms a cut, as sign-off extracts
 
 # FLOORPLAN
 # The outline was frozen with the RTL at 46% utilization of the core by the cells, counted as their scan twins,
