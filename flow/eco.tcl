@@ -122,7 +122,88 @@ foreach pin $electrical {
 }
 close $file
 
-if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical]} {
+# SCHEDULED CLOCK PADS
+# Each pin of an offset group hangs on the tree through a pad cell that the tree step chose on placement estimates.
+# Routed, a pin can come out near an edge of its band, so a pad whose pin keeps less than the margin inside the band
+# at either corner takes the pad cell that leaves the most. Swapped pads are routed again like any resized cell.
+source [file join [file dirname [info script]] skew_schedule.tcl]
+proc clock_arrival {pin clock corner} {
+    set option [expr {[info commands ::sta::scenes] ne "" ? "-scene" : "-corner"}]
+    sta::with_output_to_variable text [list report_arrival $option $corner -digits 5 $pin]
+    if {![regexp "\\($clock \\^\\) r (-?\[0-9\]\[0-9.\]*):(-?\[0-9\]\[0-9.\]*)" $text -> early late]} {
+        error "eco: no rising $clock arrival at [get_full_name $pin] in $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+proc band_margin {pins clock target means} {
+    set margin 1e9
+    foreach pin $pins {
+        dict for {corner mean} $means {
+            set offset [expr {[clock_arrival $pin $clock $corner] - $mean}]
+            set margin [expr {min($margin, $::ECO_CLOCK_BAND - abs($offset - $target))}]
+        }
+    }
+    return $margin
+}
+set pad_swaps {}
+dict for {group spec} $skew_schedule {
+    set target [dict get $spec target]
+    if {$target == 0} {
+        continue
+    }
+    set clock [dict get $spec clock]
+    set means {}
+    foreach {corner rules} $RCX_RULES {
+        set sum 0.0
+        set registers [all_registers -clock $clock -edge_triggered -clock_pins]
+        foreach pin $registers {
+            set sum [expr {$sum + [clock_arrival $pin $clock $corner]}]
+        }
+        dict set means $corner [expr {$sum / [llength $registers]}]
+    }
+    foreach pin [uplevel #0 [dict get $spec query]] {
+        set name [get_full_name $pin]
+        set margin [band_margin [list $pin] $clock $target $means]
+        if {$margin >= $ECO_CLOCK_MARGIN} {
+            puts [format "eco: %-40s %.3f ns inside its band" $name $margin]
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set pad ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set pad [$iterm getInst]
+            }
+        }
+        if {$pad eq "" || [[$pad getMaster] getName] ni $ECO_CLOCK_PAD_CELLS} {
+            error "eco: $name keeps $margin ns inside its band and is driven by no pad cell"
+        }
+        set original [[$pad getMaster] getName]
+        set best [list $original $margin]
+        $pad setDoNotTouch 0
+        foreach cell $ECO_CLOCK_PAD_CELLS {
+            $pad swapMaster [[ord::get_db] findMaster $cell]
+            set trial [band_margin [list $pin] $clock $target $means]
+            if {$trial > [lindex $best 1]} {
+                set best [list $cell $trial]
+            }
+        }
+        $pad swapMaster [[ord::get_db] findMaster $original]
+        $pad setDoNotTouch 1
+        puts [format "eco: %-40s %.3f ns inside its band with %s, %.3f ns with %s" $name $margin $original \
+            [lindex $best 1] [lindex $best 0]]
+        if {[lindex $best 0] ne $original} {
+            lappend pad_swaps [list $pad [lindex $best 0]]
+        }
+    }
+}
+set file [open $PNR_DIR/reports/eco_fixes.txt a]
+foreach swap $pad_swaps {
+    puts $file "pad [[lindex $swap 0] getName] [lindex $swap 1]"
+}
+close $file
+
+if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical] && ![llength $pad_swaps]} {
     puts "eco: nothing to fix, the routed database is kept"
     save_stage 5_3_eco
     report_figures 5_3_eco
@@ -147,6 +228,14 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# PAD SWAPS
+foreach swap $pad_swaps {
+    lassign $swap pad cell
+    $pad setDoNotTouch 0
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    $pad setDoNotTouch 1
+}
 
 # SLEW AND CAPACITANCE
 # Sign-off's extraction can put a pin just over a limit that the flow's own

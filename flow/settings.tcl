@@ -100,6 +100,12 @@ set ECO_HOLD_CELL sky130_fd_sc_hd__dlygate4sd3_1
 set ECO_HOLD_FALLBACK_CELL sky130_fd_sc_hd__buf_1
 set ECO_HOLD_LIMIT 0.5                   ;# ns of hold miss that one delay cell mends at ff
 set ECO_ANTENNA_ROUNDS 3
+set ECO_CLOCK_BAND 0.15                  ;# ns either side of a scheduled target
+set ECO_CLOCK_MARGIN 0.05                ;# ns inside the band that each scheduled pin keeps at ss and ff
+set ECO_CLOCK_PAD_CELLS {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
 
 # FINISH
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
