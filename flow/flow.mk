@@ -86,7 +86,20 @@ $(PNR_DIR)/5_1_groute.odb: $(PNR_DIR)/4_1_cts.odb $(wildcard $(SDC_FILE)) flow/r
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_groute.odb $(wildcard $(SDC_FILE)) flow/route.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/route.tcl
 	$(call run_stage,5_2_route,ROUTE_STEP=detail,flow/route.tcl)
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/eco.tcl flow/route.tcl \
+# PARASITICS
+# OpenROAD's extraction, which is sign-off's own, with the same rules and cut resistances. The layout tool's
+# extraction gave a clock net 10% less resistance and 10% more capacitance, which moved SRAM clock pins by up to
+# 0.035 ns at ss against sign-off.
+$(PNR_DIR)/spef/5_2_route_%.spef: $(PNR_DIR)/5_2_route.odb flow/extract.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF)
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	@echo "extract_$*: $(PNR_DIR)/logs/extract_5_2_route_$*.log"
+	@EXTRACT_DEF=$(PNR_DIR)/5_2_route.def EXTRACT_CORNER=$* EXTRACT_SPEF=$@.new SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/extract.tcl > $(PNR_DIR)/logs/extract_5_2_route_$*.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/extract_5_2_route_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/spef/5_2_route_ss.spef $(PNR_DIR)/spef/5_2_route_ff.spef \
+		$(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/eco.tcl flow/route.tcl flow/skew_schedule.tcl \
 		$(SETUP_DEPS) $(PNR_DIR)/settings/eco.tcl $(PNR_DIR)/settings/route.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
 	$(call run_stage,5_3_eco,ECO_SIGNOFF=$(ECO_SIGNOFF),flow/eco.tcl)
 

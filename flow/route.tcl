@@ -173,10 +173,5 @@ if {$markers > 0 || $antennas > 0} {
 }
 save_stage 5_2_route
 
-# TIMING ON EXTRACTED PARASITICS
-extract_corners $PNR_DIR/spef 5_2_route
-report_checks -path_delay max -corner ss -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/route_setup.rpt
-report_checks -path_delay max -corner ss -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/route_setup.rpt
-report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/route_hold.rpt
-report_checks -path_delay min -corner ff -slack_max 0 -group_path_count 200 -format end >> $PNR_DIR/reports/route_hold.rpt
-report_figures 5_2_route
+# The routed layout is timed on extracted parasitics in the ECO stage.
+report_figures 5_2_route 0

@@ -181,31 +181,6 @@ proc report_figures {stage {timed 1}} {
     return $figures
 }
 
-# PARASITICS
-# Extracted once for each corner with the kit's rules, and read back by
-# corner. The router's patches do not survive extraction, so a stage saves
-# its database first.
-proc extract_corners {folder prefix} {
-    file mkdir $folder
-    set_cut_resistance
-    foreach {corner rules} $::RCX_RULES {
-        extract_parasitics -ext_model_file $::RCX_DIR/rules.openrcx.sky130A.$rules.calibre
-        write_spef $folder/${prefix}_$corner.spef
-    }
-    foreach {corner rules} $::RCX_RULES {
-        read_spef -corner $corner $folder/${prefix}_$corner.spef
-    }
-}
-
-# The technology LEF gives the cuts no resistance, which the extraction
-# would then leave out: at ff that put the SRAM clock pins 0.03 ns early
-# against the sign-off extraction.
-proc set_cut_resistance {} {
-    foreach {layer ohms} $::RCX_CUT_RESISTANCE {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-
 # REPAIR OF SLEW AND CAPACITANCE
 # The functional constraints hold scan_en at 0, which hides its buffer tree
 # from the repair, although it switches in shift mode. It is freed for the
