@@ -14,7 +14,8 @@ set skew_schedule {
       levels, so it scales with the cells, about four times from ff to ss, and the tree step, which balances each
       pin's miss over the corners, leaves the pins of one corner about 0.08 to 0.1 ns apart. On the routed layouts
       the latest pin at ff came 0.009 ns inside the band at a target of -0.15 ns, 0.023 ns at -0.12 ns and 0.010 ns
-      at -0.09 ns, since the pins follow the target at every corner, so -0.12 ns is kept. The reads keep over 3 ns
+      at -0.09 ns, since the pins follow the target at every corner, so -0.12 ns is kept, and the ECO stage swaps
+      the pad of any pin left less than 0.05 ns inside its band on the extracted layout. The reads keep over 3 ns
       of setup slack at ss. A late macro clock would add hold exposure at the fast corner on both ports and is not
       used.}
   }
