@@ -138,21 +138,30 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 		|| { tail -n 20 $(PNR_DIR)/logs/final_image.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Liberty for each corner from a session of its own, so that no corner's
-# clock-to-output leaks into another's. The typical session also writes the
-# LEF, the netlist and the functional SDC, and a shift-mode session on its
-# parasitics writes the shift SDC.
+# The SPEF of every corner comes from one session. The reference pins of the
+# port budgets are then picked with all three corners loaded, one session a
+# mode. Liberty for each corner comes from a session of its own, so that no
+# corner's clock-to-output leaks into another's. The typical session also
+# writes the LEF, the netlist and the functional SDC, and a shift-mode
+# session on its parasitics writes the shift SDC.
 PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-PNR_VIEW_INPUTS := $(PNR_DIR)/6_final.odb flow/views.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/views.tcl $(wildcard $(SDC_FILE))
+PNR_VIEW_SPEFS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).spef)
+PNR_VIEW_REFERENCES := $(PNR_VIEWS_DIR)/source/reference_func.tcl $(PNR_VIEWS_DIR)/source/reference_shift.tcl
 PNR_VIEW_FILES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) \
 	$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru_shift.sdc $(PNR_VIEWS_DIR)/pru.gds
 
-$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEW_INPUTS)
+$(PNR_VIEW_SPEFS) &: $(PNR_DIR)/6_final.odb flow/views.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/views.tcl
+	$(call run_stage,views_parasitics,VIEW_STEP=parasitics PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_%.tcl: $(PNR_VIEW_SPEFS) $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
+	$(call run_stage,views_reference_$*,VIEW_STEP=reference VIEW_MODE=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+
+$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func.tcl
 	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
 $(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
 
-$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib $(wildcard $(SHIFT_SDC_FILE))
+$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/source/reference_shift.tcl
 	$(call run_stage,views_shift,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
 $(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)

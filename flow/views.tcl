@@ -1,40 +1,73 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-set corner $::env(VIEW_CORNER)
 set views $::env(PNR_VIEWS_DIR)
+set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "corner"}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-if {![dict exists $VIEW_CORNERS $corner]} {
-    error "views: no corner $corner in the settings"
-}
-lassign [dict get $VIEW_CORNERS $corner] library rules
-file mkdir $views
+file mkdir $views/source
 
-# ONE CORNER
-# Each corner has a session of its own, so that no other corner's delays
+# LIBRARIES
+# A corner session has that corner alone, so that no other corner's delays
 # reach its timing model. The SRAM has a typical view only.
 read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
-read_liberty $LIB_DIR/$library
-read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
-read_db $PNR_DIR/6_final.odb
+switch $step {
+    parasitics {
+        set corners {}
+    }
+    reference {
+        set corner all
+        set corners [dict keys $VIEW_CORNERS]
+        define_corners {*}$corners
+        foreach name $corners {
+            read_liberty -corner $name $LIB_DIR/[lindex [dict get $VIEW_CORNERS $name] 0]
+            read_liberty -corner $name $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
+        }
+    }
+    corner {
+        set corner $::env(VIEW_CORNER)
+        if {![dict exists $VIEW_CORNERS $corner]} {
+            error "views: no corner $corner in the settings"
+        }
+        set corners [list $corner]
+        read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
+        read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
+    }
+    default {
+        error "views: no step $step"
+    }
+}
 
 # PARASITICS
-# Read before the constraints, because the port budgets take their reference
-# pins from the clock arrivals of the routed layout. A shift-mode session
-# reads the extraction of the functional session at its corner.
-set spef $views/pru_$corner.spef
-if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.$rules.calibre
-    write_spef $spef
+# Extracted once for every corner in a session of their own.
+if {$step eq "parasitics"} {
+    read_db $PNR_DIR/6_final.odb
+    dict for {name setting} $VIEW_CORNERS {
+        extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.[lindex $setting 1].calibre
+        write_spef $views/pru_$name.spef
+    }
+    puts "views: parasitics of [dict size $VIEW_CORNERS] corners written to $views"
+    exit
 }
-read_spef $spef
+
+read_db $PNR_DIR/6_final.odb
+
+# Read before the constraints, because the helper finds the reference pins
+# from the clock arrivals of the routed layout.
+foreach name $corners {
+    if {$step eq "reference"} {
+        read_spef -corner $name $views/pru_$name.spef
+    } else {
+        read_spef $views/pru_$name.spef
+    }
+}
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The integrator's own drivers take the place of ours, and a driving cell
-# on the clock ports would be counted into every arc of the model.
+# on the clock ports would be counted into every arc of the model. Each
+# port budget takes its reference pin from reference_arrival below.
 switch $mode {
     func {
         set sdc $SDC_FILE
@@ -49,15 +82,16 @@ switch $mode {
     }
 }
 set input [open $sdc]
-file mkdir $views/source
 set filtered $views/source/${mode}_$corner.sdc
 set output [open $filtered w]
 set dropped 0
+set budgets 0
 foreach line [split [read $input] \n] {
     if {[regexp {^\s*set_driving_cell\s} $line]} {
         incr dropped
         continue
     }
+    incr budgets [regsub -all {\mat_mean_arrival\M} $line reference_arrival line]
     puts $output $line
 }
 close $input
@@ -65,11 +99,57 @@ close $output
 if {$dropped == 0} {
     error "views: $sdc has no set_driving_cell to leave out"
 }
+if {$budgets == 0} {
+    error "views: $sdc counts no port budget from at_mean_arrival"
+}
+
+# REFERENCE PINS
+# Sign-off times one corner at a time, and its helper then counts the port
+# budgets from the register nearest the mean clock arrival at that corner.
+# One SDC serves all three corners, so the reference step loads them all
+# and keeps the register that the helper finds nearest the mean at its
+# worst corner. Every corner session then counts from that register.
+set pin_file $views/source/reference_$mode.tcl
+if {$step eq "reference"} {
+    set reference_pins {}
+    proc reference_arrival {clock} {
+        set words [at_mean_arrival $clock]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at < 0} {
+            error "views: the helper gives $clock no reference pin"
+        }
+        dict set ::reference_pins $clock [get_full_name [lindex $words $at+1]]
+        return $words
+    }
+} else {
+    set file [open $pin_file]
+    set reference_pins [string trim [read $file]]
+    close $file
+    proc reference_arrival {clock} {
+        if {![dict exists $::reference_pins $clock]} {
+            error "views: the reference step chose no pin for $clock"
+        }
+        list -clock $clock -reference_pin [get_pins [dict get $::reference_pins $clock]]
+    }
+}
+
 set ::clock_tree_built 1
 read_sdc $filtered
+
+# REFERENCE STEP
+if {$step eq "reference"} {
+    set file [open $pin_file w]
+    puts $file $reference_pins
+    close $file
+    dict for {clock pin} $reference_pins {
+        puts "views: $mode budgets on $clock count from $pin"
+    }
+    exit
+}
+
 # Read again, as sign-off does, so that the loads set by the constraints
 # reach the reduced nets.
-read_spef $spef
+read_spef $views/pru_$corner.spef
 
 # SHIFT MODE
 if {$mode eq "shift"} {
