@@ -9,6 +9,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 TOLERANCE_NS = 0.005
+REFERENCE_TOLERANCE_NS = 0.010  # port budgets against the block's constraints
 OUTPUT_LOAD_PF = 0.010  # the constraints' set_load
 METAL_LAYERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71, "met5": 72}
 SIDES = {"north": "N", "south": "S", "east": "E", "west": "W"}
@@ -335,10 +336,10 @@ def liberty_arcs(path):
 
 # TIMING SESSION
 
-def timing_session(views, corner, out_dir):
-    log = out_dir / f"read_views_{corner}.log"
+def timing_session(views, corner, mode, out_dir):
+    log = out_dir / (f"read_views_{corner}.log" if mode == "func" else f"read_views_{mode}_{corner}.log")
     platform = Path(setting("PLATFORM_DIR", f"{setting('FLOW_HOME')}/platforms/sky130hd"))
-    environment = dict(os.environ, READ_VIEWS_DIR=str(views), READ_VIEWS_CORNER=corner,
+    environment = dict(os.environ, READ_VIEWS_DIR=str(views), READ_VIEWS_CORNER=corner, READ_VIEWS_MODE=mode,
                        READ_VIEWS_TECH_LEF=str(platform / "lef/sky130_fd_sc_hd.tlef"),
                        READ_VIEWS_CELL_LEF=str(platform / "lef/sky130_fd_sc_hd_merged.lef"))
     command = [setting("READ_VIEWS_TIMER", "openroad"), "-exit", "-no_init", "-no_splash",
@@ -355,21 +356,119 @@ def session_results(lines):
     stage = "before"
     warnings = {"sdc": [], "spef": []}
     measured = {"derated": {}, "plain": {}}
-    unannotated = None
+    results = {"unannotated": None, "drivers": {}, "loadless": {}, "references": {}}
     for line in lines:
         if line == "read_views: sdc begin":
             stage = "sdc"
         elif line == "read_views: sdc end":
             stage = "spef"
         elif line.startswith("read_views: spef unannotated_drivers"):
-            unannotated = int(line.split()[-1])
+            results["unannotated"] = int(line.split()[-1])
             stage = "after"
+        elif line.startswith("read_views: unannotated "):
+            _, _, pin, cell, loads = line.split()
+            results["drivers"][pin] = (cell, int(loads))
+        elif line.startswith("read_views: loadless "):
+            _, _, pin, cell = line.split()
+            results["loadless"][pin] = cell
+        elif line.startswith("read_views: reference "):
+            words = line.split()[2:]
+            if len(words) != 8:
+                raise ValueError(f"cannot read: {line}")
+            clock, view_pin, view_early, view_late, block_pin, block_early, block_late, mean = words
+            results["references"][clock] = {
+                "view": (view_pin, float(view_early), float(view_late)),
+                "block": (block_pin, float(block_early), float(block_late)), "mean": float(mean)}
         elif line.startswith("read_views: port "):
             _, _, kind, port, edge, check, clock, other, value = line.split()
             measured[kind][(port, edge, check, clock)] = (float(value), other)
         elif stage in warnings and re.search(r"\bWARNING\b|\bERROR\b|^Warning|^Error", line):
             warnings[stage].append(line)
-    return warnings, measured, unannotated
+    return warnings, measured, results
+
+
+# Drivers without parasitics must be exactly the outputs that drive nothing, which have no wire to annotate.
+def check_unannotated(corner, warnings, results):
+    drivers, loadless = results["drivers"], results["loadless"]
+    if warnings:
+        report(False, f"spef {corner}", "; ".join(warnings[:5]))
+        return
+    if results["unannotated"] is None or results["unannotated"] != len(drivers):
+        report(False, f"spef {corner}", f"the timer reports {results['unannotated']} unannotated drivers, "
+               f"{len(drivers)} were listed")
+        return
+    loaded = sorted(pin for pin, (cell, loads) in drivers.items() if loads > 0)
+    stray = sorted(set(drivers) - set(loadless) - set(loaded))
+    annotated = sorted(set(loadless) - set(drivers))
+    kinds = {}
+    for pin, (cell, loads) in drivers.items():
+        port = re.sub(r"\[.*", "", pin.rsplit("/", 1)[-1])
+        kind = f"{cell.removeprefix('sky130_fd_sc_hd__')}/{port}"
+        kinds[kind] = kinds.get(kind, 0) + 1
+    counts = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items(), key=lambda item: -item[1]))
+    wrong = []
+    if loaded:
+        wrong.append(f"{len(loaded)} drive a load ({', '.join(loaded[:5])})")
+    if stray:
+        wrong.append(f"{len(stray)} are not outputs that drive nothing ({', '.join(stray[:5])})")
+    if annotated:
+        wrong.append(f"{len(annotated)} outputs that drive nothing are annotated ({', '.join(annotated[:5])})")
+    detail = (f"read on pru.v with no warning; {len(drivers)} drivers without parasitics, exactly the outputs that "
+              f"drive nothing: {counts}")
+    report(not wrong, f"spef {corner}", detail if not wrong else "; ".join(wrong))
+
+
+# Every port budget of an SDC as (port, direction, min or max, clock, reference pin)
+def sdc_budgets(path):
+    budgets = []
+    pattern = re.compile(r"^set_(input|output)_delay \S+ -clock \[get_clocks \{([^}]+)\}\](?: -(min|max))?"
+                         r"(?: -add_delay)? -reference_pin \[get_pins \{([^}]+)\}\] \[get_ports \{([^}]+)\}\]$")
+    for line in Path(path).read_text().splitlines():
+        if "-reference_pin" not in line:
+            continue
+        match = pattern.match(line)
+        if not match:
+            raise ValueError(f"cannot read the budget {line}")
+        direction, clock, side, pin, port = match.groups()
+        for each in [side] if side else ["min", "max"]:
+            budgets.append((port, direction, each, clock, pin))
+    return budgets
+
+
+# A budget moves with its reference pin's clock arrival: late for an input's -max and an output's -min, early for
+# the others. Each is compared with the register that sign-off's helper picks at this corner.
+def compare_references(corner, mode, budgets, references):
+    item = f"sdc {mode} {corner} budgets"
+    if not budgets:
+        report(False, item, "the SDC counts no port budget from a reference pin")
+        return
+    groups = {}
+    wrong = []
+    for port, direction, side, clock, pin in budgets:
+        if clock not in references:
+            wrong.append(f"{port}: no arrival of {clock} measured")
+            continue
+        reference = references[clock]
+        if pin != reference["view"][0]:
+            wrong.append(f"{port} counts from {pin}, not {reference['view'][0]}")
+            continue
+        late = (direction, side) in (("input", "max"), ("output", "min"))
+        index = 2 if late else 1
+        difference = reference["view"][index] - reference["block"][index]
+        key = f"{clock} {direction}s"
+        groups.setdefault(key, []).append(difference)
+        if abs(difference) > REFERENCE_TOLERANCE_NS:
+            wrong.append(f"{port} {direction} -{side} {difference * 1000:+.1f} ps")
+    parts = []
+    for key, differences in sorted(groups.items()):
+        worst = max(differences, key=abs)
+        parts.append(f"{key} {worst * 1000:+.1f} ps over {len(differences)} arcs")
+    pins = "; ".join(f"{clock} from {value['view'][0]}, the helper's {value['block'][0]}"
+                     for clock, value in sorted(references.items()))
+    detail = f"{len(budgets)} budgets against the helper's register at this corner: {', '.join(parts)} ({pins})"
+    if wrong:
+        detail += f"; beyond {REFERENCE_TOLERANCE_NS * 1000:.0f} ps or unread: {len(wrong)} ({'; '.join(wrong[:5])})"
+    report(not wrong, item, detail)
 
 
 def compare_ports(corner, arcs, measured):
@@ -455,18 +554,20 @@ def main():
             continue
         report(liberty_pins == ports, f"liberty {corner} pins", f"{len(liberty_pins)} pins, as in the netlist"
                if liberty_pins == ports else f"differ from the netlist's: {sorted(liberty_pins ^ ports)[:8]}")
-        try:
-            lines = timing_session(views, corner, out_dir)
-        except (OSError, RuntimeError) as error:
-            report(False, f"timing {corner}", str(error))
-            continue
-        warnings, measured, unannotated = session_results(lines)
-        report(not warnings["sdc"], f"sdc {corner}", "pru.sdc read on pru.v with no warning" if not warnings["sdc"]
-               else "; ".join(warnings["sdc"][:5]))
-        report(unannotated is not None and not warnings["spef"], f"spef {corner}",
-               f"read on pru.v with no warning, {unannotated} drivers without parasitics"
-               if not warnings["spef"] else "; ".join(warnings["spef"][:5]))
-        compare_ports(corner, arcs, measured)
+        for mode, sdc in (("func", "pru.sdc"), ("shift", "pru_shift.sdc")):
+            try:
+                budgets = sdc_budgets(views / sdc)
+                lines = timing_session(views, corner, mode, out_dir)
+                warnings, measured, results = session_results(lines)
+            except (OSError, RuntimeError, ValueError) as error:
+                report(False, f"timing {mode} {corner}", str(error))
+                continue
+            report(not warnings["sdc"], f"sdc {mode} {corner}", f"{sdc} read on pru.v with no warning"
+                   if not warnings["sdc"] else "; ".join(warnings["sdc"][:5]))
+            compare_references(corner, mode, budgets, results["references"])
+            if mode == "func":
+                check_unannotated(corner, warnings["spef"], results)
+                compare_ports(corner, arcs, measured)
 
     print(f"read_views: {'FAILED' if failures else 'PASSED'} ({len(failures)} failed: {', '.join(failures)})"
           if failures else "read_views: PASSED")

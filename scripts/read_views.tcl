@@ -1,5 +1,7 @@
 set views $::env(READ_VIEWS_DIR)
 set corner $::env(READ_VIEWS_CORNER)
+set mode $::env(READ_VIEWS_MODE)
+set sdc [dict get {func pru.sdc shift pru_shift.sdc} $mode]
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 
 # NETLIST AND CONSTRAINTS
@@ -11,16 +13,89 @@ read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 read_verilog $views/pru.v
 link_design pru
 puts "read_views: sdc begin"
-read_sdc $views/pru.sdc
+read_sdc $views/$sdc
 puts "read_views: sdc end"
 
 # PARASITICS
 read_spef $views/pru_$corner.spef
-sta::with_output_to_variable annotation { report_parasitic_annotation }
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "read_views: cannot read the parasitic annotation report"
 }
 puts "read_views: spef unannotated_drivers $unannotated"
+
+# Each unannotated driver, and each output that drives nothing, with its cell and the loads on its net
+proc loads {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set count [llength [get_ports -quiet -of_objects $net]]
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[$pins next] ne $pin} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
+if {$mode eq "func"} {
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      puts "read_views: unannotated $name port 0"
+      continue
+    }
+    puts "read_views: unannotated $name [get_property [$pin instance] ref_name] [loads $pin]"
+  }
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[loads $pin] == 0} {
+      puts "read_views: loadless [get_full_name $pin] [get_property [$pin instance] ref_name]"
+    }
+  }
+}
+
+# REFERENCE PINS
+# Sign-off times one corner at a time and counts each port budget from the register that the helper finds nearest
+# the mean clock arrival at that corner. Here the helper picks that register again on the views, and the clock
+# arrival of both pins is printed, early and late, for each clock that the SDC counts budgets from.
+set file [open $views/$sdc]
+set text [read $file]
+close $file
+set references {}
+foreach {whole clock pin} [regexp -all -inline -line -- \
+    {-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+  dict set references $clock $pin 1
+}
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+
+proc clock_arrival {clock pin} {
+  sta::with_output_to_variable report [list report_arrival -digits 6 $pin]
+  if {![regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+) f" $report -> early late]} {
+    error "read_views: no arrival of $clock at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+dict for {clock pins} $references {
+  if {[dict size $pins] != 1} {
+    error "read_views: $sdc counts budgets on $clock from [dict size $pins] pins"
+  }
+  set view_pin [get_pins [lindex [dict keys $pins] 0]]
+  set words [at_mean_arrival $clock]
+  set block_pin [lindex $words [lsearch -exact $words -reference_pin]+1]
+  puts [format "read_views: reference %s %s %s %s %s %s %s %.6f" $clock [get_full_name $view_pin] \
+          {*}[clock_arrival $clock $view_pin] [get_full_name $block_pin] {*}[clock_arrival $clock $block_pin] \
+          [mean_clock_arrival $clock]]
+}
+if {$mode eq "shift"} {
+  puts "read_views: session end"
+  exit
+}
 
 # PORT TIMING
 # For each clocked port and edge, the figures that a timing view states: an input's setup and hold against the
