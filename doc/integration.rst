@@ -389,24 +389,134 @@ Views
 -----
 
 ``make views`` writes the hand-off views into ``build/pnr/views/``: the GDS, the LEF abstract, the netlist, the SDC of
-each mode as the timer holds it (``pru.sdc`` for the functional mode, with each port budget's reference pin written
-out, and ``pru_shift.sdc``), and a Liberty timing view and a SPEF at each of ss, tt and ff. Each Liberty view and SPEF
-comes from a session with that corner alone, and the shift SDC from a session of its own on the typical parasitics.
+each mode as the timer holds it (``pru.sdc`` for the functional mode and ``pru_shift.sdc``, each port budget with its
+reference pin written out), and a Liberty timing view and a SPEF at each of ss, tt and ff. They come from the final
+database in seven short sessions, about 25 s in all (flow/views.tcl):
+
+* One session extracts the SPEF of all three corners with the kit's rules.
+* A reference session for each mode loads the three corners with their parasitics and picks the register that the
+  port budgets count from.
+* Each corner has a session of its own for its Liberty view. The typical one also writes the LEF, the netlist and
+  the functional SDC.
+* A shift-mode session on the typical parasitics writes the shift SDC.
+
 The views' SDC leaves out the ports' driving cells, so that a driver is not counted twice at the top.
+
+Port budgets in the SDC
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints count the moment-output, AHB and scan budgets from the register whose clock arrival lies
+nearest the mean (section Clock arrival). Sign-off times one corner at a time, so it counts from a different
+register at each corner. The views' SDC serves all three corners and names one register for each clock. The
+reference session therefore loads the three corners together, and the constraints' own helper keeps the register
+that lies nearest the mean at its worst corner. Every other session counts from that register.
+
+.. list-table:: Registers that the views' budgets count from (release 1.0 layout, 88de183)
+   :header-rows: 1
+
+   * - Clock
+     - Register clock pin
+   * - ``clk_core``
+     - ``u_out.g_buffer[0].word_q[89]$_DFF_P_/CLK``
+   * - ``clk_fab``
+     - ``u_ahb_regs.u_rx_reset_sync.meta_q$_DFF_PP1_/CLK``
+   * - ``scan_clk`` (shift)
+     - ``u_out.g_buffer[1].word_q[89]$_DFF_P_/CLK``
+
+A budget moves with its reference pin's clock arrival, the late one for an input's maximum and an output's minimum
+delay and the early one otherwise. The table gives, for each group of budgets, the largest difference between the
+views' register and the register that sign-off's helper picks at that corner, both timed on the views' netlist and
+SPEF. A positive figure means that the views count from a later clock. Before this change the SDC was written with
+the register that the typical session alone had picked.
+
+.. list-table:: Port budgets of the views against the block's constraints, ps
+   :header-rows: 1
+
+   * - Budgets
+     - ss before
+     - ss now
+     - tt before
+     - tt now
+     - ff before
+     - ff now
+   * - ``clk_core`` (moment output, ``mo_ready``), 406 arcs
+     - -4.8
+     - -6.1
+     - -4.5
+     - -4.7
+     - -1.1
+     - -3.4
+   * - ``clk_fab`` (AHB), 172 arcs
+     - -24.5
+     - -2.7
+     - -2.6
+     - +3.9
+     - +3.4
+     - +2.1
+   * - ``scan_clk`` (shift), 256 arcs
+     - +6.9
+     - -6.3
+     - -5.5
+     - -8.4
+     - -0.5
+     - -1.1
+
+What remains is mostly the difference between the layout tool's timer, which the reference session runs in, and
+sign-off's. The layout tool puts these registers' clock arrivals 3 to 6 ps earlier against the mean, so its choice
+nearest the mean is not quite sign-off's. The reading check below allows 10 ps.
+
+Port arcs in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model writer leaves the constraints' derates out of the clock-to-output arcs, and is early even without them. The
 flow therefore times every point of each clock-to-output table again with the derates, at the clock transition and
 output load of that point, and writes those delays into the Liberty view (flow/views.tcl). The setup and hold arcs of
-the inputs are the model writer's own.
+the inputs are the model writer's own. They do not depend on the reference pins.
+
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer reports 273 drivers without parasitics in each corner's SPEF. Each one is an output that drives nothing:
+its pin has no net, or its net holds the driver alone. Such a net has no wire in the layout, so the extraction writes
+nothing for it and an integrator needs no parasitics for it. No timing path ends on these pins.
+
+.. list-table:: Outputs that drive nothing
+   :header-rows: 1
+
+   * - Outputs
+     - Count
+     - Why
+   * - SRAM ``dout0``, all seven macros
+     - 224
+     - Every macro is read on its second port only
+   * - SRAM ``dout1[31:24]`` of the previous-H macro
+     - 8
+     - That macro holds 24-bit words
+   * - Tie cells (``conb_1``), ``HI`` 16 and ``LO`` 1
+     - 17
+     - Each tie cell uses one of its two outputs
+   * - Buffers (``buf_1``) that the router's antenna repair placed in place of diodes
+     - 16
+     - Only their input serves, as a diode's would
+   * - Full adders (``fa_1``), ``COUT``
+     - 8
+     - Synthesis used a full adder where only the sum is needed
+
+Reading the views
+~~~~~~~~~~~~~~~~~
 
 We read the views as an integrator would with scripts/read_views.py, which prints a PASS or FAIL line for each item
 and fails on any FAIL. It checks that all eleven files are present, and compares the LEF's outline with the routed die
 and its pins with the table in section Pins, the GDS's top cell, outline and pins with the LEF, and the netlist's ports
-with the LEF and each Liberty view. At each corner it reads the functional SDC and the SPEF on the netlist and looks
-for warnings, and times the block from those three views to compare every clocked port's arcs in the Liberty view with
-the block's own timing, within 5 ps.
+with the LEF and each Liberty view. At each corner it reads each mode's SDC and the SPEF on the netlist, one session a
+mode, and then checks:
 
-.. list-table:: Views as read (release 1.0 run, 88de183)
+* that neither file gives a warning;
+* that every port budget lies within 10 ps of the block's constraints, counted as above;
+* that the drivers without parasitics are exactly the outputs that drive nothing;
+* that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
+
+.. list-table:: Views as read (release 1.0 layout, 88de183, views of this flow)
    :header-rows: 1
 
    * - View
@@ -420,12 +530,11 @@ the block's own timing, within 5 ps.
    * - Netlist
      - 373 ports, the LEF's signal pins and the pins of each Liberty view
    * - SDC (functional)
-     - Reads on the netlist with no warning at ss, tt and ff
+     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 6.1 ps of the block's constraints.
    * - SDC (shift)
-     - Present
+     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 8.4 ps of the block's constraints.
    * - SPEF at ss, tt, ff
-     - Reads on the netlist with no warning. The timer reports 273 drivers without parasitics, which were not
-       examined
+     - Reads on the netlist with no warning. 273 drivers without parasitics, exactly the outputs that drive nothing.
    * - Liberty at ss, tt, ff, inputs
      - 396 setup and hold arcs of 103 inputs within 3.4 ps (ss), 1.3 ps (tt) and 2.3 ps (ff) of the
        block's timing with the constraints' derates
@@ -434,7 +543,7 @@ the block's own timing, within 5 ps.
        the block's timing with the constraints' derates
 
 Timed without the derates, the block would differ from these views by up to 395 ps on the inputs and
-333 ps on the outputs at ss, so the views carry the derates.
+333 ps on the outputs at ss, so the views carry the derates. The reading took 2 min 40 s with 4 threads.
 
 What the views still leave to the integrator:
 
@@ -444,7 +553,8 @@ What the views still leave to the integrator:
   ``scan_out[5]``, whose chains end on ``clk_fab`` or ``clk_rx`` flops and so have their hold cut as crossings. The
   hold arcs of ``scan_in`` and the early arcs of ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are compared
   with the rest. The clock pins' tree path, pulse width and period arcs are not compared either.
-* The shift-mode SDC is only checked to be present. The script does not read it on the netlist.
+* The port budgets are compared with the register that sign-off's helper picks on the views' own netlist and SPEF,
+  not with sign-off's tables, whose extraction differs.
 * The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
   that lie under their own block's obstruction.
 * The SPEF is read but not compared with sign-off's extraction.
