@@ -182,7 +182,7 @@ clock-report-signoff: $(FINAL_DEF)
 clock-report-signoff clock-report-signoff-built:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
-		CLOCK_REPORT_RUN="the sign-off run" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) \
+		CLOCK_REPORT_RUN="the sign-off run" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) CLOCK_REPORT_THREADS=$(THREADS) \
 		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
 	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log

@@ -75,6 +75,7 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   need_file [setting CLOCK_REPORT_DEF]
   file mkdir $out_dir
   set failed 0
+  set misses {}
   foreach corner $corners {
     foreach {mode sdc} $modes {
       need_file $sdc
@@ -83,9 +84,15 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       set log [file join $out_dir clock_report_${mode}_$corner.log]
       set result [file join $out_dir clock_report_${mode}_$corner.txt]
       file delete -force $result
-      if {[catch {exec [info nameofexecutable] -exit -no_init -threads 4 $script >& $log} message]} {
+      if {[catch {exec [info nameofexecutable] -exit -no_init -threads [setting CLOCK_REPORT_THREADS 4] $script >& $log}]} {
         puts "clock_report: the $mode session at $corner failed, see $log"
-        puts [exec tail -5 $log]
+        set file [open $log]
+        set lines [split [string trimright [read $file]] \n]
+        close $file
+        set own [lsearch -all -inline -regexp $lines {^(clock_report:|  )}]
+        puts [join [expr {[llength $own] ? $own : [lrange $lines end-4 end]}] \n]
+        set first [lsearch -inline -regexp $own {^clock_report: }]
+        lappend misses "the $mode session at $corner failed[expr {$first eq "" ? "" : ": [regsub {^clock_report: } $first {}]"}]"
         set failed 1
       }
     }
@@ -110,12 +117,14 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
     }
   }
 
+  # Skew is taken over every sink of a clock, whatever number of trees it passes, because a clock is one domain.
+  # The worst tree's own skew is shown beside it.
   set table [open [file join $out_dir clock_report.txt] w]
-  puts $table [format "%-10s %-6s %10s %8s %8s %8s %8s  %s" clock corner insertion limit skew limit spread result]
+  puts $table [format "%-10s %-6s %10s %8s %8s %8s %6s %10s  %s" clock corner insertion limit skew limit trees "tree skew" result]
   foreach clock [lsort [dict keys $clocks]] {
     foreach corner $corners {
       if {![dict exists $clocks $clock $corner]} {
-        puts $table [format "%-10s %-6s %10s %8s %8s %8s %8s  %s" $clock $corner - - - - - "not measured"]
+        puts $table [format "%-10s %-6s %10s %8s %8s %8s %6s %10s  %s" $clock $corner - - - - - - "not measured"]
         set failed 1
         continue
       }
@@ -123,10 +132,18 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       set limit [dict get $insertion_limits $clock]
       set insertion [dict get $fields insertion]
       set skew [dict get $fields skew]
+      set trees [dict get $fields trees]
+      if {$insertion > $limit} {
+        lappend misses [format "%s insertion at %s is %.3f ns, over the limit of %.2f ns" $clock $corner $insertion $limit]
+      }
+      if {$skew > $skew_limit} {
+        lappend misses [format "%s skew at %s is %.3f ns over all %d sinks of its %d trees, over the limit of %.2f ns" \
+                          $clock $corner $skew [dict get $fields sinks] $trees $skew_limit]
+      }
       set verdict [expr {$insertion <= $limit && $skew <= $skew_limit ? "met" : "MISSED"}]
       if {$verdict ne "met"} { set failed 1 }
-      puts $table [format "%-10s %-6s %10.3f %8.2f %8.3f %8.2f %8.3f  %s" $clock $corner $insertion $limit $skew $skew_limit \
-                     [dict get $fields spread] $verdict]
+      puts $table [format "%-10s %-6s %10.3f %8.2f %8.3f %8.2f %6d %10.3f  %s" $clock $corner $insertion $limit $skew $skew_limit \
+                     $trees [dict get $fields tree_skew] $verdict]
     }
   }
   close $table
@@ -153,7 +170,11 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
       set met [expr {abs($mean - $target) <= $offset_tolerance}]
       if {$target != 0 && (abs($low - $target) > $offset_tolerance || abs($high - $target) > $offset_tolerance)} { set met 0 }
       set verdict [expr {$met ? "met" : "MISSED"}]
-      if {$verdict ne "met"} { set failed 1 }
+      if {$verdict ne "met"} {
+        set failed 1
+        lappend misses [format "%s missed its target of %.3f ns at %s: mean %.3f ns, pins %.3f to %.3f ns, tolerance %.2f ns" \
+                          $group $target $corner $mean $low $high $offset_tolerance]
+      }
       puts $table [format "%-16s %-9s %7.3f  %-6s %7.3f %7.3f %7.3f %5d  %s" $group [dict get $spec clock] $target $corner \
                      $mean $low $high [dict get $fields pins] $verdict]
       lappend achieved [list $group [dict get $spec clock] [format %.3f $target] $corner [format %.3f $mean] \
@@ -167,6 +188,8 @@ if {![info exists ::env(CLOCK_REPORT_CORNER)]} {
   puts [exec cat [file join $out_dir clock_report.txt]]
   puts ""
   puts [exec cat [file join $out_dir skew_schedule_achieved.txt]]
+  puts ""
+  foreach miss $misses { puts "clock_report: $miss" }
   if {$failed} {
     puts "clock_report: FAILED"
     exit 1
@@ -187,6 +210,7 @@ read_def [need_file [setting CLOCK_REPORT_DEF]]
 set ::clock_tree_built 1
 read_sdc [need_file [dict get $modes $mode]]
 set_propagated_clock [all_clocks]
+
 if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
   # Parasitics are named by the library's corner, as the sign-off run writes them.
   read_spef [need_file [file join $::env(CLOCK_REPORT_SPEF_DIR) [regsub {^sky130_fd_sc_hd__(.*)\.lib$} [dict get $libraries $corner] {\1}].spef]]
@@ -276,24 +300,24 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
   }
   set spread [expr {[tcl::mathfunc::max {*}[dict values $plain]] - [tcl::mathfunc::min {*}[dict values $plain]]}]
 
-  # A clock that passes several muxes (scan_clk in shift mode) has one tree behind each, and its skew is that of
-  # the worst tree. The trees are not balanced against each other, so their spread is only reported.
+  # A clock that passes several muxes (scan_clk in shift mode) has one tree behind each, printed one by one.
   set trees {}
   dict for {name time} $plain {
     set mux [domain_mux $pin_of($name)]
     if {$mux eq ""} { error "clock_report: no clock mux drives $name" }
     dict lappend trees $mux $time
   }
-  set skew 0.0
+  set worst_tree 0.0
   dict for {mux list} $trees {
     set tree_skew [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
-    set skew [expr {max($skew, $tree_skew)}]
-    puts [format "clock_report: %s %s %-9s tree of %-22s skew %.3f  latest %.3f  over %d registers" \
-            $mode $corner $clock $mux $tree_skew [tcl::mathfunc::max {*}$list] [llength $list]]
+    set worst_tree [expr {max($worst_tree, $tree_skew)}]
+    puts [format "clock_report: %s %s %-9s tree of %-22s skew %.3f  earliest %.3f  latest %.3f  over %d registers" \
+            $mode $corner $clock $mux $tree_skew [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list] [llength $list]]
   }
-  puts $result [list clock $clock insertion [format %.4f $insertion] skew [format %.4f $skew] \
-                  spread [format %.4f $spread] mean [format %.4f $mean] registers [dict size $times]]
-  puts [format "clock_report: %s %s %-9s insertion %.3f  skew %.3f  spread %.3f  mean %.3f  over %d registers" \
-          $mode $corner $clock $insertion $skew $spread $mean [dict size $times]]
+  puts $result [list clock $clock insertion [format %.4f $insertion] skew [format %.4f $spread] \
+                  tree_skew [format %.4f $worst_tree] trees [dict size $trees] sinks [dict size $plain] \
+                  mean [format %.4f $mean] registers [dict size $times]]
+  puts [format "clock_report: %s %s %-9s insertion %.3f  skew %.3f over %d sinks of %d trees  worst tree %.3f  mean %.3f  over %d registers" \
+          $mode $corner $clock $insertion $spread [dict size $plain] [dict size $trees] $worst_tree $mean [dict size $times]]
 }
 close $result
