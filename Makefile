@@ -187,6 +187,26 @@ clock-report-signoff clock-report-signoff-built:
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
 	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log
 
+# The clock report on the final layout's own extraction, for a copy of the build that holds no sign-off run, as the
+# planted clock faults have. A corner is extracted again only when the layout is newer than its SPEF.
+CLOCK_EXTRACT_DIR := $(CHECKS_DIR)/clock_parasitics
+
+.PHONY: clock-parasitics clock-report-extracted
+clock-parasitics:
+	@mkdir -p $(CLOCK_EXTRACT_DIR)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+		spef=$(CLOCK_EXTRACT_DIR)/$$corner.spef; \
+		test $$spef -nt $(FINAL_DEF) && continue; \
+		echo "clock parasitics: $(FINAL_DEF) at $$corner into $$spef"; \
+		EXTRACT_CORNER=$$corner EXTRACT_DEF=$(FINAL_DEF) EXTRACT_SPEF=$$spef.new \
+			$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/extract.tcl > $$spef.log 2>&1 \
+			|| { tail -n 20 $$spef.log; rm -f $$spef.new; exit 1; }; \
+		mv $$spef.new $$spef; \
+	done
+
+clock-report-extracted: clock-parasitics
+	$(MAKE) --no-print-directory clock-report-signoff-built CLOCK_REPORT_SPEF_DIR=$(CLOCK_EXTRACT_DIR)
+
 # Worst setup and hold path of each path group, each mode and corner, on sign-off's parasitics, timed as sign-off
 # times them. The layout tool's timer differs from sign-off's by some tens of picoseconds, so OpenROAD reads the
 # final DEF here.

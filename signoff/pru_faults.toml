@@ -20,14 +20,22 @@ needs = ["build/pnr/final/pru.v", "build/pnr/reports/scan_chains.txt"]
 release = true
 
 # Clock report
-# A copy of the build holds no sign-off run folder but its report, so the report reads the views' parasitics here.
+# A copy of the build holds no sign-off run folder but its report, so the report reads the final layout's own
+# extraction here, made again whenever a fault has rewritten the layout.
 [[fault]]
 name = "sram_clock_on_late_leaf"
 build = "FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
-command = "sh tests/faults/view_parasitics.sh build/pnr/views build/faults/parasitics && make clock-report-signoff-built CLOCK_REPORT_SPEF_DIR=build/faults/parasitics THREADS=1"
-says = "clock_report: FAILED"
-needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef", "build/pnr/views/pru_tt_025C_1v80.spef",
-         "build/pnr/views/pru_ff_n40C_1v95.spef"]
+command = "make clock-report-extracted THREADS=1"
+says = "clock_report: sram_clocks missed its target"
+needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef"]
+release = true
+
+[[fault]]
+name = "scan_branch_late"
+build = "FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
+command = "make clock-report-extracted THREADS=1"
+says = "clock_report: scan_clk skew at ss is"
+needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef"]
 release = true
 
 # Hold-buffer share
