@@ -188,7 +188,8 @@ clock-report-signoff clock-report-signoff-built:
 	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log
 
 # The clock report on the final layout's own extraction, for a copy of the build that holds no sign-off run, as the
-# planted clock faults have. A corner is extracted again only when the layout is newer than its SPEF.
+# planted clock faults have. A corner is extracted again only when the layout is newer than its SPEF, and the report
+# itself fails on parasitics that do not match the layout.
 CLOCK_EXTRACT_DIR := $(CHECKS_DIR)/clock_parasitics
 
 .PHONY: clock-parasitics clock-report-extracted

@@ -211,9 +211,48 @@ set ::clock_tree_built 1
 read_sdc [need_file [dict get $modes $mode]]
 set_propagated_clock [all_clocks]
 
+# PARASITICS
+# The reader takes the SPEF of another layout with warnings alone and annotates what still matches. Any warning of
+# the reader fails the report, and so does a routed net that the file leaves out.
 if {[info exists ::env(CLOCK_REPORT_SPEF_DIR)]} {
   # Parasitics are named by the library's corner, as the sign-off run writes them.
-  read_spef [need_file [file join $::env(CLOCK_REPORT_SPEF_DIR) [regsub {^sky130_fd_sc_hd__(.*)\.lib$} [dict get $libraries $corner] {\1}].spef]]
+  set spef [need_file [file join $::env(CLOCK_REPORT_SPEF_DIR) [regsub {^sky130_fd_sc_hd__(.*)\.lib$} [dict get $libraries $corner] {\1}].spef]]
+  utl::teeStringBegin
+  set status [catch {read_spef $spef} message]
+  set log [utl::teeStringEnd]
+  if {$status} { error "clock_report: $spef cannot be read: $message" }
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR) .*$} $log]
+  if {[llength $warnings]} {
+    puts "clock_report: the parasitics in $spef do not match the layout ([llength $warnings] warnings of the SPEF reader)"
+    foreach line [lrange $warnings 0 9] { puts "  $line" }
+    error "clock_report: parasitics of another layout"
+  }
+
+  # Drivers on nets that the layout leaves unrouted (open outputs, unread inputs) stay unannotated.
+  sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found ([0-9]+) unannotated drivers\.\n(.*?)Found [0-9]+ partially} $text -> count names]} {
+    error "clock_report: unreadable annotation report: [string range $text 0 200]"
+  }
+  set block [ord::get_db_block]
+  set left_out {}
+  foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    if {[regexp {^(.*)/([^/]+)$} $name -> instance terminal]} {
+      set inst [$block findInst $instance]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $terminal]}]
+    } else {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL"} { error "clock_report: the annotation report names $name, which is not in the layout" }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend left_out [$net getName] }
+  }
+  if {[llength $left_out]} {
+    puts "clock_report: the parasitics in $spef do not match the layout ([llength $left_out] routed nets left out)"
+    foreach name [lrange $left_out 0 9] { puts "  $name" }
+    error "clock_report: parasitics of another layout"
+  }
+  puts "clock_report: [file tail $spef] matches the layout, $count drivers left unannotated on unrouted nets"
 } else {
   puts "clock_report: no parasitics given, so wires are estimated from the placement"
   source [need_file $platform/setRC.tcl]

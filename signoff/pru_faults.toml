@@ -38,6 +38,16 @@ says = "clock_report: scan_clk skew at ss is"
 needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef"]
 release = true
 
+# The parasitics of another layout, extracted where the report looks for the final layout's own and newer than it,
+# so that they are read as they stand.
+[[fault]]
+name = "parasitics_of_another_layout"
+build = "mkdir -p build/faults && cp build/pnr/final/pru.def build/faults/other_layout.def && FAULT_DEF=build/faults/other_layout.def openroad -exit -no_init -no_splash -threads 1 tests/faults/other_layout.tcl && make clock-parasitics FINAL_DEF=build/faults/other_layout.def THREADS=1"
+command = "make clock-report-extracted THREADS=1"
+says = "do not match the layout"
+needs = ["build/pnr/final/pru.def"]
+release = true
+
 # Hold-buffer share
 [[fault]]
 name = "hold_cells_over_share"
