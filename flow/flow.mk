@@ -138,7 +138,8 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 		|| { tail -n 20 $(PNR_DIR)/logs/final_image.log; exit 1; }
 
 # HAND-OFF VIEWS
-# The SPEF of every corner comes from one session. The reference pins of the
+# The SPEF of every corner is extracted from the final layout as sign-off
+# extracts it (see PARASITICS). The reference pins of the
 # port budgets are then picked with all three corners loaded, one session a
 # mode. Liberty for each corner comes from a session of its own, so that no
 # corner's clock-to-output leaks into another's. The typical session also
@@ -150,8 +151,14 @@ PNR_VIEW_REFERENCES := $(PNR_VIEWS_DIR)/source/reference_func.tcl $(PNR_VIEWS_DI
 PNR_VIEW_FILES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) \
 	$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru_shift.sdc $(PNR_VIEWS_DIR)/pru.gds
 
-$(PNR_VIEW_SPEFS) &: $(PNR_DIR)/6_final.odb flow/views.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/views.tcl
-	$(call run_stage,views_parasitics,VIEW_STEP=parasitics PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+$(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl \
+		$(PNR_SRAM_LEF)
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	@echo "views_extract_$*: $(PNR_DIR)/logs/views_extract_$*.log"
+	@EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@.new SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/extract.tcl > $(PNR_DIR)/logs/views_extract_$*.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 $(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_%.tcl: $(PNR_VIEW_SPEFS) $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
 	$(call run_stage,views_reference_$*,VIEW_STEP=reference VIEW_MODE=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)

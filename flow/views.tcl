@@ -14,9 +14,6 @@ foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
 switch $step {
-    parasitics {
-        set corners {}
-    }
     reference {
         set corner all
         set corners [dict keys $VIEW_CORNERS]
@@ -38,18 +35,6 @@ switch $step {
     default {
         error "views: no step $step"
     }
-}
-
-# PARASITICS
-# Extracted once for every corner in a session of their own.
-if {$step eq "parasitics"} {
-    read_db $PNR_DIR/6_final.odb
-    dict for {name setting} $VIEW_CORNERS {
-        extract_parasitics -ext_model_file $RCX_DIR/rules.openrcx.sky130A.[lindex $setting 1].calibre
-        write_spef $views/pru_$name.spef
-    }
-    puts "views: parasitics of [dict size $VIEW_CORNERS] corners written to $views"
-    exit
 }
 
 read_db $PNR_DIR/6_final.odb

@@ -387,7 +387,8 @@ def session_results(lines):
     return warnings, measured, results
 
 
-# Drivers without parasitics must be exactly the outputs that drive nothing, which have no wire to annotate.
+# Drivers without parasitics must be exactly the outputs and input ports that drive nothing, which have no wire to
+# annotate.
 def check_unannotated(corner, warnings, results):
     drivers, loadless = results["drivers"], results["loadless"]
     if warnings:
@@ -410,11 +411,11 @@ def check_unannotated(corner, warnings, results):
     if loaded:
         wrong.append(f"{len(loaded)} drive a load ({', '.join(loaded[:5])})")
     if stray:
-        wrong.append(f"{len(stray)} are not outputs that drive nothing ({', '.join(stray[:5])})")
+        wrong.append(f"{len(stray)} are not outputs or inputs that drive nothing ({', '.join(stray[:5])})")
     if annotated:
-        wrong.append(f"{len(annotated)} outputs that drive nothing are annotated ({', '.join(annotated[:5])})")
-    detail = (f"read on pru.v with no warning; {len(drivers)} drivers without parasitics, exactly the outputs that "
-              f"drive nothing: {counts}")
+        wrong.append(f"{len(annotated)} outputs or inputs that drive nothing are annotated ({', '.join(annotated[:5])})")
+    detail = (f"read on pru.v with no warning; {len(drivers)} drivers without parasitics, exactly the outputs and "
+              f"inputs that drive nothing: {counts}")
     report(not wrong, f"spef {corner}", detail if not wrong else "; ".join(wrong))
 
 

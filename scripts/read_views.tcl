@@ -24,7 +24,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 puts "read_views: spef unannotated_drivers $unannotated"
 
-# Each unannotated driver, and each output that drives nothing, with its cell and the loads on its net
+# Each unannotated driver, and each output and input port that drives nothing, with its cell and the loads on its net
 proc loads {pin} {
   set net [$pin net]
   if {$net eq "NULL"} {
@@ -54,6 +54,12 @@ if {$mode eq "func"} {
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[loads $pin] == 0} {
       puts "read_views: loadless [get_full_name $pin] [get_property [$pin instance] ref_name]"
+    }
+  }
+  foreach port [all_inputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+      puts "read_views: loadless [get_full_name $port] port"
     }
   }
 }
