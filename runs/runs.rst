@@ -126,3 +126,40 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 489,505
+   * - scan_clk branches balanced, antenna repair ahead of the judged global route (sign-off slack and electrical
+       only)
+     - 794f471
+     - GDS
+     - +1.000 (sign-off)
+     - 0
+     - +0.056 (sign-off, shift)
+     - 0
+     - 0
+     - 490,698
+   * - Sign-off's extraction in the ECO stage, SRAM clock pads swapped (sign-off slack and electrical only)
+     - 24d4c31
+     - GDS
+     - +1.000 (sign-off)
+     - 0
+     - +0.056 (sign-off, shift)
+     - 0
+     - 0
+     - 490,707
+   * - Record run of the release 1.1 layout, SIGNOFF PASS with --record
+     - 4900348
+     - GDS
+     - +1.000 (sign-off)
+     - 0
+     - +0.056 (sign-off, shift)
+     - 0
+     - 0, deck clean
+     - 490,707
+   * - Release 1.1, SIGNOFF PASS with --release (runs/release_1.1.rst)
+     - b92af7d
+     - GDS
+     - +1.000 (sign-off)
+     - 0
+     - +0.056 (sign-off, shift)
+     - 0
+     - 0, deck clean
+     - 490,707
