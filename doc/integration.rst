@@ -4,7 +4,7 @@ PRU Integration Notes
 These notes give the PRU's floorplan, clocking and port timing as the chip integration sees them, and derive the main
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
-Measured figures are marked with the run they come from: the release 1.0 run of commit 88de183 (``make signoff
+Measured figures are marked with the run they come from: the release 1.1 run of commit b92af7d (``make signoff
 SIGNOFF_FLAGS=--release``), and the project's scripts on that layout.
 
 Floorplan
@@ -17,7 +17,9 @@ and about 0.45 mm2 of standard cells with their scan flops fill 46% of the core 
 * the six accumulator SRAMs stand in two rows of three in the east, with a 100 um channel west of, between and east
   of the columns: 3 x 683.1 + 4 x 100 = 2,449 um, which leaves about 370 um for the west region;
 * the north row sits 70 um below the core's north edge and the south row 70 um above its south edge, so the spine
-  between them is 1,880 - 2 x (70 + 416.5) = 907 um high.
+  between them is about 1,855 - 2 x (70 + 416.5) = 882 um high. The rows keep their top edges 0.8 um above a
+  multiple of 6.9 um, which routes cleanly, so the floorplan check measures the north row 69.7 um and the south row
+  64.7 um from the core's edges, and the spine 888 um high.
 
 The outline was fixed when the RTL was frozen. The die is 2,829.46 x 1,887.68 um (5.341 mm2, ratio 1.4989) around a
 core of 2,799.10 x 1,855.04 um, and the flow fails its floorplan check if it moves.
@@ -80,7 +82,7 @@ The requirement allows a static drop of 3% of the supply on each rail, with each
 add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
 measured the block with ideal supplies on all its pins.
 
-.. list-table:: Static IR drop at 1.8 V (release 1.0 run, 88de183)
+.. list-table:: Static IR drop at 1.8 V (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Rail
@@ -166,14 +168,23 @@ group by query, its target and its reason.
 Each clock tree is built by the flow as its own trunk, from the domain's clock mux through clkbuf_16 branch and hub
 nodes on a double-width, double-spacing rule on met3 and met4, to the clock gates. Each clock gate is copied for
 every 16 of its registers within 200 um, and each copy drives one clkbuf_16 at the centre of its registers; free
-registers are grouped the same way. Balance pads of up to about 0.45 ns even out the leaves. The SRAM clock pins hang
-on the tree net that comes nearest to each pin, padded to the target; the pads aim 0.06 ns (ss) and 0.02 ns (ff)
-later than the target, because routing makes their wires faster than the placement estimate. The domains are not
-balanced against each other: scan chains cross trees only through lockup latches, and the remaining shift-mode hold
-paths between trees get hold buffers.
+registers are grouped the same way. Balance pads even out the leaves: 264 of them, of 0.17 to 0.54 ns at ss with
+sign-off's parasitics. The SRAM clock pins hang on the tree net that comes nearest to each pin, padded to the target;
+the pads aim 0.06 ns (ss) and 0.02 ns (ff) later than the target, because routing makes their wires faster than the
+placement estimate. On the routed layout the ECO stage swaps the pad of any SRAM clock pin left less than 0.05 ns
+inside its band at ss or ff; in this run it swapped two (``u_lane_vv`` clk0 from clkbuf_4 to clkbuf_8,
+``u_lane_hh`` clk1 from clkbuf_2 to clkbuf_4). The functional domains are asynchronous and are not balanced against
+each other.
 
-In shift mode every domain runs on ``scan_clk`` through its own mux, so skew is held within each mux's tree, and the
-spread between the trees is reported but not limited; the lockup latches make the chains tolerant of it.
+In shift mode ``scan_clk`` reaches every flip-flop through the three domains' muxes, and it is one domain, held to the
+same 0.6 ns skew over all its flip-flops. The three trees differ in latency, so ``scan_clk`` takes a delay cell on
+the scan input of each early mux, sized at ss to place that tree inside the span of the widest tree, the receive
+tree; here the fabric mux has one (clkdlybuf4s15_2) and the core mux none. The functional clocks pass the muxes'
+other input and see none of it. The skew of ``scan_clk`` over all 5,937 scan flops is 0.453 ns at ss, 0.276 ns at tt
+and 0.184 ns at ff, against 0.644, 0.365 and 0.240 ns in release 1.0; the worst single tree accounts for 0.399, 0.239
+and 0.184 ns of it. Scan chains still cross trees only through lockup latches. The shift-mode hold repair of the tree
+step inserted 25 buffers, where it inserted 54 before the balance, and the worst shift-mode hold path at ff, a
+crossing from the core to the fabric domain that shift mode times on one clock, has +0.056 ns (release 1.0: +0.076).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -183,7 +194,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (release 1.0 run, 88de183)
+.. list-table:: Clock arrival after the pin in ns (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Clock
@@ -193,29 +204,31 @@ spread within each domain without the scheduled offsets.
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.436 / 1.365 / 0.932
-     - 2.596 / 1.482 / 1.029
-     - 0.351 / 0.239 / 0.185
+     - 2.440 / 1.366 / 0.933
+     - 2.614 / 1.489 / 1.034
+     - 0.355 / 0.239 / 0.184
    * - ``clk_rx``
      - ss / tt / ff
-     - 2.482 / 1.388 / 0.942
-     - 2.664 / 1.490 / 1.014
-     - 0.404 / 0.198 / 0.128
+     - 2.485 / 1.390 / 0.944
+     - 2.663 / 1.490 / 1.015
+     - 0.399 / 0.196 / 0.128
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.145 / 1.214 / 0.832
-     - 2.240 / 1.275 / 0.877
-     - 0.152 / 0.105 / 0.078
+     - 2.144 / 1.212 / 0.831
+     - 2.248 / 1.279 / 0.880
+     - 0.172 / 0.109 / 0.081
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.544 / 1.428 / 0.971
-     - 2.828 / 1.589 / 1.075
-     - 0.404 / 0.239 / 0.185
+     - 2.553 / 1.431 / 0.974
+     - 2.804 / 1.578 / 1.068
+     - 0.453 / 0.276 / 0.184
 
 The mean is sign-off's mean clock arrival at the port registers, and the latest arrival and skew come from the clock
-report (scripts/clock_report.tcl). The achieved skew schedule of the same run, each group against its target at ss,
-tt and ff, is runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.152 ns (ss), -0.065 ns
-(tt) and -0.038 ns (ff) against their target of -0.12 ns.
+report (scripts/clock_report.tcl). The skew of ``scan_clk`` is over all its flip-flops, across the three trees.
+The achieved skew schedule of the same run, each group against its target at ss, tt and ff, is
+runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.153 ns (ss), -0.065 ns (tt) and
+-0.039 ns (ff) against their target of -0.12 ns, every pin at least 0.070 ns (ss), 0.067 ns (tt) and 0.037 ns (ff)
+inside its band of 0.15 ns.
 
 Port timing
 -----------
@@ -226,7 +239,7 @@ its worst path of the interface, in either direction. The moment-output and AHB 
 of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
 The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
 
-.. list-table:: Port budgets and slack in ns (release 1.0 run, 88de183)
+.. list-table:: Port budgets and slack in ns (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Interface
@@ -239,26 +252,26 @@ The receive inputs are timed against the ``clk_rx`` pin, since the downconverter
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 6.435
-     - 1.618 / 0.396
+     - 6.516
+     - 1.657 / 0.392
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 2.233
-     - 0.789 / 0.217
+     - 2.197
+     - 0.785 / 0.222
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 2.902
-     - 0.640 / 0.140
+     - 2.974
+     - 0.623 / 0.116
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 22.883
-     - 1.457 / 0.469
+     - 23.017
+     - 1.457 / 0.474
 
 The worst moment-output path runs from ``mo_ready`` to the enable of an output-buffer clock gate. The slack comes from
 scripts/worst_paths.tcl, whose whole-design figures equal sign-off's.
@@ -296,7 +309,7 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``sca
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
 
-.. list-table:: Scan chains (release 1.0 run, 88de183)
+.. list-table:: Scan chains (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Chain
@@ -339,15 +352,15 @@ mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
 Hold buffers
 ------------
 
-.. list-table:: Hold-buffer area (release 1.0 run, 88de183)
+.. list-table:: Hold-buffer area (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Cells
      - Area (um2)
      - Share of standard-cell area
-   * - 394 hold buffers and 9 delay cells
-     - 3,274.4 of 489,504.5
-     - 0.67% (limit 8%)
+   * - 375 hold buffers and 13 delay cells
+     - 3,131.8 of 490,706.9
+     - 0.64% (limit 8%)
 
 Figures that rest on the SRAM's typical view
 --------------------------------------------
@@ -358,7 +371,7 @@ view and a derate of 10% in place of the cells' 5%, so these figures are estimat
 * the slack of the SRAM read paths (from ``dout1`` to the capture registers) and of the address, mask, data and select
   paths into the macros, at every corner;
 * the achieved SRAM clock offsets (the group ``sram_clocks``), because the view sets the load of the macro clock pins;
-* the macro power (85.2 mW of the block's 121.5 mW on the workload in the release 1.0 run);
+* the macro power (85.2 mW of the block's 121.5 mW on the workload in the release 1.1 run);
 * hold at the macro pins at ff, where the real macro may be faster than its typical view.
 
 The static IR drop takes each SRAM at 8 mW, as the requirements state, and does not rest on the view. Every port path
@@ -381,8 +394,11 @@ The flow in flow/ runs one stage per file and saves a database after each. Choic
   routing must then leave no overflow.
 * Every port that switches has a buffer, inserted at placement.
 * Timing is repaired after the tree and again at global routing, with a hold margin of 0.1 ns.
+* The routed layout is extracted as sign-off extracts it, with the kit's rules and the same cut resistances, and the
+  ECO stage and the views use that extraction.
 * The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, repairs slew
-  and capacitance 5% inside their limits, and leaves hold misses over 0.5 ns to the report.
+  and capacitance 5% inside their limits, leaves hold misses over 0.5 ns to the report, and swaps the pad cell of a
+  scheduled clock pin that is left less than 0.05 ns inside its band.
 * The hand-off LEF's obstructions cover every routing layer over the whole die, the pins included.
 
 Views
@@ -390,10 +406,11 @@ Views
 
 ``make views`` writes the hand-off views into ``build/pnr/views/``: the GDS, the LEF abstract, the netlist, the SDC of
 each mode as the timer holds it (``pru.sdc`` for the functional mode and ``pru_shift.sdc``, each port budget with its
-reference pin written out), and a Liberty timing view and a SPEF at each of ss, tt and ff. They come from the final
-database in seven short sessions, about 25 s in all (flow/views.tcl):
+reference pin written out), and a Liberty timing view and a SPEF at each of ss, tt and ff. The SPEF of each corner is
+extracted from the final DEF as sign-off extracts it, with the kit's rules and the same cut resistances
+(flow/extract.tcl), and in the release 1.1 run each equals sign-off's own extraction line for line, the header's
+date and program lines aside. The other views come from the final database in six short sessions (flow/views.tcl):
 
-* One session extracts the SPEF of all three corners with the kit's rules.
 * A reference session for each mode loads the three corners with their parasitics and picks the register that the
   port budgets count from.
 * Each corner has a session of its own for its Liberty view. The typical one also writes the LEF, the netlist and
@@ -411,59 +428,59 @@ register at each corner. The views' SDC serves all three corners and names one r
 reference session therefore loads the three corners together, and the constraints' own helper keeps the register
 that lies nearest the mean at its worst corner. Every other session counts from that register.
 
-.. list-table:: Registers that the views' budgets count from (release 1.0 layout, 88de183)
+.. list-table:: Registers that the views' budgets count from (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Clock
      - Register clock pin
    * - ``clk_core``
-     - ``u_out.g_buffer[0].word_q[89]$_DFF_P_/CLK``
+     - ``u_burst.u_cordic_theta_h.y_q[8]$_DFF_P_/CLK``
    * - ``clk_fab``
-     - ``u_ahb_regs.u_rx_reset_sync.meta_q$_DFF_PP1_/CLK``
+     - ``u_ahb_regs.status_q[23]$_DFF_P_/CLK``
    * - ``scan_clk`` (shift)
-     - ``u_out.g_buffer[1].word_q[89]$_DFF_P_/CLK``
+     - ``u_seq.sample_index_q[2]$_DFFE_PP0P_/CLK``
 
 A budget moves with its reference pin's clock arrival, the late one for an input's maximum and an output's minimum
 delay and the early one otherwise. The table gives, for each group of budgets, the largest difference between the
 views' register and the register that sign-off's helper picks at that corner, both timed on the views' netlist and
-SPEF. A positive figure means that the views count from a later clock. Before this change the SDC was written with
-the register that the typical session alone had picked.
+SPEF. A positive figure means that the views count from a later clock. In release 1.0 the SDC was written with
+the register that the typical session alone had picked, on the layout tool's extraction.
 
-.. list-table:: Port budgets of the views against the block's constraints, ps
+.. list-table:: Port budgets of the views against the block's constraints, ps (release 1.0 and release 1.1 runs)
    :header-rows: 1
 
    * - Budgets
-     - ss before
-     - ss now
-     - tt before
-     - tt now
-     - ff before
-     - ff now
+     - ss 1.0
+     - ss 1.1
+     - tt 1.0
+     - tt 1.1
+     - ff 1.0
+     - ff 1.1
    * - ``clk_core`` (moment output, ``mo_ready``), 406 arcs
      - -4.8
-     - -6.1
+     - -4.4
      - -4.5
-     - -4.7
+     - -5.6
      - -1.1
-     - -3.4
+     - -5.9
    * - ``clk_fab`` (AHB), 172 arcs
      - -24.5
-     - -2.7
+     - 0.0
      - -2.6
-     - +3.9
+     - -6.8
      - +3.4
-     - +2.1
+     - -5.9
    * - ``scan_clk`` (shift), 256 arcs
      - +6.9
-     - -6.3
+     - -7.3
      - -5.5
-     - -8.4
+     - -6.7
      - -0.5
-     - -1.1
+     - -1.3
 
-What remains is mostly the difference between the layout tool's timer, which the reference session runs in, and
-sign-off's. The layout tool puts these registers' clock arrivals 3 to 6 ps earlier against the mean, so its choice
-nearest the mean is not quite sign-off's. The reading check below allows 10 ps.
+What remains comes from the reference session, which keeps the register nearest the mean over three corners in the
+layout tool's timer, where sign-off picks one for each corner alone, so one register cannot be sign-off's choice at
+every corner. The reading check below allows 10 ps.
 
 Port arcs in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,11 +493,11 @@ the inputs are the model writer's own. They do not depend on the reference pins.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer reports 273 drivers without parasitics in each corner's SPEF. Each one is an output that drives nothing:
-its pin has no net, or its net holds the driver alone. Such a net has no wire in the layout, so the extraction writes
-nothing for it and an integrator needs no parasitics for it. No timing path ends on these pins.
+The timer reports 290 drivers without parasitics in each corner's SPEF. Each one is an output or an input port that
+drives nothing: its pin has no net, or its net holds the driver alone. Such a net has no wire in the layout, so the
+extraction writes nothing for it and an integrator needs no parasitics for it. No timing path ends on these pins.
 
-.. list-table:: Outputs that drive nothing
+.. list-table:: Outputs and inputs that drive nothing (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - Outputs
@@ -496,11 +513,17 @@ nothing for it and an integrator needs no parasitics for it. No timing path ends
      - 17
      - Each tie cell uses one of its two outputs
    * - Buffers (``buf_1``) that the router's antenna repair placed in place of diodes
-     - 16
+     - 15
      - Only their input serves, as a diode's would
    * - Full adders (``fa_1``), ``COUT``
-     - 8
+     - 9
      - Synthesis used a full adder where only the sum is needed
+   * - Input ports ``ahb_hwdata[31:16]``
+     - 16
+     - No register field lies above bit 15
+   * - Input port ``ahb_htrans[0]``
+     - 1
+     - The slave tells an active transfer by ``ahb_htrans[1]`` alone
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -513,10 +536,10 @@ mode, and then checks:
 
 * that neither file gives a warning;
 * that every port budget lies within 10 ps of the block's constraints, counted as above;
-* that the drivers without parasitics are exactly the outputs that drive nothing;
+* that the drivers without parasitics are exactly the outputs and input ports that drive nothing;
 * that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
 
-.. list-table:: Views as read (release 1.0 layout, 88de183, views of this flow)
+.. list-table:: Views as read (release 1.1 run, b92af7d)
    :header-rows: 1
 
    * - View
@@ -530,20 +553,21 @@ mode, and then checks:
    * - Netlist
      - 373 ports, the LEF's signal pins and the pins of each Liberty view
    * - SDC (functional)
-     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 6.1 ps of the block's constraints.
+     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 6.8 ps of the block's constraints.
    * - SDC (shift)
-     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 8.4 ps of the block's constraints.
+     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 7.3 ps of the block's constraints.
    * - SPEF at ss, tt, ff
-     - Reads on the netlist with no warning. 273 drivers without parasitics, exactly the outputs that drive nothing.
+     - Reads on the netlist with no warning. 290 drivers without parasitics, exactly the outputs and inputs that
+       drive nothing.
    * - Liberty at ss, tt, ff, inputs
-     - 396 setup and hold arcs of 103 inputs within 3.4 ps (ss), 1.3 ps (tt) and 2.3 ps (ff) of the
+     - 396 setup and hold arcs of 103 inputs within 3.2 ps (ss), 2.7 ps (tt) and 4.4 ps (ff) of the
        block's timing with the constraints' derates
    * - Liberty at ss, tt, ff, outputs
-     - 950 clock-to-output arcs of 239 outputs within 3.7 ps (ss), 1.5 ps (tt) and 1.0 ps (ff) of
+     - 950 clock-to-output arcs of 239 outputs within 3.8 ps (ss), 1.7 ps (tt) and 1.4 ps (ff) of
        the block's timing with the constraints' derates
 
-Timed without the derates, the block would differ from these views by up to 395 ps on the inputs and
-333 ps on the outputs at ss, so the views carry the derates. The reading took 2 min 40 s with 4 threads.
+Timed without the derates, the block would differ from these views by up to 391 ps on the inputs and
+330 ps on the outputs at ss, so the views carry the derates.
 
 What the views still leave to the integrator:
 
@@ -557,4 +581,5 @@ What the views still leave to the integrator:
   not with sign-off's tables, whose extraction differs.
 * The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
   that lie under their own block's obstruction.
-* The SPEF is read but not compared with sign-off's extraction.
+* The SPEF is compared with sign-off's extraction only in this run, by hand (above); the reading check does not
+  compare them.
