@@ -1,6 +1,14 @@
 // Widths and pipeline depths shared by the PRU units.
 package pru_pkg;
 
+  // SPEED GRADE
+  // The 90 MHz grade is built with PRU_GRADE_90 defined; without it the design is the 75 MHz grade.
+`ifdef PRU_GRADE_90
+  localparam bit GRADE_90 = 1'b1;
+`else
+  localparam bit GRADE_90 = 1'b0;
+`endif
+
   // GATE PIPELINE
   localparam int GATE_PIPE_DEPTH = 7;     // gate input flops to rotator output flops, in clk_core edges
   localparam int TAG_WIDTH = 13;          // gate tag: see the field positions below
