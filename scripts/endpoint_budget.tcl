@@ -108,6 +108,7 @@ set all [failing {}]
 set list_file [open [file join $out_dir endpoints_$mode.txt] w]
 set by_unit {}
 set by_register {}
+set bins {}
 foreach end $all {
   set pin [get_full_name [$end pin]]
   set from [get_full_name [get_property $end startpoint]]
@@ -115,6 +116,8 @@ foreach end $all {
   puts $list_file [format "%8.3f  %s <- %s" $slack $pin $from]
   set unit [unit_of $pin]
   set register [register_of $pin]
+  set bin [expr {$slack < -1.0 ? 0 : ($slack < -0.5 ? 1 : 2)}]
+  dict incr bins [list $unit $bin]
   foreach {table key} [list by_unit $unit by_register $register] {
     if {![dict exists [set $table] $key]} {
       dict set $table $key [list 0 $slack $from [unit_of $from]]
@@ -127,10 +130,11 @@ foreach end $all {
 close $list_file
 
 set units [open [file join $out_dir units_$mode.txt] w]
-puts $units [format "%-14s %6s %8s  %s" unit ends worst "from (unit of the worst startpoint)"]
+puts $units [format "%-14s %6s %8s %6s %6s %6s  %s" unit ends worst <-1.0 <-0.5 <0 "worst startpoint (its unit)"]
 foreach {unit entry} [lsort -stride 2 -real -index {1 1} $by_unit] {
   lassign $entry count slack from from_unit
-  puts $units [format "%-14s %6d %8.3f  %s (%s)" $unit $count $slack $from $from_unit]
+  set counts [lmap bin {0 1 2} { expr {[dict exists $bins [list $unit $bin]] ? [dict get $bins [list $unit $bin]] : 0} }]
+  puts $units [format "%-14s %6d %8.3f %6d %6d %6d  %s (%s)" $unit $count $slack {*}$counts $from $from_unit]
 }
 close $units
 
