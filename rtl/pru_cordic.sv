@@ -20,6 +20,29 @@ module pru_cordic (
   };
   localparam logic [23:0] HALF_TURN = 24'h80_0000;
 
+`ifdef PRU_GRADE_90
+  // PREFIX ADDER
+  // The two angle sums are written out as Kogge-Stone adders, so that synthesis cannot fold them into one add
+  // behind the choice.
+  function automatic logic [23:0] add_carry(input logic [23:0] a, input logic [23:0] b, input logic carry_in);
+    logic [23:0] propagate;
+    logic [23:0] group_generate;
+    logic [23:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int bit_index = 23; bit_index >= span; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index]
+                                  | (group_propagate[bit_index] & group_generate[bit_index - span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+    end
+    return propagate ^ {group_generate[22:0], carry_in};
+  endfunction
+`endif
+
   logic               gclk;
   logic signed [27:0] x_q;
   logic signed [27:0] y_q;
@@ -88,6 +111,19 @@ module pru_cordic (
     end
   end
 
+`ifdef PRU_GRADE_90
+  // ITERATION 2c + 1
+  // Both angle sums are formed ahead of the sign of y_mid, which picks one at the end, so that the angle path
+  // is no longer than x and y.
+  logic [23:0] z_up;
+  logic [23:0] z_down;
+
+  assign x_next = y_mid[27] ? x_mid - y_shift_odd : x_mid + y_shift_odd;
+  assign y_next = y_mid[27] ? y_mid + x_shift_odd : y_mid - x_shift_odd;
+  assign z_up = add_carry(z_mid, atan_odd, 1'b0);
+  assign z_down = add_carry(z_mid, ~atan_odd, 1'b1);
+  assign z_next = y_mid[27] ? z_down : z_up;
+`else
   // ITERATION 2c + 1
   always_comb begin
     if (y_mid[27]) begin
@@ -100,6 +136,7 @@ module pru_cordic (
       z_next = z_mid + atan_odd;
     end
   end
+`endif
 
   // STATE
   pru_clock_gate u_clock_gate (
