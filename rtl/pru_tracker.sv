@@ -23,6 +23,28 @@ module pru_tracker (
   output logic [31:0] x2
 );
 
+`ifdef PRU_GRADE_90
+  // PREFIX ADDER
+  // Kogge-Stone carries for the state update, which is a loop, and for the prediction and innovation ahead of it.
+  function automatic logic [31:0] add_fast(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] propagate;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    propagate = a ^ b;
+    group_generate = a & b;
+    group_generate[0] = group_generate[0] | (propagate[0] & carry_in);
+    group_propagate = propagate;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int bit_index = 31; bit_index >= span; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index]
+                                  | (group_propagate[bit_index] & group_generate[bit_index - span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+    end
+    return propagate ^ {group_generate[30:0], carry_in};
+  endfunction
+
+`endif
   // Each step loads its own registers once a pulse, on its own gated clock.
   logic        measure_gclk;
   logic        innovation_gclk;
@@ -31,6 +53,10 @@ module pru_tracker (
   logic        state_gclk;
   logic        nco_partial_gclk;
   logic        nco_gclk;
+`ifdef PRU_GRADE_90
+  logic        combine_gclk;
+  logic        combine_valid_q;
+`endif
   logic        measure_valid_q;
   logic        innovation_valid_q;
   logic        partial_valid_q;
@@ -44,10 +70,12 @@ module pru_tracker (
   logic [31:0] predict_q;       // p = x1 + x2
   logic [13:0] distance_q;      // D2 = 2 * GATE_DELAY + N - 1
   logic [31:0] innovation_q;    // e = Z - p
+`ifndef PRU_GRADE_90
   logic [31:0] k1_high;
   logic [31:0] k2_high;
   logic [31:0] k1_low;
   logic [31:0] k2_low;
+`endif
   logic [31:0] k1_high_q;
   logic [31:0] k2_high_q;
   logic [15:0] k1_low_q;
@@ -68,6 +96,16 @@ module pru_tracker (
   logic [23:0] nco_step_q;
   logic [23:0] theta_h_hold_q;
   logic [23:0] theta_v_hold_q;
+`ifdef PRU_GRADE_90
+  logic [23:0] k1_high_upper_q;  // K1[15:8] * e_high
+  logic [23:0] k1_high_lower_q;  // K1[7:0] * e_high
+  logic [23:0] k1_low_upper_q;   // K1[15:8] * e_low
+  logic [15:0] k1_low_lower_q;   // (K1[7:0] * e_low) >> 8
+  logic [23:0] k2_high_upper_q;
+  logic [23:0] k2_high_lower_q;
+  logic [23:0] k2_low_upper_q;
+  logic [15:0] k2_low_lower_q;
+`endif
 
   // STEP SEQUENCE
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -76,6 +114,9 @@ module pru_tracker (
       innovation_valid_q <= 1'b0;
       partial_valid_q <= 1'b0;
       gain_valid_q <= 1'b0;
+`ifdef PRU_GRADE_90
+      combine_valid_q <= 1'b0;
+`endif
       state_valid_q <= 1'b0;
       nco_partial_valid_q <= 1'b0;
       corr_valid_q <= 1'b0;
@@ -84,7 +125,12 @@ module pru_tracker (
       measure_valid_q <= ang_valid;
       innovation_valid_q <= measure_valid_q;
       partial_valid_q <= innovation_valid_q;
+`ifdef PRU_GRADE_90
+      combine_valid_q <= partial_valid_q;
+      gain_valid_q <= combine_valid_q;
+`else
       gain_valid_q <= partial_valid_q;
+`endif
       state_valid_q <= gain_valid_q;
       nco_partial_valid_q <= state_valid_q;
       corr_valid_q <= nco_partial_valid_q;
@@ -106,7 +152,11 @@ module pru_tracker (
 
   always_ff @(posedge measure_gclk) begin
     measure_q <= alpha_v - alpha_h;
+`ifdef PRU_GRADE_90
+    predict_q <= add_fast(x1_q, x2_q, 1'b0);
+`else
     predict_q <= x1_q + x2_q;
+`endif
     distance_q <= {1'b0, gate_delay, 1'b0} + {6'd0, burst_len} - 14'd1;
     acquire_q <= acquire | !tracking_q;
   end
@@ -120,9 +170,65 @@ module pru_tracker (
   );
 
   always_ff @(posedge innovation_gclk) begin
+`ifdef PRU_GRADE_90
+    innovation_q <= add_fast({measure_q, 8'd0}, ~predict_q, 1'b1);
+`else
     innovation_q <= {measure_q, 8'd0} - predict_q;
+`endif
   end
 
+`ifdef PRU_GRADE_90
+  // GAIN PARTIAL PRODUCTS
+  // K is split into bytes as well as e, so that each product is 8 by 16 bits. Exactly,
+  // K * e_high = K_upper * e_high * 2^8 + K_lower * e_high, and
+  // (K * e_low) >> 16 = (K_upper * e_low + ((K_lower * e_low) >> 8)) >> 8.
+  pru_clock_gate u_partial_clock_gate (
+    .clk     (clk_core),
+    .enable  (innovation_valid_q),
+    .scan_en (scan_en),
+    .gclk    (partial_gclk)
+  );
+
+  always_ff @(posedge partial_gclk) begin
+    k1_high_upper_q <= 24'($signed({1'b0, k1[15:8]}) * $signed(innovation_q[31:16]));
+    k1_high_lower_q <= 24'($signed({1'b0, k1[7:0]}) * $signed(innovation_q[31:16]));
+    k1_low_upper_q <= k1[15:8] * innovation_q[15:0];
+    k1_low_lower_q <= 16'((k1[7:0] * 24'(innovation_q[15:0])) >> 8);
+    k2_high_upper_q <= 24'($signed({1'b0, k2[15:8]}) * $signed(innovation_q[31:16]));
+    k2_high_lower_q <= 24'($signed({1'b0, k2[7:0]}) * $signed(innovation_q[31:16]));
+    k2_low_upper_q <= k2[15:8] * innovation_q[15:0];
+    k2_low_lower_q <= 16'((k2[7:0] * 24'(innovation_q[15:0])) >> 8);
+  end
+
+  // PARTIAL SUMS
+  pru_clock_gate u_combine_clock_gate (
+    .clk     (clk_core),
+    .enable  (partial_valid_q),
+    .scan_en (scan_en),
+    .gclk    (combine_gclk)
+  );
+
+  always_ff @(posedge combine_gclk) begin
+    k1_high_q <= {k1_high_upper_q, 8'd0} + 32'($signed(k1_high_lower_q));
+    k1_low_q <= 16'((k1_low_upper_q + 24'(k1_low_lower_q)) >> 8);
+    k2_high_q <= {k2_high_upper_q, 8'd0} + 32'($signed(k2_high_lower_q));
+    k2_low_q <= 16'((k2_low_upper_q + 24'(k2_low_lower_q)) >> 8);
+  end
+
+  // GAINS
+  pru_clock_gate u_gain_clock_gate (
+    .clk     (clk_core),
+    .enable  (combine_valid_q),
+    .scan_en (scan_en),
+    .gclk    (gain_gclk)
+  );
+
+  always_ff @(posedge gain_gclk) begin
+    gain1_q <= k1_high_q + {16'd0, k1_low_q};
+    gain2_q <= k2_high_q + {16'd0, k2_low_q};
+  end
+
+`else
   // GAIN PARTIAL PRODUCTS
   // K * e is taken as K * e_high * 2^16 + K * e_low, so (K * e) >> 16 = K * e_high + ((K * e_low) >> 16) exactly.
   assign k1_high = 32'($signed({1'b0, k1}) * $signed(innovation_q[31:16]));
@@ -156,6 +262,7 @@ module pru_tracker (
     gain1_q <= k1_high_q + {16'd0, k1_low_q};
     gain2_q <= k2_high_q + {16'd0, k2_low_q};
   end
+`endif
 
   // STATE UPDATE
   pru_clock_gate u_state_clock_gate (
@@ -173,8 +280,13 @@ module pru_tracker (
       x1_q <= {measure_q, 8'd0};
       x2_q <= '0;
     end else begin
+`ifdef PRU_GRADE_90
+      x1_q <= add_fast(predict_q, gain1_q, 1'b0);
+      x2_q <= add_fast(x2_q, gain2_q, 1'b0);
+`else
       x1_q <= predict_q + gain1_q;
       x2_q <= x2_q + gain2_q;
+`endif
     end
   end
 
