@@ -406,6 +406,10 @@ module pru_seq
   logic [15:0] dwell_count_q;
   logic [7:0]  dwell_pulses_q;
   logic        pulse_error_event;
+`ifdef PRU_GRADE_90
+  logic        pulse_error_event_q;
+  logic        dwell_start_q;
+`endif
 
   assign pulse_error_event = limit_drop || short_burst || long_burst;
 
@@ -417,6 +421,10 @@ module pru_seq
       pulse_error_q <= '0;
       dwell_count_q <= '0;
       dwell_pulses_q <= '0;
+`ifdef PRU_GRADE_90
+      pulse_error_event_q <= 1'b0;
+      dwell_start_q <= 1'b0;
+`endif
     end else begin
       lost_valid_q <= dwell_start && finished_q > frontier_q;
       if (dwell_start) begin
@@ -427,6 +435,19 @@ module pru_seq
         gate_excess_q <= gate_excess_q + 16'd1;
       end
 
+`ifdef PRU_GRADE_90
+      // Both counters step one edge after their event, which is decoded late from the FIFO's read side.
+      pulse_error_event_q <= pulse_error_event;
+      dwell_start_q <= dwell_start;
+
+      if (pulse_error_event_q && pulse_error_q != 16'hFFFF) begin
+        pulse_error_q <= pulse_error_q + 16'd1;
+      end
+
+      if (dwell_start_q && dwell_count_q != 16'hFFFF) begin
+        dwell_count_q <= dwell_count_q + 16'd1;
+      end
+`else
       if (pulse_error_event && pulse_error_q != 16'hFFFF) begin
         pulse_error_q <= pulse_error_q + 16'd1;
       end
@@ -434,6 +455,7 @@ module pru_seq
       if (dwell_start && dwell_count_q != 16'hFFFF) begin
         dwell_count_q <= dwell_count_q + 16'd1;
       end
+`endif
 
       if (dwell_start) begin
         dwell_pulses_q <= pulse_count_q;
