@@ -31,6 +31,14 @@ RTL_INCLUDES := $(call design_field,inc)
 RTL_DEFINES := $(call design_field,defines)
 RTL_RESETS := $(call design_field,resets)
 
+# Both modes' constraints take the clk_core period, which also bounds the crossings, from CORE_PERIOD_NS, so every
+# tool that reads them gets the design file's first clock here.
+CORE_PERIOD_NS := $(call design_field,period)
+ifeq ($(CORE_PERIOD_NS),)
+$(error $(DESIGN) gives no period for its first clock, which the constraints need as CORE_PERIOD_NS)
+endif
+export CORE_PERIOD_NS
+
 SDC_FUNC := constraints/pru_func.sdc
 SDC_SHIFT := constraints/pru_shift.sdc
 
@@ -49,7 +57,8 @@ include tools/tools.mk
 SYN_DIR := $(BUILD)/syn
 SYN_NETLIST := $(SYN_DIR)/pru.v
 SYN_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(LIB_SLOW) $(LIB_SRAM) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
-SYN_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESETS) tool=$(SYNTHESIS_VERSION)
+SYN_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESETS) \
+	period=$(CORE_PERIOD_NS) tool=$(SYNTHESIS_VERSION)
 
 $(eval $(call content_stamp,$(SYN_DIR)/synth.stamp,$(SYN_INPUTS),SYN_SETTINGS))
 

@@ -1,5 +1,18 @@
 # CLOCKS
-create_clock -name clk_core -period 13.333 [get_ports clk_core]
+# The speed grade's clk_core period comes from CORE_PERIOD_NS, which sign-off sets for each mode and make takes
+# from the design file's first clock. It also bounds the crossings, the resets and the scan ports below.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    error "constraints: CORE_PERIOD_NS is not set, so the clk_core period is unknown"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "constraints: CORE_PERIOD_NS is '$core_period', not a period in ns"
+}
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_rx -period 20.0 [get_ports clk_rx]
 create_clock -name clk_fab -period 16.666 [get_ports clk_fab]
 
@@ -60,7 +73,7 @@ set_output_delay {*}$fab_arrival -min 0.0 $ahb_outputs
 # RESETS
 # Each reset asserts asynchronously and is released through its own domain's synchronizer, so only its delay to
 # the flops it clears is bounded, to one clk_core period, and hold against the unrelated clocks is not checked.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 
 # CROSSINGS
@@ -68,11 +81,11 @@ set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 # synchronized handshake. Its delay is bounded to one clk_core period, the shortest, so that a Gray code changes
 # one bit per capture, and hold between the unrelated clocks is not checked. Each line covers both clocks that a
 # launching clock can reach, because the stitched scan chains add links between any two of them.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks {clk_core clk_fab}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_rx] -to [get_clocks {clk_core clk_fab}]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks {clk_core clk_fab}]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rx clk_fab}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_rx clk_fab}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_rx clk_fab}]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx}]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx}]
 
 # SCAN PORTS
@@ -83,6 +96,6 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks {clk_core clk_rx
 if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]]} {
     set_input_delay 0.0 -clock clk_core [get_ports scan_in*]
     set_output_delay 0.0 -clock clk_core [get_ports scan_out*]
-    set_max_delay 13.333 -ignore_clock_latency -from [get_ports scan_in*]
-    set_max_delay 13.333 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
+    set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 }

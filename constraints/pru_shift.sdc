@@ -1,4 +1,17 @@
 # CLOCKS
+# The resets and the functional outputs are bounded by one clk_core period of the speed grade, CORE_PERIOD_NS,
+# which sign-off sets for each mode and make takes from the design file's first clock.
+if {[info exists ::CORE_PERIOD_NS]} {
+    set core_period $::CORE_PERIOD_NS
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+    set core_period $::env(CORE_PERIOD_NS)
+} else {
+    error "constraints: CORE_PERIOD_NS is not set, so the clk_core period is unknown"
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+    error "constraints: CORE_PERIOD_NS is '$core_period', not a period in ns"
+}
+
 create_clock -name scan_clk -period 50.0 [get_ports scan_clk]
 
 set_clock_uncertainty -setup 1.0 [get_clocks scan_clk]
@@ -40,7 +53,7 @@ set_output_delay {*}$scan_arrival -min 0.0 [get_ports scan_out*]
 # RESETS
 # In test mode each reset port drives its domain's clears directly and is held by the tester, so only its delay
 # is bounded, to one clk_core period as in functional mode, and hold against scan_clk is not checked.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_rx_n rst_fab_n}]
 
 # FUNCTIONAL PORTS
@@ -52,4 +65,4 @@ set functional_outputs [get_ports {mo_data* mo_gate* mo_valid ahb_hrdata* ahb_hr
 set_input_delay {*}$scan_arrival -max 20.0 $functional_inputs
 set_input_delay {*}$scan_arrival -min 20.0 $functional_inputs
 set_output_delay 0.0 -clock scan_clk $functional_outputs
-set_max_delay 13.333 -ignore_clock_latency -to $functional_outputs
+set_max_delay $core_period -ignore_clock_latency -to $functional_outputs

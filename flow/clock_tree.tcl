@@ -836,7 +836,7 @@ read_sdc $shift_sdc
 # do not show, so these paths are bounded here by period less budget and setup uncertainty.
 set_max_delay [expr {16.666 - 7.5 - 0.6}] -ignore_clock_latency \
   -from [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hwdata*}]
-set_max_delay [expr {13.333 - 6.0 - 0.4}] -ignore_clock_latency -from [get_ports mo_ready]
+set_max_delay [expr {$::env(CORE_PERIOD_NS) - 6.0 - 0.4}] -ignore_clock_latency -from [get_ports mo_ready]
 set_max_delay [expr {20.0 - 9.0 - 0.6}] -ignore_clock_latency -from [get_ports rx_*]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.1

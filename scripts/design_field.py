@@ -16,6 +16,11 @@ def main():
     resets = [entry for entry in [design.get("reset")] + (design.get("more_resets") or []) if entry]
     if field == "resets":
         value = [entry["port"] for entry in resets]
+    elif field == "period":
+        clocks = design.get("clocks") or []
+        if not clocks or "period_ns" not in clocks[0]:
+            sys.exit(f"design_field.py: {path} gives no period for its first clock")
+        value = clocks[0]["period_ns"]
     else:
         value = design.get(field)
     if value is None:

@@ -9,10 +9,12 @@ gds = "build/pnr/final/pru.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/pru_func.sdc"]
+vars = { CORE_PERIOD_NS = "13.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pru_shift.sdc"]
+vars = { CORE_PERIOD_NS = "13.333" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
