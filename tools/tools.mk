@@ -9,6 +9,7 @@ EQUIVALENCE_VERSION = $(shell eqcheck --version 2>&1)
 # SYNTHESIS
 # The netlist, the stages that guide the equivalence checker, and the reports, in $(SYN_DIR).
 define run_synthesis
+	@test -n "$(CORE_PERIOD_NS)" || { echo "synthesis: CORE_PERIOD_NS is not set, so the constraints have no clk_core period"; exit 1; }
 	@rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
 	@mkdir -p $(SYN_DIR)/reports
 	@echo "synthesis: $(SYN_DIR)/synth.log"
@@ -19,6 +20,8 @@ define run_synthesis
 		gatesyn tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E "^Note: \[(FLOW-040|PROOF-001)\]" $(SYN_DIR)/synth.log
+	@if grep "^Warning: \[SDC-002\]" $(SYN_DIR)/synth.log | grep -v "the ref_name of a register that has no cell yet"; then \
+		echo "synthesis: gatesyn skipped the constraint lines above (SDC-002), so the netlist was built without them"; exit 1; fi
 endef
 
 # EQUIVALENCE
