@@ -1,8 +1,27 @@
-BUILD := build
 THREADS ?= 4
-DESIGN ?= design.json
-SIGNOFF_CONFIG ?= signoff/pru.toml
 SIGNOFF_RUN = signoff run -j $(THREADS)
+
+# SPEED GRADE
+# Without GRADE every target builds the released 75 MHz grade, pru, in build/. GRADE=90 builds the 90 MHz grade,
+# pru_90, from its own design file, sign-off configuration, settings and skew schedule, in build/pru_90.
+GRADE ?=
+ifeq ($(GRADE),)
+CONFIG := pru
+BUILD := build
+DESIGN ?= design.json
+GRADE_SETTINGS :=
+SKEW_SCHEDULE := flow/skew_schedule.tcl
+else ifeq ($(GRADE),90)
+CONFIG := pru_90
+BUILD := build/pru_90
+DESIGN ?= design_90.json
+GRADE_SETTINGS := flow/settings_90.tcl
+SKEW_SCHEDULE := flow/skew_schedule_90.tcl
+else
+$(error GRADE=$(GRADE) is not a speed grade of this block: give GRADE=90, or no GRADE for the released grade)
+endif
+SIGNOFF_CONFIG ?= signoff/$(CONFIG).toml
+export GRADE_SETTINGS SKEW_SCHEDULE
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth eq eq-placed early early-placed bench ci ci-function ci-mutants signoff views
@@ -79,6 +98,15 @@ $(SYN_NETLIST): $(SYN_DIR)/synth.done
 
 synth: $(SYN_NETLIST)
 
+# OUTLINE
+# The outline that the sizing rule gives the synthesized netlist, to be copied into the grade's settings when its
+# RTL is frozen.
+.PHONY: outline
+outline: $(SYN_NETLIST)
+	OUTLINE_NETLIST=$(SYN_NETLIST) $(OPENROAD) -exit -no_init -no_splash scripts/derive_outline.tcl > $(SYN_DIR)/outline.log 2>&1 \
+		|| { tail -n 20 $(SYN_DIR)/outline.log; exit 1; }
+	@grep -E "^(derive_outline:|set )" $(SYN_DIR)/outline.log
+
 # LAYOUT
 # The stages, their targets and the files they leave are in flow/flow.mk.
 PNR_DIR ?= $(BUILD)/pnr
@@ -134,7 +162,7 @@ bench:
 # written before the whole run, whose planted clock fault reads their parasitics. SIGNOFF_FLAGS may add --record
 # and --release.
 SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
-SIGNOFF_OUT := $(BUILD)/signoff/pru
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ECO_INPUT := $(BUILD)/signoff-eco
 SIGNOFF_FLAGS ?=
 
@@ -144,7 +172,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	@test -f $(SIGNOFF_ECO_INPUT)/report.json || { tail -n 30 $(BUILD)/signoff-eco.log; exit 1; }
 	@grep -E "^(PASS|FAIL|ERROR) " $(BUILD)/signoff-eco.log
 	$(MAKE) finish views ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
-	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) $(if $(GRADE),--out $(SIGNOFF_OUT)) || status=1; \
 	$(MAKE) -k own-checks ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT) || status=1; exit $$status
 
 # OWN CHECKS
@@ -228,6 +256,20 @@ worst-paths: $(FINAL_DEF)
 		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/worst_paths.tcl > $(CHECKS_DIR)/worst_paths.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/worst_paths.log; exit 1; }
 	@tail -n 14 $(CHECKS_DIR)/worst_paths.log
+
+# Every failing setup endpoint of the placed layout at ss in each mode, by path group, unit and register, with ideal
+# clocks on the placement's wire estimate.
+.PHONY: endpoint-budget
+endpoint-budget: $(PNR_DIR)/3_3_place.odb
+	@for mode in func shift; do \
+		mkdir -p $(CHECKS_DIR)/endpoint_budget; \
+		BUDGET_MODE=$$mode BUDGET_SDC=constraints/pru_$$mode.sdc BUDGET_DEF=$(PNR_DIR)/3_3_place.def BUDGET_SPEF_DIR=placement \
+			BUDGET_DIR=$(CHECKS_DIR)/endpoint_budget $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+			scripts/endpoint_budget.tcl > $(CHECKS_DIR)/endpoint_budget/budget_$$mode.log 2>&1 \
+			|| { tail -n 20 $(CHECKS_DIR)/endpoint_budget/budget_$$mode.log; exit 1; }; \
+		grep "^endpoint_budget:" $(CHECKS_DIR)/endpoint_budget/budget_$$mode.log; \
+		cat $(CHECKS_DIR)/endpoint_budget/groups_$$mode.txt; \
+	done
 
 # The hand-off views read as an integrator would.
 read-views: views

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set flow_dir [file dirname [file normalize [info script]]]
-source [file join $flow_dir skew_schedule.tcl]
+source $::SKEW_SCHEDULE
 
 namespace eval clock_tree {
   variable pad_cells {

@@ -127,7 +127,7 @@ close $file
 # Each pin of an offset group hangs on the tree through a pad cell that the tree step chose on placement estimates.
 # Routed, a pin can come out near an edge of its band, so a pad whose pin keeps less than the margin inside the band
 # at either corner takes the pad cell that leaves the most. Swapped pads are routed again like any resized cell.
-source [file join [file dirname [info script]] skew_schedule.tcl]
+source $::SKEW_SCHEDULE
 proc clock_arrival {pin clock corner} {
     set option [expr {[info commands ::sta::scenes] ne "" ? "-scene" : "-corner"}]
     sta::with_output_to_variable text [list report_arrival $option $corner -digits 5 $pin]

@@ -1,4 +1,5 @@
 PNR_DIR ?= build/pnr
+CONFIG ?= pru
 NETLIST ?= build/syn/pru.v
 SDC_FILE ?= constraints/pru_func.sdc
 SHIFT_SDC_FILE ?= constraints/pru_shift.sdc
@@ -13,6 +14,7 @@ FINAL_GDS ?= $(PNR_DIR)/final/pru.gds
 FINAL_NETLIST ?= $(PNR_DIR)/final/pru.v
 FINAL_IMAGE ?= $(PNR_DIR)/final/pru.png
 PNR_VIEWS_DIR ?= $(PNR_DIR)/views
+SKEW_SCHEDULE ?= flow/skew_schedule.tcl
 SRAM ?= sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 PNR_SRAM_LEF := $(PNR_DIR)/lef/$(SRAM).lef
@@ -36,11 +38,14 @@ define run_stage
 endef
 
 # SETTINGS BY STAGE
-# Each stage depends only on its own section, which is rewritten when it changes.
-$(PNR_DIR)/settings/%.tcl: flow/settings.tcl
+# Each stage depends only on its own section, which is rewritten when it changes. A speed grade's settings file
+# adds its section of the same name after the shared one.
+GRADE_SETTINGS ?=
+
+$(PNR_DIR)/settings/%.tcl: flow/settings.tcl $(GRADE_SETTINGS)
 	@mkdir -p $(@D)
-	@awk -v section="# $(shell echo $* | tr a-z A-Z)" \
-		'/^# [A-Z ]+$$/ { inside = ($$0 == section) } inside' $< > $@.new
+	@awk -v section="# $(shell echo $* | tr a-z A-Z | tr _ ' ')" \
+		'FNR == 1 { inside = 0 } /^# [A-Z ]+$$/ { inside = ($$0 == section) } inside' $^ > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SRAM LEF WITH ANTENNA GATE AREA
@@ -76,7 +81,7 @@ $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan.odb $(wildcard $(SDC_FILE)) flow/p
 	$(call run_stage,3_3_place,PLACE_STEP=detail,flow/place.tcl)
 
 $(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_place.odb $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/cts.tcl \
-		flow/clock_tree.tcl flow/skew_schedule.tcl $(SETUP_DEPS)
+		flow/clock_tree.tcl $(SKEW_SCHEDULE) $(SETUP_DEPS) $(PNR_DIR)/settings/clock_tree.tcl
 	$(call run_stage,4_1_cts,,flow/cts.tcl)
 	$(call run_stage,4_1_cts_report,CTS_STEP=report,flow/cts.tcl)
 
@@ -99,7 +104,7 @@ $(PNR_DIR)/spef/5_2_route_%.spef: $(PNR_DIR)/5_2_route.odb flow/extract.tcl $(PN
 	@mv $@.new $@
 
 $(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/spef/5_2_route_ss.spef $(PNR_DIR)/spef/5_2_route_ff.spef \
-		$(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/eco.tcl flow/route.tcl flow/skew_schedule.tcl \
+		$(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/eco.tcl flow/route.tcl $(SKEW_SCHEDULE) \
 		$(SETUP_DEPS) $(PNR_DIR)/settings/eco.tcl $(PNR_DIR)/settings/route.tcl $(if $(ECO_SIGNOFF),$(ECO_SIGNOFF)/report.json)
 	$(call run_stage,5_3_eco,ECO_SIGNOFF=$(ECO_SIGNOFF),flow/eco.tcl)
 
@@ -176,7 +181,7 @@ $(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
 	cp $< $@
 
 # CLOCK AND HOLD REPORTS ON THE FINAL LAYOUT
-$(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl flow/skew_schedule.tcl \
+$(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl $(SKEW_SCHEDULE) \
 		$(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
 	@mkdir -p $(@D)
 	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(@D) \
@@ -223,7 +228,7 @@ place-image: $(PNR_DIR)/place.png
 unit-images: $(UNIT_IMAGE) $(CONGESTION_IMAGE)
 
 ci-place: $(PNR_DIR)/ci/pru_placed.def
-	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched \
+	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched FLOORPLAN_CONFIG=$(CONFIG) \
 		$(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 hold-area-built:
@@ -231,5 +236,5 @@ hold-area-built:
 
 check-floorplan: $(PNR_DIR)/3_3_place.odb
 check-floorplan check-floorplan-built:
-	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_3_place.def SCAN_CHECK=stitched \
+	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$(PNR_DIR)/3_3_place.def SCAN_CHECK=stitched FLOORPLAN_CONFIG=$(CONFIG) \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) scripts/check_floorplan.tcl

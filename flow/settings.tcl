@@ -79,6 +79,11 @@ set DRIVER_MAX_DISTANCE 25
 set DRIVER_INPUT_CELLS {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}   ;# in that order ahead of each driver
 set DRIVER_SEARCH 40                     ;# window around each pin, in microns
 
+# CLOCK TREE
+# make names the speed grade's schedule; the released grade's is the default.
+set SKEW_SCHEDULE [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""
+    ? [file normalize $::env(SKEW_SCHEDULE)] : [file join [file dirname [file normalize [info script]]] skew_schedule.tcl]}]
+
 # ROUTE
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
@@ -119,4 +124,10 @@ set VIEW_CORNERS {
     ss_100C_1v60 {sky130_fd_sc_hd__ss_100C_1v60.lib max}
     tt_025C_1v80 {sky130_fd_sc_hd__tt_025C_1v80.lib nom}
     ff_n40C_1v95 {sky130_fd_sc_hd__ff_n40C_1v95.lib min}
+}
+
+# GRADE
+# A speed grade's own settings file, named by make, sets again only what differs from the values above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source [file join [file dirname [file dirname [file normalize [info script]]]] $::env(GRADE_SETTINGS)]
 }

@@ -88,11 +88,24 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {$aspect >= 1.485 && $aspect <= 1.515}] aspect \
     [format "die %.2f x %.2f um, width over height %.4f" [um [$die dx]] [um [$die dy]] $aspect]
 
-# Outline frozen with the RTL
+# Outline of each speed grade, frozen with its RTL. The settings and the layout must both hold it.
+# The outline of pru_90 is provisional until the grade's RTL is final.
+set frozen_outlines {
+    pru    "die 0.00 0.00 2829.46 1887.68, core 15.18 16.32 2814.28 1871.36"
+    pru_90 "die 0.00 0.00 2846.48 1898.56, core 15.18 16.32 2831.30 1882.24"
+}
+set config [expr {[info exists ::env(FLOORPLAN_CONFIG)] ? $::env(FLOORPLAN_CONFIG) : ""}]
+if {![dict exists $frozen_outlines $config]} {
+    result 0 outline "no frozen outline for the configuration '$config' (FLOORPLAN_CONFIG)"
+    set frozen none
+} else {
+    set frozen [dict get $frozen_outlines $config]
+    set planned [format "die %.2f %.2f %.2f %.2f, core %.2f %.2f %.2f %.2f" {*}$DIE_AREA {*}$CORE_AREA]
+    result [expr {$planned eq $frozen}] outline "$config settings $planned, frozen $frozen"
+}
 set outline [format "die %.2f %.2f %.2f %.2f, core %.2f %.2f %.2f %.2f" \
     [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] \
     [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
-set frozen "die 0.00 0.00 2829.46 1887.68, core 15.18 16.32 2814.28 1871.36"
 result [expr {$outline eq $frozen}] outline "$outline, frozen $frozen"
 
 # MACROS

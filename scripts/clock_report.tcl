@@ -63,7 +63,7 @@ proc write_achieved_rst {path rows estimated} {
   close $file
 }
 
-source [need_file [setting CLOCK_REPORT_SCHEDULE [file join $root flow skew_schedule.tcl]]]
+source [need_file [setting CLOCK_REPORT_SCHEDULE [setting SKEW_SCHEDULE [file join $root flow skew_schedule.tcl]]]]
 set pdk [setting PDK_ROOT]/sky130A/libs.ref
 set platform [setting PLATFORM_DIR [setting FLOW_HOME]/platforms/sky130hd]
 set out_dir [file normalize [setting CLOCK_REPORT_DIR build/clk/report]]

@@ -35,20 +35,33 @@ read_lef [need_file $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_
 read_liberty [need_file $pdk/sky130_fd_sc_hd/lib/[dict get $libraries $corner]]
 read_liberty [need_file $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
 read_def [need_file [setting BUDGET_DEF]]
-set spef [need_file [file join [setting BUDGET_SPEF_DIR] $corner.spef]]
 
-# Parasitics before the constraints (the port budgets ask for clock arrivals) and again after them.
-read_spef $spef
-set ::clock_tree_built 1
-cd $root
-source $sdc
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} { set_propagated_clock $clock }
+# A placed layout (BUDGET_SPEF_DIR=placement) has no tree yet, so it is timed with ideal clocks on the placement's
+# wire estimate, as the flow times it before the tree.
+if {[setting BUDGET_SPEF_DIR] eq "placement"} {
+  source [need_file $platform/setRC.tcl]
+  cd $root
+  source $sdc
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  estimate_parasitics -placement
+} else {
+  set spef [need_file [file join [setting BUDGET_SPEF_DIR] $corner.spef]]
+
+  # Parasitics before the constraints (the port budgets ask for clock arrivals) and again after them.
+  read_spef $spef
+  set ::clock_tree_built 1
+  cd $root
+  source $sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} { set_propagated_clock $clock }
+  }
+  set_operating_conditions -analysis_type on_chip_variation
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  read_spef $spef
 }
-set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
-read_spef $spef
 
 proc registers {pattern} {
   set found [lsearch -all -inline -glob [lmap cell [all_registers -cells] { get_full_name $cell }] $pattern.*]
@@ -96,7 +109,18 @@ dict for {group spec} $path_groups {
     }
   }
   if {$worst eq ""} {
-    puts $groups [format "%-16s %6d %8s  %s" $group 0 - "meets"]
+    # Nothing fails, so the group's worst path, met, is shown.
+    foreach filter [dict get $spec filters] {
+      foreach end [find_timing_paths {*}[uplevel #0 $filter] -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {[$end slack] * 1e9}]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts $groups [format "%-16s %6d %8s  %s" $group 0 - "no path"]
   } else {
     puts $groups [format "%-16s %6d %8.3f  %s -> %s" $group [dict size $ends] {*}$worst]
   }

@@ -2,7 +2,7 @@
 # would, until the spread of scan_clk over all its sinks at ss is 0.25 ns over the specification's skew limit,
 # timed with the parasitics in FAULT_SPEF, and writes the layout back to FAULT_DEF.
 source [file join [file dirname [info script]] layout.tcl]
-source [file join [file dirname [info script]] .. .. flow skew_schedule.tcl]
+source $::SKEW_SCHEDULE
 
 # The new nets have no wires here, and once extracted the cells added about three quarters of the delay timed here,
 # so the target keeps that much margin over the limit.
