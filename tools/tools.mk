@@ -62,7 +62,8 @@ SCAN_FLUSH_SIMULATE = $(SIMULATOR) sim --top scan_flush_tb
 # $(call run_reset_xcheck,FOLDER,SOURCES) runs the reset check on the RTL or on a netlist.
 define run_reset_xcheck
 	@mkdir -p $1
-	$(SIMULATOR) sim -DFUNCTIONAL -DUNIT_DELAY=#1 $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(SIMULATOR) sim -DFUNCTIONAL -DUNIT_DELAY=#1 -DCORE_PERIOD_NS=$(CORE_PERIOD_NS) $(foreach define,$(RTL_DEFINES),-D$(define)) \
+		$(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 		tb/sky130_sram_2kbyte_1rw1r_32x512_8.v $2 scripts/reset_xcheck/reset_xcheck_tb.sv --top reset_xcheck_tb \
 		> $1/reset_xcheck.log 2>&1 || { tail -n 20 $1/reset_xcheck.log; exit 1; }
 	@grep "^reset_xcheck: PASSED" $1/reset_xcheck.log
