@@ -3,7 +3,8 @@ SIGNOFF_RUN = signoff run -j $(THREADS)
 
 # SPEED GRADE
 # Without GRADE every target builds the released 75 MHz grade, pru, in build/. GRADE=90 builds the 90 MHz grade,
-# pru_90, from its own design file, sign-off configuration, settings and skew schedule, in build/pru_90.
+# pru_90, from its own design file, sign-off configuration, settings, skew schedule and reset check register list,
+# in build/pru_90.
 GRADE ?=
 ifeq ($(GRADE),)
 CONFIG := pru
@@ -11,12 +12,14 @@ BUILD := build
 DESIGN ?= design.json
 GRADE_SETTINGS :=
 SKEW_SCHEDULE := flow/skew_schedule.tcl
+RESET_XCHECK_LIST := scripts/reset_xcheck/registers.txt
 else ifeq ($(GRADE),90)
 CONFIG := pru_90
 BUILD := build/pru_90
 DESIGN ?= design_90.json
 GRADE_SETTINGS := flow/settings_90.tcl
 SKEW_SCHEDULE := flow/skew_schedule_90.tcl
+RESET_XCHECK_LIST := scripts/reset_xcheck/registers_90.txt
 else
 $(error GRADE=$(GRADE) is not a speed grade of this block: give GRADE=90, or no GRADE for the released grade)
 endif
@@ -198,7 +201,8 @@ reset-xcheck-built: reset-xcheck-rtl reset-xcheck-netlist-built
 
 # The register list is first matched to the flops of the RTL or of the netlist, which writes the module that the
 # testbench reads them through.
-RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --top $(RTL_TOP) --out $1/reset_xcheck_registers.sv
+RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --list $(RESET_XCHECK_LIST) --top $(RTL_TOP) \
+	--out $1/reset_xcheck_registers.sv
 
 reset-xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_rtl

@@ -20,7 +20,12 @@ module reset_xcheck_tb;
   wire  ahb_hreadyout;
   wire  ahb_hresp;
 
-  always #6.6665 clk_core = ~clk_core;
+  // The speed grade's clk_core period comes from the build, as CORE_PERIOD_NS.
+`ifdef CORE_PERIOD_NS
+  always #(`CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+`else
+  initial $fatal(1, "reset_xcheck: CORE_PERIOD_NS is not defined, so clk_core has no period");
+`endif
   always #10.0 clk_rx = ~clk_rx;
   always #8.333 clk_fab = ~clk_fab;
   always #25.0 scan_clk = ~scan_clk;
