@@ -4,3 +4,11 @@
 # of its final RTL, by the same rule as the released outline.
 set DIE_AREA {0 0 2846.48 1898.56}
 set CORE_AREA {15.18 16.32 2831.30 1882.24}
+
+# PLACE
+# The grade's burst analyzer holds 119,343 um2 of cells, 18% more than the released one, which overflowed global
+# routing inside the released guide (12 tracks), and by 1 track at the released density of 36%. The guide is grown
+# south to 32% and reaches the grade's core edge.
+set PLACE_GUIDES {
+    burst_guide   {u_burst}                    {15.18 1000 440 1882.24}
+}
