@@ -43,5 +43,13 @@ step equivalence "placement" make eq-placed
 step early "placement" make early-placed
 step floorplan "placement" make "$(make -s print-CI_FLOORPLAN_CHECK)"
 
+# The 90 MHz grade, pru_90, through global placement, with its own outline and sign-off configuration
+grade="make GRADE=90"
+step synthesis-90 "" $grade synth
+step placement-90 "synthesis-90" $grade "$($grade -s print-CI_PLACED_DEF)" "$($grade -s print-CI_PLACED_NETLIST)"
+step equivalence-90 "placement-90" $grade eq-placed
+step early-90 "placement-90" $grade early-placed
+step floorplan-90 "placement-90" $grade "$($grade -s print-CI_FLOORPLAN_CHECK)"
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
