@@ -38,6 +38,9 @@ module pru_corr_nco
   logic [PHASOR_WIDTH-1:0]                 index_h_q;
   logic [PHASOR_WIDTH-1:0]                 index_v_q;
   logic [55:0]                             index_data_q;
+`ifdef PRU_GRADE_90
+  logic [23:0]                             start_v_q;      // c0 + theta_V + ROUND
+`endif
 
   // VALID PIPELINE
   assign stage_enable = {valid_q[GATE_PIPE_DEPTH-1:1], gate_valid};
@@ -70,6 +73,50 @@ module pru_corr_nco
     assign tag_q[s] = stage_tag_q;
   end
 
+`ifdef PRU_GRADE_90
+  // V START PHASE
+  // theta_V and the rounding step join the start phase, so that the V index is the accumulator's top bits and no add
+  // follows the loop. The tracker holds its results from corr_valid on, and gate 0 reaches the NCO two edges later,
+  // so this register needs no enable.
+  always_ff @(posedge clk_core) begin
+    start_v_q <= nco_start + theta_v_q + ROUND;
+  end
+
+  // NCO
+  // The accumulator's add is a Kogge-Stone carry tree whose levels are kept nets, so that synthesis keeps the tree and
+  // the loop closes in one cycle with time to spare. An add left to synthesis is built only just fast enough.
+  (* keep *) logic [22:0] carry_generate [6];   // carry out of each bit after each level
+  logic [22:0]            carry_propagate [5];
+  logic [23:0]            half_sum;
+  logic [23:0]            nco_sum;
+
+  assign half_sum = nco_q ^ nco_step;
+  assign carry_generate[0] = nco_q[22:0] & nco_step[22:0];
+  assign carry_propagate[0] = half_sum[22:0];
+
+  for (genvar level = 0; level < 5; level++) begin : g_prefix
+    assign carry_generate[level+1] = carry_generate[level]
+                                   | (carry_propagate[level] & (carry_generate[level] << (1 << level)));
+    if (level < 4) begin : g_propagate
+      assign carry_propagate[level+1] = carry_propagate[level] & (carry_propagate[level] << (1 << level));
+    end
+  end
+
+  assign nco_sum = half_sum ^ {carry_generate[5], 1'b0};
+
+  always_ff @(posedge gclk[1]) begin
+    if (gate_first) begin
+      nco_q <= start_v_q;
+    end else begin
+      nco_q <= nco_sum;
+    end
+    nco_data_q <= gate_data;
+  end
+
+  // PHASE INDEXES
+  assign phase_h = theta_h_q + ROUND;
+  assign phase_v = nco_q;
+`else
   // NCO
   always_ff @(posedge gclk[1]) begin
     if (gate_first) begin
@@ -83,6 +130,7 @@ module pru_corr_nco
   // PHASE INDEXES
   assign phase_h = theta_h_q + ROUND;
   assign phase_v = theta_v_q + nco_q + ROUND;
+`endif
 
   always_ff @(posedge gclk[2]) begin
     index_h_q <= PHASOR_WIDTH'(phase_h >> (24 - PHASOR_WIDTH));
