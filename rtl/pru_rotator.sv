@@ -38,10 +38,24 @@ module pru_rotator #(
   logic signed [W-1:0]             phasor_im_q;
   logic signed [13:0]              phasor_i_q;
   logic signed [13:0]              phasor_q_q;
+`ifdef PRU_GRADE_90
+  localparam int LOW_WIDTH = W / 2;                 // unsigned lower half of a phasor part
+  localparam int PART_WIDTH = 14 + W - LOW_WIDTH;   // sample times the signed upper half
+
+  logic signed [PART_WIDTH-1:0]    i_re_high_q;
+  logic signed [PART_WIDTH-1:0]    i_re_low_q;
+  logic signed [PART_WIDTH-1:0]    q_im_high_q;
+  logic signed [PART_WIDTH-1:0]    q_im_low_q;
+  logic signed [PART_WIDTH-1:0]    q_re_high_q;
+  logic signed [PART_WIDTH-1:0]    q_re_low_q;
+  logic signed [PART_WIDTH-1:0]    i_im_high_q;
+  logic signed [PART_WIDTH-1:0]    i_im_low_q;
+`else
   logic signed [PRODUCT_WIDTH-1:0] i_re_q;      // I * P_re
   logic signed [PRODUCT_WIDTH-1:0] q_im_q;      // Q * P_im
   logic signed [PRODUCT_WIDTH-1:0] q_re_q;      // Q * P_re
   logic signed [PRODUCT_WIDTH-1:0] i_im_q;      // I * P_im
+`endif
   logic [PRODUCT_WIDTH-1:0]        re_sum;
   logic [PRODUCT_WIDTH-1:0]        im_sum;
   logic [12:0]                     re_sum_q;    // sum >> W
@@ -117,6 +131,38 @@ module pru_rotator #(
     .gclk    (product_gclk)
   );
 
+`ifdef PRU_GRADE_90
+  // Each phasor part is split into a signed upper and an unsigned lower half, and the sum stage adds the four
+  // partial products of each result, so that the multiply spreads over the product and sum stages and the rotator
+  // keeps its depth.
+  logic signed [W-LOW_WIDTH-1:0] re_high;
+  logic signed [W-LOW_WIDTH-1:0] im_high;
+  logic signed [LOW_WIDTH:0]     re_low;
+  logic signed [LOW_WIDTH:0]     im_low;
+
+  assign re_high = phasor_re_q[W-1:LOW_WIDTH];
+  assign im_high = phasor_im_q[W-1:LOW_WIDTH];
+  assign re_low = $signed({1'b0, phasor_re_q[LOW_WIDTH-1:0]});
+  assign im_low = $signed({1'b0, phasor_im_q[LOW_WIDTH-1:0]});
+
+  always_ff @(posedge product_gclk) begin
+    i_re_high_q <= PART_WIDTH'(phasor_i_q * re_high);
+    i_re_low_q <= PART_WIDTH'(phasor_i_q * re_low);
+    q_im_high_q <= PART_WIDTH'(phasor_q_q * im_high);
+    q_im_low_q <= PART_WIDTH'(phasor_q_q * im_low);
+    q_re_high_q <= PART_WIDTH'(phasor_q_q * re_high);
+    q_re_low_q <= PART_WIDTH'(phasor_q_q * re_low);
+    i_im_high_q <= PART_WIDTH'(phasor_i_q * im_high);
+    i_im_low_q <= PART_WIDTH'(phasor_i_q * im_low);
+  end
+
+  // SUMS
+  // Bits below W never reach the rounded result, because the rounding constant is 2^W.
+  assign re_sum = (PRODUCT_WIDTH'(i_re_high_q) <<< LOW_WIDTH) + PRODUCT_WIDTH'(i_re_low_q)
+                + (PRODUCT_WIDTH'(q_im_high_q) <<< LOW_WIDTH) + PRODUCT_WIDTH'(q_im_low_q);
+  assign im_sum = (PRODUCT_WIDTH'(q_re_high_q) <<< LOW_WIDTH) + PRODUCT_WIDTH'(q_re_low_q)
+                - (PRODUCT_WIDTH'(i_im_high_q) <<< LOW_WIDTH) - PRODUCT_WIDTH'(i_im_low_q);
+`else
   always_ff @(posedge product_gclk) begin
     i_re_q <= PRODUCT_WIDTH'(phasor_i_q * phasor_re_q);
     q_im_q <= PRODUCT_WIDTH'(phasor_q_q * phasor_im_q);
@@ -128,6 +174,7 @@ module pru_rotator #(
   // Bits below W never reach the rounded result, because the rounding constant is 2^W.
   assign re_sum = i_re_q + q_im_q;
   assign im_sum = q_re_q - i_im_q;
+`endif
 
   pru_clock_gate u_sum_clock_gate (
     .clk     (clk_core),
