@@ -19,6 +19,9 @@ module pru_out
 
   localparam int WORD_WIDTH = 201;
   localparam int BUFFER_DEPTH = 3;   // behind the output register, four words in all
+`ifdef PRU_GRADE_90
+  localparam int BUFFER_ENTRIES = 4;  // one more than BUFFER_DEPTH, so that the write pointer names a free entry
+`endif
 
   // SEND PIPELINE
   // The lanes capture the finished word at edge 2, and it enters the FIFO at edge 3.
@@ -73,9 +76,15 @@ module pru_out
   assign drop = to_buffer && buffer_full && !buffer_pop;
   assign buffer_write = to_buffer && !drop;
 
+`ifdef PRU_GRADE_90
+  function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
+    return pointer + 2'd1;
+  endfunction
+`else
   function automatic logic [1:0] next_pointer(input logic [1:0] pointer);
     return pointer == 2'(BUFFER_DEPTH - 1) ? 2'd0 : pointer + 2'd1;
   endfunction
+`endif
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -104,6 +113,31 @@ module pru_out
     end
   end
 
+`ifdef PRU_GRADE_90
+  // BUFFER
+  // Every pushed word is written into the entry that the write pointer names, which is free whatever the count, and
+  // the pointer moves only when the word is kept. The entries' clock gates then follow the push alone, and mo_ready
+  // reaches no clock gate enable of the buffer.
+  logic [WORD_WIDTH-1:0] buffer_word [BUFFER_ENTRIES];
+
+  for (genvar entry = 0; entry < BUFFER_ENTRIES; entry++) begin : g_buffer
+    logic gclk;
+    logic [WORD_WIDTH-1:0] word_q;
+
+    pru_clock_gate u_clock_gate (
+      .clk     (clk_core),
+      .enable  (push && write_pointer_q == 2'(entry)),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      word_q <= push_word;
+    end
+
+    assign buffer_word[entry] = word_q;
+  end
+`else
   // BUFFER
   logic [WORD_WIDTH-1:0] buffer_word [BUFFER_DEPTH];
 
@@ -124,6 +158,7 @@ module pru_out
 
     assign buffer_word[entry] = word_q;
   end
+`endif
 
   // OUTPUT REGISTER
   logic                  out_gclk;
@@ -162,8 +197,21 @@ module pru_out
     end
   end
 
+`ifdef PRU_GRADE_90
+  // The lost count of a dwell start is registered beside the adder too, so the count takes it one cycle later.
+  logic [9:0] lost_add_q;
+
+  assign lost_add = lost_valid ? lost_count : 10'd0;
+
+  always_ff @(posedge clk_core) begin
+    lost_add_q <= lost_add;
+  end
+
+  assign drop_sum = 17'(drop_count_q) + 17'(lost_add_q) + 17'(drop_q);
+`else
   assign lost_add = lost_valid ? lost_count : 10'd0;
   assign drop_sum = 17'(drop_count_q) + 17'(lost_add) + 17'(drop_q);
+`endif
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
