@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 75 MHz
+     - Core clock, 75 MHz (90 MHz in the 90 MHz grade)
    * - ``clk_rx``
      - in
      - 1
@@ -96,6 +96,9 @@ Ports
      - ``clk_fab``
      - AHB-Lite slave: ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
        ``ahb_hwdata[31:0]``, ``ahb_hready`` in; ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp`` out
+
+Both speed grades of the PRU (PRU Specification, section Pipeline) have the ports, protocols and registers of this
+document. Where the 90 MHz grade differs at the ports, section Speed grades says so.
 
 Receive input
 -------------
@@ -322,3 +325,17 @@ configuration write or a reset until the core has taken the set, including while
 Outputs are defined from the first edge of their own clock after power-up; before it, a flip-flop that powers up at a
 random value and is held in reset by an asynchronous reset that was low from the start may still show that value in
 simulation.
+
+Speed grades
+------------
+
+The 90 MHz grade differs from the 75 MHz grade only in the following, and keeps every other rule of this document.
+
+* ``clk_core`` runs at up to 90 MHz.
+* The moment output keeps its 4 words and its stall rule: 3 consecutive low edges of ``mo_ready`` lose nothing in a
+  first pulse with a gate in every core cycle, and the fourth drops one word. At the 50 MHz receive rate fewer gates
+  arrive per core cycle than at 75 MHz, so 4 consecutive low edges still never lose a word.
+* MO_DROP takes the words lost at a dwell start (gates never sent before the new dwell) one ``clk_core`` cycle later
+  than in the 75 MHz grade. Words dropped at a full output FIFO are counted as in the 75 MHz grade.
+* PULSE_ERROR and DWELL[15:0] count one ``clk_core`` cycle after their event, so for one cycle a status set may hold
+  the new pulse count of DWELL[23:16] beside the old dwell count.

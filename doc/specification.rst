@@ -9,7 +9,9 @@ H-V frequency difference accumulates between the burst and the gate, and accumul
 up to 512 gates over a dwell of up to 128 pulses. The finished sums of a dwell leave on the moment output while the
 first pulse of the next dwell overwrites them.
 
-The block is one level, ``pru``, on sky130hd at 75 MHz, with seven 512 x 32 SRAM macros. The ports, registers, resets
+The block is one level, ``pru``, on sky130hd, with seven 512 x 32 SRAM macros. It comes in two speed grades with the
+same function, ports and registers: the released grade at 75 MHz and a 90 MHz grade. The 90 MHz grade is built with the
+macro ``PRU_GRADE_90`` defined and differs only in its pipeline (section Pipeline). The ports, registers, resets
 and the rules that a user must keep are in the PRU Interface Specification. This document gives the function, the
 number formats of every stage and the pipeline, so that a bit-exact model can be written from it.
 
@@ -50,7 +52,7 @@ All datapath units run on ``clk_core`` and take one gate of both channels per cy
      - Product, read capture, first-pulse select, 32-bit add and write-back, one SRAM each
    * - Output stage
      - ``pru_out``
-     - 4-entry FIFO of finished words (201 bits), valid/ready
+     - 4-word FIFO of finished words (201 bits), valid/ready
    * - Register slave
      - ``pru_ahb_regs``
      - AHB-Lite slave on ``clk_fab``, configuration and status crossings
@@ -306,85 +308,146 @@ Burst-to-gate latency
 
 The latency is counted from the cycle in which the last burst sample (the entry with the last-burst tag) leaves the
 input FIFO to the rising edge at which the cohered samples of gate 0 stand in the rotators' output registers (the first
-corrected gate). The limit is 36 cycles, because the receive window opens 0.5 us (37.5 cycles) after the burst. Edge 1 ends the
-cycle in which the last burst sample leaves the FIFO.
+corrected gate). The limit is 36 cycles, because the receive window opens 0.5 us (37.5 cycles at 75 MHz) after the
+burst. Edge 1 ends the cycle in which the last burst sample leaves the FIFO.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Cycles
-     - Edges
-   * - Sequencer sample register, then the last multiply-accumulate
+     - 75 MHz cycles
+     - 75 MHz edges
+     - 90 MHz cycles
+     - 90 MHz edges
+   * - Sequencer sample register, then the last sample into the integrators (75 MHz: its multiply-accumulate;
+       90 MHz: the sums and its registered lag-1 term)
      - 2
      - 1 to 2
-   * - CORDIC: load and pre-rotation, 16 iterations at two a cycle
+     - 2
+     - 1 to 2
+   * - CORDIC: load (90 MHz: with the last lag-1 term added) and pre-rotation, 16 iterations at two a cycle
+     - 9
+     - 3 to 11
      - 9
      - 3 to 11
    * - Measurement and innovation
      - 2
      - 12 to 13
-   * - Gain multiplies (partial products, then their sum)
+     - 2
+     - 12 to 13
+   * - Gain multiplies (75 MHz: partial products, then their sum; 90 MHz: byte partial products, their pair sums,
+       then the gains)
      - 2
      - 14 to 15
+     - 3
+     - 14 to 16
    * - State update, NCO start phase and step
      - 3
      - 16 to 18
+     - 3
+     - 17 to 19
    * - Gate 0: sequencer gate register, NCO phase, rounded table index
      - 3
      - 19 to 21
+     - 3
+     - 20 to 22
    * - Phasor table
      - 2
      - 22 to 23
-   * - Rotator multiply and round
+     - 2
+     - 23 to 24
+   * - Rotator multiply (90 MHz: partial products), sum, round
      - 3
      - 24 to 26
+     - 3
+     - 25 to 27
    * - Total (limit 36)
      - 26
      -
+     - 27
+     -
 
-The 10 cycles to spare stay unused. Only one burst is in flight: after the last sample of a valid burst the sequencer
+The cycles to spare (10 at 75 MHz, 9 at 90 MHz) stay unused. Only one burst is in flight: after the last sample of a valid burst the sequencer
 takes nothing more from the FIFO (no gate and no sample of the next burst) until the tracker's results are final, and
 it takes gate 0 in that same cycle. The active configuration changes only at a dwell start, so it never changes while
 the tracker works.
 
 For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 3 ``clk_core``
 cycles (the cycle in which the sample leaves the FIFO is the latency's first), and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
-cycles.
+cycles. Both depths are the same in the two grades.
+
+Gate datapath of the 90 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gate path of the 90 MHz grade has the depth of the released grade: gate 0 stands in the rotators' output registers
+7 edges after the sequencer's gate register, and each finished word reaches the output FIFO at the same edge. We cut
+its stages differently, so that each stage holds at most one partial multiply or one sum:
+
+* NCO. The accumulator starts from c0 + theta_V + 2^(23 - W) in place of c0, so the V table index is the top W bits
+  of the accumulator and no add follows the loop. The start value is registered in every cycle from the tracker's
+  results, which stand still from ``corr_valid`` until the next burst, and gate 0 loads the accumulator two edges
+  after ``corr_valid``. The accumulator's add is a 24-bit parallel-prefix (Kogge-Stone) adder and closes in one cycle.
+  The indexes are those of section Phasor table, bit for bit.
+* Rotators. Each phasor part is split into a signed upper and an unsigned lower half of W/2 bits. The product stage
+  registers the eight partial products of a sample, and the sum stage adds four of them for each part of the result.
+  Rounding is unchanged.
+* Lanes. Each lane registers its operands at edge 1, so the cohered samples reach all six lanes through one register
+  before any multiply. The product takes three stages (operands, partial products, product). The read word, or zero
+  on the first-pulse path, is registered beside the product as the base, and the base plus the product is the sum.
+  The read keeps its edges, so the finished word and ``mo_valid`` keep theirs.
+* Output FIFO. The buffer behind the output register has four physical entries for its 3 words. Every word that
+  reaches the FIFO is written into the entry that the write pointer names, which is always free, and the pointer moves
+  only when the word is kept. No buffer enable then depends on ``mo_ready``. The count, the drop rule and the ports
+  are those of the released grade.
+* MO_DROP. The output stage registers the lost count of a dwell start before it adds it, so MO_DROP takes that count
+  one cycle later than in the released grade.
 
 Lane read-modify-write
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Let edge 0 be the rising edge at which gate g's cohered samples stand in the rotator output registers.
+Let edge 0 be the rising edge at which gate g's cohered samples stand in the rotator output registers. The
+previous-H store is the same in both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Lanes
+     - Lanes, 75 MHz
+     - Lanes, 90 MHz
      - Previous-H store
    * - -1
+     -
      -
      - read address g latched by SRAM 7 (port 1)
    * - 0
      - cohered samples; read address g at the pins
+     - cohered samples; read address g at the pins
      - previous H of gate g captured
    * - 1
      - SRAM latches read address g (port 1); first product stage
+     - SRAM latches read address g (port 1); operands registered
      - SRAM 7 latches write address g and the cohered H (port 0)
    * - 2
      - read word captured (data came after the falling edge); product complete
+     - read word captured (data came after the falling edge); partial products
      -
    * - 3
-     - sum registered; finished word written into the output FIFO; mo_valid rises
+     - sum registered; finished word written into the output FIFO; ``mo_valid`` rises
+     - product complete; base registered; finished word written into the output FIFO; ``mo_valid`` rises
      -
    * - 4
      - SRAM latches write address g and the sum (port 0)
+     - sum registered
+     -
+   * - 5
+     -
+     - SRAM latches write address g and the sum (port 0)
      -
 
-Within a pulse a read and a write never meet on one address: the write of gate g (edge 4) meets the read of gate g + 3.
-Between pulses the burst path (at least 20 cycles) separates the last write of one pulse from the first read of the
-next. The two ports of a macro are never used on one address in one cycle.
+Within a pulse a read and a write never meet on one address: the write of gate g meets the read of gate g + 3 (edge 4)
+at 75 MHz and of gate g + 4 (edge 5) at 90 MHz. Between pulses the burst path (at least 20 cycles) separates the last
+write of one pulse from the first read of the next, with at least 16 cycles to spare at 90 MHz. The two ports of a
+macro are never used on one address in one cycle.
 
 Sizing
 ------
@@ -534,7 +597,8 @@ value at the end of that reset too, because the shortest reset spans every such 
      - ``rst_core_n`` and ``rst_rx_n`` for their reset state synchronizers, ``rst_core_n`` for the pending flag,
        ``rst_rx_n`` for the RX_OVERFLOW synchronizers
 
-These 182 registers (661 bits) are listed in scripts/reset_xcheck/registers.txt. Data registers that no reset clears
+These 182 registers (661 bits) are listed in scripts/reset_xcheck/registers.txt. The 90 MHz grade adds one register to each lane,
+the write-back enable ``write4_q`` (reset to 0). Data registers that no reset clears
 are not watched, because each is used only under a valid flag, enable or request that is watched:
 
 * receive port and stage data, and the 16 input FIFO entries,
@@ -542,8 +606,10 @@ are not watched, because each is used only under a valid flag, enable or request
 * burst integrators and CORDIC datapaths,
 * tracker datapath (measurement, innovation, gains, NCO start and step, held burst phases),
 * NCO phase, phase indexes and gate tag stages,
-* rotator datapaths, previous-H capture, lane products, read captures, sums and lane tag stages,
-* output FIFO words and the output register (``mo_data``, ``mo_gate``),
+* rotator datapaths, previous-H capture, lane operands, products, read captures, bases, sums and lane tag stages,
+* the V start phase of the 90 MHz grade's NCO,
+* output FIFO words and the output register (``mo_data``, ``mo_gate``), and the lost count of the 90 MHz grade's
+  output stage,
 * the status snapshot, the status registers of the slave, the configuration send register and the slave's address
   register.
 
