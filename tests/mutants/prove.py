@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import os
 import re
 import subprocess
@@ -91,7 +92,7 @@ PROOFS = {
 # Multiclock semantics: every flop and latch becomes logic on one global step, so clocks and asynchronous resets
 # may change at any step. All state starts at zero.
 SCRIPT = """
-read_slang --top {top} {files}
+read_slang {defines}--top {top} {files}
 prep -top {top}
 memory_map
 opt_clean
@@ -127,7 +128,7 @@ def mutate(module, change, path):
     path.write_text(text)
 
 
-def run(name, which, change, folder):
+def run(name, which, change, folder, defines):
     """'proved', 'differs' or a reason why there is no answer."""
     module, top, files, _, _ = PROOFS[name]
     folder.mkdir(parents=True, exist_ok=True)
@@ -135,7 +136,7 @@ def run(name, which, change, folder):
     mutate(module, change, mutated)
     sources = [RTL / file for file in files] + [HERE / "clock_gate_cell.sv", mutated, HERE / f"{top}.sv"]
     aig = folder / "miter.aig"
-    (folder / "miter.ys").write_text(SCRIPT.format(top=top, files=" ".join(map(str, sources)), aig=aig))
+    (folder / "miter.ys").write_text(SCRIPT.format(defines=defines, top=top, files=" ".join(map(str, sources)), aig=aig))
     env = dict(os.environ, TMPDIR="/tmp")
     try:
         with open(folder / "yosys.log", "w") as log:
@@ -162,13 +163,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out", type=Path)
     parser.add_argument("names", nargs="*", default=list(PROOFS))
-    args = parser.parse_args()
+    parser.add_argument("--design", type=Path, help="design file whose defines select the RTL, such as a speed grade")
+    args = parser.parse_intermixed_args()
+    defines = ""
+    if args.design:
+        given = json.loads(args.design.read_text()).get("defines") or {}
+        defines = "".join(f"-D {name}={value} " for name, value in given.items())
+        print(f"defines: {defines.strip() or 'none'}")
     passed = failed = 0
     for name in args.names:
         _, _, _, mutant, control = PROOFS[name]
         for which, change, wanted in (("mutant", mutant, "proved"), ("control", control, "differs")):
             start = time.monotonic()
-            found = run(name, which, change, args.out.resolve() / name / which)
+            found = run(name, which, change, args.out.resolve() / name / which, defines)
             seconds = time.monotonic() - start
             if found == wanted:
                 passed += 1
