@@ -22,9 +22,10 @@ release = true
 # Clock report
 # A copy of the build holds no sign-off run folder but its report, so the report reads the final layout's own
 # extraction here, made again whenever a fault has rewritten the layout.
+# The planting scripts read the constraints outside make, so their build gives them the grade's clk_core period.
 [[fault]]
 name = "sram_clock_on_late_leaf"
-build = "FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
+build = "CORE_PERIOD_NS=13.333 FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
 command = "make clock-report-extracted THREADS=1"
 says = "clock_report: sram_clocks missed its target"
 needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef"]
@@ -32,7 +33,7 @@ release = true
 
 [[fault]]
 name = "scan_branch_late"
-build = "FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
+build = "CORE_PERIOD_NS=13.333 FAULT_DEF=build/pnr/final/pru.def FAULT_SPEF=build/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
 command = "make clock-report-extracted THREADS=1"
 says = "clock_report: scan_clk skew at ss is"
 needs = ["build/pnr/final/pru.def", "build/pnr/views/pru_ss_100C_1v60.spef"]
