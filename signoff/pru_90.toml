@@ -1,4 +1,4 @@
-include = ["signoff/pru_90.limits.toml"]
+include = ["signoff/pru_90.limits.toml", "signoff/pru_90_faults.toml"]
 design = "design_90.json"
 
 [files]

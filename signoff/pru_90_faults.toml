@@ -1,0 +1,84 @@
+# FAULTS OF THE 90 MHZ GRADE
+# The released grade's faults, planted in the grade's own build (build/pru_90) and caught by the same checks run
+# with GRADE=90. The layout checks run in their -built form, which judges the copied files as they stand and
+# makes no layout stage first, and with one thread, because sign-off runs several faults side by side.
+
+# Reset check
+[[fault]]
+name = "output_count_not_reset"
+patch = "tests/faults/out_count_reset_dropped.patch"
+command = "make GRADE=90 reset-xcheck-rtl"
+says = "reset_xcheck: FAILED"
+
+# Scan flush
+[[fault]]
+name = "scan_chain_cut"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/pru_90/pnr/final/pru.v build/pru_90/pnr/reports/scan_chains.txt 3 100"
+command = "make GRADE=90 scan-flush-built THREADS=1"
+says = "scan_flush: FAILED, 1 broken chains"
+needs = ["build/pru_90/pnr/final/pru.v", "build/pru_90/pnr/reports/scan_chains.txt"]
+release = true
+
+# Clock report
+# A copy of the build holds no sign-off run folder but its report, so the report reads the final layout's own
+# extraction here, made again whenever a fault has rewritten the layout.
+# The planting scripts read the constraints outside make, so their build gives them the grade's clk_core period.
+[[fault]]
+name = "sram_clock_on_late_leaf"
+build = "CORE_PERIOD_NS=11.111 FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
+command = "make GRADE=90 clock-report-extracted THREADS=1"
+says = "clock_report: sram_clocks missed its target"
+needs = ["build/pru_90/pnr/final/pru.def", "build/pru_90/pnr/views/pru_ss_100C_1v60.spef"]
+release = true
+
+[[fault]]
+name = "scan_branch_late"
+build = "CORE_PERIOD_NS=11.111 SKEW_SCHEDULE=flow/skew_schedule_90.tcl FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
+command = "make GRADE=90 clock-report-extracted THREADS=1"
+says = "clock_report: scan_clk skew at ss is"
+needs = ["build/pru_90/pnr/final/pru.def", "build/pru_90/pnr/views/pru_ss_100C_1v60.spef"]
+release = true
+
+# The parasitics of another layout, extracted where the report looks for the final layout's own and newer than it,
+# so that they are read as they stand.
+[[fault]]
+name = "parasitics_of_another_layout"
+build = "mkdir -p build/pru_90/faults && cp build/pru_90/pnr/final/pru.def build/pru_90/faults/other_layout.def && FAULT_DEF=build/pru_90/faults/other_layout.def openroad -exit -no_init -no_splash -threads 1 tests/faults/other_layout.tcl && make GRADE=90 clock-parasitics FINAL_DEF=build/pru_90/faults/other_layout.def THREADS=1"
+command = "make GRADE=90 clock-report-extracted THREADS=1"
+says = "do not match the layout"
+needs = ["build/pru_90/pnr/final/pru.def"]
+release = true
+
+# Hold-buffer share
+[[fault]]
+name = "hold_cells_over_share"
+build = "FAULT_DEF=build/pru_90/pnr/final/pru.def openroad -exit -no_init -no_splash -threads 1 tests/faults/add_hold_cells.tcl"
+command = "make GRADE=90 hold-area-built THREADS=1"
+says = "hold_area: FAILED"
+needs = ["build/pru_90/pnr/final/pru.def"]
+release = true
+
+# Floorplan and scan targets
+[[fault]]
+name = "macro_turned"
+build = "FAULT_DEF=build/pru_90/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/turn_macro.tcl"
+command = "make GRADE=90 check-floorplan-built THREADS=1"
+says = "FAIL  orientation: u_lane_hh.u_sram.u_macro"
+needs = ["build/pru_90/pnr/2_1_floorplan.def", "build/pru_90/pnr/3_3_place.def"]
+release = true
+
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "FAULT_DEF=build/pru_90/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/move_pin.tcl"
+command = "make GRADE=90 check-floorplan-built THREADS=1"
+says = "1 on a wrong side {mo_valid north}"
+needs = ["build/pru_90/pnr/2_1_floorplan.def", "build/pru_90/pnr/3_3_place.def"]
+release = true
+
+[[fault]]
+name = "outline_moved"
+build = "FAULT_DEF=build/pru_90/pnr/3_3_place.def openroad -exit -no_init -no_splash -threads 1 tests/faults/move_outline.tcl"
+command = "make GRADE=90 check-floorplan-built THREADS=1"
+says = "FAIL  outline:"
+needs = ["build/pru_90/pnr/2_1_floorplan.def", "build/pru_90/pnr/3_3_place.def"]
+release = true
