@@ -1,14 +1,17 @@
 # FLOORPLAN
-# Provisional: derived by make GRADE=90 outline from the grade's synthesis of the RTL as it stands (41,772 cells,
-# 424,378 um2 as scan twins, with the macros 45.98% of the core). It is frozen from the grade's first synthesis
+# Provisional: derived by make GRADE=90 outline from the grade's synthesis of the RTL as it stands (43,852 cells,
+# 456,120 um2 as scan twins, with the macros 46.01% of the core). It is frozen from the grade's first synthesis
 # of its final RTL, by the same rule as the released outline.
-set DIE_AREA {0 0 2846.48 1898.56}
-set CORE_AREA {15.18 16.32 2831.30 1882.24}
+set DIE_AREA {0 0 2864.88 1909.44}
+set CORE_AREA {15.18 16.32 2849.70 1893.12}
+# The grade's three-stage lanes crowd the mouths of the first channel, where global routing overflowed by 3 tracks
+# (2 at the west face of the hv_re SRAM) behind the released 40 um of soft blockage. 60 um routes clean.
+set MOUTH_BLOCKAGE 60
 
 # PLACE
 # The grade's burst analyzer holds 119,343 um2 of cells, 18% more than the released one, which overflowed global
 # routing inside the released guide (12 tracks), and by 1 track at the released density of 36%. The guide is grown
 # south to 32% and reaches the grade's core edge.
 set PLACE_GUIDES {
-    burst_guide   {u_burst}                    {15.18 1000 440 1882.24}
+    burst_guide   {u_burst}                    {15.18 1000 440 1893.12}
 }

@@ -92,7 +92,7 @@ result [expr {$aspect >= 1.485 && $aspect <= 1.515}] aspect \
 # The outline of pru_90 is provisional until the grade's RTL is final.
 set frozen_outlines {
     pru    "die 0.00 0.00 2829.46 1887.68, core 15.18 16.32 2814.28 1871.36"
-    pru_90 "die 0.00 0.00 2846.48 1898.56, core 15.18 16.32 2831.30 1882.24"
+    pru_90 "die 0.00 0.00 2864.88 1909.44, core 15.18 16.32 2849.70 1893.12"
 }
 set config [expr {[info exists ::env(FLOORPLAN_CONFIG)] ? $::env(FLOORPLAN_CONFIG) : ""}]
 if {![dict exists $frozen_outlines $config]} {
