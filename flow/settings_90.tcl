@@ -1,7 +1,6 @@
 # FLOORPLAN
-# Provisional: derived by make GRADE=90 outline from the grade's synthesis of the RTL as it stands (43,852 cells,
-# 456,120 um2 as scan twins, with the macros 46.01% of the core). It is frozen from the grade's first synthesis
-# of its final RTL, by the same rule as the released outline.
+# The outline was frozen with the grade's RTL at 46% utilization of the core by its cells, counted as their scan
+# twins (43,852 cells, 456,120 um2), and the macros, by the released rule.
 set DIE_AREA {0 0 2864.88 1909.44}
 set CORE_AREA {15.18 16.32 2849.70 1893.12}
 # The grade's three-stage lanes crowd the mouths of the first channel, where global routing overflowed by 3 tracks

@@ -85,3 +85,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.485
 max = 1.515
+
+[[goal]]
+figure = "die_area_um2"
+min = 5430000
+max = 5510000
