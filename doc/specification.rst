@@ -376,6 +376,51 @@ For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_r
 cycles (the cycle in which the sample leaves the FIFO is the latency's first), and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
 cycles. Both depths are the same in the two grades.
 
+Burst analyzer and tracker in the 90 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function of both units is the same in both grades, bit for bit. Only their pipelines differ.
+
+In the 75 MHz grade each lag-1 term is multiplied and added to L in the cycle in which its sample arrives. In the
+90 MHz grade the term of sample n is registered in that cycle and added to L in the cycle of sample n + 1, so that
+the accumulator loop is an add alone. The first sample of a burst clears the registered term. The term of the last
+sample is added into the CORDIC input in the cycle in which the CORDICs load, so the integrators still close one edge
+after the last sample and the CORDICs still load at the next edge. The burst sums S are unchanged.
+
+Each CORDIC of the 90 MHz grade forms both angle sums of iteration 2c + 1, z + a and z - a, ahead of the sign of y,
+which then picks one. Each CORDIC also takes its own copy of the one-hot iteration pair. Neither changes the
+iterations or the cycles.
+
+The tracker of the 90 MHz grade takes one cycle more for its gains. K is split into bytes, so that each partial
+product is 8 by 16 bits:
+
+* K * e_high = K_upper * e_high * 2^8 + K_lower * e_high,
+* (K * e_low) >> 16 = (K_upper * e_low + ((K_lower * e_low) >> 8)) >> 8,
+
+where K_upper and K_lower are bits 15:8 and 7:0 of K. The partial products, their pair sums and the gains take one
+cycle each. Both are exact, so (K * e) >> 16 is unchanged.
+
+In the 90 MHz grade PULSE_ERROR and DWELL[15:0] count one rising edge after their event, which the sequencer
+registers first. DWELL[23:16] still loads at the dwell start itself, so for one cycle a status set may hold the new
+pulse count beside the old dwell count.
+
+The wait for the tracker is shorter in time in the 90 MHz grade. From the last burst sample at the FIFO's write side
+to final results it is 2 ``clk_rx`` cycles plus 22 ``clk_core`` cycles, 40 + 22 * 11.111 = 284 ns, against
+40 + 21 * 13.333 = 320 ns in the 75 MHz grade. The results are therefore final well inside the receive window of
+0.5 us, which is the shortest time from the last sample of one burst to the first gate sample and so to the next
+burst. The burst analyzer and tracker hold one pulse at a time, as in the 75 MHz grade, and fewer samples wait in the
+input FIFO than at 75 MHz, so the rule of up to 12 gate samples directly behind the burst holds. The burst path
+between the last gate of one pulse and the first gate of the next is one cycle longer than at 75 MHz.
+
+Reset check, 90 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 90 MHz grade adds three registers that ``rst_core_n`` clears to 0: the tracker's step flag of the gains'
+pair sums and the sequencer's registered PULSE_ERROR and dwell start events. The first ``rst_core_n`` row of the
+reset table then holds 309 bits in place of 306, and the register list 185 registers (664 bits) in place of 182
+(661 bits). The lag-1 term registers and the CORDICs' copies of the iteration pair have no reset.
+They count with the burst integrators and CORDIC datapaths among the data registers that are not watched.
+
 Gate datapath of the 90 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
