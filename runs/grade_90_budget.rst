@@ -209,3 +209,30 @@ met with 0.09 ns to spare (at 13.333 ns its estimate was 0.06 ns to spare, and t
 +1.000 ns at ss). Synthesis alone therefore recovers part of the 1.2 ns, by an estimate that ignores most of the
 placement. The grade's RTL does not rely on it: each change above is made so that the grade keeps margin with the
 synthesis effort of the released grade.
+
+Placement of the grade
+----------------------
+
+The grade's layout was then placed at 11.111 ns (synthesis at the grade's period, scan flops, clock gates, OCV and
+uncertainty, ideal clocks) and timed at ss by ``make GRADE=90 endpoint-budget`` after detailed placement. The limit
+before the first detailed route was about 5% of the period (0.56 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Worst setup at ss
+     - Failing endpoints
+   * - Burst analyzer, tracker and sequencer of the grade (47051cb), released placement guide
+     - -0.530 ns
+     - 54: lanes 22, burst 32 (-0.331)
+   * - The same, burst analyzer's guide grown for its 18% more cells
+     - -0.583 ns
+     - 33: lanes 10, burst 17 (-0.402), tracker 1 (-0.018)
+   * - Whole grade RTL (3429ad9)
+     - -0.486 ns (4.4% of the period)
+     - 38: burst 23, tracker 7 (-0.253), lanes 5 (-0.195), moment output 2 (-0.194, mo_ready to the drop flag)
+
+Shift mode met (worst +3.947 ns). On the whole grade RTL the SRAM reads keep +3.087 ns, the writes +2.607 ns, the
+NCO loop +5.358 ns and the crossings +2.572 ns. Timing repair at global routing then took the worst setup at ss to
++0.530 ns, and the routed, extracted layout had +0.435 ns.
