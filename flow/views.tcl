@@ -163,12 +163,16 @@ write_timing_model -library_name pru_$corner $model
 # included, at the clock transition and output load of that point. The model
 # writer leaves the derates out of these arcs, and runs up to 31 ps early even
 # without them. Its input checks agree with the timer and are kept.
+# A table's load is the whole net's. A timer that reads the view adds the
+# output's own capacitance (the port's net inside the block) to the load
+# outside, so each point is timed with that capacitance taken off its load.
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
 
 set templates {}
 set tables {}
+set capacitances {}
 set open_template ""
 set direction ""
 set table ""
@@ -197,6 +201,8 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
         set direction ""
     } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+    } elseif {$direction eq "output" && [regexp {^\s*(rise|fall)_capacitance\s*:\s*([^;\s]+)\s*;} $line -> edge value]} {
+        dict set capacitances $pin $edge $value
     } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
         set related ""
         set type ""
@@ -253,6 +259,27 @@ foreach arc $tables {
     lappend points $table_points
 }
 
+# Load outside the block at each output, for each load of its tables
+set outside {}
+dict for {port values} $loads {
+    if {![dict exists $capacitances $port rise] || ![dict exists $capacitances $port fall]} {
+        error "views: the model gives $port no rise and fall capacitance"
+    }
+    set own [dict get $capacitances $port rise]
+    if {$own != [dict get $capacitances $port fall]} {
+        error "views: $port has a rise capacitance of $own pF and a fall capacitance of [dict get $capacitances $port fall] pF"
+    }
+    foreach load [dict keys $values] {
+        # The writer rounds the first load and the capacitance apart by
+        # well under a hundredth of a femtofarad.
+        set external [expr {$load - $own}]
+        if {$external < -0.00001} {
+            error "views: $port has a table load of $load pF, under its own $own pF"
+        }
+        dict set outside $port $load [expr {max(0.0, $external)}]
+    }
+}
+
 # In each round every clock port takes one of its transitions and every
 # output one of its loads. An arc depends on its own clock and output alone.
 proc nth {values round} {
@@ -268,7 +295,7 @@ for {set slew_round 0} {$slew_round < $slew_rounds} {incr slew_round} {
     }
     for {set load_round 0} {$load_round < $load_rounds} {incr load_round} {
         dict for {port values} $loads {
-            set_load [nth [dict keys $values] $load_round] [get_ports $port]
+            set_load [dict get $outside $port [nth [dict keys $values] $load_round]] [get_ports $port]
         }
         dict for {port values} $loads {
             set load [nth [dict keys $values] $load_round]

@@ -299,14 +299,20 @@ def table_value(table, templates, point):
     return first + row_fraction * (second - first)
 
 
+# An output's own capacitance in the view, which a timer adds to the load outside it
+def pin_capacitance(pin, edge):
+    attributes = pin["attributes"]
+    value = attributes.get(f"{edge}_capacitance", attributes.get("capacitance", "0"))
+    return float(value)
+
+
 # Every arc of the view, as {(port, edge, check, clock): ns}, at the slews and load of the constraints: no input
 # transition, so zero slew, and the outputs' set_load.
 def liberty_arcs(path):
     library = parse_liberty(path)
     templates = {group["arguments"][0]: group for group in library["groups"] if group["type"] == "lu_table_template"}
     cells = [group for group in library["groups"] if group["type"] == "cell"]
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": OUTPUT_LOAD_PF}
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0}
     arcs = {}
     pins = set()
     for pin in (group for group in cells[0]["groups"] for group in [group] + group["groups"]
@@ -323,10 +329,14 @@ def liberty_arcs(path):
                         arcs[(pin_name, edge, kind.split("_")[0], clock)] = table_value(
                             tables[f"{edge}_constraint"], templates, point)
             elif kind == "rising_edge":
+                # The table's load is the whole net's, so the view's own pin capacitance is added to the
+                # constraints' load, as a timer does when it reads the view.
                 check = "early" if "sdf_cond" in timing["attributes"] else "late"
                 for edge in ("rise", "fall"):
                     if f"cell_{edge}" in tables:
-                        arcs[(pin_name, edge, check, clock)] = table_value(tables[f"cell_{edge}"], templates, point)
+                        load = OUTPUT_LOAD_PF + pin_capacitance(pin, edge)
+                        arcs[(pin_name, edge, check, clock)] = table_value(
+                            tables[f"cell_{edge}"], templates, dict(point, total_output_net_capacitance=load))
     # A view with one group per output serves early and late alike.
     for (pin_name, edge, check, clock), value in list(arcs.items()):
         if check == "late":
