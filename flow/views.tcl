@@ -166,6 +166,10 @@ write_timing_model -library_name pru_$corner $model
 # A table's load is the whole net's. A timer that reads the view adds the
 # output's own capacitance (the port's net inside the block) to the load
 # outside, so each point is timed with that capacitance taken off its load.
+# The writer keeps only three to five of an output's load points in its delay
+# tables, where its transition tables have all of them. Between the far points
+# a light load read 5.4 ps off the block, so every delay table is timed at all
+# of its output's load points.
 set file [open $model]
 set lines [split [read $file] \n]
 close $file
@@ -173,6 +177,7 @@ close $file
 set templates {}
 set tables {}
 set capacitances {}
+set load_templates {}
 set open_template ""
 set direction ""
 set table ""
@@ -185,7 +190,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
                 incr index
             }
             lappend tables [dict create port $pin clock $related type $type early $early \
-                table $table template $table_template first $first last $index]
+                table $table template $table_template header $header first $first last $index]
             set table ""
         } elseif {![regexp {^\s*$} $line]} {
             error "views: unexpected line $index in a delay table of $pin: $line"
@@ -198,6 +203,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
         dict set templates $open_template $key [split [string map {" " ""} $value] ,]
     } elseif {$open_template ne "" && [regexp {^\s*\}} $line]} {
         set open_template ""
+        set templates_end $index
     } elseif {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
         set direction ""
     } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
@@ -216,18 +222,81 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
         if {$type ni {rising_edge falling_edge}} {
             error "views: $pin has a $type delay arc, which is not timed here"
         }
+        set header $index
+        dict lappend load_templates $pin $table_template
+    } elseif {$direction eq "output" && [regexp {^\s*(rise|fall)_transition\(([^)]+)\)\s*\{} $line -> edge name]} {
+        dict lappend load_templates $pin $name
     }
 }
 if {![llength $tables]} {
     error "views: the model has no clock-to-output arc"
 }
 
-# Points of each table, in the order of its values
-set slews {}
-set loads {}
-set points {}
+# Load points of each output, from all of its tables
+proc load_index {axes} {
+    foreach key {variable_1 variable_2 variable_3} index {index_1 index_2 index_3} {
+        if {[dict exists $axes $key] && [dict get $axes $key] eq "total_output_net_capacitance"} {
+            return $index
+        }
+    }
+    return ""
+}
+
+set port_loads {}
+dict for {port names} $load_templates {
+    set values {}
+    foreach name [lsort -unique $names] {
+        set index [load_index [dict get $templates $name]]
+        if {$index eq ""} {
+            error "views: $name of $port has no load axis"
+        }
+        foreach value [dict get $templates $name $index] {
+            if {[lsearch -exact -real $values $value] < 0} {
+                lappend values $value
+            }
+        }
+    }
+    dict set port_loads $port [lsort -real $values]
+}
+
+# A template for each delay table with its output's load points
+set template_number 0
+set added {}
+set added_text {}
+set widened 0
+set retemplated {}
 foreach arc $tables {
     set axes [dict get $templates [dict get $arc template]]
+    set index [load_index $axes]
+    set wanted [dict replace $axes $index [dict get $port_loads [dict get $arc port]]]
+    dict set arc model_template [dict get $arc template]
+    if {[dict get $axes $index] ne [dict get $wanted $index]} {
+        incr widened
+        if {![dict exists $added $wanted]} {
+            set name template_loads_[incr template_number]
+            dict set added $wanted $name
+            dict set templates $name $wanted
+            lappend added_text "  lu_table_template($name) \{"
+            foreach key {variable_1 variable_2 variable_3} {
+                if {[dict exists $wanted $key]} {
+                    lappend added_text "    $key : [dict get $wanted $key];"
+                }
+            }
+            foreach key {index_1 index_2 index_3} {
+                if {[dict exists $wanted $key]} {
+                    lappend added_text "    $key\(\"[join [dict get $wanted $key] ,]\"\);"
+                }
+            }
+            lappend added_text "  \}"
+        }
+        dict set arc template [dict get $added $wanted]
+    }
+    lappend retemplated $arc
+}
+set tables $retemplated
+
+# Points of a template, in the order of its values
+proc template_points {name axes} {
     set rows {{}}
     foreach key {variable_1 variable_2 variable_3} index {index_1 index_2 index_3} {
         if {![dict exists $axes $key]} {
@@ -236,7 +305,7 @@ foreach arc $tables {
         switch [dict get $axes $key] {
             input_net_transition { set axis slew }
             total_output_net_capacitance { set axis load }
-            default { error "views: [dict get $arc template] has the axis [dict get $axes $key]" }
+            default { error "views: $name has the axis [dict get $axes $key]" }
         }
         set expanded {}
         foreach row $rows {
@@ -246,13 +315,15 @@ foreach arc $tables {
         }
         set rows $expanded
     }
-    set table_points {}
-    foreach row $rows {
-        set point [dict merge {slew 0 load 0} $row]
-        if {![dict exists $row load]} {
-            error "views: [dict get $arc template] has no load axis"
-        }
-        lappend table_points $point
+    return [lmap row $rows { dict merge {slew 0 load 0} $row }]
+}
+
+set slews {}
+set loads {}
+set points {}
+foreach arc $tables {
+    set table_points [template_points [dict get $arc template] [dict get $templates [dict get $arc template]]]
+    foreach point $table_points {
         dict set slews [dict get $arc clock] [dict get $point slew] 1
         dict set loads [dict get $arc port] [dict get $point load] 1
     }
@@ -331,26 +402,37 @@ foreach arc $tables table_points $points {
         }
         lappend values [format %.5f $value]
     }
+    # Change from the model at the model's own points
     set old {}
     foreach {whole row} [regexp -all -inline {"([^"]*)"} [join [lrange $lines $first $last] ""]] {
         lappend old {*}[split [string map {" " ""} $row] ,]
     }
-    if {[llength $old] != [llength $values]} {
-        error "views: $table of $port from $clock holds [llength $old] values, its template [llength $values]"
+    set model_points [template_points $model_template [dict get $templates $model_template]]
+    if {[llength $old] != [llength $model_points]} {
+        error "views: $table of $port from $clock holds [llength $old] values, its template [llength $model_points]"
     }
-    foreach before $old after $values {
-        set change [expr {max($change, abs($after - $before))}]
+    foreach before $old point $model_points {
+        set at [lsearch -exact [lmap each $table_points { expr {[dict get $each slew] == [dict get $point slew]
+            && [dict get $each load] == [dict get $point load]} }] 1]
+        if {$at < 0} {
+            error "views: $table of $port from $clock lost the model's point at [dict get $point slew] ns and [dict get $point load] pF"
+        }
+        set change [expr {max($change, abs([lindex $values $at] - $before))}]
     }
     set columns [llength [dict get $templates $template [expr {[dict exists $templates $template index_2] ? "index_2" : "index_1"}]]]
     set rows {}
     for {set start 0} {$start < [llength $values]} {incr start $columns} {
         lappend rows "\"[join [lrange $values $start [expr {$start + $columns - 1}]] ,]\""
     }
+    dict set rewritten $header [regsub {\([^)]+\)} [lindex $lines $header] "($template)"]
     set indent [lindex [regexp -inline {^\s*} [lindex $lines $first]] 0]
     dict set rewritten $first "${indent}values([join $rows ",\\\n$indent"]);"
     for {set skipped [expr {$first + 1}]} {$skipped <= $last} {incr skipped} {
         dict set rewritten $skipped {}
     }
+}
+if {[llength $added_text]} {
+    dict set rewritten $templates_end [join [concat [list [lindex $lines $templates_end]] $added_text] \n]
 }
 set output [open $views/pru_$corner.lib w]
 for {set index 0} {$index < [llength $lines]} {incr index} {
@@ -362,6 +444,7 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 }
 close $output
 file delete $model
-puts [format "views: %d output delay tables timed at %d transitions and %d loads, by up to %.3f ns from the model" \
-    [llength $tables] $slew_rounds $load_rounds $change]
+puts [format "views: %d output delay tables timed at %d transitions and %d loads, by up to %.3f ns from the model;\
+    %d given all of their output's load points in %d templates" \
+    [llength $tables] $slew_rounds $load_rounds $change $widened $template_number]
 puts "views: $corner written to $views"
