@@ -165,15 +165,15 @@ $(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/s
 		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_%.tcl: $(PNR_VIEW_SPEFS) $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_%.tcl: $(PNR_VIEW_SPEFS) $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/views.tcl
 	$(call run_stage,views_reference_$*,VIEW_STEP=reference VIEW_MODE=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
-$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func.tcl
+$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func.tcl flow/views.tcl
 	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
 $(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
 
-$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/source/reference_shift.tcl
+$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/source/reference_shift.tcl flow/views.tcl
 	$(call run_stage,views_shift,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
 $(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
