@@ -487,8 +487,18 @@ Port arcs in the Liberty views
 
 The model writer leaves the constraints' derates out of the clock-to-output arcs, and is early even without them. The
 flow therefore times every point of each clock-to-output table again with the derates, at the clock transition and
-output load of that point, and writes those delays into the Liberty view (flow/views.tcl). The setup and hold arcs of
-the inputs are the model writer's own. They do not depend on the reference pins.
+output load of that point, and writes those delays into the Liberty view (flow/views.tcl). A table's load axis is the
+output's whole net, its own capacitance inside the block (the pin's ``capacitance`` in the view, up to 17 fF) and the
+load outside, as a timer reads it, so each point is timed with the output's own capacitance taken off its load. Each
+table holds every load point of its output's transition table, so that a load between the writer's few points is not
+interpolated across up to 94 fF. The setup and hold arcs of the inputs are the model writer's own. They do not depend
+on the reference pins.
+
+Release 1.1's views, and those of the first build of release 1.2, timed each point at its whole axis value as the
+load outside, which counts the output's own net twice, and the reading check read the tables at the outside load
+alone, so the two agreed and the check passed. Read as a timer reads them, those views' clock-to-output arcs were up
+to 27 ps late at ss for the 75 MHz grade and 41 ps for the 90 MHz grade. Views from release 1.1 must be written
+again with this flow.
 
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +549,7 @@ mode, and then checks:
 * that the drivers without parasitics are exactly the outputs and input ports that drive nothing;
 * that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
 
-.. list-table:: Views as read (release 1.1 run, b92af7d)
+.. list-table:: Views as read, 75 MHz grade (release 1.2 run, c51cfa1)
    :header-rows: 1
 
    * - View
@@ -563,11 +573,13 @@ mode, and then checks:
      - 396 setup and hold arcs of 103 inputs within 3.2 ps (ss), 2.7 ps (tt) and 4.4 ps (ff) of the
        block's timing with the constraints' derates
    * - Liberty at ss, tt, ff, outputs
-     - 950 clock-to-output arcs of 239 outputs within 3.8 ps (ss), 1.7 ps (tt) and 1.4 ps (ff) of
-       the block's timing with the constraints' derates
+     - 950 clock-to-output arcs of 239 outputs within 4.7 ps (ss), 1.8 ps (tt) and 1.0 ps (ff) of
+       the block's timing with the constraints' derates, each table read at the output's own capacitance plus
+       10 fF, as a timer reads it
 
 Timed without the derates, the block would differ from these views by up to 391 ps on the inputs and
-330 ps on the outputs at ss, so the views carry the derates.
+333 ps on the outputs at ss, so the views carry the derates. The remaining 4.7 ps at ss on the outputs is the
+difference between the layout tool's timer, which writes the views, and OpenROAD, which reads them.
 
 What the views still leave to the integrator:
 
@@ -583,3 +595,106 @@ What the views still leave to the integrator:
   that lie under their own block's obstruction.
 * The SPEF is compared with sign-off's extraction only in this run, by hand (above); the reading check does not
   compare them.
+
+The 90 MHz grade
+----------------
+
+The 90 MHz grade (``pru_90``, built with ``make GRADE=90``) has the same ports, pins, clocks, resets, scan chains and
+register map as the 75 MHz grade, and the same views. Only the figures below differ. They come from the release 1.2
+run of the grade on commit c51cfa1, the same layout as its record run.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The grade's cells take 456,120 um2 as their scan twins, 3.3% more than the 75 MHz grade's, so the outline sized at 46%
+is 2,864.88 x 1,909.44 um (5.470 mm2, ratio 1.5004) around a core of 2,834.52 x 1,876.80 um. The topology is the
+released one. Every pin stays on its edge and layer in the same order, with positions that follow the longer edges.
+The burst analyzer's placement region is larger (15 to 440 um from the west edge, from 1,000 um up to the core's
+north edge), and the soft blockage at the mouths of the first channel is 60 um wide.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+.. list-table:: Clock arrival after the pin in ns, 90 MHz grade
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Latest
+     - Skew
+   * - ``clk_core``
+     - ss / tt / ff
+     - 2.491 / 1.405 / 0.966
+     - 2.728 / 1.561 / 1.083
+     - 0.462 / 0.305 / 0.229
+   * - ``clk_rx``
+     - ss / tt / ff
+     - 3.144 / 1.799 / 1.234
+     - 3.228 / 1.862 / 1.283
+     - 0.191 / 0.131 / 0.097
+   * - ``clk_fab``
+     - ss / tt / ff
+     - 2.099 / 1.186 / 0.810
+     - 2.195 / 1.245 / 0.853
+     - 0.188 / 0.111 / 0.081
+   * - ``scan_clk`` (shift mode)
+     - ss / tt / ff
+     - 2.593 / 1.464 / 1.004
+     - 2.807 / 1.610 / 1.113
+     - 0.462 / 0.309 / 0.229
+
+The skew schedule is the released one at 11.111 ns (flow/skew_schedule_90.tcl): the SRAM clock pins 0.12 ns early, and
+no late group. They reach means of -0.154, -0.071 and -0.045 ns at ss, tt and ff. The grade's ``clk_rx`` tree is
+0.57 ns (latest) to 0.66 ns (mean) later than the 75 MHz grade's at ss. The receive inputs are timed against the pin, so this moves no
+budget, but the downconverter sees a later capture by that much.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets are the requirements' absolute figures in both grades, so the moment-output paths have 2.222 ns less of
+the period.
+
+.. list-table:: Port budgets and slack in ns, 90 MHz grade
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+     - Counted from
+     - Setup slack at ss
+     - Hold slack at ss / ff
+   * - Receive (``rx_*``)
+     - ``clk_rx``
+     - input 9.0 max, 0.0 min
+     - ``clk_rx`` pin
+     - 5.958
+     - 1.779 / 0.434
+   * - Moment output (``mo_*``)
+     - ``clk_core``
+     - output 5.3, ``mo_ready`` input 6.0
+     - mean arrival
+     - 1.080
+     - 1.007 / 0.290
+   * - AHB-Lite (``ahb_*``)
+     - ``clk_fab``
+     - input 7.5, output 8.3
+     - mean arrival
+     - 4.393
+     - 0.604 / 0.122
+   * - Scan (``scan_in``, ``scan_out``, shift mode)
+     - ``scan_clk``
+     - input 20.0, output 20.0
+     - mean arrival
+     - 22.578
+     - 1.544 / 0.501
+
+The worst moment-output path runs from ``mo_ready`` into the output buffer's count. No clock-gate enable of the
+buffer depends on ``mo_ready`` in this grade.
+
+Views
+~~~~~
+
+``make GRADE=90 views`` writes the same set of views into ``build/pru_90/pnr/views/``, by the same sessions, with
+``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section Reading the views, the views rebuilt by this release's flow from the grade's layout lie within
+4.6 / 2.4 / 1.4 ps (inputs) and 4.7 / 2.0 / 1.0 ps (outputs) of the block's timing at ss / tt / ff.

@@ -339,3 +339,6 @@ The 90 MHz grade differs from the 75 MHz grade only in the following, and keeps 
   than in the 75 MHz grade. Words dropped at a full output FIFO are counted as in the 75 MHz grade.
 * PULSE_ERROR and DWELL[15:0] count one ``clk_core`` cycle after their event, so for one cycle a status set may hold
   the new pulse count of DWELL[23:16] beside the old dwell count.
+* The bound of 16 ``clk_core`` cycles for the core's status to reach the register slave was derived for the 75 MHz
+  grade (213 ns). Its handshake also waits on ``clk_fab``, whose period stays 16.666 ns, so at 90 MHz the bound in
+  ``clk_core`` cycles is larger, and it has not been derived again for this grade.

@@ -551,6 +551,12 @@ mutant that does change the ports, and CI runs all of them.
        ``smp_valid`` is low, and ``gate_data`` of entries that are not written (flush entries and idle cycles). That
        the lanes and the previous-H store write only entries with the write bit is tested by the SRAM write count.
 
+The four proofs hold on the 90 MHz grade's RTL too (``prove.py --design design_90.json``, which reads the RTL with the
+grade's defines). The grade's written-out prefix adders (the burst and lag-1 sums, the CORDIC angle sums, the
+tracker's state update and the NCO accumulator) are proved equal to a plain add of the same width for every operand
+(tests/grade_90/prefix_adders.py), each proof with a control that drops the top carry term and must be found
+different.
+
 Reset check
 -----------
 

@@ -163,3 +163,48 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 490,707
+   * - 90 MHz budget: release 1.1's routed layout timed at 11.111 ns (runs/grade_90_budget.rst)
+     - 974a280
+     - timing only
+     - -1.222 (706 endpoints)
+     - not recorded
+     - not run
+     - as release 1.1
+     - as release 1.1
+     - 490,707
+   * - First layout of the whole 90 MHz grade RTL, sign-off slack, electrical, clocks and sdc
+     - 3429ad9 to 2076807
+     - GDS
+     - -0.486 placed, +0.437 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 560,989
+   * - Record run of the 75 MHz grade, SIGNOFF PASS with --record, release 1.1's DEF
+     - 2076807
+     - GDS
+     - +1.000 (sign-off)
+     - 0
+     - +0.056 (sign-off, shift)
+     - 0
+     - 0, deck clean
+     - 490,707
+   * - Record run of the 90 MHz grade, SIGNOFF OPEN with --record (the locked testbench's reset run)
+     - b317871
+     - GDS
+     - +0.437 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0, deck clean
+     - 560,989
+   * - Release 1.2, 75 MHz SIGNOFF PASS and 90 MHz with --release (runs/release_1.2.rst)
+     - c51cfa1
+     - GDS
+     - +1.000 and +0.437 (sign-off)
+     - 0
+     - +0.056 and +0.048 (sign-off)
+     - 0
+     - 0, deck clean
+     - 490,707 and 560,989
