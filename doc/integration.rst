@@ -696,5 +696,6 @@ Views
 ~~~~~
 
 ``make GRADE=90 views`` writes the same set of views into ``build/pru_90/pnr/views/``, by the same sessions, with
-``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section Reading the views, the views rebuilt by this release's flow from the grade's layout lie within
-4.6 / 2.4 / 1.4 ps (inputs) and 4.7 / 2.0 / 1.0 ps (outputs) of the block's timing at ss / tt / ff.
+``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section Reading the views (release 1.2 run), they pass: the Liberty arcs lie within 4.6 / 2.4 / 1.4 ps
+(inputs) and 4.7 / 2.0 / 1.0 ps (outputs) of the block's timing at ss / tt / ff, and the port budgets within 6.8 ps
+(functional) and 1.4 ps (shift) of the block's constraints.

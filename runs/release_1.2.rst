@@ -27,18 +27,27 @@ The 75 MHz grade, ``make signoff``, 36 min 28 s wall:
 
 The 90 MHz grade, ``make GRADE=90 signoff``:
 
-The record run of b317871 (the release run of c51cfa1 follows):
+38 min 33 s wall. At the release bars nothing may stand open, so the four pending items count as failures:
 
 .. code-block:: text
 
-   OPEN  coverage, bench, mutants, gatesim (the locked testbench's reset run at 11.111 ns)
-   PASS  lock, design, size, structure, crossings, equiv, parasitics, electrical, corners, slack, grid, placement,
-         antenna, clocks, constrained, sdc, exceptions, macros, power, routing, ir, rtl, lvs, drc, goals, faults
-   SIGNOFF OPEN pru_90 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+   FAIL  bench        14 of 15 items passed (run test=resets)
+   ERROR coverage     1 of 2 items passed (run test=resets does not pass)
+   ERROR mutants      0 of 1 items passed (run test=resets does not pass)
+   FAIL  gatesim      16 of 18 items passed (synth and final, test=resets)
+   PASS  lock, design, size, structure, crossings, equiv, parasitics, electrical, slack, corners, grid, placement,
+         macros, antenna, clocks, constrained, exceptions, sdc, power, routing, ir, rtl, lvs
+   PASS  drc          3 of 3 items passed, 1176 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       9 of 9 items passed, 220 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL pru_90 (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim
 
-``pru`` is signed off. ``pru_90`` is not: its verdict is SIGNOFF OPEN, because the locked testbench's reset run
-fails at 11.111 ns for any RTL (below), which leaves bench, gate-level simulation, coverage and the mutant draw open.
-Every other sign-off check of ``pru_90`` passed.
+The record run of b317871 gave SIGNOFF OPEN with the same four items open and the same final DEF.
+
+``pru`` is signed off. ``pru_90`` is not: the locked testbench's reset run fails at 11.111 ns for any RTL (below),
+which leaves bench, gate-level simulation, coverage and the mutant draw open (SIGNOFF OPEN in the record run, SIGNOFF
+FAIL at the release bars). Every other sign-off check of ``pru_90`` passed, and every own check passed on its layout.
 
 The 75 MHz grade
 ----------------
@@ -208,7 +217,7 @@ check read the tables at 10 fF, so the two agreed, and the 90 MHz grade failed o
    * - 90 MHz grade, first build
      - 41.4 / 23.8 / 16.1 ps
    * - Both grades, this release
-     - 75 MHz: 4.7 / 1.8 / 1.0 ps; 90 MHz: 4.7 / 2.0 / 1.0 ps (views rebuilt from the record run's layout)
+     - 75 MHz: 4.7 / 1.8 / 1.0 ps; 90 MHz: 4.7 / 2.0 / 1.0 ps
 
 Each table point is now timed with the output's own capacitance taken off its load, the check adds it, and each table
 holds every load point of its output's transition table (the writer kept 3 to 5, the transition tables 5 to 7). The
@@ -221,7 +230,7 @@ Planted faults
 
 Each own check failed on its fault in a copy of the project, and passed in a clean copy (signoff/pru_faults.toml
 for the 75 MHz grade, signoff/pru_90_faults.toml with the same faults planted in the 90 MHz grade's build). The 75 MHz
-grade's release run caught all nine, as in release 1.1. All nine were caught on the 90 MHz grade in copies of each configuration with the faults run without --release.
+grade's release run caught all nine, as in release 1.1. The 90 MHz grade's release run caught all nine too, in its own build.
 
 Own checks
 ----------
@@ -239,9 +248,18 @@ Own checks
    worst_paths: every group has its worst paths in func, shift at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
    read_views: PASSED
 
-90 MHz grade (record run): scan flush of all eight chains, reset check on the RTL and the final netlist (191
-registers, 670 bits), clock report, hold area (0.57%), floorplan and scan targets (30 passed), worst paths: passed.
-The reading of the views failed on the first build's views, by 0.8 ps (section Views).
+90 MHz grade (release run):
+
+.. code-block:: text
+
+   scan_flush: PASSED                          (8 chains)
+   reset_xcheck: PASSED, 43 output bits and 191 registers (670 bits) known after every reset   (RTL)
+   reset_xcheck: PASSED, 43 output bits and 191 registers (670 bits) known after every reset   (final netlist)
+   clock_report: every clock and scheduled group met at ss, tt, ff
+   hold_area: 319 hold buffers and 15 other delay cells, 3194.3 um2 of 560989.3 um2 standard-cell area (0.57%, limit 8%)
+   30 passed, 0 failed                         (floorplan and scan targets, against the grade's outline)
+   worst_paths: every group has its worst paths in func, shift at ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   read_views: PASSED
 
 Worst paths by group
 --------------------

@@ -199,7 +199,7 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 560,989
-   * - Release 1.2, 75 MHz SIGNOFF PASS and 90 MHz with --release (runs/release_1.2.rst)
+   * - Release 1.2, 75 MHz SIGNOFF PASS and 90 MHz SIGNOFF FAIL (the four pending bench items) with --release (runs/release_1.2.rst)
      - c51cfa1
      - GDS
      - +1.000 and +0.437 (sign-off)

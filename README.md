@@ -50,8 +50,9 @@ Release 1.2: the 75 MHz grade `pru` is signed off, and the 90 MHz grade `pru_90`
 - `pru`: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit c51cfa1, with the planted faults of
   every own check caught and every own check passed. Its RTL synthesizes to release 1.1's netlist and its layout is
   release 1.1's, byte for byte; release 1.1 (commit b92af7d) and 1.0 (88de183) are in runs/.
-- `pru_90`: `signoff run signoff/pru_90.toml --release` gave **SIGNOFF OPEN**. Every layout, timing, power and
-  equivalence check passed, but the locked testbench's reset run fails at 11.111 ns for any RTL: it waits 40 core
+- `pru_90`: `signoff run signoff/pru_90.toml --release` gave **SIGNOFF FAIL** (27 passed; failed bench, coverage,
+  mutants, gatesim), and its record run SIGNOFF OPEN with the same four items. Every layout, timing, power and
+  equivalence check passed, every planted fault was caught and every own check passed on its layout, but the locked testbench's reset run fails at 11.111 ns for any RTL: it waits 40 core
   cycles (444 ns) before a receive reset, inside its model's 500 ns cut window, and passes at 12.8 ns and above. The
   bench, the gate-level simulation of that run, coverage and the mutant draw therefore stay open in signoff/pending.
   An own stand-in on the bench's eight other runs reaches lines 99.86%, branches 99.21% and mutants 29 of 30 and 15
