@@ -2007,7 +2007,8 @@ module pru_tb;
       queue_pulse(p);
       wait_bursts(marker + 1);
       wait_gate(69);
-      repeat (40)
+      // ends more than a core period after gate 69 has left the cut window, whatever the clk_core period
+      repeat (int'($ceil(cut_window / core_period)) + 2)
         @(posedge clk_core);
       reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
       stall_left = 0;
