@@ -258,8 +258,15 @@ has no wait states. Fields not listed read 0 and ignore writes.
        at 255)
 
 The counters are 16 bits and stop at 0xFFFF. Each is cleared only by the reset of the domain that counts it
-(RX_OVERFLOW by ``rst_rx_n``, the others by ``rst_core_n``). The core's status reaches the register slave within
-16 ``clk_core`` cycles; RX_OVERFLOW within 3 ``clk_fab`` edges.
+(RX_OVERFLOW by ``rst_rx_n``, the others by ``rst_core_n``).
+
+A change of the core's status (MO_DROP to DWELL) reaches the register slave within 296.7 ns (22.25 ``clk_core``
+cycles), counted from the ``clk_core`` edge at which the value changes to the ``clk_fab`` edge that samples the address
+phase of the first read that returns it. This bound holds at any phase of the two clocks. It is made of five
+crossings of up to one ``clk_core`` period each (66.7 ns), three ``clk_fab`` and two ``clk_core`` waits for a first
+sampling edge (76.7 ns), and six ``clk_fab`` and four ``clk_core`` edges through the synchronizers and handshake
+steps (153.3 ns). A new RX_OVERFLOW count shows within 63.3 ns of the ``clk_rx`` edge at which it changes, at the
+latest at the fourth ``clk_fab`` edge after it. The PRU Specification derives both bounds (section Status crossing).
 
 An access to an address outside the table, a write to a read-only register, or a size other than 32 bits gets the
 two-cycle ERROR response and changes nothing.
@@ -339,6 +346,7 @@ The 90 MHz grade differs from the 75 MHz grade only in the following, and keeps 
   than in the 75 MHz grade. Words dropped at a full output FIFO are counted as in the 75 MHz grade.
 * PULSE_ERROR and DWELL[15:0] count one ``clk_core`` cycle after their event, so for one cycle a status set may hold
   the new pulse count of DWELL[23:16] beside the old dwell count.
-* The bound of 16 ``clk_core`` cycles for the core's status to reach the register slave was derived for the 75 MHz
-  grade (213 ns). Its handshake also waits on ``clk_fab``, whose period stays 16.666 ns, so at 90 MHz the bound in
-  ``clk_core`` cycles is larger, and it has not been derived again for this grade.
+* A change of the core's status reaches the register slave within 272.2 ns (24.5 ``clk_core`` cycles): 55.6 ns of
+  crossings, 72.2 ns of waits for a first sampling edge and 144.4 ns of further edges. The handshake also waits on
+  ``clk_fab``, whose period stays 16.666 ns, so the bound is shorter in ns but longer in ``clk_core`` cycles than in
+  the 75 MHz grade. A new RX_OVERFLOW count shows within 61.1 ns, at the latest at the fourth ``clk_fab`` edge.

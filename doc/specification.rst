@@ -494,6 +494,92 @@ at 75 MHz and of gate g + 4 (edge 5) at 90 MHz. Between pulses the burst path (a
 write of one pulse from the first read of the next, with at least 16 cycles to spare at 90 MHz. The two ports of a
 macro are never used on one address in one cycle.
 
+Status crossing
+---------------
+
+The core side (``pru_cfg_cdc``) hands the status set to the register slave by a four-phase handshake, which is the
+same in both grades. Each step below happens at a rising edge of the clock named.
+
+#. ``clk_core``: with the request low and the synchronized acknowledge low, the core loads a snapshot of all seven
+   status values and raises the request.
+#. ``clk_fab``: the request passes two synchronizer stages, and at the next edge the slave takes the snapshot into
+   its status registers and raises the acknowledge.
+#. ``clk_core``: the acknowledge passes two stages, and the core drops the request at the next edge.
+#. ``clk_fab``: the low request passes two stages, and the slave drops the acknowledge at the next edge.
+#. ``clk_core``: the low acknowledge passes two stages, and the next edge is step 1 again.
+
+A read whose address phase is sampled at the edge of step 2, or later, returns the new set. A value that changes at
+the edge of step 1 misses that snapshot, so the longest wait is one whole round trip and the next step 2. That path
+has five crossings, three into ``clk_fab`` and two into ``clk_core``. Each one takes
+
+* the crossing delay D, at most one ``clk_core`` period, because the functional constraints put a
+  ``set_max_delay`` of the core period on every path between the clocks (section CROSSINGS of the constraints),
+* up to one period of the receiving clock until its first stage samples the new level, and
+* two more edges of the receiving clock, for the second stage and for the edge that acts on it.
+
+The bound is therefore 5 D + 3 (Tf + 2 Tf) + 2 (Tc + 2 Tc) = 5 D + 9 Tf + 6 Tc, with Tc the ``clk_core`` and Tf the
+``clk_fab`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - 75 MHz
+     - 90 MHz
+   * - Tc, and D at its limit
+     - 13.333 ns
+     - 11.111 ns
+   * - Five crossing delays, 5 D
+     - 66.665 ns
+     - 55.555 ns
+   * - Waits for a first sampling edge, 3 Tf + 2 Tc
+     - 76.664 ns
+     - 72.220 ns
+   * - Second stages and acting edges, 6 Tf + 4 Tc
+     - 153.328 ns
+     - 144.440 ns
+   * - Bound
+     - 296.657 ns (22.25 cycles)
+     - 272.215 ns (24.50 cycles)
+
+The snapshot adds nothing to this. It is launched with the request and is held until the acknowledge has come back and
+fallen, and the slave takes it at least two ``clk_fab`` periods after the request rose. That leaves 2 Tf - D beyond
+the crossing bound (20.0 ns at 75 MHz and 22.2 ns at 90 MHz).
+
+The bound takes every wait at its longest, so it holds at any phase and any ratio of the two clocks at their stated
+periods. At those periods the clocks stand close to 5:4 (75 MHz) or 3:2 (90 MHz), so the waits of one round trip are
+tied to each other and the measured worst stays below the bound. The status bound test (tests/status_bound) drives
+the core side and the slave with both clock periods, steps the ``clk_core`` phase over one whole period in 2,000
+points, and reads TRACK_X1 in every ``clk_fab`` cycle. It runs with every crossing delayed by 0, by half of D and by D
+less 1 ps, once in the running handshake and once from a core reset, and fails when any change takes longer than the
+bound. Its worst delays are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing delay
+     - 75 MHz
+     - 90 MHz
+   * - 0
+     - 209.992 ns (15.75 cycles)
+     - 194.440 ns (17.50 cycles)
+   * - D / 2
+     - 233.323 ns (17.50 cycles)
+     - 222.211 ns (20.00 cycles)
+   * - D
+     - 263.317 ns (19.75 cycles)
+     - 261.097 ns (23.50 cycles)
+
+The longest cases start from a core reset, after which the handshake takes its first round trip at any phase.
+A tighter bound would need a tighter delay limit on the request and acknowledge, because the crossing delays make up a
+fifth of it.
+
+The receive overflow count takes one crossing from ``clk_rx`` (also bounded by D), three ``clk_fab`` stages, and the
+read whose address phase is sampled at the third stage's edge. Its bound is D + 3 Tf, 63.331 ns at 75 MHz and 61.109
+ns at 90 MHz, and the same test reaches 63.329 ns and 61.107 ns with the ``clk_rx`` phase stepped over one period. D
+is shorter than a ``clk_fab`` period in both grades, so that read is at the latest the fourth ``clk_fab`` edge after
+the ``clk_rx`` edge at which the count changed.
+
 Sizing
 ------
 
