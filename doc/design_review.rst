@@ -128,3 +128,51 @@ requirement was eased.
      - ``ahb_hreadyout`` is low during the reset, and the first response after it is ERROR unless a new address phase
        is sampled.
      - Bench: AHB write during the fabric reset
+
+Mutant survivors of the 90 MHz grade
+------------------------------------
+
+Sign-off's mutant draw of the 90 MHz grade runs the testbench's nine runs at 11.111 ns on each mutant. It caught 30 of
+30 mutants over all modules and 16 of 20 in control logic, proved one more control mutant equivalent by itself, and
+set three aside by its own rules (changes only at a RAM's idle pins or unused reads, or in scan mode). The four control survivors change nothing
+at the block's ports that the PRU Interface Specification fixes, and each is proved so on the grade's RTL (PRU
+Specification, section Testbench). A review draw with another seed (3) left one more control survivor, listed last. No
+survivor was answered by a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 40 15
+
+   * - Mutant
+     - Disposition
+     - Reason
+     - Covered by
+   * - Register slave: ``!status_ack_q`` stuck at 1 in the status capture
+     - proved equivalent
+     - Every port of the slave stays equal for a core side that changes its status set only after its request was low
+       at two ``clk_fab`` edges, which the core side does.
+     - tests/mutants/prove.py status_capture, with the grade's defines, in CI
+   * - Core side: ``status_req_q`` without reset
+     - proved equivalent
+     - Only ``status_req`` differs, from the fall of ``rst_core_n`` to the next ``clk_core`` edge, since the flop's
+       reset value is also its next value in reset.
+     - prove.py status_request, as above
+   * - Sequencer: the sample register's clock gate enable stuck at 1
+     - proved equivalent
+     - Only sample outputs that no unit takes differ (``smp_data`` while ``smp_valid`` is low, ``gate_data`` of entries
+       that are not written).
+     - prove.py sample_gate, as above
+   * - Sequencer: ``smp_valid_q`` without reset
+     - proved equivalent
+     - Only ``smp_valid`` differs, from the fall of ``rst_core_n`` to the next ``clk_core`` edge, and the burst
+       analyzer's extra sample is overwritten by the next burst's first.
+     - prove.py sample_valid, as above
+   * - Review draw: ``u_lane_hh.valid2_q`` without reset
+     - listed weakness
+     - The flop keeps its value from the fall of ``rst_core_n`` to the next ``clk_core`` edge. In that time it can
+       only hold the lane's pipeline clock gate open, so the lane's data registers load once more at the first edge of
+       the reset. Each of them is loaded again as the next gate passes through its stage, before any write or sent word
+       uses it, so only the SRAM's write pins while it is not selected, and the lane's read word while no word is
+       sent, change. No test can see that at the ports, and sign-off did not set the mutant aside as one of idle RAM
+       pins. A proof in the manner of the four above gave no answer on the grade's five-stage lane within 5 minutes.
+     - none beyond the reasoning here
