@@ -43,8 +43,13 @@ step equivalence "placement" make eq-placed
 step early "placement" make early-placed
 step floorplan "placement" make "$(make -s print-CI_FLOORPLAN_CHECK)"
 
-# The 90 MHz grade, pru_90, through global placement, with its own outline and sign-off configuration
+# The 90 MHz grade, pru_90: its testbench runs, coverage and mutants, the mutant proofs and prefix-adder proofs on
+# its RTL, then the flow through global placement with its own outline and sign-off configuration
 grade="make GRADE=90"
+step function-90 "" $grade ci-function
+step mutants-90 "function-90" $grade ci-mutants
+step mutant-proofs-90 "" tests/mutants/prove.py build/ci/mutant-proofs-90 --design design_90.json
+step prefix-adders-90 "" tests/grade_90/prefix_adders.py build/ci/prefix-adders-90
 step synthesis-90 "" $grade synth
 step placement-90 "synthesis-90" $grade "$($grade -s print-CI_PLACED_DEF)" "$($grade -s print-CI_PLACED_NETLIST)"
 step equivalence-90 "placement-90" $grade eq-placed
