@@ -825,7 +825,9 @@ detailed_placement
 
 # TIMING REPAIR BEHIND THE TREE
 # The port budgets follow the tree's mean arrival, so the constraints are read again now that it stands. Hold in
-# shift mode is repaired after the functional repair, and the functional constraints are read last.
+# shift mode is repaired after the functional repair, and the functional constraints are read last. The
+# synchronizer stages, freed while the tree connected their clock pins, are kept from the repair again.
+keep_synchronizers 1 1
 read_sdc $func_sdc
 estimate_parasitics -placement
 repair_timing -setup_margin 0.0 -hold_margin 0.1

@@ -26,6 +26,7 @@ if {![read_constraints]} {
 # The clock tree step legalizes several times, so the tie cell padding is
 # set before it starts.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+keep_synchronizers 0 1
 source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
 global_connect
 check_placement -verbose

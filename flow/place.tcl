@@ -63,6 +63,123 @@ if {$::env(PLACE_STEP) eq "global"} {
         odb::dbRegion_destroy [lindex $group 1]
     }
     global_connect
+
+    # SYNCHRONIZER STAGES
+    # Timing-driven placement keeps the buffers of its own repair, and in the released grade it put one between the
+    # first two stages of two reset synchronizers. Every buffer on a net between stages is taken out and its loads are
+    # joined to that net again. Keeping the nets from that repair instead gave the whole block a new placement, which
+    # overflowed global routing by one track.
+    set unbuffered 0
+    foreach stages [synchronizers] {
+        foreach inst [lrange $stages 0 end-1] {
+            set net [[$inst findITerm Q] getNet]
+            while 1 {
+                set buffer ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+                        set buffer [$iterm getInst]
+                        break
+                    }
+                }
+                if {$buffer eq ""} break
+                if {[string match *inv* [[$buffer getMaster] getName]]} {
+                    error "place: [$buffer getName] inverts the net [$net getName] between synchronizer stages"
+                }
+                set out [[$buffer getFirstOutput] getNet]
+                if {[llength [$out getBTerms]]} {
+                    error "place: [$buffer getName] on the net [$net getName] between synchronizer stages drives a port"
+                }
+                set loads [lmap iterm [$out getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $out
+                foreach iterm $loads {
+                    $iterm connect $net
+                }
+                incr unbuffered
+            }
+        }
+    }
+    puts "place: $unbuffered buffers taken off the nets between synchronizer stages"
+
+    # Each synchronizer's stages are stacked in a column, one stage a row, with the last stage in the row nearest
+    # the place that global placement gave it and the others in the rows towards the first stage. The last stage
+    # stays near its place because it feeds the domain's logic. The first stage's input is a crossing with no logic,
+    # bounded by a set_max_delay of a core period, and takes the longer wire. The taps stand 27.6 um apart in every
+    # row, which is less than three stages side by side in one row. Each column is put on free sites between the
+    # taps, so that the stages can stay where they are through legalization, and the scan chains are stitched along
+    # them.
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows_by_y [dict create]
+    foreach row [$block getRows] {
+        dict lappend rows_by_y [[$row getBBox] yMin] $row
+    }
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    proc stack_row {x y width} {
+        if {![dict exists $::rows_by_y $y]} {
+            return ""
+        }
+        foreach row [dict get $::rows_by_y $y] {
+            set box [$row getBBox]
+            if {$x < [$box xMin] || $x + $width > [$box xMax] || ($x - [$box xMin]) % $::site} continue
+            if {[dict exists $::taken $y]} {
+                foreach span [dict get $::taken $y] {
+                    if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+                        return ""
+                    }
+                }
+            }
+            return $row
+        }
+        return ""
+    }
+    set stacked 0
+    foreach stages [synchronizers] {
+        set count [llength $stages]
+        lassign [[lindex $stages end] getLocation] x0 y0
+        set core [$block getCoreArea]
+        set last_row [expr {round(double($y0 - [$core yMin]) / $row_height)}]
+        lassign [[lindex $stages 0] getLocation] x_first y_first
+        set directions [expr {$y_first > $y0 ? {1 -1} : {-1 1}}]
+        set x0 [expr {[$core xMin] + ($x0 - [$core xMin]) / $site * $site}]
+        set spots {}
+        foreach direction $directions {
+            for {set step 0} {$step < 200 && ![llength $spots]} {incr step} {
+                foreach x [list [expr {$x0 + $step * $site}] [expr {$x0 - $step * $site}]] {
+                    set spots {}
+                    for {set i 0} {$i < $count} {incr i} {
+                        set y [expr {[$core yMin] + ($last_row + $direction * ($count - 1 - $i)) * $row_height}]
+                        set row [stack_row $x $y [[[lindex $stages $i] getMaster] getWidth]]
+                        if {$row eq ""} break
+                        lappend spots [list $x $y $row]
+                    }
+                    if {[llength $spots] == $count} break
+                    set spots {}
+                }
+            }
+            if {[llength $spots]} break
+        }
+        if {![llength $spots]} {
+            error "place: no free column near [[lindex $stages end] getName] for its synchronizer's stages"
+        }
+        foreach inst $stages spot $spots {
+            lassign $spot x y row
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set box [$inst getBBox]
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+        incr stacked
+    }
+    puts "place: $stacked synchronizers stacked, stages at most [format %.2f [synchronizer_gap]] um apart"
+
     if {$timed} {
         estimate_parasitics -placement
     }
@@ -117,6 +234,11 @@ foreach pair [sram_driver_pairs] {
     set_dont_touch [concat $name $chain]
 }
 
+# SYNCHRONIZERS KEPT
+# From here on no repair may buffer, invert or resize a synchronizer's stages or the nets between them. The scan
+# chains are stitched by now, and their scan inputs hang on those nets directly.
+keep_synchronizers 1 1
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that the wire inside
 # the block does not load the outside driver.
@@ -127,7 +249,15 @@ estimate_parasitics -placement
 repair_electrical
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
+set stage_cells [concat {*}[synchronizers]]
+foreach inst $stage_cells {
+    $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach inst $stage_cells {
+    $inst setPlacementStatus PLACED
+}
+
 check_placement -verbose
 
 # REPORTS
@@ -144,6 +274,11 @@ set largest [tcl::mathfunc::max {*}$distances]
 puts $report [format "largest SRAM pin driver distance %.2f um" $largest]
 close $report
 puts [format "place: largest SRAM pin driver distance %.2f um" $largest]
+set gap [synchronizer_gap]
+set report [open $PNR_DIR/reports/place.rpt a]
+puts $report [format "largest synchronizer stage gap %.2f um" $gap]
+close $report
+puts [format "place: largest synchronizer stage gap %.2f um" $gap]
 
 # Where each unit landed, by the name of its top-level instance
 set units [dict create]

@@ -122,6 +122,68 @@ proc sram_driver_pairs {} {
 
 source [file join [file dirname [info script]] units.tcl]
 
+# SYNCHRONIZERS
+# Stages of every synchronizer in order, found by register name: meta_q, then sync_q, or sync_q[0] and up.
+proc synchronizers {} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[regexp {^(.+)\.(meta_q|sync_q)(?:\[([0-9]+)\])?(?:\$.*)?$} $name -> owner stage index]} {
+            set rank [expr {$stage eq "meta_q" ? 0 : ($index eq "" ? 1 : $index + 1)}]
+            if {[dict exists $found $owner $rank]} {
+                error "setup: two cells for stage $rank of the synchronizer $owner"
+            }
+            dict set found $owner $rank $inst
+        }
+    }
+    set groups {}
+    dict for {owner stages} $found {
+        set ranks [lsort -integer [dict keys $stages]]
+        if {[llength $ranks] < 2 || [lindex $ranks 0] != 0 || [lindex $ranks end] != [llength $ranks] - 1} {
+            error "setup: the synchronizer $owner has stages $ranks"
+        }
+        lappend groups [lmap rank $ranks { dict get $stages $rank }]
+    }
+    if {![llength $groups]} {
+        error "setup: no synchronizer found"
+    }
+    return $groups
+}
+
+# Each synchronizer's stages (cells) and the nets between them (nets) are kept from repair and resizing (1) or
+# freed (0). Scan stitching refuses a kept net, and the clock tree a kept cell.
+proc keep_synchronizers {cells nets} {
+    set cell_count 0
+    set net_count 0
+    foreach stages [synchronizers] {
+        foreach inst $stages {
+            $inst setDoNotTouch $cells
+            incr cell_count
+        }
+        foreach inst [lrange $stages 0 end-1] {
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                error "setup: [$inst getName] drives no net"
+            }
+            $net setDoNotTouch $nets
+            incr net_count
+        }
+    }
+    set state {freed kept}
+    puts "setup: $cell_count synchronizer stages [lindex $state $cells], $net_count nets between them [lindex $state $nets]"
+}
+
+# Largest gap in microns between consecutive stages of any synchronizer
+proc synchronizer_gap {} {
+    set largest 0.0
+    foreach stages [synchronizers] {
+        foreach from [lrange $stages 0 end-1] to [lrange $stages 1 end] {
+            set largest [expr {max($largest, [box_gap [$from getBBox] [$to getBBox]])}]
+        }
+    }
+    return $largest
+}
+
 # STAGE FIGURES
 # Worst and total slack of one corner, in ns. Both spellings of the timer's
 # call are tried, since scenes replaced corners in newer versions.
