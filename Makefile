@@ -180,7 +180,8 @@ signoff: $(SIGNOFF_LAYOUT)
 
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
-# at every corner on sign-off's parasitics, the hold-buffer share, and the floorplan and scan targets.
+# at every corner on sign-off's parasitics, the hold-buffer share, the floorplan and scan targets, and the stages of
+# every synchronizer.
 # Each check that reads the layout also has a form ending in -built, which judges the files as they stand and makes
 # no layout stage first. The planted faults use these forms, because a copy of the build keeps only the files that
 # the checks read and make would otherwise redo the flow for the others.
@@ -188,8 +189,9 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
 	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
-own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan worst-paths read-views
-own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages worst-paths read-views
+own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built \
+	sync-stages-built
 
 scan-flush: $(FINAL_NETLIST)
 scan-flush scan-flush-built:
@@ -215,6 +217,19 @@ reset-xcheck-netlist reset-xcheck-netlist-built:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_netlist
 	$(call RESET_XCHECK_REGISTERS,$(CHECKS_DIR)/reset_xcheck_netlist) --netlist $(FINAL_NETLIST)
 	$(call run_reset_xcheck,$(CHECKS_DIR)/reset_xcheck_netlist,$(FINAL_NETLIST) $(CHECKS_DIR)/reset_xcheck_netlist/reset_xcheck_registers.sv)
+
+# Every synchronizer of the list on the final layout: the net between two stages joins them alone, but for the scan
+# chain's next input, and the stages stand side by side.
+SYNC_STAGES_LIST := scripts/sync_stages/synchronizers.txt
+
+.PHONY: sync-stages sync-stages-built
+sync-stages: $(FINAL_DEF)
+sync-stages sync-stages-built:
+	@mkdir -p $(CHECKS_DIR)/sync_stages
+	SYNC_STAGES_DEF=$(FINAL_DEF) SYNC_STAGES_LIST=$(SYNC_STAGES_LIST) SYNC_STAGES_REPORT=$(CHECKS_DIR)/sync_stages/stage_nets.txt \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/sync_stages/check.tcl > $(CHECKS_DIR)/sync_stages/sync_stages.log 2>&1 \
+		|| { grep -v "^\[INFO" $(CHECKS_DIR)/sync_stages/sync_stages.log | tail -n 40; exit 1; }
+	@grep "^sync_stages:" $(CHECKS_DIR)/sync_stages/sync_stages.log
 
 # Another folder of SPEF under sign-off's names may stand in for its parasitics.
 CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
