@@ -82,3 +82,12 @@ command = "make GRADE=90 check-floorplan-built THREADS=1"
 says = "FAIL  outline:"
 needs = ["build/pru_90/pnr/2_1_floorplan.def", "build/pru_90/pnr/3_3_place.def"]
 release = true
+
+# Synchronizer stages
+[[fault]]
+name = "buffer_between_sync_stages"
+build = "FAULT_DEF=build/pru_90/pnr/final/pru.def openroad -exit -no_init -no_splash -threads 1 tests/faults/sync_stage_buffer.tcl"
+command = "make GRADE=90 sync-stages-built THREADS=1"
+says = "u_rst_core_sync.meta_q has load sync_stage_fault_buffer/A"
+needs = ["build/pru_90/pnr/final/pru.def"]
+release = true

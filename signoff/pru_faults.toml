@@ -82,3 +82,12 @@ command = "make check-floorplan-built THREADS=1"
 says = "FAIL  outline:"
 needs = ["build/pnr/2_1_floorplan.def", "build/pnr/3_3_place.def"]
 release = true
+
+# Synchronizer stages
+[[fault]]
+name = "buffer_between_sync_stages"
+build = "FAULT_DEF=build/pnr/final/pru.def openroad -exit -no_init -no_splash -threads 1 tests/faults/sync_stage_buffer.tcl"
+command = "make sync-stages-built THREADS=1"
+says = "u_rst_core_sync.meta_q has load sync_stage_fault_buffer/A"
+needs = ["build/pnr/final/pru.def"]
+release = true
