@@ -441,7 +441,17 @@ foreach mux {u_clk_core_mux.u_mux u_clk_rx_mux.u_mux u_clk_fab_mux.u_mux} {
 # RECEIVE MUX DRIVERS
 # clk_rx enters on the west edge and scan_clk on the north edge, and placement leaves the receive mux between
 # them, a millimetre from either. Each clock reaches it through a strong buffer at its own pin.
+# Where the settings give RECEIVE_MUX_LOCATION, the mux is moved there before its drivers and trunk are placed,
+# because placement can leave it beyond the receive registers and the whole clk_rx tree then starts with that detour.
 set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::RECEIVE_MUX_LOCATION]} {
+  lassign $::RECEIVE_MUX_LOCATION x y
+  set rx_mux [$block findInst u_clk_rx_mux.u_mux]
+  lassign [$rx_mux getLocation] placed_x placed_y
+  $rx_mux setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "clock_tree: receive mux moved from %.1f %.1f to %.1f %.1f um" \
+    [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $x $y]
+}
 set rx_mux_drivers {}
 foreach port {clk_core clk_rx clk_fab scan_clk} { clock_tree::strip_port_buffers $port }
 foreach {port pin} {clk_rx A0 scan_clk A1} {
@@ -752,19 +762,18 @@ foreach mux $clock_tree::scan_muxes {
 }
 
 # Each early mux takes a chain of delay cells on its scan input, stage by stage. A stage takes the cell that brings
-# the middle of the tree's arrivals nearest the middle of the widest tree at ss, and the chain ends where no cell
-# comes nearer than the chain without it. The narrower trees then lie inside the widest one.
-set scan_reference ""
-foreach mux $clock_tree::scan_muxes {
-  lassign [dict get $scan_depths $mux $slow] below above
-  if {$scan_reference eq "" || $above - $below > $scan_width} {
-    set scan_reference $mux
-    set scan_width [expr {$above - $below}]
-  }
-}
+# the middle of the tree's arrivals nearest the middle of the latest tree at ss, and the chain ends where no cell
+# comes nearer than the chain without it. The aim is the latest middle, not that of the widest tree, because the
+# cells can only delay a tree, and a narrow tree later than the widest one would otherwise stay outside its span.
 proc scan_middle {mux scene} {
   lassign [dict get $::scan_depths $mux $scene] below above
   expr {[clock_tree::mux_arrival $mux $scene] + ($below + $above) / 2.0}
+}
+set scan_reference ""
+foreach mux $clock_tree::scan_muxes {
+  if {$scan_reference eq "" || [scan_middle $mux $slow] > [scan_middle $scan_reference $slow]} {
+    set scan_reference $mux
+  }
 }
 set aim [scan_middle $scan_reference $slow]
 puts [format "clock_tree: scan_clk trees aim at the middle of the %s tree, %.3f ns at %s" $scan_reference $aim $slow]

@@ -14,3 +14,11 @@ set MOUTH_BLOCKAGE 60
 set PLACE_GUIDES {
     burst_guide   {u_burst}                    {15.18 1000 440 1893.12}
 }
+
+# CLOCK TREE
+# Placement left the receive mux below the north clock pins, 1.2 mm east of the clk_rx pin and 0.9 mm past the
+# receive FIFO, so clk_rx ran 1.7 mm east into the mux and 1.5 mm back west before its hub (3.228 ns at ss). The tree
+# step moves the mux to the spine's west end, north of the previous-H SRAM, between the two pins. Nearer the FIFO
+# clk_rx gains a little more, but what comes off the clk_rx feed goes onto scan_clk's, and scan_clk's receive tree
+# already sets its insertion.
+set RECEIVE_MUX_LOCATION {600 1250}
