@@ -223,6 +223,12 @@ reset-xcheck-netlist reset-xcheck-netlist-built:
 SYNC_STAGES_LIST := scripts/sync_stages/synchronizers.txt
 
 .PHONY: sync-stages sync-stages-built
+# The status and RX_OVERFLOW crossings, swept over the clocks' phases at the grade's periods, against the bounds of
+# the PRU Interface Specification
+.PHONY: status-bound
+status-bound:
+	SIMULATE="$(STATUS_BOUND_SIMULATE)" tests/status_bound/run.sh $(DESIGN) $(CHECKS_DIR)/status_bound
+
 sync-stages: $(FINAL_DEF)
 sync-stages sync-stages-built:
 	@mkdir -p $(CHECKS_DIR)/sync_stages

@@ -37,6 +37,7 @@ step() {
 step function "" make ci-function
 step mutants "function" make ci-mutants
 step mutant-proofs "" tests/mutants/prove.py build/ci/mutant-proofs
+step status-bound "" make status-bound
 step synthesis "" make synth
 step placement "synthesis" make "$(make -s print-CI_PLACED_DEF)" "$(make -s print-CI_PLACED_NETLIST)"
 step equivalence "placement" make eq-placed
@@ -50,6 +51,7 @@ step function-90 "" $grade ci-function
 step mutants-90 "function-90" $grade ci-mutants
 step mutant-proofs-90 "" tests/mutants/prove.py build/ci/mutant-proofs-90 --design design_90.json
 step prefix-adders-90 "" tests/grade_90/prefix_adders.py build/ci/prefix-adders-90
+step status-bound-90 "" $grade status-bound
 step synthesis-90 "" $grade synth
 step placement-90 "synthesis-90" $grade "$($grade -s print-CI_PLACED_DEF)" "$($grade -s print-CI_PLACED_NETLIST)"
 step equivalence-90 "placement-90" $grade eq-placed
