@@ -4,8 +4,9 @@ PRU Integration Notes
 These notes give the PRU's floorplan, clocking and port timing as the chip integration sees them, and derive the main
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
-Measured figures are marked with the run they come from: the release 1.1 run of commit b92af7d (``make signoff
-SIGNOFF_FLAGS=--release``), and the project's scripts on that layout.
+Measured figures are marked with the run they come from: the release 1.2.1 record run of commit 75937e6 (a whole
+sign-off run with ``--record``), and the project's scripts on that layout. The 90 MHz grade's figures come from its
+own record run (section The 90 MHz grade).
 
 Floorplan
 ---------
@@ -82,7 +83,7 @@ The requirement allows a static drop of 3% of the supply on each rail, with each
 add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
 measured the block with ideal supplies on all its pins.
 
-.. list-table:: Static IR drop at 1.8 V (release 1.1 run, b92af7d)
+.. list-table:: Static IR drop at 1.8 V (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Rail
@@ -90,12 +91,12 @@ measured the block with ideal supplies on all its pins.
      - Left for the chip grid
      - Worst point
    * - ``VPWR``
-     - 0.397% (7.15 mV)
+     - 0.397% (7.14 mV)
      - 2.60% (46.9 mV)
      - ``u_lane_hv_im.u_sram.u_macro``
    * - ``VGND``
-     - 0.394% (7.10 mV)
-     - 2.61% (46.9 mV)
+     - 0.396% (7.12 mV)
+     - 2.60% (46.9 mV)
      - ``u_lane_hv_re.u_sram.u_macro``
 
 Clocks
@@ -168,23 +169,27 @@ group by query, its target and its reason.
 Each clock tree is built by the flow as its own trunk, from the domain's clock mux through clkbuf_16 branch and hub
 nodes on a double-width, double-spacing rule on met3 and met4, to the clock gates. Each clock gate is copied for
 every 16 of its registers within 200 um, and each copy drives one clkbuf_16 at the centre of its registers; free
-registers are grouped the same way. Balance pads even out the leaves: 264 of them, of 0.17 to 0.54 ns at ss with
+registers are grouped the same way. Balance pads even out the leaves: 249 of them, of 0.16 to 0.54 ns at ss with
 sign-off's parasitics. The SRAM clock pins hang on the tree net that comes nearest to each pin, padded to the target;
 the pads aim 0.06 ns (ss) and 0.02 ns (ff) later than the target, because routing makes their wires faster than the
 placement estimate. On the routed layout the ECO stage swaps the pad of any SRAM clock pin left less than 0.05 ns
-inside its band at ss or ff; in this run it swapped two (``u_lane_vv`` clk0 from clkbuf_4 to clkbuf_8,
-``u_lane_hh`` clk1 from clkbuf_2 to clkbuf_4). The functional domains are asynchronous and are not balanced against
-each other.
+inside its band at ss or ff. In this run it swapped three (``u_lane_r1_re`` clk0 from clkbuf_4 to clkbuf_8,
+``u_prev_h`` clk0 from clkbuf_1 to clkdlybuf4s18_2, ``u_lane_vv`` clk1 from clkbuf_8 to clkbuf_4). The functional
+domains are asynchronous and are not balanced against each other.
 
 In shift mode ``scan_clk`` reaches every flip-flop through the three domains' muxes, and it is one domain, held to the
-same 0.6 ns skew over all its flip-flops. The three trees differ in latency, so ``scan_clk`` takes a delay cell on
-the scan input of each early mux, sized at ss to place that tree inside the span of the widest tree, the receive
-tree; here the fabric mux has one (clkdlybuf4s15_2) and the core mux none. The functional clocks pass the muxes'
-other input and see none of it. The skew of ``scan_clk`` over all 5,937 scan flops is 0.453 ns at ss, 0.276 ns at tt
-and 0.184 ns at ff, against 0.644, 0.365 and 0.240 ns in release 1.0; the worst single tree accounts for 0.399, 0.239
-and 0.184 ns of it. Scan chains still cross trees only through lockup latches. The shift-mode hold repair of the tree
-step inserted 25 buffers, where it inserted 54 before the balance, and the worst shift-mode hold path at ff, a
-crossing from the core to the fabric domain that shift mode times on one clock, has +0.056 ns (release 1.0: +0.076).
+same 0.6 ns skew over all its flip-flops. The three trees differ in latency, so ``scan_clk`` takes delay cells on the
+scan input of each early mux, sized at ss to bring the middle of that tree's arrivals to the middle of the latest
+tree. The cells can only delay a tree, so aiming at the widest tree instead would leave a narrower tree that is later
+than it outside its span. The functional clocks pass the muxes' other input and see none of it.
+
+The 75 MHz record run of 75937e6 was built while the flow still aimed at the widest tree, here the core tree. Its
+fabric mux has one delay cell (clkdlybuf4s18_2), and the core and receive muxes have none. The skew of ``scan_clk``
+over all 5,937 scan flops is 0.474 ns at ss, 0.326 ns at tt and 0.252 ns at ff, against 0.644, 0.365 and 0.240 ns in
+release 1.0, and all of it is the core tree's own skew. Scan chains still cross trees only through lockup latches.
+The shift-mode hold repair of the tree step inserted 37 buffers, where it inserted 54 before the balance. The worst
+shift-mode hold path at ff, a crossing from the core to the fabric domain that shift mode times on one clock, has
++0.017 ns (release 1.0: +0.076).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -194,7 +199,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (release 1.1 run, b92af7d)
+.. list-table:: Clock arrival after the pin in ns (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Clock
@@ -204,30 +209,30 @@ spread within each domain without the scheduled offsets.
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.440 / 1.366 / 0.933
-     - 2.614 / 1.489 / 1.034
-     - 0.355 / 0.239 / 0.184
+     - 2.454 / 1.386 / 0.953
+     - 2.709 / 1.567 / 1.095
+     - 0.474 / 0.326 / 0.252
    * - ``clk_rx``
      - ss / tt / ff
-     - 2.485 / 1.390 / 0.944
-     - 2.663 / 1.490 / 1.015
-     - 0.399 / 0.196 / 0.128
+     - 2.457 / 1.374 / 0.933
+     - 2.579 / 1.442 / 0.980
+     - 0.288 / 0.132 / 0.093
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.144 / 1.212 / 0.831
-     - 2.248 / 1.279 / 0.880
-     - 0.172 / 0.109 / 0.081
+     - 2.220 / 1.291 / 0.903
+     - 2.283 / 1.336 / 0.937
+     - 0.147 / 0.086 / 0.063
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.553 / 1.431 / 0.974
-     - 2.804 / 1.578 / 1.068
-     - 0.453 / 0.276 / 0.184
+     - 2.554 / 1.442 / 0.988
+     - 2.801 / 1.620 / 1.129
+     - 0.474 / 0.326 / 0.252
 
 The mean is sign-off's mean clock arrival at the port registers, and the latest arrival and skew come from the clock
 report (scripts/clock_report.tcl). The skew of ``scan_clk`` is over all its flip-flops, across the three trees.
 The achieved skew schedule of the same run, each group against its target at ss, tt and ff, is
-runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.153 ns (ss), -0.065 ns (tt) and
--0.039 ns (ff) against their target of -0.12 ns, every pin at least 0.070 ns (ss), 0.067 ns (tt) and 0.037 ns (ff)
+runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.161 ns (ss), -0.074 ns (tt) and
+-0.049 ns (ff) against their target of -0.12 ns, every pin at least 0.058 ns (ss), 0.051 ns (tt) and 0.031 ns (ff)
 inside its band of 0.15 ns.
 
 Port timing
@@ -239,7 +244,7 @@ its worst path of the interface, in either direction. The moment-output and AHB 
 of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
 The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
 
-.. list-table:: Port budgets and slack in ns (release 1.1 run, b92af7d)
+.. list-table:: Port budgets and slack in ns (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Interface
@@ -252,26 +257,26 @@ The receive inputs are timed against the ``clk_rx`` pin, since the downconverter
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 6.516
-     - 1.657 / 0.392
+     - 6.615
+     - 1.720 / 0.420
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 2.197
-     - 0.785 / 0.222
+     - 2.085
+     - 0.892 / 0.283
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 2.974
-     - 0.623 / 0.116
+     - 2.780
+     - 0.664 / 0.127
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 23.017
-     - 1.457 / 0.474
+     - 23.231
+     - 1.384 / 0.430
 
 The worst moment-output path runs from ``mo_ready`` to the enable of an output-buffer clock gate. The slack comes from
 scripts/worst_paths.tcl, whose whole-design figures equal sign-off's.
@@ -299,6 +304,10 @@ Specification, section Resets, gives the full behaviour. At the ports a reset of
        sampled at the first two ``clk_fab`` edges after the release get the ERROR response. The configuration returns
        to its reset values at the next dwell start. The receive input and moment output go on.
 
+Every synchronizer's stages stand side by side in the layout, and each net between two stages joins the two flops
+alone, with one scan input as its only other load. No repair or sizing cell sits between stages (section Layout
+flow).
+
 In test mode the synchronizers are bypassed and each reset port drives its domain directly. Its paths are bounded by a
 maximum delay of 13.333 ns in both modes, and its hold check is cut.
 
@@ -309,18 +318,18 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``sca
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
 
-.. list-table:: Scan chains (release 1.1 run, b92af7d)
+.. list-table:: Scan chains (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Chain
      - Flip-flops
      - Lockup latches
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 742
+     - 743
      - 10
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 743
-     - 33
+     - 742
+     - 34
    * - ``scan_in[2]`` to ``scan_out[2]``
      - 742
      - 26
@@ -329,7 +338,7 @@ the first global placement, with a lockup latch wherever a chain passes from one
      - 25
    * - ``scan_in[4]`` to ``scan_out[4]``
      - 742
-     - 17
+     - 18
    * - ``scan_in[5]`` to ``scan_out[5]``
      - 742
      - 31
@@ -352,15 +361,15 @@ mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
 Hold buffers
 ------------
 
-.. list-table:: Hold-buffer area (release 1.1 run, b92af7d)
+.. list-table:: Hold-buffer area (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Cells
      - Area (um2)
      - Share of standard-cell area
-   * - 375 hold buffers and 13 delay cells
-     - 3,131.8 of 490,706.9
-     - 0.64% (limit 8%)
+   * - 355 hold buffers and 12 delay cells
+     - 3,031.7 of 489,015.3
+     - 0.62% (limit 8%)
 
 Figures that rest on the SRAM's typical view
 --------------------------------------------
@@ -371,7 +380,8 @@ view and a derate of 10% in place of the cells' 5%, so these figures are estimat
 * the slack of the SRAM read paths (from ``dout1`` to the capture registers) and of the address, mask, data and select
   paths into the macros, at every corner;
 * the achieved SRAM clock offsets (the group ``sram_clocks``), because the view sets the load of the macro clock pins;
-* the macro power (85.2 mW of the block's 121.5 mW on the workload in the release 1.1 run);
+* the macro power (85.2 mW of the block's 121.4 mW on the workload in the 75 MHz grade's release 1.2.1 record run,
+  102.2 mW of 149.5 mW in the 90 MHz grade's);
 * hold at the macro pins at ff, where the real macro may be faster than its typical view.
 
 The static IR drop takes each SRAM at 8 mW, as the requirements state, and does not rest on the view. Every port path
@@ -393,6 +403,13 @@ The flow in flow/ runs one stage per file and saves a database after each. Choic
   rotators' cells by a site, and keeps cells off the mouths of the channels beside the previous-H SRAM. Global
   routing must then leave no overflow.
 * Every port that switches has a buffer, inserted at placement.
+* After global placement the buffers that timing-driven placement left between synchronizer stages are taken out, and
+  each synchronizer is stacked beside its last stage, one stage a row, so that the scan chains are stitched along it.
+  The stages are held in place through legalization. From detailed placement on, their cells and the nets between
+  them are kept from repair and resizing, and they are freed only while the clock tree connects their clock pins. The
+  synchronizer stage check (``make sync-stages``) holds this on the final layout: in both grades' record runs all 37
+  synchronizers have their stages, and each of the 63 nets between stages joins its two flops and one scan input
+  alone, with the stages abutting.
 * Timing is repaired after the tree and again at global routing, with a hold margin of 0.1 ns.
 * The routed layout is extracted as sign-off extracts it, with the kit's rules and the same cut resistances, and the
   ECO stage and the views use that extraction.
@@ -408,8 +425,9 @@ Views
 each mode as the timer holds it (``pru.sdc`` for the functional mode and ``pru_shift.sdc``, each port budget with its
 reference pin written out), and a Liberty timing view and a SPEF at each of ss, tt and ff. The SPEF of each corner is
 extracted from the final DEF as sign-off extracts it, with the kit's rules and the same cut resistances
-(flow/extract.tcl), and in the release 1.1 run each equals sign-off's own extraction line for line, the header's
-date and program lines aside. The other views come from the final database in six short sessions (flow/views.tcl):
+(flow/extract.tcl), and in both grades' release 1.2.1 record runs each equals sign-off's own extraction line for
+line, the header's date line aside. The other views come from the final database in six short sessions
+(flow/views.tcl):
 
 * A reference session for each mode loads the three corners with their parasitics and picks the register that the
   port budgets count from.
@@ -428,17 +446,17 @@ register at each corner. The views' SDC serves all three corners and names one r
 reference session therefore loads the three corners together, and the constraints' own helper keeps the register
 that lies nearest the mean at its worst corner. Every other session counts from that register.
 
-.. list-table:: Registers that the views' budgets count from (release 1.1 run, b92af7d)
+.. list-table:: Registers that the views' budgets count from (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Clock
      - Register clock pin
    * - ``clk_core``
-     - ``u_burst.u_cordic_theta_h.y_q[8]$_DFF_P_/CLK``
+     - ``u_out.g_buffer[2].word_q[160]$_DFF_P_/CLK``
    * - ``clk_fab``
-     - ``u_ahb_regs.status_q[23]$_DFF_P_/CLK``
+     - ``u_ahb_regs.cfg_send_q[16]$_DFF_P_/CLK``
    * - ``scan_clk`` (shift)
-     - ``u_seq.sample_index_q[2]$_DFFE_PP0P_/CLK``
+     - ``u_out.g_buffer[0].word_q[160]$_DFF_P_/CLK``
 
 A budget moves with its reference pin's clock arrival, the late one for an input's maximum and an output's minimum
 delay and the early one otherwise. The table gives, for each group of budgets, the largest difference between the
@@ -446,37 +464,37 @@ views' register and the register that sign-off's helper picks at that corner, bo
 SPEF. A positive figure means that the views count from a later clock. In release 1.0 the SDC was written with
 the register that the typical session alone had picked, on the layout tool's extraction.
 
-.. list-table:: Port budgets of the views against the block's constraints, ps (release 1.0 and release 1.1 runs)
+.. list-table:: Port budgets of the views against the block's constraints, ps (release 1.0 and 1.2.1 record runs)
    :header-rows: 1
 
    * - Budgets
      - ss 1.0
-     - ss 1.1
+     - ss 1.2.1
      - tt 1.0
-     - tt 1.1
+     - tt 1.2.1
      - ff 1.0
-     - ff 1.1
+     - ff 1.2.1
    * - ``clk_core`` (moment output, ``mo_ready``), 406 arcs
      - -4.8
-     - -4.4
+     - -6.8
      - -4.5
-     - -5.6
+     - -7.2
      - -1.1
-     - -5.9
+     - -5.5
    * - ``clk_fab`` (AHB), 172 arcs
      - -24.5
-     - 0.0
+     - +1.5
      - -2.6
-     - -6.8
+     - -3.1
      - +3.4
-     - -5.9
+     - -0.7
    * - ``scan_clk`` (shift), 256 arcs
      - +6.9
-     - -7.3
+     - -7.7
      - -5.5
-     - -6.7
+     - -7.1
      - -0.5
-     - -1.3
+     - -3.9
 
 What remains comes from the reference session, which keeps the register nearest the mean over three corners in the
 layout tool's timer, where sign-off picks one for each corner alone, so one register cannot be sign-off's choice at
@@ -503,11 +521,11 @@ again with this flow.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer reports 290 drivers without parasitics in each corner's SPEF. Each one is an output or an input port that
+The timer reports 284 drivers without parasitics in each corner's SPEF. Each one is an output or an input port that
 drives nothing: its pin has no net, or its net holds the driver alone. Such a net has no wire in the layout, so the
 extraction writes nothing for it and an integrator needs no parasitics for it. No timing path ends on these pins.
 
-.. list-table:: Outputs and inputs that drive nothing (release 1.1 run, b92af7d)
+.. list-table:: Outputs and inputs that drive nothing (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - Outputs
@@ -523,10 +541,10 @@ extraction writes nothing for it and an integrator needs no parasitics for it. N
      - 17
      - Each tie cell uses one of its two outputs
    * - Buffers (``buf_1``) that the router's antenna repair placed in place of diodes
-     - 15
+     - 13
      - Only their input serves, as a diode's would
    * - Full adders (``fa_1``), ``COUT``
-     - 9
+     - 5
      - Synthesis used a full adder where only the sum is needed
    * - Input ports ``ahb_hwdata[31:16]``
      - 16
@@ -549,7 +567,7 @@ mode, and then checks:
 * that the drivers without parasitics are exactly the outputs and input ports that drive nothing;
 * that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
 
-.. list-table:: Views as read, 75 MHz grade (release 1.2 run, c51cfa1)
+.. list-table:: Views as read, 75 MHz grade (release 1.2.1 record run of 75937e6)
    :header-rows: 1
 
    * - View
@@ -563,32 +581,33 @@ mode, and then checks:
    * - Netlist
      - 373 ports, the LEF's signal pins and the pins of each Liberty view
    * - SDC (functional)
-     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 6.8 ps of the block's constraints.
+     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 7.2 ps of the block's constraints.
    * - SDC (shift)
-     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 7.3 ps of the block's constraints.
+     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 7.7 ps of the block's constraints.
    * - SPEF at ss, tt, ff
-     - Reads on the netlist with no warning. 290 drivers without parasitics, exactly the outputs and inputs that
+     - Reads on the netlist with no warning. 284 drivers without parasitics, exactly the outputs and inputs that
        drive nothing.
    * - Liberty at ss, tt, ff, inputs
-     - 396 setup and hold arcs of 103 inputs within 3.2 ps (ss), 2.7 ps (tt) and 4.4 ps (ff) of the
+     - 396 setup and hold arcs of 103 inputs within 2.9 ps (ss), 2.1 ps (tt) and 2.5 ps (ff) of the
        block's timing with the constraints' derates
    * - Liberty at ss, tt, ff, outputs
-     - 950 clock-to-output arcs of 239 outputs within 4.7 ps (ss), 1.8 ps (tt) and 1.0 ps (ff) of
+     - 952 clock-to-output arcs of 240 outputs within 4.6 ps (ss), 1.9 ps (tt) and 1.0 ps (ff) of
        the block's timing with the constraints' derates, each table read at the output's own capacitance plus
        10 fF, as a timer reads it
 
-Timed without the derates, the block would differ from these views by up to 391 ps on the inputs and
-333 ps on the outputs at ss, so the views carry the derates. The remaining 4.7 ps at ss on the outputs is the
+Timed without the derates, the block would differ from these views by up to 395 ps on the inputs and
+346 ps on the outputs at ss, so the views carry the derates. The remaining 4.6 ps at ss on the outputs is the
 difference between the layout tool's timer, which writes the views, and OpenROAD, which reads them.
 
 What the views still leave to the integrator:
 
 * The Liberty arcs of the resets are not compared, because the functional constraints bound them only by a maximum
   delay and give them no clocked path. The same holds for the setup arcs of ``scan_in``, the late arcs of
-  ``scan_out``, and every arc of ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]`` and
-  ``scan_out[5]``, whose chains end on ``clk_fab`` or ``clk_rx`` flops and so have their hold cut as crossings. The
-  hold arcs of ``scan_in`` and the early arcs of ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are compared
-  with the rest. The clock pins' tree path, pulse width and period arcs are not compared either.
+  ``scan_out``, and every arc of ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]`` and ``scan_out[5]``, whose chains
+  end on ``clk_fab`` or ``clk_rx`` flops and so have their hold cut as crossings. The hold arcs of ``scan_in`` and the
+  early arcs of ``scan_out[1]``, ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are compared with the rest. In
+  the 90 MHz grade the chains end differently, and ``scan_out[1]`` takes the place of ``scan_out[2]`` in these
+  lists. The clock pins' tree path, pulse width and period arcs are not compared either.
 * The port budgets are compared with the register that sign-off's helper picks on the views' own netlist and SPEF,
   not with sign-off's tables, whose extraction differs.
 * The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
@@ -599,9 +618,9 @@ What the views still leave to the integrator:
 The 90 MHz grade
 ----------------
 
-The 90 MHz grade (``pru_90``, built with ``make GRADE=90``) has the same ports, pins, clocks, resets, scan chains and
-register map as the 75 MHz grade, and the same views. Only the figures below differ. They come from the release 1.2
-run of the grade on commit c51cfa1, the same layout as its record run.
+The 90 MHz grade (``pru_90``, built with ``make GRADE=90``) has the same ports, pins, clocks, resets, eight scan
+chains and register map as the 75 MHz grade, and the same views. Only the figures below differ. They come from the
+release 1.2.1 record run of the grade on commit 8b97bb5.
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -610,7 +629,9 @@ The grade's cells take 456,120 um2 as their scan twins, 3.3% more than the 75 MH
 is 2,864.88 x 1,909.44 um (5.470 mm2, ratio 1.5004) around a core of 2,834.52 x 1,876.80 um. The topology is the
 released one. Every pin stays on its edge and layer in the same order, with positions that follow the longer edges.
 The burst analyzer's placement region is larger (15 to 440 um from the west edge, from 1,000 um up to the core's
-north edge), and the soft blockage at the mouths of the first channel is 60 um wide.
+north edge), and the soft blockage at the mouths of the first channel is 60 um wide. The floorplan check measures
+the north SRAM row 63.8 um below the core's north edge and the south row 64.7 um above its south edge, so the spine
+is 915 um high. Each rail has 138 supply pins.
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -625,29 +646,37 @@ Clock arrival
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.491 / 1.405 / 0.966
-     - 2.728 / 1.561 / 1.083
-     - 0.462 / 0.305 / 0.229
+     - 2.495 / 1.409 / 0.969
+     - 2.729 / 1.561 / 1.083
+     - 0.465 / 0.305 / 0.230
    * - ``clk_rx``
      - ss / tt / ff
-     - 3.144 / 1.799 / 1.234
-     - 3.228 / 1.862 / 1.283
-     - 0.191 / 0.131 / 0.097
+     - 2.544 / 1.421 / 0.964
+     - 2.626 / 1.482 / 1.012
+     - 0.190 / 0.131 / 0.097
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.099 / 1.186 / 0.810
-     - 2.195 / 1.245 / 0.853
-     - 0.188 / 0.111 / 0.081
+     - 2.165 / 1.231 / 0.850
+     - 2.224 / 1.266 / 0.877
+     - 0.125 / 0.070 / 0.053
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.593 / 1.464 / 1.004
-     - 2.807 / 1.610 / 1.113
-     - 0.462 / 0.309 / 0.229
+     - 2.744 / 1.544 / 1.056
+     - 2.981 / 1.698 / 1.174
+     - 0.465 / 0.305 / 0.230
 
 The skew schedule is the released one at 11.111 ns (flow/skew_schedule_90.tcl): the SRAM clock pins 0.12 ns early, and
-no late group. They reach means of -0.154, -0.071 and -0.045 ns at ss, tt and ff. The grade's ``clk_rx`` tree is
-0.57 ns (latest) to 0.66 ns (mean) later than the 75 MHz grade's at ss. The receive inputs are timed against the pin, so this moves no
-budget, but the downconverter sees a later capture by that much.
+no late group. They reach means of -0.164, -0.074 and -0.048 ns at ss, tt and ff, every pin at least 0.056, 0.073 and
+0.036 ns inside its band.
+
+The grade's tree step places the receive clock mux at the spine's west end, north of the previous-H SRAM (600, 1,250
+um, ``RECEIVE_MUX_LOCATION`` in flow/settings_90.tcl), where placement had left it 1.2 mm east of the ``clk_rx`` pin.
+The latest ``clk_rx`` arrival falls from 3.228 / 1.862 / 1.283 ns in the release 1.2 run to 2.626 / 1.482 / 1.012 ns
+at ss / tt / ff. The receive inputs are timed against the pin, so the mux position moves no budget.
+
+``scan_clk``'s trees aim at the middle of the receive tree, the latest at ss. The core mux has a clkbuf_2 on its scan
+input and the fabric mux a clkdlybuf4s25_2. The skew over all 7,151 scan flops is the core tree's own, 0.465 / 0.305 /
+0.230 ns at ss / tt / ff.
 
 Port timing
 ~~~~~~~~~~~
@@ -668,34 +697,63 @@ the period.
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 5.958
-     - 1.779 / 0.434
+     - 6.490
+     - 1.695 / 0.409
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 1.080
-     - 1.007 / 0.290
+     - 0.975
+     - 0.987 / 0.320
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 4.393
-     - 0.604 / 0.122
+     - 4.166
+     - 0.606 / 0.129
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 22.578
-     - 1.544 / 0.501
+     - 22.672
+     - 1.437 / 0.434
 
-The worst moment-output path runs from ``mo_ready`` into the output buffer's count. No clock-gate enable of the
+The worst moment-output path at ss runs from ``mo_ready`` into the output buffer's count. No clock-gate enable of the
 buffer depends on ``mo_ready`` in this grade.
+
+Other figures
+~~~~~~~~~~~~~
+
+.. list-table:: Figures of the 90 MHz grade that differ from the 75 MHz grade's
+   :header-rows: 1
+
+   * - Item
+     - 90 MHz grade
+   * - Static IR drop at 1.8 V
+     - ``VPWR`` 0.486% (8.74 mV), ``VGND`` 0.505% (9.09 mV), both worst at ``u_lane_hv_im.u_sram.u_macro``
+   * - Scan chains
+     - 894 flip-flops in chains 0 to 6 and 893 in chain 7, with 12, 33, 22, 13, 16, 11, 7 and 7 lockup latches, so
+       a load takes 894 ``scan_clk`` cycles
+   * - Hold buffers
+     - 286 hold buffers and 16 delay cells, 2,738.9 of 563,082.5 um2 (0.49%, limit 8%)
+   * - Balance pads
+     - 298, of 0.16 to 0.54 ns at ss with sign-off's parasitics
+   * - SRAM clock pad swaps of the ECO stage
+     - Three: ``u_lane_r1_im`` clk0 from clkbuf_4 to clkbuf_1, ``u_lane_r1_re`` clk0 from clkbuf_2 to clkbuf_8,
+       ``u_lane_vv`` clk1 from clkbuf_4 to clkbuf_8
+   * - Shift mode
+     - The tree step's shift-mode hold repair inserted 2 buffers. The worst shift-mode hold path at ff, +0.061 ns,
+       lies inside the burst analyzer's CORDIC and is also the functional mode's worst.
+   * - Drivers without parasitics
+     - 294: 16 antenna buffers (``buf_1``) and 12 full adders' ``COUT`` where the 75 MHz grade has 13 and 5
 
 Views
 ~~~~~
 
 ``make GRADE=90 views`` writes the same set of views into ``build/pru_90/pnr/views/``, by the same sessions, with
-``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section Reading the views (release 1.2 run), they pass: the Liberty arcs lie within 4.6 / 2.4 / 1.4 ps
-(inputs) and 4.7 / 2.0 / 1.0 ps (outputs) of the block's timing at ss / tt / ff, and the port budgets within 6.8 ps
-(functional) and 1.4 ps (shift) of the block's constraints.
+``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section
+Reading the views, they pass: the Liberty arcs lie within 3.5 / 1.8 / 1.2 ps (inputs) and 5.0 / 2.5 / 1.0 ps (outputs)
+of the block's timing at ss / tt / ff, and the port budgets within 8.1 ps (functional) and 9.7 ps (shift) of the
+block's constraints. The budgets count from ``u_out.g_buffer[3].word_q[185]$_DFF_P_/CLK`` (``clk_core``),
+``u_ahb_regs.status_q[64]$_DFF_P_/CLK`` (``clk_fab``) and ``u_out.g_buffer[1].word_q[185]$_DFF_P_/CLK``
+(``scan_clk``).
