@@ -762,17 +762,32 @@ foreach mux $clock_tree::scan_muxes {
 }
 
 # Each early mux takes a chain of delay cells on its scan input, stage by stage. A stage takes the cell that brings
-# the middle of the tree's arrivals nearest the middle of the latest tree at ss, and the chain ends where no cell
-# comes nearer than the chain without it. The aim is the latest middle, not that of the widest tree, because the
-# cells can only delay a tree, and a narrow tree later than the widest one would otherwise stay outside its span.
+# the middle of the tree's arrivals nearest the middle of the reference tree at ss, and the chain ends where no cell
+# comes nearer than the chain without it. SCAN_BALANCE_AIM names the reference. The latest tree's middle suits any
+# set of trees, because the cells can only delay a tree, and a narrow tree later than the widest one would otherwise
+# stay outside its span. The released grade keeps the widest tree, which is also its latest within 0.1 ns, because
+# its layout with the latest aim overflowed global routing by one track.
 proc scan_middle {mux scene} {
   lassign [dict get $::scan_depths $mux $scene] below above
   expr {[clock_tree::mux_arrival $mux $scene] + ($below + $above) / 2.0}
 }
 set scan_reference ""
 foreach mux $clock_tree::scan_muxes {
-  if {$scan_reference eq "" || [scan_middle $mux $slow] > [scan_middle $scan_reference $slow]} {
+  lassign [dict get $scan_depths $mux $slow] below above
+  switch -- $::SCAN_BALANCE_AIM {
+    latest {
+      set better [expr {$scan_reference eq "" || [scan_middle $mux $slow] > [scan_middle $scan_reference $slow]}]
+    }
+    widest {
+      set better [expr {$scan_reference eq "" || $above - $below > $scan_width}]
+    }
+    default {
+      error "clock_tree: SCAN_BALANCE_AIM is $::SCAN_BALANCE_AIM, not latest or widest"
+    }
+  }
+  if {$better} {
     set scan_reference $mux
+    set scan_width [expr {$above - $below}]
   }
 }
 set aim [scan_middle $scan_reference $slow]

@@ -84,6 +84,9 @@ set DRIVER_SEARCH 40                     ;# window around each pin, in microns
 set SKEW_SCHEDULE [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""
     ? [file normalize $::env(SKEW_SCHEDULE)] : [file join [file dirname [file normalize [info script]]] skew_schedule.tcl]}]
 
+# The scan_clk trees are padded towards the middle of the widest tree (see the tree step)
+set SCAN_BALANCE_AIM widest
+
 # ROUTE
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4

@@ -22,3 +22,6 @@ set PLACE_GUIDES {
 # clk_rx gains a little more, but what comes off the clk_rx feed goes onto scan_clk's, and scan_clk's receive tree
 # already sets its insertion.
 set RECEIVE_MUX_LOCATION {600 1250}
+# With the mux there the receive tree is no longer the widest, and padding towards the widest tree's middle left
+# scan_clk 0.682 ns of skew at ss. The grade aims at the latest tree's middle.
+set SCAN_BALANCE_AIM latest
