@@ -179,12 +179,10 @@ domains are asynchronous and are not balanced against each other.
 
 In shift mode ``scan_clk`` reaches every flip-flop through the three domains' muxes, and it is one domain, held to the
 same 0.6 ns skew over all its flip-flops. The three trees differ in latency, so ``scan_clk`` takes delay cells on the
-scan input of each early mux, sized at ss to bring the middle of that tree's arrivals to the middle of the latest
-tree. The cells can only delay a tree, so aiming at the widest tree instead would leave a narrower tree that is later
-than it outside its span. The functional clocks pass the muxes' other input and see none of it.
-
-The 75 MHz record run of 75937e6 was built while the flow still aimed at the widest tree, here the core tree. Its
-fabric mux has one delay cell (clkdlybuf4s18_2), and the core and receive muxes have none. The skew of ``scan_clk``
+scan input of each early mux, sized at ss to bring the middle of that tree's arrivals to the middle of a reference
+tree. The functional clocks pass the muxes' other input and see none of it. The 75 MHz grade takes the widest tree,
+here the core tree, whose middle lies within 0.1 ns of the latest tree's; with the receive tree as reference, which
+the 90 MHz grade needs, this grade's layout overflowed global routing by one track. The fabric mux has one delay cell (clkdlybuf4s18_2), and the core and receive muxes have none. The skew of ``scan_clk``
 over all 5,937 scan flops is 0.474 ns at ss, 0.326 ns at tt and 0.252 ns at ff, against 0.644, 0.365 and 0.240 ns in
 release 1.0, and all of it is the core tree's own skew. Scan chains still cross trees only through lockup latches.
 The shift-mode hold repair of the tree step inserted 37 buffers, where it inserted 54 before the balance. The worst
@@ -674,7 +672,8 @@ um, ``RECEIVE_MUX_LOCATION`` in flow/settings_90.tcl), where placement had left 
 The latest ``clk_rx`` arrival falls from 3.228 / 1.862 / 1.283 ns in the release 1.2 run to 2.626 / 1.482 / 1.012 ns
 at ss / tt / ff. The receive inputs are timed against the pin, so the mux position moves no budget.
 
-``scan_clk``'s trees aim at the middle of the receive tree, the latest at ss. The core mux has a clkbuf_2 on its scan
+``scan_clk``'s trees aim at the middle of the receive tree, the latest at ss (``SCAN_BALANCE_AIM`` in
+flow/settings_90.tcl). The core mux has a clkbuf_2 on its scan
 input and the fabric mux a clkdlybuf4s25_2. The skew over all 7,151 scan flops is the core tree's own, 0.465 / 0.305 /
 0.230 ns at ss / tt / ff.
 
