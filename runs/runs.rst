@@ -208,3 +208,39 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 490,707 and 560,989
+   * - Release 1.2.1 attempt, 75 MHz grade with the scan_clk balance aimed at the latest tree, stopped
+     - 64663ed
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 1
+     - not run
+     - not reached
+   * - Record run of the 75 MHz grade, synchronizer stages kept together, SIGNOFF PASS with --record
+     - 75937e6
+     - GDS
+     - +0.969 (sign-off)
+     - 0
+     - +0.017 (sign-off, shift)
+     - 0
+     - 0, deck clean
+     - 489,015
+   * - Record run of the 90 MHz grade, receive clock mux moved, SIGNOFF PASS with --record
+     - 8b97bb5
+     - GDS
+     - +0.622 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - 0, deck clean
+     - 563,083
+   * - Release 1.2.1, both grades SIGNOFF PASS with --release (runs/release_1.2.1.rst)
+     - 2b6357e
+     - GDS
+     - +0.969 and +0.622 (sign-off)
+     - 0
+     - +0.017 and +0.061 (sign-off)
+     - 0
+     - 0, deck clean
+     - 489,015 and 563,083

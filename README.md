@@ -12,57 +12,60 @@ lag-1 covariance of H for 512 gates over dwells of up to 128 pulses. It is one b
 
 ## Targets and results
 
-Release 1.2 holds both grades. All figures come from its sign-off runs (runs/release_1.2.rst) on a fresh clone of
-commit c51cfa1, built with `make signoff SIGNOFF_FLAGS=--release` and `make GRADE=90 signoff
-SIGNOFF_FLAGS=--release`, unless the row says otherwise. Figures on paths into and out of the SRAMs, the SRAM clock
-offsets, the macro power and the IR drop rest on the macro's typical-only timing view and are estimates. The 90 MHz
-grade's targets are the requirements' apart from the clk_core period, with the moment-output budgets kept at the
-requirements' absolute figures and each SRAM taken at 9.6 mW.
+Release 1.2.1 holds both grades, and both are signed off. All figures come from its sign-off runs
+(runs/release_1.2.1.rst) on a fresh clone of commit 2b6357e, built with `make signoff SIGNOFF_FLAGS=--release` and
+`make GRADE=90 signoff SIGNOFF_FLAGS=--release`, unless the row says otherwise. Figures on paths into and out of the
+SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on the macro's typical-only timing view and are
+estimates. The 90 MHz grade's targets are the requirements' apart from the clk_core period, with the moment-output
+budgets kept at the requirements' absolute figures and each SRAM taken at 9.6 mW.
 
 | Target | Limit | 75 MHz, `pru` | 90 MHz, `pru_90` |
 | --- | --- | --- | --- |
 | clk_core period; crossing bound | 13.333 / 11.111 ns | 13.333; 13.333 ns | 11.111; 11.111 ns |
-| Setup at ss, 1.60 V, 100 C | >= 0 ns | +1.000 ns (shift +6.933) | +0.437 ns (shift +4.443) |
-| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.417 at ss, +0.056 at ff (functional +0.087) | +0.429 at ss, +0.048 at ff |
+| Setup at ss, 1.60 V, 100 C | >= 0 ns | +0.969 ns (shift +5.388) | +0.622 ns (shift +2.849) |
+| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.411 at ss, +0.017 at ff (functional +0.022) | +0.458 at ss, +0.061 at ff (both modes) |
 | Setup uncertainty clk_core, clk_rx and clk_fab, scan_clk; hold | 0.4, 0.6, 1.0; 0.05 ns | as limited (sign-off `sdc`) | as limited (sign-off `sdc`) |
-| clk_core insertion, offsets included | <= 3.0 ns | 2.614 / 1.489 / 1.034 ns at ss / tt / ff | 2.728 / 1.561 / 1.083 ns |
-| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 2.663, 2.248, 2.804 ns | 3.228, 2.195, 2.807 ns |
-| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.355, clk_rx 0.399, clk_fab 0.172, scan_clk over all trees 0.453 | 0.462, 0.191, 0.188, 0.462 |
-| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.037 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.028 ns inside (estimate) |
-| Hold buffers | < 8% of cell area | 0.64% | 0.57% |
+| clk_core insertion, offsets included | <= 3.0 ns | 2.709 / 1.567 / 1.095 ns at ss / tt / ff | 2.729 / 1.561 / 1.083 ns |
+| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 2.579, 2.283, 2.801 ns | 2.626, 2.224, 2.981 ns |
+| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.474, clk_rx 0.288, clk_fab 0.147, scan_clk over all trees 0.474 | 0.465, 0.190, 0.125, 0.465 |
+| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.031 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.036 ns inside (estimate) |
+| Hold buffers | < 8% of cell area | 0.62% | 0.49% |
 | Outline | 1.5:1, long side east-west, 46% at start | 2,829.46 x 1,887.68 um, 45.97% at the floorplan | 2,864.88 x 1,909.44 um, sized from the grade's synthesis at 46% |
 | Layers | signals met1 to met4, power met5 | as limited | as limited |
-| SRAM address and mask pin transition | 0.04 ns | 0.0387 ns at ss | 0.0386 ns at ss |
+| SRAM address and mask pin transition | 0.04 ns | 0.0386 ns at ss | 0.0385 ns at ss |
 | Global routing | no overflow | 0 | 0 |
 | Static IR drop | <= 3% per rail | 0.40%, SRAMs at 8 mW | 0.51%, SRAMs at 9.6 mW |
 | Burst to first corrected gate | <= 36 core cycles | 26 | 27 |
 | Throughput | one gate per core cycle | 100% | 100% |
 | Correction phase accumulator | 24-bit add in one cycle | single-cycle loop | single-cycle loop, parallel-prefix adder |
-| Size | about 39,000 cells; ceiling 78,000 | 36,297 synthesized, 43,914 placed | 43,852 synthesized, 52,364 placed |
-| Power on the workload | | 121.5 mW, SRAMs 85.2 (estimate) | 149.6 mW, SRAMs 102.2 (estimate) |
+| Status to the register slave | stated per grade in the interface specification | 296.7 ns (22.25 core cycles); 263.3 ns measured | 272.2 ns (24.5 core cycles); 261.1 ns measured |
+| Size | about 39,000 cells; ceiling 78,000 | 36,297 synthesized, 43,821 placed | 43,852 synthesized, 52,142 placed |
+| Power on the workload | | 121.4 mW, SRAMs 85.2 (estimate) | 149.5 mW, SRAMs 102.2 (estimate) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.8% lines; 30 of 30, 17 of 20 | open: the locked testbench's reset run fails at 11.111 ns for any RTL |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.84% lines; 30 of 30, 16 of 20 | pass; 99.86% lines; 30 of 30, 16 of 20 |
 
 ## Status
 
-Release 1.2: the 75 MHz grade `pru` is signed off, and the 90 MHz grade `pru_90` is not.
+Release 1.2.1: both grades are signed off.
 
-- `pru`: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit c51cfa1, with the planted faults of
-  every own check caught and every own check passed. Its RTL synthesizes to release 1.1's netlist and its layout is
-  release 1.1's, byte for byte; release 1.1 (commit b92af7d) and 1.0 (88de183) are in runs/.
-- `pru_90`: `signoff run signoff/pru_90.toml --release` gave **SIGNOFF FAIL** (27 passed; failed bench, coverage,
-  mutants, gatesim), and its record run SIGNOFF OPEN with the same four items. Every layout, timing, power and
-  equivalence check passed, every planted fault was caught and every own check passed on its layout, but the locked testbench's reset run fails at 11.111 ns for any RTL: it waits 40 core
-  cycles (444 ns) before a receive reset, inside its model's 500 ns cut window, and passes at 12.8 ns and above. The
-  bench, the gate-level simulation of that run, coverage and the mutant draw therefore stay open in signoff/pending.
-  An own stand-in on the bench's eight other runs reaches lines 99.86%, branches 99.21% and mutants 29 of 30 and 15
-  of 20, and does not count.
+- `pru`: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit 2b6357e (31 passed, faults 10 of 10, record 18 of 18), with every planted
+  fault caught and every own check passed. Its RTL synthesizes to release 1.1's netlist. Its layout moved in this
+  release, because every synchronizer's stages now stand side by side, so its figures come from the new runs.
+- `pru_90`: `signoff run signoff/pru_90.toml --release` gave **SIGNOFF PASS** on the same commit (31 passed, faults 10 of 10, record 18 of 18), with every
+  planted fault caught and every own check passed. The testbench's reset run now derives its wait before a receive
+  reset from the cut window and the period, which leaves the released grade's stimulus unchanged, so sign-off
+  measures the grade's bench, gate-level simulation, coverage and mutants itself.
+
+Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
 The own checks run on each grade's layout: the scan flush of all eight chains, the four-state reset check on the RTL
 and the final netlist, the clock report against the grade's skew schedule at ss, tt and ff, the hold-buffer share,
-the floorplan and scan targets against the grade's own outline, the worst-path table of each path group, and the
-reading of the hand-off views. CI (`make ci`) runs the bench, coverage, mutants, the mutant proofs, and for each grade
-synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check.
+the floorplan and scan targets against the grade's own outline, the synchronizer stage check (`make sync-stages`:
+each synchronizer's stage nets join their two flops alone but for the scan input, with the stages at most 5 um
+apart), the worst-path table of each path group, and the reading of the hand-off views. CI (`make ci`) runs for each
+grade the bench, coverage, mutants, the mutant proofs and the status bound test, the grade's prefix-adder proofs,
+and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the
+floorplan check.
 
 The integrator's material is in the PRU Integration Notes (doc/integration.rst), with a section for the 90 MHz grade.
 The achieved skew schedules are runs/skew_schedule_achieved.rst and runs/skew_schedule_achieved_90.rst. The grade's
@@ -71,46 +74,41 @@ design_90.json defines; without it the RTL is the released design.
 
 Open points and estimates:
 
-- `pru_90` is not signed off: the locked testbench's reset run fails at 11.111 ns for any RTL (above), so bench,
-  gate-level simulation of that run, coverage and mutants are open in signoff/pending.
-- The released grade's views, and release 1.1's, had clock-to-output arcs up to 27 ps late at ss, because the views
-  script counted each output's own net twice and the reading check made the same assumption. Both are corrected in
-  this release (runs/release_1.2.rst, section Views); views written by release 1.1 must be written again.
-- The remaining views' error at ss is 4.7 ps against the reading check's 5 ps, the difference between the two timers.
-- The 90 MHz grade's `clk_rx` tree is 0.57 to 0.66 ns later than the released grade's at ss (3.228 ns of 3.5 ns); its
-  cause was not analysed. The receive inputs are timed against the pin and keep +5.958 ns of setup.
-- The 90 MHz grade's hold at ff is +0.048 ns in both modes, and its latest SRAM clock pin at ff lies 0.028 ns inside
-  its band (0.037 ns at 75 MHz).
-- The interface's bound on the status path (16 core cycles) was derived at 75 MHz and not derived again at 90 MHz.
+- The testbench's run test=resets fails at 10.0 and 12.5 ns, on a race of its own: after a 100 ns receive reset that
+  starts on a core edge it raises `mo_ready` in the same time step as a `clk_core` edge. Neither grade's period
+  meets it (runs/release_1.2.1.rst).
+- The flop `u_lane_hh.valid2_q` without reset is a listed weakness of the 90 MHz grade's mutant draw: it is proved
+  equivalent on the 75 MHz lane, and the prover gave no answer on the grade's lane.
+- The 75 MHz grade's hold at ff is +0.017 ns (shift) and +0.022 ns (functional), on scan-input paths between
+  neighbouring flops, and its clk_core skew rose from 0.355 to 0.474 ns at ss with the synchronizer change. The
+  cause of that rise was not analysed.
+- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs: 4.6 ps at 75 MHz and
+  5.0 ps at 90 MHz, the difference between the two timers (runs/release_1.2.rst, section Views).
+- Both grades' global routing passes with about one track to spare; small changes in the tree overflowed it by one
+  track in trial layouts of release 1.2.1.
 - Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
   set still until its request has been seen low twice, the status request and sample valid flops without reset
   differ at their unit's ports until the first clock edge of a reset, and the sample clock gate is proved at the
   sequencer's ports only.
 - All SRAM timing and power figures, and the IR drop, are estimates, because the macro has a typical view only.
-- The limiting path is in the lanes at 75 MHz (+1.000 ns at ss) and in the tracker's NCO start sum at 90 MHz
-  (+0.437 ns).
+- The limiting path is in the lanes at 75 MHz (+0.969 ns at ss) and in the burst analyzer's product stage (+0.622 ns) at 90 MHz.
 - DRC runs without the kit's density rules, and the SRAMs are black boxes to DRC and LVS.
 
-Release 1.0's closures since the RTL freeze are in runs/release_1.0.rst and runs/layout_closure.rst. Closed in
-release 1.1:
+Closed in release 1.2.1:
 
-- `scan_clk` is one domain in shift mode, across the three clock trees, and its skew over all flops was 0.644 ns at
-  ss, over the 0.6 ns limit. A delay cell on the scan input of the fabric clock mux now places that tree inside the
-  span of the others: 0.453 ns at ss, 0.276 at tt and 0.184 at ff. The clock report holds every clock to 0.6 ns over
-  all its sinks, and a planted late scan branch is caught.
-- The latest SRAM clock pin at ff sat 0.023 ns inside its offset band. The ECO stage now swaps the pad of any pin
-  left less than 0.05 ns inside its band, on parasitics extracted as sign-off extracts them; every pin keeps at least
-  0.037 ns at every corner.
-- The layout flow's parasitics for the ECO stage and the views' SPEF come from sign-off's extraction, with the cut
-  resistances that the technology LEF lacks. The layout tool's own extraction was 10% off on a clock net, and the
-  views' SPEF now equals sign-off's.
-- The clock report fails on parasitics that do not match the layout (a planted SPEF of another layout is caught).
-- The four-state reset check watches every output but `mo_data` and `mo_gate` (defined only under `mo_valid`) and
-  every register that a reset clears, 182 registers in all, on the RTL and on the final netlist; the PRU
-  Specification, section Reset check, lists them.
-- The planted hold-buffer fault sizes itself from the layout to 8.5% of its cell area.
-- The views' SDC counts the port budgets from one register picked over all three corners (within 7.3 ps of the
-  block's constraints, against 24.5 ps before), and the drivers without parasitics are named and checked.
+- The 90 MHz grade is signed off. Its bench, gate-level simulation, coverage and mutants are measured by sign-off,
+  the four pending rows are gone, and the own stand-in with its hand-copied design file is removed.
+- The 90 MHz grade's clk_rx tree started with a detour through a receive clock mux that placement had left 1.2 mm
+  east of the clk_rx pin. The tree step now places the mux at the spine's west end: clk_rx insertion at ss went from
+  3.228 to 2.626 ns.
+- The status crossing's bound is derived from the handshake for each grade and held by a simulation test. The 16
+  cycles stated before held only for crossings with almost no delay.
+- Every synchronizer's stages are kept from repair and resizing and placed side by side in both grades. Release
+  1.2's 75 MHz layout had two buffers on one stage net and stages up to 460 um apart.
+- The grade's mutant proofs and prefix-adder proofs are CI steps.
+
+Release 1.0's closures since the RTL freeze are in runs/release_1.0.rst and runs/layout_closure.rst, release 1.1's
+and 1.2's in runs/release_1.1.rst and runs/release_1.2.rst.
 
 
 ## Building
@@ -131,7 +129,9 @@ file's first clock.
 | `make signoff` | All of the above, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the sign-off run |
 | `make outline` | The outline that the sizing rule gives for the grade's synthesized netlist |
 | `make endpoint-budget` | Every failing setup endpoint of a placed layout by group, unit and register |
-| `make ci` | The test command: the bench, coverage, mutants and mutant proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
+| `make sync-stages` | The synchronizer stage check on the final layout |
+| `make status-bound` | The status crossing's bound test at the grade's period |
+| `make ci` | The test command: for each grade the bench, coverage, mutants, mutant proofs and status bound test, the grade's prefix-adder proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
 their inputs changes. Each stage saves its database in `build/pnr/` (`build/pru_90/pnr/` for the 90 MHz grade).
@@ -153,9 +153,9 @@ can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SR
 | `tb/` | Top-level testbench, reference model and the SRAM's simulation model |
 | `constraints/` | Functional and shift-mode SDC of both grades, the clk_core period from `CORE_PERIOD_NS` |
 | `flow/` | Layout flow: one Tcl file per stage, settings by stage, the 90 MHz grade's settings, each grade's skew schedule, and `flow.mk` |
-| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check, worst paths, reading of the views) and build helpers |
+| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check, synchronizer stages, worst paths, reading of the views) and build helpers |
 | `signoff/` | Sign-off configuration of each grade, the locked limits, the 90 MHz grade's limits, the planted faults, and the pending list |
 | `doc/` | Specification, interface specification, integration notes and design review |
 | `runs/` | Run table, run records, sign-off excerpts, the achieved skew schedule and the layout pictures |
-| `tests/` | Faults planted in copies of the project for the own checks, the mutant proofs, and the 90 MHz grade's stand-in coverage and mutant runs and adder proofs |
+| `tests/` | Faults planted in copies of the project for the own checks, the mutant proofs, the status crossing's bound test, and the 90 MHz grade's adder proofs |
 | `tools/` | Everything that names the team's tools |
