@@ -57,7 +57,11 @@ if {$::env(PLACE_STEP) eq "global"} {
     if {$GPL_ROUTABILITY_DRIVEN} {
         lappend options -routability_driven
     }
+    # The nets between synchronizer stages are kept from the repair that timing-driven placement runs. A repair
+    # inverter on a first stage's output could not be taken off again (release 1.2.1 only met buffers there).
+    keep_synchronizers 0 1
     global_placement {*}$options
+    keep_synchronizers 0 0
     foreach group $groups {
         odb::dbGroup_destroy [lindex $group 0]
         odb::dbRegion_destroy [lindex $group 1]
@@ -65,10 +69,7 @@ if {$::env(PLACE_STEP) eq "global"} {
     global_connect
 
     # SYNCHRONIZER STAGES
-    # Timing-driven placement keeps the buffers of its own repair, and in the released grade it put one between the
-    # first two stages of two reset synchronizers. Every buffer on a net between stages is taken out and its loads are
-    # joined to that net again. Keeping the nets from that repair instead gave the whole block a new placement, which
-    # overflowed global routing by one track.
+    # Any buffer that is still found on a net between stages is taken out and its loads are joined to that net again.
     set unbuffered 0
     foreach stages [synchronizers] {
         foreach inst [lrange $stages 0 end-1] {
