@@ -91,7 +91,11 @@ set SCAN_BALANCE_AIM widest
 set MIN_ROUTING_LAYER met1
 set MAX_ROUTING_LAYER met4
 set MIN_CLK_ROUTING_LAYER met3
-set GLOBAL_ROUTE_ADJUSTMENT {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Share of each layer's tracks that global routing leaves for pin access and detailed routing. At 0.45 and 0.35 on
+# met1 and met2 it overflowed once every layer lost another 2%, in the burst analyzer's north-east corner, while
+# detailed routing there filled 91% of what it can. At 0.40 and 0.30 it still had no overflow at a further 3%, and
+# detailed routing stayed clean in the same time (see the route room check).
+set GLOBAL_ROUTE_ADJUSTMENT {met1 0.40 met2 0.30 met3 0.1 met4 0.1}
 set MACRO_FACE_REACH 30                  ;# congestion this close counts at the macro face
 set GLOBAL_ROUTE_REPAIR 1
 set GLOBAL_ROUTE_HOLD_MARGIN 0.1         ;# as in the tree step
