@@ -2011,8 +2011,9 @@ module pru_tb;
       repeat (int'($ceil(cut_window / core_period)) + 2)
         @(posedge clk_core);
       reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+      // The output driver raises mo_ready 1 ns after the next clk_core edge. The reset can end on an edge, where a
+      // change made here would race the edge that samples it.
       stall_left = 0;
-      mo_ready = 1'b1;
       ready_mode = READY_HIGH;
       wait_fifo_ready();
       queue_pulse(make_pulse(1, 24, 25, 1, 96, 30));
