@@ -55,7 +55,7 @@ index 8f09acc..602b71c 100644
          REG_ID: return ID_VALUE;
          REG_CTRL: return {31'd0, registers.acquire};
 diff --git a/tb/pru_tb.sv b/tb/pru_tb.sv
-index e1c1147..c859ab0 100644
+index e1c1147..2e75c73 100644
 --- a/tb/pru_tb.sv
 +++ b/tb/pru_tb.sv
 @@ -818,6 +818,9 @@ module pru_tb;
@@ -98,7 +98,7 @@ index e1c1147..c859ab0 100644
              configure(c);
            end
          end
-@@ -1898,6 +1906,50 @@ module pru_tb;
+@@ -1898,6 +1906,71 @@ module pru_tb;
        wait_fifo_ready();
        queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
        checkpoint("write during the core reset");
@@ -146,6 +146,27 @@ index e1c1147..c859ab0 100644
 +      queue_dwell(2, 24, 16, 30);
 +      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
 +      checkpoint("correction bypass through the core and fabric resets");
++
++      // a core reset while the fabric reset is held runs the next dwell with the reset set, so without CORR_BYPASS
++      ahb_write(REG_CTRL, 32'h2);
++      config_settle();
++      rst_fab_n = 1'b0;
++      model.fab_reset();
++      #20;
++      reset_pulse(1'b1, 1'b0, 1'b0, 100.0);
++      wait_fifo_ready();
++      marker = bursts_closed;
++      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
++      queue_pulse(make_pulse(0, 24, 25, 1, 48, 30));
++      wait_bursts(marker + 1);
++      repeat (60)
++        @(posedge clk_core);
++      rst_fab_n = 1'b1;
++      repeat (8)
++        @(posedge clk_fab);
++      config_settle();
++      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
++      checkpoint("core reset with CORR_BYPASS while the fabric reset is held");
      endtask
  
      // Puts a transfer on the bus so that it is sampled at the given clk_fab edge after a fabric reset ends.
