@@ -319,3 +319,57 @@ print-%:
 # flow writes them (flow/views.tcl) and copies the GDS beside them.
 views: pnr-views
 	@ls $(PNR_VIEWS_DIR)
+
+# ECO 1 SOURCES
+# ECO 1's RTL, bench and design files are copies of the frozen ones with the patches of eco/eco1 applied, in
+# build/eco1/src for both grades, since the grade is a macro. eco/eco1/design.json and design_90.json name the
+# copies, for sign-off and for the targets below, which build the grade's own in $(BUILD)/eco1.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
+ECO1_DESIGN := eco/eco1/$(notdir $(DESIGN))
+ECO1_DIR := $(BUILD)/eco1
+ECO1_FILES := $(shell python3 scripts/design_field.py $(ECO1_DESIGN) files)
+
+.PHONY: eco1-sources eco1-synth eco1-eq eco1-map eco1-map-eq eco1-map-proof
+
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/*) design.json design_90.json
+	@rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r rtl tb design.json design_90.json $(ECO1_SRC)
+	@for patch in $(ECO1_PATCHES); do \
+		echo "eco1: patch -p1 < $$patch"; \
+		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --batch --reject-file=- < $$patch \
+			|| { echo "eco1: $$patch does not apply to the frozen sources"; exit 1; }; \
+	done
+	@touch $@
+
+$(ECO1_FILES): $(ECO1_SRC)/patched ;
+
+eco1-sources: $(ECO1_SRC)/patched
+
+# The patched RTL goes through the frozen design's own synthesis and equivalence recipes, in a make of its own
+# whose design file is ECO 1's.
+ECO1_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYN_DIR=$(ECO1_DIR)/syn EQ_DIR=$(ECO1_DIR)/eq
+
+eco1-synth: $(ECO1_SRC)/patched
+	$(ECO1_MAKE) synth
+
+eco1-eq: $(ECO1_SRC)/patched
+	$(ECO1_MAKE) eq
+
+# The draft map of ECO 1's cells, applied to the frozen synthesized netlist and proved equal to the patched RTL
+ECO1_MAP := eco/eco1/map_draft.txt
+
+$(ECO1_DIR)/map/pru.v: $(SYN_NETLIST) $(ECO1_MAP) scripts/eco_apply.py
+	@mkdir -p $(dir $@)
+	python3 scripts/eco_apply.py $(SYN_NETLIST) $(ECO1_MAP) --lib $(LIB_SLOW) --top $(RTL_TOP) -o $@
+
+eco1-map: $(ECO1_DIR)/map/pru.v
+
+eco1-map-eq: $(ECO1_DIR)/map/pru.v
+	$(ECO1_MAKE) synth
+	$(ECO1_MAKE) eco1-map-proof
+
+eco1-map-proof:
+	@test "$(DESIGN)" = "$(ECO1_DESIGN)" || { echo "eco1-map-proof: run it through eco1-map-eq"; exit 1; }
+	$(call run_equivalence,$(ECO1_DIR)/map_eq,$(ECO1_DIR)/map/pru.v,$(SYN_DIR)/stages)
