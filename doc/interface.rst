@@ -181,12 +181,13 @@ has no wait states. Fields not listed read 0 and ignore writes.
      - ID
      - RO
      - 0x5052_5501
-     - Block identifier and version
+     - Block identifier and version (0x5052_5502 with ECO 1)
    * - 0x004
      - CTRL
      - RW
      - 0x0
-     - [0] ACQUIRE: the tracker reloads its state from the first pulse of every dwell
+     - [0] ACQUIRE: the tracker reloads its state from the first pulse of every dwell; [1] CORR_BYPASS: no H-V
+       correction in the dwell (ECO 1 only, see section ECO 1)
    * - 0x008
      - GATES
      - RW
@@ -350,3 +351,34 @@ The 90 MHz grade differs from the 75 MHz grade only in the following, and keeps 
   crossings, 72.2 ns of waits for a first sampling edge and 144.4 ns of further edges. The handshake also waits on
   ``clk_fab``, whose period stays 16.666 ns, so the bound is shorter in ns but longer in ``clk_core`` cycles than in
   the 75 MHz grade. A new RX_OVERFLOW count shows within 61.1 ns, at the latest at the fourth ``clk_fab`` edge.
+
+ECO 1
+-----
+
+ECO 1 adds a correction bypass to either grade as a change of metal and vias alone. It differs from the base only in
+the following, and keeps every other rule of this document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Base
+     - ECO 1
+   * - ID
+     - 0x5052_5501
+     - 0x5052_5502
+   * - CTRL[1] CORR_BYPASS
+     - reads 0, ignores writes
+     - RW, reset 0
+
+CORR_BYPASS belongs to the configuration set, like ACQUIRE: a write shows in the register at once, sends the whole
+set to the core, and the bit takes effect at the start of the next dwell (section Configuration). In a dwell that runs
+with CORR_BYPASS set, the correction phase corr(g) is zero at every gate of every pulse, so the V rotator's phase is
+theta_V, as the H rotator's is theta_H (PRU Specification, section Correction NCO). The tracker runs in that dwell as
+in any other: it takes every valid pulse, acquires as ACQUIRE and the core reset say, and TRACK_X1 and TRACK_X2 read
+its state. A dwell that starts after CORR_BYPASS is cleared is corrected from the state tracked through the bypassed
+dwells, with no reset and no new acquisition.
+
+The resets treat CORR_BYPASS as the rest of the set: ``rst_fab_n`` clears it and sends the cleared set to the core,
+and ``rst_core_n`` returns the core to CORR_BYPASS = 0 with the rest of the reset configuration, until the set that the
+slave sends again loads at a dwell start.
