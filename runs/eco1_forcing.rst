@@ -89,3 +89,108 @@ delay through the distance add:
 Each of these AND2 gates must therefore stand beside its distance flip-flop, within a few tens of microns, while the
 inverted bypass bit that feeds them has most of a period to spare. In the 75 MHz grade the distance flip-flops stand
 in two groups, bits 1 to 4 and 9 to 13 near (300, 500) and bits 0 and 5 to 8 near (325, 650).
+
+Gate-level change
+-----------------
+
+We drafted the change as cells added to the frozen synthesized netlist, which is byte for byte release 1.2.1's in
+both grades. ``eco/eco1/map_draft.txt`` lists each new cell with its kind, its inputs and its output, and each base
+pin that moves onto a new cell's output. Its taps are register outputs, ports, and the enable pins of the two
+configuration clock gates, so that every one can be found in the final layout by the name of the cell that it
+belongs to. The same map serves both grades, since every name it uses is the same in both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Taps and moved pins
+   * - CTRL[1] register (clk_fab)
+     - 1 scan flip-flop with reset, 1 MUX2, 2 AND2, 1 OR2, 1 NOR2
+     - ``index_q[3:0]``, ``write_q``, ``ahb_hwdata[1]``, the clk_fab clock and reset of ``cfg_q[61]``
+   * - Its copy in the send set (clk_fab)
+     - 1 scan flip-flop, reset tied high, 1 MUX2
+     - enable pin of ``u_ahb_regs.u_cfg_clock_gate``
+   * - Read-back and ID
+     - 3 AND2, 2 OR2, 1 NAND2, 1 inverter
+     - ``read_q``, ``index_q``; moves ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` onto new gates
+   * - Pending set (clk_core)
+     - 1 scan flip-flop with reset, 2 MUX2
+     - ``u_cfg_cdc.u_cfg_req_sync.sync_q``, ``u_cfg_cdc.cfg_ack_q``, its clock and reset
+   * - Active gate spacing
+     - 8 AND2, 1 inverter
+     - moves the D pins of ``u_seq.gate_spacing_q[7:0]``
+   * - Active set (clk_core)
+     - 1 scan flip-flop with reset, 1 MUX2
+     - enable pin of ``u_seq.u_cfg_clock_gate`` (the dwell start)
+   * - Tracker distance
+     - 14 AND2, 1 inverter
+     - moves the D pins of ``u_tracker.distance_q[13:0]``
+
+In all, 44 cells: 4 flip-flops, 27 AND2, 5 MUX2, 3 OR2, 1 NOR2, 1 NAND2 and 3 inverters, with 24 base pins moved.
+The send copy has no reset, as the send set has none, so its spare flip-flop's reset pin goes to a tie-high cell.
+The patched RTL's own synthesis has 23 cells more than the base's, flip-flops included, since it uses complex gates
+that the spare set does not hold.
+
+The new crossing, from the send copy on clk_fab into the pending bit on clk_core, falls under the constraints'
+bound between the two clocks, which names clocks rather than registers, so it needs no new constraint.
+
+Every tapped and moved pin exists in both grades' final layouts. There the read data ports are driven by output
+buffers, so the read-back gates go in front of those buffers' inputs, and the dwell start reaches its clock gate
+through a buffer, whose output net is the one to tap.
+
+``make eco1-map-eq`` (and ``GRADE=90``) applies the map with ``scripts/eco_apply.py`` and proves the result equal to
+the patched RTL by the project's equivalence recipe, with the patched synthesis as hints. The added flip-flops keep
+names of their own (``eco1_*_flop``), as a spare cell keeps its name, and the checker pairs them with the RTL's
+registers by function. Both grades prove equal, with exit 0, in about three minutes each, with scan_en held low and
+registers free, as for the frozen netlist. A map with the pending bit's hold multiplexer inputs swapped, which takes the
+bit one cycle late, is found different (exit 1). ``make eco1-eq`` also proves the patched RTL's own synthesis equal to
+it in both grades.
+
+Spare cells for ECO 1
+---------------------
+
+The spares near each part must carry its cells, and after ECO 1 every unit region must keep at least half of its
+spares of each kind, so each region needs at least twice the count below of every kind that it gives ECO 1. Places
+are from release 1.2.1's final layouts, in microns, for the 75 and the 90 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Within reach of
+     - 75 MHz
+     - 90 MHz
+     - Cells for ECO 1
+   * - Register slave
+     - ``index_q``, ``write_q``, ``read_q``, CTRL's ``cfg_q[61]``, the read data output buffers
+     - (240-346, 16-103)
+     - (301-402, 19-117)
+     - 2 flip-flops on clk_fab, 2 MUX2, 5 AND2, 3 OR2, 1 NOR2, 1 NAND2, 1 inverter, 1 tie-high
+   * - Configuration crossing
+     - ``u_cfg_cdc`` request synchronizer and acknowledge
+     - (418-430, 19-22)
+     - (499-510, 22-24)
+     - 1 flip-flop on clk_core, 2 MUX2
+   * - Sequencer
+     - ``u_seq.gate_spacing_q``, the dwell-start enable net
+     - (336-374, 277-373)
+     - (485-530, 522-547)
+     - 1 flip-flop on clk_core, 1 MUX2, 8 AND2, 1 inverter
+   * - Tracker (forcing point)
+     - ``u_tracker.distance_q``
+     - (273-331, 487-537) and (307-336, 634-668)
+     - (285-349, 631-690)
+     - 14 AND2, 1 inverter, and 1 buffer at 75 MHz
+
+ECO 1 takes two spare flip-flops on clk_fab and two on clk_core, and none on clk_rx. The sequencer's flip-flop can stand
+anywhere along the dwell-start net, whose loads centre near the spacing registers in both grades (about (420, 345)
+and (376, 530)). The distance AND2 gates must stand within a few tens of microns of their flip-flops, because the
+top bits keep only 0.76 to 1.8 ns. The inverters drive the forcing gates from the pending and active bits, on paths
+with most of a period to spare; in the 75 MHz grade the distance flip-flops stand in two groups about 150 um apart,
+so one buffer is counted for the second group. The longest new wires run from the send copy to the pending set (about
+150 um in both grades), from the pending bit to the sequencer (about 370 um at 75 MHz and 510 um at 90 MHz) and from
+the active bit to the distance gates (about 250 to 350 um), and each may need a spare diode against antenna faults.
+
+Not done here: the base's spare placement and the ECO's own map onto spare instances, the ECO's layout and its
+sign-off runs, and the bench's patch.
