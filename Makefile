@@ -237,6 +237,15 @@ sync-stages sync-stages-built:
 		|| { grep -v "^\[INFO" $(CHECKS_DIR)/sync_stages/sync_stages.log | tail -n 40; exit 1; }
 	@grep "^sync_stages:" $(CHECKS_DIR)/sync_stages/sync_stages.log
 
+# Global routing of the globally routed layout repeated with every layer's capacity cut by a further share: the
+# room that the layout leaves to later wires, and where its last tracks lie.
+.PHONY: route-room
+route-room: $(PNR_DIR)/5_1_groute.odb
+	@mkdir -p $(CHECKS_DIR)/route_room
+	@$(PNR_ENV) ROUTE_ROOM_DIR=$(CHECKS_DIR)/route_room $(PNR) -exit -no_init -threads $(THREADS) scripts/route_room/room.tcl \
+		> $(CHECKS_DIR)/route_room/route_room.log 2>&1 || { tail -n 30 $(CHECKS_DIR)/route_room/route_room.log; exit 1; }
+	@grep "^route_room:" $(CHECKS_DIR)/route_room/route_room.log
+
 # Another folder of SPEF under sign-off's names may stand in for its parasitics.
 CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 
