@@ -24,3 +24,4 @@ file mkdir [file dirname $::env(FINAL_DEF)] [file dirname $::env(FINAL_NETLIST)]
 write_def $::env(FINAL_DEF)
 write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $::env(FINAL_NETLIST)
 report_figures 6_final 0
+spares::report 6_final

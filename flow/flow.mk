@@ -59,7 +59,7 @@ $(PNR_SRAM_LEF): $(SRAM_LEF)
 		|| { echo "SRAM LEF: $$added gate areas for $$inputs inputs"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-SETUP_DEPS = flow/setup.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF)
+SETUP_DEPS = flow/setup.tcl flow/spares.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF)
 
 # STAGES
 $(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/floorplan.tcl

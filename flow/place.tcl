@@ -180,6 +180,9 @@ if {$::env(PLACE_STEP) eq "global"} {
     }
     puts "place: $stacked synchronizers stacked, stages at most [format %.2f [synchronizer_gap]] um apart"
 
+    # SPARE CELLS
+    spares::insert
+
     if {$timed} {
         estimate_parasitics -placement
     }
@@ -302,6 +305,7 @@ dict for {unit points} $units {
 }
 close $report
 report_design_area
+spares::report 3_3_place
 if {$timed} {
     estimate_parasitics -placement
     report_checks -path_delay max -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/place_setup.rpt

@@ -79,6 +79,53 @@ set DRIVER_MAX_DISTANCE 25
 set DRIVER_INPUT_CELLS {sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}   ;# in that order ahead of each driver
 set DRIVER_SEARCH 40                     ;# window around each pin, in microns
 
+# Spare cells for changes in metal only. Each kind takes the size that the synthesized netlists of both grades use
+# most (inv_1, nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1, sdfrtp_1), the buffer the one that the globally placed
+# netlists use most (buf_2, 635 and 732 of them), and the delay cell the flow's own hold cell.
+set SPARE_CELLS {
+    inverter sky130_fd_sc_hd__inv_1
+    nand2    sky130_fd_sc_hd__nand2_1
+    nor2     sky130_fd_sc_hd__nor2_1
+    and2     sky130_fd_sc_hd__and2_1
+    or2      sky130_fd_sc_hd__or2_1
+    xor2     sky130_fd_sc_hd__xor2_1
+    mux2     sky130_fd_sc_hd__mux2_1
+    buffer   sky130_fd_sc_hd__buf_2
+    delay    sky130_fd_sc_hd__dlygate4sd3_1
+    diode    sky130_fd_sc_hd__diode_2
+    flop     sky130_fd_sc_hd__sdfrtp_1
+}
+set SPARE_TIE_CELL sky130_fd_sc_hd__conb_1
+set SPARE_DOMAINS {
+    core u_clk_core_mux.u_mux u_rst_core_sync
+    fab  u_clk_fab_mux.u_mux  u_rst_fab_sync
+    rx   u_clk_rx_mux.u_mux   u_rst_rx_sync
+}
+
+# Reserve for changes not yet known, in cells of each kind for every 10,000 cells of the design after global
+# placement, spread over the units by their cells. The flops are shared between the domains by their registers, with
+# at least SPARE_FLOP_MIN in each, and then over each domain's units.
+set SPARE_RESERVE {
+    inverter 12 nand2 12 nor2 12 and2 8 or2 8 xor2 6 mux2 6 buffer 8 delay 4 diode 6 flop 10
+}
+set SPARE_FLOP_MIN 2
+
+# Clusters for the first change, each at the centroid of its anchor registers: name, register pattern, count by kind
+set SPARE_CLUSTERS {
+    eco_registers u_ahb_regs.cfg_q* {fab_flop 4 nand2 8 nor2 8 and2 8 or2 8 xor2 8 mux2 4 buffer 6 inverter 4 diode 4 delay 2}
+    eco_crossing  u_cfg_cdc.*       {core_flop 4 nand2 8 nor2 8 and2 8 or2 8 xor2 8 mux2 4 buffer 6 inverter 4 diode 4 delay 2}
+    eco_tracker   u_tracker.*       {core_flop 4 nand2 8 nor2 8 and2 8 or2 8 xor2 8 mux2 4 buffer 6 inverter 4 diode 4 delay 2}
+    eco_forcing   u_corr_nco.*      {core_flop 4 nand2 8 nor2 8 and2 8 or2 8 xor2 8 mux2 4 buffer 6 inverter 4 diode 4 delay 2}
+}
+
+# Cells that the first change takes from each cluster, as far as its draft fixes them: the register and its send
+# copy, the pending bit and the active bit. Placement stops if a region would keep less than half of a kind.
+set SPARE_ECO_TAKE {
+    eco_registers {fab_flop 2}
+    eco_crossing  {core_flop 1}
+    eco_tracker   {core_flop 1}
+}
+
 # CLOCK TREE
 # make names the speed grade's schedule; the released grade's is the default.
 set SKEW_SCHEDULE [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""

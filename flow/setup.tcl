@@ -121,6 +121,7 @@ proc sram_driver_pairs {} {
 }
 
 source [file join [file dirname [info script]] units.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 # SYNCHRONIZERS
 # Stages of every synchronizer in order, found by register name: meta_q, then sync_q, or sync_q[0] and up.
@@ -198,17 +199,26 @@ proc corner_slack {corner side} {
 }
 
 # Cell area leaves out fill, taps and macros; utilization counts cells, taps
-# and macros over the core, as sign-off does.
+# and macros over the core, as sign-off does. Spare cells are counted apart
+# from the design's cells, and in the utilization.
 proc design_figures {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set cell_area 0.0
     set used_area 0.0
     set cells 0
+    set spare_area 0.0
+    set spare_cells 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
         set type [$master getType]
+        if {[spares::is_spare $inst]} {
+            set spare_area [expr {$spare_area + $area}]
+            set used_area [expr {$used_area + $area}]
+            incr spare_cells
+            continue
+        }
         if {$type in {CORE_SPACER CORE_ANTENNACELL} || [string match *__fill_* [$master getName]]} {
             continue
         }
@@ -221,6 +231,7 @@ proc design_figures {} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     return [list cells $cells cell_area_um2 [format %.0f $cell_area] \
+        spare_cells $spare_cells spare_area_um2 [format %.0f $spare_area] \
         utilization_pct [format %.2f [expr {100.0 * $used_area / $core_area}]]]
 }
 
