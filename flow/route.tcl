@@ -52,7 +52,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     check_placement -verbose
     set diodes 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq $DIODE_CELL} {
+        if {[[$inst getMaster] getName] eq $DIODE_CELL && ![spares::is_spare $inst]} {
             incr diodes
         }
     }
@@ -141,7 +141,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
     report_checks -path_delay min -corner ff -digits 3 -fields {slew cap fanout} > $PNR_DIR/reports/groute_hold.rpt
     set figures [report_figures 5_1_groute]
     set antennas [check_antennas -report_file $PNR_DIR/reports/groute_antenna.rpt]
-    puts "route: $diodes diodes, $antennas antenna violations left on the global routes"
+    puts "route: $diodes diodes besides the spare cells, $antennas antenna violations left on the global routes"
 
     # GATE TO DETAILED ROUTING
     if {$overflow > 0} {
