@@ -137,6 +137,15 @@ $(UNIT_IMAGE) $(CONGESTION_IMAGE) &: $(PNR_DIR)/5_1_groute.odb flow/unit_image.t
 		flow/unit_image.tcl > $(PNR_DIR)/logs/unit_image.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/unit_image.log; exit 1; }
 	$(PYTHON_EXE) flow/unit_image.py $(PNR_DIR)/units.txt $(UNIT_IMAGE)
 
+# Spare cells over the final layout's cells, each cluster framed and named with its count
+SPARE_IMAGE ?= $(PNR_DIR)/spares.png
+$(SPARE_IMAGE): $(FINAL_DEF) flow/spare_image.tcl flow/spare_image.py
+	@mkdir -p $(PNR_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) SPARE_BOXES=$(PNR_DIR)/spare_boxes.txt SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash flow/spare_image.tcl > $(PNR_DIR)/logs/spare_image.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/spare_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_image.py $(PNR_DIR)/spare_boxes.txt $@
+
 $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_LAYERS=1 SRAM_LEF=$(PNR_SRAM_LEF) \
 		$(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1 \
@@ -208,7 +217,7 @@ $(PNR_DIR)/ci/pru_placed.def $(PNR_DIR)/ci/pru_placed.v &: $(PNR_DIR)/3_2_scan.o
 	$(call run_stage,ci_checks,,flow/check.tcl)
 
 .PHONY: floorplan pdn scan-swap place scan cts groute route eco finish gds final-image pnr-views \
-	clock-report hold-area hold-area-built place-image ci-place check-floorplan check-floorplan-built
+	clock-report hold-area hold-area-built place-image ci-place check-floorplan check-floorplan-built spare-image
 floorplan: $(PNR_DIR)/2_1_floorplan.odb
 pdn: $(PNR_DIR)/2_2_pdn.odb
 scan-swap: $(PNR_DIR)/2_3_scan_swap.odb
@@ -226,6 +235,7 @@ clock-report: $(PNR_DIR)/reports/clock/clock_report.txt
 hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png
 unit-images: $(UNIT_IMAGE) $(CONGESTION_IMAGE)
+spare-image: $(SPARE_IMAGE)
 
 ci-place: $(PNR_DIR)/ci/pru_placed.def
 	FLOORPLAN_DEF=$(PNR_DIR)/2_1_floorplan.def PLACED_DEF=$< SCAN_CHECK=stitched FLOORPLAN_CONFIG=$(CONFIG) \
