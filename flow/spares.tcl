@@ -32,11 +32,11 @@ namespace eval spares {
   }
 
   proc is_buffer {inst} {
-    regexp {__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]
+    regexp {__(buf|bufbuf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$} [[$inst getMaster] getName]
   }
 
   proc is_inverter {inst} {
-    regexp {__(inv|clkinv)_[0-9]+$} [[$inst getMaster] getName]
+    regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} [[$inst getMaster] getName]
   }
 
   proc driver {net} {
@@ -212,6 +212,38 @@ namespace eval spares {
     lrange $best 1 3
   }
 
+  # Nets of a tree below its root that carry the root's polarity, through buffers and inverters
+  proc tree_nets {root} {
+    set found {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net inverted]
+      if {!$inverted} { lappend found $net }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [is_inverter $inst]} {
+          lappend pending [[$inst getFirstOutput] getNet] [expr {[is_inverter $inst] ? !$inverted : $inverted}]
+        }
+      }
+    }
+    return $found
+  }
+
+  # Net of a list that comes nearest a point, by its pins
+  proc nearest_net {nets x y} {
+    set best {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok px py
+        if {!$ok} continue
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net] }
+      }
+    }
+    lindex $best 1
+  }
+
   # PLAN
   # Every cluster as {region role anchor_x anchor_y counts}: the reserve of each unit at its centroid, and the
   # clusters for the first change at their anchor registers.
@@ -300,12 +332,15 @@ namespace eval spares {
   # Clusters are placed after global placement, on free sites between the taps nearest their anchors, and fixed,
   # so that legalization moves the design's cells around them. Gates and tie cells, and the tie nets, are kept
   # from repair. The flops are not, because the clock tree step connects their clock pins, and a flop kept from
-  # repair refuses that.
+  # repair refuses that. A flop's reset joins the branch of its domain's reset tree nearest its cluster, because
+  # the tree's root cannot drive a wire across the die: in the 90 MHz grade it reached 16.6 ns of slew.
   proc insert {} {
     set block [ord::get_db_block]
     set clusters [plan]
     check_take $clusters
     set nets [domain_nets]
+    set resets {}
+    dict for {domain pair} $nets { dict set resets $domain [tree_nets [lindex $pair 1]] }
     set scan_enable [[$block findBTerm scan_en] getNet]
     set pad [expr {$::CELL_PAD_CONB * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     occupancy
@@ -344,9 +379,9 @@ namespace eval spares {
           [$inst findITerm LO] connect $tie_net
           lappend kept $inst
         } elseif {[string match *_flop $kind]} {
-          lassign [dict get $nets [string range $kind 0 end-5]] clock reset
-          [$inst findITerm CLK] connect $clock
-          [$inst findITerm RESET_B] connect $reset
+          set domain [string range $kind 0 end-5]
+          [$inst findITerm CLK] connect [lindex [dict get $nets $domain] 0]
+          [$inst findITerm RESET_B] connect [nearest_net [dict get $resets $domain] $anchor_x $anchor_y]
           [$inst findITerm SCE] connect $scan_enable
           [$inst findITerm D] connect $tie_net
         } elseif {$kind eq "diode"} {
