@@ -189,7 +189,7 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
 	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
-own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages worst-paths read-views
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages route-room worst-paths read-views
 own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built \
 	sync-stages-built
 

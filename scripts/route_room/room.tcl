@@ -31,12 +31,16 @@ proc net_unit {name} {
 }
 
 # CAPACITY TAKEN AWAY
-# The flow's route is repeated with every layer's capacity cut by a further share. The largest cut that still
-# leaves no overflow is the room that the layout has; the first markers show where the last tracks are.
-set ROUTE_ROOM_CUTS {0.00 0.01 0.02 0.03 0.04 0.06 0.08}
+# The flow's route is repeated with every layer's capacity cut by a further share. Routing the same layout again
+# left up to 3 tracks of overflow where the flow's own route had none, so the room is the largest cut up to which no
+# cut leaves more than the tolerance. The first markers show where the last tracks are.
+set cuts {0.00 0.01 0.02 0.03 0.04 0.06 0.08}
+set tolerance 2
+set minimum 0.04
 set summary [open $out_dir/route_room.txt w]
-set room ""
-foreach cut $ROUTE_ROOM_CUTS {
+set room none
+set within 1
+foreach cut $cuts {
     foreach {layer adjustment} $GLOBAL_ROUTE_ADJUSTMENT {
         set_global_routing_layer_adjustment $layer [expr {$adjustment + $cut}]
     }
@@ -47,14 +51,14 @@ foreach cut $ROUTE_ROOM_CUTS {
         error "route_room: the global route at a cut of $cut printed no congestion total"
     }
     set line [format "cut %.2f: overflow %d tracks (worst %d horizontal, %d vertical)" $cut $total $horizontal $vertical]
-    if {$total == 0 && $room eq ""} {
-        set last $cut
-    } elseif {$total > 0 && $room eq ""} {
-        set room [expr {[info exists last] ? $last : "none"}]
+    if {$total > $tolerance} {
+        set within 0
+    } elseif {$within} {
+        set room $cut
     }
     puts $summary $line
     puts "route_room: $line"
-    if {$total == 0 || ![file exists $report] || [string match *GRT-1279* $log]} continue
+    if {$total == 0 || ![file exists $report]} continue
 
     set stream [open $report]
     set text [read $stream]
@@ -73,9 +77,11 @@ foreach cut $ROUTE_ROOM_CUTS {
         puts $summary [format "  %-10s (%7.1f %7.1f) capacity %2d usage %2d nets by unit: %s" $direction $x0 $y0 $capacity $usage [join $counts {, }]]
     }
 }
-if {$room eq ""} {
-    set room [lindex $ROUTE_ROOM_CUTS end]
-}
-puts $summary "room: $room"
+puts $summary "room: $room, the largest cut up to which no cut left more than $tolerance tracks of overflow"
 close $summary
-puts "route_room: the largest capacity cut with no overflow is $room"
+puts "route_room: the room is a cut of $room, up to which no cut left more than $tolerance tracks of overflow"
+if {$room eq "none" || $room < $minimum} {
+    puts "route_room: FAILED, the room is below a cut of $minimum"
+    exit 1
+}
+puts "route_room: PASSED, at least a cut of $minimum"
