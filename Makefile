@@ -382,3 +382,49 @@ eco1-map-eq: $(ECO1_DIR)/map/pru.v
 eco1-map-proof:
 	@test "$(DESIGN)" = "$(ECO1_DESIGN)" || { echo "eco1-map-proof: run it through eco1-map-eq"; exit 1; }
 	$(call run_equivalence,$(ECO1_DIR)/map_eq,$(ECO1_DIR)/map/pru.v,$(SYN_DIR)/stages)
+
+# ECO 1 LAYOUT
+# ECO 1 is wired in metal into the base's final database, which must first equal the base record's: its DEF's
+# checksum is compared with the one that eco/eco1 keeps for the grade. The map gives each cell of the change its
+# spare cell; it is generated from the draft and the base's spare report by make eco1-assign and committed.
+ECO1_PNR_DIR := $(ECO1_DIR)/pnr
+ECO1_LAYOUT_MAP := eco/eco1/map_$(CONFIG).txt
+ECO1_BASE_SUM := eco/eco1/base_$(CONFIG).sha256
+ECO1_FINAL_DEF := $(ECO1_PNR_DIR)/final/pru.def
+ECO1_FINAL_NETLIST := $(ECO1_PNR_DIR)/final/pru.v
+ECO1_FINAL_GDS := $(ECO1_PNR_DIR)/final/pru.gds
+ECO1_PARTS := --part "REGISTER SLAVE=eco_registers" --part "SEND COPY=eco_registers" --part "READ-BACK AND ID=eco_registers" \
+	--part "PENDING SET=eco_crossing" --part "ACTIVE GATE SPACING=eco_sequencer" --part "ACTIVE SET=eco_sequencer" \
+	--part "TRACKER DISTANCE=eco_tracker"
+
+.PHONY: eco1-assign eco1-base-check eco1-layout
+
+eco1-assign: $(FINAL_DEF)
+	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) -o $(ECO1_LAYOUT_MAP)
+
+eco1-base-check: $(FINAL_DEF) $(ECO1_BASE_SUM)
+	@expected=$$(cut -d ' ' -f 1 $(ECO1_BASE_SUM)); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+	if [ "$$expected" != "$$actual" ]; then \
+		echo "eco1: the base's final DEF is $$actual, not the base record's $$expected"; exit 1; fi; \
+	echo "eco1: the base's final DEF equals the base record's ($$actual)"
+
+$(ECO1_PNR_DIR)/7_eco1.odb $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: $(PNR_DIR)/6_final.odb $(FINAL_DEF) $(ECO1_BASE_SUM) \
+		$(ECO1_LAYOUT_MAP) flow/metal_eco.tcl $(SETUP_DEPS)
+	@$(MAKE) --no-print-directory eco1-base-check
+	@mkdir -p $(ECO1_PNR_DIR)/logs $(ECO1_PNR_DIR)/reports
+	@echo "7_eco1: $(ECO1_PNR_DIR)/logs/7_eco1.log"
+	@$(PNR_ENV) PNR_DIR=$(ECO1_PNR_DIR) ECO_NAME=eco1 ECO_BASE_ODB=$(PNR_DIR)/6_final.odb ECO_MAP=$(ECO1_LAYOUT_MAP) \
+		FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) \
+		/usr/bin/time -f "7_eco1 wall %e s, peak %M kB" -o $(ECO1_PNR_DIR)/logs/7_eco1.time \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) flow/metal_eco.tcl > $(ECO1_PNR_DIR)/logs/7_eco1.log 2>&1 \
+		|| { tail -n 30 $(ECO1_PNR_DIR)/logs/7_eco1.log; exit 1; }
+	@cat $(ECO1_PNR_DIR)/logs/7_eco1.time
+	@grep -h "^metal_eco:" $(ECO1_PNR_DIR)/logs/7_eco1.log
+
+$(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/finish.tcl $(PNR_SRAM_LEF)
+	@echo "eco1 gds: $(ECO1_PNR_DIR)/logs/gds.log"
+	@$(PNR_ENV) $(KLAYOUT) -zz -rd def_file=$(ECO1_FINAL_DEF) -rd gds=$@ -rd settings=flow/settings.tcl -r flow/merge_gds.py \
+		> $(ECO1_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 3 $(ECO1_PNR_DIR)/logs/gds.log
+
+eco1-layout: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
