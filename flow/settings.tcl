@@ -96,6 +96,7 @@ set SPARE_CELLS {
     flop     sky130_fd_sc_hd__sdfrtp_1
 }
 set SPARE_TIE_CELL sky130_fd_sc_hd__conb_1
+set SPARE_TIE_FANOUT 24                  ;# inputs on one tie cell, which keeps each tie net within a few rows
 set SPARE_DOMAINS {
     core u_clk_core_mux.u_mux u_rst_core_sync
     fab  u_clk_fab_mux.u_mux  u_rst_fab_sync

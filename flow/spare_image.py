@@ -4,7 +4,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-SPARE_NAME = re.compile(r"^spare_(.+?)_(tie|(?:core|fab|rx)_flop_\d+|[a-z0-9]+_\d+)$")
+SPARE_NAME = re.compile(r"^spare_(.+?)_((?:core_|fab_|rx_)?[a-z0-9]+_\d+)$")
 CELL, RESERVE, CHANGE, MACRO, TEXT = 1, 2, 3, 100, 101
 
 boxes_file, image_file = sys.argv[1], sys.argv[2]

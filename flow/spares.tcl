@@ -117,15 +117,38 @@ namespace eval spares {
     return $shares
   }
 
+  # Centroid of cells, moved onto the nearest of them that global placement left outside the macros and their
+  # halos. A unit or register group spread around a macro has its centroid inside the macro, and the free sites
+  # nearest that point were 215 um from the correction NCO's registers.
   proc centroid {insts} {
+    set blocked {}
+    foreach blockage [[ord::get_db_block] getBlockages] {
+      if {![$blockage isSoft]} { lappend blocked [$blockage getBBox] }
+    }
     set x 0.0
     set y 0.0
+    set points {}
     foreach inst $insts {
       set box [$inst getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+      set inside 0
+      foreach keep $blocked {
+        if {[$keep xMin] < [lindex $point 0] && [lindex $point 0] < [$keep xMax]
+            && [$keep yMin] < [lindex $point 1] && [lindex $point 1] < [$keep yMax]} { set inside 1; break }
+      }
+      if {!$inside} { lappend points $point }
     }
-    list [expr {round($x / [llength $insts])}] [expr {round($y / [llength $insts])}]
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+    set best {}
+    foreach point $points {
+      set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance {*}$point] }
+    }
+    if {$best eq {}} { error "spares: every cell of a cluster's anchor lies in a macro or its halo" }
+    lrange $best 1 2
   }
 
   # FREE SITES
@@ -246,7 +269,7 @@ namespace eval spares {
 
   # PLAN
   # Every cluster as {region role anchor_x anchor_y counts}: the reserve of each unit at its centroid, and the
-  # clusters for the first change at their anchor registers.
+  # clusters for the first change at their anchor registers' centroid.
   proc plan {} {
     set block [ord::get_db_block]
     set roots {}
@@ -343,61 +366,104 @@ namespace eval spares {
     dict for {domain pair} $nets { dict set resets $domain [tree_nets [lindex $pair 1]] }
     set scan_enable [[$block findBTerm scan_en] getNet]
     set pad [expr {$::CELL_PAD_CONB * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    set tie_width [[master $::SPARE_TIE_CELL] getWidth]
     occupancy
 
     set record [open $::PNR_DIR/reports/spares_placed.txt w]
+    set anchors [open $::PNR_DIR/reports/spares_anchors.txt w]
     set kept {}
     set count 0
+    set ties 0
     foreach cluster $clusters {
       lassign $cluster region role anchor_x anchor_y by_kind
+      puts $anchors [format "%s %s %.3f %.3f" $region $role [um $anchor_x] [um $anchor_y]]
       set cells {}
       dict for {kind number} $by_kind {
         for {set n 0} {$n < $number} {incr n} {
           lappend cells [list $kind $n [kind_cell $kind] [[master [kind_cell $kind]] getWidth]]
         }
       }
-      set cells [lsort -decreasing -integer -index 3 $cells]
-      set cells [linsert $cells 0 [list tie 0 $::SPARE_TIE_CELL [[master $::SPARE_TIE_CELL] getWidth]]]
 
-      set tie_net [odb::dbNet_create $block spare_${region}_tie_lo]
-      lappend kept $tie_net
-      foreach cell $cells {
+      # Cells, widest first, each on the free place nearest the anchor
+      set placed {}
+      foreach cell [lsort -decreasing -integer -index 3 $cells] {
         lassign $cell kind n cell_name width
-        set name [expr {$kind eq "tie" ? "spare_${region}_tie" : "spare_${region}_${kind}_$n"}]
+        set name spare_${region}_${kind}_$n
         set inst [odb::dbInst_create $block [master $cell_name] $name]
         if {$inst eq "NULL"} { error "spares: cannot create $name" }
-        set clearance [expr {$kind eq "tie" ? $pad : 0}]
-        lassign [spot $width $clearance $anchor_x $anchor_y] x y row
+        lassign [spot $width 0 $anchor_x $anchor_y] x y row
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        take $y [expr {$x - $clearance}] [expr {$x + $width + $clearance}]
+        take $y $x [expr {$x + $width}]
         puts $record [format "%s %s %s %s %.3f %.3f %s %s" $name $region $role $kind [um $x] [um $y] [$inst getOrient] $cell_name]
         incr count
+        set tied [expr {$kind eq "diode" ? 0 : [string match *_flop $kind] ? 1
+          : [llength [lmap iterm [$inst getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]}]
+        lappend placed [list $inst [expr {$x + $width / 2}] $y $kind $tied]
 
-        if {$kind eq "tie"} {
-          [$inst findITerm LO] connect $tie_net
-          lappend kept $inst
-        } elseif {[string match *_flop $kind]} {
+        if {[string match *_flop $kind]} {
           set domain [string range $kind 0 end-5]
           [$inst findITerm CLK] connect [lindex [dict get $nets $domain] 0]
           [$inst findITerm RESET_B] connect [nearest_net [dict get $resets $domain] $anchor_x $anchor_y]
           [$inst findITerm SCE] connect $scan_enable
-          [$inst findITerm D] connect $tie_net
-        } elseif {$kind eq "diode"} {
-          lappend kept $inst
         } else {
-          foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal]} { $iterm connect $tie_net }
-          }
           lappend kept $inst
         }
       }
+
+      # Ties, one for each group of nearby cells with at most SPARE_TIE_FANOUT inputs, kept clear on both sides
+      set groups [tie_groups [lmap item $placed { if {![lindex $item 4]} continue; set item }]]
+      set index 0
+      foreach group $groups {
+        set name spare_${region}_tie_$index
+        set inst [odb::dbInst_create $block [master $::SPARE_TIE_CELL] $name]
+        set xs [lmap item $group { lindex $item 1 }]
+        set ys [lmap item $group { lindex $item 2 }]
+        set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [spot $tie_width $pad $middle_x $middle_y] x y row
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        take $y [expr {$x - $pad}] [expr {$x + $tie_width + $pad}]
+        puts $record [format "%s %s %s %s %.3f %.3f %s %s" $name $region $role tie [um $x] [um $y] [$inst getOrient] $::SPARE_TIE_CELL]
+        set net [odb::dbNet_create $block ${name}_lo]
+        [$inst findITerm LO] connect $net
+        foreach item $group {
+          lassign $item load
+          if {[string match *_flop [lindex $item 3]]} {
+            [$load findITerm D] connect $net
+          } else {
+            foreach iterm [$load getITerms] {
+              if {[$iterm isInputSignal]} { $iterm connect $net }
+            }
+          }
+        }
+        lappend kept $inst $net
+        incr count
+        incr index
+        incr ties
+      }
     }
     close $record
+    close $anchors
     global_connect
     foreach object $kept { $object setDoNotTouch 1 }
-    puts "spares: $count spare cells in [llength $clusters] clusters, each with a tie cell"
+    puts "spares: $count spare cells in [llength $clusters] clusters, $ties of them tie cells"
+  }
+
+  # Halve a cluster's tied cells by place until each part has at most SPARE_TIE_FANOUT inputs
+  proc tie_groups {items} {
+    set inputs [tcl::mathop::+ 0 {*}[lmap item $items { lindex $item 4 }]]
+    if {$inputs <= $::SPARE_TIE_FANOUT || [llength $items] < 2} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]]] [tie_groups [lrange $sorted $half end]]
   }
 
   # REPORT
@@ -462,6 +528,21 @@ namespace eval spares {
       puts $out [format "%-10s %5d  %s" $kind [dict get $by_kind $kind] $cell_name]
     }
     puts $out ""
+    puts $out "# CLUSTERS"
+    puts $out [format "%-14s %-8s %9s %9s   %-31s %s" region role anchor_x anchor_y "cells' box, um" "farthest from the anchor, um"]
+    set file [open $::PNR_DIR/reports/spares_anchors.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      lassign $line region role anchor_x anchor_y
+      set members [lsearch -all -inline -index 1 $placed $region]
+      set xs [lmap member $members { lindex $member 4 }]
+      set ys [lmap member $members { lindex $member 5 }]
+      set far [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {abs($x - $anchor_x) + abs($y - $anchor_y)} }]]
+      puts $out [format "%-14s %-8s %9.1f %9.1f   %-31s %.1f" $region $role $anchor_x $anchor_y \
+        [format "%.1f-%.1f %.1f-%.1f" [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+          [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]] $far]
+    }
+    close $file
+    puts $out ""
     puts $out "# BY REGION, WITH THE CELLS THAT THE FIRST CHANGE TAKES"
     dict for {region number} $by_region {
       set kinds {}
@@ -490,11 +571,10 @@ namespace eval spares {
 
   proc connection_faults {inst kind region roots nets} {
     set name [$inst getName]
-    set tie spare_${region}_tie_lo
     set faults {}
     if {$kind eq "tie"} {
       set net [[$inst findITerm LO] getNet]
-      if {$net eq "NULL" || [$net getName] ne $tie} { lappend faults "$name does not drive $tie" }
+      if {$net eq "NULL" || [$net getName] ne "${name}_lo"} { lappend faults "$name does not drive ${name}_lo" }
       return $faults
     }
     foreach iterm [$inst getITerms] {
@@ -502,15 +582,16 @@ namespace eval spares {
       set net [$iterm getNet]
       if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
       set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      set tied [regexp "^spare_${region}_tie_\[0-9\]+_lo\$" $net_name]
       if {$kind eq "diode"} {
         if {$net_name ne ""} { lappend faults "$name/$pin is on $net_name" }
       } elseif {![string match *_flop $kind]} {
-        if {[$iterm isInputSignal] && $net_name ne $tie} { lappend faults "$name/$pin is not tied" }
+        if {[$iterm isInputSignal] && !$tied} { lappend faults "$name/$pin is not tied" }
         if {[$iterm isOutputSignal] && $net_name ne "" && [llength [$net getITerms]] > 1} { lappend faults "$name/$pin drives $net_name" }
       } else {
         set domain [string range $kind 0 end-5]
         switch -- $pin {
-          D { if {$net_name ne $tie} { lappend faults "$name/D is not tied" } }
+          D { if {!$tied} { lappend faults "$name/D is not tied" } }
           CLK {
             if {[register_domain $inst $roots] ne $domain} { lappend faults "$name/CLK is not on the $domain clock" }
           }
