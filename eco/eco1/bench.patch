@@ -55,7 +55,7 @@ index 8f09acc..602b71c 100644
          REG_ID: return ID_VALUE;
          REG_CTRL: return {31'd0, registers.acquire};
 diff --git a/tb/pru_tb.sv b/tb/pru_tb.sv
-index e1c1147..2e75c73 100644
+index e1c1147..dc0a7f8 100644
 --- a/tb/pru_tb.sv
 +++ b/tb/pru_tb.sv
 @@ -818,6 +818,9 @@ module pru_tb;
@@ -98,7 +98,7 @@ index e1c1147..2e75c73 100644
              configure(c);
            end
          end
-@@ -1898,6 +1906,71 @@ module pru_tb;
+@@ -1898,6 +1906,95 @@ module pru_tb;
        wait_fifo_ready();
        queue_pulse(make_pulse(1, 8, 25, 1, 9, 40));
        checkpoint("write during the core reset");
@@ -167,6 +167,30 @@ index e1c1147..2e75c73 100644
 +      config_settle();
 +      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
 +      checkpoint("core reset with CORR_BYPASS while the fabric reset is held");
++
++      // a fabric reset in each phase of a send leaves the core with the set that it last received, so a dwell that
++      // starts in the reset runs with CORR_BYPASS as sent, whatever GATE_DELAY it took
++      for (int k = 0; k < 16; k++) begin
++        ahb_write(REG_CTRL, 32'h2);
++        ahb_write(REG_GATES, 32'd47);
++        config_settle();
++        ahb_write(REG_GATE_DELAY, 32'(40 + k));
++        #(3.0 * real'(k));
++        rst_fab_n = 1'b0;
++        marker = bursts_closed;
++        queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
++        wait_bursts(marker + 1);
++        repeat (30)
++          @(posedge clk_core);
++        // The model takes the reset set only now, because the core cannot receive it while the fabric is in reset.
++        model.fab_reset();
++        rst_fab_n = 1'b1;
++        repeat (8)
++          @(posedge clk_fab);
++      end
++      config_settle();
++      queue_pulse(make_pulse(1, 24, 25, 1, 48, 30));
++      checkpoint("fabric reset in each phase of a send with CORR_BYPASS");
      endtask
  
      // Puts a transfer on the bus so that it is sampled at the given clk_fab edge after a fabric reset ends.
