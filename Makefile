@@ -330,21 +330,22 @@ views: pnr-views
 	@ls $(PNR_VIEWS_DIR)
 
 # ECO 1 SOURCES
-# ECO 1's RTL, bench and design files are copies of the frozen ones with the patches of eco/eco1 applied, in
-# build/eco1/src for both grades, since the grade is a macro. eco/eco1/design.json and design_90.json name the
-# copies, for sign-off and for the targets below, which build the grade's own in $(BUILD)/eco1.
+# ECO 1's RTL, bench, mutant proofs and design files are copies of the frozen ones with the patches of eco/eco1
+# applied, in build/eco1/src for both grades, since the grade is a macro. eco/eco1/design.json and design_90.json
+# name the copies, for sign-off and for the targets below, which build the grade's own in $(BUILD)/eco1.
 ECO1_SRC := build/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch)
+ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch eco/eco1/tests.patch)
 ECO1_DESIGN := eco/eco1/$(notdir $(DESIGN))
 ECO1_DIR := $(BUILD)/eco1
 ECO1_FILES := $(shell python3 scripts/design_field.py $(ECO1_DESIGN) files)
 
-.PHONY: eco1-sources eco1-synth eco1-eq eco1-map eco1-map-eq eco1-map-proof
+.PHONY: eco1-sources eco1-synth eco1-eq eco1-map eco1-map-eq eco1-map-proof eco1-prove
 
-$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/*) design.json design_90.json
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/* tests/mutants/*) design.json design_90.json
 	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl tb design.json design_90.json $(ECO1_SRC)
+	cp -r tests/mutants $(ECO1_SRC)/tests
 	@for patch in $(ECO1_PATCHES); do \
 		echo "eco1: patch -p1 < $$patch"; \
 		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --batch --reject-file=- < $$patch \
@@ -365,6 +366,10 @@ eco1-synth: $(ECO1_SRC)/patched
 
 eco1-eq: $(ECO1_SRC)/patched
 	$(ECO1_MAKE) eq
+
+# Mutant proofs on the grade's patched RTL
+eco1-prove: $(ECO1_SRC)/patched
+	python3 $(ECO1_SRC)/tests/mutants/prove.py $(ECO1_DIR)/prove --design $(ECO1_DESIGN)
 
 # The draft map of ECO 1's cells, applied to the frozen synthesized netlist and proved equal to the patched RTL
 ECO1_MAP := eco/eco1/map_draft.txt
