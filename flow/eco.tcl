@@ -190,6 +190,19 @@ dict for {group spec} $skew_schedule {
             }
         }
         $pad swapMaster [[ord::get_db] findMaster $original]
+
+        # FALLBACK PADS
+        # Where no listed pad keeps the pin inside its band, a stronger buffer is tried.
+        if {[lindex $best 1] < 0.0} {
+            foreach cell $ECO_CLOCK_FALLBACK_CELLS {
+                $pad swapMaster [[ord::get_db] findMaster $cell]
+                set trial [band_margin [list $pin] $clock $target $means]
+                if {$trial > [lindex $best 1]} {
+                    set best [list $cell $trial]
+                }
+            }
+            $pad swapMaster [[ord::get_db] findMaster $original]
+        }
         $pad setDoNotTouch 1
         puts [format "eco: %-40s %.3f ns inside its band with %s, %.3f ns with %s" $name $margin $original \
             [lindex $best 1] [lindex $best 0]]

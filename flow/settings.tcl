@@ -168,6 +168,8 @@ set ECO_CLOCK_PAD_CELLS {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+# Tried only for a pin that no listed pad keeps inside its band
+set ECO_CLOCK_FALLBACK_CELLS {sky130_fd_sc_hd__clkbuf_16}
 
 # FINISH
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
