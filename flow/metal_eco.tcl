@@ -177,10 +177,17 @@ foreach gate $gates {
     if {$name in $taken} {
         error "metal_eco: $name is taken twice"
     }
-    regexp "^(.+)_${kind}_\[0-9\]+\$" $name -> cluster
-    set tie [$block findInst ${cluster}_tie]
-    if {$tie eq "NULL"} {
-        error "metal_eco: the cluster of $name has no tie cell ${cluster}_tie"
+    set tie ""
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match *__conb_* [[[$other getInst] getMaster] getName]]} {
+                set tie [$other getInst]
+            }
+        }
+    }
+    if {$tie eq ""} {
+        error "metal_eco: $name has no input on a tie cell, so it is no free spare"
     }
     foreach {pin reference} $pins {
         rewire [$inst findITerm $pin] [net_named $reference $tie]
@@ -215,7 +222,7 @@ dict for {name net} $touched {
         }
     }
     set cells [lmap iterm [$net getITerms] { [$iterm getInst] getName }]
-    if {$drivers == 1 && $loads == 0 && [llength $cells] == 1 && [string match ${spares::prefix}*_tie [lindex $cells 0]]} continue
+    if {$drivers == 1 && $loads == 0 && [llength $cells] == 1 && [string match ${spares::prefix}*_tie_* [lindex $cells 0]]} continue
     if {$drivers != 1 || $loads == 0} {
         error "metal_eco: the net $name has $drivers drivers and $loads loads after the change"
     }
