@@ -6,7 +6,8 @@ sizes and margins. The function and the ports are in the PRU Specification and t
 
 Measured figures are marked with the run they come from: the release 1.2.1 record run of commit 75937e6 (a whole
 sign-off run with ``--record``), and the project's scripts on that layout. The 90 MHz grade's figures come from its
-own record run (section The 90 MHz grade).
+own record run (section The 90 MHz grade). The spare cells of release 1.3's base, and ECO 1, have sections of their
+own.
 
 Floorplan
 ---------
@@ -756,3 +757,656 @@ of the block's timing at ss / tt / ff, and the port budgets within 8.1 ps (funct
 block's constraints. The budgets count from ``u_out.g_buffer[3].word_q[185]$_DFF_P_/CLK`` (``clk_core``),
 ``u_ahb_regs.status_q[64]$_DFF_P_/CLK`` (``clk_fab``) and ``u_out.g_buffer[1].word_q[185]$_DFF_P_/CLK``
 (``scan_clk``).
+
+Spare cells
+-----------
+
+Release 1.3's base holds spare cells, so that a later change of function can be wired in metal and vias alone and the
+masks below the first metal are reused. The spares take no part in the base's function. Each stands in a cluster of
+its region and is named ``spare_REGION_KIND_N``. The spare report in the layout's reports folder (``spares.rpt``)
+lists every spare with its kind, region and place, the clusters and the counts below.
+
+The figures of this section come from two layouts of the base at commit a7c3eec, the 75 MHz grade's from a build of
+that commit and the 90 MHz grade's from its release 1.3 record run.
+
+Kinds
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use
+   * - inverter, nand2, nor2, and2, or2, xor2, mux2
+     - inv_1, nand2_1, nor2_1, and2_1, or2_1, xor2_1, mux2_1
+     - Logic of a change
+   * - buffer
+     - buf_2
+     - A long or heavily loaded new net
+   * - delay
+     - dlygate4sd3_1
+     - Hold on a new path
+   * - diode
+     - diode_2
+     - Antenna protection of a new or rerouted net
+   * - core_flop, fab_flop, rx_flop
+     - sdfrtp_1
+     - A new register on ``clk_core``, ``clk_fab`` or ``clk_rx``
+   * - tie
+     - conb_1
+     - Holds the inputs of the other spares
+
+The gates take the drive strength that both grades' synthesized netlists use most, and the buffer the one that the
+globally placed netlists use most. The delay cell is the flow's own hold cell. The flip-flop is a scan flip-flop with
+an asynchronous reset, and each clock domain has a kind of its own.
+
+Reserve by unit
+~~~~~~~~~~~~~~~
+
+The units keep a reserve for changes that are not known yet. It is set per 10,000 cells of the design after global
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - inverter
+     - nand2
+     - nor2
+     - and2
+     - or2
+     - xor2
+     - mux2
+     - buffer
+     - delay
+     - diode
+     - flip-flops
+     - All
+   * - 12
+     - 12
+     - 12
+     - 8
+     - 8
+     - 6
+     - 6
+     - 8
+     - 4
+     - 6
+     - 10
+     - 92
+
+The gates of each kind are shared out over the units in proportion to their cells. The flip-flops are shared out over
+the three domains in proportion to their registers, with at least two in each domain, and then over each domain's
+units by their registers. The 75 MHz base has 39,969 cells after global placement and so takes 4.00 times these
+counts, and the 90 MHz base 4.76 times (47,563 cells). A unit's reserve stands in one cluster at the unit's centre,
+moved onto the nearest of its cells that lies outside the macros and their halos.
+
+Clusters for ECO 1
+~~~~~~~~~~~~~~~~~~
+
+ECO 1's gates were drafted on the frozen synthesized netlist before the base was placed (run record ECO 1 forcing
+point), and four clusters stand at the registers that its parts tap. Each cluster holds twice what ECO 1 takes of a
+kind, and two or four of every other kind, so that each region keeps at least half of every kind after ECO 1. The
+placement step stops if a region would keep less than half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Anchor registers
+     - Part of ECO 1
+   * - ``eco_registers``
+     - ``u_ahb_regs.*``, every register of the register slave
+     - CTRL[1], its copy in the send set, the read-back and the ID
+   * - ``eco_crossing``
+     - ``u_cfg_cdc.cfg_pending_q``, the core's pending set
+     - The pending bit
+   * - ``eco_sequencer``
+     - ``u_seq.gate_spacing_q``
+     - The active bit and the forced gate spacing
+   * - ``eco_tracker``
+     - ``u_tracker.distance_q``
+     - The forced distance
+
+The counts are the same in both grades. Each entry gives the spares that the cluster holds and, in parentheses, those
+that ECO 1 takes.
+
+.. list-table:: Spares of the ECO 1 clusters, held (taken by ECO 1)
+   :header-rows: 1
+
+   * - Kind
+     - ``eco_registers``
+     - ``eco_crossing``
+     - ``eco_sequencer``
+     - ``eco_tracker``
+   * - inverter
+     - 2 (1)
+     - 2
+     - 2 (1)
+     - 2 (1)
+   * - nand2
+     - 2 (1)
+     - 2
+     - 2
+     - 2
+   * - nor2
+     - 2 (1)
+     - 2
+     - 2
+     - 2
+   * - and2
+     - 10 (5)
+     - 4
+     - 16 (8)
+     - 28 (14)
+   * - or2
+     - 6 (3)
+     - 2
+     - 2
+     - 2
+   * - xor2
+     - 2
+     - 2
+     - 2
+     - 2
+   * - mux2
+     - 4 (2)
+     - 4 (2)
+     - 2 (1)
+     - 2
+   * - buffer
+     - 4
+     - 4
+     - 4
+     - 4
+   * - delay
+     - 2
+     - 2
+     - 2
+     - 2
+   * - diode
+     - 4
+     - 4
+     - 4
+     - 4
+   * - flip-flops
+     - 4 fab_flop (2)
+     - 2 core_flop (1)
+     - 2 core_flop (1)
+     - 2 core_flop
+   * - tie
+     - 4
+     - 2
+     - 4
+     - 4
+   * - All
+     - 46 (15)
+     - 32 (3)
+     - 44 (11)
+     - 56 (15)
+
+ECO 1 takes 44 spares in all, among them two flip-flops on ``clk_fab`` and two on ``clk_core``. The send copy's
+flip-flop has no reset, as the send set has none, so its reset pin goes to the HI output of the tie cell that holds
+its inputs.
+
+Tie-off and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate and the data input of a spare flip-flop are tied low by a tie cell's LO output. A
+cluster's tied cells are split by place into groups of at most 24 inputs, and each group has its own tie cell at its
+middle, so that no tie net spans a whole cluster. The outputs are left open, except that a flip-flop's Q drives the
+next scan input, and a diode is left unconnected. The spare gates, the tie cells and the tie nets are marked
+dont_touch, which keeps them from repair, resizing and removal. The flip-flops are not marked, because the clock tree
+step connects their clock pins and a marked cell refuses that.
+
+The clusters are placed at the end of global placement, after the synchronizers are stacked. Each cell goes onto the
+free site nearest its cluster's anchor, widest cells first, and is placed as FIRM, so that legalization and detailed
+placement move the design's cells around it and never the spare. The scan chains are stitched after that, with the
+spare flip-flops among the others.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop's clock pin is on its domain's clock mux output, ahead of every clock gate, so the tree step builds
+it into the domain's ungated tree and balances it with the other sinks. Its reset pin is on the branch of the domain's
+synchronized reset tree, behind the test mode mux, that lies nearest its cluster. The tree's root cannot drive a wire
+across the die (16.6 ns of slew in an earlier build of the 90 MHz grade). Its scan enable is ``scan_en``, and it sits
+in a scan chain. A flip-flop that a change takes is therefore already clocked, reset, balanced and scanned, and no
+clock tree gains a sink at the ECO.
+
+The spare check runs after detailed placement and on the final layout, and stops the flow on any fault. It holds
+every spare where it was placed, as the cell that it was made, with its inputs tied and its outputs open but for the
+scan chain, and each flip-flop on its own domain's clock, reset and scan enable.
+
+Counts
+~~~~~~
+
+Spare cells are ECO provision, not function, so every size figure gives them apart. The flow's figures give the
+design's cells and cell area without the spares, and the spare cells and their area beside them. These cell counts
+leave out the macros, taps, fill and diodes. Utilization counts the spares, because they take sites.
+
+.. list-table:: Spare cells in the final layouts (base at commit a7c3eec)
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Design cells without spares
+     - 43,801 (486,110 um2)
+     - 52,150 (563,612 um2)
+   * - Spare cells
+     - 578 (4,472 um2)
+     - 658 (5,105 um2)
+   * - Spares per design cell
+     - 1.32%
+     - 1.26%
+   * - Spares in the reserve by unit
+     - 400
+     - 480
+   * - Spares in the ECO 1 clusters
+     - 178
+     - 178
+
+The counts by kind and by region are those of the spare report. A unit whose share rounds to nothing holds no reserve.
+
+.. list-table:: Spare cells by kind (base at commit a7c3eec)
+   :header-rows: 1
+
+   * - Kind
+     - 75 MHz reserve
+     - 75 MHz ECO 1 clusters
+     - 75 MHz all
+     - 90 MHz reserve
+     - 90 MHz ECO 1 clusters
+     - 90 MHz all
+   * - inverter
+     - 48
+     - 8
+     - 56
+     - 57
+     - 8
+     - 65
+   * - nand2
+     - 48
+     - 8
+     - 56
+     - 57
+     - 8
+     - 65
+   * - nor2
+     - 48
+     - 8
+     - 56
+     - 57
+     - 8
+     - 65
+   * - and2
+     - 32
+     - 58
+     - 90
+     - 38
+     - 58
+     - 96
+   * - or2
+     - 32
+     - 12
+     - 44
+     - 38
+     - 12
+     - 50
+   * - xor2
+     - 24
+     - 8
+     - 32
+     - 29
+     - 8
+     - 37
+   * - mux2
+     - 24
+     - 12
+     - 36
+     - 29
+     - 12
+     - 41
+   * - buffer
+     - 32
+     - 16
+     - 48
+     - 38
+     - 16
+     - 54
+   * - delay
+     - 16
+     - 8
+     - 24
+     - 19
+     - 8
+     - 27
+   * - diode
+     - 24
+     - 16
+     - 40
+     - 29
+     - 16
+     - 45
+   * - core_flop (``clk_core``)
+     - 28
+     - 6
+     - 34
+     - 35
+     - 6
+     - 41
+   * - fab_flop (``clk_fab``)
+     - 4
+     - 4
+     - 8
+     - 4
+     - 4
+     - 8
+   * - rx_flop (``clk_rx``)
+     - 8
+     - 0
+     - 8
+     - 9
+     - 0
+     - 9
+   * - tie
+     - 32
+     - 14
+     - 46
+     - 41
+     - 14
+     - 55
+   * - All
+     - 400
+     - 178
+     - 578
+     - 480
+     - 178
+     - 658
+
+.. list-table:: Spare cells by region, with their flip-flops (base at commit a7c3eec)
+   :header-rows: 1
+
+   * - Region
+     - Unit
+     - 75 MHz
+     - 90 MHz
+   * - ``ahb_regs``
+     - Register slave
+     - 11 (4 fab)
+     - 14 (4 fab)
+   * - ``burst``
+     - Burst analyzer
+     - 121 (4 core)
+     - 159 (4 core)
+   * - ``cfg_cdc``
+     - Configuration crossing
+     - 16 (2 core)
+     - 15 (1 core)
+   * - ``corr_nco``
+     - Correction NCO
+     - 32 (2 core)
+     - 33 (2 core)
+   * - ``lane_hh``
+     - H power lane
+     - 15 (1 core)
+     - 16 (2 core)
+   * - ``lane_hv_im``
+     - Cross lane, imaginary
+     - 12 (1 core)
+     - 16 (2 core)
+   * - ``lane_hv_re``
+     - Cross lane, real
+     - 11 (1 core)
+     - 15 (2 core)
+   * - ``lane_r1_im``
+     - Lag-1 lane, imaginary
+     - 15 (1 core)
+     - 16 (2 core)
+   * - ``lane_r1_re``
+     - Lag-1 lane, real
+     - 11 (1 core)
+     - 15 (2 core)
+   * - ``lane_vv``
+     - V power lane
+     - 11 (1 core)
+     - 15 (2 core)
+   * - ``out``
+     - Output stage
+     - 20 (5 core)
+     - 27 (6 core)
+   * - ``rot_h``
+     - H rotator
+     - 23 (2 core)
+     - 26 (2 core)
+   * - ``rot_v``
+     - V rotator
+     - 23 (2 core)
+     - 26 (2 core)
+   * - ``rx_fifo``
+     - Input FIFO
+     - 29 (8 rx)
+     - 27 (9 rx)
+   * - ``seq``
+     - Sequencer
+     - 23 (2 core)
+     - 20 (2 core)
+   * - ``tracker``
+     - Tracker
+     - 27 (3 core)
+     - 40 (4 core)
+   * - ``eco_registers``
+     - ECO 1, register slave
+     - 46 (4 fab)
+     - 46 (4 fab)
+   * - ``eco_crossing``
+     - ECO 1, configuration crossing
+     - 32 (2 core)
+     - 32 (2 core)
+   * - ``eco_sequencer``
+     - ECO 1, sequencer
+     - 44 (2 core)
+     - 44 (2 core)
+   * - ``eco_tracker``
+     - ECO 1, tracker
+     - 56 (2 core)
+     - 56 (2 core)
+
+Reach
+~~~~~
+
+The table gives, for each ECO 1 cluster, its anchor point, its farthest spare from that point, the nearest and the
+farthest of its anchor registers, and the farthest of the nets that ECO 1 taps or moves in the cluster's parts, each
+taken at its pin nearest the anchor. Distances are Manhattan, in microns, between cell origins in the final layouts.
+
+.. list-table:: Reach of the ECO 1 clusters (base at commit a7c3eec)
+   :header-rows: 1
+
+   * - Cluster
+     - Grade
+     - Anchor (x, y)
+     - Farthest spare
+     - Anchor registers
+     - Farthest net of ECO 1
+   * - ``eco_registers``
+     - 75 MHz
+     - 375.9, 151.8
+     - 18.8
+     - 330, at 1.5 to 359.1
+     - 156.1
+   * - ``eco_registers``
+     - 90 MHz
+     - 428.4, 184.8
+     - 16.8
+     - 330, at 11.8 to 375.3
+     - 157.5
+   * - ``eco_crossing``
+     - 75 MHz
+     - 299.4, 189.9
+     - 14.1
+     - 62, at 19.5 to 252.2
+     - 245.1
+   * - ``eco_crossing``
+     - 90 MHz
+     - 381.7, 270.5
+     - 14.0
+     - 62, at 18.4 to 382.3
+     - 366.8
+   * - ``eco_sequencer``
+     - 75 MHz
+     - 377.2, 338.4
+     - 15.7
+     - 8, at 15.2 to 85.0
+     - 56.0
+   * - ``eco_sequencer``
+     - 90 MHz
+     - 516.4, 531.2
+     - 15.1
+     - 8, at 10.7 to 47.1
+     - 47.1
+   * - ``eco_tracker``
+     - 75 MHz
+     - 334.7, 537.0
+     - 16.9
+     - 14, at 15.0 to 138.8
+     - 138.8
+   * - ``eco_tracker``
+     - 90 MHz
+     - 312.2, 660.7
+     - 17.8
+     - 14, at 14.1 to 57.1
+     - 49.8
+
+The sequencer's cluster in both grades, and the tracker's in the 90 MHz grade, stand within 60 um of every net that
+ECO 1 takes there. In the 75 MHz base the distance flip-flops stand in two groups, and the cluster stands at the
+southern one. There the D nets of bits 2 to 5 lie 15 to 42 um from the anchor and those of the top bits 9 to 13, whose
+paths are the tightest, 54 to 88 um. The northern group's bits 0, 1, 6, 7 and 8 lie 113 to 139 um away. The
+register slave's cluster is anchored on every register of the slave, which spread up to 375 um from it, while the
+nets that ECO 1 takes there lie within 160 um. The crossing cluster stands at the centre of the core's pending set,
+245 um (75 MHz) and 367 um (90 MHz) from the request synchronizer and the acknowledge that the pending bit takes, on a
+path that has a whole ``clk_core`` period.
+
+ECO 1
+-----
+
+ECO 1 adds a correction bypass to either grade as a change of metal and vias alone. With CTRL[1] CORR_BYPASS set, a
+dwell runs with no H-V correction, so V is cohered by its own burst phasor, as H is, while the tracker runs on as
+before. A calibration tone injected into both channels, or a radar with one transmitter working, needs this without
+a reset of the tracker. The PRU Interface Specification, section ECO 1, gives the behaviour in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Base
+     - ECO 1
+   * - ID (0x000)
+     - 0x5052_5501
+     - 0x5052_5502
+   * - CTRL[1] CORR_BYPASS (0x004)
+     - Reads 0 and ignores writes
+     - RW, reset 0, loaded with the configuration set at the next dwell start
+
+Nothing else changes at the ports. The outline, pins, ports, clocks, resets, modes, scan chains and skew schedule are
+the base's, and sign-off's frozen check holds the outline, pins, ports and clock tree to the base's. The new bit reaches
+the register slave's read data through new gates in front of the output buffers of ``ahb_hrdata[1:0]``, so those two
+outputs are the only port paths that ECO 1 changes. The bit crosses from ``clk_fab`` into the core's pending set under
+the existing bound between the two clocks.
+
+Each grade has a base and an ECO 1 layout, each with its own sign-off configuration and locked limits. The limits of
+an ECO configuration equal those of its grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout
+     - ``clk_core`` (ns)
+     - RTL and bench
+     - Built by
+     - Final layout
+   * - ``pru``
+     - Base, 75 MHz
+     - 13.333
+     - The checkout's
+     - ``make``
+     - ``build/pnr/final/``
+   * - ``pru_90``
+     - Base, 90 MHz
+     - 11.111
+     - The checkout's, with the grade macro
+     - ``make GRADE=90``
+     - ``build/pru_90/pnr/final/``
+   * - ``pru_eco1``
+     - ECO 1 on the 75 MHz base
+     - 13.333
+     - Patched by ``eco/eco1``
+     - ``make eco1-layout``
+     - ``build/eco1/pnr/final/``
+   * - ``pru_90_eco1``
+     - ECO 1 on the 90 MHz base
+     - 11.111
+     - Patched by ``eco/eco1``, with the grade macro
+     - ``make GRADE=90 eco1-layout``
+     - ``build/pru_90/eco1/pnr/final/``
+
+The ECO 1 layout of a grade keeps every layer below the first metal of that grade's base, which sign-off's frozen
+check holds. The Makefile writes hand-off views of the bases only. The base's LEF holds for ECO 1, whose outline and
+pins are frozen, but the base's Liberty views do not hold for the clock-to-output arcs of ``ahb_hrdata[1:0]``.
+
+Making the next metal-only change
+---------------------------------
+
+The frozen base's RTL, bench and scripts stay as they are, so that make rebuilds the base from the checkout. A change
+is kept as patches in ``eco/``, a gate map onto the base's spares, a layout stage and a sign-off configuration of its
+own. ECO 1 is the pattern, and the make targets below are ECO 1's. The next change gets its own folder in ``eco/``,
+its own sections of the Makefile and its own configurations.
+
+#. Write the RTL change as a patch on the frozen RTL, with the matching patches to the reference model, the bench and
+   the mutant proofs (``eco/eco1/rtl.patch``, ``bench.patch``, ``tests.patch``), and a design file for each grade that
+   names the patched copies. ``make eco1-sources`` applies the patches to a copy in ``build/eco1/src``. A bench patch
+   only adds: no assertion, case, draw, bound or run is removed or loosened.
+#. Prove the patched RTL's own synthesis (``make eco1-synth``, ``make eco1-eq``) and run sign-off's function checks on
+   the ECO configurations (lock, design, bench, coverage and mutants, each run with its own ``--out``). A surviving
+   mutant gets a better bench case or a proof (``make eco1-prove``).
+#. Choose the change's gates on the frozen synthesized netlist by gate count and by the setup slack of the paths that
+   they lengthen on the base's layouts, and draft them in the form of ``eco/eco1/map_draft.txt``. Each part starts
+   with a heading in capitals, which the Makefile ties to a spare cluster. A ``cell`` line names a new cell by
+   function, its kind and the net on each pin, and a ``move`` line takes a base pin or a port off its net onto
+   another. A net is a base pin's (``INSTANCE/PIN``), a port's (``port:NAME``), a tie (``tie:0``, ``tie:1``) or a new
+   one named with the change's prefix (``eco1_``). Tap only register outputs, ports and clock-gate enables, which keep
+   their names in the final layout, and use only the spare kinds.
+#. Prove the draft. ``make eco1-map`` applies it to the frozen synthesized netlist with ``scripts/eco_apply.py``,
+   which refuses an unknown cell or pin and an undriven or unused new net, and ``make eco1-map-eq`` proves the result
+   equal to the patched RTL. Run both grades, and see the proof fail once on a draft with a planted fault.
+#. Build the base and take the spares. ``make eco1-assign`` gives each cell of the draft the nearest free spare of its
+   kind in its part's cluster and writes the grade's map (``eco/eco1/map_pru.txt``, ``map_pru_90.txt``), which is
+   committed. The assignment reads the base's spare report, so a change made on top of ECO 1 must keep off the
+   spares that ECO 1's map takes. The ECO stage refuses such a spare anyway, because its inputs are no longer tied.
+#. Wire a trial first. One register bit carried across its clock crossing, with its read-back, goes through
+   ``signoff run`` with ``--only frozen,equiv,rtl,structure,crossings,antenna`` and a ``--out`` folder of its own. It
+   settles how the spares are named, matched and listed before the whole change is wired.
+#. Build the ECO layout with ``make eco1-layout`` (and ``GRADE=90``). make first checks that the rebuilt base's final
+   DEF has the checksum of the base record (``make eco1-base-check``, against ``eco/eco1/base_pru.sha256`` or
+   ``base_pru_90.sha256``), and stops if it differs. The stage (``flow/metal_eco.tcl``) starts from the base's final
+   database, after its timing ECO, pad swaps and fill. It changes connections only, by the committed map, and routes
+   again only the nets that the change touches. It runs no repair, legalization, pad swap, fill or resizing, and it
+   stops on any routing or antenna violation, keeping the rejected layout.
+#. Mend an antenna violation in the map, by a layer change or a spare diode on the net. A timing or electrical
+   miss is also mended in the map, with a spare buffer or delay cell, or another spare. The stage does not yet wire a
+   spare diode, whose pin is open rather than tied, so a change that needs one extends the stage first.
+#. Write the sign-off configuration from ``signoff/pru_eco1.toml``. It includes its own locked limits, equal to the
+   grade's, names the patched design file, the patched RTL's synthesis and the ECO layout, and has a ``[frozen]``
+   table. The table starts from the base's final DEF and keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
+   ``pin_order`` and ``outline``, with no ``except`` unless a failure names something that is truly unchanged, and
+   then with its reason. Goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0,
+   and ``nets_rerouted`` is reported.
+#. List every crossing into or out of a taken spare flip-flop. The flip-flop keeps its spare name, so an entry that
+   names the register of the RTL does not match it. Add a qualified ``[[crossing]]`` entry that names the spare as the
+   map does, with its reason. In ECO 1 this is the send copy's spare, which the core's pending bit takes on the
+   synchronized request.
+#. Judge the ECO with a whole ``signoff run`` of its configuration, and run the scan flush (``scripts/scan_flush``) on
+   the ECO's final netlist, through the taken flip-flops. ``make signoff`` serves the bases only, because its first
+   pass feeds sign-off's tables back into the base's timing ECO, and a base repaired for the ECO's sake no longer
+   equals its record.
