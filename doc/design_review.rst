@@ -176,3 +176,81 @@ survivor was answered by a change of the design.
        sent, change. No test can see that at the ports, and sign-off did not set the mutant aside as one of idle RAM
        pins. A proof in the manner of the four above gave no answer on the grade's five-stage lane within 5 minutes.
      - none beyond the reasoning here
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 adds spare cells to the base and wires ECO 1 into it in metal. Its plan was reviewed against the
+requirements, the release 1.2.1 records, RTL and flow, and the description of sign-off's frozen, equivalence, structure
+and crossing checks, by working cases through it. Each case below held for the plan as first written, and the plan
+now carries its fix. No target was eased. Where the release runs have not been made yet, the result column points to
+the release 1.3 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 17 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - E1
+     - The change was put behind a macro in the committed RTL and design files, and ``pru`` judged the ECO layout. A
+       base record run under ``pru`` would then run the ECO's bench (ID 0x5052_5502, CTRL[1]) against the base's
+       netlist, and bench, gatesim and rtl would fail. Both layouts would also be recorded under one name, and the
+       frozen design's RTL would no longer be the base's.
+     - critical
+     - The bases are judged by ``pru`` and ``pru_90`` with the checkout's RTL and bench. ECO 1 is a set of patches in
+       ``eco/eco1`` that make applies to a copy, judged by ``pru_eco1`` and ``pru_90_eco1``, each with its own locked
+       limits, equal to its grade's.
+     - Whole sign-off runs of the four configurations, each with its own rows in the run table
+     - Function checks pass in all four (run record ECO 1 function sign-off). Whole runs: see the release 1.3 record.
+   * - E2
+     - The ECO started from the routed database, ahead of the flow's timing ECO, pad swaps and fill. Every fill cell
+       would then count as added and ``base_layers`` would fail, and the ECO would sit on a base without the pad
+       swaps. ``make signoff`` feeds the judged layout's tables back into the base's timing ECO, so a miss on the ECO
+       layout would be repaired with new cells in the base, whose DEF would then differ from its record.
+     - critical
+     - The ECO starts from the base's final database, whose DEF must equal the base record's, and is a stage of its
+       own after the base's last stage, with no repair, legalization, pad swap or fill. The sign-off repair pass
+       feeds the base's build only.
+     - ``make eco1-base-check`` before the ECO stage; ``[frozen]`` in both ECO configurations, with cells added,
+       removed, resized and moved held at 0
+     - See the release 1.3 record.
+   * - E3
+     - A spare set of 1 to 2% of the 43,821 placed cells, spread evenly over twelve kinds, gives 36 to 73 of each kind
+       for the whole block and a handful for each unit. Forcing the NCO start and step takes 48 two-input gates and
+       buffers for their enable, and gates from distant clusters add wire on a path that missed by 0.262 ns at
+       11.111 ns on release 1.1's layout.
+     - major
+     - The forcing point was chosen first, on both grades' released layouts, at the tracker's distance and the
+       active gate spacing (22 AND2), and ECO 1's gates were drafted before the base was placed. The count by kind is
+       a reserve by unit plus four clusters at the registers that ECO 1 taps, each holding twice what ECO 1 takes,
+       and placement stops if a region would keep less than half of a kind.
+     - Proof of the draft map against the patched RTL in both grades; the spare report by kind and region; setup at
+       ss of the touched paths on both ECO layouts
+     - The map proves equal in both grades (run record ECO 1 forcing point). In both bases at commit a7c3eec every
+       ECO 1 cluster holds twice what ECO 1 takes (PRU Integration Notes, section Spare cells). Setup: see the release
+       1.3 record.
+   * - E4
+     - The bit's copy in the send set is a spare flip-flop that keeps its spare name, so the crossing entry for
+       ``u_ahb_regs.cfg_send_q`` does not match it, and the crossings check reports an unlisted crossing from
+       ``clk_fab`` into the core's pending set. Renaming the cell would show in the frozen check as one cell removed
+       and one added. A trial confined to ``clk_fab`` would not find this.
+     - major
+     - Each ECO configuration lists the taken spare flip-flop by the map's name in a qualified crossing entry with
+       its reason. The trial carries its bit into the core's pending set.
+     - Sign-off crossings on the trial and on both ECO layouts
+     - See the release 1.3 record.
+   * - E5
+     - The flow mends antennas only with diodes (release 1.2.1 holds 13 cells that antenna repair placed), and the
+       spare set had no diode. A long rerouted net with one load, such as the send copy into the pending set, that
+       breaks the ratio would either fail the ECO's route or take a new cell, and the frozen check fails on cells
+       added.
+     - major
+     - Every cluster holds spare diodes. The ECO stage routes only the touched nets and stops on any antenna
+       violation, which is mended in the map by a layer change or a spare diode. The trial runs the antenna check.
+     - Sign-off antenna and frozen checks on the trial and on both ECO layouts
+     - See the release 1.3 record.
