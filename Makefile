@@ -282,8 +282,9 @@ clock-report-extracted: clock-parasitics
 # Worst setup and hold path of each path group, each mode and corner, on sign-off's parasitics, timed as sign-off
 # times them. The layout tool's timer differs from sign-off's by some tens of picoseconds, so OpenROAD reads the
 # final DEF here.
-.PHONY: worst-paths read-views
+.PHONY: worst-paths worst-paths-built read-views
 worst-paths: $(FINAL_DEF)
+worst-paths worst-paths-built:
 	@mkdir -p $(CHECKS_DIR)/worst_paths
 	WORST_PATHS_DEF=$(FINAL_DEF) WORST_PATHS_DIR=$(CHECKS_DIR)/worst_paths WORST_PATHS_SPEF_DIR=$(SIGNOFF_OUT)/parasitics \
 		WORST_PATHS_SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json WORST_PATHS_THREADS=$(THREADS) \
@@ -433,3 +434,43 @@ $(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup
 	@tail -n 3 $(ECO1_PNR_DIR)/logs/gds.log
 
 eco1-layout: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
+
+# ECO 1 SIGN-OFF
+# The base is built as its own sign-off builds it, with the repair pass of the base's configuration on the routed
+# base, and is then checked against the base record; ECO 1 is wired into it, and the whole sign-off run of ECO 1's
+# configuration and the own checks on its layout follow. The repair pass feeds the base's build only: a miss on
+# the ECO layout is mended in the ECO's map.
+ECO1_CONFIG := $(CONFIG)_eco1
+ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO1_CONFIG)
+ECO1_CHECKS := $(ECO1_DIR)/checks
+ECO1_CHECK_VARS = FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) CHECKS_DIR=$(ECO1_CHECKS) \
+	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) HOLD_AREA_REPORT=$(ECO1_CHECKS)/hold_area.txt
+
+.PHONY: signoff-eco1 own-checks-eco1
+
+signoff-eco1: $(SIGNOFF_LAYOUT)
+	rm -rf $(SIGNOFF_ECO_INPUT)
+	-$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_ECO_INPUT) > $(BUILD)/signoff-eco.log 2>&1
+	@test -f $(SIGNOFF_ECO_INPUT)/report.json || { tail -n 30 $(BUILD)/signoff-eco.log; exit 1; }
+	$(MAKE) finish ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
+	$(MAKE) eco1-sources eco1-synth
+	$(MAKE) eco1-layout
+	@status=0; $(SIGNOFF_RUN) signoff/$(ECO1_CONFIG).toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k own-checks-eco1 || status=1; exit $$status
+
+# The own checks on ECO 1's layout: scan flush through its chains, which hold the taken spare flops, the reset check
+# on the patched RTL and the ECO netlist, the clock report on the ECO run's parasitics, the hold-buffer share, the
+# floorplan and scan targets of the unchanged placement, the synchronizer stages and the worst paths.
+ECO1_OWN_CHECKS := scan-flush-built reset-xcheck-netlist-built clock-report-signoff-built hold-area-built sync-stages-built \
+	worst-paths-built
+
+own-checks-eco1: $(addprefix eco1-own-,$(ECO1_OWN_CHECKS)) eco1-own-reset-rtl eco1-own-floorplan
+
+eco1-own-%:
+	$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS) CLOCK_REPORT_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics
+
+eco1-own-reset-rtl:
+	$(MAKE) --no-print-directory reset-xcheck-rtl DESIGN=$(ECO1_DESIGN) CHECKS_DIR=$(ECO1_CHECKS)
+
+eco1-own-floorplan:
+	$(MAKE) --no-print-directory check-floorplan-built
