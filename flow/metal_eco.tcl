@@ -177,7 +177,7 @@ foreach gate $gates {
     if {$name in $taken} {
         error "metal_eco: $name is taken twice"
     }
-    set tie ""
+    set tie NULL
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach other [[$iterm getNet] getITerms] {
@@ -186,7 +186,7 @@ foreach gate $gates {
             }
         }
     }
-    if {$tie eq ""} {
+    if {$tie eq "NULL" && $kind ne "diode"} {
         error "metal_eco: $name has no input on a tie cell, so it is no free spare"
     }
     foreach {pin reference} $pins {
@@ -239,8 +239,10 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
+# The router cures antennas with metal bridges alone (layer changes), since its other cure adds repeaters.
 detailed_route -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER \
-    -output_drc $PNR_DIR/reports/${eco_name}_route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT -verbose 1
+    -output_drc $PNR_DIR/reports/${eco_name}_route_drc.rpt -droute_time_limit $DETAIL_ROUTE_TIME_LIMIT -verbose 1 \
+    -bridge_antennas -first_nets [dict keys $touched]
 
 # ROUTING CHECKS
 # An antenna that the change breaks is mended in the map, by a layer change or a spare diode.
