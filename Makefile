@@ -403,12 +403,13 @@ ECO1_PARTS := --part "REGISTER SLAVE=eco_registers" --part "SEND COPY=eco_regist
 	--part "PENDING SET=eco_crossing" --part "ACTIVE GATE SPACING=eco_sequencer" --part "ACTIVE SET=eco_sequencer" \
 	--part "TRACKER DISTANCE=eco_tracker"
 
-.PHONY: eco1-assign eco1-base-check eco1-layout
+.PHONY: eco1-assign eco1-base-check eco1-base-check-built eco1-layout
 
 eco1-assign: $(FINAL_DEF)
 	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) -o $(ECO1_LAYOUT_MAP)
 
 eco1-base-check: $(FINAL_DEF) $(ECO1_BASE_SUM)
+eco1-base-check eco1-base-check-built:
 	@expected=$$(cut -d ' ' -f 1 $(ECO1_BASE_SUM)); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
 	if [ "$$expected" != "$$actual" ]; then \
 		echo "eco1: the base's final DEF is $$actual, not the base record's $$expected"; exit 1; fi; \

@@ -1,4 +1,4 @@
-include = ["signoff/pru_eco1.limits.toml"]
+include = ["signoff/pru_eco1.limits.toml", "signoff/pru_eco1_faults.toml"]
 design = "eco/eco1/design.json"
 
 [files]
