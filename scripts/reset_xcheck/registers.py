@@ -275,6 +275,16 @@ def main():
         flops, unnamed, duplicates = rtl_flops(arguments), [], []
         origin = "the RTL"
 
+    # Spare flops of a layout stand on their domain's synchronized reset and clear to 0, and are listed here by the
+    # domain in their name. A taken spare whose reset the change tied off has no asynchronous reset and is left out.
+    spare = re.compile(r"^spare_.*_(core|fab|rx)_flop_\d+$")
+    for (path, bit), flop in sorted(flops.items()):
+        match_spare = spare.match(path)
+        if match_spare and flop["async"] and bit == 0 and not any(r["path"] == path for r in registers):
+            domain = match_spare.group(1)
+            registers.append({"path": path, "msb": None, "lsb": None, "width": 1, "reset": domain,
+                              "clears": [domain], "value": "1'b0", "name": path})
+
     faults = match(registers, flops)
     faults += [f"flop {name} is more than one flop of one register bit" for name in duplicates]
     faults += [f"flop {name} has an asynchronous reset but no register name" for name, active in unnamed if active]
