@@ -17,17 +17,17 @@ pru,timed_endpoints,28181
 pru,wire_length_um,3.04466e+06
 pru_90,bench_burst_latency_cycles,27
 pru_90,bench_gate_rate_pct,100
-pru_90,cell_area_um2,563388
+pru_90,cell_area_um2,569022
 pru_90,core_area_um2,5.31983e+06
 pru_90,die_area_um2,5.47032e+06
 pru_90,die_aspect,1.50038
-pru_90,excepted_endpoints,2474
+pru_90,excepted_endpoints,2593
 pru_90,exceptions,17
-pru_90,hold_slack_ns,0.060656
+pru_90,hold_slack_ns,0.026243
 pru_90,max_delays_ns,11.111
 pru_90,period_ns,11.111
-pru_90,power_mw,149.522
-pru_90,setup_slack_ns,0.622371
+pru_90,power_mw,150.006
+pru_90,setup_slack_ns,0.702609
 pru_90,synth_cells,43852
-pru_90,timed_endpoints,33199
-pru_90,wire_length_um,3.19524e+06
+pru_90,timed_endpoints,33436
+pru_90,wire_length_um,3.2038e+06
