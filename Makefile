@@ -335,18 +335,20 @@ views: pnr-views
 # applied, in build/eco1/src for both grades, since the grade is a macro. eco/eco1/design.json and design_90.json
 # name the copies, for sign-off and for the targets below, which build the grade's own in $(BUILD)/eco1.
 ECO1_SRC := build/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch eco/eco1/tests.patch)
+ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch eco/eco1/tests.patch eco/eco1/reset_list.patch)
 ECO1_DESIGN := eco/eco1/$(notdir $(DESIGN))
 ECO1_DIR := $(BUILD)/eco1
 ECO1_FILES := $(shell python3 scripts/design_field.py $(ECO1_DESIGN) files)
 
 .PHONY: eco1-sources eco1-synth eco1-eq eco1-map eco1-map-eq eco1-map-proof eco1-prove
 
-$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/* tests/mutants/*) design.json design_90.json
+$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/* tests/mutants/* scripts/reset_xcheck/registers*.txt) design.json design_90.json
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)/tests
 	cp -r rtl tb design.json design_90.json $(ECO1_SRC)
 	cp -r tests/mutants $(ECO1_SRC)/tests
+	@mkdir -p $(ECO1_SRC)/scripts/reset_xcheck
+	cp scripts/reset_xcheck/registers*.txt $(ECO1_SRC)/scripts/reset_xcheck
 	@for patch in $(ECO1_PATCHES); do \
 		echo "eco1: patch -p1 < $$patch"; \
 		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --batch --reject-file=- < $$patch \
@@ -470,8 +472,10 @@ own-checks-eco1: $(addprefix eco1-own-,$(ECO1_OWN_CHECKS)) eco1-own-reset-rtl ec
 eco1-own-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS) CLOCK_REPORT_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics
 
+# The patched RTL's new registers stand in the patched copy of the register list.
 eco1-own-reset-rtl:
-	$(MAKE) --no-print-directory reset-xcheck-rtl DESIGN=$(ECO1_DESIGN) CHECKS_DIR=$(ECO1_CHECKS)
+	$(MAKE) --no-print-directory reset-xcheck-rtl DESIGN=$(ECO1_DESIGN) CHECKS_DIR=$(ECO1_CHECKS) \
+		RESET_XCHECK_LIST=$(ECO1_SRC)/$(RESET_XCHECK_LIST)
 
 eco1-own-floorplan:
 	$(MAKE) --no-print-directory check-floorplan-built
