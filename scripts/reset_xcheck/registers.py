@@ -169,6 +169,14 @@ def netlist_flops(path, top):
     end = text.find("endmodule", start.end())
     body = text[start.end():end]
 
+    # A reset or set pin on a tie cell's high output never acts, as on a spare flop whose reset a change tied off.
+    high = set()
+    for cell, _instance, pins_text in INSTANCE.findall(body):
+        if "conb" in cell:
+            tie = re.search(r"\.HI\(\s*([^)\s]+)\s*\)", pins_text)
+            if tie:
+                high.add(tie.group(1))
+
     flops = {}
     unnamed = []
     duplicates = []
@@ -176,7 +184,8 @@ def netlist_flops(path, top):
         pins = set(PIN.findall(pins_text))
         if "CLK" not in pins or "Q" not in pins:
             continue
-        active = "RESET_B" in pins or "SET_B" in pins
+        nets = dict(re.findall(r"\.(RESET_B|SET_B)\(\s*([^)\s]+)\s*\)", pins_text))
+        active = any(pin in pins and nets.get(pin) not in high for pin in ("RESET_B", "SET_B"))
         name = instance[1:] if instance.startswith("\\") else instance
         source = name.split("$", 1)[0]
         match = re.match(r"^(.*)\[(\d+)\]$", source)
