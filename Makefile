@@ -408,7 +408,8 @@ ECO1_PARTS := --part "REGISTER SLAVE=eco_registers" --part "SEND COPY=eco_regist
 .PHONY: eco1-assign eco1-base-check eco1-base-check-built eco1-layout
 
 eco1-assign: $(FINAL_DEF)
-	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) -o $(ECO1_LAYOUT_MAP)
+	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) \
+		--generated-by "make eco1-assign (scripts/eco_map.py)" -o $(ECO1_LAYOUT_MAP)
 
 eco1-base-check: $(FINAL_DEF) $(ECO1_BASE_SUM)
 eco1-base-check eco1-base-check-built:

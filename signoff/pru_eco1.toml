@@ -106,3 +106,8 @@ reason = "The configuration set stands still while the request is high; the core
 scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot_q"]
 reason = "The status set stands still while the request is high; the register slave takes it when its synchronized request rises."
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_eco_registers_fab_flop_3"]
+reason = "ECO 1's CORR_BYPASS bit in the send set, carried by the spare flip-flop that eco/eco1/map_pru.txt names, which keeps its spare name. It stands still while the request is high, and the core takes it into its pending set when its synchronized request rises, as the rest of the set."
