@@ -244,3 +244,39 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 489,015 and 563,083
+   * - Route room of release 1.2.1's layouts rebuilt (runs/release_1.3.rst): overflow at a 2% further capacity cut
+     - 2b6357e
+     - global route
+     - +0.937 and +0.592
+     - 0
+     - +0.103 and +0.114
+     - 2 and 1 at a 2% cut
+     - not run
+     - 489,015 and 563,071
+   * - Base of release 1.3, 90 MHz, spares and routing room, SIGNOFF PASS with --record (runs/release_1.3.rst)
+     - a7c3eec
+     - GDS
+     - +0.703 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0, deck clean
+     - 563,612 and 5,105 of spares
+   * - Base of release 1.3, 75 MHz, spares and routing room, SIGNOFF PASS with --record (runs/release_1.3.rst)
+     - 394feb8
+     - GDS
+     - +0.777 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0, deck clean
+     - 486,110 and 4,472 of spares
+   * - ECO 1 on the 90 MHz base record's build, sign-off's frozen, equiv, rtl, structure, crossings, antenna, slack, electrical and clocks
+     - 8626548
+     - GDS
+     - +0.702 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 44 spare cells taken, no cell added

@@ -1,0 +1,287 @@
+Release 1.3: spare-cell base and ECO 1
+======================================
+
+Release 1.3 holds two layouts per grade. The base is release 1.2.1's function, RTL, reference model and synthesized
+netlist with spare cells and routing room designed in, signed off as it stands under ``pru`` and ``pru_90``. ECO 1
+wires one functional change into that base in metal and vias alone: CTRL[1] CORR_BYPASS and the ID 0x5052_5502, judged
+under ``pru_eco1`` and ``pru_90_eco1`` with the RTL, model and bench as patched by eco/eco1. This record gives the base
+runs, the change and its map, and what is still open. The release runs of all four configurations have not been run
+yet, so release 1.3 is not released, and release 1.2.1 stays the signed-off release.
+
+Paths into and out of the SRAM macros rest on their typical-only timing view, so their slack, the SRAM clock offsets,
+the macro power and the IR drop are estimates.
+
+Base runs
+---------
+
+Each base was recorded by a whole ``--record`` run on a fresh clone with the locked files beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit
+     - Command
+     - Verdict
+     - Final DEF (sha256)
+   * - ``pru_90``
+     - a7c3eec
+     - ``make GRADE=90 signoff THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--record``, 78 min 51 s
+     - SIGNOFF PASS pru_90: 30 passed; not applicable: frozen, rebuilt, levels, record
+     - 7726f7d6...
+   * - ``pru``
+     - 394feb8
+     - ``make signoff THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--record``, 72 min 7 s
+     - SIGNOFF PASS pru: 30 passed; not applicable: frozen, rebuilt, levels, record
+     - a605e020...
+
+No file that builds the base changed between the two commits (only the ECO stage, its make targets and the reset
+check's reading of spare flops did), so both are the base. From them on the base's RTL, bench and layout scripts are
+frozen; the ECO's make targets rebuild each base and compare its final DEF with the checksum above before the change.
+The runs were slower than release 1.2.1's (DRC 44 min for ``pru_90``), because CI and the ECO trials ran beside them.
+
+.. list-table:: Base figures against release 1.2.1 (sign-off, ss for setup, ff for hold)
+   :header-rows: 1
+
+   * - Figure
+     - ``pru`` 1.2.1
+     - ``pru`` base
+     - ``pru_90`` 1.2.1
+     - ``pru_90`` base
+   * - Setup / hold slack (ns)
+     - +0.969 / +0.017
+     - +0.777 / +0.037
+     - +0.622 / +0.061
+     - +0.703 / +0.026
+   * - Design cells at the final stage, spares apart
+     - 43,723
+     - 43,801
+     - 52,020
+     - 52,150
+   * - Spare cells (area)
+     - none
+     - 578 (4,472 um2)
+     - none
+     - 658 (5,105 um2)
+   * - clk_core insertion / skew at ss (ns)
+     - 2.709 / 0.474
+     - 2.700 / 0.421
+     - 2.729 / 0.465
+     - 2.758 / 0.466
+   * - SRAM clock pins at ff, offset range (ns; target -0.12, band 0.15)
+     - inside by 0.031
+     - -0.080 to -0.014
+     - inside by 0.036
+     - -0.077 to +0.015
+   * - Hold buffers
+     - 0.62%
+     - 0.61%
+     - 0.49%
+     - 0.50%
+   * - Power (mW)
+     - 121.4
+     - 122.2
+     - 149.5
+     - 150.0
+   * - Route room (capacity cut with at most 2 tracks of overflow)
+     - 2%
+     - 2%
+     - 4%
+     - 6%
+
+Spare cells
+-----------
+
+The spare plan is in the integration notes (section Spare cells): kinds, the reserve by unit, the four clusters for
+ECO 1 at the register slave, the configuration crossing, the sequencer's gate spacing registers and the tracker's
+distance register, each holding twice what ECO 1 takes of a kind, ties in groups of at most 24 inputs, spare
+flip-flops on their domain's ungated clock, synchronized reset and scan chains. The spares are placed after global
+placement and held from then on, and the flow stops if one moved, lost its tie or its clock, reset or scan enable.
+runs/spares.png shows them on the 75 MHz base.
+
+The checks that see spares needed no entry: structure, equivalence, crossings and placement pass with them in both
+bases, and the scan flush shifts through every chain with the spare flip-flops in it. The reset check lists each
+spare flip-flop by the domain in its name, after the 90 MHz base record failed it on 58 unlisted spare flops.
+
+The change and its forcing point
+--------------------------------
+
+runs/eco1_forcing.rst gives the candidates with their gates and slack on release 1.2.1's layouts. The forcing takes
+the tracker's distance and the active gate spacing to zero in a bypass dwell (22 AND2 and 2 inverters), which makes
+the correction's start and step zero and leaves the tracker's state alone. The whole change is 44 cells: 4 scan
+flip-flops (2 on ``clk_fab``, 2 on ``clk_core``), 27 AND2, 5 MUX2, 3 OR2, 1 NOR2, 1 NAND2 and 3 inverters, with 24 base
+pins moved. Its draft map (eco/eco1/map_draft.txt) applied to the synthesized base netlist is proved equal to the
+patched RTL in both grades. runs/eco1_function.rst gives ECO 1's bench, coverage and mutants on both grades: every new
+branch is covered, the three mutants drawn in new code are caught, and every ECO survivor is proved equivalent.
+
+ECO map and frozen figures
+--------------------------
+
+make eco1-assign gives each cell of the draft the nearest free spare of its kind in its part's cluster and writes the
+committed map (eco/eco1/map_pru_90.txt for the 90 MHz base; the 75 MHz map follows its base record). The ECO stage
+(flow/metal_eco.tcl) changes connections only, routes the touched nets first and cures antennas with metal bridges
+alone. On the 90 MHz base record, ahead of its own ECO record run:
+
+.. code-block:: text
+
+   eco1: the base's final DEF equals the base record's (7726f7d6...)
+   metal_eco: 44 spare cells taken, 24 base pins moved, 94 nets touched
+   metal_eco: 0 routing violations, 0 antenna violations
+   PASS  frozen  6 of 6   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 99
+   PASS  structure, crossings, antenna, equiv, electrical, slack, clocks, rtl
+
+Five nets beyond the 94 touched ones were rerouted: the router moves neighbours where the new wires need the room.
+With the router's default antenna cure, a 75 MHz trial of the change gained a repeater in a filler's place, which
+the frozen check caught as cells added and a filler removed; the cure by bridges adds no cell. The first run through
+frozen, equiv, rtl, structure, crossings and antenna was the whole change rather than a one-bit trial. It found the
+crossing from the taken send copy (``spare_eco_registers_fab_flop_*``) into the pending set unlisted, as review
+finding E4 foresaw; each ECO configuration now lists its taken flip-flop by the map's name.
+
+Touched paths
+-------------
+
+Worst slack into every endpoint that the change moves or wires, base and ECO 1 on the 90 MHz base record, with
+sign-off's parasitics (scripts/eco_paths.tcl; setup at ss, hold at ff):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Setup, base
+     - Setup, ECO 1
+     - Hold, base
+     - Hold, ECO 1
+   * - ``u_tracker.distance_q`` D (14)
+     - +1.126
+     - +0.722
+     - +0.286
+     - +0.407
+   * - ``u_seq.gate_spacing_q`` D (8)
+     - +8.737
+     - +7.260
+     - +0.232
+     - +0.311
+   * - ``ahb_hrdata[1:0]``
+     - +4.396
+     - +3.178
+     - +0.540
+     - +0.590
+   * - taken spare flip-flops, D (4)
+     - tied
+     - +3.506
+     - tied
+     - +0.153
+
+The whole ECO layout keeps +0.702 ns of setup and +0.026 ns of hold, as the base.
+
+Routing room
+------------
+
+make route-room repeats the flow's global route on the globally routed layout with every layer's capacity cut by a
+further 0 to 8% and lists the overflow markers by place, direction and the units driving the nets across them.
+
+.. list-table:: Overflow (tracks) at each further capacity cut
+   :header-rows: 1
+
+   * - Layout
+     - 0%
+     - 1%
+     - 2%
+     - 3%
+     - 4%
+     - 6%
+     - 8%
+   * - ``pru`` 1.2.1
+     - 0
+     - 0
+     - 2
+     - 3
+     - 8
+     - 25
+     - 32
+   * - ``pru`` base
+     - 0
+     - 0
+     - 2
+     - 3
+     - 6
+     - 3
+     - 24
+   * - ``pru_90`` 1.2.1
+     - 0
+     - 0
+     - 1
+     - 2
+     - 2
+     - 13
+     - 25
+   * - ``pru_90`` base
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 3
+
+In release 1.2.1 the last tracks were in the burst analyzer's north-east corner (gcells at (303.6, 1725.0) and
+(303.6, 1745.7) um, horizontal, 14 burst analyzer nets against a capacity of 13) in both grades, then at the
+correction NCO's columns near (283, 794) um (vertical) and in the channel between the north-west and north-middle
+SRAMs near (1242, 1360) um (horizontal, lane nets). The flow's first global route after the tree overflowed by 3
+tracks there and was saved only by the repair's second route. The cause is the global route's capacity model: it left
+only 55% of met1's and 65% of met2's tracks to signals everywhere, figures chosen for the stock router's run time,
+while detailed routing in the tightest area filled 91% of what it can. The base leaves 40% and 30% to pin access, and
+detailed routing stays clean in the same time. The 90 MHz base gained a 6% room. The 75 MHz base, whose spare
+clusters and changed tree moved its cells, keeps the same 2% room as before with fewer tracks at larger cuts, and its
+last tracks are now in the channel between the north-west and north-middle SRAMs (1242, 1352 um, horizontal, lane
+nets) and in the register slave (352, 131 um, vertical, its own nets), where ECO 1's register cluster stands; the
+route room check (bound 4%) fails on it and stands in signoff/pending. ECO 1 routed there with no violation.
+
+clk_core skew
+-------------
+
+Release 1.2.1's 75 MHz layout had 0.474 ns of clk_core skew at ss, release 1.2's 0.355 ns. On both layouts, rebuilt and
+extracted alike, the latest sinks are ``u_seq.k1_q`` and ``u_seq.k2_q`` in the south-west corner (2.709 against 2.530 ns)
+and the earliest the correction NCO's registers. Their clock path differs in one wire: the clk_core hub moved from
+(1186, 993) to (1161, 1191) um, which lengthened the single wire from the hub to the south-west branch from 1.54 to
+1.70 mm and added 0.23 ns there. The hub's cost, the root's distance plus the farthest branch's, is the same all along
+the way between them, and its tie-break, the mean distance, moved with the synchronizer columns. The tree step now
+places each hub by the sum of the squares of both wires, which has one best place. On release 1.2.1's placement that
+gave 0.429 ns. The base's placement changed again with its spares, and the 75 MHz base has 0.421 ns.
+
+Bench
+-----
+
+runs/bench_race_1.3.rst records the bench's race and its fix (one stimulus line removed, a comment added): test=resets
+now passes at 10.0, 11.111, 12.0, 12.5 and 13.333 ns on both grades' RTL, and all nine runs print the same lines as
+before at each grade's period. At 10.0 ns, which is neither grade's period, test=inputs fails on the 75 MHz RTL
+(RX_OVERFLOW reads 35 where 36 is expected) with or without the fix; it was not traced.
+
+Found and fixed on the way
+--------------------------
+
+* The reset check's netlist reading counted every spare flip-flop as an unlisted register, and a reset pin tied high
+  as a reset. Both are fixed in scripts/reset_xcheck/registers.py.
+* The 75 MHz base's ``u_lane_r1_re`` SRAM clk0 pin hangs on the burst analyzer's tap, with no earlier tree net near it,
+  and its routed arrival sits at the late edge of its band (-0.012 ns with the best listed pad). The ECO stage of the
+  flow now tries a clkbuf_16 pad for such a pin (-0.003 ns on a trial build).
+
+Open
+----
+
+* The release runs (``--release`` of all four configurations on fresh clones of one commit) have not been run.
+* ``pru_eco1`` has no record run yet, and its map (eco/eco1/map_pru.txt) and base checksum wait on the 75 MHz base
+  record. ``pru_90_eco1``'s record run: @E90@.
+* Both bases' hand-off views: read_views finds the port budgets 12.7 ps (``pru``, scan_clk at ss and tt) and 21.6 ps
+  (``pru_90``, clk_fab at tt and ff) from the register that sign-off's helper picks at that corner, against 5 ps,
+  because the views take one reference register per clock, chosen with all corners loaded. The spare flip-flops on
+  the ungated trees moved the registers' mean. Listed in signoff/pending.
+* In the record runs every other own check passed (scan flush, reset check on the RTL, clock report, hold area,
+  floorplan, synchronizer stages, worst paths, and the 90 MHz route room), but for the 90 MHz base's reset check on
+  its netlist, which failed on its 58 unlisted spare flip-flops. After the fix it passes on that record's netlist
+  (249 registers), and it passed in the 75 MHz record run, which had the fix.
+* The 75 MHz base's route room is 2% against the check's bound of 4% (above). Listed in signoff/pending.
+* The plan's one-bit trial was not run on its own; the whole change went through the trial's checks first.
+* The base's spare cells were placed with the forcing point known, but the configuration crossing's cluster stands
+  245 um (75 MHz) and 367 um (90 MHz) from the request synchronizer that the pending bit taps, and several tracker
+  distance bits are 113 to 139 um from their spare AND2s in the 75 MHz base. The touched paths keep their slack.

@@ -56,6 +56,20 @@ Release 1.2.1: both grades are signed off.
   reset from the cut window and the period, which leaves the released grade's stimulus unchanged, so sign-off
   measures the grade's bench, gate-level simulation, coverage and mutants itself.
 
+Release 1.3 is in progress (runs/release_1.3.rst). Its base adds spare cells and routing room to release 1.2.1's
+function and synthesized netlist, and ECO 1 (CTRL[1] CORR_BYPASS, ID 0x5052_5502) is wired into that base in metal
+alone; the integration notes give the spare plan and how a metal-only change is made.
+
+| Configuration | Layout | Run | Verdict |
+| --- | --- | --- | --- |
+| `pru` | 75 MHz base | `--record` on 394feb8 | SIGNOFF PASS, 30 passed; own route room check fails (2% against 4%) |
+| `pru_90` | 90 MHz base | `--record` on a7c3eec | SIGNOFF PASS, 30 passed; own views check fails on clk_fab budgets |
+| `pru_eco1` | ECO 1 on the 75 MHz base | not recorded yet | frozen, equivalence, crossings and timing checks pass on the base record's build |
+| `pru_90_eco1` | ECO 1 on the 90 MHz base | @E90_README@ | |
+
+The release runs of the four configurations have not been run, so release 1.3 is not signed off and the table above
+the status is release 1.2.1's.
+
 Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
 The own checks run on each grade's layout: the scan flush of all eight chains, the four-state reset check on the RTL
