@@ -1393,9 +1393,10 @@ its own sections of the Makefile and its own configurations.
    database, after its timing ECO, pad swaps and fill. It changes connections only, by the committed map, and routes
    again only the nets that the change touches. It runs no repair, legalization, pad swap, fill or resizing, and it
    stops on any routing or antenna violation, keeping the rejected layout.
-#. Mend an antenna violation in the map, by a layer change or a spare diode on the net. A timing or electrical
-   miss is also mended in the map, with a spare buffer or delay cell, or another spare. The stage does not yet wire a
-   spare diode, whose pin is open rather than tied, so a change that needs one extends the stage first.
+#. Mend an antenna violation by a layer change, which the stage's router makes with metal bridges alone, or by a
+   spare diode on the net, named in the map (``DIODE=NET``). A timing or electrical miss is also mended in the map,
+   with a spare buffer or delay cell, or another spare. The router's default cure adds repeaters, which the frozen
+   check counts as cells added, so the stage never uses it.
 #. Write the sign-off configuration from ``signoff/pru_eco1.toml``. It includes its own locked limits, equal to the
    grade's, names the patched design file, the patched RTL's synthesis and the ECO layout, and has a ``[frozen]``
    table. The table starts from the base's final DEF and keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
@@ -1406,7 +1407,10 @@ its own sections of the Makefile and its own configurations.
    names the register of the RTL does not match it. Add a qualified ``[[crossing]]`` entry that names the spare as the
    map does, with its reason. In ECO 1 this is the send copy's spare, which the core's pending bit takes on the
    synchronized request.
-#. Judge the ECO with a whole ``signoff run`` of its configuration, and run the scan flush (``scripts/scan_flush``) on
-   the ECO's final netlist, through the taken flip-flops. ``make signoff`` serves the bases only, because its first
-   pass feeds sign-off's tables back into the base's timing ECO, and a base repaired for the ECO's sake no longer
-   equals its record.
+#. Judge the ECO with ``make signoff-eco1`` (and ``GRADE=90``). It builds the base as the base's own sign-off does,
+   with the repair pass of the base's configuration on the routed base, checks it against the base record, wires the
+   change, and runs the whole sign-off of the ECO configuration and the own checks on the ECO layout (scan flush
+   through the taken flip-flops, reset check on the patched RTL and the ECO netlist, clock report, hold area,
+   floorplan, synchronizer stages, worst paths). The repair pass feeds the base's build only: a base repaired for the
+   ECO's sake would no longer equal its record. ``scripts/eco_paths.tcl`` compares the slack into every endpoint that
+   the map touches on the base and the ECO layout.

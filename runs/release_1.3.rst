@@ -118,19 +118,28 @@ ECO map and frozen figures
 --------------------------
 
 make eco1-assign gives each cell of the draft the nearest free spare of its kind in its part's cluster and writes the
-committed map (eco/eco1/map_pru_90.txt for the 90 MHz base; the 75 MHz map follows its base record). The ECO stage
-(flow/metal_eco.tcl) changes connections only, routes the touched nets first and cures antennas with metal bridges
-alone. On the 90 MHz base record, ahead of its own ECO record run:
+committed map (eco/eco1/map_pru.txt and map_pru_90.txt, from each base record's spare report and final DEF). The ECO
+stage (flow/metal_eco.tcl) changes connections only, routes the touched nets first and cures antennas with metal
+bridges alone. On each base record's build, ahead of the ECO record runs, with sign-off's checks of the trial and the
+timing checks (``signoff run signoff/pru_eco1.toml --only frozen,equiv,rtl,structure,crossings,antenna,slack,electrical,clocks``):
 
 .. code-block:: text
 
-   eco1: the base's final DEF equals the base record's (7726f7d6...)
-   metal_eco: 44 spare cells taken, 24 base pins moved, 94 nets touched
-   metal_eco: 0 routing violations, 0 antenna violations
-   PASS  frozen  6 of 6   cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 99
-   PASS  structure, crossings, antenna, equiv, electrical, slack, clocks, rtl
+   75 MHz: eco1: the base's final DEF equals the base record's (a605e020...)
+           metal_eco: 44 spare cells taken, 24 base pins moved, 94 nets touched
+           metal_eco: 0 routing violations, 0 antenna violations
+           PASS frozen 6 of 6: cells added, removed, resized and moved 0, nets_rerouted 95
+           PASS structure, crossings, antenna, equiv, electrical, slack, rtl, clocks
+   90 MHz: eco1: the base's final DEF equals the base record's (7726f7d6...)
+           metal_eco: 44 spare cells taken, 24 base pins moved, 94 nets touched
+           metal_eco: 0 routing violations, 0 antenna violations
+           PASS frozen 6 of 6: cells added, removed, resized and moved 0, nets_rerouted 99
+           PASS structure, crossings, antenna, equiv, electrical, slack, rtl, clocks
 
-Five nets beyond the 94 touched ones were rerouted: the router moves neighbours where the new wires need the room.
+The spares left after ECO 1 are counted in the integration notes (section Spare cells): every cluster keeps half of
+each kind that ECO 1 takes from it, and the reserve by unit is untouched.
+
+One (75 MHz) and five (90 MHz) nets beyond the 94 touched ones were rerouted: the router moves neighbours where the new wires need the room.
 With the router's default antenna cure, a 75 MHz trial of the change gained a repeater in a filler's place, which
 the frozen check caught as cells added and a filler removed; the cure by bridges adds no cell. The first run through
 frozen, equiv, rtl, structure, crossings and antenna was the whole change rather than a one-bit trial. It found the
@@ -140,39 +149,41 @@ finding E4 foresaw; each ECO configuration now lists its taken flip-flop by the 
 Touched paths
 -------------
 
-Worst slack into every endpoint that the change moves or wires, base and ECO 1 on the 90 MHz base record, with
-sign-off's parasitics (scripts/eco_paths.tcl; setup at ss, hold at ff):
+Worst slack in ns into every endpoint that the change moves or wires, base and ECO 1 on each base record, with
+sign-off's parasitics (scripts/eco_paths.tcl; setup at ss, hold at ff). The taken spare flip-flops' data inputs are
+tied in the base.
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints
-     - Setup, base
-     - Setup, ECO 1
-     - Hold, base
-     - Hold, ECO 1
+     - 75 MHz setup, base / ECO 1
+     - 75 MHz hold, base / ECO 1
+     - 90 MHz setup, base / ECO 1
+     - 90 MHz hold, base / ECO 1
    * - ``u_tracker.distance_q`` D (14)
-     - +1.126
-     - +0.722
-     - +0.286
-     - +0.407
+     - +1.221 / +0.646
+     - +0.366 / +0.531
+     - +1.126 / +0.722
+     - +0.286 / +0.407
    * - ``u_seq.gate_spacing_q`` D (8)
-     - +8.737
-     - +7.260
-     - +0.232
-     - +0.311
+     - +11.120 / +9.914
+     - +0.216 / +0.293
+     - +8.737 / +7.260
+     - +0.232 / +0.311
    * - ``ahb_hrdata[1:0]``
-     - +4.396
-     - +3.178
-     - +0.540
-     - +0.590
+     - +2.906 / +1.616
+     - +0.401 / +0.614
+     - +4.396 / +3.178
+     - +0.540 / +0.590
    * - taken spare flip-flops, D (4)
-     - tied
-     - +3.506
-     - tied
-     - +0.153
+     - tied / +5.467
+     - tied / +0.145
+     - tied / +3.506
+     - tied / +0.153
 
-The whole ECO layout keeps +0.702 ns of setup and +0.026 ns of hold, as the base.
+The 75 MHz ECO layout keeps +0.646 ns of setup, where its base has +0.777, on the tracker's distance, and +0.037 ns of
+hold; the 90 MHz ECO layout keeps +0.702 and +0.026 ns, as its base.
 
 Routing room
 ------------
@@ -270,8 +281,9 @@ Open
 ----
 
 * The release runs (``--release`` of all four configurations on fresh clones of one commit) have not been run.
-* ``pru_eco1`` has no record run yet, and its map (eco/eco1/map_pru.txt) and base checksum wait on the 75 MHz base
-  record. ``pru_90_eco1``'s record run: @E90@.
+* ``pru_eco1`` has no record run yet; its map and base checksum are committed. ``pru_90_eco1``'s record run
+  (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): @E90@.
+* ECO 1 has no hand-off views of its own: the base's Liberty arcs of ``ahb_hrdata[1:0]`` do not hold for it.
 * Both bases' hand-off views: read_views finds the port budgets 12.7 ps (``pru``, scan_clk at ss and tt) and 21.6 ps
   (``pru_90``, clk_fab at tt and ff) from the register that sign-off's helper picks at that corner, against 5 ps,
   because the views take one reference register per clock, chosen with all corners loaded. The spare flip-flops on
