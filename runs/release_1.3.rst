@@ -282,7 +282,7 @@ Open
 
 * The release runs (``--release`` of all four configurations on fresh clones of one commit) have not been run.
 * ``pru_eco1`` has no record run yet; its map and base checksum are committed. ``pru_90_eco1``'s record run
-  (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): @E90@.
+  (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): SIGNOFF PASS pru_90_eco1: 31 passed; not applicable: rebuilt, levels, record (frozen 6 of 6, goals 10 of 10 with cells added, removed, resized and moved at 0, nets_rerouted 99, faults 1 of 1, setup +0.702 ns, hold +0.026 ns, 149.3 mW). Its build of the base at a09ee0d equalled the base record's final DEF. Of its own checks, the scan flush through the taken spare flip-flops, the reset check on the ECO netlist, the clock report, the hold area and the synchronizer stages passed; the worst paths, the reset check on the patched RTL and the floorplan check were still running when this record was written.
 * ECO 1 has no hand-off views of its own: the base's Liberty arcs of ``ahb_hrdata[1:0]`` do not hold for it.
 * Both bases' hand-off views: read_views finds the port budgets 12.7 ps (``pru``, scan_clk at ss and tt) and 21.6 ps
   (``pru_90``, clk_fab at tt and ff) from the register that sign-off's helper picks at that corner, against 5 ps,

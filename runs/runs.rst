@@ -280,3 +280,12 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0
      - 44 spare cells taken, no cell added
+   * - ECO 1 on the 90 MHz base, SIGNOFF PASS with --record (make GRADE=90 signoff-eco1; runs/release_1.3.rst)
+     - a09ee0d
+     - GDS
+     - +0.702 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0, deck clean
+     - 563,612 and 5,105 of spares, 44 of them taken, no cell added

@@ -31,3 +31,19 @@ pru_90,setup_slack_ns,0.702609
 pru_90,synth_cells,43852
 pru_90,timed_endpoints,33436
 pru_90,wire_length_um,3.2038e+06
+pru_90_eco1,bench_burst_latency_cycles,27
+pru_90_eco1,bench_gate_rate_pct,100
+pru_90_eco1,cell_area_um2,569022
+pru_90_eco1,core_area_um2,5.31983e+06
+pru_90_eco1,die_area_um2,5.47032e+06
+pru_90_eco1,die_aspect,1.50038
+pru_90_eco1,excepted_endpoints,2595
+pru_90_eco1,exceptions,17
+pru_90_eco1,hold_slack_ns,0.026253
+pru_90_eco1,max_delays_ns,11.111
+pru_90_eco1,period_ns,11.111
+pru_90_eco1,power_mw,149.265
+pru_90_eco1,setup_slack_ns,0.701522
+pru_90_eco1,synth_cells,43957
+pru_90_eco1,timed_endpoints,33442
+pru_90_eco1,wire_length_um,3.20778e+06

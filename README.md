@@ -65,7 +65,7 @@ alone; the integration notes give the spare plan and how a metal-only change is 
 | `pru` | 75 MHz base | `--record` on 394feb8 | SIGNOFF PASS, 30 passed; own route room check (2% against 4%) and views check fail |
 | `pru_90` | 90 MHz base | `--record` on a7c3eec | SIGNOFF PASS, 30 passed; own views check fails on clk_fab budgets |
 | `pru_eco1` | ECO 1 on the 75 MHz base | not recorded yet | frozen, equivalence, crossings and timing checks pass on the base record's build |
-| `pru_90_eco1` | ECO 1 on the 90 MHz base | @E90_README@ | |
+| `pru_90_eco1` | ECO 1 on the 90 MHz base | `--record` (`make GRADE=90 signoff-eco1`) on a09ee0d | SIGNOFF PASS, 31 passed, frozen with no cell added, removed, resized or moved |
 
 The release runs of the four configurations have not been run, so release 1.3 is not signed off and the table above
 the status is release 1.2.1's.
