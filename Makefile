@@ -405,7 +405,7 @@ ECO1_PARTS := --part "REGISTER SLAVE=eco_registers" --part "SEND COPY=eco_regist
 	--part "PENDING SET=eco_crossing" --part "ACTIVE GATE SPACING=eco_sequencer" --part "ACTIVE SET=eco_sequencer" \
 	--part "TRACKER DISTANCE=eco_tracker"
 
-.PHONY: eco1-assign eco1-base-check eco1-base-check-built eco1-layout
+.PHONY: eco1-assign eco1-base-check eco1-base-check-built eco1-layout eco1-image
 
 eco1-assign: $(FINAL_DEF)
 	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) \
@@ -438,6 +438,15 @@ $(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup
 	@tail -n 3 $(ECO1_PNR_DIR)/logs/gds.log
 
 eco1-layout: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
+
+# The ECO layout's spare cells with those that the map takes drawn apart, each of their clusters magnified beside
+# the die. The spare image stops if the layout's taken spares and the map's differ.
+ECO1_SPARE_IMAGE := $(ECO1_PNR_DIR)/eco1_spares.png
+
+$(ECO1_SPARE_IMAGE): $(ECO1_FINAL_DEF) $(ECO1_LAYOUT_MAP) flow/spare_image.tcl flow/spare_image.py
+	$(call spare_image,$(ECO1_FINAL_DEF),$(ECO1_PNR_DIR),eco1_,$@,$(ECO1_LAYOUT_MAP))
+
+eco1-image: $(ECO1_SPARE_IMAGE)
 
 # ECO 1 SIGN-OFF
 # The base is built as its own sign-off builds it, with the repair pass of the base's configuration on the routed

@@ -137,14 +137,20 @@ $(UNIT_IMAGE) $(CONGESTION_IMAGE) &: $(PNR_DIR)/5_1_groute.odb flow/unit_image.t
 		flow/unit_image.tcl > $(PNR_DIR)/logs/unit_image.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/unit_image.log; exit 1; }
 	$(PYTHON_EXE) flow/unit_image.py $(PNR_DIR)/units.txt $(UNIT_IMAGE)
 
-# Spare cells over the final layout's cells, each cluster framed and named with its count
+# Spare cells over a final layout's cells, each cluster framed and named with its count. With a change's map, the
+# cells that it takes stand apart, with the wires of their nets, and the spares held, taken and left by region and
+# kind are written beside the picture. $(call spare_image,DEF,FOLDER,PREFIX,IMAGE,MAP)
+define spare_image
+	@mkdir -p $2/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$1 SPARE_BOXES=$2/$3spare_boxes.txt SPARE_MAP=$5 SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash flow/spare_image.tcl > $2/logs/$3spare_image.log 2>&1 \
+		|| { tail -n 20 $2/logs/$3spare_image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_image.py $2/$3spare_boxes.txt $4 $(if $5,$2/$3spares.txt)
+endef
+
 SPARE_IMAGE ?= $(PNR_DIR)/spares.png
 $(SPARE_IMAGE): $(FINAL_DEF) flow/spare_image.tcl flow/spare_image.py
-	@mkdir -p $(PNR_DIR)/logs
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) SPARE_BOXES=$(PNR_DIR)/spare_boxes.txt SRAM_LEF=$(PNR_SRAM_LEF) \
-		$(OPENROAD) -exit -no_init -no_splash flow/spare_image.tcl > $(PNR_DIR)/logs/spare_image.log 2>&1 \
-		|| { tail -n 20 $(PNR_DIR)/logs/spare_image.log; exit 1; }
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_image.py $(PNR_DIR)/spare_boxes.txt $@
+	$(call spare_image,$(FINAL_DEF),$(PNR_DIR),,$@)
 
 $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$@ IMAGE_LAYERS=1 SRAM_LEF=$(PNR_SRAM_LEF) \
