@@ -146,17 +146,22 @@ frozen, equiv, rtl, structure, crossings and antenna was the whole change rather
 crossing from the taken send copy (``spare_eco_registers_fab_flop_*``) into the pending set unlisted, as review
 finding E4 foresaw; each ECO configuration now lists its taken flip-flop by the map's name.
 
+.. image:: eco1_spares.png
+   :width: 700
+
 .. image:: eco1_spares_90.png
    :width: 700
 
-runs/eco1_spares_90.png shows the spares of the 90 MHz ECO layout. It is drawn by ``make GRADE=90 eco1-image``
-(flow/spare_image.tcl and flow/spare_image.py) from the final DEF of the ``pru_90_eco1`` record run at a09ee0d and the
-committed map. The cells that ECO 1 takes are blue, the spares left are orange (reserve by unit) and red (ECO 1
-clusters), and each cluster that ECO 1 takes from is drawn again beside the die, magnified, with the wires of the
-taken cells' nets. The drawing stops if a spare is off its ties without the map taking it, or if the map takes a
-spare that is still tied, so the picture also shows that the layout and the map agree. ECO 1 takes its 44 cells from
-the four clusters alone, exactly half of each kind that it uses there, and leaves the reserve by unit whole, as the
-integration notes (section Spare cells) count.
+runs/eco1_spares.png and runs/eco1_spares_90.png show the spares of the 75 MHz and 90 MHz ECO layouts. They are drawn
+by ``make eco1-image`` and ``make GRADE=90 eco1-image`` (flow/spare_image.tcl and flow/spare_image.py) from the
+committed map and the final DEF of each grade's ECO 1 record run: ``pru_eco1`` at ce191f8, taken when its layout step
+had finished (base DEF equal to the record's, 44 spare cells taken, 0 routing and 0 antenna violations), and
+``pru_90_eco1`` at a09ee0d. The cells that ECO 1 takes are blue, the spares left are orange (reserve by unit) and red
+(ECO 1 clusters), and each cluster that ECO 1 takes from is drawn again beside the die, magnified, with the wires of
+the taken cells' nets. The drawing stops if a spare is off its ties without the map taking it, or if the map takes a
+spare that is still tied, so the pictures also show that each layout and its map agree. In both grades ECO 1 takes
+its 44 cells from the four clusters alone, exactly half of each kind that it uses there, and leaves the reserve by
+unit whole, as the integration notes (section Spare cells) count.
 
 Touched paths
 -------------
