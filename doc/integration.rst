@@ -949,6 +949,43 @@ ECO 1 takes 44 spares in all, among them two flip-flops on ``clk_fab`` and two o
 flip-flop has no reset, as the send set has none, so its reset pin goes to the HI output of the tie cell that holds
 its inputs.
 
+The ECO 1 layouts hold exactly these counts. ``make eco1-image`` reads each grade's final DEF with the committed map,
+stops if the spares that are off their ties differ from those that the map takes, and writes the spares held, taken
+and left by region and kind beside its picture (``eco1_spares.txt`` in the ECO's layout folder). In both grades every
+cluster keeps exactly half of each kind that ECO 1 takes from it, and all other spares stay free.
+
+.. list-table:: Spares taken and left by ECO 1 (ECO 1 record runs, ``pru_eco1`` at ce191f8 and ``pru_90_eco1`` at a09ee0d)
+   :header-rows: 1
+
+   * - Region
+     - Taken, both grades
+     - Left, 75 MHz
+     - Left, 90 MHz
+   * - ``eco_registers``
+     - 15
+     - 31
+     - 31
+   * - ``eco_crossing``
+     - 3
+     - 29
+     - 29
+   * - ``eco_sequencer``
+     - 11
+     - 33
+     - 33
+   * - ``eco_tracker``
+     - 15
+     - 41
+     - 41
+   * - Reserve by unit
+     - 0
+     - 400
+     - 480
+   * - All
+     - 44
+     - 534
+     - 614
+
 Tie-off and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
