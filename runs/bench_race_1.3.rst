@@ -187,10 +187,85 @@ edge, and the one cycle by which ``mo_ready`` now rises later changes no word an
 Not run or open
 ---------------
 
-* test=inputs fails at 10.0 ns on the 75 MHz RTL, with and without the fix and on both simulators (``RX_OVERFLOW after
-  overflow round 7: expected 36, got 35``, then wrong sums). It passes on the 90 MHz RTL at 10.0 ns and on both grades
-  at their own periods. The overflow rounds expect a fixed set of samples to meet a full input FIFO, and that set
-  depends on the core's timing. No input changes on its own clock's edge in that run. 10.0 ns is not a period of
-  either grade, so the cause was not traced further and the rounds were not changed.
+* test=inputs fails at 10.0 ns on the 75 MHz RTL because the bench's overflow rounds assume the core's timing at
+  the grades' periods. The design is not at fault. We ran the committed RTL and bench on the team simulator with
+  ``+test=inputs +seed=1 +period_ns=10.0``:
+
+  .. code-block:: text
+
+     ERROR 24168.477 ns: register RX_OVERFLOW after overflow round 7: expected 0x00000024 (36), got 0x00000023 (35)
+     ERROR 26418.387 ns: register RX_OVERFLOW after overflow round 8: expected 0x00000025 (37), got 0x00000024 (36)
+     ERROR 27473.819 ns: gate 16 lane hh: expected 150346, got 197094
+     ...
+     441203.839 ns: 1668 moment words checked, 596 errors
+     BENCH FAIL
+
+  The same run passes on the 75 MHz RTL at 13.333 ns, and with the 90 MHz grade's macro at 11.111 and 10.0 ns (1668
+  words, 0 errors).
+
+  Each round sends a 4-sample burst and then its gates at 200 MHz, starting 135 ns after the last burst sample, and
+  expects gates 16 to 16 + k (k is the round number modulo 8) to meet a full input FIFO. A probe in a scratch copy of
+  the bench compared each sample's write or overflow in the FIFO with that expectation. In round 7 gate 0 left the
+  FIFO 241.3 ns after the last burst sample stood on the pins. The read pointer passed its three ``clk_rx``
+  synchronizer stages, and gate 23, the last sample of the round, was written 260 ns after the burst into the entry
+  that gate 0 had freed. The bench expected it to overflow, so the model dropped it while the RTL kept it, and the
+  RTL's gates from 16 on in that pulse are one sample behind the model's, which gives the wrong sums. Every difference
+  in every run was of this kind, one of the last two samples of a drop range written into an entry freed by gate 0.
+  The RTL never dropped a sample that the bench expected to be written. After every round of every run the overflow
+  count in ``clk_rx`` and its copy in ``clk_fab`` matched the number of samples that met a full FIFO, so no overflow
+  was lost or counted twice in the count or its crossing.
+
+  The rounds hold only while gate 0 is read later than 210 + 5k ns after the last burst sample (245 ns in rounds 7 and
+  15), since the writer can use a freed entry from the fourth ``clk_rx`` edge after the read. The core reads it at
+  edge 19 of the latency table in the PRU Specification (section Burst-to-gate latency), edge 20 in the 90 MHz grade,
+  and the probe saw exactly that edge in every round. In time that is about 24 core periods after the burst (25 in the
+  90 MHz grade), less about 5 ns. We stepped the ``clk_core`` phase over one period in 24 steps at two ``clk_rx``
+  phases (12 steps at one phase for 10.25 and 10.5 ns), 16 rounds a run:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Period (ns)
+       - RTL
+       - Runs
+       - Gate 0 read after the burst (ns)
+       - Result
+     * - 13.333
+       - 75 MHz
+       - 48
+       - 315.0 to 328.3
+       - all pass
+     * - 11.111
+       - 90 MHz
+       - 48
+       - 272.8 to 283.9
+       - all pass
+     * - 10.0
+       - 90 MHz
+       - 48
+       - 245.2 to 254.8
+       - all pass
+     * - 10.0
+       - 75 MHz
+       - 48
+       - 235.2 to 244.8
+       - all fail
+     * - 10.25
+       - 75 MHz
+       - 12
+       - 241.0 to 251.3
+       - 10 fail
+     * - 10.5
+       - 75 MHz
+       - 12
+       - 247.1 to 257.5
+       - all pass
+
+  At the grades' own periods gate 0 was read at least 70.1 ns (75 MHz) and 27.9 ns (90 MHz) later than the rounds
+  need, at every phase, so the failure cannot occur there. The PRU Interface Specification (section Receive input)
+  states only that samples beyond the receive window's rule are dropped and counted, and which ones are dropped
+  depends on the core period. The bench is frozen for this release, so the rounds were not changed, and test=inputs
+  below about 10.5 ns on the 75 MHz RTL stays a failure of the bench. The trace used the team simulator alone. The
+  sign-off bench build was not run again.
 * Gate-level simulation, coverage and mutants were not run on the fixed bench. They belong to the whole sign-off
   runs.
