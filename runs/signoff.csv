@@ -47,3 +47,19 @@ pru_90_eco1,setup_slack_ns,0.701522
 pru_90_eco1,synth_cells,43957
 pru_90_eco1,timed_endpoints,33442
 pru_90_eco1,wire_length_um,3.20778e+06
+pru_eco1,bench_burst_latency_cycles,26
+pru_eco1,bench_gate_rate_pct,100
+pru_eco1,cell_area_um2,490809
+pru_eco1,core_area_um2,5.19244e+06
+pru_eco1,die_area_um2,5.34112e+06
+pru_eco1,die_aspect,1.49891
+pru_eco1,excepted_endpoints,2624
+pru_eco1,exceptions,17
+pru_eco1,hold_slack_ns,0.03695
+pru_eco1,max_delays_ns,13.333
+pru_eco1,period_ns,13.333
+pru_eco1,power_mw,122.294
+pru_eco1,setup_slack_ns,0.64586
+pru_eco1,synth_cells,36320
+pru_eco1,timed_endpoints,28411
+pru_eco1,wire_length_um,3.07348e+06
