@@ -153,17 +153,22 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 
 # HAND-OFF VIEWS
 # The SPEF of every corner is extracted from the final layout as sign-off
-# extracts it (see PARASITICS). The reference pins of the
-# port budgets are then picked with all three corners loaded, one session a
-# mode. Liberty for each corner comes from a session of its own, so that no
-# corner's clock-to-output leaks into another's. The typical session also
-# writes the LEF, the netlist and the functional SDC, and a shift-mode
-# session on its parasitics writes the shift SDC.
+# extracts it (see PARASITICS). Every other session has one corner alone,
+# so that no corner's delays leak into another's views. For each corner and
+# mode a reference session picks the registers that the port budgets count
+# from, as sign-off's helper picks them at that corner. The corner's own
+# session then writes its Liberty and functional SDC, and a shift-mode
+# session its shift SDC. The typical session also writes the LEF and the
+# netlist.
 PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 PNR_VIEW_SPEFS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).spef)
-PNR_VIEW_REFERENCES := $(PNR_VIEWS_DIR)/source/reference_func.tcl $(PNR_VIEWS_DIR)/source/reference_shift.tcl
-PNR_VIEW_FILES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib) \
-	$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru_shift.sdc $(PNR_VIEWS_DIR)/pru.gds
+PNR_VIEW_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_func_$(corner).tcl)
+PNR_VIEW_SHIFT_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_shift_$(corner).tcl)
+PNR_VIEW_LIBS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib)
+PNR_VIEW_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).sdc)
+PNR_VIEW_SHIFT_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_shift_$(corner).sdc)
+PNR_VIEW_FILES := $(PNR_VIEW_SPEFS) $(PNR_VIEW_LIBS) $(PNR_VIEW_SDCS) $(PNR_VIEW_SHIFT_SDCS) $(PNR_VIEWS_DIR)/pru.lef \
+	$(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.gds
 
 $(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl \
 		$(PNR_SRAM_LEF)
@@ -174,16 +179,21 @@ $(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/s
 		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_%.tcl: $(PNR_VIEW_SPEFS) $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE)) flow/views.tcl
-	$(call run_stage,views_reference_$*,VIEW_STEP=reference VIEW_MODE=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(wildcard $(SDC_FILE)) flow/views.tcl
+	$(call run_stage,views_reference_func_$*,VIEW_STEP=reference VIEW_MODE=func VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
-$(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func.tcl flow/views.tcl
+$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(wildcard $(SHIFT_SDC_FILE)) flow/views.tcl
+	$(call run_stage,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+
+$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl flow/views.tcl
 	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
-$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.sdc: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+$(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib
 
-$(PNR_VIEWS_DIR)/pru_shift.sdc: $(PNR_VIEWS_DIR)/source/reference_shift.tcl flow/views.tcl
-	$(call run_stage,views_shift,VIEW_CORNER=tt_025C_1v80 VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+
+$(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl flow/views.tcl
+	$(call run_stage,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
 
 $(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)

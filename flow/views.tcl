@@ -3,51 +3,32 @@ source [file join [file dirname [info script]] setup.tcl]
 set views $::env(PNR_VIEWS_DIR)
 set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "corner"}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set corner $::env(VIEW_CORNER)
+if {$step ni {reference corner}} {
+    error "views: no step $step"
+}
+if {![dict exists $VIEW_CORNERS $corner]} {
+    error "views: no corner $corner in the settings"
+}
 file mkdir $views/source
 
 # LIBRARIES
-# A corner session has that corner alone, so that no other corner's delays
-# reach its timing model. The SRAM has a typical view only.
+# Every session has one corner alone, the reference step too, so that no
+# other corner's delays reach its timing model or its reference pins. The
+# SRAM has a typical view only.
 read_lef $TECH_LEF
 read_lef $SC_LEF
 foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
-switch $step {
-    reference {
-        set corner all
-        set corners [dict keys $VIEW_CORNERS]
-        define_corners {*}$corners
-        foreach name $corners {
-            read_liberty -corner $name $LIB_DIR/[lindex [dict get $VIEW_CORNERS $name] 0]
-            read_liberty -corner $name $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
-        }
-    }
-    corner {
-        set corner $::env(VIEW_CORNER)
-        if {![dict exists $VIEW_CORNERS $corner]} {
-            error "views: no corner $corner in the settings"
-        }
-        set corners [list $corner]
-        read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
-        read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
-    }
-    default {
-        error "views: no step $step"
-    }
-}
+read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
+read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
 
 read_db $PNR_DIR/6_final.odb
 
 # Read before the constraints, because the helper finds the reference pins
 # from the clock arrivals of the routed layout.
-foreach name $corners {
-    if {$step eq "reference"} {
-        read_spef -corner $name $views/pru_$name.spef
-    } else {
-        read_spef $views/pru_$name.spef
-    }
-}
+read_spef $views/pru_$corner.spef
 
 # CONSTRAINTS WITHOUT PORT DRIVERS
 # The integrator's own drivers take the place of ours, and a driving cell
@@ -56,11 +37,11 @@ foreach name $corners {
 switch $mode {
     func {
         set sdc $SDC_FILE
-        set view_sdc $views/pru.sdc
+        set view_sdc $views/pru_$corner.sdc
     }
     shift {
         set sdc $::env(SHIFT_SDC_FILE)
-        set view_sdc $views/pru_shift.sdc
+        set view_sdc $views/pru_shift_$corner.sdc
     }
     default {
         error "views: no mode $mode"
@@ -91,10 +72,9 @@ if {$budgets == 0} {
 # REFERENCE PINS
 # Sign-off times one corner at a time, and its helper then counts the port
 # budgets from the register nearest the mean clock arrival at that corner.
-# One SDC serves all three corners, so the reference step loads them all
-# and keeps the register that the helper finds nearest the mean at its
-# worst corner. Every corner session then counts from that register.
-set pin_file $views/source/reference_$mode.tcl
+# The reference step keeps the register that the helper picks at this
+# corner, and the corner session writes this corner's SDC from it.
+set pin_file $views/source/reference_${mode}_$corner.tcl
 if {$step eq "reference"} {
     set reference_pins {}
     proc reference_arrival {clock} {
@@ -127,7 +107,7 @@ if {$step eq "reference"} {
     puts $file $reference_pins
     close $file
     dict for {clock pin} $reference_pins {
-        puts "views: $mode budgets on $clock count from $pin"
+        puts "views: $mode budgets on $clock count from $pin at $corner"
     }
     exit
 }
@@ -136,18 +116,18 @@ if {$step eq "reference"} {
 # reach the reduced nets.
 read_spef $views/pru_$corner.spef
 
-# SHIFT MODE
+# CONSTRAINT VIEW
+# Written before the arc timing below changes the port loads and clock
+# transitions.
+write_sdc $view_sdc
+puts "views: $mode constraints at $corner written to $view_sdc"
 if {$mode eq "shift"} {
-    write_sdc $view_sdc
-    puts "views: shift constraints written to $view_sdc"
     exit
 }
 
-# CONSTRAINT, PHYSICAL AND NETLIST VIEWS
-# Written once, from the typical session, before the arc timing below
-# changes the port loads and clock transitions.
+# PHYSICAL AND NETLIST VIEWS
+# Written once, from the typical session.
 if {[string match tt_* $corner]} {
-    write_sdc $view_sdc
     # Each routing layer is closed over the whole die, pins included, which
     # keeps the abstract small and leaves nothing for the top to squeeze in.
     write_abstract_lef -bloat_occupied_layers $views/pru.lef

@@ -346,10 +346,11 @@ def liberty_arcs(path):
 
 # TIMING SESSION
 
-def timing_session(views, corner, mode, out_dir):
+def timing_session(views, corner, mode, sdc, out_dir):
     log = out_dir / (f"read_views_{corner}.log" if mode == "func" else f"read_views_{mode}_{corner}.log")
     platform = Path(setting("PLATFORM_DIR", f"{setting('FLOW_HOME')}/platforms/sky130hd"))
     environment = dict(os.environ, READ_VIEWS_DIR=str(views), READ_VIEWS_CORNER=corner, READ_VIEWS_MODE=mode,
+                       READ_VIEWS_SDC=sdc,
                        READ_VIEWS_TECH_LEF=str(platform / "lef/sky130_fd_sc_hd.tlef"),
                        READ_VIEWS_CELL_LEF=str(platform / "lef/sky130_fd_sc_hd_merged.lef"))
     command = [setting("READ_VIEWS_TIMER", "openroad"), "-exit", "-no_init", "-no_splash",
@@ -526,8 +527,9 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
 
     # FILES
-    expected = [gds, views / "pru.lef", views / "pru.v", views / "pru.sdc", views / "pru_shift.sdc"]
-    expected += [views / f"pru_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    expected = [gds, views / "pru.lef", views / "pru.v"]
+    expected += [views / name for corner in CORNERS for name in
+                 (f"pru_{corner}.lib", f"pru_{corner}.spef", f"pru_{corner}.sdc", f"pru_shift_{corner}.sdc")]
     missing = [str(path) for path in expected if not path.is_file()]
     report(not missing, "views", f"{len(expected)} files present" if not missing else "missing " + ", ".join(missing))
 
@@ -565,10 +567,11 @@ def main():
             continue
         report(liberty_pins == ports, f"liberty {corner} pins", f"{len(liberty_pins)} pins, as in the netlist"
                if liberty_pins == ports else f"differ from the netlist's: {sorted(liberty_pins ^ ports)[:8]}")
-        for mode, sdc in (("func", "pru.sdc"), ("shift", "pru_shift.sdc")):
+        # Each corner has its own SDC of each mode, timed at that corner alone.
+        for mode, sdc in (("func", f"pru_{corner}.sdc"), ("shift", f"pru_shift_{corner}.sdc")):
             try:
                 budgets = sdc_budgets(views / sdc)
-                lines = timing_session(views, corner, mode, out_dir)
+                lines = timing_session(views, corner, mode, sdc, out_dir)
                 warnings, measured, results = session_results(lines)
             except (OSError, RuntimeError, ValueError) as error:
                 report(False, f"timing {mode} {corner}", str(error))

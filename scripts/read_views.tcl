@@ -1,7 +1,7 @@
 set views $::env(READ_VIEWS_DIR)
 set corner $::env(READ_VIEWS_CORNER)
 set mode $::env(READ_VIEWS_MODE)
-set sdc [dict get {func pru.sdc shift pru_shift.sdc} $mode]
+set sdc $::env(READ_VIEWS_SDC)
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 
 # NETLIST AND CONSTRAINTS
