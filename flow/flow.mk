@@ -179,11 +179,24 @@ $(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/s
 		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(wildcard $(SDC_FILE)) flow/views.tcl
-	$(call run_stage,views_reference_func_$*,VIEW_STEP=reference VIEW_MODE=func VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+# The reference sessions run in OpenROAD on the final DEF (see flow/views.tcl).
+define run_reference
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "views_reference_$(1)_$*: $(PNR_DIR)/logs/views_reference_$(1)_$*.log"
+	@$(PNR_ENV) VIEW_STEP=reference VIEW_MODE=$(1) VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) FINAL_DEF=$(FINAL_DEF) \
+		/usr/bin/time -f "views_reference_$(1)_$* wall %e s, peak %M kB" -o $(PNR_DIR)/logs/views_reference_$(1)_$*.time \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views_reference_$(1)_$*.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/logs/views_reference_$(1)_$*.log; exit 1; }
+	@cat $(PNR_DIR)/logs/views_reference_$(1)_$*.time
+endef
 
-$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(wildcard $(SHIFT_SDC_FILE)) flow/views.tcl
-	$(call run_stage,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SDC_FILE)) \
+		flow/views.tcl
+	$(call run_reference,func)
+
+$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SHIFT_SDC_FILE)) \
+		flow/views.tcl
+	$(call run_reference,shift)
 
 $(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl flow/views.tcl
 	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)

@@ -24,7 +24,15 @@ foreach lef $ADDITIONAL_LEFS {
 read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
 read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
 
-read_db $PNR_DIR/6_final.odb
+# The reference step runs in OpenROAD on the final DEF, as sign-off does. In
+# the layout tool the helper falls back to procs that leave the scan lockup
+# latches out of the mean clock arrival, and its timer differs slightly, which
+# put the 90 MHz base's clk_fab budgets 17.7 ps from sign-off's at tt.
+if {$step eq "reference"} {
+    read_def $::env(FINAL_DEF)
+} else {
+    read_db $PNR_DIR/6_final.odb
+}
 
 # Read before the constraints, because the helper finds the reference pins
 # from the clock arrivals of the routed layout.
