@@ -420,84 +420,71 @@ The flow in flow/ runs one stage per file and saves a database after each. Choic
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/pnr/views/``: the GDS, the LEF abstract, the netlist, the SDC of
-each mode as the timer holds it (``pru.sdc`` for the functional mode and ``pru_shift.sdc``, each port budget with its
-reference pin written out), and a Liberty timing view and a SPEF at each of ss, tt and ff. The SPEF of each corner is
+``make views`` writes the hand-off views into ``build/pnr/views/``: the GDS, the LEF abstract, the netlist, and at
+each of ss, tt and ff a Liberty timing view, a SPEF and the SDC of each mode as the timer holds it
+(``pru_<corner>.sdc`` for the functional mode and ``pru_shift_<corner>.sdc``, each port budget with its reference
+pin written out). Each corner's SDC is read with the same corner's Liberty view and SPEF. The SPEF of each corner is
 extracted from the final DEF as sign-off extracts it, with the kit's rules and the same cut resistances
 (flow/extract.tcl), and in both grades' release 1.2.1 record runs each equals sign-off's own extraction line for
-line, the header's date line aside. The other views come from the final database in six short sessions
-(flow/views.tcl):
+line, the header's date line aside. The other views come from the final database in twelve short sessions
+(flow/views.tcl), each with one corner alone:
 
-* A reference session for each mode loads the three corners with their parasitics and picks the register that the
-  port budgets count from.
-* Each corner has a session of its own for its Liberty view. The typical one also writes the LEF, the netlist and
-  the functional SDC.
-* A shift-mode session on the typical parasitics writes the shift SDC.
+* A reference session for each corner and mode picks the registers that the port budgets count from at that corner.
+* Each corner has a session of its own for its Liberty view and its functional SDC. The typical one also writes the
+  LEF and the netlist.
+* A shift-mode session at each corner writes that corner's shift SDC.
 
-The views' SDC leaves out the ports' driving cells, so that a driver is not counted twice at the top.
+The views' SDCs leave out the ports' driving cells, so that a driver is not counted twice at the top.
 
 Port budgets in the SDC
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The block's constraints count the moment-output, AHB and scan budgets from the register whose clock arrival lies
 nearest the mean (section Clock arrival). Sign-off times one corner at a time, so it counts from a different
-register at each corner. The views' SDC serves all three corners and names one register for each clock. The
-reference session therefore loads the three corners together, and the constraints' own helper keeps the register
-that lies nearest the mean at its worst corner. Every other session counts from that register.
+register at each corner. Each corner's SDC therefore names the register that the constraints' own helper picks at
+that corner. The reference sessions run in OpenROAD on the final DEF and the corner's SPEF, as sign-off times the
+block, because in the layout tool the helper leaves the scan lockup latches out of the mean.
 
-.. list-table:: Registers that the views' budgets count from (release 1.2.1 record run of 75937e6)
+.. list-table:: Registers that the views' budgets count from (75 MHz base, record build of 394feb8)
    :header-rows: 1
 
    * - Clock
+     - Corner
      - Register clock pin
    * - ``clk_core``
-     - ``u_out.g_buffer[2].word_q[160]$_DFF_P_/CLK``
+     - ss
+     - ``u_corr_nco.index_data_q[39]$_DFF_P_/CLK``
+   * - ``clk_core``
+     - tt
+     - ``u_lane_r1_im.sum_q[31]$_DFF_P_/CLK``
+   * - ``clk_core``
+     - ff
+     - ``u_rot_h.i_re_q[12]$_DFF_P_/CLK``
    * - ``clk_fab``
-     - ``u_ahb_regs.cfg_send_q[16]$_DFF_P_/CLK``
+     - ss
+     - ``u_ahb_regs.cfg_send_q[5]$_DFF_P_/CLK``
+   * - ``clk_fab``
+     - tt
+     - ``u_ahb_regs.status_q[1]$_DFF_P_/CLK``
+   * - ``clk_fab``
+     - ff
+     - ``u_ahb_regs.u_rx_reset_sync.sync_q$_DFF_PP1_/CLK``
    * - ``scan_clk`` (shift)
-     - ``u_out.g_buffer[0].word_q[160]$_DFF_P_/CLK``
+     - ss
+     - ``u_tracker.innovation_q[29]$_DFF_P_/CLK``
+   * - ``scan_clk`` (shift)
+     - tt
+     - ``u_rx_fifo.storage[3].word_q[43]$_DFF_P_/CLK``
+   * - ``scan_clk`` (shift)
+     - ff
+     - ``u_rx_fifo.storage[6].word_q[12]$_DFF_P_/CLK``
 
 A budget moves with its reference pin's clock arrival, the late one for an input's maximum and an output's minimum
-delay and the early one otherwise. The table gives, for each group of budgets, the largest difference between the
-views' register and the register that sign-off's helper picks at that corner, both timed on the views' netlist and
-SPEF. A positive figure means that the views count from a later clock. In release 1.0 the SDC was written with
-the register that the typical session alone had picked, on the layout tool's extraction.
-
-.. list-table:: Port budgets of the views against the block's constraints, ps (release 1.0 and 1.2.1 record runs)
-   :header-rows: 1
-
-   * - Budgets
-     - ss 1.0
-     - ss 1.2.1
-     - tt 1.0
-     - tt 1.2.1
-     - ff 1.0
-     - ff 1.2.1
-   * - ``clk_core`` (moment output, ``mo_ready``), 406 arcs
-     - -4.8
-     - -6.8
-     - -4.5
-     - -7.2
-     - -1.1
-     - -5.5
-   * - ``clk_fab`` (AHB), 172 arcs
-     - -24.5
-     - +1.5
-     - -2.6
-     - -3.1
-     - +3.4
-     - -0.7
-   * - ``scan_clk`` (shift), 256 arcs
-     - +6.9
-     - -7.7
-     - -5.5
-     - -7.1
-     - -0.5
-     - -3.9
-
-What remains comes from the reference session, which keeps the register nearest the mean over three corners in the
-layout tool's timer, where sign-off picks one for each corner alone, so one register cannot be sign-off's choice at
-every corner. The reading check below allows 10 ps.
+delay and the early one otherwise. Up to the release 1.3 base record runs, one SDC of each mode served all three
+corners, with one register for each clock that a session with the three corners loaded had picked. Their budgets lay
+up to 12.7 ps (75 MHz base, ``scan_clk`` at ss) and 21.6 ps (90 MHz base, ``clk_fab`` at tt) from those that count
+from sign-off's register. With an SDC for each corner, every budget of both bases counts from sign-off's own register
+at its corner, and the reading check below allows 10 ps.
 
 Port arcs in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,33 +543,36 @@ Reading the views
 ~~~~~~~~~~~~~~~~~
 
 We read the views as an integrator would with scripts/read_views.py, which prints a PASS or FAIL line for each item
-and fails on any FAIL. It checks that all eleven files are present, and compares the LEF's outline with the routed die
+and fails on any FAIL. It checks that all fifteen files are present, and compares the LEF's outline with the routed die
 and its pins with the table in section Pins, the GDS's top cell, outline and pins with the LEF, and the netlist's ports
-with the LEF and each Liberty view. At each corner it reads each mode's SDC and the SPEF on the netlist, one session a
-mode, and then checks:
+with the LEF and each Liberty view. At each corner it reads that corner's SDC of each mode and its SPEF on the
+netlist, one session a mode, and then checks:
 
 * that neither file gives a warning;
 * that every port budget lies within 10 ps of the block's constraints, counted as above;
 * that the drivers without parasitics are exactly the outputs and input ports that drive nothing;
 * that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
 
-.. list-table:: Views as read, 75 MHz grade (release 1.2.1 record run of 75937e6)
+.. list-table:: Views as read, 75 MHz grade (release 1.2.1 record run of 75937e6; files and SDC rows from the views
+   of the 75 MHz base's record build of 394feb8, written one corner a session)
    :header-rows: 1
 
    * - View
      - Result
    * - All
-     - 11 files present
+     - 15 files present
    * - LEF
      - Outline equals the die (2,829.46 x 1,887.68 um). All 375 pins lie on the edges and layers of section Pins.
    * - GDS
      - Top cell ``pru`` with the LEF's outline. Every LEF pin has its label, pin shape and drawn metal.
    * - Netlist
      - 373 ports, the LEF's signal pins and the pins of each Liberty view
-   * - SDC (functional)
-     - Reads on the netlist with no warning at ss, tt and ff. 578 budgets within 7.2 ps of the block's constraints.
-   * - SDC (shift)
-     - Reads on the netlist with no warning at ss, tt and ff. 256 budgets within 7.7 ps of the block's constraints.
+   * - SDC (functional), one a corner
+     - Each reads on the netlist with no warning at its corner. 578 budgets, each counted from the register that
+       sign-off's helper picks at that corner (0.0 ps).
+   * - SDC (shift), one a corner
+     - Each reads on the netlist with no warning at its corner. 256 budgets, each counted from the register that
+       sign-off's helper picks at that corner (0.0 ps).
    * - SPEF at ss, tt, ff
      - Reads on the netlist with no warning. 284 drivers without parasitics, exactly the outputs and inputs that
        drive nothing.
@@ -753,10 +743,42 @@ Views
 ``make GRADE=90 views`` writes the same set of views into ``build/pru_90/pnr/views/``, by the same sessions, with
 ``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section
 Reading the views, they pass: the Liberty arcs lie within 3.5 / 1.8 / 1.2 ps (inputs) and 5.0 / 2.5 / 1.0 ps (outputs)
-of the block's timing at ss / tt / ff, and the port budgets within 8.1 ps (functional) and 9.7 ps (shift) of the
-block's constraints. The budgets count from ``u_out.g_buffer[3].word_q[185]$_DFF_P_/CLK`` (``clk_core``),
-``u_ahb_regs.status_q[64]$_DFF_P_/CLK`` (``clk_fab``) and ``u_out.g_buffer[1].word_q[185]$_DFF_P_/CLK``
-(``scan_clk``).
+of the block's timing at ss / tt / ff. In the views of the 90 MHz base's record build of a7c3eec every port budget
+counts from the register that sign-off's helper picks at its corner (0.0 ps):
+
+.. list-table:: Registers that the views' budgets count from (90 MHz base, record build of a7c3eec)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register clock pin
+   * - ``clk_core``
+     - ss
+     - ``u_seq.finished_q[4]$_DFFE_PP0P_/CLK``
+   * - ``clk_core``
+     - tt
+     - ``u_seq.gate_count_q[7]$_DFFE_PP0P_/CLK``
+   * - ``clk_core``
+     - ff
+     - ``u_out.g_buffer[3].word_q[129]$_DFF_P_/CLK``
+   * - ``clk_fab``
+     - ss
+     - ``u_ahb_regs.overflow_sync[10].u_sync.meta_q$_DFF_PP0_/CLK``
+   * - ``clk_fab``
+     - tt
+     - ``u_ahb_regs.cfg_q[32]$_DFFE_PP1P_/CLK``
+   * - ``clk_fab``
+     - ff
+     - ``u_ahb_regs.status_q[26]$_DFF_P_/CLK``
+   * - ``scan_clk`` (shift)
+     - ss
+     - ``u_lane_hh.operand_d_q[2]$_DFF_P_/CLK``
+   * - ``scan_clk`` (shift)
+     - tt
+     - ``u_out.g_buffer[2].word_q[197]$_DFF_P_/CLK``
+   * - ``scan_clk`` (shift)
+     - ff
+     - ``u_out.out_word_q[195]$_DFF_P_/CLK``
 
 Spare cells
 -----------
