@@ -277,6 +277,123 @@ Found and fixed on the way
   and its routed arrival sits at the late edge of its band (-0.012 ns with the best listed pad). The ECO stage of the
   flow now tries a clkbuf_16 pad for such a pin (-0.003 ns on a trial build).
 
+Hand-off views
+--------------
+
+In both base record runs the own views check failed on the port budgets of the views' SDC. The check allows 10 ps on
+a budget, and the 5 ps that this record first gave is its bound for the Liberty arcs. Each mode had one SDC for all
+three corners, and every budget of a clock counted from one register that a session with the three corners loaded
+had picked, where sign-off's helper picks the register nearest the mean clock arrival at each corner alone. On
+copies of the record builds:
+
+.. code-block:: text
+
+   FAIL sdc shift ss_100C_1v60 budgets: 256 budgets against the helper's register at this corner: scan_clk inputs
+     -12.7 ps over 240 arcs, scan_clk outputs -12.7 ps over 16 arcs (scan_clk from u_tracker.x1_q[9]$_DFF_PP0_/CLK,
+     the helper's u_tracker.innovation_q[29]$_DFF_P_/CLK)
+   FAIL sdc func tt_025C_1v80 budgets: 578 budgets against the helper's register at this corner: ... clk_fab inputs
+     -21.6 ps over 104 arcs, clk_fab outputs -21.6 ps over 68 arcs (... clk_fab from u_ahb_regs.status_q[88]$_DFF_P_/CLK,
+     the helper's u_ahb_regs.cfg_q[32]$_DFFE_PP1P_/CLK)
+
+The views are now written one corner a session. For each corner and mode a reference session picks the registers at
+that corner alone, and each corner has its own functional and shift SDC (``pru_<corner>.sdc``,
+``pru_shift_<corner>.sdc``), which the reading check reads at that corner. With the reference sessions in the layout
+tool this brought the 75 MHz base within 10 ps, but the 90 MHz base still missed on ``clk_fab`` at tt and ff. In the
+layout tool the helper falls back to procs that leave the scan lockup latches out of the mean. At tt the six lockup
+latches on ``clk_fab`` raise OpenROAD's mean by 3.0 ps (1.1475 ns against 1.1445 ns without them), and the layout
+tool's timer put its mean at 1.1455 ns. It chose ``u_ahb_regs.cfg_send_q[25]``, 7.9 ps below its mean, where sign-off
+chooses ``u_ahb_regs.cfg_q[32]``, 6.0 ps above its own, and their late arrivals differ by 17.7 ps. The reference
+sessions now run in OpenROAD on the final DEF, as sign-off times the block.
+
+.. list-table:: Worst port budget of the views against sign-off's register at each corner, ps (copies of the base
+   record builds of 394feb8 and a7c3eec)
+   :header-rows: 1
+
+   * - Base, budgets
+     - Views
+     - ss
+     - tt
+     - ff
+   * - 75 MHz, functional
+     - record run
+     - -4.1
+     - -5.5
+     - +3.4
+   * - 75 MHz, functional
+     - one corner a session, layout tool
+     - -6.7
+     - -3.8
+     - -1.6
+   * - 75 MHz, functional
+     - one corner a session, OpenROAD
+     - 0.0
+     - 0.0
+     - 0.0
+   * - 75 MHz, shift
+     - record run
+     - -12.7
+     - -12.1
+     - -9.4
+   * - 75 MHz, shift
+     - one corner a session, layout tool
+     - -8.8
+     - -5.6
+     - -3.3
+   * - 75 MHz, shift
+     - one corner a session, OpenROAD
+     - 0.0
+     - 0.0
+     - 0.0
+   * - 90 MHz, functional
+     - record run
+     - +4.1
+     - -21.6
+     - -16.2
+   * - 90 MHz, functional
+     - one corner a session, layout tool
+     - -4.8
+     - -17.7
+     - -13.1
+   * - 90 MHz, functional
+     - one corner a session, OpenROAD
+     - 0.0
+     - 0.0
+     - 0.0
+   * - 90 MHz, shift
+     - record run
+     - -6.6
+     - -6.0
+     - +0.7
+   * - 90 MHz, shift
+     - one corner a session, layout tool
+     - -6.2
+     - -5.0
+     - -1.9
+   * - 90 MHz, shift
+     - one corner a session, OpenROAD
+     - 0.0
+     - 0.0
+     - 0.0
+
+``make read-views`` and ``make GRADE=90 read-views`` then end in ``read_views: PASSED``, with all fifteen files
+present. The LEF, netlist and Liberty views equal the record runs' byte for byte, and each SDC differs from the record
+run's only in its reference pins and the library named in its header. The check was seen to fail on a bad input: with
+the 90 MHz base's tt SDCs copied over its ss SDCs, it read at ss
+
+.. code-block:: text
+
+   FAIL sdc func ss_100C_1v60 budgets: ... clk_fab inputs +10.8 ps over 104 arcs ...
+   FAIL sdc shift ss_100C_1v60 budgets: 256 budgets against the helper's register at this corner: scan_clk inputs
+     -40.6 ps over 240 arcs, scan_clk outputs -40.6 ps over 16 arcs (scan_clk from
+     u_out.g_buffer[2].word_q[197]$_DFF_P_/CLK, the helper's u_lane_hh.operand_d_q[2]$_DFF_P_/CLK)
+
+and with ``pru_shift_ff_n40C_1v95.sdc`` taken away it failed on the missing file. The copies' final DEFs kept the
+base records' checksums before and after. The copies were given to make with their final layout files marked old
+(``make -o``), because a new checkout's files are newer than the copied build's, and the stages follow file dates.
+The views of the 75 MHz base with their reading check took 11 min 19 s and those of the 90 MHz base 11 min 56 s, at
+three threads. A reference session takes 35 to 51 s in OpenROAD, against under 4 s in the layout tool. No sign-off
+run was made on these views.
+
 Open
 ----
 
@@ -284,10 +401,6 @@ Open
 * ``pru_eco1`` has no record run yet; its map and base checksum are committed. ``pru_90_eco1``'s record run
   (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): SIGNOFF PASS pru_90_eco1: 31 passed; not applicable: rebuilt, levels, record (frozen 6 of 6, goals 10 of 10 with cells added, removed, resized and moved at 0, nets_rerouted 99, faults 1 of 1, setup +0.702 ns, hold +0.026 ns, 149.3 mW). Its build of the base at a09ee0d equalled the base record's final DEF. Of its own checks, the scan flush through the taken spare flip-flops, the reset check on the ECO netlist, the clock report, the hold area and the synchronizer stages passed; the worst paths, the reset check on the patched RTL and the floorplan check were still running when this record was written.
 * ECO 1 has no hand-off views of its own: the base's Liberty arcs of ``ahb_hrdata[1:0]`` do not hold for it.
-* Both bases' hand-off views: read_views finds the port budgets 12.7 ps (``pru``, scan_clk at ss and tt) and 21.6 ps
-  (``pru_90``, clk_fab at tt and ff) from the register that sign-off's helper picks at that corner, against 5 ps,
-  because the views take one reference register per clock, chosen with all corners loaded. The spare flip-flops on
-  the ungated trees moved the registers' mean. Listed in signoff/pending.
 * In the record runs every other own check passed (scan flush, reset check on the RTL, clock report, hold area,
   floorplan, synchronizer stages, worst paths, and the 90 MHz route room), but for the 90 MHz base's reset check on
   its netlist, which failed on its 58 unlisted spare flip-flops. After the fix it passes on that record's netlist
