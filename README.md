@@ -62,8 +62,8 @@ alone; the integration notes give the spare plan and how a metal-only change is 
 
 | Configuration | Layout | Run | Verdict |
 | --- | --- | --- | --- |
-| `pru` | 75 MHz base | `--record` on 394feb8 | SIGNOFF PASS, 30 passed; own route room check (2% against 4%) and views check fail |
-| `pru_90` | 90 MHz base | `--record` on a7c3eec | SIGNOFF PASS, 30 passed; own views check fails on clk_fab budgets |
+| `pru` | 75 MHz base | `--record` on 394feb8 | SIGNOFF PASS, 30 passed; own route room check fails (2% against 4%); views check, failed in the run, passes on a copy of its build with views written one corner a session |
+| `pru_90` | 90 MHz base | `--record` on a7c3eec | SIGNOFF PASS, 30 passed; views check, failed in the run, passes on a copy of its build with views written one corner a session |
 | `pru_eco1` | ECO 1 on the 75 MHz base | not recorded yet | frozen, equivalence, crossings and timing checks pass on the base record's build |
 | `pru_90_eco1` | ECO 1 on the 90 MHz base | `--record` (`make GRADE=90 signoff-eco1`) on a09ee0d | SIGNOFF PASS, 31 passed, frozen with no cell added, removed, resized or moved |
 
