@@ -89,6 +89,67 @@ The runs were slower than release 1.2.1's (DRC 44 min for ``pru_90``), because C
      - 4%
      - 6%
 
+ECO 1 record runs
+-----------------
+
+Each ECO configuration was recorded by ``make [GRADE=90] signoff-eco1 THREADS=8 PNR_THREADS=8 SIGNOFF_FLAGS=--record``
+on a fresh clone with the locked files beside it. The target builds the base from the checkout, compares its final
+DEF with the base record's checksum, wires ECO 1 into it and runs the whole sign-off of the ECO configuration and the
+own checks on the ECO layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Commit
+     - Time
+     - Verdict
+   * - ``pru_90_eco1``
+     - a09ee0d
+     - 52 min of sign-off, then stopped in its own checks
+     - SIGNOFF PASS pru_90_eco1: 31 passed; not applicable: rebuilt, levels, record
+   * - ``pru_eco1``
+     - ce191f8
+     - 68 min 55 s
+     - SIGNOFF PASS pru_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+.. list-table:: ECO 1 record figures (sign-off, ss for setup, ff for hold)
+   :header-rows: 1
+
+   * - Figure
+     - ``pru_eco1``
+     - ``pru_90_eco1``
+   * - Base rebuilt equal to its record
+     - yes (a605e020...)
+     - yes (7726f7d6...)
+   * - Frozen items; cells added, removed, resized, moved
+     - 6 of 6; 0, 0, 0, 0
+     - 6 of 6; 0, 0, 0, 0
+   * - nets_rerouted
+     - 95
+     - 99
+   * - Setup / hold slack (ns)
+     - +0.646 / +0.037
+     - +0.702 / +0.026
+   * - Power (mW)
+     - 122.3
+     - 149.3
+   * - Mutants caught, all and control
+     - 100%, 85%
+     - 100%, 80%
+   * - Planted faults caught
+     - 1 of 1
+     - 1 of 1
+
+Every own check on the 75 MHz ECO layout passed in its record run: the scan flush of all eight chains, whose members
+include the four taken spare flip-flops (``spare_eco_registers_fab_flop_2`` and ``_3``, ``spare_eco_crossing_core_flop_0``,
+``spare_eco_sequencer_core_flop_1``), the reset check on the ECO netlist (231 registers, spares included) and on the patched RTL
+(185 registers), the clock report, the hold area (0.61%), the synchronizer stages, the worst paths and the floorplan check.
+In the 90 MHz record run the scan flush, the reset check on the ECO netlist, the clock report, the hold area and the
+synchronizer stages passed before the run was stopped; the worst paths, the reset check on the patched RTL and the
+floorplan check were then run on that run's build and checkout (``make GRADE=90 -k eco1-own-worst-paths-built
+eco1-own-reset-rtl eco1-own-floorplan``) and passed.
+
 Spare cells
 -----------
 
@@ -283,7 +344,10 @@ Bench
 runs/bench_race_1.3.rst records the bench's race and its fix (one stimulus line removed, a comment added): test=resets
 now passes at 10.0, 11.111, 12.0, 12.5 and 13.333 ns on both grades' RTL, and all nine runs print the same lines as
 before at each grade's period. At 10.0 ns, which is neither grade's period, test=inputs fails on the 75 MHz RTL
-(RX_OVERFLOW reads 35 where 36 is expected) with or without the fix; it was not traced.
+(RX_OVERFLOW reads 35 where 36 is expected) with or without the fix. It was traced to the bench's overflow rounds:
+at that period the core reads gate 0 at its specified edge early enough for the last sample of a drop range to take
+the freed FIFO entry, where the rounds expect it to overflow. The overflow count and its crossing matched every
+overflowed sample, and at both grades' periods the rounds hold at every phase tried (runs/bench_race_1.3.rst).
 
 Found and fixed on the way
 --------------------------
