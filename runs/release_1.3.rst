@@ -324,7 +324,9 @@ detailed routing stays clean in the same time. The 90 MHz base gained a 6% room.
 clusters and changed tree moved its cells, keeps the same 2% room as before with fewer tracks at larger cuts, and its
 last tracks are now in the channel between the north-west and north-middle SRAMs (1242, 1352 um, horizontal, lane
 nets) and in the register slave (352, 131 um, vertical, its own nets), where ECO 1's register cluster stands; the
-route room check (bound 4%) fails on it and stands in signoff/pending. ECO 1 routed there with no violation.
+route room check (bound 4%) fails on it and stands in signoff/pending. ECO 1 routed there with no violation. More
+room there needs fewer cells in that channel and a wider register cluster, both changes of placement below metal, so
+it cannot be had without a new base and a new ECO 1 map; it stays on the pending list of ``pru`` with its figure.
 
 clk_core skew
 -------------
