@@ -507,11 +507,12 @@ again with this flow.
 Drivers without parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The timer reports 284 drivers without parasitics in each corner's SPEF. Each one is an output or an input port that
-drives nothing: its pin has no net, or its net holds the driver alone. Such a net has no wire in the layout, so the
-extraction writes nothing for it and an integrator needs no parasitics for it. No timing path ends on these pins.
+The timer reports 773 drivers without parasitics in each corner's SPEF of the 75 MHz base. Each one is an output or
+an input port that drives nothing: its pin has no net, or its net holds the driver alone. Such a net has no wire in
+the layout, so the extraction writes nothing for it and an integrator needs no parasitics for it. No timing path ends
+on these pins. Most of them are the open outputs of the spare cells (section Spare cells).
 
-.. list-table:: Outputs and inputs that drive nothing (release 1.2.1 record run of 75937e6)
+.. list-table:: Outputs and inputs that drive nothing (views of the 75 MHz base's record build of 394feb8)
    :header-rows: 1
 
    * - Outputs
@@ -523,14 +524,18 @@ extraction writes nothing for it and an integrator needs no parasitics for it. N
    * - SRAM ``dout1[31:24]`` of the previous-H macro
      - 8
      - That macro holds 24-bit words
-   * - Tie cells (``conb_1``), ``HI`` 16 and ``LO`` 1
-     - 17
-     - Each tie cell uses one of its two outputs
+   * - Spare gates, buffers and delay cells (``inv_1``, ``nand2_1``, ``nor2_1`` 56 each, ``and2_1`` 90, ``or2_1`` 44,
+       ``xor2_1`` 32, ``mux2_1`` 36, ``buf_2`` 48, ``dlygate4sd3_1`` 24)
+     - 442
+     - A spare's output stays open until a change takes it
+   * - Tie cells (``conb_1``), ``HI`` 62 and ``LO`` 1
+     - 63
+     - Each tie cell uses one of its two outputs, and the spares' tie cells use ``LO``
    * - Buffers (``buf_1``) that the router's antenna repair placed in place of diodes
-     - 13
+     - 11
      - Only their input serves, as a diode's would
-   * - Full adders (``fa_1``), ``COUT``
-     - 5
+   * - Full adders (``fa_1`` 7, ``fa_2`` 1), ``COUT``
+     - 8
      - Synthesis used a full adder where only the sum is needed
    * - Input ports ``ahb_hwdata[31:16]``
      - 16
@@ -553,8 +558,8 @@ netlist, one session a mode, and then checks:
 * that the drivers without parasitics are exactly the outputs and input ports that drive nothing;
 * that every clocked port's arcs in the Liberty view lie within 5 ps of the block's own timing from those three views.
 
-.. list-table:: Views as read, 75 MHz grade (release 1.2.1 record run of 75937e6; files and SDC rows from the views
-   of the 75 MHz base's record build of 394feb8, written one corner a session)
+.. list-table:: Views as read, 75 MHz grade (views of the 75 MHz base's record build of 394feb8, written one corner a
+   session)
    :header-rows: 1
 
    * - View
@@ -574,29 +579,29 @@ netlist, one session a mode, and then checks:
      - Each reads on the netlist with no warning at its corner. 256 budgets, each counted from the register that
        sign-off's helper picks at that corner (0.0 ps).
    * - SPEF at ss, tt, ff
-     - Reads on the netlist with no warning. 284 drivers without parasitics, exactly the outputs and inputs that
+     - Reads on the netlist with no warning. 773 drivers without parasitics, exactly the outputs and inputs that
        drive nothing.
    * - Liberty at ss, tt, ff, inputs
-     - 396 setup and hold arcs of 103 inputs within 2.9 ps (ss), 2.1 ps (tt) and 2.5 ps (ff) of the
+     - 396 setup and hold arcs of 103 inputs within 4.0 ps (ss), 2.1 ps (tt) and 3.1 ps (ff) of the
        block's timing with the constraints' derates
    * - Liberty at ss, tt, ff, outputs
-     - 952 clock-to-output arcs of 240 outputs within 4.6 ps (ss), 1.9 ps (tt) and 1.0 ps (ff) of
+     - 950 clock-to-output arcs of 239 outputs within 4.7 ps (ss), 1.7 ps (tt) and 1.2 ps (ff) of
        the block's timing with the constraints' derates, each table read at the output's own capacitance plus
        10 fF, as a timer reads it
 
-Timed without the derates, the block would differ from these views by up to 395 ps on the inputs and
-346 ps on the outputs at ss, so the views carry the derates. The remaining 4.6 ps at ss on the outputs is the
+Timed without the derates, the block would differ from these views by up to 405 ps on the inputs and
+339 ps on the outputs at ss, so the views carry the derates. The remaining 4.7 ps at ss on the outputs is the
 difference between the layout tool's timer, which writes the views, and OpenROAD, which reads them.
 
 What the views still leave to the integrator:
 
 * The Liberty arcs of the resets are not compared, because the functional constraints bound them only by a maximum
   delay and give them no clocked path. The same holds for the setup arcs of ``scan_in``, the late arcs of
-  ``scan_out``, and every arc of ``scan_out[0]``, ``scan_out[2]``, ``scan_out[4]`` and ``scan_out[5]``, whose chains
-  end on ``clk_fab`` or ``clk_rx`` flops and so have their hold cut as crossings. The hold arcs of ``scan_in`` and the
-  early arcs of ``scan_out[1]``, ``scan_out[3]``, ``scan_out[6]`` and ``scan_out[7]`` are compared with the rest. In
-  the 90 MHz grade the chains end differently, and ``scan_out[1]`` takes the place of ``scan_out[2]`` in these
-  lists. The clock pins' tree path, pulse width and period arcs are not compared either.
+  ``scan_out``, and every arc of ``scan_out[0]`` to ``scan_out[4]``, which have no clocked path in the functional
+  mode. The hold arcs of ``scan_in`` and the early arcs of ``scan_out[5]`` to ``scan_out[7]`` are compared with the
+  rest. In the 90 MHz base the chains end differently, and the outputs not compared are ``scan_out[0]``,
+  ``scan_out[1]``, ``scan_out[2]``, ``scan_out[4]`` and ``scan_out[5]``. The clock pins' tree path, pulse width and
+  period arcs are not compared either.
 * The port budgets are compared with the register that sign-off's helper picks on the views' own netlist and SPEF,
   not with sign-off's tables, whose extraction differs.
 * The LEF's obstructions cover every layer over the whole die, the pins included. The top's router must accept pins
@@ -735,16 +740,17 @@ Other figures
      - The tree step's shift-mode hold repair inserted 2 buffers. The worst shift-mode hold path at ff, +0.061 ns,
        lies inside the burst analyzer's CORDIC and is also the functional mode's worst.
    * - Drivers without parasitics
-     - 294: 16 antenna buffers (``buf_1``) and 12 full adders' ``COUT`` where the 75 MHz grade has 13 and 5
+     - 845: 500 open outputs of spare gates, buffers and delay cells, 71 tie cells' ``HI``, 12 antenna buffers
+       (``buf_1``) and 12 full adders' ``COUT``, where the 75 MHz base has 442, 62, 11 and 8
 
 Views
 ~~~~~
 
 ``make GRADE=90 views`` writes the same set of views into ``build/pru_90/pnr/views/``, by the same sessions, with
 ``clk_core`` at 11.111 ns in the SDC and the Liberty views. The cell is still named ``pru``. Read as in section
-Reading the views, they pass: the Liberty arcs lie within 3.5 / 1.8 / 1.2 ps (inputs) and 5.0 / 2.5 / 1.0 ps (outputs)
-of the block's timing at ss / tt / ff. In the views of the 90 MHz base's record build of a7c3eec every port budget
-counts from the register that sign-off's helper picks at its corner (0.0 ps):
+Reading the views, the views of the 90 MHz base's record build of a7c3eec pass: the Liberty arcs lie within 4.2 / 2.7 /
+1.6 ps (inputs) and 4.7 / 1.9 / 0.9 ps (outputs) of the block's timing at ss / tt / ff, and every port budget counts
+from the register that sign-off's helper picks at its corner (0.0 ps):
 
 .. list-table:: Registers that the views' budgets count from (90 MHz base, record build of a7c3eec)
    :header-rows: 1

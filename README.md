@@ -96,8 +96,10 @@ Open points and estimates:
 - The 75 MHz grade's hold at ff is +0.017 ns (shift) and +0.022 ns (functional), on scan-input paths between
   neighbouring flops, and its clk_core skew rose from 0.355 to 0.474 ns at ss with the synchronizer change. The
   cause of that rise was not analysed.
-- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs: 4.6 ps at 75 MHz and
-  5.0 ps at 90 MHz, the difference between the two timers (runs/release_1.2.rst, section Views).
+- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs: 4.7 ps in both bases'
+  views, the difference between the two timers. These are the figures of the views reading on copies of the base
+  record builds of 394feb8 and a7c3eec, with the views written one corner a session (release 1.3 record, section
+  Hand-off views).
 - Both grades' global routing passes with about one track to spare; small changes in the tree overflowed it by one
   track in trial layouts of release 1.2.1.
 - Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
