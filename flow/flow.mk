@@ -157,66 +157,7 @@ $(FINAL_IMAGE): $(FINAL_DEF) flow/image.tcl $(PNR_DIR)/settings/finish.tcl
 		$(OPENROAD) -exit -no_init -no_splash flow/image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/final_image.log; exit 1; }
 
-# HAND-OFF VIEWS
-# The SPEF of every corner is extracted from the final layout as sign-off
-# extracts it (see PARASITICS). Every other session has one corner alone,
-# so that no corner's delays leak into another's views. For each corner and
-# mode a reference session picks the registers that the port budgets count
-# from, as sign-off's helper picks them at that corner. The corner's own
-# session then writes its Liberty and functional SDC, and a shift-mode
-# session its shift SDC. The typical session also writes the LEF and the
-# netlist.
-PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-PNR_VIEW_SPEFS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).spef)
-PNR_VIEW_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_func_$(corner).tcl)
-PNR_VIEW_SHIFT_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_shift_$(corner).tcl)
-PNR_VIEW_LIBS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib)
-PNR_VIEW_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).sdc)
-PNR_VIEW_SHIFT_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_shift_$(corner).sdc)
-PNR_VIEW_FILES := $(PNR_VIEW_SPEFS) $(PNR_VIEW_LIBS) $(PNR_VIEW_SDCS) $(PNR_VIEW_SHIFT_SDCS) $(PNR_VIEWS_DIR)/pru.lef \
-	$(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.gds
-
-$(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl \
-		$(PNR_SRAM_LEF)
-	@mkdir -p $(@D) $(PNR_DIR)/logs
-	@echo "views_extract_$*: $(PNR_DIR)/logs/views_extract_$*.log"
-	@EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@.new SRAM_LEF=$(PNR_SRAM_LEF) \
-		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/extract.tcl > $(PNR_DIR)/logs/views_extract_$*.log 2>&1 \
-		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
-	@mv $@.new $@
-
-# The reference sessions run in OpenROAD on the final DEF (see flow/views.tcl).
-define run_reference
-	@mkdir -p $(PNR_DIR)/logs
-	@echo "views_reference_$(1)_$*: $(PNR_DIR)/logs/views_reference_$(1)_$*.log"
-	@$(PNR_ENV) VIEW_STEP=reference VIEW_MODE=$(1) VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) FINAL_DEF=$(FINAL_DEF) \
-		/usr/bin/time -f "views_reference_$(1)_$* wall %e s, peak %M kB" -o $(PNR_DIR)/logs/views_reference_$(1)_$*.time \
-		$(OPENROAD) -exit -no_init -no_splash -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/views_reference_$(1)_$*.log 2>&1 \
-		|| { tail -n 30 $(PNR_DIR)/logs/views_reference_$(1)_$*.log; exit 1; }
-	@cat $(PNR_DIR)/logs/views_reference_$(1)_$*.time
-endef
-
-$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SDC_FILE)) \
-		flow/views.tcl
-	$(call run_reference,func)
-
-$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SHIFT_SDC_FILE)) \
-		flow/views.tcl
-	$(call run_reference,shift)
-
-$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl flow/views.tcl
-	$(call run_stage,views_$*,VIEW_CORNER=$* PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
-
-$(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib
-
-$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
-
-$(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl flow/views.tcl
-	$(call run_stage,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift PNR_VIEWS_DIR=$(PNR_VIEWS_DIR),flow/views.tcl)
-
-$(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
-	@mkdir -p $(@D)
-	cp $< $@
+include flow/views.mk
 
 # CLOCK AND HOLD REPORTS ON THE FINAL LAYOUT
 $(PNR_DIR)/reports/clock/clock_report.txt: $(FINAL_DEF) scripts/clock_report.tcl $(SKEW_SCHEDULE) \
@@ -259,7 +200,6 @@ eco: $(PNR_DIR)/5_3_eco.odb
 finish: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_IMAGE) $(UNIT_IMAGE) $(CONGESTION_IMAGE)
 gds: $(FINAL_GDS)
 final-image: $(FINAL_IMAGE)
-pnr-views: $(PNR_VIEW_FILES)
 clock-report: $(PNR_DIR)/reports/clock/clock_report.txt
 hold-area: $(PNR_DIR)/reports/hold_area.txt
 place-image: $(PNR_DIR)/place.png

@@ -31,7 +31,7 @@ read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
 if {$step eq "reference"} {
     read_def $::env(FINAL_DEF)
 } else {
-    read_db $PNR_DIR/6_final.odb
+    read_db $::env(VIEW_DATABASE)
 }
 
 # Read before the constraints, because the helper finds the reference pins

@@ -1,0 +1,78 @@
+# HAND-OFF VIEWS
+# The SPEF of every corner is extracted from the final layout as sign-off
+# extracts it (see PARASITICS). Every other session has one corner alone,
+# so that no corner's delays leak into another's views. For each corner and
+# mode a reference session picks the registers that the port budgets count
+# from, as sign-off's helper picks them at that corner. The corner's own
+# session then writes its Liberty and functional SDC, and a shift-mode
+# session its shift SDC. The typical session also writes the LEF and the
+# netlist.
+# A metal-only change's views are written by a make that reads this file
+# alone, with the change's final layout in FINAL_DEF, FINAL_GDS and
+# VIEW_DATABASE and its folder in PNR_DIR. No rule here builds a layout, so
+# such a make stops on a missing layout file and never redoes a stage in the
+# change's folder.
+.DELETE_ON_ERROR:
+
+VIEW_DATABASE ?= $(PNR_DIR)/6_final.odb
+VIEW_SETTINGS ?= $(PNR_DIR)/settings
+VIEW_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
+	THREADS=$(PNR_THREADS) SRAM_LEF=$(PNR_SRAM_LEF) PNR_VIEWS_DIR=$(PNR_VIEWS_DIR) VIEW_DATABASE=$(VIEW_DATABASE)
+
+PNR_VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PNR_VIEW_SPEFS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).spef)
+PNR_VIEW_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_func_$(corner).tcl)
+PNR_VIEW_SHIFT_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_shift_$(corner).tcl)
+PNR_VIEW_LIBS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib)
+PNR_VIEW_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).sdc)
+PNR_VIEW_SHIFT_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_shift_$(corner).sdc)
+PNR_VIEW_FILES := $(PNR_VIEW_SPEFS) $(PNR_VIEW_LIBS) $(PNR_VIEW_SDCS) $(PNR_VIEW_SHIFT_SDCS) $(PNR_VIEWS_DIR)/pru.lef \
+	$(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.gds
+
+$(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(VIEW_SETTINGS)/setup.tcl $(VIEW_SETTINGS)/views.tcl \
+		$(PNR_SRAM_LEF)
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	@echo "views_extract_$*: $(PNR_DIR)/logs/views_extract_$*.log"
+	@EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@.new SRAM_LEF=$(PNR_SRAM_LEF) \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/extract.tcl > $(PNR_DIR)/logs/views_extract_$*.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/views_extract_$*.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+# A session of flow/views.tcl writes its log and its run time, and shows the end of the log when it fails.
+# $(call run_view,NAME,SETTINGS,TOOL)
+define run_view
+	@mkdir -p $(PNR_DIR)/logs
+	@echo "$(1): $(PNR_DIR)/logs/$(1).log"
+	@$(VIEW_ENV) $(2) /usr/bin/time -f "$(1) wall %e s, peak %M kB" -o $(PNR_DIR)/logs/$(1).time \
+		$(3) -exit -no_init -threads $(PNR_THREADS) flow/views.tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
+	@cat $(PNR_DIR)/logs/$(1).time
+endef
+
+# The reference sessions run in OpenROAD on the final DEF (see flow/views.tcl).
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SDC_FILE)) \
+		flow/views.tcl
+	$(call run_view,views_reference_func_$*,VIEW_STEP=reference VIEW_MODE=func VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
+
+$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SHIFT_SDC_FILE)) \
+		flow/views.tcl
+	$(call run_view,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
+
+$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl $(VIEW_DATABASE) flow/views.tcl
+	$(call run_view,views_$*,VIEW_CORNER=$*,$(PNR))
+
+$(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib
+
+$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+
+$(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl $(VIEW_DATABASE) \
+		flow/views.tcl
+	$(call run_view,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift,$(PNR))
+
+$(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: pnr-views
+pnr-views: $(PNR_VIEW_FILES)
+
