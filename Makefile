@@ -448,6 +448,28 @@ $(ECO1_SPARE_IMAGE): $(ECO1_FINAL_DEF) $(ECO1_LAYOUT_MAP) flow/spare_image.tcl f
 
 eco1-image: $(ECO1_SPARE_IMAGE)
 
+# ECO 1 VIEWS
+# The hand-off views of ECO 1's layout, by the base's view rules in a make that reads flow/views.mk alone and so has
+# no rule for a layout stage: the ECO's final layout and database must already stand. The base's Liberty arcs of
+# ahb_hrdata[1:0], which carry the new read-back bit and the ID, do not hold for ECO 1, so its reading check requires
+# those two outputs among the arcs that it compares.
+ECO1_VIEWS_DIR := $(ECO1_PNR_DIR)/views
+ECO1_CHANGED_PORTS := ahb_hrdata[0] ahb_hrdata[1]
+
+.PHONY: eco1-views eco1-read-views
+
+eco1-views: $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl $(PNR_SRAM_LEF)
+	@$(MAKE) --no-print-directory -f flow/views.mk pnr-views PNR_DIR=$(ECO1_PNR_DIR) PNR_VIEWS_DIR=$(ECO1_VIEWS_DIR) \
+		FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) VIEW_DATABASE=$(ECO1_PNR_DIR)/7_eco1.odb \
+		VIEW_SETTINGS=$(PNR_DIR)/settings PNR_SRAM_LEF=$(PNR_SRAM_LEF) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
+		SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS)
+	@ls $(ECO1_VIEWS_DIR)
+
+eco1-read-views: eco1-views
+	READ_VIEWS_DIR=$(ECO1_VIEWS_DIR) READ_VIEWS_DEF=$(ECO1_FINAL_DEF) READ_VIEWS_OUT=$(ECO1_CHECKS)/views_read \
+		READ_VIEWS_NETLIST=$(ECO1_FINAL_NETLIST) READ_VIEWS_PORTS="$(ECO1_CHANGED_PORTS)" READ_VIEWS_THREADS=$(THREADS) \
+		python3 scripts/read_views.py
+
 # ECO 1 SIGN-OFF
 # The base is built as its own sign-off builds it, with the repair pass of the base's configuration on the routed
 # base, and is then checked against the base record; ECO 1 is wired into it, and the whole sign-off run of ECO 1's
@@ -473,11 +495,12 @@ signoff-eco1: $(SIGNOFF_LAYOUT)
 
 # The own checks on ECO 1's layout: scan flush through its chains, which hold the taken spare flops, the reset check
 # on the patched RTL and the ECO netlist, the clock report on the ECO run's parasitics, the hold-buffer share, the
-# floorplan and scan targets of the unchanged placement, the synchronizer stages and the worst paths.
+# floorplan and scan targets of the unchanged placement, the synchronizer stages, the worst paths and the reading
+# of the ECO's own views.
 ECO1_OWN_CHECKS := scan-flush-built reset-xcheck-netlist-built clock-report-signoff-built hold-area-built sync-stages-built \
 	worst-paths-built
 
-own-checks-eco1: $(addprefix eco1-own-,$(ECO1_OWN_CHECKS)) eco1-own-reset-rtl eco1-own-floorplan
+own-checks-eco1: $(addprefix eco1-own-,$(ECO1_OWN_CHECKS)) eco1-own-reset-rtl eco1-own-floorplan eco1-read-views
 
 eco1-own-%:
 	$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS) CLOCK_REPORT_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics

@@ -518,12 +518,29 @@ def compare_ports(corner, arcs, measured):
               f" compared ({', '.join(unmeasured[:20])}{', ...' if len(unmeasured) > 20 else ''})")
 
 
+# Ports whose arcs the comparison must include, such as the outputs that a metal-only change rewires
+def check_required_ports(corner, names, arcs, measured):
+    wrong = []
+    parts = []
+    for name in names:
+        compared = [key for key in measured["derated"] if key[0] == name and key in arcs]
+        if not compared:
+            wrong.append(f"{name} has no compared arc")
+            continue
+        worst = max(abs(arcs[key] - measured["derated"][key][0]) for key in compared)
+        clocks = sorted({key[3] for key in compared})
+        parts.append(f"{name} {len(compared)} arcs from {', '.join(clocks)} within {worst * 1000:.1f} ps")
+    report(not wrong, f"liberty {corner} required ports", "; ".join(parts) if not wrong else "; ".join(wrong))
+
+
 def main():
     views = Path(setting("READ_VIEWS_DIR", str(ROOT / "build/pnr/views"))).resolve()
     out_dir = Path(setting("READ_VIEWS_OUT", str(ROOT / "build/views_read"))).resolve()
     notes = Path(setting("READ_VIEWS_NOTES", str(ROOT / "doc/integration.rst")))
     layout = Path(setting("READ_VIEWS_DEF", str(ROOT / "build/pnr/final/pru.def")))
     gds = Path(setting("READ_VIEWS_GDS", str(views / "pru.gds")))
+    layout_netlist = os.environ.get("READ_VIEWS_NETLIST")
+    required = os.environ.get("READ_VIEWS_PORTS", "").split()
     out_dir.mkdir(parents=True, exist_ok=True)
 
     # FILES
@@ -554,6 +571,11 @@ def main():
         lef_ports = {name for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"} if lef else set()
         report(ports == lef_ports, "netlist ports", f"{len(ports)} ports, as in the LEF" if ports == lef_ports else
                f"only in the netlist: {sorted(ports - lef_ports)[:8]}; only in the LEF: {sorted(lef_ports - ports)[:8]}")
+        if layout_netlist:
+            layout_ports = netlist_ports(layout_netlist)
+            report(ports == layout_ports, "netlist layout ports", f"{len(ports)} ports, as in {layout_netlist}"
+                   if ports == layout_ports else f"only in the view: {sorted(ports - layout_ports)[:8]}; "
+                   f"only in {layout_netlist}: {sorted(layout_ports - ports)[:8]}")
     except (OSError, ValueError) as error:
         report(False, "netlist", f"cannot read: {error}")
         ports = set()
@@ -582,6 +604,8 @@ def main():
             if mode == "func":
                 check_unannotated(corner, warnings["spef"], results)
                 compare_ports(corner, arcs, measured)
+                if required:
+                    check_required_ports(corner, required, arcs, measured)
 
     print(f"read_views: {'FAILED' if failures else 'PASSED'} ({len(failures)} failed: {', '.join(failures)})"
           if failures else "read_views: PASSED")
