@@ -1375,9 +1375,10 @@ a reset of the tracker. The PRU Interface Specification, section ECO 1, gives th
 
 Nothing else changes at the ports. The outline, pins, ports, clocks, resets, modes, scan chains and skew schedule are
 the base's, and sign-off's frozen check holds the outline, pins, ports and clock tree to the base's. The new bit reaches
-the register slave's read data through new gates in front of the output buffers of ``ahb_hrdata[1:0]``, so those two
-outputs are the only port paths that ECO 1 changes. The bit crosses from ``clk_fab`` into the core's pending set under
-the existing bound between the two clocks.
+the register slave's read data through new gates in front of the output buffers of ``ahb_hrdata[1:0]``, so the logic
+of those two outputs is the only port logic that ECO 1 changes. The bit crosses from ``clk_fab`` into the core's
+pending set under the existing bound between the two clocks. The port timing changes more widely than the logic (see
+ECO 1 views below).
 
 Each grade has a base and an ECO 1 layout, each with its own sign-off configuration and locked limits. The limits of
 an ECO configuration equal those of its grade.
@@ -1417,8 +1418,63 @@ an ECO configuration equal those of its grade.
      - ``build/pru_90/eco1/pnr/final/``
 
 The ECO 1 layout of a grade keeps every layer below the first metal of that grade's base, which sign-off's frozen
-check holds. The Makefile writes hand-off views of the bases only. The base's LEF holds for ECO 1, whose outline and
-pins are frozen, but the base's Liberty views do not hold for the clock-to-output arcs of ``ahb_hrdata[1:0]``.
+check holds.
+
+ECO 1 views
+~~~~~~~~~~~
+
+ECO 1 has hand-off views of its own, because its netlist differs from the base's and the base's Liberty views do not
+hold for it. ``make eco1-views`` writes the fifteen files of section Views into ``build/eco1/pnr/views/`` (with
+``GRADE=90``, ``build/pru_90/eco1/pnr/views/``). The base's view rules and sessions write them from the ECO's final
+DEF, its database ``7_eco1.odb`` and its GDS, in a make that reads only the view rules (flow/views.mk). That make
+has no rule for a layout stage, so the ECO layout must already stand (``make eco1-layout``). The reference registers
+are picked again on the ECO layout. In the 75 MHz ECO they are the base's for ``clk_core`` and ``clk_fab`` at ss, and
+other registers at tt and ff and in every shift SDC.
+
+``make eco1-read-views`` reads the ECO's views as in section Reading the views and is one of the ECO's own checks. It
+also compares the ports of the views' netlist with those of the ECO's final netlist, and at each corner it fails
+unless the arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` are among those compared.
+
+.. list-table:: ECO 1 views as read (copies of the ECO 1 record builds of ce191f8 and a09ee0d)
+   :header-rows: 1
+
+   * - View
+     - 75 MHz ECO 1
+     - 90 MHz ECO 1
+   * - Files, LEF, GDS
+     - 15 files. LEF and GDS as for the base.
+     - 15 files. LEF and GDS as for the base.
+   * - Netlist
+     - 373 ports, those of the LEF, of each Liberty view and of the ECO's final netlist
+     - 373 ports, as at 75 MHz
+   * - SDC of each mode at each corner
+     - No warning. 578 functional and 256 shift budgets, each counted from sign-off's register at its corner (0.0 ps).
+     - As at 75 MHz (0.0 ps)
+   * - SPEF at ss, tt, ff
+     - No warning. 732 drivers without parasitics, exactly the outputs and inputs that drive nothing.
+     - No warning. 804 drivers without parasitics, exactly the outputs and inputs that drive nothing.
+   * - Liberty, inputs
+     - 396 arcs of 103 inputs within 4.0 / 2.1 / 3.1 ps at ss / tt / ff
+     - 396 arcs of 103 inputs within 4.2 / 2.7 / 1.6 ps at ss / tt / ff
+   * - Liberty, outputs
+     - 950 arcs of 239 outputs within 4.7 / 1.7 / 1.2 ps at ss / tt / ff
+     - Fails. 950 arcs of 239 outputs, worst ``ahb_hrdata[8]`` late, 33.6 / 16.3 / 11.3 ps from the block's timing at ss / tt / ff
+   * - ``ahb_hrdata[1:0]``
+     - 8 arcs from ``clk_fab`` within 3.8 / 1.7 / 0.6 ps at ss / tt / ff
+     - 8 arcs from ``clk_fab`` within 3.0 / 1.6 / 0.2 ps at ss / tt / ff
+
+The spares that ECO 1 takes no longer drive nothing, so the ECO's SPEF has fewer drivers without parasitics than the
+base's (773 at 75 MHz).
+
+The 90 MHz ECO's views fail the reading on the output arcs. Its Liberty view puts the late clock-to-output arc of
+``ahb_hrdata[8]`` 33.6 ps (ss) after the block's own timing of the same views, beyond the 5 ps that the check allows.
+The cause was not traced, so these views are not yet fit for hand-off.
+
+Against the base's views, the ECO's move more than the two outputs whose logic changed. In the 75 MHz views at ss,
+the clock-to-output arcs of ``ahb_hrdata[1:0]`` are up to 1,357 ps later, those of the other 30 read-data outputs
+move by up to 315 ps, mostly later, and the setup arc of ``ahb_hwdata[1]``, which now also reaches the CTRL[1] register, 278 ps later.
+Other arcs move by under 9 ps. The cause of the move on the other read-data outputs was not traced. An integrator of
+ECO 1 silicon must take the ECO's views, not the base's.
 
 Making the next metal-only change
 ---------------------------------

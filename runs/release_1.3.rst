@@ -411,13 +411,53 @@ The views of the 75 MHz base with their reading check took 11 min 19 s and those
 three threads. A reference session takes 35 to 51 s in OpenROAD, against under 4 s in the layout tool. No sign-off
 run was made on these views.
 
+ECO 1 views
+~~~~~~~~~~~
+
+``make eco1-views`` writes ECO 1's own views from the ECO's final DEF, ``7_eco1.odb`` and GDS, by the base's view
+rules in a make that reads only flow/views.mk, and ``make eco1-read-views`` reads them, requiring the arcs of
+``ahb_hrdata[1:0]`` among those compared. On copies of the ECO record builds (``pru_eco1`` at ce191f8,
+``pru_90_eco1`` at a09ee0d), at three threads:
+
+.. code-block:: text
+
+   75 MHz: read_views: PASSED (15 min 11 s, views and reading)
+     PASS liberty ss_100C_1v60 outputs: 950 arcs of 239 ports, worst 4.7 ps from the block's timing
+     PASS liberty ss_100C_1v60 required ports: ahb_hrdata[0] 4 arcs from clk_fab within 3.8 ps; ahb_hrdata[1] 4 arcs
+       from clk_fab within 2.1 ps
+     PASS spef ss_100C_1v60: read on pru.v with no warning; 732 drivers without parasitics
+   90 MHz: read_views: FAILED (3 failed: liberty ss_100C_1v60 outputs, liberty tt_025C_1v80 outputs,
+           liberty ff_n40C_1v95 outputs) (14 min 18 s)
+     FAIL liberty ss_100C_1v60 outputs: 950 arcs of 239 ports, worst 33.6 ps from the block's timing
+       (ahb_hrdata[8] rise late clk_fab: view 5.5377, block 5.5041 ns (u_ahb_regs.index_q[0]$_DFFE_PP_/Q))
+     PASS liberty ss_100C_1v60 required ports: ahb_hrdata[0] 4 arcs from clk_fab within 3.0 ps; ahb_hrdata[1] 4 arcs
+       from clk_fab within 2.5 ps
+
+Every other item passed in both grades. The 90 MHz failure on ``ahb_hrdata[8]`` (16.3 ps at tt, 11.3 ps at ff) was
+not traced. The check was seen to fail on a bad input: with the 75 MHz base's tt Liberty view in place of the ECO's,
+read at tt alone, it gave
+
+.. code-block:: text
+
+   FAIL liberty tt_025C_1v80 outputs: 950 arcs of 239 ports, worst 635.9 ps from the block's timing
+     (ahb_hrdata[1] rise late clk_fab: view 3.7884, block 4.4243 ns ...); 71 arcs beyond 5 ps
+   FAIL liberty tt_025C_1v80 inputs: ... worst 90.9 ps (ahb_hwdata[1] fall setup clk_fab ...
+     (spare_eco_registers_fab_flop_2/D)); 3 arcs beyond 5 ps
+
+The ECO final DEFs kept their checksums before and after (df17f546... at 75 MHz, 5489e642... at 90 MHz), and so did
+the base final DEFs. With the view rules moved into flow/views.mk, ``make pnr-views`` on the 75 MHz base of the same
+copy wrote the LEF, netlist, Liberty views and SDCs equal byte for byte to those of the base views above, the SPEFs
+equal but for their date line and the GDS equal to the final GDS (5 min 48 s). The 90 MHz base's views were not
+written again. No sign-off run was made on the ECO views.
+
 Open
 ----
 
 * The release runs (``--release`` of all four configurations on fresh clones of one commit) have not been run.
 * ``pru_eco1`` has no record run yet; its map and base checksum are committed. ``pru_90_eco1``'s record run
   (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): SIGNOFF PASS pru_90_eco1: 31 passed; not applicable: rebuilt, levels, record (frozen 6 of 6, goals 10 of 10 with cells added, removed, resized and moved at 0, nets_rerouted 99, faults 1 of 1, setup +0.702 ns, hold +0.026 ns, 149.3 mW). Its build of the base at a09ee0d equalled the base record's final DEF. Of its own checks, the scan flush through the taken spare flip-flops, the reset check on the ECO netlist, the clock report, the hold area and the synchronizer stages passed; the worst paths, the reset check on the patched RTL and the floorplan check were still running when this record was written.
-* ECO 1 has no hand-off views of its own: the base's Liberty arcs of ``ahb_hrdata[1:0]`` do not hold for it.
+* ECO 1's own views pass the reading at 75 MHz but fail it at 90 MHz on the output arcs (``ahb_hrdata[8]``, 33.6 ps
+  at ss, above). The cause was not traced.
 * In the record runs every other own check passed (scan flush, reset check on the RTL, clock report, hold area,
   floorplan, synchronizer stages, worst paths, and the 90 MHz route room), but for the 90 MHz base's reset check on
   its netlist, which failed on its 58 unlisted spare flip-flops. After the fix it passes on that record's netlist
