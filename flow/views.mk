@@ -58,7 +58,8 @@ $(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(P
 		flow/views.tcl
 	$(call run_view,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
-$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl $(VIEW_DATABASE) flow/views.tcl
+$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl $(VIEW_DATABASE) flow/views.tcl \
+		tools/views.tcl
 	$(call run_view,views_$*,VIEW_CORNER=$*,$(PNR))
 
 $(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib

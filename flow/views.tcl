@@ -143,6 +143,11 @@ if {[string match tt_* $corner]} {
 }
 
 # TIMING MODEL
+# The layout tool's own timer settings make it time as sign-off does. Without
+# them it delays a gate whose inputs carry one signal as if they switched
+# together, which sign-off's timer does not.
+source [file join [file dirname [info script]] .. tools views.tcl]
+
 set model $views/pru_$corner.model.lib
 write_timing_model -library_name pru_$corner $model
 
