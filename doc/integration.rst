@@ -1458,7 +1458,7 @@ unless the arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` are among those compa
      - 396 arcs of 103 inputs within 4.2 / 2.7 / 1.6 ps at ss / tt / ff
    * - Liberty, outputs
      - 950 arcs of 239 outputs within 4.7 / 1.7 / 1.2 ps at ss / tt / ff
-     - Fails. 950 arcs of 239 outputs, worst ``ahb_hrdata[8]`` late, 33.6 / 16.3 / 11.3 ps from the block's timing at ss / tt / ff
+     - 950 arcs of 239 outputs within 4.7 / 1.9 / 0.9 ps at ss / tt / ff
    * - ``ahb_hrdata[1:0]``
      - 8 arcs from ``clk_fab`` within 3.8 / 1.7 / 0.6 ps at ss / tt / ff
      - 8 arcs from ``clk_fab`` within 3.0 / 1.6 / 0.2 ps at ss / tt / ff
@@ -1466,9 +1466,11 @@ unless the arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` are among those compa
 The spares that ECO 1 takes no longer drive nothing, so the ECO's SPEF has fewer drivers without parasitics than the
 base's (773 at 75 MHz).
 
-The 90 MHz ECO's views fail the reading on the output arcs. Its Liberty view puts the late clock-to-output arc of
-``ahb_hrdata[8]`` 33.6 ps (ss) after the block's own timing of the same views, beyond the 5 ps that the check allows.
-The cause was not traced, so these views are not yet fit for hand-off.
+In the 90 MHz ECO, ``index_q[0]`` reaches all three inputs of one a21oi on the read path of ``ahb_hrdata[8]``. The
+layout tool by default times inputs that carry one signal as switching together, and it added 26 ps at ss to that
+gate's rise, which sign-off's timer does not. The view's late arc of ``ahb_hrdata[8]`` then lay 33.6 / 16.3 / 11.3 ps
+after the block's timing at ss / tt / ff. Every corner session of the views now times such inputs one at a time, as
+sign-off does, before it writes the timing model.
 
 Against the base's views, the ECO's move more than the two outputs whose logic changed. In the 75 MHz views at ss,
 the clock-to-output arcs of ``ahb_hrdata[1:0]`` are up to 1,357 ps later, those of the other 30 read-data outputs

@@ -516,14 +516,55 @@ copy wrote the LEF, netlist, Liberty views and SDCs equal byte for byte to those
 equal but for their date line and the GDS equal to the final GDS (5 min 48 s). The 90 MHz base's views were not
 written again. No sign-off run was made on the ECO views.
 
+ECO 1 view timing
+~~~~~~~~~~~~~~~~~
+
+The 90 MHz miss was reproduced at ss alone. OpenROAD, on the views' netlist and on the ECO's final DEF alike, gives
+the late rise of ``ahb_hrdata[8]`` from ``index_q[0]`` at 5.4841 ns with no load outside and no clock transition,
+where the views' own session, in the layout tool, gives 5.5179 ns at that point, on the ECO database and on the
+final DEF alike. The interpolation, the derates, the clock transition and the parasitics were ruled out. The paths
+part at the a21oi ``remap10554``, all three of whose inputs come from ``index_q[0]``:
+
+.. code-block:: text
+
+   OpenROAD     remap10554/Y ^  slew 0.15938  delay 0.25219
+   layout tool  remap10554/Y ^  slew 0.16977  delay 0.27963
+                Inputs that switch together: delay 0.02607, slew 0.00461
+
+The layout tool times inputs that carry one signal as switching together, and sign-off's timer times them one at a
+time. With that turned off the layout tool gives 5.4849 ns. The view sessions now turn it off before they write the
+timing model. On fresh copies of the ECO record builds, at three threads (14 min 57 s and 15 min 39 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs, worst at ss / tt / ff
+     - Before
+     - After
+   * - 90 MHz ECO 1
+     - 33.6 / 16.3 / 11.3 ps (fails)
+     - 4.7 / 1.9 / 0.9 ps (read_views: PASSED)
+   * - 75 MHz ECO 1
+     - 4.7 / 1.7 / 1.2 ps
+     - 4.7 / 1.7 / 1.2 ps (read_views: PASSED)
+
+The inputs stay within 4.2 / 2.7 / 3.1 ps, and their median difference from the block falls slightly (1.92 to 1.82 ps
+at 90 MHz, ss). The base views change too. The 75 MHz base's views were written again on a copy of its record build
+(5 min 54 s): the LEF, the netlist and every SDC are equal byte for byte, and in the Liberty views 32 / 23 / 27
+``ahb_hwdata`` hold arcs move by up to 2.1 / 1.1 / 0.4 ps at ss / tt / ff, with no output arc moved at the point that
+the reading compares. The 90 MHz base's views, written again on a copy of its record build (6 min 1 s), have the
+record's LEF and netlist, and 32 / 28 / 32 ``ahb_hwdata`` hold arcs move by up to 1.9 / 1.0 / 0.5 ps, again with no
+output arc moved at that point. Its record views have one SDC of each mode, so their SDCs were not compared. Neither
+base's new views were read. Every final DEF kept its checksum. No sign-off run was made on these views.
+
 Open
 ----
 
 * The release runs (``--release`` of all four configurations on fresh clones of one commit) have not been run.
 * ``pru_eco1`` has no record run yet; its map and base checksum are committed. ``pru_90_eco1``'s record run
   (``make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--record`` on a fresh clone of a09ee0d): SIGNOFF PASS pru_90_eco1: 31 passed; not applicable: rebuilt, levels, record (frozen 6 of 6, goals 10 of 10 with cells added, removed, resized and moved at 0, nets_rerouted 99, faults 1 of 1, setup +0.702 ns, hold +0.026 ns, 149.3 mW). Its build of the base at a09ee0d equalled the base record's final DEF. Of its own checks, the scan flush through the taken spare flip-flops, the reset check on the ECO netlist, the clock report, the hold area and the synchronizer stages passed; the worst paths, the reset check on the patched RTL and the floorplan check were still running when this record was written.
-* ECO 1's own views pass the reading at 75 MHz but fail it at 90 MHz on the output arcs (``ahb_hrdata[8]``, 33.6 ps
-  at ss, above). The cause was not traced.
+* The 90 MHz ECO 1 views' miss on ``ahb_hrdata[8]`` is traced and fixed (section ECO 1 view timing). The base views
+  were not written again for a record with the fix, and their hold arcs move by up to 2.1 ps.
 * In the record runs every other own check passed (scan flush, reset check on the RTL, clock report, hold area,
   floorplan, synchronizer stages, worst paths, and the 90 MHz route room), but for the 90 MHz base's reset check on
   its netlist, which failed on its 58 unlisted spare flip-flops. After the fix it passes on that record's netlist
