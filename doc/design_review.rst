@@ -206,7 +206,8 @@ the release 1.3 record.
        ``eco/eco1`` that make applies to a copy, judged by ``pru_eco1`` and ``pru_90_eco1``, each with its own locked
        limits, equal to its grade's.
      - Whole sign-off runs of the four configurations, each with its own rows in the run table
-     - Function checks pass in all four (run record ECO 1 function sign-off). Whole runs: see the release 1.3 record.
+     - Passed. Each of the four configurations gave SIGNOFF PASS in its ``--release`` run on 4ddaca0, bench, gatesim
+       and rtl included, with its own rows in the run table (release 1.3 record, section Release runs).
    * - E2
      - The ECO started from the routed database, ahead of the flow's timing ECO, pad swaps and fill. Every fill cell
        would then count as added and ``base_layers`` would fail, and the ECO would sit on a base without the pad
@@ -218,7 +219,8 @@ the release 1.3 record.
        feeds the base's build only.
      - ``make eco1-base-check`` before the ECO stage; ``[frozen]`` in both ECO configurations, with cells added,
        removed, resized and moved held at 0
-     - See the release 1.3 record.
+     - Passed. Every ECO build equalled its base record's final DEF, and both ECO release runs passed frozen 6 of 6
+       with cells added, removed, resized and moved at 0 (release 1.3 record, section Release runs).
    * - E3
      - A spare set of 1 to 2% of the 43,821 placed cells, spread evenly over twelve kinds, gives 36 to 73 of each kind
        for the whole block and a handful for each unit. Forcing the NCO start and step takes 48 two-input gates and
@@ -232,8 +234,8 @@ the release 1.3 record.
      - Proof of the draft map against the patched RTL in both grades; the spare report by kind and region; setup at
        ss of the touched paths on both ECO layouts
      - The map proves equal in both grades (run record ECO 1 forcing point). In both bases at commit a7c3eec every
-       ECO 1 cluster holds twice what ECO 1 takes (PRU Integration Notes, section Spare cells). Setup: see the release
-       1.3 record.
+       ECO 1 cluster holds twice what ECO 1 takes (PRU Integration Notes, section Spare cells). Touched paths keep
+       +0.646 ns (75 MHz) and +0.702 ns (90 MHz) of setup at ss in the ECO release runs.
    * - E4
      - The bit's copy in the send set is a spare flip-flop that keeps its spare name, so the crossing entry for
        ``u_ahb_regs.cfg_send_q`` does not match it, and the crossings check reports an unlisted crossing from
@@ -243,7 +245,9 @@ the release 1.3 record.
      - Each ECO configuration lists the taken spare flip-flop by the map's name in a qualified crossing entry with
        its reason. The trial carries its bit into the core's pending set.
      - Sign-off crossings on the trial and on both ECO layouts
-     - See the release 1.3 record.
+     - Passed on both ECO layouts in their record and release runs, with the taken send copy listed by the map's
+       name. The first run of the trial's checks, on the whole change, found the crossing unlisted. The one-bit
+       trial was not run on its own.
    * - E5
      - The flow mends antennas only with diodes (release 1.2.1 holds 13 cells that antenna repair placed), and the
        spare set had no diode. A long rerouted net with one load, such as the send copy into the pending set, that
@@ -253,4 +257,6 @@ the release 1.3 record.
      - Every cluster holds spare diodes. The ECO stage routes only the touched nets and stops on any antenna
        violation, which is mended in the map by a layer change or a spare diode. The trial runs the antenna check.
      - Sign-off antenna and frozen checks on the trial and on both ECO layouts
-     - See the release 1.3 record.
+     - Passed on both ECO layouts: the ECO stage reports 0 antenna violations, cured by metal bridges without a
+       spare diode, and frozen counts no cell added. A trial with the router's default cure gained a repeater,
+       which the frozen check caught.

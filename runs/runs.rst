@@ -289,3 +289,48 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 563,612 and 5,105 of spares, 44 of them taken, no cell added
+   * - ECO 1 on the 75 MHz base, SIGNOFF PASS with --record (make signoff-eco1; runs/release_1.3.rst)
+     - ce191f8
+     - GDS
+     - +0.646 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0, deck clean
+     - 486,110 and 4,472 of spares, 44 of them taken, no cell added
+   * - Release 1.3, 75 MHz base, SIGNOFF PASS with --release (runs/release_1.3.rst)
+     - 4ddaca0
+     - GDS
+     - +0.777 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0, deck clean
+     - 486,110 and 4,472 of spares
+   * - Release 1.3, 90 MHz base, SIGNOFF PASS with --release (runs/release_1.3.rst)
+     - 4ddaca0
+     - GDS
+     - +0.703 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0, deck clean
+     - 563,612 and 5,105 of spares
+   * - Release 1.3, ECO 1 on the 75 MHz base, SIGNOFF PASS with --release (runs/release_1.3.rst)
+     - 4ddaca0
+     - GDS
+     - +0.646 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0, deck clean
+     - 44 spare cells taken, no cell added
+   * - Release 1.3, ECO 1 on the 90 MHz base, SIGNOFF PASS with --release (runs/release_1.3.rst)
+     - 4ddaca0
+     - GDS
+     - +0.702 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0, deck clean
+     - 44 spare cells taken, no cell added

@@ -7,8 +7,8 @@ lag-1 covariance of H for 512 gates over dwells of up to 128 pulses. It is one b
 512 x 32 SRAM macros, four clocks and a scheduled clock skew, in two speed grades: the released grade `pru` with
 `clk_core` at 75 MHz and the grade `pru_90` at 90 MHz. Both have the same function, ports, registers and testbench.
 
-<img src="runs/layout.png" width="420" alt="Routed layout of the PRU, 75 MHz grade">
-<img src="runs/layout_90.png" width="420" alt="Routed layout of the PRU, 90 MHz grade">
+<img src="runs/layout_1.3.png" width="420" alt="Routed layout of the PRU release 1.3 base, 75 MHz grade">
+<img src="runs/layout_1.3_90.png" width="420" alt="Routed layout of the PRU release 1.3 base, 90 MHz grade">
 
 ## Targets and results
 
@@ -56,19 +56,21 @@ Release 1.2.1: both grades are signed off.
   reset from the cut window and the period, which leaves the released grade's stimulus unchanged, so sign-off
   measures the grade's bench, gate-level simulation, coverage and mutants itself.
 
-Release 1.3 is in progress (runs/release_1.3.rst). Its base adds spare cells and routing room to release 1.2.1's
-function and synthesized netlist, and ECO 1 (CTRL[1] CORR_BYPASS, ID 0x5052_5502) is wired into that base in metal
-alone; the integration notes give the spare plan and how a metal-only change is made.
+Release 1.3: all four configurations are signed off (runs/release_1.3.rst). Its base adds spare cells and routing
+room to release 1.2.1's function and synthesized netlist, and ECO 1 (CTRL[1] CORR_BYPASS, ID 0x5052_5502) is wired
+into that base in metal and vias alone. The base commits are 394feb8 (75 MHz) and a7c3eec (90 MHz), and the ECO 1
+records are at ce191f8 and a09ee0d. The release commit is 4ddaca0, which holds all four records. The integration notes
+give the new bit, the spare plan and how a metal-only change is made.
 
-| Configuration | Layout | Run | Verdict |
+| Configuration | Layout | `--release` run on 4ddaca0 | Own checks |
 | --- | --- | --- | --- |
-| `pru` | 75 MHz base | `--record` on 394feb8 | SIGNOFF PASS, 30 passed; own route room check fails (2% against 4%); views check, failed in the run, passes on a copy of its build with views written one corner a session |
-| `pru_90` | 90 MHz base | `--record` on a7c3eec | SIGNOFF PASS, 30 passed; views check, failed in the run, passes on a copy of its build with views written one corner a session |
-| `pru_eco1` | ECO 1 on the 75 MHz base | not recorded yet | frozen, equivalence, crossings and timing checks pass on the base record's build |
-| `pru_90_eco1` | ECO 1 on the 90 MHz base | `--record` (`make GRADE=90 signoff-eco1`) on a09ee0d | SIGNOFF PASS, 31 passed, frozen with no cell added, removed, resized or moved |
+| `pru` | 75 MHz base | SIGNOFF PASS, 31 passed, faults 10 of 10, record 18 of 18 | route room fails (2% against 4%, pending); all others pass, the views reading with the views of 5b8f010 |
+| `pru_90` | 90 MHz base | SIGNOFF PASS, 31 passed, faults 10 of 10, record 18 of 18 | all pass, the views reading with the views of 5b8f010 |
+| `pru_eco1` | ECO 1 on the 75 MHz base | SIGNOFF PASS, 32 passed, frozen 6 of 6, no cell added, removed, resized or moved, 95 nets rerouted | all pass, scan flush through the taken spare flip-flops included; the ECO 1 views reading with the views of 5b8f010 |
+| `pru_90_eco1` | ECO 1 on the 90 MHz base | SIGNOFF PASS, 32 passed, frozen 6 of 6, no cell added, removed, resized or moved, 99 nets rerouted | all pass, scan flush through the taken spare flip-flops included; the ECO 1 views reading with the views of 5b8f010 |
 
-The release runs of the four configurations have not been run, so release 1.3 is not signed off and the table above
-the status is release 1.2.1's.
+The 75 MHz base's route room stays on the pending list, because more room moves cells below metal and needs a new
+base. The table above the status gives release 1.2.1's figures; release 1.3's are in its record.
 
 Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
@@ -88,20 +90,21 @@ design_90.json defines; without it the RTL is the released design.
 
 Open points and estimates:
 
-- The testbench's run test=resets fails at 10.0 and 12.5 ns, on a race of its own: after a 100 ns receive reset that
-  starts on a core edge it raises `mo_ready` in the same time step as a `clk_core` edge. Neither grade's period
-  meets it (runs/release_1.2.1.rst).
+- The testbench's run test=resets passes at 10.0, 11.111, 12.0, 12.5 and 13.333 ns on both grades since release
+  1.3, which drives `mo_ready` away from the `clk_core` edge (runs/bench_race_1.3.rst). test=inputs fails below
+  about 10.5 ns on the 75 MHz RTL, a limit of its overflow rounds; neither grade's period is near it.
 - The flop `u_lane_hh.valid2_q` without reset is a listed weakness of the 90 MHz grade's mutant draw: it is proved
   equivalent on the 75 MHz lane, and the prover gave no answer on the grade's lane.
 - The 75 MHz grade's hold at ff is +0.017 ns (shift) and +0.022 ns (functional), on scan-input paths between
   neighbouring flops, and its clk_core skew rose from 0.355 to 0.474 ns at ss with the synchronizer change. The
-  cause of that rise was not analysed.
+  cause was the clock hub's placement, fixed in release 1.3, whose 75 MHz base has 0.421 ns at ss and +0.037 ns of
+  hold (release 1.3 record, section clk_core skew).
 - The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs: 4.7 ps in both bases'
   views, the difference between the two timers. These are the figures of the views reading on copies of the base
   record builds of 394feb8 and a7c3eec, with the views written one corner a session (release 1.3 record, section
   Hand-off views).
-- Both grades' global routing passes with about one track to spare; small changes in the tree overflowed it by one
-  track in trial layouts of release 1.2.1.
+- Global routing of the release 1.3 bases keeps a room of 6% (90 MHz) and 2% (75 MHz) of further capacity cut
+  with at most 2 tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list).
 - Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
   set still until its request has been seen low twice, the status request and sample valid flops without reset
   differ at their unit's ports until the first clock edge of a reset, and the sample clock gate is proved at the
