@@ -128,6 +128,8 @@ module pru
 
   // SEQUENCER
   logic [CFG_WIDTH-1:0] cfg_pending;
+  logic                 corr_bypass_pending;
+  logic                 corr_bypass;
   logic                 smp_valid;
   logic [55:0]          smp_data;
   logic                 smp_first;
@@ -161,6 +163,7 @@ module pru
     .fifo_clear   (fifo_clear),
     .rd_en        (rd_en),
     .cfg_pending  (cfg_pending),
+    .corr_bypass_pending (corr_bypass_pending),
     .smp_valid    (smp_valid),
     .smp_data     (smp_data),
     .smp_first    (smp_first),
@@ -168,6 +171,7 @@ module pru
     .smp_ok       (smp_ok),
     .corr_valid   (corr_valid),
     .acquire      (acquire),
+    .corr_bypass  (corr_bypass),
     .k1           (k1),
     .k2           (k2),
     .gate_delay   (gate_delay),
@@ -228,6 +232,7 @@ module pru
     .alpha_v      (alpha_v),
     .burst_len    (burst_len),
     .acquire      (acquire),
+    .corr_bypass  (corr_bypass),
     .k1           (k1),
     .k2           (k2),
     .gate_delay   (gate_delay),
@@ -441,6 +446,7 @@ module pru
   // REGISTERS AND CROSSINGS
   logic                    cfg_req;
   logic [CFG_WIDTH-1:0]    cfg_data;
+  logic                    cfg_corr_bypass;
   logic                    cfg_ack;
   logic                    status_req;
   logic [STATUS_WIDTH-1:0] status_data;
@@ -463,6 +469,7 @@ module pru
     .ahb_hresp     (ahb_hresp),
     .cfg_req       (cfg_req),
     .cfg_data      (cfg_data),
+    .cfg_corr_bypass (cfg_corr_bypass),
     .cfg_ack       (cfg_ack),
     .status_req    (status_req),
     .status_data   (status_data),
@@ -478,8 +485,10 @@ module pru
     .scan_en        (scan_en),
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),
+    .cfg_corr_bypass (cfg_corr_bypass),
     .cfg_ack        (cfg_ack),
     .cfg_pending    (cfg_pending),
+    .corr_bypass_pending (corr_bypass_pending),
     .mo_drop        (mo_drop),
     .gate_excess    (gate_excess),
     .pulse_error    (pulse_error),

@@ -19,6 +19,7 @@ module pru_ahb_regs
   output logic                    ahb_hresp,
   output logic                    cfg_req,
   output logic [CFG_WIDTH-1:0]    cfg_data,
+  output logic                    cfg_corr_bypass,
   input  logic                    cfg_ack,
   input  logic                    status_req,
   input  logic [STATUS_WIDTH-1:0] status_data,
@@ -45,7 +46,7 @@ module pru_ahb_regs
   localparam logic [3:0] REG_TRACK_X2 = 4'd13;
   localparam logic [3:0] REG_DWELL = 4'd14;
 
-  localparam logic [31:0] ID_VALUE = 32'h5052_5501;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5502;
   localparam logic [2:0] SIZE_WORD = 3'b010;
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
   localparam logic [1:0] TRANS_SEQ = 2'b11;
@@ -82,6 +83,8 @@ module pru_ahb_regs
   logic                    cfg_send;
   logic                    cfg_gclk;
   logic [CFG_WIDTH-1:0]    cfg_send_q;
+  logic                    corr_bypass_q;
+  logic                    corr_bypass_send_q;
   logic                    cfg_busy;
   logic                    status_req_fab;
   logic                    status_ack_q;
@@ -157,6 +160,14 @@ module pru_ahb_regs
     end
   end
 
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      corr_bypass_q <= 1'b0;
+    end else if (write_q && index_q == REG_CTRL) begin
+      corr_bypass_q <= ahb_hwdata[1];
+    end
+  end
+
   // RESET STATES
   // Both start high, so that nothing is sent to the core before its state is known.
   pru_sync #(
@@ -219,8 +230,16 @@ module pru_ahb_regs
     cfg_send_q <= cfg_q;
   end
 
+  // The bypass bit's copy runs on the ungated clock with its own enable, so that it needs no clock gate.
+  always_ff @(posedge clk_fab) begin
+    if (cfg_send) begin
+      corr_bypass_send_q <= corr_bypass_q;
+    end
+  end
+
   assign cfg_req = cfg_req_q;
   assign cfg_data = cfg_send_q;
+  assign cfg_corr_bypass = corr_bypass_send_q;
   assign cfg_busy = cfg_dirty_q || cfg_req_q;
 
   // STATUS HANDSHAKE
@@ -286,7 +305,7 @@ module pru_ahb_regs
     read_word = '0;
     case (index_q)
       REG_ID:           read_word = ID_VALUE;
-      REG_CTRL:         read_word[0] = cfg_q[CFG_ACQUIRE];
+      REG_CTRL:         read_word[1:0] = {corr_bypass_q, cfg_q[CFG_ACQUIRE]};
       REG_GATES:        read_word[8:0] = cfg_q[CFG_GATES_LSB +: 9];
       REG_GATE_DELAY:   read_word[11:0] = cfg_q[CFG_DELAY_LSB +: 12];
       REG_GATE_SPACING: read_word[7:0] = cfg_q[CFG_SPACING_LSB +: 8];

@@ -7,8 +7,10 @@ module pru_cfg_cdc
   input  logic                    scan_en,
   input  logic                    cfg_req,
   input  logic [CFG_WIDTH-1:0]    cfg_data,
+  input  logic                    cfg_corr_bypass,
   output logic                    cfg_ack,
   output logic [CFG_WIDTH-1:0]    cfg_pending,
+  output logic                    corr_bypass_pending,
   input  logic [15:0]             mo_drop,
   input  logic [15:0]             gate_excess,
   input  logic [15:0]             pulse_error,
@@ -26,6 +28,7 @@ module pru_cfg_cdc
   logic                    cfg_ack_q;
   logic                    cfg_capture;
   logic [CFG_WIDTH-1:0]    cfg_pending_q;
+  logic                    corr_bypass_pending_q;
   logic                    status_ack_core;
   logic                    status_req_q;
   logic                    status_load;
@@ -63,8 +66,17 @@ module pru_cfg_cdc
     end
   end
 
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      corr_bypass_pending_q <= 1'b0;
+    end else if (cfg_capture) begin
+      corr_bypass_pending_q <= cfg_corr_bypass;
+    end
+  end
+
   assign cfg_ack = cfg_ack_q;
   assign cfg_pending = cfg_pending_q;
+  assign corr_bypass_pending = corr_bypass_pending_q;
 
   // STATUS
   // The acknowledge synchronizer starts high, so that a new snapshot waits until the slave's acknowledge is known low.

@@ -10,6 +10,7 @@ module pru_seq
   input  logic                 fifo_clear,
   output logic                 rd_en,
   input  logic [CFG_WIDTH-1:0] cfg_pending,
+  input  logic                 corr_bypass_pending,
   output logic                 smp_valid,
   output logic [55:0]          smp_data,
   output logic                 smp_first,
@@ -17,6 +18,7 @@ module pru_seq
   output logic                 smp_ok,
   input  logic                 corr_valid,
   output logic                 acquire,
+  output logic                 corr_bypass,
   output logic [15:0]          k1,
   output logic [15:0]          k2,
   output logic [11:0]          gate_delay,
@@ -67,6 +69,7 @@ module pru_seq
   logic [15:0] k2_q;
   logic [11:0] gate_delay_q;
   logic [7:0]  gate_spacing_q;
+  logic        corr_bypass_q;
 
   // ENTRY DECODE
   logic entry_last;
@@ -260,6 +263,8 @@ module pru_seq
   end
 
   // ACTIVE CONFIGURATION
+  // A dwell with the correction bypassed loads a zero gate spacing, and the tracker takes a zero distance, so the
+  // NCO start and step of its pulses are zero.
   logic cfg_gclk;
 
   pru_clock_gate u_cfg_clock_gate (
@@ -281,7 +286,16 @@ module pru_seq
       k1_q <= cfg_pending[CFG_K1_LSB +: 16];
       k2_q <= cfg_pending[CFG_K2_LSB +: 16];
       gate_delay_q <= cfg_pending[CFG_DELAY_LSB +: 12];
-      gate_spacing_q <= cfg_pending[CFG_SPACING_LSB +: 8];
+      gate_spacing_q <= corr_bypass_pending ? 8'd0 : cfg_pending[CFG_SPACING_LSB +: 8];
+    end
+  end
+
+  // The bypass bit stays off the gated bank, on the core clock with an enable.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      corr_bypass_q <= 1'b0;
+    end else if (dwell_start) begin
+      corr_bypass_q <= corr_bypass_pending;
     end
   end
 
@@ -295,6 +309,7 @@ module pru_seq
   end
 
   assign acquire = acquire_q;
+  assign corr_bypass = corr_bypass_q;
   assign k1 = k1_q;
   assign k2 = k2_q;
   assign gate_delay = gate_delay_q;

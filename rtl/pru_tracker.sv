@@ -10,6 +10,7 @@ module pru_tracker (
   input  logic [23:0] alpha_v,
   input  logic [7:0]  burst_len,
   input  logic        acquire,
+  input  logic        corr_bypass,
   input  logic [15:0] k1,
   input  logic [15:0] k2,
   input  logic [11:0] gate_delay,
@@ -157,7 +158,7 @@ module pru_tracker (
 `else
     predict_q <= x1_q + x2_q;
 `endif
-    distance_q <= {1'b0, gate_delay, 1'b0} + {6'd0, burst_len} - 14'd1;
+    distance_q <= corr_bypass ? 14'd0 : {1'b0, gate_delay, 1'b0} + {6'd0, burst_len} - 14'd1;
     acquire_q <= acquire | !tracking_q;
   end
 

@@ -24,7 +24,7 @@ package pru_ref_pkg;
   localparam logic [11:0] REG_TRACK_X1 = 12'h030;
   localparam logic [11:0] REG_TRACK_X2 = 12'h034;
   localparam logic [11:0] REG_DWELL = 12'h038;
-  localparam logic [31:0] ID_VALUE = 32'h5052_5501;
+  localparam logic [31:0] ID_VALUE = 32'h5052_5502;
 
   typedef struct {
     int hi;
@@ -40,6 +40,7 @@ package pru_ref_pkg;
     int spacing;
     int k1;
     int k2;
+    bit bypass;         // CTRL[1] CORR_BYPASS
   } config_t;
 
   typedef struct {
@@ -70,6 +71,7 @@ package pru_ref_pkg;
     c.spacing = 1;
     c.k1 = 16'h8000;
     c.k2 = 16'h199A;
+    c.bypass = 1'b0;
     return c;
   endfunction
 
@@ -546,6 +548,10 @@ package pru_ref_pkg;
       theta_v = r.theta_v;
       correction = nco_start(x1, active.delay, r.samples);
       step = nco_step(x1, active.spacing);
+      if (active.bypass) begin
+        correction = 0;
+        step = 0;
+      end
       gate_count = active.gates + 1;
       gate = 0;
       in_pulse = 1'b1;
@@ -657,11 +663,15 @@ package pru_ref_pkg;
         REG_K2: registers.k2 = int'(data[15:0]);
         default: ;
       endcase
+      if (address == REG_CTRL)
+        registers.bypass = data[1];
     endfunction
 
     // Expected read value at a quiet time; checked is 0 where the model cannot know it.
     function logic [31:0] read_register(logic [11:0] address, output bit checked);
       checked = 1'b1;
+      if (address == REG_CTRL)
+        return {30'd0, registers.bypass, registers.acquire};
       case (address)
         REG_ID: return ID_VALUE;
         REG_CTRL: return {31'd0, registers.acquire};

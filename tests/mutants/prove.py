@@ -50,6 +50,16 @@ SAMPLE_VALID_RESET = block("""
       smp_valid_q <= pass_sample;
 """)
 
+BYPASS_ACTIVE_RESET = block("""
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      corr_bypass_q <= 1'b0;
+    end else if (dwell_start) begin
+      corr_bypass_q <= corr_bypass_pending;
+    end
+  end
+""")
+
 # name: (module, the miter's top, RTL files, (text, mutant's text), (text, control's text))
 PROOFS = {
     "status_capture": (
@@ -87,6 +97,16 @@ PROOFS = {
         "pru_seq", "sample_gate", ["pru_pkg.sv", "pru_clock_gate.sv", "pru_seq.sv"],
         ("    .enable  (pass_sample || take_gate),", "    .enable  (1'b1),"),
         ("    .enable  (pass_sample || take_gate),", "    .enable  (1'b0),")),
+    "bypass_active": (
+        "pru_seq", "bypass_active", ["pru_pkg.sv", "pru_clock_gate.sv", "pru_seq.sv", "pru_cordic.sv", "pru_burst.sv"],
+        (BYPASS_ACTIVE_RESET, block("""
+  always_ff @(posedge clk_core) begin
+    if (dwell_start) begin
+      corr_bypass_q <= corr_bypass_pending;
+    end
+  end
+""")),
+        (BYPASS_ACTIVE_RESET, BYPASS_ACTIVE_RESET.replace("end else if (dwell_start)", "end else if (valid_burst_end)"))),
 }
 
 # Multiclock semantics: every flop and latch becomes logic on one global step, so clocks and asynchronous resets

@@ -8,6 +8,7 @@ module sample_valid
   input  logic [58:0]          rd_data,
   input  logic                 clear_offer,
   input  logic [CFG_WIDTH-1:0] cfg_pending,
+  input  logic                 corr_bypass_pending,
   input  logic                 corr_valid
 );
 
@@ -22,6 +23,7 @@ module sample_valid
   logic                 smp_last [2];
   logic                 smp_ok [2];
   logic                 acquire [2];
+  logic                 corr_bypass [2];
   logic [15:0]          k1 [2];
   logic [15:0]          k2 [2];
   logic [11:0]          gate_delay [2];
@@ -70,6 +72,7 @@ module sample_valid
     .fifo_clear   (fifo_clear),
     .rd_en        (rd_en[0]),
     .cfg_pending  (cfg_pending),
+    .corr_bypass_pending (corr_bypass_pending),
     .smp_valid    (smp_valid[0]),
     .smp_data     (smp_data[0]),
     .smp_first    (smp_first[0]),
@@ -77,6 +80,7 @@ module sample_valid
     .smp_ok       (smp_ok[0]),
     .corr_valid   (corr_valid),
     .acquire      (acquire[0]),
+    .corr_bypass  (corr_bypass[0]),
     .k1           (k1[0]),
     .k2           (k2[0]),
     .gate_delay   (gate_delay[0]),
@@ -104,6 +108,7 @@ module sample_valid
     .fifo_clear   (fifo_clear),
     .rd_en        (rd_en[1]),
     .cfg_pending  (cfg_pending),
+    .corr_bypass_pending (corr_bypass_pending),
     .smp_valid    (smp_valid[1]),
     .smp_data     (smp_data[1]),
     .smp_first    (smp_first[1]),
@@ -111,6 +116,7 @@ module sample_valid
     .smp_ok       (smp_ok[1]),
     .corr_valid   (corr_valid),
     .acquire      (acquire[1]),
+    .corr_bypass  (corr_bypass[1]),
     .k1           (k1[1]),
     .k2           (k2[1]),
     .gate_delay   (gate_delay[1]),
@@ -158,6 +164,7 @@ module sample_valid
   always_comb begin
     assert (controls[0] == controls[1]);
     assert (prev_rd_en[0] == prev_rd_en[1]);
+    assert (corr_bypass[0] == corr_bypass[1]);
     assert (smp_data[0] == smp_data[1]);
     assert (gate_data[0] == gate_data[1]);
     assert (smp_valid[0] == smp_valid[1] || stale);

@@ -24,6 +24,7 @@ module status_capture
   logic                 hresp [2];
   logic                 cfg_req [2];
   logic [CFG_WIDTH-1:0] cfg_data [2];
+  logic                 cfg_corr_bypass [2];
   logic                 status_ack [2];
 
   // CORE SIDE
@@ -58,6 +59,7 @@ module status_capture
     .ahb_hresp     (hresp[0]),
     .cfg_req       (cfg_req[0]),
     .cfg_data      (cfg_data[0]),
+    .cfg_corr_bypass (cfg_corr_bypass[0]),
     .cfg_ack       (cfg_ack),
     .status_req    (status_req),
     .status_data   (status_data),
@@ -83,6 +85,7 @@ module status_capture
     .ahb_hresp     (hresp[1]),
     .cfg_req       (cfg_req[1]),
     .cfg_data      (cfg_data[1]),
+    .cfg_corr_bypass (cfg_corr_bypass[1]),
     .cfg_ack       (cfg_ack),
     .status_req    (status_req),
     .status_data   (status_data),
@@ -99,6 +102,7 @@ module status_capture
     assert (hresp[0] == hresp[1]);
     assert (cfg_req[0] == cfg_req[1]);
     assert (cfg_data[0] == cfg_data[1]);
+    assert (cfg_corr_bypass[0] == cfg_corr_bypass[1]);
     assert (status_ack[0] == status_ack[1]);
   end
 

@@ -6,6 +6,7 @@ module status_request
   input  logic                 rst_core_n,
   input  logic                 cfg_req,
   input  logic [CFG_WIDTH-1:0] cfg_data,
+  input  logic                 cfg_corr_bypass,
   input  logic [15:0]          mo_drop,
   input  logic [15:0]          gate_excess,
   input  logic [15:0]          pulse_error,
@@ -18,6 +19,7 @@ module status_request
 
   logic                    cfg_ack [2];
   logic [CFG_WIDTH-1:0]    cfg_pending [2];
+  logic                    corr_bypass_pending [2];
   logic                    status_req [2];
   logic [STATUS_WIDTH-1:0] status_data [2];
   logic                    core_resetting [2];
@@ -28,8 +30,10 @@ module status_request
     .scan_en        (1'b0),
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),
+    .cfg_corr_bypass (cfg_corr_bypass),
     .cfg_ack        (cfg_ack[0]),
     .cfg_pending    (cfg_pending[0]),
+    .corr_bypass_pending (corr_bypass_pending[0]),
     .mo_drop        (mo_drop),
     .gate_excess    (gate_excess),
     .pulse_error    (pulse_error),
@@ -49,8 +53,10 @@ module status_request
     .scan_en        (1'b0),
     .cfg_req        (cfg_req),
     .cfg_data       (cfg_data),
+    .cfg_corr_bypass (cfg_corr_bypass),
     .cfg_ack        (cfg_ack[1]),
     .cfg_pending    (cfg_pending[1]),
+    .corr_bypass_pending (corr_bypass_pending[1]),
     .mo_drop        (mo_drop),
     .gate_excess    (gate_excess),
     .pulse_error    (pulse_error),
@@ -86,6 +92,7 @@ module status_request
   always_comb begin
     assert (cfg_ack[0] == cfg_ack[1]);
     assert (cfg_pending[0] == cfg_pending[1]);
+    assert (corr_bypass_pending[0] == corr_bypass_pending[1]);
     assert (status_data[0] == status_data[1]);
     assert (core_resetting[0] == core_resetting[1]);
     assert (status_req[0] == status_req[1] || stale);
