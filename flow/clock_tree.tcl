@@ -9,6 +9,7 @@ namespace eval clock_tree {
   }
   variable candidates_per_pin 6
   variable offset_allowance {ss 0.06 ff 0.02}    ;# ns, see SCHEDULED OFFSETS
+  variable gate_room 0.3                          ;# ns at ss, least room above a gated pin for its gate
   variable gate_group 16                          ;# registers behind one clock gate copy
   variable gate_span 200                          ;# microns, width plus height of a copy's registers
   variable tap_leaves 14                          ;# gates and free clusters on one tap
@@ -364,7 +365,8 @@ namespace eval clock_tree {
 
 # SCHEDULED PINS OFF THE TREE
 # The tree is built without the pins of offset groups, which are hung on it afterwards at the depth and with the
-# pad that meet their targets.
+# pad that meet their targets. A pin that a clock gate of its own drives keeps its gate: the gate comes off the tree
+# instead, and is hung on it with the pad behind it.
 set scheduled {}
 dict for {group spec} $skew_schedule {
   if {[dict get $spec target] == 0} continue
@@ -372,10 +374,18 @@ dict for {group spec} $skew_schedule {
   if {![llength $pins]} { error "clock_tree: the query of $group matches nothing" }
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
-    set root [$iterm getNet]
-    if {$root eq "NULL"} { error "clock_tree: [get_full_name $pin] has no clock net" }
-    lappend scheduled [list $group [get_full_name $pin] $iterm $root]
-    $iterm disconnect
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "clock_tree: [get_full_name $pin] has no clock net" }
+    set gate [clock_tree::driver_inst $net]
+    if {[[$gate getMaster] findMTerm GCLK] ne "NULL" && [llength [clock_tree::sink_pins $net]] == 1} {
+      set hang [$gate findITerm CLK]
+    } else {
+      set gate ""
+      set hang $iterm
+    }
+    set root [$hang getNet]
+    lappend scheduled [list $group [get_full_name $pin] $iterm $root $gate $hang]
+    $hang disconnect
   }
 }
 
@@ -596,7 +606,7 @@ estimate_parasitics -placement
 array unset clock_tree::means
 set aims {}
 foreach entry $scheduled {
-  lassign $entry group pin_name iterm root
+  lassign $entry group pin_name iterm root gate hang
   set clock [dict get $skew_schedule $group clock]
   if {![dict exists $aims $group]} {
     foreach scene $scene_names {
@@ -607,14 +617,18 @@ foreach entry $scheduled {
   }
 }
 
-# Candidate nets: near the pin, early enough to leave room for a pad at the slow corner.
+# Candidate nets: near the pin, early enough to leave room for a pad at the slow corner, and for a gated pin for its
+# gate as well. The gate is slower than a pad and spreads more from ff to ss (about 2.9 times, against 2.3 for a clock
+# buffer), so a gated pin hangs at least a gate delay higher; the trials below measure the gate with its pad at
+# every corner, which budgets that spread.
 set tree_arrivals {}
 set choices {}
 set index 0
 foreach entry $scheduled {
-  lassign $entry group pin_name iterm root
+  lassign $entry group pin_name iterm root gate hang
   set clock [dict get $skew_schedule $group clock]
   set aim [dict get $aims $group $slow]
+  set room_min [expr {$gate eq "" ? 0.0 : $clock_tree::gate_room}]
   set ranked {}
   foreach candidate [clock_tree::upright_nets $root] {
     lassign $candidate net driver
@@ -622,19 +636,24 @@ foreach entry $scheduled {
       dict set tree_arrivals [$net getName] [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]
     }
     set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
-    if {$room < 0.0 || $room > 0.9} continue
+    if {$room < $room_min || $room > $room_min + 0.9} continue
     lappend ranked [list {*}[clock_tree::nearest $net $iterm] $net]
   }
   if {![llength $ranked]} { error "clock_tree: no tree net early enough for $pin_name" }
   set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$clock_tree::candidates_per_pin - 1}]]
 
-  # Hang the pin on the nearest candidate and pad it where that net comes nearest.
+  # Hang the pin, or its gate, on the nearest candidate and pad the pin where that net comes nearest.
   lassign [lindex $ranked 0] far x y net
-  $iterm connect $net
+  if {$gate ne ""} {
+    $gate setDoNotTouch 0
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  }
+  $hang connect $net
   set pad [insert_buffer -load_pins [list [sta::db_to_sta_pin $iterm]] -buffer_cell [lindex $clock_tree::pad_cells 0] \
              -buffer_name clock_offset_pad_$index -net_name clock_offset_$index \
              -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
-  lappend choices [list $entry $ranked [sta::sta_to_db_inst $pad]]
+  set pad [sta::sta_to_db_inst $pad]
+  lappend choices [list $entry $ranked $pad [expr {$gate eq "" ? [$pad findITerm A] : $hang}]]
   incr index
 }
 
@@ -646,13 +665,13 @@ for {set candidate 0} {$candidate < $clock_tree::candidates_per_pin} {incr candi
     if {$master eq "NULL"} { error "clock_tree: no cell $cell" }
     set tried {}
     foreach choice $choices {
-      lassign $choice entry ranked pad
+      lassign $choice entry ranked pad input
       if {$candidate >= [llength $ranked]} continue
       lassign [lindex $ranked $candidate] far x y net
-      set input [$pad findITerm A]
       if {[$input getNet] ne $net} {
         $input disconnect
         $input connect $net
+        [$input getInst] setLocation $x $y
         $pad setLocation $x $y
       }
       $pad swapMaster $master
@@ -660,7 +679,7 @@ for {set candidate 0} {$candidate < $clock_tree::candidates_per_pin} {incr candi
     }
     estimate_parasitics -placement
     foreach choice $tried {
-      lassign $choice entry ranked pad
+      lassign $choice entry ranked pad input
       lassign $entry group pin_name iterm root
       set clock [dict get $skew_schedule $group clock]
       set miss 0.0
@@ -675,16 +694,17 @@ for {set candidate 0} {$candidate < $clock_tree::candidates_per_pin} {incr candi
 }
 
 foreach choice $choices {
-  lassign $choice entry ranked pad
-  lassign $entry group pin_name iterm root
+  lassign $choice entry ranked pad input
+  lassign $entry group pin_name iterm root gate
   lassign [dict get $best $pin_name] miss candidate cell
   lassign [lindex $ranked $candidate] far x y net
-  set input [$pad findITerm A]
   $input disconnect
   $input connect $net
+  [$input getInst] setLocation $x $y
   $pad setLocation $x $y
   $pad swapMaster [[ord::get_db] findMaster $cell]
   set_dont_touch [sta::db_to_sta_inst $pad]
+  if {$gate ne ""} { $gate setDoNotTouch 1 }
   puts [format "clock_tree: %-40s %-30s %s  worst miss %.3f ns" $pin_name [$net getName] $cell $miss]
   if {$miss > 0.1} { puts "clock_tree: warning: $pin_name misses its target by [format %.3f $miss] ns" }
 }

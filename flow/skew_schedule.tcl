@@ -16,7 +16,9 @@ set skew_schedule {
       the latest pin at ff came 0.009 ns inside the band at a target of -0.15 ns, 0.023 ns at -0.12 ns and 0.010 ns
       at -0.09 ns, since the pins follow the target at every corner, so -0.12 ns is kept, and the ECO stage swaps
       the pad of any pin left less than 0.05 ns inside its band on the extracted layout. The reads keep over 3 ns
-      of setup slack at ss. A late macro clock would add hold exposure at the fast corner on both ports and is not
+      of setup slack at ss. Each pin has a clock gate of its own, which passes only the cycles that select its port; the tree step hangs the
+      gate at least a gate delay higher than a pad alone would hang, with the pad behind the gate, and measures both at
+      every corner, so the target holds with the gate's wider spread from ff to ss. A late macro clock would add hold exposure at the fast corner on both ports and is not
       used.}
   }
 

@@ -17,7 +17,9 @@ set skew_schedule {
       (-0.153, -0.065 and -0.039 ns at ss, tt and ff for this target). The released -0.12 ns is kept, and the ECO
       stage swaps the pad of any pin left less than 0.05 ns inside its band on the extracted layout. A late macro
       clock would add hold exposure at the fast corner on both ports, and clk_core's latest sink is already near its
-      3.0 ns insertion limit, so no group is late.}
+      3.0 ns insertion limit, so no group is late. Each pin has a clock gate of its own, which passes only the cycles that select its port; the tree step hangs the
+      gate at least a gate delay higher than a pad alone would hang, with the pad behind the gate, and measures both at
+      every corner, so the target holds with the gate's wider spread from ff to ss.}
   }
 
   correction_loop {
