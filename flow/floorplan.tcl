@@ -208,6 +208,19 @@ foreach {x0 y0 x1 y1} $mouths {
     $blockage setSoft
     puts [format "floorplan: soft blockage at %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $y1]
 }
+
+# NORTH STRIPS
+# The rows between the north macros and the core's north edge carry the north pins' nets and every wire that
+# passes over the columns. Global placement once packed 959 cells of one unit into the strip above the west column
+# and global routing overflowed there by 82 tracks, so soft blockages keep it off the strips.
+foreach column_left $column_x {
+    set x0 [expr {max($core_x0, $column_left - $MACRO_PLACE_HALO)}]
+    set x1 [expr {min($core_x1, $column_left + $macro_width + $MACRO_PLACE_HALO)}]
+    set y0 [expr {$north_y + $macro_height + $MACRO_PLACE_HALO}]
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $core_y1]]
+    $blockage setSoft
+    puts [format "floorplan: soft blockage at %.1f %.1f %.1f %.1f" $x0 $y0 $x1 $core_y1]
+}
 cut_rows -halo_width_x $MACRO_PLACE_HALO -halo_width_y $MACRO_PLACE_HALO -row_min_width $ROW_MIN_WIDTH
 
 # SRAM PIN DRIVERS

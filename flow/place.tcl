@@ -167,7 +167,9 @@ if {$::env(PLACE_STEP) eq "global"} {
             if {[llength $spots]} break
         }
         if {![llength $spots]} {
-            error "place: no free column near [[lindex $stages end] getName] for its synchronizer's stages"
+            error [format "place: no free column near %s at %.1f %.1f um for its synchronizer's stages" \
+                [[lindex $stages end] getName] [expr {double($x0) / [$block getDbUnitsPerMicron]}] \
+                [expr {double($y0) / [$block getDbUnitsPerMicron]}]]
         }
         foreach inst $stages spot $spots {
             lassign $spot x y row

@@ -30,7 +30,9 @@ set CORE_UTILIZATION 46                  ;# planned at the freeze, within 1 poin
 set PLACE_SITE unithd
 set MACRO_PLACE_HALO 20
 set MACRO_CHANNEL 100                    ;# west of, between and east of the columns
-set MOUTH_BLOCKAGE 40                     ;# soft, west of the spine macro's column, across its channels' mouths
+# Soft, west of the spine macro's column and across its channels' mouths. At 40 um revision B's first layout
+# overflowed by 1 track where the first channel leaves the spine, as the 90 MHz grade's lanes did.
+set MOUTH_BLOCKAGE 60
 set MACRO_EDGE_GAP 70                    ;# outer rows from the core's north and south edges
 set MACRO_TOP_GRID {6.9 0.8}             ;# top edges this far above a multiple of the pitch
 set WEST_REGION_MIN 200
