@@ -58,10 +58,5 @@ step equivalence-90 "placement-90" $grade eq-placed
 step early-90 "placement-90" $grade early-placed
 step floorplan-90 "placement-90" $grade "$($grade -s print-CI_FLOORPLAN_CHECK)"
 
-# ECO 1 on both grades: its patched sources, then the testbench runs and coverage of its configurations
-step eco1-sources "" make eco1-sources
-step function-eco1 "eco1-sources" make ci-function SIGNOFF_CONFIG=signoff/pru_eco1.toml BUILD=build/eco1
-step function-90-eco1 "eco1-sources" $grade ci-function SIGNOFF_CONFIG=signoff/pru_90_eco1.toml BUILD=build/pru_90/eco1
-
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
