@@ -330,185 +330,228 @@ print-%:
 views: pnr-views
 	@ls $(PNR_VIEWS_DIR)
 
-# ECO 1 SOURCES
-# ECO 1's RTL, bench, mutant proofs and design files are copies of the frozen ones with the patches of eco/eco1
-# applied, in build/eco1/src for both grades, since the grade is a macro. eco/eco1/design.json and design_90.json
-# name the copies, for sign-off and for the targets below, which build the grade's own in $(BUILD)/eco1.
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch $(wildcard eco/eco1/bench.patch eco/eco1/tests.patch eco/eco1/reset_list.patch)
-ECO1_DESIGN := eco/eco1/$(notdir $(DESIGN))
-ECO1_DIR := $(BUILD)/eco1
-ECO1_FILES := $(shell python3 scripts/design_field.py $(ECO1_DESIGN) files)
+# METAL-ONLY CHANGE
+# A change of function wired in metal and vias alone into a grade's final layout. ECO=NAME names its folder,
+# eco/NAME, and its sign-off configuration, signoff/$(CONFIG)_NAME.toml. The folder holds the patches (rtl.patch, and
+# bench.patch, tests.patch and reset_list.patch where the change needs them), a design file for each grade naming the
+# patched copies, eco.mk (ECO_PARTS and ECO_CHANGED_PORTS), the draft map, and for each grade the map onto the spares
+# and the base record's final DEF checksum. The PRU Integration Notes give the steps.
+ECO ?=
+ECO_CHANGES := $(notdir $(wildcard eco/*))
+ECO_TARGETS := eco-sources eco-synth eco-eq eco-prove eco-map eco-map-eq eco-map-proof eco-assign eco-base-check \
+	eco-base-check-built eco-layout eco-image eco-views eco-read-views signoff-eco own-checks-eco eco-own-reset-rtl \
+	eco-own-floorplan
 
-.PHONY: eco1-sources eco1-synth eco1-eq eco1-map eco1-map-eq eco1-map-proof eco1-prove
+.PHONY: $(ECO_TARGETS)
 
-$(ECO1_SRC)/patched: $(ECO1_PATCHES) $(wildcard rtl/* tb/* tests/mutants/* scripts/reset_xcheck/registers*.txt) design.json design_90.json
-	@rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)/tests
-	cp -r rtl tb design.json design_90.json $(ECO1_SRC)
-	cp -r tests/mutants $(ECO1_SRC)/tests
-	@mkdir -p $(ECO1_SRC)/scripts/reset_xcheck
-	cp scripts/reset_xcheck/registers*.txt $(ECO1_SRC)/scripts/reset_xcheck
-	@for patch in $(ECO1_PATCHES); do \
-		echo "eco1: patch -p1 < $$patch"; \
-		patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --batch --reject-file=- < $$patch \
-			|| { echo "eco1: $$patch does not apply to the frozen sources"; exit 1; }; \
+ifeq ($(ECO),)
+$(ECO_TARGETS):
+	@echo "$@: name the metal-only change as ECO=NAME, for its folder eco/NAME ($(if $(ECO_CHANGES),this checkout holds $(ECO_CHANGES),this checkout holds none))"
+	@exit 1
+else ifeq ($(wildcard eco/$(ECO)/eco.mk),)
+$(ECO_TARGETS):
+	@echo "$@: eco/$(ECO)/eco.mk is missing, so this checkout holds no metal-only change $(ECO)"
+	@exit 1
+else
+include eco/$(ECO)/eco.mk
+
+# $(call eco_need,FILES) stops at the first file of the change that is missing. Each eco-need-KIND target does so
+# for a kind of work, ahead of the builds that the work needs.
+eco_need = @for file in $1; do test -f $$file || { echo "metal-only change $(ECO): $$file is missing"; exit 1; }; done
+
+# SOURCES
+# The change's RTL, bench, mutant proofs and register lists are copies of the design's with its patches applied, in
+# build/$(ECO)/src for both grades, since the grade is a macro. The targets below build the grade's own in
+# $(BUILD)/$(ECO). patch runs with --forward, because with --batch alone it applies in reverse a patch that the
+# sources already hold.
+ECO_SRC := build/$(ECO)/src
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_DESIGN := eco/$(ECO)/$(notdir $(DESIGN))
+ECO_PATCHES := $(wildcard $(addprefix eco/$(ECO)/,rtl.patch bench.patch tests.patch reset_list.patch))
+ECO_FILES := $(if $(wildcard $(ECO_DESIGN)),$(shell python3 scripts/design_field.py $(ECO_DESIGN) files))
+
+$(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/* tb/* tests/mutants/* scripts/reset_xcheck/registers*.txt) design.json design_90.json
+	$(call eco_need,eco/$(ECO)/rtl.patch $(ECO_DESIGN))
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb design.json design_90.json $(ECO_SRC)
+	cp -r tests/mutants $(ECO_SRC)/tests
+	@mkdir -p $(ECO_SRC)/scripts/reset_xcheck
+	cp scripts/reset_xcheck/registers*.txt $(ECO_SRC)/scripts/reset_xcheck
+	@for patch in $(ECO_PATCHES); do \
+		echo "$(ECO): patch -p1 < $$patch"; \
+		patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --batch --reject-file=- < $$patch \
+			|| { echo "$(ECO): $$patch does not apply to the design's sources"; exit 1; }; \
 	done
 	@touch $@
 
-$(ECO1_FILES): $(ECO1_SRC)/patched ;
+$(ECO_FILES): $(ECO_SRC)/patched ;
 
-eco1-sources: $(ECO1_SRC)/patched
+eco-sources: $(ECO_SRC)/patched
 
-# The patched RTL goes through the frozen design's own synthesis and equivalence recipes, in a make of its own
-# whose design file is ECO 1's.
-ECO1_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) SYN_DIR=$(ECO1_DIR)/syn EQ_DIR=$(ECO1_DIR)/eq
+# The patched RTL goes through the design's own synthesis and equivalence recipes, in a make of its own whose design
+# file is the change's.
+ECO_MAKE = $(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) SYN_DIR=$(ECO_DIR)/syn EQ_DIR=$(ECO_DIR)/eq
 
-eco1-synth: $(ECO1_SRC)/patched
-	$(ECO1_MAKE) synth
+eco-synth: $(ECO_SRC)/patched
+	$(ECO_MAKE) synth
 
-eco1-eq: $(ECO1_SRC)/patched
-	$(ECO1_MAKE) eq
+eco-eq: $(ECO_SRC)/patched
+	$(ECO_MAKE) eq
 
 # Mutant proofs on the grade's patched RTL
-eco1-prove: $(ECO1_SRC)/patched
-	python3 $(ECO1_SRC)/tests/mutants/prove.py $(ECO1_DIR)/prove --design $(ECO1_DESIGN)
+eco-prove: $(ECO_SRC)/patched
+	python3 $(ECO_SRC)/tests/mutants/prove.py $(ECO_DIR)/prove --design $(ECO_DESIGN)
 
-# The draft map of ECO 1's cells, applied to the frozen synthesized netlist and proved equal to the patched RTL
-ECO1_MAP := eco/eco1/map_draft.txt
+# DRAFT MAP
+# The change's cells applied to the design's synthesized netlist and proved equal to the patched RTL. New nets carry
+# the change's name as their prefix.
+ECO_DRAFT := eco/$(ECO)/map_draft.txt
 
-$(ECO1_DIR)/map/pru.v: $(SYN_NETLIST) $(ECO1_MAP) scripts/eco_apply.py
+$(ECO_DIR)/map/pru.v: $(SYN_NETLIST) $(wildcard $(ECO_DRAFT)) scripts/eco_apply.py
+	$(call eco_need,$(ECO_DRAFT))
 	@mkdir -p $(dir $@)
-	python3 scripts/eco_apply.py $(SYN_NETLIST) $(ECO1_MAP) --lib $(LIB_SLOW) --top $(RTL_TOP) -o $@
+	python3 scripts/eco_apply.py $(SYN_NETLIST) $(ECO_DRAFT) --prefix $(ECO)_ --lib $(LIB_SLOW) --top $(RTL_TOP) -o $@
 
-eco1-map: $(ECO1_DIR)/map/pru.v
+eco-map: eco-need-draft $(ECO_DIR)/map/pru.v
 
-eco1-map-eq: $(ECO1_DIR)/map/pru.v
-	$(ECO1_MAKE) synth
-	$(ECO1_MAKE) eco1-map-proof
+eco-map-eq: eco-need-draft $(ECO_DIR)/map/pru.v
+	$(ECO_MAKE) synth
+	$(ECO_MAKE) eco-map-proof
 
-eco1-map-proof:
-	@test "$(DESIGN)" = "$(ECO1_DESIGN)" || { echo "eco1-map-proof: run it through eco1-map-eq"; exit 1; }
-	$(call run_equivalence,$(ECO1_DIR)/map_eq,$(ECO1_DIR)/map/pru.v,$(SYN_DIR)/stages)
+eco-map-proof:
+	@test "$(DESIGN)" = "$(ECO_DESIGN)" || { echo "eco-map-proof: run it through eco-map-eq"; exit 1; }
+	$(call run_equivalence,$(ECO_DIR)/map_eq,$(ECO_DIR)/map/pru.v,$(SYN_DIR)/stages)
 
-# ECO 1 LAYOUT
-# ECO 1 is wired in metal into the base's final database, which must first equal the base record's: its DEF's
-# checksum is compared with the one that eco/eco1 keeps for the grade. The map gives each cell of the change its
-# spare cell; it is generated from the draft and the base's spare report by make eco1-assign and committed.
-ECO1_PNR_DIR := $(ECO1_DIR)/pnr
-ECO1_LAYOUT_MAP := eco/eco1/map_$(CONFIG).txt
-ECO1_BASE_SUM := eco/eco1/base_$(CONFIG).sha256
-ECO1_FINAL_DEF := $(ECO1_PNR_DIR)/final/pru.def
-ECO1_FINAL_NETLIST := $(ECO1_PNR_DIR)/final/pru.v
-ECO1_FINAL_GDS := $(ECO1_PNR_DIR)/final/pru.gds
-ECO1_PARTS := --part "REGISTER SLAVE=eco_registers" --part "SEND COPY=eco_registers" --part "READ-BACK AND ID=eco_registers" \
-	--part "PENDING SET=eco_crossing" --part "ACTIVE GATE SPACING=eco_sequencer" --part "ACTIVE SET=eco_sequencer" \
-	--part "TRACKER DISTANCE=eco_tracker"
+# LAYOUT
+# The change is wired into the base's final database, which must first equal the base record's: its DEF's checksum
+# is compared with the one that the change keeps for the grade. The map gives each cell of the change its spare cell;
+# make eco-assign writes it from the draft and the base's spare report, and it is committed.
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_LAYOUT_MAP := eco/$(ECO)/map_$(CONFIG).txt
+ECO_BASE_SUM := eco/$(ECO)/base_$(CONFIG).sha256
+ECO_FINAL_DEF := $(ECO_PNR_DIR)/final/pru.def
+ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/final/pru.v
+ECO_FINAL_GDS := $(ECO_PNR_DIR)/final/pru.gds
 
-.PHONY: eco1-assign eco1-base-check eco1-base-check-built eco1-layout eco1-image
+ECO_NEED_draft = $(ECO_DRAFT)
+ECO_NEED_sum = $(ECO_BASE_SUM)
+ECO_NEED_layout = $(ECO_BASE_SUM) $(ECO_LAYOUT_MAP)
+ECO_NEED_signoff = signoff/$(ECO_CONFIG).toml eco/$(ECO)/rtl.patch $(ECO_DESIGN) $(ECO_BASE_SUM) $(ECO_LAYOUT_MAP)
 
-eco1-assign: $(FINAL_DEF)
-	python3 scripts/eco_map.py $(ECO1_MAP) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO1_PARTS) \
-		--generated-by "make eco1-assign (scripts/eco_map.py)" -o $(ECO1_LAYOUT_MAP)
+# The checks are not phony, because make looks for no pattern rule for a phony target.
+eco-need-%:
+	$(call eco_need,$(ECO_NEED_$*))
 
-eco1-base-check: $(FINAL_DEF) $(ECO1_BASE_SUM)
-eco1-base-check eco1-base-check-built:
-	@expected=$$(cut -d ' ' -f 1 $(ECO1_BASE_SUM)); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
+eco-need-parts:
+	@test -n '$(ECO_PARTS)' || { echo "metal-only change $(ECO): eco/$(ECO)/eco.mk gives no spare cluster for the draft's parts (ECO_PARTS)"; exit 1; }
+
+eco-assign: eco-need-draft eco-need-parts $(FINAL_DEF)
+	python3 scripts/eco_map.py $(ECO_DRAFT) $(PNR_DIR)/reports/spares.rpt $(FINAL_DEF) $(ECO_PARTS) \
+		--generated-by "make eco-assign ECO=$(ECO) (scripts/eco_map.py)" -o $(ECO_LAYOUT_MAP)
+
+eco-base-check: eco-need-sum $(FINAL_DEF)
+eco-base-check eco-base-check-built:
+	$(call eco_need,$(ECO_BASE_SUM))
+	@expected=$$(cut -d ' ' -f 1 $(ECO_BASE_SUM)); actual=$$(sha256sum $(FINAL_DEF) | cut -d ' ' -f 1); \
 	if [ "$$expected" != "$$actual" ]; then \
-		echo "eco1: the base's final DEF is $$actual, not the base record's $$expected"; exit 1; fi; \
-	echo "eco1: the base's final DEF equals the base record's ($$actual)"
+		echo "$(ECO): the base's final DEF is $$actual, not the base record's $$expected"; exit 1; fi; \
+	echo "$(ECO): the base's final DEF equals the base record's ($$actual)"
 
-$(ECO1_PNR_DIR)/7_eco1.odb $(ECO1_FINAL_DEF) $(ECO1_FINAL_NETLIST) &: $(PNR_DIR)/6_final.odb $(FINAL_DEF) $(ECO1_BASE_SUM) \
-		$(ECO1_LAYOUT_MAP) flow/metal_eco.tcl $(SETUP_DEPS)
-	@$(MAKE) --no-print-directory eco1-base-check
-	@mkdir -p $(ECO1_PNR_DIR)/logs $(ECO1_PNR_DIR)/reports
-	@echo "7_eco1: $(ECO1_PNR_DIR)/logs/7_eco1.log"
-	@$(PNR_ENV) PNR_DIR=$(ECO1_PNR_DIR) ECO_NAME=eco1 ECO_BASE_ODB=$(PNR_DIR)/6_final.odb ECO_MAP=$(ECO1_LAYOUT_MAP) \
-		FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) \
-		/usr/bin/time -f "7_eco1 wall %e s, peak %M kB" -o $(ECO1_PNR_DIR)/logs/7_eco1.time \
-		$(PNR) -exit -no_init -threads $(PNR_THREADS) flow/metal_eco.tcl > $(ECO1_PNR_DIR)/logs/7_eco1.log 2>&1 \
-		|| { tail -n 30 $(ECO1_PNR_DIR)/logs/7_eco1.log; exit 1; }
-	@cat $(ECO1_PNR_DIR)/logs/7_eco1.time
-	@grep -h "^metal_eco:" $(ECO1_PNR_DIR)/logs/7_eco1.log
+$(ECO_PNR_DIR)/7_$(ECO).odb $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) &: $(PNR_DIR)/6_final.odb $(FINAL_DEF) \
+		$(wildcard $(ECO_BASE_SUM) $(ECO_LAYOUT_MAP)) flow/metal_eco.tcl $(SETUP_DEPS)
+	$(call eco_need,$(ECO_BASE_SUM) $(ECO_LAYOUT_MAP))
+	@$(MAKE) --no-print-directory eco-base-check
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	@echo "7_$(ECO): $(ECO_PNR_DIR)/logs/7_$(ECO).log"
+	@$(PNR_ENV) PNR_DIR=$(ECO_PNR_DIR) ECO_NAME=$(ECO) ECO_BASE_ODB=$(PNR_DIR)/6_final.odb ECO_MAP=$(ECO_LAYOUT_MAP) \
+		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+		/usr/bin/time -f "7_$(ECO) wall %e s, peak %M kB" -o $(ECO_PNR_DIR)/logs/7_$(ECO).time \
+		$(PNR) -exit -no_init -threads $(PNR_THREADS) flow/metal_eco.tcl > $(ECO_PNR_DIR)/logs/7_$(ECO).log 2>&1 \
+		|| { tail -n 30 $(ECO_PNR_DIR)/logs/7_$(ECO).log; exit 1; }
+	@cat $(ECO_PNR_DIR)/logs/7_$(ECO).time
+	@grep -h "^metal_eco:" $(ECO_PNR_DIR)/logs/7_$(ECO).log
 
-$(ECO1_FINAL_GDS): $(ECO1_FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/finish.tcl $(PNR_SRAM_LEF)
-	@echo "eco1 gds: $(ECO1_PNR_DIR)/logs/gds.log"
-	@$(PNR_ENV) $(KLAYOUT) -zz -rd def_file=$(ECO1_FINAL_DEF) -rd gds=$@ -rd settings=flow/settings.tcl -r flow/merge_gds.py \
-		> $(ECO1_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(ECO1_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
-	@tail -n 3 $(ECO1_PNR_DIR)/logs/gds.log
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/finish.tcl $(PNR_SRAM_LEF)
+	@echo "$(ECO) gds: $(ECO_PNR_DIR)/logs/gds.log"
+	@$(PNR_ENV) $(KLAYOUT) -zz -rd def_file=$(ECO_FINAL_DEF) -rd gds=$@ -rd settings=flow/settings.tcl -r flow/merge_gds.py \
+		> $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -n 3 $(ECO_PNR_DIR)/logs/gds.log
 
-eco1-layout: $(ECO1_FINAL_DEF) $(ECO1_FINAL_GDS)
+eco-layout: eco-need-layout $(ECO_FINAL_DEF) $(ECO_FINAL_GDS)
 
-# The ECO layout's spare cells with those that the map takes drawn apart, each of their clusters magnified beside
+# The change's layout with the spare cells that the map takes drawn apart, each of their clusters magnified beside
 # the die. The spare image stops if the layout's taken spares and the map's differ.
-ECO1_SPARE_IMAGE := $(ECO1_PNR_DIR)/eco1_spares.png
+ECO_SPARE_IMAGE := $(ECO_PNR_DIR)/$(ECO)_spares.png
 
-$(ECO1_SPARE_IMAGE): $(ECO1_FINAL_DEF) $(ECO1_LAYOUT_MAP) flow/spare_image.tcl flow/spare_image.py
-	$(call spare_image,$(ECO1_FINAL_DEF),$(ECO1_PNR_DIR),eco1_,$@,$(ECO1_LAYOUT_MAP))
+$(ECO_SPARE_IMAGE): $(ECO_FINAL_DEF) $(wildcard $(ECO_LAYOUT_MAP)) flow/spare_image.tcl flow/spare_image.py
+	$(call eco_need,$(ECO_LAYOUT_MAP))
+	$(call spare_image,$(ECO_FINAL_DEF),$(ECO_PNR_DIR),$(ECO)_,$@,$(ECO_LAYOUT_MAP))
 
-eco1-image: $(ECO1_SPARE_IMAGE)
+eco-image: eco-need-layout $(ECO_SPARE_IMAGE)
 
-# ECO 1 VIEWS
-# The hand-off views of ECO 1's layout, by the base's view rules in a make that reads flow/views.mk alone and so has
-# no rule for a layout stage: the ECO's final layout and database must already stand. The base's Liberty arcs of
-# ahb_hrdata[1:0], which carry the new read-back bit and the ID, do not hold for ECO 1, so its reading check requires
-# those two outputs among the arcs that it compares.
-ECO1_VIEWS_DIR := $(ECO1_PNR_DIR)/views
-ECO1_CHANGED_PORTS := ahb_hrdata[0] ahb_hrdata[1]
+# VIEWS
+# The hand-off views of the change's layout, by the base's view rules in a make that reads flow/views.mk alone and so
+# has no rule for a layout stage: the change's final layout and database must already stand. The reading check
+# requires the outputs whose logic the change touches (ECO_CHANGED_PORTS) among the arcs that it compares, because
+# the base's arcs do not hold for them.
+ECO_VIEWS_DIR := $(ECO_PNR_DIR)/views
 
-.PHONY: eco1-views eco1-read-views
+ECO_NEED_views = $(ECO_FINAL_DEF) $(ECO_FINAL_GDS) $(ECO_PNR_DIR)/7_$(ECO).odb
 
-eco1-views: $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl $(PNR_SRAM_LEF)
-	@$(MAKE) --no-print-directory -f flow/views.mk pnr-views PNR_DIR=$(ECO1_PNR_DIR) PNR_VIEWS_DIR=$(ECO1_VIEWS_DIR) \
-		FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) VIEW_DATABASE=$(ECO1_PNR_DIR)/7_eco1.odb \
+eco-views: eco-need-views $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl $(PNR_SRAM_LEF)
+	@$(MAKE) --no-print-directory -f flow/views.mk pnr-views PNR_DIR=$(ECO_PNR_DIR) PNR_VIEWS_DIR=$(ECO_VIEWS_DIR) \
+		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_GDS=$(ECO_FINAL_GDS) VIEW_DATABASE=$(ECO_PNR_DIR)/7_$(ECO).odb \
 		VIEW_SETTINGS=$(PNR_DIR)/settings PNR_SRAM_LEF=$(PNR_SRAM_LEF) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
 		SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS)
-	@ls $(ECO1_VIEWS_DIR)
+	@ls $(ECO_VIEWS_DIR)
 
-eco1-read-views: eco1-views
-	READ_VIEWS_DIR=$(ECO1_VIEWS_DIR) READ_VIEWS_DEF=$(ECO1_FINAL_DEF) READ_VIEWS_OUT=$(ECO1_CHECKS)/views_read \
-		READ_VIEWS_NETLIST=$(ECO1_FINAL_NETLIST) READ_VIEWS_PORTS="$(ECO1_CHANGED_PORTS)" READ_VIEWS_THREADS=$(THREADS) \
+eco-read-views: eco-views
+	READ_VIEWS_DIR=$(ECO_VIEWS_DIR) READ_VIEWS_DEF=$(ECO_FINAL_DEF) READ_VIEWS_OUT=$(ECO_CHECKS)/views_read \
+		READ_VIEWS_NETLIST=$(ECO_FINAL_NETLIST) READ_VIEWS_PORTS="$(ECO_CHANGED_PORTS)" READ_VIEWS_THREADS=$(THREADS) \
 		python3 scripts/read_views.py
 
-# ECO 1 SIGN-OFF
+# SIGN-OFF
 # The base is built as its own sign-off builds it, with the repair pass of the base's configuration on the routed
-# base, and is then checked against the base record; ECO 1 is wired into it, and the whole sign-off run of ECO 1's
-# configuration and the own checks on its layout follow. The repair pass feeds the base's build only: a miss on
-# the ECO layout is mended in the ECO's map.
-ECO1_CONFIG := $(CONFIG)_eco1
-ECO1_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO1_CONFIG)
-ECO1_CHECKS := $(ECO1_DIR)/checks
-ECO1_CHECK_VARS = FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_NETLIST=$(ECO1_FINAL_NETLIST) CHECKS_DIR=$(ECO1_CHECKS) \
-	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) HOLD_AREA_REPORT=$(ECO1_CHECKS)/hold_area.txt
+# base, and is then checked against the base record; the change is wired into it, and the whole sign-off run of the
+# change's configuration and the own checks on its layout follow. The repair pass feeds the base's build only: a miss
+# on the change's layout is mended in its map.
+# The sign-off run stands on a line of its own, because make -n runs every line that calls make.
+ECO_CONFIG := $(CONFIG)_$(ECO)
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO_CONFIG)
+ECO_CHECKS := $(ECO_DIR)/checks
+ECO_CHECK_VARS = ECO= FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) CHECKS_DIR=$(ECO_CHECKS) \
+	SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) HOLD_AREA_REPORT=$(ECO_CHECKS)/hold_area.txt
 
-.PHONY: signoff-eco1 own-checks-eco1
-
-signoff-eco1: $(SIGNOFF_LAYOUT)
+signoff-eco: eco-need-signoff $(SIGNOFF_LAYOUT)
 	rm -rf $(SIGNOFF_ECO_INPUT)
 	-$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only slack,electrical --out $(SIGNOFF_ECO_INPUT) > $(BUILD)/signoff-eco.log 2>&1
 	@test -f $(SIGNOFF_ECO_INPUT)/report.json || { tail -n 30 $(BUILD)/signoff-eco.log; exit 1; }
 	$(MAKE) finish ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
-	$(MAKE) eco1-sources eco1-synth
-	$(MAKE) eco1-layout
-	@status=0; $(SIGNOFF_RUN) signoff/$(ECO1_CONFIG).toml $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	$(MAKE) -k own-checks-eco1 || status=1; exit $$status
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-layout
+	@mkdir -p $(ECO_DIR) && rm -f $(ECO_DIR)/signoff.status
+	@status=0; $(SIGNOFF_RUN) signoff/$(ECO_CONFIG).toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	echo $$status > $(ECO_DIR)/signoff.status
+	@status=$$(cat $(ECO_DIR)/signoff.status 2>/dev/null || echo 1); $(MAKE) -k own-checks-eco || status=1; exit $$status
 
-# The own checks on ECO 1's layout: scan flush through its chains, which hold the taken spare flops, the reset check
-# on the patched RTL and the ECO netlist, the clock report on the ECO run's parasitics, the hold-buffer share, the
-# floorplan and scan targets of the unchanged placement, the synchronizer stages, the worst paths and the reading
-# of the ECO's own views.
-ECO1_OWN_CHECKS := scan-flush-built reset-xcheck-netlist-built clock-report-signoff-built hold-area-built sync-stages-built \
+# The own checks on the change's layout: scan flush through its chains, which hold any taken spare flops, the reset
+# check on the patched RTL and the change's netlist, the clock report on the change's run's parasitics, the
+# hold-buffer share, the floorplan and scan targets of the unchanged placement, the synchronizer stages, the worst
+# paths and the reading of the change's own views.
+ECO_OWN_CHECKS := scan-flush-built reset-xcheck-netlist-built clock-report-signoff-built hold-area-built sync-stages-built \
 	worst-paths-built
 
-own-checks-eco1: $(addprefix eco1-own-,$(ECO1_OWN_CHECKS)) eco1-own-reset-rtl eco1-own-floorplan eco1-read-views
+own-checks-eco: $(addprefix eco-own-,$(ECO_OWN_CHECKS)) eco-own-reset-rtl eco-own-floorplan eco-read-views
 
-eco1-own-%:
-	$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS) CLOCK_REPORT_SPEF_DIR=$(ECO1_SIGNOFF_OUT)/parasitics
+eco-own-%:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS) CLOCK_REPORT_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
 
 # The patched RTL's new registers stand in the patched copy of the register list.
-eco1-own-reset-rtl:
-	$(MAKE) --no-print-directory reset-xcheck-rtl DESIGN=$(ECO1_DESIGN) CHECKS_DIR=$(ECO1_CHECKS) \
-		RESET_XCHECK_LIST=$(ECO1_SRC)/$(RESET_XCHECK_LIST)
+eco-own-reset-rtl:
+	$(MAKE) --no-print-directory reset-xcheck-rtl ECO= DESIGN=$(ECO_DESIGN) CHECKS_DIR=$(ECO_CHECKS) \
+		RESET_XCHECK_LIST=$(ECO_SRC)/$(RESET_XCHECK_LIST)
 
-eco1-own-floorplan:
-	$(MAKE) --no-print-directory check-floorplan-built
+eco-own-floorplan:
+	$(MAKE) --no-print-directory check-floorplan-built ECO=
+endif

@@ -80,8 +80,10 @@ def main():
     parser.add_argument("map")
     parser.add_argument("--lib", required=True, help="Liberty file of the cells, for their pins")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--prefix", required=True, help="prefix of the change's new nets, such as eco2_")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+    new_prefix = args.prefix
 
     library = read_pins(args.lib)
     text, instances = read_netlist(args.netlist)
@@ -118,7 +120,7 @@ def main():
             if reference[4:] not in ties:
                 fail(f"map line {line}: the netlist has no tie cell for {reference}")
             return ties[reference[4:]]
-        if reference.startswith("eco1_"):
+        if reference.startswith(new_prefix):
             return None
         instance_name, _, pin = reference.rpartition("/")
         instance = instances.get(instance_name)
@@ -144,7 +146,7 @@ def main():
             fail(f"map line {cell['line']}: {master} has pins {sorted(directions)}, the map gives {sorted(cell['pins'])}")
         for pin, reference in cell["pins"].items():
             if directions[pin] == "output":
-                if not reference.startswith("eco1_"):
+                if not reference.startswith(new_prefix):
                     fail(f"map line {cell['line']}: output {pin} must drive a new net, not {reference}")
                 if reference in drivers:
                     fail(f"map line {cell['line']}: {reference} has two drivers")
@@ -153,7 +155,7 @@ def main():
                 loads.setdefault(reference, []).append(cell["name"])
                 cell.setdefault("base", {})[pin] = base_net(reference, cell["line"])
     for reference, users in loads.items():
-        if reference.startswith("eco1_") and reference not in drivers:
+        if reference.startswith(new_prefix) and reference not in drivers:
             fail(f"the new net {reference} has no driver")
     for reference in drivers:
         if reference not in loads and reference not in [move["net"] for move in moves]:
@@ -174,14 +176,14 @@ def main():
             port = move["pin"][5:]
             if port not in ports:
                 fail(f"map line {move['line']}: no port {port}")
-            renamed[port] = "eco1_base_" + re.sub(r"\W", "_", port).strip("_")
+            renamed[port] = new_prefix + "base_" + re.sub(r"\W", "_", port).strip("_")
             aliases[move["net"]] = port
         else:
             base_net(move["pin"], move["line"])
         moved_pins[move["pin"]] = move["net"]
 
     def final_net(reference, base):
-        if reference.startswith("eco1_"):
+        if reference.startswith(new_prefix):
             return aliases.get(reference, reference)
         return renamed.get(base, base)
 
@@ -214,7 +216,7 @@ def main():
     end_of_module = rest.rfind("endmodule")
     pieces.append(rest[:end_of_module])
 
-    new_nets = sorted({net for net in list(drivers) + list(loads) if net.startswith("eco1_") and net not in aliases}
+    new_nets = sorted({net for net in list(drivers) + list(loads) if net.startswith(new_prefix) and net not in aliases}
                       | set(renamed.values()))
     for cell in cells:
         connections = []

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Assign each cell of a drafted metal-only change to a spare cell of the base layout.
 
-The draft names the change's cells by function (eco/eco1/map_draft.txt). Each cell takes the nearest free spare of
+The draft names the change's cells by function (eco/NAME/map_draft.txt). Each cell takes the nearest free spare of
 its kind in the cluster that its part of the draft names, nearest to the base cells whose pins it taps or moves.
 A flip-flop keeps the clock, reset and scan pins that the base gave its spare, so only its data pin, and a reset
 tied high, are written. The result is the map that the layout's ECO stage wires.
