@@ -164,6 +164,8 @@ bench:
 # the routed layout feeds it, and the whole run then judges the layout after the ECO. The hand-off views are
 # written before the whole run, whose planted clock fault reads their parasitics. SIGNOFF_FLAGS may add --record
 # and --release.
+# The whole run stands on a line of its own and leaves its status in a file, because make -n runs every line that
+# calls make, and would otherwise start it.
 SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS)
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ECO_INPUT := $(BUILD)/signoff-eco
@@ -175,8 +177,11 @@ signoff: $(SIGNOFF_LAYOUT)
 	@test -f $(SIGNOFF_ECO_INPUT)/report.json || { tail -n 30 $(BUILD)/signoff-eco.log; exit 1; }
 	@grep -E "^(PASS|FAIL|ERROR) " $(BUILD)/signoff-eco.log
 	$(MAKE) finish views ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT)
+	@rm -f $(BUILD)/signoff.status
 	@status=0; $(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) $(if $(GRADE),--out $(SIGNOFF_OUT)) || status=1; \
-	$(MAKE) -k own-checks ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT) || status=1; exit $$status
+	echo $$status > $(BUILD)/signoff.status
+	@status=$$(cat $(BUILD)/signoff.status 2>/dev/null || echo 1); $(MAKE) -k own-checks ECO_SIGNOFF=$(SIGNOFF_ECO_INPUT) || status=1; \
+	exit $$status
 
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
@@ -515,8 +520,7 @@ eco-read-views: eco-views
 # The base is built as its own sign-off builds it, with the repair pass of the base's configuration on the routed
 # base, and is then checked against the base record; the change is wired into it, and the whole sign-off run of the
 # change's configuration and the own checks on its layout follow. The repair pass feeds the base's build only: a miss
-# on the change's layout is mended in its map.
-# The sign-off run stands on a line of its own, because make -n runs every line that calls make.
+# on the change's layout is mended in its map. The whole run stands on a line of its own, as in make signoff.
 ECO_CONFIG := $(CONFIG)_$(ECO)
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/$(ECO_CONFIG)
 ECO_CHECKS := $(ECO_DIR)/checks
