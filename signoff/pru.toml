@@ -82,5 +82,10 @@ reason = "The configuration set stands still while the request is high; the core
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_ahb_regs.corr_bypass_send_q"]
+reason = "CTRL[1] CORR_BYPASS's copy in the send set, kept on the ungated clock with the send as its enable. It stands still while the request is high, and the core takes it into its pending set when its synchronized request rises, as the rest of the set."
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot_q"]
 reason = "The status set stands still while the request is high; the register slave takes it when its synchronized request rises."
