@@ -180,14 +180,14 @@ has no wait states. Fields not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5052_5501
-     - Block identifier and version (0x5052_5502 with ECO 1)
+     - 0x5052_5502
+     - Block identifier and version
    * - 0x004
      - CTRL
      - RW
      - 0x0
-     - [0] ACQUIRE: the tracker reloads its state from the first pulse of every dwell; [1] CORR_BYPASS: no H-V
-       correction in the dwell (ECO 1 only, see section ECO 1)
+     - [0] ACQUIRE: the tracker reloads its state from the first pulse of every dwell; [1] CORR_BYPASS: the dwell runs
+       without the H-V correction (section Correction bypass)
    * - 0x008
      - GATES
      - RW
@@ -257,6 +257,8 @@ has no wait states. Fields not listed read 0 and ignore writes.
      - 0
      - [15:0] dwells started since the core reset; [23:16] pulses of the finished dwell now being sent (saturates
        at 255)
+
+Release 1.3's base layouts and every earlier release read ID 0x5052_5501, and their CTRL[1] reads 0 and ignores writes.
 
 The counters are 16 bits and stop at 0xFFFF. Each is cleared only by the reset of the domain that counts it
 (RX_OVERFLOW by ``rst_rx_n``, the others by ``rst_core_n``).
@@ -352,32 +354,17 @@ The 90 MHz grade differs from the 75 MHz grade only in the following, and keeps 
   ``clk_fab``, whose period stays 16.666 ns, so the bound is shorter in ns but longer in ``clk_core`` cycles than in
   the 75 MHz grade. A new RX_OVERFLOW count shows within 61.1 ns, at the latest at the fourth ``clk_fab`` edge.
 
-ECO 1
------
+Correction bypass
+-----------------
 
-ECO 1 adds a correction bypass to either grade as a change of metal and vias alone. It differs from the base only in
-the following, and keeps every other rule of this document.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Base
-     - ECO 1
-   * - ID
-     - 0x5052_5501
-     - 0x5052_5502
-   * - CTRL[1] CORR_BYPASS
-     - reads 0, ignores writes
-     - RW, reset 0
-
-CORR_BYPASS belongs to the configuration set, like ACQUIRE: a write shows in the register at once, sends the whole
-set to the core, and the bit takes effect at the start of the next dwell (section Configuration). In a dwell that runs
-with CORR_BYPASS set, the correction phase corr(g) is zero at every gate of every pulse, so the V rotator's phase is
-theta_V, as the H rotator's is theta_H (PRU Specification, section Correction NCO). The tracker runs in that dwell as
-in any other: it takes every valid pulse, acquires as ACQUIRE and the core reset say, and TRACK_X1 and TRACK_X2 read
-its state. A dwell that starts after CORR_BYPASS is cleared is corrected from the state tracked through the bypassed
-dwells, with no reset and no new acquisition.
+CORR_BYPASS turns the H-V correction off for whole dwells, for a calibration tone injected into both channels or a
+radar with one transmitter working, without a reset of the tracker. It belongs to the configuration set, like
+ACQUIRE: a write shows in the register at once, sends the whole set to the core, and the bit takes effect at the
+start of the next dwell (section Configuration). In a dwell that runs with CORR_BYPASS set, the correction phase
+corr(g) is zero at every gate of every pulse, so the V rotator's phase is theta_V, as the H rotator's is theta_H (PRU
+Specification, section Tracker). The tracker runs in that dwell as in any other: it takes every valid pulse, acquires
+as ACQUIRE and the core reset say, and TRACK_X1 and TRACK_X2 read its state. A dwell that starts after CORR_BYPASS is
+cleared is corrected from the state tracked through the bypassed dwells, with no reset and no new acquisition.
 
 The resets treat CORR_BYPASS as the rest of the set: ``rst_fab_n`` clears it and sends the cleared set to the core,
 and ``rst_core_n`` returns the core to CORR_BYPASS = 0 with the rest of the reset configuration, until the set that the

@@ -174,7 +174,8 @@ The CORDIC gain (about 1.647) and the pre-rotation keep |x| and |y| below 2^27, 
 Tracker
 ~~~~~~~
 
-Once a pulse for every valid pulse, with K1, K2, GATE_DELAY and GATE_SPACING from the active configuration:
+Once a pulse for every valid pulse, with K1, K2, GATE_DELAY, GATE_SPACING and CORR_BYPASS from the active
+configuration:
 
 1. Measurement: z = (alpha_V - alpha_H) modulo 2^24, as a 24-bit signed value; Z = z * 2^8 (32-bit).
 2. Acquisition: on the first valid pulse after a core reset, and on the first pulse of every dwell when CTRL.ACQUIRE
@@ -186,6 +187,11 @@ Once a pulse for every valid pulse, with K1, K2, GATE_DELAY and GATE_SPACING fro
 5. NCO step: s = (x1 * GATE_SPACING) >> 8, modulo 2^24.
 
 x1 and x2 use the new values of step 3 in steps 4 and 5. The states are kept from pulse to pulse and across dwells.
+
+In a dwell whose active configuration has CORR_BYPASS set, D2 and GATE_SPACING count as zero in steps 4 and 5, so
+c0 = 0 and s = 0, and every gate of the dwell has a correction of zero. The V rotator then removes theta_V alone, as
+the H rotator removes theta_H. Steps 1 to 3 run as in any other dwell, so the states go on tracking, and the first
+dwell after the bypass is cleared is corrected from them with no new acquisition.
 
 Correction NCO
 ~~~~~~~~~~~~~~
@@ -415,10 +421,10 @@ between the last gate of one pulse and the first gate of the next is one cycle l
 Reset check, 90 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 90 MHz grade adds three registers that ``rst_core_n`` clears to 0: the tracker's step flag of the gains'
-pair sums and the sequencer's registered PULSE_ERROR and dwell start events. The first ``rst_core_n`` row of the
-reset table then holds 309 bits in place of 306, and the register list 185 registers (664 bits) in place of 182
-(661 bits). The lag-1 term registers and the CORDICs' copies of the iteration pair have no reset.
+The 90 MHz grade adds nine registers that ``rst_core_n`` clears to 0: the tracker's step flag of the gains'
+pair sums, the sequencer's registered PULSE_ERROR and dwell start events, and each lane's write-back enable
+``write4_q``. The first ``rst_core_n`` row of the reset table then holds 315 bits in place of 306, and the register
+list 194 registers (673 bits) in place of 185 (664 bits). The lag-1 term registers and the CORDICs' copies of the iteration pair have no reset.
 They count with the burst integrators and CORDIC datapaths among the data registers that are not watched.
 
 Gate datapath of the 90 MHz grade
@@ -611,7 +617,7 @@ the design to three rules that the moment words and registers would show late or
   ``rst_fab_n`` holds the register slave, so a dwell that starts then runs with the reset set, not with the last set
   that the slave sent.
 
-Four mutants of the RTL change nothing at the block's ports that the PRU Interface Specification fixes, and are
+Five mutants of the RTL change nothing at the block's ports that the PRU Interface Specification fixes, and are
 proved instead of tested. Each proof compares the mutated module with the RTL as it stands, from a start of zeros, with
 clocks and asynchronous resets free to change at any time. Each proof must also find the difference in a control
 mutant that does change the ports, and CI runs all of them.
@@ -636,8 +642,13 @@ mutant that does change the ports, and CI runs all of them.
      - Every port of the sequencer equal, except the sample outputs where no unit takes them: ``smp_data`` while
        ``smp_valid`` is low, and ``gate_data`` of entries that are not written (flush entries and idle cycles). That
        the lanes and the previous-H store write only entries with the write bit is tested by the SRAM write count.
+   * - The sequencer's active CORR_BYPASS flop without reset
+     - Every port of the sequencer equal, and ``corr_bypass`` equal whenever the burst analyzer's angle valid is
+       high. After a core reset the sequencer ignores every burst until one carries ``rx_dwell``, so the first valid
+       burst end is a dwell start, which loads the bit. The tracker reads the bit only into its distance register,
+       whose clock gate opens on the angle valid, and that comes only after a valid burst end.
 
-The four proofs hold on the 90 MHz grade's RTL too (``prove.py --design design_90.json``, which reads the RTL with the
+The five proofs hold on the 90 MHz grade's RTL too (``prove.py --design design_90.json``, which reads the RTL with the
 grade's defines). The grade's written-out prefix adders (the burst and lag-1 sums, the CORDIC angle sums, the
 tracker's state update and the NCO accumulator) are proved equal to a plain add of the same width for every operand
 (tests/grade_90/prefix_adders.py), each proof with a control that drops the top carry term and must be found
@@ -696,8 +707,8 @@ value at the end of that reset too, because the shortest reset spans every such 
      - 0, but 1 for ``hunting_q`` (pulses are ignored until a dwell start)
      - ``rst_rx_n`` for ``hunting_q``
    * - ``rst_core_n``
-     - Active configuration and pending configuration set
-     - 124
+     - Active configuration and pending configuration set, CORR_BYPASS included
+     - 126
      - The reset values of the registers (PRU Interface Specification, section Registers), with G = 512
      -
    * - ``rst_core_n``
@@ -723,7 +734,7 @@ value at the end of that reset too, because the shortest reset spans every such 
      - ``rst_core_n``
    * - ``rst_fab_n``
      - Reset synchronizer, slave response state, configuration registers
-     - 70
+     - 71
      - The reset values of the registers, and 1 for the wake flag
      -
    * - ``rst_fab_n``
@@ -734,9 +745,8 @@ value at the end of that reset too, because the shortest reset spans every such 
      - ``rst_core_n`` and ``rst_rx_n`` for their reset state synchronizers, ``rst_core_n`` for the pending flag,
        ``rst_rx_n`` for the RX_OVERFLOW synchronizers
 
-These 182 registers (661 bits) are listed in scripts/reset_xcheck/registers.txt. The 90 MHz grade adds one register to each lane,
-the write-back enable ``write4_q`` (reset to 0). Data registers that no reset clears
-are not watched, because each is used only under a valid flag, enable or request that is watched:
+These 185 registers (664 bits) are listed in scripts/reset_xcheck/registers.txt, and the 90 MHz grade's in
+registers_90.txt (section Reset check, 90 MHz grade). Data registers that no reset clears are not watched, because each is used only under a valid flag, enable or request that is watched:
 
 * receive port and stage data, and the 16 input FIFO entries,
 * the sequencer's sample register and previous-H address pipeline,
@@ -747,8 +757,8 @@ are not watched, because each is used only under a valid flag, enable or request
 * the V start phase of the 90 MHz grade's NCO,
 * output FIFO words and the output register (``mo_data``, ``mo_gate``), and the lost count of the 90 MHz grade's
   output stage,
-* the status snapshot, the status registers of the slave, the configuration send register and the slave's address
-  register.
+* the status snapshot, the status registers of the slave, the configuration send register with its CORR_BYPASS
+  copy, and the slave's address register.
 
 Before each run the list is matched to the design. On the RTL the check takes the flops from an elaboration of the
 sources, and on the netlist the flop instances, which keep the register name and bit that synthesis gives them.
