@@ -6,8 +6,8 @@ sizes and margins. The function and the ports are in the PRU Specification and t
 
 Measured figures are marked with the run they come from: the release 1.2.1 record run of commit 75937e6 (a whole
 sign-off run with ``--record``), and the project's scripts on that layout. The 90 MHz grade's figures come from its
-own record run (section The 90 MHz grade). The spare cells of release 1.3's base, and ECO 1, have sections of their
-own.
+own record run (section The 90 MHz grade). The spare cells have a section of their own. CTRL[1] CORR_BYPASS, which
+release 1.3 wired into its bases in metal as ECO 1, is part of the RTL from revision B on (section Correction bypass).
 
 Floorplan
 ---------
@@ -869,13 +869,14 @@ units by their registers. The 75 MHz base has 39,969 cells after global placemen
 counts, and the 90 MHz base 4.76 times (47,563 cells). A unit's reserve stands in one cluster at the unit's centre,
 moved onto the nearest of its cells that lies outside the macros and their halos.
 
-Clusters for ECO 1
-~~~~~~~~~~~~~~~~~~
+Change clusters
+~~~~~~~~~~~~~~~
 
-ECO 1's gates were drafted on the frozen synthesized netlist before the base was placed (run record ECO 1 forcing
-point), and four clusters stand at the registers that its parts tap. Each cluster holds twice what ECO 1 takes of a
-kind, and two or four of every other kind, so that each region keeps at least half of every kind after ECO 1. The
-placement step stops if a region would keep less than half.
+Four clusters stand at the registers that ECO 1 tapped, whose gates release 1.3 drafted on the synthesized netlist
+before its base was placed. Each holds twice what ECO 1 took of a kind, and two or four of every other kind. The
+settings still hold ECO 1's takes by cluster (PLACE section), and the placement step stops if a region would keep less
+than half of a kind after them. ECO 1 is now part of the RTL, so these spares are free for a later change near the
+same registers.
 
 .. list-table::
    :header-rows: 1
@@ -896,10 +897,9 @@ placement step stops if a region would keep less than half.
      - ``u_tracker.distance_q``
      - The forced distance
 
-The counts are the same in both grades. Each entry gives the spares that the cluster holds and, in parentheses, those
-that ECO 1 takes.
+The counts are the same in both grades.
 
-.. list-table:: Spares of the ECO 1 clusters, held (taken by ECO 1)
+.. list-table:: Spares of the change clusters
    :header-rows: 1
 
    * - Kind
@@ -908,27 +908,27 @@ that ECO 1 takes.
      - ``eco_sequencer``
      - ``eco_tracker``
    * - inverter
-     - 2 (1)
      - 2
-     - 2 (1)
-     - 2 (1)
+     - 2
+     - 2
+     - 2
    * - nand2
-     - 2 (1)
+     - 2
      - 2
      - 2
      - 2
    * - nor2
-     - 2 (1)
+     - 2
      - 2
      - 2
      - 2
    * - and2
-     - 10 (5)
+     - 10
      - 4
-     - 16 (8)
-     - 28 (14)
+     - 16
+     - 28
    * - or2
-     - 6 (3)
+     - 6
      - 2
      - 2
      - 2
@@ -938,9 +938,9 @@ that ECO 1 takes.
      - 2
      - 2
    * - mux2
-     - 4 (2)
-     - 4 (2)
-     - 2 (1)
+     - 4
+     - 4
+     - 2
      - 2
    * - buffer
      - 4
@@ -958,9 +958,9 @@ that ECO 1 takes.
      - 4
      - 4
    * - flip-flops
-     - 4 fab_flop (2)
-     - 2 core_flop (1)
-     - 2 core_flop (1)
+     - 4 fab_flop
+     - 2 core_flop
+     - 2 core_flop
      - 2 core_flop
    * - tie
      - 4
@@ -968,51 +968,13 @@ that ECO 1 takes.
      - 4
      - 4
    * - All
-     - 46 (15)
-     - 32 (3)
-     - 44 (11)
-     - 56 (15)
-
-ECO 1 takes 44 spares in all, among them two flip-flops on ``clk_fab`` and two on ``clk_core``. The send copy's
-flip-flop has no reset, as the send set has none, so its reset pin goes to the HI output of the tie cell that holds
-its inputs.
-
-The ECO 1 layouts hold exactly these counts. ``make eco1-image`` reads each grade's final DEF with the committed map,
-stops if the spares that are off their ties differ from those that the map takes, and writes the spares held, taken
-and left by region and kind beside its picture (``eco1_spares.txt`` in the ECO's layout folder). In both grades every
-cluster keeps exactly half of each kind that ECO 1 takes from it, and all other spares stay free.
-
-.. list-table:: Spares taken and left by ECO 1 (ECO 1 record runs, ``pru_eco1`` at ce191f8 and ``pru_90_eco1`` at a09ee0d)
-   :header-rows: 1
-
-   * - Region
-     - Taken, both grades
-     - Left, 75 MHz
-     - Left, 90 MHz
-   * - ``eco_registers``
-     - 15
-     - 31
-     - 31
-   * - ``eco_crossing``
-     - 3
-     - 29
-     - 29
-   * - ``eco_sequencer``
-     - 11
-     - 33
-     - 33
-   * - ``eco_tracker``
-     - 15
-     - 41
-     - 41
-   * - Reserve by unit
-     - 0
-     - 400
-     - 480
-   * - All
+     - 46
+     - 32
      - 44
-     - 534
-     - 614
+     - 56
+
+Release 1.3's ECO 1 layouts took 44 of these spares and left the reserve by unit free (release 1.3 record). The
+distances from each cluster to the nets that ECO 1 took are in release 1.3's PRU Integration Notes, section Reach.
 
 Tie-off and placement
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1068,7 +1030,7 @@ leave out the macros, taps, fill and diodes. Utilization counts the spares, beca
    * - Spares in the reserve by unit
      - 400
      - 480
-   * - Spares in the ECO 1 clusters
+   * - Spares in the change clusters
      - 178
      - 178
 
@@ -1079,10 +1041,10 @@ The counts by kind and by region are those of the spare report. A unit whose sha
 
    * - Kind
      - 75 MHz reserve
-     - 75 MHz ECO 1 clusters
+     - 75 MHz change clusters
      - 75 MHz all
      - 90 MHz reserve
-     - 90 MHz ECO 1 clusters
+     - 90 MHz change clusters
      - 90 MHz all
    * - inverter
      - 48
@@ -1262,278 +1224,119 @@ The counts by kind and by region are those of the spare report. A unit whose sha
      - 27 (3 core)
      - 40 (4 core)
    * - ``eco_registers``
-     - ECO 1, register slave
+     - Change cluster, register slave
      - 46 (4 fab)
      - 46 (4 fab)
    * - ``eco_crossing``
-     - ECO 1, configuration crossing
+     - Change cluster, configuration crossing
      - 32 (2 core)
      - 32 (2 core)
    * - ``eco_sequencer``
-     - ECO 1, sequencer
+     - Change cluster, sequencer
      - 44 (2 core)
      - 44 (2 core)
    * - ``eco_tracker``
-     - ECO 1, tracker
+     - Change cluster, tracker
      - 56 (2 core)
      - 56 (2 core)
 
-Reach
-~~~~~
+Correction bypass
+-----------------
 
-The table gives, for each ECO 1 cluster, its anchor point, its farthest spare from that point, the nearest and the
-farthest of its anchor registers, and the farthest of the nets that ECO 1 taps or moves in the cluster's parts, each
-taken at its pin nearest the anchor. Distances are Manhattan, in microns, between cell origins in the final layouts.
+CTRL[1] CORR_BYPASS turns the H-V correction off for whole dwells, and the ID reads 0x5052_5502 (PRU Interface
+Specification, section Correction bypass). Release 1.3 wired both into its two bases in metal and vias alone as
+ECO 1, judged under configurations of its own, ``pru_eco1`` and ``pru_90_eco1``. From revision B on they are part of
+the RTL, and ``pru`` and ``pru_90`` judge them. The bit crosses from ``clk_fab`` into the core's pending set with the
+rest of the configuration set, under the bound between the two clocks.
 
-.. list-table:: Reach of the ECO 1 clusters (base at commit a7c3eec)
-   :header-rows: 1
-
-   * - Cluster
-     - Grade
-     - Anchor (x, y)
-     - Farthest spare
-     - Anchor registers
-     - Farthest net of ECO 1
-   * - ``eco_registers``
-     - 75 MHz
-     - 375.9, 151.8
-     - 18.8
-     - 330, at 1.5 to 359.1
-     - 156.1
-   * - ``eco_registers``
-     - 90 MHz
-     - 428.4, 184.8
-     - 16.8
-     - 330, at 11.8 to 375.3
-     - 157.5
-   * - ``eco_crossing``
-     - 75 MHz
-     - 299.4, 189.9
-     - 14.1
-     - 62, at 19.5 to 252.2
-     - 245.1
-   * - ``eco_crossing``
-     - 90 MHz
-     - 381.7, 270.5
-     - 14.0
-     - 62, at 18.4 to 382.3
-     - 366.8
-   * - ``eco_sequencer``
-     - 75 MHz
-     - 377.2, 338.4
-     - 15.7
-     - 8, at 15.2 to 85.0
-     - 56.0
-   * - ``eco_sequencer``
-     - 90 MHz
-     - 516.4, 531.2
-     - 15.1
-     - 8, at 10.7 to 47.1
-     - 47.1
-   * - ``eco_tracker``
-     - 75 MHz
-     - 334.7, 537.0
-     - 16.9
-     - 14, at 15.0 to 138.8
-     - 138.8
-   * - ``eco_tracker``
-     - 90 MHz
-     - 312.2, 660.7
-     - 17.8
-     - 14, at 14.1 to 57.1
-     - 49.8
-
-The sequencer's cluster in both grades, and the tracker's in the 90 MHz grade, stand within 60 um of every net that
-ECO 1 takes there. In the 75 MHz base the distance flip-flops stand in two groups, and the cluster stands at the
-southern one. There the D nets of bits 2 to 5 lie 15 to 42 um from the anchor and those of the top bits 9 to 13, whose
-paths are the tightest, 54 to 88 um. The northern group's bits 0, 1, 6, 7 and 8 lie 113 to 139 um away. The
-register slave's cluster is anchored on every register of the slave, which spread up to 375 um from it, while the
-nets that ECO 1 takes there lie within 160 um. The crossing cluster stands at the centre of the core's pending set,
-245 um (75 MHz) and 367 um (90 MHz) from the request synchronizer and the acknowledge that the pending bit takes, on a
-path that has a whole ``clk_core`` period.
-
-ECO 1
------
-
-ECO 1 adds a correction bypass to either grade as a change of metal and vias alone. With CTRL[1] CORR_BYPASS set, a
-dwell runs with no H-V correction, so V is cohered by its own burst phasor, as H is, while the tracker runs on as
-before. A calibration tone injected into both channels, or a radar with one transmitter working, needs this without
-a reset of the tracker. The PRU Interface Specification, section ECO 1, gives the behaviour in full.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Register
-     - Base
-     - ECO 1
-   * - ID (0x000)
-     - 0x5052_5501
-     - 0x5052_5502
-   * - CTRL[1] CORR_BYPASS (0x004)
-     - Reads 0 and ignores writes
-     - RW, reset 0, loaded with the configuration set at the next dwell start
-
-Nothing else changes at the ports. The outline, pins, ports, clocks, resets, modes, scan chains and skew schedule are
-the base's, and sign-off's frozen check holds the outline, pins, ports and clock tree to the base's. The new bit reaches
-the register slave's read data through new gates in front of the output buffers of ``ahb_hrdata[1:0]``, so the logic
-of those two outputs is the only port logic that ECO 1 changes. The bit crosses from ``clk_fab`` into the core's
-pending set under the existing bound between the two clocks. The port timing changes more widely than the logic (see
-ECO 1 views below).
-
-Each grade has a base and an ECO 1 layout, each with its own sign-off configuration and locked limits. The limits of
-an ECO configuration equal those of its grade.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Configuration
-     - Layout
-     - ``clk_core`` (ns)
-     - RTL and bench
-     - Built by
-     - Final layout
-   * - ``pru``
-     - Base, 75 MHz
-     - 13.333
-     - The checkout's
-     - ``make``
-     - ``build/pnr/final/``
-   * - ``pru_90``
-     - Base, 90 MHz
-     - 11.111
-     - The checkout's, with the grade macro
-     - ``make GRADE=90``
-     - ``build/pru_90/pnr/final/``
-   * - ``pru_eco1``
-     - ECO 1 on the 75 MHz base
-     - 13.333
-     - Patched by ``eco/eco1``
-     - ``make eco1-layout``
-     - ``build/eco1/pnr/final/``
-   * - ``pru_90_eco1``
-     - ECO 1 on the 90 MHz base
-     - 11.111
-     - Patched by ``eco/eco1``, with the grade macro
-     - ``make GRADE=90 eco1-layout``
-     - ``build/pru_90/eco1/pnr/final/``
-
-The ECO 1 layout of a grade keeps every layer below the first metal of that grade's base, which sign-off's frozen
-check holds.
-
-ECO 1 views
-~~~~~~~~~~~
-
-ECO 1 has hand-off views of its own, because its netlist differs from the base's and the base's Liberty views do not
-hold for it. ``make eco1-views`` writes the fifteen files of section Views into ``build/eco1/pnr/views/`` (with
-``GRADE=90``, ``build/pru_90/eco1/pnr/views/``). The base's view rules and sessions write them from the ECO's final
-DEF, its database ``7_eco1.odb`` and its GDS, in a make that reads only the view rules (flow/views.mk). That make
-has no rule for a layout stage, so the ECO layout must already stand (``make eco1-layout``). The reference registers
-are picked again on the ECO layout. In the 75 MHz ECO they are the base's for ``clk_core`` and ``clk_fab`` at ss, and
-other registers at tt and ff and in every shift SDC.
-
-``make eco1-read-views`` reads the ECO's views as in section Reading the views and is one of the ECO's own checks. It
-also compares the ports of the views' netlist with those of the ECO's final netlist, and at each corner it fails
-unless the arcs of ``ahb_hrdata[0]`` and ``ahb_hrdata[1]`` are among those compared.
-
-.. list-table:: ECO 1 views as read (copies of the ECO 1 record builds of ce191f8 and a09ee0d)
-   :header-rows: 1
-
-   * - View
-     - 75 MHz ECO 1
-     - 90 MHz ECO 1
-   * - Files, LEF, GDS
-     - 15 files. LEF and GDS as for the base.
-     - 15 files. LEF and GDS as for the base.
-   * - Netlist
-     - 373 ports, those of the LEF, of each Liberty view and of the ECO's final netlist
-     - 373 ports, as at 75 MHz
-   * - SDC of each mode at each corner
-     - No warning. 578 functional and 256 shift budgets, each counted from sign-off's register at its corner (0.0 ps).
-     - As at 75 MHz (0.0 ps)
-   * - SPEF at ss, tt, ff
-     - No warning. 732 drivers without parasitics, exactly the outputs and inputs that drive nothing.
-     - No warning. 804 drivers without parasitics, exactly the outputs and inputs that drive nothing.
-   * - Liberty, inputs
-     - 396 arcs of 103 inputs within 4.0 / 2.1 / 3.1 ps at ss / tt / ff
-     - 396 arcs of 103 inputs within 4.2 / 2.7 / 1.6 ps at ss / tt / ff
-   * - Liberty, outputs
-     - 950 arcs of 239 outputs within 4.7 / 1.7 / 1.2 ps at ss / tt / ff
-     - 950 arcs of 239 outputs within 4.7 / 1.9 / 0.9 ps at ss / tt / ff
-   * - ``ahb_hrdata[1:0]``
-     - 8 arcs from ``clk_fab`` within 3.8 / 1.7 / 0.6 ps at ss / tt / ff
-     - 8 arcs from ``clk_fab`` within 3.0 / 1.6 / 0.2 ps at ss / tt / ff
-
-The spares that ECO 1 takes no longer drive nothing, so the ECO's SPEF has fewer drivers without parasitics than the
-base's (773 at 75 MHz).
-
-In the 90 MHz ECO, ``index_q[0]`` reaches all three inputs of one a21oi on the read path of ``ahb_hrdata[8]``. The
-layout tool by default times inputs that carry one signal as switching together, and it added 26 ps at ss to that
-gate's rise, which sign-off's timer does not. The view's late arc of ``ahb_hrdata[8]`` then lay 33.6 / 16.3 / 11.3 ps
-after the block's timing at ss / tt / ff. Every corner session of the views now times such inputs one at a time, as
-sign-off does, before it writes the timing model.
-
-Against the base's views, the ECO's move more than the two outputs whose logic changed. In the 75 MHz views at ss,
-the clock-to-output arcs of ``ahb_hrdata[1:0]`` are up to 1,357 ps later, those of the other 30 read-data outputs
-move by up to 315 ps, mostly later, and the setup arc of ``ahb_hwdata[1]``, which now also reaches the CTRL[1] register, 278 ps later.
-Other arcs move by under 9 ps. The cause of the move on the other read-data outputs was not traced. An integrator of
-ECO 1 silicon must take the ECO's views, not the base's.
+Release 1.3's four layouts are rebuilt from commit 10fca63 (README, section Rebuilding release 1.3), and their records
+stay in runs/. ECO 1 has hand-off views of its own there (``make eco1-views``). Its clock-to-output arcs of
+``ahb_hrdata[1:0]`` lie up to 1.36 ns later than the base's at ss (75 MHz), so an integrator of ECO 1 silicon takes
+the ECO's views, not the base's.
 
 Making the next metal-only change
 ---------------------------------
 
-The frozen base's RTL, bench and scripts stay as they are, so that make rebuilds the base from the checkout. A change
-is kept as patches in ``eco/``, a gate map onto the base's spares, a layout stage and a sign-off configuration of its
-own. ECO 1 is the pattern, and the make targets below are ECO 1's. The next change gets its own folder in ``eco/``,
-its own sections of the Makefile and its own configurations.
+A metal-only change leaves the base's RTL, bench and layout scripts as they are, so that make rebuilds the base from
+the checkout. The change is kept in a folder of its own, ``eco/NAME``, and has a sign-off configuration of its own in
+each grade, ``signoff/pru_NAME.toml`` and ``signoff/pru_90_NAME.toml``. The Makefile's targets below take it as
+``ECO=NAME``, with ``GRADE=90`` for the 90 MHz grade. Without ``ECO``, or with a file of the change missing, each
+target stops at once and names what is missing. New nets carry the prefix ``NAME_``. Release 1.3's ECO 1 is the
+worked example: its folder and configurations stand at commit 10fca63, where its targets are named ``eco1-*``.
 
-#. Write the RTL change as a patch on the frozen RTL, with the matching patches to the reference model, the bench and
-   the mutant proofs (``eco/eco1/rtl.patch``, ``bench.patch``, ``tests.patch``), and a design file for each grade that
-   names the patched copies. ``make eco1-sources`` applies the patches to a copy in ``build/eco1/src``. A bench patch
-   only adds: no assertion, case, draw, bound or run is removed or loosened.
-#. Prove the patched RTL's own synthesis (``make eco1-synth``, ``make eco1-eq``) and run sign-off's function checks on
-   the ECO configurations (lock, design, bench, coverage and mutants, each run with its own ``--out``). A surviving
-   mutant gets a better bench case or a proof (``make eco1-prove``).
-#. Choose the change's gates on the frozen synthesized netlist by gate count and by the setup slack of the paths that
-   they lengthen on the base's layouts, and draft them in the form of ``eco/eco1/map_draft.txt``. Each part starts
-   with a heading in capitals, which the Makefile ties to a spare cluster. A ``cell`` line names a new cell by
-   function, its kind and the net on each pin, and a ``move`` line takes a base pin or a port off its net onto
-   another. A net is a base pin's (``INSTANCE/PIN``), a port's (``port:NAME``), a tie (``tie:0``, ``tie:1``) or a new
-   one named with the change's prefix (``eco1_``). Tap only register outputs, ports and clock-gate enables, which keep
-   their names in the final layout, and use only the spare kinds.
-#. Prove the draft. ``make eco1-map`` applies it to the frozen synthesized netlist with ``scripts/eco_apply.py``,
-   which refuses an unknown cell or pin and an undriven or unused new net, and ``make eco1-map-eq`` proves the result
-   equal to the patched RTL. Run both grades, and see the proof fail once on a draft with a planted fault.
-#. Build the base and take the spares. ``make eco1-assign`` gives each cell of the draft the nearest free spare of its
-   kind in its part's cluster and writes the grade's map (``eco/eco1/map_pru.txt``, ``map_pru_90.txt``), which is
-   committed. The assignment reads the base's spare report, so a change made on top of ECO 1 must keep off the
-   spares that ECO 1's map takes. The ECO stage refuses such a spare anyway, because its inputs are no longer tied.
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``eco/NAME``
+     - Content
+   * - ``rtl.patch``, and ``bench.patch``, ``tests.patch``, ``reset_list.patch`` where needed
+     - The RTL change, and the matching changes to the reference model and bench, the mutant proofs and the reset
+       check's register lists
+   * - ``design.json``, ``design_90.json``
+     - Each grade's design file, naming the patched copies in ``build/NAME/src``
+   * - ``eco.mk``
+     - ``ECO_PARTS``, the spare cluster of each part of the draft (``--part "HEADING=CLUSTER"`` a part), and
+       ``ECO_CHANGED_PORTS``, the outputs whose logic the change touches
+   * - ``map_draft.txt``
+     - The change's cells and moves on the synthesized netlist
+   * - ``map_pru.txt``, ``map_pru_90.txt``
+     - Each cell of the draft on its spare in the grade's base, written by ``make eco-assign``
+   * - ``base_pru.sha256``, ``base_pru_90.sha256``
+     - The checksum of the base record's final DEF
+
+#. Write the RTL change as a patch on the base's RTL, with the matching patches to the reference model, the bench,
+   the mutant proofs and the register lists, and a design file for each grade that names the patched copies.
+   ``make ECO=NAME eco-sources`` applies the patches to a copy in ``build/NAME/src``, and stops on a patch that does
+   not apply or that the sources already hold. A bench patch only adds: no assertion, case, draw, bound or run is
+   removed or loosened.
+#. Prove the patched RTL's own synthesis (``make ECO=NAME eco-synth``, ``make ECO=NAME eco-eq``) and run sign-off's
+   function checks on the change's configurations (lock, design, bench, coverage and mutants, each run with its own
+   ``--out``). A surviving mutant gets a better bench case or a proof (``make ECO=NAME eco-prove``).
+#. Choose the change's gates on the base's synthesized netlist by gate count and by the setup slack of the paths that
+   they lengthen on the base's layouts, and draft them in ``eco/NAME/map_draft.txt``. Each part starts with a
+   heading in capitals, which ``ECO_PARTS`` ties to a spare cluster. A ``cell`` line names a new cell by function,
+   its kind and the net on each pin, and a ``move`` line takes a base pin or a port off its net onto another. A net
+   is a base pin's (``INSTANCE/PIN``), a port's (``port:NAME``), a tie (``tie:0``, ``tie:1``) or a new one named with
+   the change's prefix. Tap only register outputs, ports and clock-gate enables, which keep their names in the final
+   layout, and use only the spare kinds.
+#. Prove the draft. ``make ECO=NAME eco-map`` applies it to the base's synthesized netlist with
+   ``scripts/eco_apply.py``, which refuses an unknown cell or pin and an undriven or unused new net, and
+   ``make ECO=NAME eco-map-eq`` proves the result equal to the patched RTL. Run both grades, and see the proof fail
+   once on a draft with a planted fault.
+#. Build the base and take the spares. ``make ECO=NAME eco-assign`` gives each cell of the draft the nearest free
+   spare of its kind in its part's cluster and writes the grade's map, which is committed. The assignment reads the
+   base's spare report, so a change made on top of an earlier one must keep off the spares that the earlier map
+   takes. The layout stage refuses such a spare anyway, because its inputs are no longer tied.
 #. Wire a trial first. One register bit carried across its clock crossing, with its read-back, goes through
    ``signoff run`` with ``--only frozen,equiv,rtl,structure,crossings,antenna`` and a ``--out`` folder of its own. It
    settles how the spares are named, matched and listed before the whole change is wired.
-#. Build the ECO layout with ``make eco1-layout`` (and ``GRADE=90``). make first checks that the rebuilt base's final
-   DEF has the checksum of the base record (``make eco1-base-check``, against ``eco/eco1/base_pru.sha256`` or
-   ``base_pru_90.sha256``), and stops if it differs. The stage (``flow/metal_eco.tcl``) starts from the base's final
-   database, after its timing ECO, pad swaps and fill. It changes connections only, by the committed map, and routes
-   again only the nets that the change touches. It runs no repair, legalization, pad swap, fill or resizing, and it
-   stops on any routing or antenna violation, keeping the rejected layout.
+#. Build the change's layout with ``make ECO=NAME eco-layout``. make first checks that the rebuilt base's final DEF
+   has the checksum of the base record (``make ECO=NAME eco-base-check``), and stops if it differs. The stage
+   (``flow/metal_eco.tcl``) starts from the base's final database, after its timing ECO, pad swaps and fill. It
+   changes connections only, by the committed map, and routes again only the nets that the change touches. It runs
+   no repair, legalization, pad swap, fill or resizing, and it stops on any routing or antenna violation, keeping
+   the rejected layout. ``make ECO=NAME eco-image`` draws the spares that the map takes.
 #. Mend an antenna violation by a layer change, which the stage's router makes with metal bridges alone, or by a
    spare diode on the net, named in the map (``DIODE=NET``). A timing or electrical miss is also mended in the map,
    with a spare buffer or delay cell, or another spare. The router's default cure adds repeaters, which the frozen
    check counts as cells added, so the stage never uses it.
-#. Write the sign-off configuration from ``signoff/pru_eco1.toml``. It includes its own locked limits, equal to the
-   grade's, names the patched design file, the patched RTL's synthesis and the ECO layout, and has a ``[frozen]``
-   table. The table starts from the base's final DEF and keeps ``base_layers``, ``clock_tree``, ``ports``, ``pins``,
-   ``pin_order`` and ``outline``, with no ``except`` unless a failure names something that is truly unchanged, and
-   then with its reason. Goals hold ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0,
-   and ``nets_rerouted`` is reported.
+#. Write the sign-off configuration from ECO 1's (``signoff/pru_eco1.toml`` at commit 10fca63). It includes its own
+   locked limits, equal to the grade's, names the patched design file, the patched RTL's synthesis and the change's
+   layout, and has a ``[frozen]`` table. The table starts from the base's final DEF and keeps ``base_layers``,
+   ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with no ``except`` unless a failure names
+   something that is truly unchanged, and then with its reason. Goals hold ``cells_added``, ``cells_removed``,
+   ``cells_resized`` and ``cells_moved`` at 0, and ``nets_rerouted`` is reported.
 #. List every crossing into or out of a taken spare flip-flop. The flip-flop keeps its spare name, so an entry that
    names the register of the RTL does not match it. Add a qualified ``[[crossing]]`` entry that names the spare as the
-   map does, with its reason. In ECO 1 this is the send copy's spare, which the core's pending bit takes on the
+   map does, with its reason. In ECO 1 this was the send copy's spare, which the core's pending bit took on the
    synchronized request.
-#. Judge the ECO with ``make signoff-eco1`` (and ``GRADE=90``). It builds the base as the base's own sign-off does,
-   with the repair pass of the base's configuration on the routed base, checks it against the base record, wires the
-   change, and runs the whole sign-off of the ECO configuration and the own checks on the ECO layout (scan flush
-   through the taken flip-flops, reset check on the patched RTL and the ECO netlist, clock report, hold area,
-   floorplan, synchronizer stages, worst paths). The repair pass feeds the base's build only: a base repaired for the
-   ECO's sake would no longer equal its record. ``scripts/eco_paths.tcl`` compares the slack into every endpoint that
-   the map touches on the base and the ECO layout.
+#. Write the change's hand-off views with ``make ECO=NAME eco-views``, because its netlist differs from the base's
+   and the base's Liberty views do not hold for it. ``make ECO=NAME eco-read-views`` reads them and requires the
+   arcs of ``ECO_CHANGED_PORTS`` among those that it compares.
+#. Judge the change with ``make ECO=NAME signoff-eco``. It builds the base as the base's own sign-off does, with the
+   repair pass of the base's configuration on the routed base, checks it against the base record, wires the change,
+   and runs the whole sign-off of the change's configuration and the own checks on its layout (scan flush through
+   the taken flip-flops, reset check on the patched RTL and the change's netlist, clock report, hold area,
+   floorplan, synchronizer stages, worst paths and the reading of its views). The repair pass feeds the base's build
+   only: a base repaired for the change's sake would no longer equal its record. ``scripts/eco_paths.tcl`` compares
+   the slack into every endpoint that the map touches on the base and the change's layout.
