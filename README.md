@@ -46,6 +46,10 @@ budgets kept at the requirements' absolute figures and each SRAM taken at 9.6 mW
 
 ## Status
 
+The checkout is revision B of release 1.4 and is not signed off. CTRL[1] CORR_BYPASS and the ID 0x5052_5502, which
+release 1.3 wired in metal as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the ECO configurations
+are gone. Release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
+
 Release 1.2.1: both grades are signed off.
 
 - `pru`: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit 2b6357e (31 passed, faults 10 of 10, record 18 of 18), with every planted
@@ -150,10 +154,36 @@ file's first clock.
 | `make endpoint-budget` | Every failing setup endpoint of a placed layout by group, unit and register |
 | `make sync-stages` | The synchronizer stage check on the final layout |
 | `make status-bound` | The status crossing's bound test at the grade's period |
+| `make ECO=NAME eco-layout` | A metal-only change kept in `eco/NAME`, wired into the grade's final layout (PRU Integration Notes, section Making the next metal-only change) |
+| `make ECO=NAME signoff-eco` | The base, the change's layout, the sign-off run of `signoff/CONFIG_NAME.toml` and the own checks on the change's layout |
 | `make ci` | The test command: for each grade the bench, coverage, mutants, mutant proofs and status bound test, the grade's prefix-adder proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
 their inputs changes. Each stage saves its database in `build/pnr/` (`build/pru_90/pnr/` for the 90 MHz grade).
+
+## Rebuilding release 1.3
+
+Release 1.3 holds four configurations: the bases `pru` and `pru_90`, and ECO 1 on them, `pru_eco1` and
+`pru_90_eco1`. It is rebuilt from commit 10fca63, which builds the layouts of the release commit 4ddaca0 and writes the
+corrected hand-off views (PRU Design Review, finding P1). The commit's own committed limits and bench serve the
+rebuild. Clone the repository into a folder with no lock folder beside it: the lock now holds revision B's bench,
+which the release's base bench does not equal. Without a lock, sign-off's lock check is not applicable.
+
+```
+git clone REPOSITORY pru-1.3
+cd pru-1.3
+git checkout 10fca63
+make signoff SIGNOFF_FLAGS=--release
+make GRADE=90 signoff SIGNOFF_FLAGS=--release
+make signoff-eco1 SIGNOFF_FLAGS=--release
+make GRADE=90 signoff-eco1 SIGNOFF_FLAGS=--release
+```
+
+The commands build and judge `pru`, `pru_90`, `pru_eco1` and `pru_90_eco1` in that order, one whole sign-off run at a
+time. `THREADS` and `PNR_THREADS` set the threads (the release runs used 8). Each ECO command rebuilds its grade's
+base, checks its final DEF against the base record and wires ECO 1 into it. A dry run (`make -n`) of each command
+parses and stops at the repair pass, whose report it does not make (runs/rebuild_1.3.rst). Do not give it a stand-in
+for that report, because at 10fca63 the dry run would then start the whole sign-off run.
 
 ## Tools
 
