@@ -260,3 +260,83 @@ the release 1.3 record.
      - Passed on both ECO layouts: the ECO stage reports 0 antenna violations, cured by metal bridges without a
        spare diode, and frozen counts no cell added. A trial with the router's default cure gained a repeater,
        which the frozen check caught.
+
+Review of the release 1.4 plan
+------------------------------
+
+Revision B of release 1.4 is a new base: it folds ECO 1 into the RTL and recovers power in both grades, with the
+function and every target of release 1.3 held. Its plan was reviewed against the requirements, the earlier plans,
+the release 1.3 records and RTL, the SRAM macro's timing view and the description of sign-off's checks, by working
+cases through it. Each case below was checked against the repository, the view or a trial of the lock check, and the
+plan now carries its fix. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 17 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - Release 1.3 could not be rebuilt and judged from what the plan named. With revision B's bench in the lock, a
+       run of the release commit 4ddaca0 with the lock beside it fails the lock check, because the locked bench
+       carries CORR_BYPASS and the ID 0x5052_5502 and the base bench does not, and copying the lock in breaks the
+       base bench. The view rules of 4ddaca0 also wrote views that failed their reading (-12.7 ps on ``scan_clk`` at
+       75 MHz, -21.6 ps on ``clk_fab`` at 90 MHz).
+     - major
+     - Release 1.3 is rebuilt from 10fca63, which builds the same layouts and writes the corrected views, with its
+       own committed limits and bench and no lock beside the clone. The README names the commit and the commands.
+     - Dry runs of the four rebuild commands on a fresh clone of 10fca63; the README's section Rebuilding release
+       1.3
+     - Passed. Each command parses and reaches the repair pass's sign-off run, and the lock check is not applicable
+       in all four configurations (runs/rebuild_1.3.rst). The rebuild itself was not run.
+   * - P2
+     - A clock gate could not take the place of an SRAM clock pin's pad. sdlclkp_4 takes 0.343 to 0.436 ns at ss and
+       0.116 to 0.151 ns at ff, against 0.228 to 0.296 and 0.100 to 0.127 ns for clkbuf_16. Pin clk0 of
+       ``u_lane_r1_re`` at 75 MHz already sits on the burst analyzer's tap with the fastest pad and missed its band by
+       0.003 to 0.012 ns before the flow's swap, so a gate in its pad's place misses by about 0.12 ns more at ss. The
+       90 MHz base's latest pin at ff lies 0.015 ns inside its band, and the flow's pad swap stops at a pin that no
+       pad drives.
+     - major
+     - Each gated pin hangs on a tree net at least one gate delay earlier, with an early tap for the macro columns,
+       the gate first and the pad behind it. The schedule budgets the gate's spread from ff to ss, and the pad swap
+       acts on the pad behind the gate.
+     - The achieved schedule of both grades at ss, tt and ff after routing, with every SRAM clock pin inside its band
+     - To be run at release 1.4.
+   * - P3
+     - The 90 MHz power goal was not a 10% cut: 0.9 x 149.3 = 134.37 mW, so a result of 134.38 to 134.40 mW met a goal
+       of at most 134.4 mW while lying 9.97% below release 1.3.
+     - minor
+     - The goal is at most 134.3 mW.
+     - Sign-off's goal on ``power_mw`` in ``pru_90``
+     - To be run at release 1.4.
+   * - P4
+     - The locked pending row ``*`` was taken to cover no key, so that a missed power goal could not be listed and an
+       interim run would fail rather than stand open. A trial showed no fault: with revision B's lock beside a clone,
+       a row ``pru:goals:power_mw`` in the project's pending list passed the lock check under the locked row ``*``,
+       and failed it under an empty locked list.
+     - none
+     - None needed.
+     - The lock trial above
+     - To be run at release 1.4.
+   * - P5
+     - The plan's answer to a surviving mutant did not count at a release. An extra bench counts outside a release
+       only, and an own CI test never counts. Three control survivors in new clock-gate enables would take the
+       control mutants from 16 of 20 to 13 of 20, under the 70% bar, with the bench locked and the design and the
+       draw fixed.
+     - minor
+     - The enables come from access selects and valid bits that the locked bench drives. A mutant that changes only
+       idle macro pins or only power is set aside or proved by sign-off. A survivor that the locked bench cannot
+       reach stays a listed miss with its mutant and reason, to be answered at the next change of the bench.
+     - Sign-off's mutants of both grades at the release, with every survivor listed
+     - To be run at release 1.4.
+
+These cases held for the plan as written: the folded bench and model equal release 1.3's patched files byte for
+byte; the macro clock gates alone reach about 107 mW at 75 MHz and 128 mW at 90 MHz on the workload's access counts
+(estimates, since the SRAM view is typical-only); each gate's enable, clocked about 0.54 ns early at ss, keeps ample
+setup and easier hold at ff; the early macro pins leave the 3.0 ns insertion cap untouched; the gate's output cannot
+be stopped by case analysis, so the macros stay timed in shift mode; and the SRAM model holds its read data across
+gated cycles.
