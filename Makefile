@@ -201,10 +201,11 @@ scan-flush scan-flush-built:
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck-built: reset-xcheck-rtl reset-xcheck-netlist-built
 
-# The register list is first matched to the flops of the RTL or of the netlist, which writes the module that the
-# testbench reads them through.
-RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --list $(RESET_XCHECK_LIST) --top $(RTL_TOP) \
-	--out $1/reset_xcheck_registers.sv
+# The register list is first matched to the flops of the RTL or of the netlist, and the pin list to its SRAM clock
+# gates and macro clock pins, which writes the module that the testbench reads them through.
+RESET_XCHECK_PINS := scripts/reset_xcheck/pins.txt
+RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --list $(RESET_XCHECK_LIST) \
+	--pins $(RESET_XCHECK_PINS) --top $(RTL_TOP) --out $1/reset_xcheck_registers.sv
 
 reset-xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_rtl

@@ -101,9 +101,44 @@ def bits_of(register):
     return list(range(register["msb"], register["lsb"] - 1, -1))
 
 
+# PIN LIST
+# Cell pins that are not register outputs but must be known after reset: the enable of each SRAM port's clock gate
+# and the macro's clock pins.
+def read_pins(path):
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        try:
+            fields = text.split(None, 2)
+            if len(fields) != 3:
+                raise ListError("expected a pin, the resets after which it has its value, and the value")
+            name, clears, value = fields
+            if "." not in name:
+                raise ListError(f"'{name}' is not written as instance.pin")
+            clear_resets = [] if clears == "-" else clears.split(",")
+            for reset in clear_resets:
+                if reset not in RESETS:
+                    raise ListError(f"unknown reset '{reset}'")
+            if literal_width(value) != 1:
+                raise ListError("a pin's value has one bit")
+        except ListError as error:
+            fail(f"{path}:{number}: {error}")
+        instance, pin = name.rsplit(".", 1)
+        pins.append({
+            "path": name, "instance": instance, "pin": pin, "msb": None, "lsb": None, "width": 1, "reset": "-",
+            "clears": clear_resets, "value": value, "name": name})
+    names = collections.Counter(pin["path"] for pin in pins)
+    twice = [name for name, count in names.items() if count > 1]
+    if twice:
+        fail(f"{path} lists {', '.join(twice)} more than once")
+    return pins
+
+
 # RTL FLOPS
 # Synthesis-free elaboration: every flop bit under each of its visible names, and whether it has an active
-# asynchronous reset or load.
+# asynchronous reset or load. Library cells and macros are returned with their pins' nets.
 def rtl_flops(arguments):
     with tempfile.TemporaryDirectory() as folder:
         netlist = os.path.join(folder, "design.json")
@@ -141,7 +176,14 @@ def rtl_flops(arguments):
         for bit in cell["connections"]["Q"]:
             for key in names.get(bit, []):
                 flops[key] = {"async": active, "reference": None, "id": bit}
-    return flops
+
+    cells = {}
+    for name, cell in module["cells"].items():
+        if cell["type"].startswith("$"):
+            continue
+        cells[name] = {"type": cell["type"], "pins": {pin: tuple(bits) for pin, bits in cell["connections"].items()
+                                                      if len(bits) == 1}}
+    return flops, cells
 
 
 def rtl_reference(register, flops):
@@ -156,6 +198,7 @@ def rtl_reference(register, flops):
 # Instances keep the register's name and bit, then '$' and the kind of flop that synthesis made of it.
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 PIN = re.compile(r"\.(\w+)\s*\(")
+NET = re.compile(r"\.(\w+)\s*\(\s*([^(){},]+?)\s*\)")
 
 
 def netlist_flops(path, top):
@@ -200,7 +243,12 @@ def netlist_flops(path, top):
         flops[key] = {"async": active, "reference": reference, "id": name}
     if not flops:
         fail(f"{path} holds no flops under {top}")
-    return flops, unnamed, duplicates
+
+    cells = {}
+    for cell, instance, pins_text in INSTANCE.findall(body):
+        name = instance[1:] if instance.startswith("\\") else instance
+        cells[name] = {"type": cell, "pins": {pin: net.strip() for pin, net in NET.findall(pins_text)}}
+    return flops, unnamed, duplicates, cells
 
 
 # MATCHING
@@ -231,13 +279,60 @@ def match(registers, flops):
     return faults
 
 
+# Every clock pin of every SRAM macro is listed, and so is the enable of each clock gate that drives one, directly or
+# through clock buffers.
+MACRO_PREFIX = "sky130_sram_"
+MACRO_CLOCK_PINS = ("clk0", "clk1")
+OUTPUT_PINS = ("X", "Y", "GCLK")
+
+
+def match_pins(pins, cells):
+    faults = []
+    listed = {pin["path"] for pin in pins}
+    for pin in pins:
+        cell = cells.get(pin["instance"])
+        if cell is None:
+            faults.append(f"{pin['name']} is listed but no instance {pin['instance']} was found")
+        elif pin["pin"] not in cell["pins"]:
+            faults.append(f"{pin['name']} is listed but {pin['instance']} ({cell['type']}) has no such pin")
+
+    drivers = {}
+    for name, cell in cells.items():
+        for pin_name in OUTPUT_PINS:
+            if pin_name in cell["pins"]:
+                drivers[cell["pins"][pin_name]] = name
+
+    macros = sorted(name for name, cell in cells.items() if cell["type"].startswith(MACRO_PREFIX))
+    if not macros:
+        faults.append("no SRAM macro was found")
+    for macro in macros:
+        for pin_name in MACRO_CLOCK_PINS:
+            if f"{macro}.{pin_name}" not in listed:
+                faults.append(f"{macro}.{pin_name} is a macro clock pin but is not in the list")
+            net = cells[macro]["pins"].get(pin_name)
+            for _step in range(16):
+                driver = cells.get(drivers.get(net))
+                if driver is None:
+                    break
+                if "GATE" in driver["pins"] and "GCLK" in driver["pins"]:
+                    gate = f"{drivers[net]}.GATE"
+                    if gate not in listed:
+                        faults.append(f"{gate} enables the clock of {macro}.{pin_name} but is not in the list")
+                    break
+                if set(driver["pins"]) not in ({"A", "X"}, {"A", "Y"}):
+                    break
+                net = driver["pins"]["A"]
+    return faults
+
+
 # TESTBENCH MODULE
-def write_module(path, registers, references, faults, origin, list_path):
+def write_module(path, registers, references, faults, origin, list_path, pin_count):
     lines = [
         f"// Generated by scripts/reset_xcheck/registers.py from {list_path} and {origin}.",
         "module reset_xcheck_registers;",
         "",
         f"  localparam int COUNT = {len(registers)};",
+        f"  localparam int PINS = {pin_count};",
         f"  localparam int LIST_FAULTS = {len(faults)};",
         f"  localparam int BITS = {sum(register['width'] for register in registers)};",
         "",
@@ -266,6 +361,7 @@ def main():
     parser.add_argument("--list", default=os.path.join(os.path.dirname(__file__), "registers.txt"))
     parser.add_argument("--top", default="pru")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pins")
     parser.add_argument("--netlist")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--include", action="append", default=[])
@@ -274,14 +370,15 @@ def main():
     arguments = parser.parse_args()
 
     registers = read_list(arguments.list)
+    pins = read_pins(arguments.pins) if arguments.pins else []
 
     if arguments.netlist:
-        flops, unnamed, duplicates = netlist_flops(arguments.netlist, arguments.top)
+        flops, unnamed, duplicates, cells = netlist_flops(arguments.netlist, arguments.top)
         origin = arguments.netlist
     else:
         if not arguments.sources:
             fail("no RTL sources given")
-        flops, unnamed, duplicates = rtl_flops(arguments), [], []
+        (flops, cells), unnamed, duplicates = rtl_flops(arguments), [], []
         origin = "the RTL"
 
     # Spare flops of a layout stand on their domain's synchronized reset and clear to 0, and are listed here by the
@@ -297,6 +394,8 @@ def main():
     faults = match(registers, flops)
     faults += [f"flop {name} is more than one flop of one register bit" for name in duplicates]
     faults += [f"flop {name} has an asynchronous reset but no register name" for name, active in unnamed if active]
+    if arguments.pins:
+        faults += match_pins(pins, cells)
 
     # Bits without a flop read as unknown, so the simulation fails on them as well as on the count of faults.
     references = []
@@ -309,8 +408,19 @@ def main():
             references.append("{" + ", ".join(parts) + "}" if len(parts) > 1 else parts[0])
         else:
             references.append(rtl_reference(register, flops) or f"{register['width']}'bx")
+    for pin in pins:
+        cell = cells.get(pin["instance"])
+        if cell is None or pin["pin"] not in cell["pins"]:
+            references.append("1'bx")
+        elif arguments.netlist:
+            references.append(f"reset_xcheck_tb.dut.\\{pin['instance']} .{pin['pin']}")
+        else:
+            references.append(f"reset_xcheck_tb.dut.{pin['path']}")
 
-    write_module(arguments.out, registers, references, faults, origin, os.path.relpath(arguments.list))
+    list_paths = os.path.relpath(arguments.list)
+    if arguments.pins:
+        list_paths += f", {os.path.relpath(arguments.pins)}"
+    write_module(arguments.out, registers + pins, references, faults, origin, list_paths, len(pins))
 
     by_reset = collections.Counter()
     for register in registers:
@@ -319,7 +429,7 @@ def main():
     print(f"reset_xcheck: {len(registers)} registers, "
           + ", ".join(f"{by_reset[reset]} bits on {reset}" for reset in RESETS)
           + f", {by_reset['-']} without a reset of their own; {flop_count} flops with an asynchronous reset in "
-          + origin)
+          + origin + f"; {len(pins)} clock gate enables and macro clock pins")
     for fault in faults:
         print(f"reset_xcheck: list: {fault}")
 

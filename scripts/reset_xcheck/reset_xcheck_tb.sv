@@ -42,8 +42,9 @@ module reset_xcheck_tb;
     .ahb_hresp(ahb_hresp)
   );
 
-  // WATCHED REGISTERS
-  // The module is written for the RTL or for the netlist by scripts/reset_xcheck/registers.py.
+  // WATCHED REGISTERS AND PINS
+  // The module is written for the RTL or for the netlist by scripts/reset_xcheck/registers.py. Its last entries are
+  // cell pins, the enables of the SRAM port clock gates and the macros' clock pins, which are checked as registers are.
   reset_xcheck_registers registers ();
 
   // WATCHED OUTPUTS
@@ -143,11 +144,12 @@ module reset_xcheck_tb;
     if (registers.LIST_FAULTS || unknown_edges || unknown_registers || wrong_values) begin
       $write("reset_xcheck: FAILED, %0d list faults, %0d clock edges with an unknown output, ", registers.LIST_FAULTS,
              unknown_edges);
-      $display("%0d unknown registers, %0d wrong reset values", unknown_registers, wrong_values);
+      $display("%0d unknown registers or pins, %0d wrong reset values", unknown_registers, wrong_values);
       $fatal(1, "reset_xcheck: unknown or wrong state after reset");
     end
-    $display("reset_xcheck: PASSED, %0d output bits and %0d registers (%0d bits) known after every reset",
-             OUTPUT_BITS, registers.COUNT, registers.BITS);
+    $write("reset_xcheck: PASSED, %0d output bits, %0d registers (%0d bits) ", OUTPUT_BITS,
+           registers.COUNT - registers.PINS, registers.BITS - registers.PINS);
+    $display("and %0d clock gate enables and macro clock pins known after every reset", registers.PINS);
     $finish;
   end
 
