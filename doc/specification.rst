@@ -651,8 +651,10 @@ unknown. The clocks run at their frequencies, every other input is held idle and
 for their shortest length of 100 ns (PRU Interface Specification, section Resets): all three from power-up, then
 each alone, then all three together, 2 us apart. The check fails when
 
-* a watched output or register is unknown at a rising clock edge after the first reset has lasted its length,
-* at the end of a reset, a register that this reset clears does not hold the value in the table below,
+* a watched output, register or SRAM clock pin is unknown at a rising clock edge after the first reset has lasted
+  its length,
+* at the end of a reset, a register or SRAM clock pin that this reset clears does not hold the value in the tables
+  below,
 * ``mo_valid`` is not 0 at the end of a core reset, or ``ahb_hreadyout`` is not 0 at the end of a fabric reset,
 * the register list does not match the design.
 
@@ -754,3 +756,27 @@ Before each run the list is matched to the design. On the RTL the check takes th
 sources, and on the netlist the flop instances, which keep the register name and bit that synthesis gives them.
 Every listed bit must be found exactly once, every flop with an asynchronous reset or set must be listed, and a
 listed bit that is not found reads as unknown.
+
+The SRAM clocks are watched at cell pins, because they are not registers. Each port's clock gate is enabled by the
+port's select, and a core reset clears the valid flags that every select comes from, so each gate closes and holds
+its macro clock pin low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pins
+     - Count
+     - Value
+   * - ``rst_core_n``
+     - Enable (GATE) of the write and read port clock gates in the seven SRAM wrappers
+     - 14
+     - 0
+   * - ``rst_core_n``
+     - ``clk0`` and ``clk1`` of the seven SRAM macros
+     - 14
+     - 0
+
+Both grades use the pin list scripts/reset_xcheck/pins.txt. On the RTL and on the netlist, every clock pin of every
+SRAM macro must be listed, and so must the enable of each clock gate that drives one, directly or through the clock
+tree's buffers and pads.

@@ -10,6 +10,12 @@ patch = "tests/faults/out_count_reset_dropped.patch"
 command = "make reset-xcheck-rtl"
 says = "reset_xcheck: FAILED"
 
+[[fault]]
+name = "sram_read_enable_unknown"
+patch = "tests/faults/sram_read_enable_unknown.patch"
+command = "make reset-xcheck-rtl"
+says = "reset_xcheck: FAILED, 0 list faults, 0 clock edges with an unknown output, 14 unknown registers or pins"
+
 # Scan flush
 [[fault]]
 name = "scan_chain_cut"
