@@ -59,6 +59,7 @@ endef
 CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SCAN_FLUSH_SIMULATE = $(SIMULATOR) sim --top scan_flush_tb
 STATUS_BOUND_SIMULATE = $(SIMULATOR) sim --top status_bound_tb
+MACRO_CLOCK_EDGES_SIMULATE = $(SIMULATOR) sim --top macro_clock_edges_tb
 
 # $(call run_reset_xcheck,FOLDER,SOURCES) runs the reset check on the RTL or on a netlist.
 define run_reset_xcheck
