@@ -230,6 +230,12 @@ SYNC_STAGES_LIST := scripts/sync_stages/synchronizers.txt
 status-bound:
 	SIMULATE="$(STATUS_BOUND_SIMULATE)" tests/status_bound/run.sh $(DESIGN) $(CHECKS_DIR)/status_bound
 
+# Every SRAM clock edge against the port's select on the testbench's workload run, and the edges per macro and port
+# with the gates against the cycles that each pin would take without them
+.PHONY: macro-clock-edges
+macro-clock-edges:
+	SIMULATE="$(MACRO_CLOCK_EDGES_SIMULATE)" tests/macro_clock_edges/run.sh $(DESIGN) $(CHECKS_DIR)/macro_clock_edges
+
 sync-stages: $(FINAL_DEF)
 sync-stages sync-stages-built:
 	@mkdir -p $(CHECKS_DIR)/sync_stages

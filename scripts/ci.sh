@@ -38,6 +38,7 @@ step function "" make ci-function
 step mutants "function" make ci-mutants
 step mutant-proofs "" tests/mutants/prove.py build/ci/mutant-proofs
 step status-bound "" make status-bound
+step macro-clock-edges "" make macro-clock-edges
 step synthesis "" make synth
 step placement "synthesis" make "$(make -s print-CI_PLACED_DEF)" "$(make -s print-CI_PLACED_NETLIST)"
 step equivalence "placement" make eq-placed
@@ -52,6 +53,7 @@ step mutants-90 "function-90" $grade ci-mutants
 step mutant-proofs-90 "" tests/mutants/prove.py build/ci/mutant-proofs-90 --design design_90.json
 step prefix-adders-90 "" tests/grade_90/prefix_adders.py build/ci/prefix-adders-90
 step status-bound-90 "" $grade status-bound
+step macro-clock-edges-90 "" $grade macro-clock-edges
 step synthesis-90 "" $grade synth
 step placement-90 "synthesis-90" $grade "$($grade -s print-CI_PLACED_DEF)" "$($grade -s print-CI_PLACED_NETLIST)"
 step equivalence-90 "placement-90" $grade eq-placed

@@ -22,7 +22,9 @@ def main():
             sys.exit(f"design_field.py: {path} gives no period for its first clock")
         value = clocks[0]["period_ns"]
     else:
-        value = design.get(field)
+        value = design
+        for part in field.split("."):
+            value = value.get(part) if isinstance(value, dict) else None
     if value is None:
         return
     if isinstance(value, dict):

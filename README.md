@@ -150,7 +150,8 @@ file's first clock.
 | `make endpoint-budget` | Every failing setup endpoint of a placed layout by group, unit and register |
 | `make sync-stages` | The synchronizer stage check on the final layout |
 | `make status-bound` | The status crossing's bound test at the grade's period |
-| `make ci` | The test command: for each grade the bench, coverage, mutants, mutant proofs and status bound test, the grade's prefix-adder proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
+| `make macro-clock-edges` | Every SRAM clock edge against its port's select on the testbench's workload run, with the edges per macro and port |
+| `make ci` | The test command: for each grade the bench, coverage, mutants, mutant proofs, status bound test and SRAM clock edge test, the grade's prefix-adder proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
 their inputs changes. Each stage saves its database in `build/pnr/` (`build/pru_90/pnr/` for the 90 MHz grade).
