@@ -206,10 +206,11 @@ scan-flush scan-flush-built:
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 reset-xcheck-built: reset-xcheck-rtl reset-xcheck-netlist-built
 
-# The register list is first matched to the flops of the RTL or of the netlist, which writes the module that the
-# testbench reads them through.
-RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --list $(RESET_XCHECK_LIST) --top $(RTL_TOP) \
-	--out $1/reset_xcheck_registers.sv
+# The register list is first matched to the flops of the RTL or of the netlist, and the pin list to its SRAM clock
+# gates and macro clock pins, which writes the module that the testbench reads them through.
+RESET_XCHECK_PINS := scripts/reset_xcheck/pins.txt
+RESET_XCHECK_REGISTERS = python3 scripts/reset_xcheck/registers.py --list $(RESET_XCHECK_LIST) \
+	--pins $(RESET_XCHECK_PINS) --top $(RTL_TOP) --out $1/reset_xcheck_registers.sv
 
 reset-xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)/reset_xcheck_rtl
@@ -233,6 +234,12 @@ SYNC_STAGES_LIST := scripts/sync_stages/synchronizers.txt
 .PHONY: status-bound
 status-bound:
 	SIMULATE="$(STATUS_BOUND_SIMULATE)" tests/status_bound/run.sh $(DESIGN) $(CHECKS_DIR)/status_bound
+
+# Every SRAM clock edge against the port's select on the testbench's workload run, and the edges per macro and port
+# with the gates against the cycles that each pin would take without them
+.PHONY: macro-clock-edges
+macro-clock-edges:
+	SIMULATE="$(MACRO_CLOCK_EDGES_SIMULATE)" tests/macro_clock_edges/run.sh $(DESIGN) $(CHECKS_DIR)/macro_clock_edges
 
 sync-stages: $(FINAL_DEF)
 sync-stages sync-stages-built:
