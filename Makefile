@@ -65,39 +65,40 @@ SDC_FUNC := constraints/pru_func.sdc
 SDC_SHIFT := constraints/pru_shift.sdc
 
 # CONTENT STAMPS
-# $(call content_stamp,STAMP,INPUTS,SETTINGS_VARIABLE) makes a rule that rewrites STAMP only when the content
-# of the inputs or the value of the settings changes. A stage depends on its stamp, so touching a file or
-# rewriting it unchanged redoes nothing. Settings must hold no single quote.
-define content_stamp
-$1: $2 FORCE
-	@printf '%s\n' '$$($3)' | scripts/stamp.sh $$@ $2
-endef
+# Synthesis, equivalence and every layout step depend on stamps that change only with the content of their inputs
+# and their settings (scripts/stamp.mk), so touching a file or writing it again unchanged redoes nothing.
+include scripts/stamp.mk
 
 include tools/tools.mk
 
 # SYNTHESIS
 SYN_DIR := $(BUILD)/syn
 SYN_NETLIST := $(SYN_DIR)/pru.v
-SYN_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(LIB_SLOW) $(LIB_SRAM) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+SYN_INPUTS := $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk scripts/netlist_summary.py $(LIB_SLOW) $(LIB_SRAM) \
+	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 SYN_SETTINGS = top=$(RTL_TOP) files=$(RTL_FILES) includes=$(RTL_INCLUDES) defines=$(RTL_DEFINES) resets=$(RTL_RESETS) \
 	period=$(CORE_PERIOD_NS) tool=$(SYNTHESIS_VERSION)
 
 $(eval $(call content_stamp,$(SYN_DIR)/synth.stamp,$(SYN_INPUTS),SYN_SETTINGS))
 
-# The netlist is copied to $(SYN_NETLIST) only when its content changed, so that the layout stages, which follow
-# its date, are not redone for a new build of the same netlist.
-$(SYN_DIR)/synth.done: $(SYN_DIR)/synth.stamp scripts/netlist_summary.py
+$(SYN_DIR)/synth.done: $(SYN_DIR)/synth.stamp
 	@test -n "$(RTL_TOP)" || { echo "synthesis: $(DESIGN) names no top module"; exit 1; }
 	$(run_synthesis)
 	@python3 scripts/netlist_summary.py $(SYN_DIR)/netlist.v --top $(RTL_TOP) --lib $(LIB_SLOW) --lib $(LIB_SRAM) \
 		> $(SYN_DIR)/reports/summary.txt || { cat $(SYN_DIR)/reports/summary.txt; exit 1; }
 	@sed -n '2,3p;/^area/p' $(SYN_DIR)/reports/summary.txt
 	@cat $(SYN_DIR)/reports/time.txt
-	@cmp -s $(SYN_DIR)/netlist.v $(SYN_NETLIST) || cp $(SYN_DIR)/netlist.v $(SYN_NETLIST)
 	@touch $@
 
-$(SYN_NETLIST): $(SYN_DIR)/synth.done
-	@test -f $@ || cp $(SYN_DIR)/netlist.v $@
+# The netlist is copied to $(SYN_NETLIST) only when its content changed, so that its date, which the stamps of the
+# layout and of equivalence check against, stays as it is for a new build of the same netlist. The copy is made in
+# the check's recipe and read again by the netlist's bare + recipe, as a stamp is (scripts/stamp.mk).
+$(SYN_DIR)/netlist.checked: $(SYN_DIR)/synth.done $(if $(wildcard $(SYN_NETLIST)),,FORCE)
+	+@if [ -f $(SYN_DIR)/netlist.v ] || [ -z "$(stamp_dry_run)" ]; then \
+		{ cmp -s $(SYN_DIR)/netlist.v $(SYN_NETLIST) || cp $(SYN_DIR)/netlist.v $(SYN_NETLIST); } && touch $@; fi
+
+$(SYN_NETLIST): $(SYN_DIR)/netlist.checked
+	+@
 
 synth: $(SYN_NETLIST)
 
@@ -458,11 +459,11 @@ ECO1_CHANGED_PORTS := ahb_hrdata[0] ahb_hrdata[1]
 
 .PHONY: eco1-views eco1-read-views
 
-eco1-views: $(PNR_DIR)/settings/setup.tcl $(PNR_DIR)/settings/views.tcl $(PNR_SRAM_LEF)
+eco1-views: $(addprefix $(PNR_DIR)/settings/,setup.tcl views.tcl floorplan.tcl finish.tcl) $(PNR_SRAM_LEF) $(KIT_STAMP)
 	@$(MAKE) --no-print-directory -f flow/views.mk pnr-views PNR_DIR=$(ECO1_PNR_DIR) PNR_VIEWS_DIR=$(ECO1_VIEWS_DIR) \
 		FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_GDS=$(ECO1_FINAL_GDS) VIEW_DATABASE=$(ECO1_PNR_DIR)/7_eco1.odb \
-		VIEW_SETTINGS=$(PNR_DIR)/settings PNR_SRAM_LEF=$(PNR_SRAM_LEF) NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) \
-		SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS)
+		VIEW_SETTINGS=$(PNR_DIR)/settings VIEW_KIT_STAMP=$(KIT_STAMP) PNR_SRAM_LEF=$(PNR_SRAM_LEF) NETLIST=$(NETLIST) \
+		SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR="$(PNR)" OPENROAD="$(OPENROAD)" PNR_THREADS=$(PNR_THREADS)
 	@ls $(ECO1_VIEWS_DIR)
 
 eco1-read-views: eco1-views

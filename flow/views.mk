@@ -29,8 +29,42 @@ PNR_VIEW_SHIFT_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru
 PNR_VIEW_FILES := $(PNR_VIEW_SPEFS) $(PNR_VIEW_LIBS) $(PNR_VIEW_SDCS) $(PNR_VIEW_SHIFT_SDCS) $(PNR_VIEWS_DIR)/pru.lef \
 	$(PNR_VIEWS_DIR)/pru.v $(PNR_VIEWS_DIR)/pru.gds
 
-$(PNR_VIEWS_DIR)/pru_%.spef: $(FINAL_DEF) flow/extract.tcl $(VIEW_SETTINGS)/setup.tcl $(VIEW_SETTINGS)/views.tcl \
-		$(PNR_SRAM_LEF)
+# CONTENT STAMPS
+# Each view session depends on a stamp of its inputs' contents and of its tool's version (scripts/stamp.mk), as
+# the layout stages do. A make of this file alone gets the kit's stamp from the base's build in VIEW_KIT_STAMP.
+include scripts/stamp.mk
+
+VIEW_STAMPS := $(PNR_DIR)/stamps
+VIEW_KIT_STAMP ?=
+VIEW_OPENROAD_SETTINGS = tool=$(call tool_version,openroad,$(OPENROAD) -version) period=$(CORE_PERIOD_NS)
+VIEW_LAYOUT_SETTINGS = tool=$(call tool_version,layout,$(PNR) -version) period=$(CORE_PERIOD_NS)
+
+# Inputs of each session at a corner: $(call view_..._inputs,CORNER)
+VIEW_DEPS = flow/views.tcl flow/setup.tcl flow/units.tcl flow/spares.tcl $(VIEW_SETTINGS)/setup.tcl \
+	$(VIEW_SETTINGS)/views.tcl $(PNR_SRAM_LEF) $(VIEW_KIT_STAMP)
+view_extract_inputs = $(FINAL_DEF) flow/extract.tcl $(VIEW_SETTINGS)/setup.tcl $(VIEW_SETTINGS)/views.tcl $(PNR_SRAM_LEF) \
+	$(VIEW_KIT_STAMP)
+view_reference_inputs = $(PNR_VIEWS_DIR)/pru_$1.spef $(FINAL_DEF) $(wildcard $2) $(VIEW_DEPS)
+view_model_inputs = $(PNR_VIEWS_DIR)/source/reference_func_$1.tcl $(PNR_VIEWS_DIR)/pru_$1.spef $(VIEW_DATABASE) \
+	$(wildcard $(SDC_FILE)) $(VIEW_DEPS) tools/views.tcl $(VIEW_SETTINGS)/floorplan.tcl $(VIEW_SETTINGS)/finish.tcl
+view_shift_inputs = $(PNR_VIEWS_DIR)/source/reference_shift_$1.tcl $(PNR_VIEWS_DIR)/pru_$1.spef $(VIEW_DATABASE) \
+	$(wildcard $(SHIFT_SDC_FILE)) $(VIEW_DEPS)
+
+view_stamp = $(call content_stamp,$(VIEW_STAMPS)/views_$1.stamp,$2,$3)
+
+define view_stamps
+$(call view_stamp,extract_$1,$(view_extract_inputs),VIEW_OPENROAD_SETTINGS)
+$(call view_stamp,reference_func_$1,$(call view_reference_inputs,$1,$(SDC_FILE)),VIEW_OPENROAD_SETTINGS)
+$(call view_stamp,reference_shift_$1,$(call view_reference_inputs,$1,$(SHIFT_SDC_FILE)),VIEW_OPENROAD_SETTINGS)
+$(call view_stamp,$1,$(call view_model_inputs,$1),VIEW_LAYOUT_SETTINGS)
+$(call view_stamp,shift_$1,$(call view_shift_inputs,$1),VIEW_LAYOUT_SETTINGS)
+endef
+
+$(foreach corner,$(PNR_VIEW_CORNERS),$(eval $(call view_stamps,$(corner))))
+$(eval $(call view_stamp,gds,$(FINAL_GDS),))
+
+# VIEW SESSIONS
+$(PNR_VIEW_SPEFS): $(PNR_VIEWS_DIR)/pru_%.spef: $(VIEW_STAMPS)/views_extract_%.stamp
 	@mkdir -p $(@D) $(PNR_DIR)/logs
 	@echo "views_extract_$*: $(PNR_DIR)/logs/views_extract_$*.log"
 	@EXTRACT_DEF=$(FINAL_DEF) EXTRACT_CORNER=$* EXTRACT_SPEF=$@.new SRAM_LEF=$(PNR_SRAM_LEF) \
@@ -50,29 +84,25 @@ define run_view
 endef
 
 # The reference sessions run in OpenROAD on the final DEF (see flow/views.tcl).
-$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SDC_FILE)) \
-		flow/views.tcl
+$(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(VIEW_STAMPS)/views_reference_func_%.stamp
 	$(call run_view,views_reference_func_$*,VIEW_STEP=reference VIEW_MODE=func VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
-$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(PNR_VIEWS_DIR)/pru_%.spef $(FINAL_DEF) $(wildcard $(SHIFT_SDC_FILE)) \
-		flow/views.tcl
+$(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(VIEW_STAMPS)/views_reference_shift_%.stamp
 	$(call run_view,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
-$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(PNR_VIEWS_DIR)/source/reference_func_%.tcl $(VIEW_DATABASE) flow/views.tcl \
-		tools/views.tcl
+$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(VIEW_STAMPS)/views_%.stamp
 	$(call run_view,views_$*,VIEW_CORNER=$*,$(PNR))
 
 $(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib
 
 $(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
 
-$(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl $(VIEW_DATABASE) \
-		flow/views.tcl
+$(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(VIEW_STAMPS)/views_shift_%.stamp
 	$(call run_view,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift,$(PNR))
 
-$(PNR_VIEWS_DIR)/pru.gds: $(FINAL_GDS)
+$(PNR_VIEWS_DIR)/pru.gds: $(VIEW_STAMPS)/views_gds.stamp
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(FINAL_GDS) $@
 
 .PHONY: pnr-views
 pnr-views: $(PNR_VIEW_FILES)

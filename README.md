@@ -152,8 +152,11 @@ file's first clock.
 | `make status-bound` | The status crossing's bound test at the grade's period |
 | `make ci` | The test command: for each grade the bench, coverage, mutants, mutant proofs and status bound test, the grade's prefix-adder proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check |
 
-The test command, which CI runs through `.ci/run`, is `make ci`. The layout stages are redone when the content of
-their inputs changes. Each stage saves its database in `build/pnr/` (`build/pru_90/pnr/` for the 90 MHz grade).
+The test command, which CI runs through `.ci/run`, is `make ci`. Synthesis, equivalence, every layout stage, the
+extraction, the GDS, the pictures and the hand-off views are redone when the content of their inputs or their
+settings change, and not when a file is only touched or written again unchanged (`scripts/stamp.mk`), so `make -n`
+on a built tree shows nothing to do. A build made before the stamps is taken as it stands by one
+`make STAMP_ADOPT=1 TARGET`. Each stage saves its database in `build/pnr/` (`build/pru_90/pnr/` for the 90 MHz grade).
 
 ## Tools
 
