@@ -110,69 +110,71 @@ FUNC_SDC := $(wildcard $(SDC_FILE))
 MODE_SDCS := $(wildcard $(SDC_FILE) $(SHIFT_SDC_FILE))
 
 # STAGES
-$(call step_stamp,2_1_floorplan,$(NETLIST) flow/floorplan.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/floorplan.tcl,LAYOUT_SETTINGS)
+$(call step_stamp,2_1_floorplan,$(NETLIST) flow/floorplan.tcl $(SETUP_DEPS) \
+	$(PNR_DIR)/settings/floorplan.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/2_1_floorplan.odb $(PNR_DIR)/2_1_floorplan.def &: $(STAMPS)/2_1_floorplan.stamp
+$(PNR_DIR)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.stamp
 	$(call run_stage,2_1_floorplan,,flow/floorplan.tcl)
 
-$(call step_stamp,2_2_pdn,$(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SETUP_DEPS) $(PNR_DIR)/settings/pdn.tcl,LAYOUT_SETTINGS)
+$(call step_stamp,2_2_pdn,$(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SETUP_DEPS) \
+	$(PNR_DIR)/settings/pdn.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/2_2_pdn.odb $(PNR_DIR)/2_2_pdn.def &: $(STAMPS)/2_2_pdn.stamp
+$(PNR_DIR)/2_2_pdn.odb: $(STAMPS)/2_2_pdn.stamp
 	$(call run_stage,2_2_pdn,,flow/pdn.tcl)
 
 $(call step_stamp,2_3_scan_swap,$(PNR_DIR)/2_2_pdn.odb flow/scan.tcl flow/scan_swap.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/scan.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/2_3_scan_swap.odb $(PNR_DIR)/2_3_scan_swap.def &: $(STAMPS)/2_3_scan_swap.stamp
+$(PNR_DIR)/2_3_scan_swap.odb: $(STAMPS)/2_3_scan_swap.stamp
 	$(call run_stage,2_3_scan_swap,SCAN_STEP=swap,flow/scan.tcl)
 
 $(call step_stamp,3_1_gpl,$(PNR_DIR)/2_3_scan_swap.odb $(FUNC_SDC) flow/place.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/place.tcl,LAYOUT_SETTINGS)
 
-# Global placement also records the spare cells that it places, which the detailed placement and the final stage
-# report from.
-SPARE_RECORDS := $(PNR_DIR)/reports/spares_placed.txt $(PNR_DIR)/reports/spares_anchors.txt
-
-$(PNR_DIR)/3_1_gpl.odb $(PNR_DIR)/3_1_gpl.def $(SPARE_RECORDS) &: $(STAMPS)/3_1_gpl.stamp
+$(PNR_DIR)/3_1_gpl.odb: $(STAMPS)/3_1_gpl.stamp
 	$(call run_stage,3_1_gpl,PLACE_STEP=global,flow/place.tcl)
 
 $(call step_stamp,3_2_scan,$(PNR_DIR)/3_1_gpl.odb flow/scan.tcl flow/scan_stitch.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/scan.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/3_2_scan.odb $(PNR_DIR)/3_2_scan.def &: $(STAMPS)/3_2_scan.stamp
+$(PNR_DIR)/3_2_scan.odb: $(STAMPS)/3_2_scan.stamp
 	$(call run_stage,3_2_scan,SCAN_STEP=stitch,flow/scan.tcl)
+
+# Global placement also records the spare cells that it places, which the detailed placement and the final stage
+# report from. A stage's DEF, which the extraction and the pictures read, is written with its database.
+SPARE_RECORDS := $(PNR_DIR)/reports/spares_placed.txt $(PNR_DIR)/reports/spares_anchors.txt
 
 $(call step_stamp,3_3_place,$(PNR_DIR)/3_2_scan.odb $(SPARE_RECORDS) $(FUNC_SDC) flow/place.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/place.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/3_3_place.odb $(PNR_DIR)/3_3_place.def &: $(STAMPS)/3_3_place.stamp
+$(PNR_DIR)/3_3_place.odb: $(STAMPS)/3_3_place.stamp
 	$(call run_stage,3_3_place,PLACE_STEP=detail,flow/place.tcl)
 
 $(call step_stamp,4_1_cts,$(PNR_DIR)/3_3_place.odb $(MODE_SDCS) flow/cts.tcl flow/clock_tree.tcl $(SKEW_SCHEDULE) \
 	$(SETUP_DEPS) $(PNR_DIR)/settings/clock_tree.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/4_1_cts.odb $(PNR_DIR)/4_1_cts.def &: $(STAMPS)/4_1_cts.stamp
+$(PNR_DIR)/4_1_cts.odb: $(STAMPS)/4_1_cts.stamp
 	$(call run_stage,4_1_cts,,flow/cts.tcl)
 	$(call run_stage,4_1_cts_report,CTS_STEP=report,flow/cts.tcl)
 
 $(call step_stamp,5_1_groute,$(PNR_DIR)/4_1_cts.odb $(FUNC_SDC) flow/route.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/route.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/5_1_groute.odb $(PNR_DIR)/5_1_groute.def &: $(STAMPS)/5_1_groute.stamp
+$(PNR_DIR)/5_1_groute.odb: $(STAMPS)/5_1_groute.stamp
 	$(call run_stage,5_1_groute,ROUTE_STEP=global,flow/route.tcl)
 
 $(call step_stamp,5_2_route,$(PNR_DIR)/5_1_groute.odb $(FUNC_SDC) flow/route.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/route.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.def &: $(STAMPS)/5_2_route.stamp
+$(PNR_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.stamp
 	$(call run_stage,5_2_route,ROUTE_STEP=detail,flow/route.tcl)
 
 # PARASITICS
 # OpenROAD's extraction, which is sign-off's own, with the same rules and cut resistances. The layout tool's
 # extraction gave a clock net 10% less resistance and 10% more capacitance, which moved SRAM clock pins by up to
 # 0.035 ns at ss against sign-off.
-$(foreach corner,ss ff,$(call step_stamp,extract_5_2_route_$(corner),$(PNR_DIR)/5_2_route.def flow/extract.tcl \
-	$(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF) $(KIT_STAMP),OPENROAD_SETTINGS))
+$(foreach corner,ss ff,$(call step_stamp,extract_5_2_route_$(corner),$(PNR_DIR)/5_2_route.odb $(PNR_DIR)/5_2_route.def \
+	flow/extract.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF) $(KIT_STAMP),OPENROAD_SETTINGS))
 
 $(PNR_DIR)/spef/5_2_route_%.spef: $(STAMPS)/extract_5_2_route_%.stamp
 	@mkdir -p $(@D) $(PNR_DIR)/logs
@@ -195,14 +197,14 @@ ifneq ($(ECO_SIGNOFF),)
 $(call step_stamp,5_3_eco_signoff,$(ECO_SIGNOFF_INPUTS),)
 endif
 
-$(PNR_DIR)/5_3_eco.odb $(PNR_DIR)/5_3_eco.def &: $(STAMPS)/5_3_eco.stamp \
+$(PNR_DIR)/5_3_eco.odb: $(STAMPS)/5_3_eco.stamp \
 		$(if $(ECO_SIGNOFF),$(STAMPS)/5_3_eco_signoff.stamp)
 	$(call run_stage,5_3_eco,ECO_SIGNOFF=$(ECO_SIGNOFF),flow/eco.tcl)
 
 $(call step_stamp,6_final,$(PNR_DIR)/5_3_eco.odb $(SPARE_RECORDS) flow/finish.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/finish.tcl,LAYOUT_SETTINGS)
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/6_final.stamp
+$(PNR_DIR)/6_final.odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(STAMPS)/6_final.stamp
 	$(call run_stage,6_final,FINAL_DEF=$(FINAL_DEF) FINAL_NETLIST=$(FINAL_NETLIST),flow/finish.tcl)
 
 # GDS AND PICTURES
@@ -219,7 +221,8 @@ $(FINAL_GDS): $(STAMPS)/gds.stamp
 
 PICTURE_DEPS = $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF) $(KIT_STAMP)
 
-$(call step_stamp,place_image,$(PNR_DIR)/3_3_place.def flow/image.tcl $(PICTURE_DEPS),PLACE_IMAGE_SETTINGS)
+$(call step_stamp,place_image,$(PNR_DIR)/3_3_place.odb $(PNR_DIR)/3_3_place.def flow/image.tcl \
+	$(PICTURE_DEPS),PLACE_IMAGE_SETTINGS)
 
 $(PNR_DIR)/place.png: $(STAMPS)/place_image.stamp
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/3_3_place.def IMAGE_FILE=$@ IMAGE_LAYERS=0 SRAM_LEF=$(PNR_SRAM_LEF) \
@@ -230,8 +233,8 @@ $(PNR_DIR)/place.png: $(STAMPS)/place_image.stamp
 # globally routed layout
 UNIT_IMAGE ?= $(PNR_DIR)/units.png
 CONGESTION_IMAGE ?= $(PNR_DIR)/congestion.png
-$(call step_stamp,unit_image,$(PNR_DIR)/5_1_groute.def flow/unit_image.tcl flow/unit_image.py flow/units.tcl \
-	flow/settings.tcl $(GRADE_SETTINGS) $(PICTURE_DEPS),PICTURE_SETTINGS)
+$(call step_stamp,unit_image,$(PNR_DIR)/5_1_groute.odb $(PNR_DIR)/5_1_groute.def flow/unit_image.tcl \
+	flow/unit_image.py flow/units.tcl flow/settings.tcl $(GRADE_SETTINGS) $(PICTURE_DEPS),PICTURE_SETTINGS)
 
 $(UNIT_IMAGE) $(CONGESTION_IMAGE) &: $(STAMPS)/unit_image.stamp
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/5_1_groute.def UNIT_BOXES=$(PNR_DIR)/units.txt \

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Usage: stamp.sh [--adopt] [--dry] STAMP INPUT... (settings on standard input)
 # STAMP is rewritten only when the hash of the settings and of the inputs' names and contents changes, and
-# STAMP.checked is touched once the hash is taken. The settings and the hash of each input stand beside the stamp in
-# STAMP.settings and STAMP.inputs, and a changed stamp names the inputs that changed. A SPEF is hashed without its
-# *DATE line, which changes at every extraction.
+# STAMP.checked is touched once the hash is taken. The settings with the inputs' names, and the hash of each input,
+# stand beside the stamp in STAMP.settings and STAMP.inputs, and a changed stamp names the inputs that changed.
+# A SPEF is hashed without its *DATE line, which changes at every extraction.
 # With --adopt a stamp that did not exist yet is dated 1970, so that the files made from it in a build from before
 # the stamps are taken as they stand. With --dry (make -n) a missing input, which the real run would make first,
 # leaves the stamp unchecked instead of failing.
@@ -25,8 +25,10 @@ mkdir -p "$(dirname "$stamp")"
 
 settings=$(mktemp)
 listing=$(mktemp)
-trap 'rm -f "$settings" "$listing"' EXIT
+record=$(mktemp)
+trap 'rm -f "$settings" "$listing" "$record"' EXIT
 cat > "$settings"
+{ cat "$settings"; echo "$@"; } > "$record"
 
 for input in "$@"; do
     if [[ -d $input ]]; then
@@ -52,7 +54,7 @@ if [[ ! -f $stamp || $(cat "$stamp") != "$hash" ]]; then
         new=0
     fi
     if [[ -f $stamp.inputs && -f $stamp.settings ]]; then
-        cmp -s "$settings" "$stamp.settings" || changed="settings"
+        head -n -1 "$stamp.settings" | cmp -s "$settings" - || changed="settings"
         for name in $(sort "$stamp.inputs" | comm -13 - <(sort "$listing") | cut -c 67-); do
             changed+="${changed:+, }$name"
         done
@@ -60,7 +62,7 @@ if [[ ! -f $stamp || $(cat "$stamp") != "$hash" ]]; then
             changed+="${changed:+, }$name left out"
         done
     fi
-    cat "$settings" > "$stamp.settings"
+    cat "$record" > "$stamp.settings"
     cat "$listing" > "$stamp.inputs"
     echo "$hash" > "$stamp"
     if [[ $adopt == 1 && $new == 1 ]]; then
@@ -70,7 +72,7 @@ if [[ ! -f $stamp || $(cat "$stamp") != "$hash" ]]; then
         echo "stamp: $stamp changed${changed:+ ($changed)}"
     fi
 else
-    cmp -s "$settings" "$stamp.settings" 2>/dev/null || cat "$settings" > "$stamp.settings"
+    cmp -s "$record" "$stamp.settings" 2>/dev/null || cat "$record" > "$stamp.settings"
     cmp -s "$listing" "$stamp.inputs" 2>/dev/null || cat "$listing" > "$stamp.inputs"
 fi
 touch "$stamp.checked"
