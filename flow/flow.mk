@@ -57,7 +57,7 @@ PLACE_IMAGE_SETTINGS = $(PICTURE_SETTINGS) resolution=$(PLACE_IMAGE_RESOLUTION)
 step_stamp = $(eval $(call content_stamp,$(STAMPS)/$1.stamp,$2,$3))
 
 # KIT
-# The kit's files that the sessions read, and sign-off's helper, which the constraints source
+# The kit's files that the sessions read, and sign-off's SDC procedures, which the constraints source
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 SRAM_KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \

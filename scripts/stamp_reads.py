@@ -26,7 +26,7 @@ def arguments():
                         help="a further stamp that the step depends on, whose inputs count as covered too")
     parser.add_argument("--root", action="append", default=[],
                         help="a further folder whose files must be covered (the checkout, the build, the kit and "
-                        "sign-off's helper are always)")
+                        "sign-off's SDC procedures are always)")
     parser.add_argument("--list", action="store_true", help="print every file read, covered or not")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     return parser.parse_args()
