@@ -144,6 +144,9 @@ $(PNR_DIR)/3_2_scan.odb: $(STAMPS)/3_2_scan.stamp
 # report from. A stage's DEF, which the extraction and the pictures read, is written with its database.
 SPARE_RECORDS := $(PNR_DIR)/reports/spares_placed.txt $(PNR_DIR)/reports/spares_anchors.txt
 
+$(SPARE_RECORDS): $(PNR_DIR)/3_1_gpl.odb ;
+$(PNR_DIR)/%.def: $(PNR_DIR)/%.odb ;
+
 $(call step_stamp,3_3_place,$(PNR_DIR)/3_2_scan.odb $(SPARE_RECORDS) $(FUNC_SDC) flow/place.tcl $(SETUP_DEPS) \
 	$(PNR_DIR)/settings/place.tcl,LAYOUT_SETTINGS)
 
