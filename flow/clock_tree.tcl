@@ -10,6 +10,8 @@ namespace eval clock_tree {
   variable candidates_per_pin 6
   variable offset_allowance {ss 0.06 ff 0.02}    ;# ns, see SCHEDULED OFFSETS
   variable gate_room 0.3                          ;# ns at ss, least room above a gated pin for its gate
+  variable early_tap_cell sky130_fd_sc_hd__clkinv_8
+  variable early_tap_room {0.55 1.2}              ;# ns at ss from the inverted net to a gated pin's aim
   variable gate_group 16                          ;# registers behind one clock gate copy
   variable gate_span 200                          ;# microns, width plus height of a copy's registers
   variable tap_leaves 14                          ;# gates and free clusters on one tap
@@ -18,7 +20,9 @@ namespace eval clock_tree {
   variable inverter sky130_fd_sc_hd__clkinv_16
   variable buffer sky130_fd_sc_hd__clkbuf_16
   variable node_cell sky130_fd_sc_hd__clkbuf_16   ;# branch and hub nodes
-  variable leaf_buffer sky130_fd_sc_hd__clkbuf_16 ;# behind each clock gate
+  variable leaf_buffer sky130_fd_sc_hd__clkbuf_16 ;# behind each clock gate, then sized
+  variable leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  variable leaf_slew 0.15                         ;# ns at ss at a leaf's registers
   variable balance_cells {
     sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
@@ -73,6 +77,27 @@ namespace eval clock_tree {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           if {!$inverted} { lappend found [list $net $iterm] }
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![is_buffer [$inst getMaster]]} continue
+        set out [[$inst getFirstOutput] getNet]
+        if {$out eq "NULL"} continue
+        lappend pending $out [expr {[string match *inv* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
+      }
+    }
+    return $found
+  }
+
+  # Tree nets below a root that carry the clock inverted, each with the output pin that drives it.
+  proc inverted_nets {root} {
+    set found {}
+    set pending [list $root 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net inverted]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          if {$inverted} { lappend found [list $net $iterm] }
           continue
         }
         set inst [$iterm getInst]
@@ -528,6 +553,51 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# LEAF SIZES
+# Each leaf buffer and free cluster buffer takes the smallest size that keeps its registers' clock slew at the slow
+# corner under the bound, in place of one clkbuf_16 for all: a leaf carries at most 16 registers within 200 um, and
+# the leaf level took a third of release 1.3's tree power. Sign-off bounds the clock slew at 150 ps at typical,
+# which is about 1.6 times faster than ss. Smaller leaves come later, which the leaf balance below takes up.
+set sizing {}
+foreach leaf $clock_tree::leaf_nets {
+  set driver [clock_tree::driver_inst [lindex $leaf 0]]
+  if {[[$driver getMaster] findMTerm GCLK] ne "NULL"} {
+    set leaf_net [[$driver findITerm GCLK] getNet]
+    set driver ""
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_leaf_* [[$iterm getInst] getName]]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} continue
+  }
+  lappend sizing [list $driver 0]
+  $driver swapMaster [[ord::get_db] findMaster [lindex $clock_tree::leaf_sizes 0]]
+}
+set last_size [expr {[llength $clock_tree::leaf_sizes] - 1}]
+for {set round 0} {$round < $last_size} {incr round} {
+  estimate_parasitics -placement
+  set next {}
+  set grown 0
+  foreach entry $sizing {
+    lassign $entry driver size
+    set slew [tcl::mathfunc::max 0.0 {*}[lmap pin [clock_tree::sink_pins [[$driver getFirstOutput] getNet]] {
+      get_property $pin slew_max
+    }]]
+    if {$slew > $clock_tree::leaf_slew && $size < $last_size} {
+      incr size
+      $driver swapMaster [[ord::get_db] findMaster [lindex $clock_tree::leaf_sizes $size]]
+      incr grown
+    }
+    lappend next [list $driver $size]
+  }
+  set sizing $next
+  if {!$grown} break
+}
+set counts {}
+foreach entry $sizing { dict incr counts [[[lindex $entry 0] getMaster] getName] }
+puts "clock_tree: leaf sizes $counts"
+detailed_placement
+estimate_parasitics -placement
+
 # LEAF BALANCE
 # Leaves whose latest register comes early by more than the window below the aim get a delay cell in front of their
 # gate or cluster buffer, sized to the lag at the slow corner. The aim is the latency that three quarters of a
@@ -617,6 +687,48 @@ foreach entry $scheduled {
   }
 }
 
+# EARLY TAPS
+# The taps arrive too late for a gated pin on the far side of a column: the gate and the fastest pad behind it left
+# two read pins of the east column 0.02 and 0.05 ns outside their band after routing. Each gated pin gets a tap of
+# its own, an inverter on the inverted tree net nearest the pin whose arrival leaves room for the gate and its pad,
+# so that it can hang one level above the taps. A macro's two clock pins lie on opposite faces, and a pin takes only
+# its own early tap. The east column's read pins lie far from any net early enough: on the trial layouts they came
+# within their band only by a few ps, and taps further up the tree, or the gate at the pin, left them later still.
+set early_taps 0
+set early_tap_of {}
+foreach entry $scheduled {
+  lassign $entry group pin_name iterm root gate hang
+  if {$gate eq ""} continue
+  set clock [dict get $skew_schedule $group clock]
+  set aim [dict get $aims $group $slow]
+  lassign $clock_tree::early_tap_room room_min room_max
+  set best ""
+  foreach candidate [clock_tree::inverted_nets $root] {
+    lassign $candidate net driver
+    set room [expr {$aim - [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]}]
+    if {$room < $room_min || $room > $room_max} continue
+    set near [clock_tree::nearest $net $iterm]
+    if {$best eq "" || [lindex $near 0] < [lindex $best 1]} { set best [list $room {*}$near $net] }
+  }
+  if {$best eq ""} {
+    puts "clock_tree: no inverted tree net leaves room for an early tap at $pin_name"
+    continue
+  }
+  lassign $best room far x y net
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tree::early_tap_cell] clock_early_tap_$early_taps]
+  set tap_net [odb::dbNet_create $block clock_early_tap_${early_taps}_net]
+  $tap_net setSigType CLOCK
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation [expr {int($x)}] [expr {int($y)}]
+  $tap setPlacementStatus PLACED
+  $tap setDoNotTouch 1
+  dict set early_tap_of $pin_name [$tap_net getName]
+  puts [format "clock_tree: early tap %s for %s on %s, %.0f um from the pin" [$tap getName] $pin_name [$net getName] [expr {$far / double($dbu)}]]
+  incr early_taps
+}
+estimate_parasitics -placement
+
 # Candidate nets: near the pin, early enough to leave room for a pad at the slow corner, and for a gated pin for its
 # gate as well. The gate is slower than a pad and spreads more from ff to ss (about 2.9 times, against 2.3 for a clock
 # buffer), so a gated pin hangs at least a gate delay higher; the trials below measure the gate with its pad at
@@ -629,6 +741,7 @@ foreach entry $scheduled {
   set clock [dict get $skew_schedule $group clock]
   set aim [dict get $aims $group $slow]
   set room_min [expr {$gate eq "" ? 0.0 : $clock_tree::gate_room}]
+  set room_max [expr {$gate eq "" ? 0.9 : [lindex $clock_tree::early_tap_room 1]}]
   set ranked {}
   foreach candidate [clock_tree::upright_nets $root] {
     lassign $candidate net driver
@@ -636,7 +749,11 @@ foreach entry $scheduled {
       dict set tree_arrivals [$net getName] [clock_tree::arrival [sta::db_to_sta_pin $driver] $clock $slow]
     }
     set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
-    if {$room < $room_min || $room > $room_min + 0.9} continue
+    if {$room < $room_min || $room > $room_max} continue
+    if {[string match clock_early_tap_* [$net getName]]
+        && (![dict exists $early_tap_of $pin_name] || [dict get $early_tap_of $pin_name] ne [$net getName])} {
+      continue
+    }
     lappend ranked [list {*}[clock_tree::nearest $net $iterm] $net]
   }
   if {![llength $ranked]} { error "clock_tree: no tree net early enough for $pin_name" }
@@ -709,6 +826,15 @@ foreach choice $choices {
   if {$miss > 0.1} { puts "clock_tree: warning: $pin_name misses its target by [format %.3f $miss] ns" }
 }
 detailed_placement
+estimate_parasitics -placement
+foreach entry $scheduled {
+  lassign $entry group pin_name iterm
+  set clock [dict get $skew_schedule $group clock]
+  set offsets [lmap scene $scene_names {
+    format "%s %+.3f" $scene [expr {[clock_tree::arrival [sta::db_to_sta_pin $iterm] $clock $scene] - [dict get $aims $group $scene]}]
+  }]
+  puts "clock_tree: $pin_name from its aim: [join $offsets {, }] ns"
+}
 
 set ::clock_tree_built 1
 set root_dir [file dirname $flow_dir]
