@@ -180,8 +180,8 @@ signoff: $(SIGNOFF_LAYOUT)
 
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
-# at every corner on sign-off's parasitics, the hold-buffer share, the floorplan and scan targets, and the stages of
-# every synchronizer.
+# at every corner on sign-off's parasitics, the hold-buffer share, the floorplan and scan targets, the stages of
+# every synchronizer, and the power breakdown.
 # Each check that reads the layout also has a form ending in -built, which judges the files as they stand and makes
 # no layout stage first. The planted faults use these forms, because a copy of the build keeps only the files that
 # the checks read and make would otherwise redo the flow for the others.
@@ -189,7 +189,8 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
 	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
-own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages route-room worst-paths read-views
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages route-room worst-paths read-views \
+	power-breakdown
 own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built \
 	sync-stages-built
 
@@ -305,6 +306,17 @@ endpoint-budget: $(PNR_DIR)/3_3_place.odb
 		grep "^endpoint_budget:" $(CHECKS_DIR)/endpoint_budget/budget_$$mode.log; \
 		cat $(CHECKS_DIR)/endpoint_budget/groups_$$mode.txt; \
 	done
+
+# Sign-off's power on the workload by group and by unit, with each register's clock pin split from the rest of its
+# power by a second power run. It reads the final DEF and the sign-off run as they stand, since only the whole
+# sign-off run makes the latter; another build's pair may be given.
+POWER_BREAKDOWN_DEF ?= $(FINAL_DEF)
+POWER_BREAKDOWN_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown/breakdown.py --def $(POWER_BREAKDOWN_DEF) --signoff $(POWER_BREAKDOWN_SIGNOFF) \
+		--design $(DESIGN) --out $(CHECKS_DIR)/power --openroad $(OPENROAD) --threads $(THREADS)
 
 # The hand-off views read as an integrator would.
 read-views: views
