@@ -173,6 +173,15 @@ set ECO_CLOCK_PAD_CELLS {
 # Tried only for a pin that no listed pad keeps inside its band
 set ECO_CLOCK_FALLBACK_CELLS {sky130_fd_sc_hd__clkbuf_16}
 
+# Power recovery, ahead of the list of fixes
+set ECO_RECOVER_POWER 1                  ;# 0 keeps every size of the routed layout
+set ECO_RECOVER_SHARE 90                 ;# percent of timed cells, those with the most setup slack, open to resizing
+# The layout tool's timer and sign-off's have timed one path of the same layout 34 ps apart (release 1.3 record, section
+# ECO 1 view timing), and the resized cells are legalized and their nets routed again after the recovery is timed.
+set ECO_RECOVER_SETUP_MARGIN 0.1         ;# ns of setup at ss that the recovery leaves on every path
+set ECO_RECOVER_HOLD_MARGIN 0.1          ;# ns of hold at ff, as in the tree step; an endpoint under it gets no worse
+set ECO_RECOVER_ROUNDS 5                 ;# rounds in which cells that cross a bound take their sizes back
+
 # FINISH
 set FILL_CELLS {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set CELL_GDS $PLATFORM_DIR/gds/sky130_fd_sc_hd.gds
