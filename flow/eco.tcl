@@ -19,12 +19,25 @@ foreach {corner rules} $RCX_RULES {
 }
 report_figures 5_2_route_extracted
 
-# LIST OF FIXES
-# Each failing endpoint as {side pin slack}, and each pin over its slew or
-# capacitance limit. The flow's own reports of the functional mode are
-# always written and read, since the sign-off run may have judged a layout
-# that an earlier ECO had already changed. Sign-off's tables and reports add
-# every mode at every corner.
+# STATE BEFORE THE EDITS
+# Taken ahead of the power recovery, so that its resized cells count as edits.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set before_nets [$net getName] [net_pins $net]
+    }
+}
+
+# Pins that a report of check types lists over a limit
 proc violators {report} {
     set pins {}
     set file [open $report]
@@ -37,6 +50,236 @@ proc violators {report} {
     return $pins
 }
 
+# POWER RECOVERY
+# Cells on paths with setup slack to spare take smaller sizes ahead of the
+# list of fixes, whose repairs then mend whatever the recovery leaves. The
+# clock network, the SRAM pin drivers, the synchronizer stages, the spare
+# cells, the scan lockups and every cell marked do-not-touch keep their sizes.
+set recovered [dict create]
+if {$ECO_RECOVER_POWER} {
+    set area_before [dict get [design_figures] cell_area_um2]
+    set setup_before [lindex [corner_slack ss max] 0]
+    set hold_before [lindex [corner_slack ff min] 0]
+
+    # Held cells
+    set stages [dict create]
+    foreach synchronizer [synchronizers] {
+        foreach inst $synchronizer {
+            dict set stages [$inst getName] 1
+        }
+    }
+    set held [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$inst isDoNotTouch]} {
+            continue
+        }
+        if {[spares::is_spare $inst] || [dict exists $stages $name] || [string match scan_lockup_* $name]
+            || [string match *u_*_drv_* $name]} {
+            dict set held $name $inst
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"
+                && ([$iterm isOutputSignal] || ![$master isSequential])} {
+                dict set held $name $inst
+            }
+        }
+    }
+
+    # The layout tool gives away the spare slack of every path whatever share
+    # it is asked for, and takes the whole recovery back when one endpoint
+    # ends under the margin. The cells outside the share, those whose worst
+    # path has the least setup slack, are therefore held as well.
+    set worst [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > 1e6} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
+            dict set worst $name [list $inst $slack]
+        }
+    }
+    set ranked [lsort -real -index 1 [dict values $worst]]
+    set outside [expr {round([llength $ranked] * (100.0 - $ECO_RECOVER_SHARE) / 100.0)}]
+    foreach entry [lrange $ranked 0 [expr {$outside - 1}]] {
+        set inst [lindex $entry 0]
+        if {![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+            dict set held [$inst getName] $inst
+        }
+    }
+
+    # Hold endpoints already under the margin, which may get no worse. Paths
+    # give their slack in seconds.
+    set hold_under [dict create]
+    foreach path [find_timing_paths -path_delay min -corner ff -slack_max $ECO_RECOVER_HOLD_MARGIN \
+        -group_path_count 100000 -endpoint_path_count 1] {
+        dict set hold_under [get_full_name [$path pin]] [expr {[$path slack] * 1e9}]
+    }
+
+    set sizes [dict create]
+    foreach inst [$block getInsts] {
+        dict set sizes [$inst getName] [$inst getMaster]
+    }
+    dict for {name inst} $held {
+        $inst setDoNotTouch 1
+    }
+
+    # Sizes only. A buffering pass that the layout tool tried and took back
+    # still left the nets it had tried without their wires.
+    repair_timing -recover_power $ECO_RECOVER_SHARE -setup_margin $ECO_RECOVER_SETUP_MARGIN \
+        -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+    dict for {name inst} $held {
+        $inst setDoNotTouch 0
+    }
+
+    # The recovery may only resize, and only the cells that it was given.
+    if {[llength [$block getInsts]] != [dict size $sizes]} {
+        error "eco: the power recovery added or removed cells"
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $sizes $name]} {
+            error "eco: the power recovery added $name"
+        }
+        set original [dict get $sizes $name]
+        if {$original eq [$inst getMaster]} {
+            continue
+        }
+        if {[dict exists $held $name] || [$inst isDoNotTouch]} {
+            error "eco: the power recovery resized the held cell $name"
+        }
+        dict set recovered $name [list $inst $original]
+    }
+
+    # Bounds
+    # A resized cell on a net of a path under the setup margin at ss, of a
+    # hold path that ends under the hold margin at ff and got worse, or on a
+    # net over a slew, capacitance or fanout limit takes its size back, until
+    # none is left. Side loads count, since a smaller load speeds its driver.
+    proc path_cells {path recovered} {
+        set names {}
+        foreach pin [[$path path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach other [[$iterm getNet] getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $recovered $name]} {
+                    lappend names $name
+                }
+            }
+        }
+        return $names
+    }
+    set restored 0
+    for {set round 1} {$round <= $ECO_RECOVER_ROUNDS} {incr round} {
+        set back {}
+        foreach path [find_timing_paths -path_delay max -corner ss -slack_max $ECO_RECOVER_SETUP_MARGIN \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            lappend back {*}[path_cells $path $recovered]
+        }
+        foreach path [find_timing_paths -path_delay min -corner ff -slack_max $ECO_RECOVER_HOLD_MARGIN \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_full_name [$path pin]]
+            if {![dict exists $hold_under $pin] || [$path slack] * 1e9 < [dict get $hold_under $pin] - 1e-4} {
+                lappend back {*}[path_cells $path $recovered]
+            }
+        }
+        # scan_en switches in shift mode, so its tree is judged without the
+        # functional case analysis, as in the list of fixes.
+        unset_case_analysis [get_ports scan_en]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits \
+            > $PNR_DIR/reports/eco_recovery_electrical.rpt
+        set_case_analysis 0 [get_ports scan_en]
+        foreach pin_name [violators $PNR_DIR/reports/eco_recovery_electrical.rpt] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set name [[$iterm getInst] getName]
+                if {[dict exists $recovered $name]} {
+                    lappend back $name
+                }
+            }
+        }
+        set back [lsort -unique $back]
+        puts "eco: power recovery round $round, [llength $back] cells take their size back"
+        if {![llength $back]} {
+            break
+        }
+        foreach name $back {
+            lassign [dict get $recovered $name] inst original
+            $inst swapMaster $original
+            dict unset recovered $name
+            incr restored
+        }
+    }
+    if {[llength $back]} {
+        puts "eco: the power recovery still crosses a bound after $ECO_RECOVER_ROUNDS rounds and is taken back"
+        dict for {name entry} $recovered {
+            lassign $entry inst original
+            $inst swapMaster $original
+            incr restored
+        }
+        set recovered [dict create]
+    }
+
+    # Resized cells by drive strength, the number that ends each cell's name.
+    # A cell of the same strength is another cell of the same function, such
+    # as an inverter for a clock inverter.
+    set file [open $PNR_DIR/reports/eco_recovery.txt w]
+    set down 0
+    set up 0
+    set alike 0
+    dict for {name entry} $recovered {
+        lassign $entry inst original
+        set size [$inst getMaster]
+        set from 0
+        set to 0
+        regexp {_([0-9]+)$} [$original getName] -> from
+        regexp {_([0-9]+)$} [$size getName] -> to
+        if {$to < $from} {
+            incr down
+        } elseif {$to > $from} {
+            incr up
+        } else {
+            incr alike
+        }
+        puts $file "$name [$original getName] [$size getName]"
+    }
+    close $file
+    set figures [list stage 5_3_recovery held [dict size $held] resized [dict size $recovered] resized_down $down \
+        resized_up $up resized_alike $alike restored $restored cell_area_before_um2 $area_before \
+        cell_area_um2 [dict get [design_figures] cell_area_um2] setup_wns_ss_before [format %.3f $setup_before] \
+        setup_wns_ss [format %.3f [lindex [corner_slack ss max] 0]] hold_wns_ff_before [format %.3f $hold_before] \
+        hold_wns_ff [format %.3f [lindex [corner_slack ff min] 0]]]
+    set file [open $PNR_DIR/reports/5_3_recovery.figures w]
+    puts $file $figures
+    close $file
+    puts "figures: $figures"
+}
+
+# LIST OF FIXES
+# Each failing endpoint as {side pin slack}, and each pin over its slew or
+# capacitance limit. The flow's own reports of the functional mode are
+# always written and read, since the sign-off run may have judged a layout
+# that an earlier ECO had already changed. Sign-off's tables and reports add
+# every mode at every corner.
 set fixes {}
 foreach {side corner} {max ss min ff min ss} {
     set report $PNR_DIR/reports/eco_[expr {$side eq "max" ? "setup" : "hold"}]_$corner.rpt
@@ -217,31 +460,25 @@ foreach swap $pad_swaps {
 }
 close $file
 
-if {![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical] && ![llength $pad_swaps]} {
+if {![dict size $recovered] && ![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical]
+    && ![llength $pad_swaps]} {
     puts "eco: nothing to fix, the routed database is kept"
     save_stage 5_3_eco
     report_figures 5_3_eco
     exit
 }
 
-# STATE BEFORE THE EDITS
-proc net_pins {net} {
-    lsort [lmap iterm [$net getITerms] {
-        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-    }]
-}
-set before_insts [dict create]
-foreach inst [$block getInsts] {
-    dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set before_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set before_nets [$net getName] [net_pins $net]
-    }
-}
-
 global_route -start_incremental
+
+# RECOVERED SIZES
+# The recovery resized its cells before the incremental route began, so each
+# is set back and forth once for the route to take its nets as changed.
+dict for {name entry} $recovered {
+    lassign $entry inst original
+    set size [$inst getMaster]
+    $inst swapMaster $original
+    $inst swapMaster $size
+}
 
 # PAD SWAPS
 foreach swap $pad_swaps {
@@ -297,13 +534,13 @@ foreach entry $pads {
 puts "eco: $added delay cells added"
 
 # LEGALIZATION
-# Cells that the edits left alone are locked, so that only new and resized
-# cells move.
+# Cells that the edits left alone are locked, so that only new, resized and
+# moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name]
-        && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before_insts $name] && [dict get $before_insts $name]
+        eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
