@@ -163,8 +163,10 @@ set ECO_CLOCK_PAD_CELLS {
 # Tried only for a pin that no listed pad keeps inside its band
 set ECO_CLOCK_FALLBACK_CELLS {sky130_fd_sc_hd__clkbuf_16}
 
-# Power recovery, ahead of the list of fixes
-set ECO_RECOVER_POWER 1                  ;# 0 keeps every size of the routed layout
+# Power recovery, ahead of the list of fixes. It is off: on the 75 MHz layout with the macro clock gates it resized
+# 3,465 cells and saved 0.22 mW of 105.51 (sign-off power) for 0.70 ns of the worst setup slack at ss, which the
+# next metal-only change needs more than the block needs that power.
+set ECO_RECOVER_POWER 0                  ;# 0 keeps every size of the routed layout
 set ECO_RECOVER_SHARE 90                 ;# percent of timed cells, those with the most setup slack, open to resizing
 # The layout tool's timer and sign-off's have timed one path of the same layout 34 ps apart (release 1.3 record, section
 # ECO 1 view timing), and the resized cells are legalized and their nets routed again after the recovery is timed.
