@@ -89,3 +89,8 @@ reason = "CTRL[1] CORR_BYPASS's copy in the send set, kept on the ungated clock 
 scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot_q"]
 reason = "The status set stands still while the request is high; the register slave takes it when its synchronized request rises."
+
+# Revision B's power goal: at least 10% below release 1.3's ECO 1 layout on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 134.3
