@@ -500,6 +500,53 @@ at 75 MHz and of gate g + 4 (edge 5) at 90 MHz. Between pulses the burst path (a
 write of one pulse from the first read of the next, with at least 16 cycles to spare at 90 MHz. The two ports of a
 macro are never used on one address in one cycle.
 
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+The SRAM wrapper (``pru_sram``) gives each port of its macro a clock gate of its own, a latch-based sdlclkp_4 behind
+``pru_clock_gate``. The write gate (``u_write_gate``) drives ``clk0`` and the read gate (``u_read_gate``) drives
+``clk1``. Each gate is enabled by its port's select (``csb0`` or ``csb1`` low), so a port takes the rising edge at
+which it latches a selected access and no other edge of ``clk_core``. The gate latches its enable while the clock is
+low, so the select of an access stands in the cycle before the edge at which the macro latches the access (table
+below, with the edges of section Lane read-modify-write).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Write port (``clk0``) enabled for
+     - Read port (``clk1``) enabled for
+   * - Lanes, 75 MHz
+     - a gate with the write bit, at edge 4
+     - a gate on the accumulate path, or on the first-pulse path with a finished word to send, and every flush
+       read, at edge 1
+   * - Lanes, 90 MHz
+     - a gate with the write bit, at edge 5
+     - as at 75 MHz, at edge 1
+   * - Previous-H store
+     - a gate with the write bit, at edge 1
+     - a gate below the reach R, at edge -1
+
+Between pulses, and on the first pulse of a dwell for gates with nothing to send, no read is selected, so the read
+ports take no edge. No write is selected between pulses or during a flush.
+
+A lane uses a read word only at the rising edge after its selected read (edge 2), as the base of the accumulate path
+or as the finished word. The macro drives the word after the falling edge and holds it until its next selected read.
+In a cycle after an unselected read a lane's capture register may take a word held from an earlier read, and no
+result uses it, so the gated edges change no result. The previous-H store captures only in the cycle after its
+selected read.
+
+In shift mode (``scan_en`` = 1) both gates are open, as is every other clock gate of the design, and every macro pin
+takes every edge of ``scan_clk``. Case analysis cannot stop a latch-based gate's output in the timer, so the macro
+pins are timed in shift mode whether the gates pass the clock or not. Keeping the gates open makes that timing the
+real case, with no macro input left without a clock. The selects then follow the shifted flops, so a scan load can
+write the memories, and their contents after a scan load are undefined.
+
+A core reset clears the valid and write flags that every select comes from. While ``rst_core_n`` is low every enable
+is therefore 0, and each gate holds its macro clock pin low from the next falling edge of ``clk_core`` until the
+first selected access after the reset. The reset check watches the 14 enables and the 14 macro clock pins
+(section Reset check).
+
 Status crossing
 ---------------
 
