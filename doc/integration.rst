@@ -8,6 +8,9 @@ Measured figures are marked with the run they come from: the release 1.2.1 recor
 sign-off run with ``--record``), and the project's scripts on that layout. The 90 MHz grade's figures come from its
 own record run (section The 90 MHz grade). The spare cells have a section of their own. CTRL[1] CORR_BYPASS, which
 release 1.3 wired into its bases in metal as ECO 1, is part of the RTL from revision B on (section Correction bypass).
+Revision B also gates the clock of every SRAM port and sizes the clock leaves for their load. The sections Macro
+clock gating, Power and Hand-off view changes against release 1.3 describe revision B and take their figures from the
+release 1.4 record runs (runs/release_1.4.rst).
 
 Floorplan
 ---------
@@ -73,8 +76,8 @@ are the ends of the met5 straps on the east and west edges.
      - met5
      - ``VPWR``, ``VGND``
 
-Power
------
+Power grid
+----------
 
 Standard cells have met1 rails and met4 straps. Met5 straps run east-west across the whole die and over the macros,
 joined to each macro's met4 supply pins. The block is fed at both ends of every met5 strap, which are its supply pins
@@ -178,6 +181,10 @@ inside its band at ss or ff. In this run it swapped three (``u_lane_r1_re`` clk0
 ``u_prev_h`` clk0 from clkbuf_1 to clkdlybuf4s18_2, ``u_lane_vv`` clk1 from clkbuf_8 to clkbuf_4). The functional
 domains are asynchronous and are not balanced against each other.
 
+From revision B on, each leaf buffer behind a clock gate and each free cluster buffer takes the smallest of clkbuf_4,
+clkbuf_8 and clkbuf_16 that keeps its registers' clock slew under 0.15 ns at ss. Each SRAM clock pin hangs behind its
+own port clock gate on an early tap (section Macro clock gating).
+
 In shift mode ``scan_clk`` reaches every flip-flop through the three domains' muxes, and it is one domain, held to the
 same 0.6 ns skew over all its flip-flops. The three trees differ in latency, so ``scan_clk`` takes delay cells on the
 scan input of each early mux, sized at ss to bring the middle of that tree's arrivals to the middle of a reference
@@ -233,6 +240,71 @@ The achieved skew schedule of the same run, each group against its target at ss,
 runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.161 ns (ss), -0.074 ns (tt) and
 -0.049 ns (ff) against their target of -0.12 ns, every pin at least 0.058 ns (ss), 0.051 ns (tt) and 0.031 ns (ff)
 inside its band of 0.15 ns.
+
+Macro clock gating
+------------------
+
+From revision B on, the clock of each SRAM port passes a clock gate of its own in the SRAM wrapper, enabled in exactly
+the cycles that select the port (PRU Specification, section SRAM port clocks). The seven macros have 14 such gates.
+Each gated pin keeps the schedule of the SRAM clock pins, -0.12 ns from the ``clk_core`` register mean and within
+0.15 ns of it at ss, tt and ff after routing.
+
+.. list-table:: Clock path of each SRAM clock pin
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Placement
+   * - Trunk
+     - Core clock mux, root, hub and branch nodes (clkbuf_16), inverting taps (clkinv_16)
+     - As for the registers of ``clk_core``
+   * - Early tap
+     - clkinv_8 (``clock_early_tap_N``)
+     - On the inverted tree net nearest the pin that arrives 0.55 to 1.2 ns ahead of the pin's aim at ss, one for
+       each gated pin
+   * - Port clock gate
+     - sdlclkp_4, ``u_write_gate`` for ``clk0`` and ``u_read_gate`` for ``clk1`` of the pin's wrapper
+     - Where its tree net comes nearest the pin
+   * - Offset pad
+     - clkbuf_1, 2, 4 or 8, or clkdlybuf4s18_2, 25_2 or 50_2 (``clock_offset_pad_N``), and clkbuf_16 where the ECO
+       stage finds no other cell that keeps the pin inside its band
+     - Beside the gate, driving the macro pin alone
+   * - Macro pin
+     - ``clk0`` (write port) or ``clk1`` (read port)
+     -
+
+The gate is slower than the pad that it would replace and spreads more from ff to ss (about 2.9 times, against 2.3
+for a clock buffer), so it cannot take a pad's place. The tree step hangs each gate at least a gate delay higher
+than a pad alone would hang, on the pin's own early tap or on another tree net that carries the clock upright and
+leaves the gate at least 0.3 ns at ss. It tries the six nearest such nets with every pad cell and keeps the pair that comes
+nearest the pin's aim at every corner, so the schedule budgets the gate's spread. No pin hangs on another pin's early
+tap. On the routed layout the ECO stage swaps the offset pad behind the gate of any pin left less than 0.05 ns
+inside its band at ss or ff. The pins are early, so the 3.0 ns insertion cap is not touched.
+
+The gate latches its enable while its clock is low. Its clock edge comes earlier than the registers' by the pin's
+offset and the delays of the gate and its pad, so an enable path has that much less of the period than a register
+path. Every enable is a registered flag, or for a lane's read port one AND and OR of registered flags.
+
+FIGURE: worst setup slack at ss into the port clock gate enables, both grades
+
+FIGURE: SRAM clock pins behind their gates at ss, tt and ff, both grades (mean offset and least room inside the band)
+
+FIGURE: worst hold slack at ff into each port of the macros, both grades, beside release 1.3's
+
+In shift mode ``scan_en`` opens both gates of every wrapper, so the macros take every edge of ``scan_clk`` through
+the core tree, as they did in release 1.3, and their pins are timed in shift mode as before. A scan load can write the
+memories.
+
+For the chip integration:
+
+* Do not treat the macro clock pins as ungated. The block's power on a workload follows the share of core cycles that
+  select each port, and between pulses the macros take no clock edge. A chip power estimate that clocks every macro
+  pin in every cycle overstates the block. The workload's figure holds for the workload's share of selected cycles,
+  and a workload with more gates per pulse draws more.
+* Hold ``scan_en`` low in functional mode. Sign-off judges functional mode with it at 0, and with it at 1 every macro
+  gate and every datapath clock gate passes every edge.
+* Do not reuse release 1.3's power figures for revision B, nor revision B's for release 1.3 silicon. The two differ
+  below the first metal.
 
 Port timing
 -----------
@@ -369,6 +441,69 @@ Hold buffers
    * - 355 hold buffers and 12 delay cells
      - 3,031.7 of 489,015.3
      - 0.62% (limit 8%)
+
+Power
+-----
+
+Sign-off's power check gives the block's power in functional mode at the typical corner, with the activity of the
+testbench's workload run (``power_mw``). Each SRAM is charged the fixed figure that the limits set, 8.0 mW (9.6 mW in
+the 90 MHz grade), plus the clock-edge energy of its timing view. That view is typical-only, so every power figure
+that includes the macros is an estimate.
+
+The power breakdown (``make power-breakdown``) splits sign-off's figure by group and by unit, from the final DEF and
+the grade's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Contents
+   * - Macros
+     - Each macro's ``clk0`` and ``clk1`` edges and its output switching and leakage from the view, and the limits'
+       fixed charge
+   * - Clock network
+     - The cells traced from the clock ports (clock buffers and delay cells, inverters, balance pads, offset pads,
+       clock gates, clock muxes) and every register's clock pin
+   * - Registers
+     - Registers without their clock pins
+   * - Combinational logic
+     - Every other logic cell
+   * - Physical cells
+     - Fill, taps, decap and diodes
+
+A register's clock pin takes its share from a second power run on sign-off's libraries, parasitics, port loads and
+activity, with every other register pin at zero toggle rate. By unit, a unit holds its cells, its macros and the
+clock cells that drive its registers alone, and the shared clock trunk and the cells of no unit stand apart. The
+breakdown fails when its groups differ from ``power_mw`` by more than 0.05 mW.
+
+Revision B has a goal on ``power_mw`` in each grade, 10% below release 1.3's ECO 1 layouts on the same workload.
+Its power changes are the macro clock gates (section Macro clock gating) and the clock leaves sized for their load
+(section Clocks). On the workload the gated pins take 45.1% of the ``clk_core`` edges at 75 MHz and 36.9% at 90 MHz
+(runs/macro_clock_gates.rst).
+
+.. list-table:: Power on the workload in mW (estimates)
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz
+     - 90 MHz
+   * - Goal
+     - at most 110.0
+     - at most 134.3
+   * - Release 1.3, ECO 1 layout
+     - 122.3
+     - 149.3
+   * - Release 1.4
+     - FIGURE: ``power_mw``, 75 MHz release run
+     - FIGURE: ``power_mw``, 90 MHz release run
+   * - Release 1.4, macros
+     - FIGURE: macros group, 75 MHz release run
+     - FIGURE: macros group, 90 MHz release run
+   * - Release 1.4, clock network
+     - FIGURE: clock network group, 75 MHz release run
+     - FIGURE: clock network group, 90 MHz release run
+
+The breakdown of both grades by group and by unit, before and after the power changes, is in runs/release_1.4.rst.
 
 Figures that rest on the SRAM's typical view
 --------------------------------------------
@@ -608,6 +743,21 @@ What the views still leave to the integrator:
   that lie under their own block's obstruction.
 * The SPEF is compared with sign-off's extraction only in this run, by hand (above); the reading check does not
   compare them.
+
+Hand-off view changes against release 1.3
+-----------------------------------------
+
+Revision B changes the layout below the first metal in both grades, so its hand-off views are written again. Its
+function is that of release 1.3's ECO 1 layouts, so its views are compared with the ECO 1 views of release 1.3
+(runs/release_1.3.rst, section ECO 1 views), port arc by port arc at ss, tt and ff.
+
+FIGURE: LEF outline and pins of both grades against release 1.3's
+
+FIGURE: setup and hold arcs of the inputs, largest change for each interface and corner, both grades
+
+FIGURE: clock-to-output arcs, largest change for each interface and corner, both grades, with the arcs that moved most
+
+FIGURE: views reading of both grades' release builds
 
 The 90 MHz grade
 ----------------
