@@ -46,9 +46,12 @@ budgets kept at the requirements' absolute figures and each SRAM taken at 9.6 mW
 
 ## Status
 
-The checkout is revision B of release 1.4 and is not signed off. CTRL[1] CORR_BYPASS and the ID 0x5052_5502, which
-release 1.3 wired in metal as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the ECO configurations
-are gone. Release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
+Revision B of release 1.4 is in progress, and the checkout is not signed off. Release 1.3 is the signed-off release.
+Revision B is a new base in both grades. CTRL[1] CORR_BYPASS and the ID 0x5052_5502, which release 1.3 wired in metal
+as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the ECO configurations are gone. It gates the
+clock of every SRAM port and sizes the clock leaves for their load, with goals of at most 110.0 mW (`pru`) and
+134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts. Its runs are recorded in
+runs/release_1.4.rst, and release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
 
 Release 1.2.1: both grades are signed off.
 
@@ -79,12 +82,14 @@ base. The table above the status gives release 1.2.1's figures; release 1.3's ar
 Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
 The own checks run on each grade's layout: the scan flush of all eight chains, the four-state reset check on the RTL
-and the final netlist, the clock report against the grade's skew schedule at ss, tt and ff, the hold-buffer share,
-the floorplan and scan targets against the grade's own outline, the synchronizer stage check (`make sync-stages`:
-each synchronizer's stage nets join their two flops alone but for the scan input, with the stages at most 5 um
-apart), the worst-path table of each path group, and the reading of the hand-off views. CI (`make ci`) runs for each
-grade the bench, coverage, mutants, the mutant proofs and the status bound test, the grade's prefix-adder proofs,
-and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the
+and the final netlist (with the SRAM port clock gates' enables and the macro clock pins), the clock report against
+the grade's skew schedule at ss, tt and ff, the hold-buffer share, the floorplan and scan targets against the grade's
+own outline, the synchronizer stage check (`make sync-stages`: each synchronizer's stage nets join their two flops
+alone but for the scan input, with the stages at most 5 um apart), the route room check, the worst-path table of
+each path group, the reading of the hand-off views, and the power breakdown (`make power-breakdown`: sign-off's
+power by group and by unit, held to `power_mw` within 0.05 mW). CI (`make ci`) runs for each grade the bench,
+coverage, mutants, the mutant proofs, the status bound test and the SRAM clock edge test, the grade's prefix-adder
+proofs, and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the
 floorplan check.
 
 The integrator's material is in the PRU Integration Notes (doc/integration.rst), with a section for the 90 MHz grade.
@@ -154,6 +159,11 @@ file's first clock.
 | `make endpoint-budget` | Every failing setup endpoint of a placed layout by group, unit and register |
 | `make sync-stages` | The synchronizer stage check on the final layout |
 | `make status-bound` | The status crossing's bound test at the grade's period |
+| `make own-checks` | Every own check on the grade's final layout and its sign-off run |
+| `make route-room` | Global routing of the globally routed layout again with every layer's capacity cut by a further share, and where the last tracks lie |
+| `make power-breakdown` | Sign-off's power on the workload by group (macros, clock network, registers, combinational logic, physical cells) and by unit (`build/checks/power/`); `POWER_BREAKDOWN_DEF` and `POWER_BREAKDOWN_SIGNOFF` name another build's final DEF and sign-off folder |
+| `make STAMP_ADOPT=1 TARGET` | Takes a build made before the content stamps as it stands: writes the stamps of the files that stand and makes only those that are missing |
+| `scripts/stamp_reads.py STAMP TRACES -- make FILE` | Makes one step again with its tools traced and fails on any file that the step read and its content stamp does not cover |
 | `make ECO=NAME eco-layout` | A metal-only change kept in `eco/NAME`, wired into the grade's final layout (PRU Integration Notes, section Making the next metal-only change) |
 | `make ECO=NAME signoff-eco` | The base, the change's layout, the sign-off run of `signoff/CONFIG_NAME.toml` and the own checks on the change's layout |
 | `make macro-clock-edges` | Every SRAM clock edge against its port's select on the testbench's workload run, with the edges per macro and port |
@@ -206,9 +216,9 @@ can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SR
 | `tb/` | Top-level testbench, reference model and the SRAM's simulation model |
 | `constraints/` | Functional and shift-mode SDC of both grades, the clk_core period from `CORE_PERIOD_NS` |
 | `flow/` | Layout flow: one Tcl file per stage, settings by stage, the 90 MHz grade's settings, each grade's skew schedule, and `flow.mk` |
-| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check, synchronizer stages, worst paths, reading of the views) and build helpers |
+| `scripts/` | Own checks (floorplan and scan targets, clock report, hold-buffer share, scan flush, reset X check, synchronizer stages, route room, worst paths, reading of the views, power breakdown, content stamp reads) and build helpers, the content stamps among them |
 | `signoff/` | Sign-off configuration of each grade, the locked limits, the 90 MHz grade's limits, the planted faults, and the pending list |
 | `doc/` | Specification, interface specification, integration notes and design review |
 | `runs/` | Run table, run records, sign-off excerpts, the achieved skew schedule and the layout pictures |
-| `tests/` | Faults planted in copies of the project for the own checks, the mutant proofs, the status crossing's bound test, and the 90 MHz grade's adder proofs |
+| `tests/` | Faults planted in copies of the project for the own checks, the mutant proofs, the status crossing's bound test, the SRAM clock edge test, and the 90 MHz grade's adder proofs |
 | `tools/` | Everything that names the team's tools |
