@@ -10,8 +10,8 @@ namespace eval clock_tree {
   variable candidates_per_pin 6
   variable offset_allowance {ss 0.06 ff 0.02}    ;# ns, see SCHEDULED OFFSETS
   variable gate_room 0.3                          ;# ns at ss, least room above a gated pin for its gate
-  variable early_tap_cell sky130_fd_sc_hd__clkinv_8
-  variable early_tap_room {0.55 1.2}              ;# ns at ss from the inverted net to a gated pin's aim
+  variable early_tap_cell sky130_fd_sc_hd__clkinv_16
+  variable early_tap_room {0.9 1.8}               ;# ns at ss from the inverted net to a gated pin's aim
   variable gate_group 16                          ;# registers behind one clock gate copy
   variable gate_span 200                          ;# microns, width plus height of a copy's registers
   variable tap_leaves 14                          ;# gates and free clusters on one tap
@@ -689,11 +689,11 @@ foreach entry $scheduled {
 
 # EARLY TAPS
 # The taps arrive too late for a gated pin on the far side of a column: the gate and the fastest pad behind it left
-# two read pins of the east column 0.02 and 0.05 ns outside their band after routing. Each gated pin gets a tap of
-# its own, an inverter on the inverted tree net nearest the pin whose arrival leaves room for the gate and its pad,
-# so that it can hang one level above the taps. A macro's two clock pins lie on opposite faces, and a pin takes only
-# its own early tap. The east column's read pins lie far from any net early enough: on the trial layouts they came
-# within their band only by a few ps, and taps further up the tree, or the gate at the pin, left them later still.
+# the east column's pins up to 0.05 ns outside their band after routing, late at every corner, and a tap on the
+# nearest branch net left them about as late. Each gated pin therefore gets a tap of its own on the nearest inverted
+# tree net with room for it above the branches, a clkinv_16 where that net comes nearest the pin, which drives the
+# wire to the pin, where the gate and its pad stand. A macro's two clock pins lie on opposite faces, and a pin takes
+# only its own early tap; the trials below choose between it and the tree's own nets.
 set early_taps 0
 set early_tap_of {}
 foreach entry $scheduled {
@@ -724,7 +724,8 @@ foreach entry $scheduled {
   $tap setPlacementStatus PLACED
   $tap setDoNotTouch 1
   dict set early_tap_of $pin_name [$tap_net getName]
-  puts [format "clock_tree: early tap %s for %s on %s, %.0f um from the pin" [$tap getName] $pin_name [$net getName] [expr {$far / double($dbu)}]]
+  puts [format "clock_tree: early tap %s for %s on %s, %.0f um from the pin, %.3f ns of room at ss" [$tap getName] \
+    $pin_name [$net getName] [expr {$far / double($dbu)}] $room]
   incr early_taps
 }
 estimate_parasitics -placement
@@ -750,8 +751,10 @@ foreach entry $scheduled {
     }
     set room [expr {$aim - [dict get $tree_arrivals [$net getName]]}]
     if {$room < $room_min || $room > $room_max} continue
-    if {[string match clock_early_tap_* [$net getName]]
-        && (![dict exists $early_tap_of $pin_name] || [dict get $early_tap_of $pin_name] ne [$net getName])} {
+    if {[string match clock_early_tap_* [$net getName]]} {
+      if {![dict exists $early_tap_of $pin_name] || [dict get $early_tap_of $pin_name] ne [$net getName]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend ranked [list 0 $x $y $net]
       continue
     }
     lappend ranked [list {*}[clock_tree::nearest $net $iterm] $net]
