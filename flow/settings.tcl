@@ -126,8 +126,10 @@ set SPARE_ECO_TAKE {}
 set SKEW_SCHEDULE [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""
     ? [file normalize $::env(SKEW_SCHEDULE)] : [file join [file dirname [file normalize [info script]]] skew_schedule.tcl]}]
 
-# The scan_clk trees are padded towards the middle of the widest tree (see the tree step)
-set SCAN_BALANCE_AIM widest
+# The scan_clk trees are padded towards the middle of the latest tree (see the tree step). Pads only delay, and with
+# the sized leaves the receive tree, the latest, lay above the widest tree's middle: aimed at that middle, scan_clk's
+# skew at ss came to 0.604 ns against the clock report's 0.60 on revision B's first 75 MHz layout.
+set SCAN_BALANCE_AIM latest
 
 # ROUTE
 set MIN_ROUTING_LAYER met1
