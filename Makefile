@@ -186,8 +186,8 @@ signoff: $(SIGNOFF_LAYOUT)
 
 # OWN CHECKS
 # Scan flush through every chain, the four-state reset check on the RTL and on the final netlist, the clock report
-# at every corner on sign-off's parasitics, the hold-buffer share, the floorplan and scan targets, and the stages of
-# every synchronizer.
+# at every corner on sign-off's parasitics, the hold-buffer share, the floorplan and scan targets, the stages of
+# every synchronizer, and the enables of the SRAM clock gates.
 # Each check that reads the layout also has a form ending in -built, which judges the files as they stand and makes
 # no layout stage first. The planted faults use these forms, because a copy of the build keeps only the files that
 # the checks read and make would otherwise redo the flow for the others.
@@ -195,9 +195,10 @@ CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: own-checks own-checks-built scan-flush scan-flush-built reset-xcheck reset-xcheck-built reset-xcheck-rtl \
 	reset-xcheck-netlist reset-xcheck-netlist-built clock-report-signoff clock-report-signoff-built
-own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages route-room worst-paths read-views
+own-checks: scan-flush reset-xcheck clock-report-signoff hold-area check-floorplan sync-stages route-room worst-paths \
+	enable-paths read-views
 own-checks-built: scan-flush-built reset-xcheck-built clock-report-signoff-built hold-area-built check-floorplan-built \
-	sync-stages-built
+	sync-stages-built enable-paths-built
 
 scan-flush: $(FINAL_NETLIST)
 scan-flush scan-flush-built:
@@ -318,6 +319,27 @@ endpoint-budget: $(PNR_DIR)/3_3_place.odb
 		grep "^endpoint_budget:" $(CHECKS_DIR)/endpoint_budget/budget_$$mode.log; \
 		cat $(CHECKS_DIR)/endpoint_budget/groups_$$mode.txt; \
 	done
+
+# Worst setup and hold path into the enable of every SRAM clock gate, at ss and ff in functional mode on sign-off's
+# parasitics, with each gate's slack. It fails on a negative slack, or on a macro clock pin whose gate is missing,
+# unnamed by ENABLE_PATHS_GATES or unconstrained.
+ENABLE_PATHS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+ENABLE_PATHS_GATES ?= *.u_sram.u_*_gate.u_icg
+
+.PHONY: enable-paths enable-paths-built
+enable-paths: $(FINAL_DEF)
+enable-paths enable-paths-built:
+	@mkdir -p $(CHECKS_DIR)/enable_paths
+	ENABLE_PATHS_DEF=$(FINAL_DEF) ENABLE_PATHS_DIR=$(CHECKS_DIR)/enable_paths ENABLE_PATHS_SPEF_DIR=$(ENABLE_PATHS_SPEF_DIR) \
+		ENABLE_PATHS_GATES='$(ENABLE_PATHS_GATES)' ENABLE_PATHS_THREADS=$(THREADS) \
+		$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) scripts/enable_paths.tcl > $(CHECKS_DIR)/enable_paths.log 2>&1 \
+		|| { tail -n 40 $(CHECKS_DIR)/enable_paths.log; exit 1; }
+	@cat $(CHECKS_DIR)/enable_paths.log
+
+# The same on the final layout's own extraction, for a copy of the build that holds no sign-off run.
+.PHONY: enable-paths-extracted
+enable-paths-extracted: clock-parasitics
+	$(MAKE) --no-print-directory enable-paths-built ENABLE_PATHS_SPEF_DIR=$(CLOCK_EXTRACT_DIR)
 
 # The hand-off views read as an integrator would.
 read-views: views
