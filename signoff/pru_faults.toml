@@ -97,3 +97,13 @@ command = "make sync-stages-built THREADS=1"
 says = "u_rst_core_sync.meta_q has load sync_stage_fault_buffer/A"
 needs = ["build/pnr/final/pru.def"]
 release = true
+
+# SRAM clock gate enables
+# The check reads the final layout's own extraction here, as the clock report does.
+[[fault]]
+name = "sram_gate_enable_open"
+build = "FAULT_DEF=build/pnr/final/pru.def openroad -exit -no_init -no_splash -threads 1 tests/faults/open_gate_enable.tcl"
+command = "make enable-paths-extracted THREADS=1"
+says = "enable_paths: u_lane_r1_re.u_sram.u_read_gate.u_icg/GATE is not connected"
+needs = ["build/pnr/final/pru.def"]
+release = true
