@@ -270,7 +270,7 @@ clock-report-signoff clock-report-signoff-built:
 		CLOCK_REPORT_RUN="the sign-off run" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) CLOCK_REPORT_THREADS=$(THREADS) \
 		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
-	@tail -n 40 $(CHECKS_DIR)/clock/clock_report.log
+	@sed -n '/^clock  *corner/,$$p' $(CHECKS_DIR)/clock/clock_report.log
 
 # The clock report on the final layout's own extraction, for a copy of the build that holds no sign-off run, as the
 # planted clock faults have. A corner is extracted again only when the layout is newer than its SPEF, and the report
