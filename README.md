@@ -79,13 +79,14 @@ base. The table above the status gives release 1.2.1's figures; release 1.3's ar
 Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
 The own checks run on each grade's layout: the scan flush of all eight chains, the four-state reset check on the RTL
-and the final netlist, the clock report against the grade's skew schedule at ss, tt and ff, the hold-buffer share,
-the floorplan and scan targets against the grade's own outline, the synchronizer stage check (`make sync-stages`:
-each synchronizer's stage nets join their two flops alone but for the scan input, with the stages at most 5 um
-apart), the worst-path table of each path group, and the reading of the hand-off views. CI (`make ci`) runs for each
-grade the bench, coverage, mutants, the mutant proofs and the status bound test, the grade's prefix-adder proofs,
-and for each grade synthesis, the flow through global placement, equivalence, the early sign-off run and the
-floorplan check.
+and the final netlist, the clock report against the grade's skew schedule at ss, tt and ff (with each scheduled pin's
+offset and the tap, gate and pad that hang it on the tree), the hold-buffer share, the floorplan and scan targets
+against the grade's own outline, the synchronizer stage check (`make sync-stages`: each synchronizer's stage nets
+join their two flops alone but for the scan input, with the stages at most 5 um apart), the worst-path table of each
+path group, the enable paths of the SRAM clock gates (`make enable-paths`: every gate's setup and hold at ss and ff
+in functional mode), and the reading of the hand-off views. CI (`make ci`) runs for each grade the bench, coverage,
+mutants, the mutant proofs and the status bound test, the grade's prefix-adder proofs, and for each grade synthesis,
+the flow through global placement, equivalence, the early sign-off run and the floorplan check.
 
 The integrator's material is in the PRU Integration Notes (doc/integration.rst), with a section for the 90 MHz grade.
 The achieved skew schedules are runs/skew_schedule_achieved.rst and runs/skew_schedule_achieved_90.rst. The grade's
@@ -153,6 +154,7 @@ file's first clock.
 | `make outline` | The outline that the sizing rule gives for the grade's synthesized netlist |
 | `make endpoint-budget` | Every failing setup endpoint of a placed layout by group, unit and register |
 | `make sync-stages` | The synchronizer stage check on the final layout |
+| `make enable-paths` | The worst setup and hold paths into every SRAM clock gate's enable, with each gate's slack, on sign-off's parasitics |
 | `make status-bound` | The status crossing's bound test at the grade's period |
 | `make ECO=NAME eco-layout` | A metal-only change kept in `eco/NAME`, wired into the grade's final layout (PRU Integration Notes, section Making the next metal-only change) |
 | `make ECO=NAME signoff-eco` | The base, the change's layout, the sign-off run of `signoff/CONFIG_NAME.toml` and the own checks on the change's layout |
