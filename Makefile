@@ -336,6 +336,19 @@ read-views: views
 	READ_VIEWS_DIR=$(PNR_VIEWS_DIR) READ_VIEWS_DEF=$(FINAL_DEF) READ_VIEWS_OUT=$(CHECKS_DIR)/views_read \
 		READ_VIEWS_THREADS=$(THREADS) python3 scripts/read_views.py
 
+# Two sets of hand-off views compared port arc by port arc at every corner, with the LEF's outline and pins. Ports
+# that may stand in one set only are listed in VIEW_ARCS_LISTED, one name pattern and its reason a line.
+VIEW_ARCS_BEFORE ?=
+VIEW_ARCS_AFTER ?= $(PNR_VIEWS_DIR)
+VIEW_ARCS_LISTED ?=
+VIEW_ARCS_DIR ?= $(CHECKS_DIR)/view_arcs
+
+.PHONY: view-arcs
+view-arcs:
+	@test -n "$(VIEW_ARCS_BEFORE)" || { echo "view-arcs: name the views to compare against in VIEW_ARCS_BEFORE"; exit 1; }
+	python3 scripts/view_arcs/compare.py --before $(VIEW_ARCS_BEFORE) --after $(VIEW_ARCS_AFTER) --out $(VIEW_ARCS_DIR) \
+		$(if $(VIEW_ARCS_LISTED),--listed $(VIEW_ARCS_LISTED))
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
