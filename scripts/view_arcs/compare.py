@@ -87,6 +87,9 @@ def pin_capacitance(pin, edge):
 # and every pin with its direction.
 def liberty_arcs(lib_path, sdc_path):
     loads, transitions = sdc_environment(sdc_path)
+    text = Path(lib_path).read_text()
+    if text.count("{") != text.count("}") or not text.rstrip().endswith("}"):
+        raise Unreadable(f"{lib_path}: its groups do not close, so the file is cut short")
     try:
         library = parse_liberty(lib_path)
     except (ValueError, IndexError) as error:
