@@ -349,6 +349,18 @@ view-arcs:
 	python3 scripts/view_arcs/compare.py --before $(VIEW_ARCS_BEFORE) --after $(VIEW_ARCS_AFTER) --out $(VIEW_ARCS_DIR) \
 		$(if $(VIEW_ARCS_LISTED),--listed $(VIEW_ARCS_LISTED))
 
+# The path behind every arc that moved by more than 0.1 ns, in the final layout under each set of views, timed on
+# the views' own parasitics and constraints, with what changed along it.
+VIEW_ARCS_BEFORE_DEF ?= $(VIEW_ARCS_BEFORE)/../final/pru.def
+VIEW_ARCS_AFTER_DEF ?= $(VIEW_ARCS_AFTER)/../final/pru.def
+
+.PHONY: view-arc-paths
+view-arc-paths:
+	@test -f $(VIEW_ARCS_DIR)/large.tsv || { echo "view-arc-paths: $(VIEW_ARCS_DIR)/large.tsv is missing, run make view-arcs first"; exit 1; }
+	python3 scripts/view_arcs/paths.py --arcs $(VIEW_ARCS_DIR)/large.tsv --before-views $(VIEW_ARCS_BEFORE) \
+		--after-views $(VIEW_ARCS_AFTER) --before-def $(VIEW_ARCS_BEFORE_DEF) --after-def $(VIEW_ARCS_AFTER_DEF) \
+		--out $(VIEW_ARCS_DIR)/paths --openroad $(OPENROAD) --threads $(THREADS)
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
