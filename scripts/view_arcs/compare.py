@@ -4,6 +4,7 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from read_views import numbers, parse_liberty, read_lef, table_value  # noqa: E402
 
