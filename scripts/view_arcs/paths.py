@@ -257,6 +257,7 @@ def main():
 
     (options.out / "paths.txt").write_text("\n".join(lines) + "\n")
     with open(options.out / "paths.tsv", "w") as table:
+        table.write("# written by make view-arc-paths (scripts/view_arcs/paths.py); effects in ns on the arc\n")
         table.write("\t".join(["corner", "group", "port", "check", "edge", "clock", "move_ns", "main", "cause",
                                "delay_cells_ns", "buffers_ns", "logic_ns", "wire_ns", "clock_latency_ns",
                                "register_ns", "register_before", "register_after"]) + "\n")
