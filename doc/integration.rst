@@ -748,14 +748,340 @@ Hand-off view changes against release 1.3
 -----------------------------------------
 
 Revision B changes the layout below the first metal in both grades, so its hand-off views are written again. Its
-function is that of release 1.3's ECO 1 layouts, so its views are compared with the ECO 1 views of release 1.3
-(runs/release_1.3.rst, section ECO 1 views), port arc by port arc at ss, tt and ff.
+function is that of release 1.3's ECO 1 layouts, so its views are compared with the ECO 1 views of release 1.3 (Release
+1.3 record, section ECO 1 views), port arc by port arc at ss, tt and ff.
 
-FIGURE: LEF outline and pins of both grades against release 1.3's
+``make view-arcs VIEW_ARCS_BEFORE=... VIEW_ARCS_AFTER=...`` compares two sets of views. It reads every Liberty arc: the
+setup and hold of each input against its clock, the early and late clock-to-output of each output, and the insertion,
+period and pulse width of each clock pin, for a rising and a falling edge. Each arc is read at the constraints' port
+load and transition, as a timer reads it (10 fF plus the port's own capacitance, and no transition, since the views'
+constraints set none), and the worst value of its table is listed beside it. The LEF's outline and pins are compared
+too. The check fails on a view that it cannot read, on a missing corner, and on a port or an arc that stands in one set
+only unless VIEW_ARCS_LISTED gives it with its reason. ``make view-arc-paths`` then finds the path behind every arc
+that moved by more than 0.1 ns in both final layouts, each timed on its own views' SPEF and SDC, and takes a path only
+if it gives its view's figure within 20 ps.
 
-FIGURE: setup and hold arcs of the inputs, largest change for each interface and corner, both grades
+The 75 MHz figures below compare the views of revision B's record build (commit 98211ae, final DEF sha256 050de96c...)
+with those of release 1.3's 75 MHz ECO 1 build (commit 5b8f010, final DEF df17f546..., the layout of the release
+record), by the scripts of commit 7b72c38. The 90 MHz grade's revision B build was not there yet when these were
+written, so its figures are still to come.
 
-FIGURE: clock-to-output arcs, largest change for each interface and corner, both grades, with the arcs that moved most
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The 75 MHz LEF keeps release 1.3's outline, 2,829.46 x 1,887.68 um, and its 375 pins. No pin changed its name,
+use, layer or shape, both supply pins keep their 136 shapes, and the Liberty views give every port the same
+direction.
+
+FIGURE: LEF outline and pins of the 90 MHz grade against release 1.3's
+
+Input arcs
+~~~~~~~~~~
+
+An input's setup or hold arc that grows takes from the chip's margin on that input, and one that shrinks gives to it.
+Moves are in ps, at ss / tt / ff.
+
+.. list-table:: Setup and hold arcs of the inputs, 75 MHz grade, revision B against release 1.3 ECO 1
+   :header-rows: 1
+
+   * - Inputs
+     - Ports (arcs a corner)
+     - Moved over 0.1 ns
+     - Largest increase
+     - Largest decrease
+   * - AHB (``ahb_*``)
+     - 35 (140)
+     - 78 / 39 / 8
+     - +469 / +250 / +150 (``ahb_hwdata[7]`` setup)
+     - -495 / -251 / -121 (``ahb_hwrite`` setup, ``ahb_hsize[1]`` hold at ff)
+   * - Moment output ready (``mo_ready``)
+     - 1 (4)
+     - 3 / 2 / 2
+     - +164 / +28 / +0 (hold)
+     - -408 / -217 / -145 (setup)
+   * - Receive (``rx_*``)
+     - 59 (236)
+     - 219 / 202 / 177
+     - +1,188 / +536 / +372 (setup)
+     - -1,042 / -452 / -316 (hold)
+   * - Scan (``scan_in``)
+     - 8 (32)
+     - 30 / 26 / 19
+     - +697 / +373 / +246 (setup)
+     - -585 / -315 / -219 (hold)
+   * - Resets (recovery)
+     - 3 (3)
+     - 3 / 3 / 3
+     - none
+     - -1,077 / -582 / -378 (``rst_core_n``)
+
+Output arcs
+~~~~~~~~~~~
+
+A late clock-to-output arc that grows, or an early one that shrinks, takes from the chip's margin. ``scan_out[0]``,
+``scan_out[3]`` and ``scan_out[5]`` are compared on neither side, because their arcs count from another clock in each
+set: revision B stitches its scan chains again by location, so each of these chains ends on a flip-flop of another
+domain (listed with the check's input, scripts/view_arcs/release_1.3_pru.txt). The scan ports matter in shift mode
+only, where every chain runs on ``scan_clk``.
+
+.. list-table:: Clock-to-output arcs, 75 MHz grade, revision B against release 1.3 ECO 1
+   :header-rows: 1
+
+   * - Outputs
+     - Ports (arcs a corner)
+     - Moved over 0.1 ns
+     - Largest increase
+     - Largest decrease
+   * - AHB (``ahb_*``)
+     - 34 (136)
+     - 105 / 75 / 45
+     - +511 / +269 / +168 (``ahb_hrdata[12]`` early)
+     - -1,540 / -750 / -426 (``ahb_hrdata[1]`` late)
+   * - Moment output (``mo_*``)
+     - 202 (808)
+     - 553 / 387 / 213
+     - +932 / +509 / +309 (``mo_data[146]``, ``mo_gate[8]`` at ff, late)
+     - -1,141 / -595 / -364 (``mo_data[177]`` late)
+   * - Scan (``scan_out``)
+     - 5 (20)
+     - 8 / 9 / 6
+     - +687 / +366 / +225 (``scan_out[2]`` late)
+     - -324 / -210 / -147 (``scan_out[6]`` late)
+
+The clock pins' arcs moved too. The ``clk_rx`` insertion grew by 0.25 to 0.29 ns at ss (latest sink 2.968 ns on a rise,
+against 2.684 ns) and by 0.12 ns at ff. The earliest ``clk_fab`` sink came 0.12 to 0.16 ns sooner at ss, and
+``clk_core`` moved by less than 0.06 ns. The ``clk_rx`` period arc, the model's own minimum period of the domain,
+grew by 198 ps at ss (8.558 ns, against the 20 ns period) and 135 ps at tt. No single path of a port gives that figure,
+so it was not traced. No pulse width arc moved by 0.1 ns or more, the largest by 80 ps.
+
+Every move over 0.1 ns and its path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-arc-paths`` traced 2,230 of the 2,234 moves over 0.1 ns at 75 MHz, each path within 20 ps of its view in
+both layouts. The four left are the ``clk_rx`` period arcs above. Each traced move is split into its parts: the
+clock latency at the port's register, the register's own delay or library time, and the delay cells, buffers, logic
+and wire on the path. The part with the largest effect on the arc is its main cause. The table of every move, with its
+parts and registers, is runs/view_arc_moves_pru.tsv, written by that target.
+
+.. list-table:: Main cause of the moves over 0.1 ns, all corners, 75 MHz grade
+   :header-rows: 1
+
+   * - Ports
+     - Moves
+     - Register changed
+     - Main cause (moves)
+   * - Receive inputs
+     - 598
+     - 0
+     - Delay cells (570), clock latency (20), buffers (8)
+   * - Moment outputs
+     - 1,153
+     - 0
+     - Buffers (789), the register's own delay (198), clock latency (155), wire (11)
+   * - ``mo_ready``
+     - 7
+     - 6
+     - Buffers (4), clock latency, logic, wire (1 each)
+   * - AHB outputs
+     - 225
+     - 111
+     - Logic (138), buffers (69), clock latency (14), the register's own delay (4)
+   * - AHB inputs
+     - 125
+     - 88
+     - Buffers (66), clock latency (29), logic (28), library time (2)
+   * - Scan inputs and outputs
+     - 98
+     - 98
+     - Delay cells (43), buffers (38), clock latency (12), wire (3), the register's own delay (2)
+   * - Resets
+     - 9
+     - 3
+     - Buffers (9)
+   * - Clock insertion
+     - 15
+     -
+     - The clock tree (latest or earliest sink)
+
+We read the causes as follows.
+
+* Receive inputs. These are timed against the ``clk_rx`` pin with a minimum input delay of zero, so the flow's hold
+  repair at ff delays each input by at least the ``clk_rx`` tree's insertion. Revision B's ``clk_rx`` tree reaches the
+  capture registers later, 2.878 ns against 2.555 ns at ss and 1.135 ns against 0.998 ns at ff on average. The repair
+  therefore added about one delay cell to each input (5.2 against 4.1 on average), and in 47 of the 53 inputs traced
+  at ss the input buffer is now a delay cell itself (``dlygate4sd3_1`` or ``clkdlybuf4s50_1``, against 14 before).
+  A delay cell takes about 1.2 ns at ss, so the setup arcs grow and the hold arcs shrink by up to about 1.2 ns there.
+  On the register of ``rx_v_q[13]`` the tree's trunk up to the tap is 0.26 ns later, with more load on the pin's
+  driver (0.250 against 0.193 pF) and on the root inverter (0.230 against 0.138 pF), and the balance pad behind the
+  tap gives 0.10 ns back.
+* Moment outputs. Each output leaves the same register of the output stage in both layouts (``u_out.out_word_q`` for
+  the data), 0.2 to 1.6 mm from its pin (0.95 mm for the median). Timing repair buffers these long wires with chains
+  of inverters, and the chains differ from layout to layout in length and sizes, and with them the register's load
+  and own delay. The moves go both ways, and their mean is under 10 ps at every corner.
+* AHB read data. Release 1.3 wired ECO 1 in metal, and its ``ahb_hrdata[1:0]`` passed the ECO's spare gates of the
+  register slave's cluster, about 130 um from the read multiplexer (``spare_eco_registers_or2_5``, an ``or2_1`` of
+  1.05 ns at ss on ``ahb_hrdata[1]``). Revision B synthesizes the same function with the rest of the multiplexer, so
+  the late arcs of these two bits shrank by 1.16 to 1.54 ns at ss, and their early arcs by 0.23 to 0.98 ns. The
+  other bits' decode and multiplexer gates were mapped again with the folded RTL, and the latest register into each
+  output differs in about half of the moves.
+* AHB inputs. Each input feeds many configuration registers, and the capture register with the worst check differs
+  in 88 of the 125 moves, with its own leaf of the ``clk_fab`` tree and its own buffering.
+* Scan ports. Revision B stitches its chains again by location, so the first and last flip-flop of every chain
+  differ, and with them the delay cells, buffers and clock leaf of each scan port's path.
+* Resets. Each reset's buffer tree to its synchronizer was built again with fewer buffers (``rst_core_n`` 9 to 4,
+  ``rst_rx_n`` 9 to 6, ``rst_fab_n`` 14 to 9), so every recovery arc shrank.
+
+The largest move of each group, at ss, with the figures in ns and the effect of each part on the arc in ps:
+
+.. list-table:: ``rx_v_q[13]`` setup, falling, +1,187.5 ps (2.939 to 4.126 ns)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_rx_fifo.port_data_q[55]``
+     - the same
+     -
+   * - Clock latency
+     - 2.427
+     - 2.590
+     - -163
+   * - Delay cells
+     - 4.409 (4)
+     - 6.258 (5)
+     - +1,849
+   * - Buffers
+     - 0.492 (2)
+     - 0 (0)
+     - -492
+   * - Cells
+     - ``buf_1``, 3 ``dlygate4sd3_1``, ``clkbuf_1``, ``clkdlybuf4s50_1``
+     - 5 ``dlygate4sd3_1``
+     -
+
+.. list-table:: ``mo_data[177]`` clock to output, late, rising, -1,141.4 ps (5.690 to 4.549 ns)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_out.out_word_q[177]``
+     - the same
+     -
+   * - Clock latency
+     - 2.480
+     - 2.477
+     - -3
+   * - Register clock to Q
+     - 1.123
+     - 0.823
+     - -300
+   * - Buffers
+     - 1.971 (5)
+     - 1.181 (3)
+     - -790
+   * - Wire
+     - 0.116
+     - 0.068
+     - -49
+   * - Cells
+     - ``inv_1``, ``inv_2``, ``inv_4``, ``inv_1``, ``buf_1``
+     - ``inv_6``, ``inv_1``, ``buf_1``
+     -
+
+.. list-table:: ``ahb_hrdata[1]`` clock to output, late, falling, -1,539.9 ps (8.189 to 6.649 ns)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_ahb_regs.overflow_sync[15].u_sync.sync_q[1]``
+     - the same
+     -
+   * - Clock latency
+     - 2.297
+     - 2.133
+     - -164
+   * - Register clock to Q
+     - 0.847
+     - 0.813
+     - -34
+   * - Logic
+     - 4.380 (10)
+     - 2.383 (8)
+     - -1,997
+   * - Buffers
+     - 0.647 (2)
+     - 1.312 (5)
+     - +665
+   * - Path length
+     - 1,037 um, through ``spare_eco_registers_or2_5``
+     - 609 um
+     -
+
+.. list-table:: ``scan_in[4]`` setup, falling, +697.0 ps (2.991 to 3.687 ns)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_lane_r1_re.cd_high_q[5]``
+     - ``u_corr_nco.g_stage[6].stage_tag_q[10]``
+     -
+   * - Clock latency
+     - 2.142
+     - 2.371
+     - -229
+   * - Delay cells
+     - 3.866 (3)
+     - 3.673 (3)
+     - -192
+   * - Buffers
+     - 0.621 (1)
+     - 1.728 (3)
+     - +1,107
+   * - Path length
+     - 1,028 um
+     - 1,226 um
+     -
+
+.. list-table:: ``rst_core_n`` recovery, rising, -1,076.9 ps (-0.377 to -1.454 ns)
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_rst_core_sync.sync_q``
+     - ``u_rst_core_sync.meta_q``
+     -
+   * - Clock latency
+     - 2.250
+     - 2.152
+     - +98
+   * - Buffers
+     - 2.186 (9)
+     - 1.064 (4)
+     - -1,122
+   * - Path length
+     - 1,229 um
+     - 1,030 um
+     -
+
+The port budgets themselves are judged by sign-off on each layout. These tables say how far the views that the chip
+is timed against have moved, and why.
+
+FIGURE: setup and hold arcs of the inputs, and clock-to-output arcs, 90 MHz grade, with the causes of its moves over
+0.1 ns
 
 FIGURE: views reading of both grades' release builds
 
