@@ -162,6 +162,8 @@ file's first clock.
 | `make own-checks` | Every own check on the grade's final layout and its sign-off run |
 | `make route-room` | Global routing of the globally routed layout again with every layer's capacity cut by a further share, and where the last tracks lie |
 | `make power-breakdown` | Sign-off's power on the workload by group (macros, clock network, registers, combinational logic, physical cells) and by unit (`build/checks/power/`); `POWER_BREAKDOWN_DEF` and `POWER_BREAKDOWN_SIGNOFF` name another build's final DEF and sign-off folder |
+| `make view-arcs VIEW_ARCS_BEFORE=DIR` | The grade's hand-off views against another set, port arc by port arc at ss, tt and ff, with the LEF's outline and pins (`build/checks/view_arcs/`); `VIEW_ARCS_AFTER` names other views and `VIEW_ARCS_LISTED` the ports that may stand in one set only |
+| `make view-arc-paths VIEW_ARCS_BEFORE=DIR` | After `make view-arcs`, the path behind every arc that moved by more than 0.1 ns in both final layouts, with what changed along it |
 | `make STAMP_ADOPT=1 TARGET` | Takes a build made before the content stamps as it stands: writes the stamps of the files that stand and makes only those that are missing |
 | `scripts/stamp_reads.py STAMP TRACES -- make FILE` | Makes one step again with its tools traced and fails on any file that the step read and its content stamp does not cover |
 | `make ECO=NAME eco-layout` | A metal-only change kept in `eco/NAME`, wired into the grade's final layout (PRU Integration Notes, section Making the next metal-only change) |
