@@ -153,7 +153,6 @@ module pru_lane
   // EDGE 5: WRITE-BACK
   pru_sram u_sram (
     .clk    (clk_core),
-    .scan_en (scan_en),
     .csb0   (!write4_q),
     .web0   (1'b0),
     .wmask0 (4'b1111),
@@ -275,7 +274,6 @@ module pru_lane
   // EDGE 4: WRITE-BACK
   pru_sram u_sram (
     .clk    (clk_core),
-    .scan_en (scan_en),
     .csb0   (!write3_q),
     .web0   (1'b0),
     .wmask0 (4'b1111),

@@ -56,7 +56,6 @@ module pru_prev_h
 
   pru_sram u_sram (
     .clk    (clk_core),
-    .scan_en (scan_en),
     .csb0   (!write),
     .web0   (1'b0),
     .wmask0 (4'b0111),

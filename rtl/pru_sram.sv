@@ -1,7 +1,6 @@
-// One 512 x 32 SRAM macro with strong drivers on its address and mask pins, and a clock gate on each port.
+// One 512 x 32 SRAM macro with strong drivers on its address and mask pins.
 module pru_sram (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        csb0,
   input  logic        web0,
   input  logic [3:0]  wmask0,
@@ -54,43 +53,16 @@ module pru_sram (
   sky130_fd_sc_hd__clkinv_16 u_wmask0_drv_2 (.A (wmask0_n[2]), .Y (macro_wmask0[2]));
   sky130_fd_sc_hd__clkinv_16 u_wmask0_drv_3 (.A (wmask0_n[3]), .Y (macro_wmask0[3]));
 
-  // PORT CLOCK GATES
-  // The macro's view charges the same energy on every edge of each clock pin, selected or not, so a port's clock
-  // passes only in the cycles that select it. The read data are captured only in the cycle after a selected read,
-  // and the macro holds them through the gated cycles. While the chains shift, scan_en opens both gates, so that the
-  // macros are clocked in shift mode as they were without the gates.
-  logic write_select;
-  logic read_select;
-  logic write_gclk;
-  logic read_gclk;
-
-  assign write_select = !csb0;
-  assign read_select = !csb1;
-
-  pru_clock_gate u_write_gate (
-    .clk     (clk),
-    .enable  (write_select),
-    .scan_en (scan_en),
-    .gclk    (write_gclk)
-  );
-
-  pru_clock_gate u_read_gate (
-    .clk     (clk),
-    .enable  (read_select),
-    .scan_en (scan_en),
-    .gclk    (read_gclk)
-  );
-
   // MACRO
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (write_gclk),
+    .clk0   (clk),
     .csb0   (csb0),
     .web0   (web0),
     .wmask0 (macro_wmask0),
     .addr0  (macro_addr0),
     .din0   (din0),
     .dout0  (unused_dout0),
-    .clk1   (read_gclk),
+    .clk1   (clk),
     .csb1   (csb1),
     .addr1  (macro_addr1),
     .dout1  (dout1)
