@@ -81,10 +81,19 @@ namespace eval scan {
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
   }
 
+  # A synchronizer stage that feeds another stage may not end a chain either: the net between stages is kept from
+  # repair, and its branch to the scan_out buffer once ran across the die (270 fF, 3.5 ns of slew at ss).
   proc may_end {flop} {
     set inst [[ord::get_db_block] findInst [lindex $flop 0]]
-    expr {![string match *meta_q* [lindex $flop 0]]
-          && ([$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL")}
+    if {[string match *meta_q* [lindex $flop 0]]} { return 0 }
+    if {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} { return 0 }
+    set q [[$inst findITerm Q] getNet]
+    if {$q ne "NULL"} {
+      foreach iterm [$q getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [string match *sync_q* [[$iterm getInst] getName]]} { return 0 }
+      }
+    }
+    return 1
   }
 
   proc place_new {inst x y} {
