@@ -113,23 +113,13 @@ set SPARE_RESERVE {
 }
 set SPARE_FLOP_MIN 2
 
-# Clusters for the first change, each at the centroid of its anchor registers: name, register pattern, count by kind.
-# Each kind holds twice what the change's draft takes from it (eco/eco1/map_draft.txt), and a few of the others.
-set SPARE_CLUSTERS {
-    eco_registers  u_ahb_regs.*             {fab_flop 4 mux2 4 and2 10 or2 6 nor2 2 nand2 2 inverter 2 xor2 2 buffer 4 diode 4 delay 2}
-    eco_crossing   u_cfg_cdc.cfg_pending_q* {core_flop 2 mux2 4 and2 4 or2 2 nor2 2 nand2 2 inverter 2 xor2 2 buffer 4 diode 4 delay 2}
-    eco_sequencer  u_seq.gate_spacing_q*    {core_flop 2 mux2 2 and2 16 or2 2 nor2 2 nand2 2 inverter 2 xor2 2 buffer 4 diode 4 delay 2}
-    eco_tracker    u_tracker.distance_q*    {core_flop 2 mux2 2 and2 28 or2 2 nor2 2 nand2 2 inverter 2 xor2 2 buffer 4 diode 4 delay 2}
-}
+# Clusters for a drafted change, each at the centroid of its anchor registers: name, register pattern, count by kind,
+# each kind twice what the draft takes from it. Revision B carries the reserve alone: release 1.3's clusters served
+# ECO 1, whose function is now the design's own.
+set SPARE_CLUSTERS {}
 
-# Cells that the first change takes from each cluster in its draft. Placement stops if a region would keep less than
-# half of a kind.
-set SPARE_ECO_TAKE {
-    eco_registers {fab_flop 2 mux2 2 and2 5 or2 3 nor2 1 nand2 1 inverter 1}
-    eco_crossing  {core_flop 1 mux2 2}
-    eco_sequencer {core_flop 1 mux2 1 and2 8 inverter 1}
-    eco_tracker   {and2 14 inverter 1}
-}
+# Cells that a drafted change takes from each cluster. Placement stops if a region would keep less than half of a kind.
+set SPARE_ECO_TAKE {}
 
 # CLOCK TREE
 # make names the speed grade's schedule; the released grade's is the default.
