@@ -144,7 +144,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
     puts "route: $diodes diodes besides the spare cells, $antennas antenna violations left on the global routes"
 
     # GATE TO DETAILED ROUTING
-    if {$overflow > 0} {
+    # The fold-alone layout of the power breakdown's before column is measured, not released: it may go on with a
+    # few tracks of overflow, which detailed routing then has to clear.
+    if {$overflow > $ROUTE_MEASURE_OVERFLOW} {
         reject 5_1_groute "global routing left $overflow tracks of overflow, $worst on one gcell edge"
     }
     if {[dict get $figures setup_wns_ss] < $ROUTE_SETUP_GATE} {

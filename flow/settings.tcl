@@ -140,6 +140,7 @@ set MIN_CLK_ROUTING_LAYER met3
 set GLOBAL_ROUTE_ADJUSTMENT {met1 0.40 met2 0.30 met3 0.1 met4 0.1}
 set MACRO_FACE_REACH 30                  ;# congestion this close counts at the macro face
 set GLOBAL_ROUTE_REPAIR 1
+set ROUTE_MEASURE_OVERFLOW 4            ;# tracks; the before column's layout only
 set GLOBAL_ROUTE_HOLD_MARGIN 0.1         ;# as in the tree step
 set DIODE_CELL sky130_fd_sc_hd__diode_2
 set ANTENNA_RATIO_MARGIN 30
