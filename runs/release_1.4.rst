@@ -211,13 +211,13 @@ Every lever is judged against the breakdown above. A lever whose share is too sm
      - Decision
    * - 1, macro clocks
      - A clock gate on each SRAM port, enabled by the port's select
-     - FIGURE: mW
-     - FIGURE: mW
+     - 16.96 mW alone: fold 122.47, trial of 85058da 105.51
+     - 26.46 mW with lever 2: fold 150.83, trial of b9f0fdc 124.37; not measured alone
      - Taken
    * - 2, clock network
      - Leaf and free cluster buffers sized clkbuf_4, 8 or 16 for 0.15 ns of clock slew at ss
-     - FIGURE: mW
-     - FIGURE: mW
+     - 2.27 mW with the early taps: 105.51 to 103.24 (trial of 4ec77f2)
+     - with lever 1, above
      - Taken
    * - 3, register clock gating
      - None
