@@ -126,69 +126,69 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - ``pru_90`` before
      - ``pru_90`` after
    * - Macros, ``clk0`` edges
-     -
-     -
-     -
+     - 14.499
+     - 6.812
+     - 17.399
      -
    * - Macros, ``clk1`` edges
-     -
-     -
-     -
+     - 14.499
+     - 6.082
+     - 17.399
      -
    * - Macros, outputs and leakage
-     -
-     -
-     -
+     - 0.169
+     - 0.163
+     - 0.163
      -
    * - Macros, fixed charge of the limits
-     -
-     -
-     -
+     - 56.000
+     - 56.000
+     - 67.200
      -
    * - Clock network, buffers, delay cells, inverters and muxes
-     -
-     -
-     -
+     - 13.556
+     - 11.555
+     - 18.927
      -
    * - Clock network, balance pads
-     -
-     -
-     -
+     - 1.637
+     - 1.384
+     - 1.832
      -
    * - Clock network, offset pads
-     -
-     -
-     -
+     - 0.164
+     - 0.050
+     - 0.186
      -
    * - Clock network, clock gates
-     -
-     -
-     -
+     - 2.966
+     - 2.639
+     - 4.105
      -
    * - Clock network, register clock pins
-     -
-     -
-     -
+     - 6.684
+     - 6.670
+     - 9.854
      -
    * - Registers without their clock pins
-     -
-     -
-     -
+     - 2.443
+     - 2.391
+     - 3.285
      -
    * - Combinational logic
-     -
-     -
-     -
+     - 9.854
+     - 9.736
+     - 10.476
      -
    * - Physical cells
-     -
-     -
-     -
+     - 0.000
+     - 0.000
+     - 0.000
      -
    * - Total, and ``power_mw``
-     -
-     -
-     -
+     - 393469.000
+     - 398957.000
+     - 417956.000
      -
 
 FIGURE: power by unit before and after, both grades (each unit's macro, clock tree, clock pins, registers,
