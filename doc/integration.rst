@@ -761,19 +761,16 @@ only unless VIEW_ARCS_LISTED gives it with its reason. ``make view-arc-paths`` t
 that moved by more than 0.1 ns in both final layouts, each timed on its own views' SPEF and SDC, and takes a path only
 if it gives its view's figure within 20 ps.
 
-The 75 MHz figures below compare the views of revision B's record build (commit 98211ae, final DEF sha256 050de96c...)
-with those of release 1.3's 75 MHz ECO 1 build (commit 5b8f010, final DEF df17f546..., the layout of the release
-record), by the scripts of commit 7b72c38. The 90 MHz grade's revision B build was not there yet when these were
-written, so its figures are still to come.
+The figures below compare the views of revision B's record builds (commit 544a9e8, final DEF sha256 597e320f... at
+75 MHz and 2da797a0... at 90 MHz) with those of release 1.3's ECO 1 builds of the same grade (commit 5b8f010, final
+DEF df17f546... and 5489e642..., the layouts of the release record), by the scripts of commit 6a874d7.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The 75 MHz LEF keeps release 1.3's outline, 2,829.46 x 1,887.68 um, and its 375 pins. No pin changed its name,
-use, layer or shape, both supply pins keep their 136 shapes, and the Liberty views give every port the same
-direction.
-
-FIGURE: LEF outline and pins of the 90 MHz grade against release 1.3's
+Both LEFs keep release 1.3's outlines, 2,829.46 x 1,887.68 um at 75 MHz and 2,864.88 x 1,909.44 um at 90 MHz, and
+their 375 pins. No pin changed its name, use, layer or shape, both supply pins keep their shapes (136 a rail at
+75 MHz, 138 at 90 MHz), and the Liberty views give every port the same direction.
 
 Input arcs
 ~~~~~~~~~~
@@ -791,38 +788,73 @@ Moves are in ps, at ss / tt / ff.
      - Largest decrease
    * - AHB (``ahb_*``)
      - 35 (140)
-     - 78 / 39 / 8
-     - +469 / +250 / +150 (``ahb_hwdata[7]`` setup)
-     - -495 / -251 / -121 (``ahb_hwrite`` setup, ``ahb_hsize[1]`` hold at ff)
+     - 98 / 52 / 12
+     - +377 / +192 / +119 (``ahb_hsize[0]`` setup)
+     - -447 / -219 / -132 (``ahb_hwrite`` setup, ``ahb_hsize[0]`` hold at ff)
    * - Moment output ready (``mo_ready``)
      - 1 (4)
-     - 3 / 2 / 2
-     - +164 / +28 / +0 (hold)
-     - -408 / -217 / -145 (setup)
+     - 4 / 2 / 2
+     - +173 / +46 / +14 (hold)
+     - -351 / -240 / -174 (setup)
    * - Receive (``rx_*``)
      - 59 (236)
-     - 219 / 202 / 177
-     - +1,188 / +536 / +372 (setup)
-     - -1,042 / -452 / -316 (hold)
+     - 224 / 209 / 193
+     - +1,317 / +619 / +401 (``rx_valid`` setup)
+     - -1,174 / -551 / -350 (``rx_valid`` hold)
    * - Scan (``scan_in``)
      - 8 (32)
-     - 30 / 26 / 19
-     - +697 / +373 / +246 (setup)
-     - -585 / -315 / -219 (hold)
+     - 29 / 21 / 16
+     - +728 / +392 / +255 (``scan_in[4]`` setup)
+     - -611 / -330 / -214 (``scan_in[4]`` hold)
    * - Resets (recovery)
      - 3 (3)
      - 3 / 3 / 3
      - none
-     - -1,077 / -582 / -378 (``rst_core_n``)
+     - -1,083 / -589 / -390 (``rst_core_n``, ``rst_rx_n`` at ff)
+
+.. list-table:: Setup and hold arcs of the inputs, 90 MHz grade, revision B against release 1.3 ECO 1
+   :header-rows: 1
+
+   * - Inputs
+     - Ports (arcs a corner)
+     - Moved over 0.1 ns
+     - Largest increase
+     - Largest decrease
+   * - AHB (``ahb_*``)
+     - 35 (140)
+     - 67 / 29 / 8
+     - +426 / +229 / +152 (``ahb_hwrite`` hold, ``ahb_haddr[0]`` setup at ff)
+     - -358 / -164 / -88 (``ahb_haddr[2]`` setup, ``ahb_hwdata[15]`` setup at ff)
+   * - Moment output ready (``mo_ready``)
+     - 1 (4)
+     - 3 / 0 / 0
+     - none / +21 / +22 (hold)
+     - -211 / -68 / -62 (setup, hold at tt)
+   * - Receive (``rx_*``)
+     - 59 (236)
+     - 146 / 66 / 19
+     - +816 / +421 / +284 (``rx_v_q[10]`` hold)
+     - -930 / -478 / -321 (``rx_v_q[10]`` setup)
+   * - Scan (``scan_in``)
+     - 8 (32)
+     - 28 / 15 / 10
+     - +446 / +257 / +150 (``scan_in[2]`` setup, ``scan_in[1]`` at tt and ff)
+     - -431 / -288 / -160 (``scan_in[4]`` setup)
+   * - Resets (recovery)
+     - 3 (3)
+     - 3 / 3 / 3
+     - +938 / +510 / +337 (``rst_core_n``)
+     - -561 / -293 / -186 (``rst_rx_n``)
 
 Output arcs
 ~~~~~~~~~~~
 
-A late clock-to-output arc that grows, or an early one that shrinks, takes from the chip's margin. ``scan_out[0]``,
-``scan_out[3]`` and ``scan_out[5]`` are compared on neither side, because their arcs count from another clock in each
-set: revision B stitches its scan chains again by location, so each of these chains ends on a flip-flop of another
-domain (listed with the check's input, scripts/view_arcs/release_1.3_pru.txt). The scan ports matter in shift mode
-only, where every chain runs on ``scan_clk``.
+A late clock-to-output arc that grows, or an early one that shrinks, takes from the chip's margin. A few scan outputs
+are compared on neither side, because their arcs count from another clock in each set: revision B stitches its scan
+chains again by location, so these chains end on a flip-flop of another domain. They are ``scan_out[0]``,
+``scan_out[3]`` and ``scan_out[5]`` at 75 MHz and ``scan_out[4]`` at 90 MHz, each listed with its reason with the
+check's input (scripts/view_arcs/release_1.3_pru.txt and release_1.3_pru_90.txt) and checked against the scan chain
+reports of both layouts. The scan ports matter in shift mode only, where every chain runs on ``scan_clk``.
 
 .. list-table:: Clock-to-output arcs, 75 MHz grade, revision B against release 1.3 ECO 1
    :header-rows: 1
@@ -834,34 +866,88 @@ only, where every chain runs on ``scan_clk``.
      - Largest decrease
    * - AHB (``ahb_*``)
      - 34 (136)
-     - 105 / 75 / 45
-     - +511 / +269 / +168 (``ahb_hrdata[12]`` early)
-     - -1,540 / -750 / -426 (``ahb_hrdata[1]`` late)
+     - 95 / 64 / 32
+     - +510 / +277 / +182 (``ahb_hrdata[7]`` late, ``ahb_hrdata[12]`` early at tt and ff)
+     - -1,667 / -841 / -493 (``ahb_hrdata[1]`` late)
    * - Moment output (``mo_*``)
      - 202 (808)
-     - 553 / 387 / 213
-     - +932 / +509 / +309 (``mo_data[146]``, ``mo_gate[8]`` at ff, late)
-     - -1,141 / -595 / -364 (``mo_data[177]`` late)
+     - 612 / 470 / 341
+     - +984 / +542 / +352 (``mo_gate[8]`` late)
+     - -1,004 / -502 / -289 (``mo_data[177]`` late)
    * - Scan (``scan_out``)
      - 5 (20)
-     - 8 / 9 / 6
-     - +687 / +366 / +225 (``scan_out[2]`` late)
-     - -324 / -210 / -147 (``scan_out[6]`` late)
+     - 17 / 10 / 4
+     - +459 / +222 / +124 (``scan_out[4]`` late)
+     - -347 / -151 / -104 (``scan_out[1]`` late)
 
-The clock pins' arcs moved too. The ``clk_rx`` insertion grew by 0.25 to 0.29 ns at ss (latest sink 2.968 ns on a rise,
-against 2.684 ns) and by 0.12 ns at ff. The earliest ``clk_fab`` sink came 0.12 to 0.16 ns sooner at ss, and
-``clk_core`` moved by less than 0.06 ns. The ``clk_rx`` period arc, the model's own minimum period of the domain,
-grew by 198 ps at ss (8.558 ns, against the 20 ns period) and 135 ps at tt. No single path of a port gives that figure,
-so it was not traced. No pulse width arc moved by 0.1 ns or more, the largest by 80 ps.
+.. list-table:: Clock-to-output arcs, 90 MHz grade, revision B against release 1.3 ECO 1
+   :header-rows: 1
+
+   * - Outputs
+     - Ports (arcs a corner)
+     - Moved over 0.1 ns
+     - Largest increase
+     - Largest decrease
+   * - AHB (``ahb_*``)
+     - 34 (136)
+     - 76 / 40 / 16
+     - +419 / +199 / +123 (``ahb_hrdata[27]`` early, ``ahb_hrdata[3]`` late at ff)
+     - -1,129 / -493 / -306 (``ahb_hrdata[1]``, late at ss, early at tt and ff)
+   * - Moment output (``mo_*``)
+     - 202 (808)
+     - 610 / 469 / 313
+     - +1,081 / +604 / +388 (``mo_data[183]`` late)
+     - -801 / -406 / -244 (``mo_gate[1]`` late, ``mo_data[68]`` at tt and ff)
+   * - Scan (``scan_out``)
+     - 7 (28)
+     - 21 / 20 / 14
+     - +1,311 / +650 / +393 (``scan_out[3]`` late)
+     - -282 / -155 / -105 (``scan_out[5]`` late)
+
+The clock pins' arcs moved too. At 75 MHz the ``clk_rx`` insertion grew by 0.19 to 0.25 ns at ss (latest sink
+2.932 ns on a rise, against 2.684 ns) and by 0.10 ns at ff, and the latest ``clk_core`` sink, now a register of the
+output stage, came 0.15 to 0.17 ns later at ss (2.784 ns on a rise, against 2.638 ns). The earliest ``clk_fab`` sink
+came 0.15 to 0.20 ns sooner at ss. At 90 MHz no insertion arc moved by 0.1 ns, the largest being the earliest
+``clk_core`` sink, 0.085 ns later at ss. No pulse width arc moved by 0.1 ns or more in either grade, the largest by
+70 ps.
+
+The period arcs are the model's own minimum period of each domain, against periods of 13.333 ns (11.111 ns at
+90 MHz), 20 ns and 16.666 ns. No single path of a port gives them, so they were not traced.
+
+.. list-table:: Minimum period arcs, revision B against release 1.3 ECO 1 (moves in ps at ss / tt / ff)
+   :header-rows: 1
+
+   * - Clock
+     - 75 MHz at ss (ns)
+     - 75 MHz move
+     - 90 MHz at ss (ns)
+     - 90 MHz move
+   * - ``clk_core``
+     - 12.797
+     - +110 / +24 / -28
+     - 10.477
+     - +65 / +16 / +253
+   * - ``clk_rx``
+     - 8.569
+     - +208 / +139 / +40
+     - 8.061
+     - -534 / -357 / -89
+   * - ``clk_fab``
+     - 6.010
+     - -155 / -118 / -51
+     - 7.061
+     - +1,077 / +539 / +322
 
 Every move over 0.1 ns and its path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make view-arc-paths`` traced 2,230 of the 2,234 moves over 0.1 ns at 75 MHz, each path within 20 ps of its view in
-both layouts. The four left are the ``clk_rx`` period arcs above. Each traced move is split into its parts: the
-clock latency at the port's register, the register's own delay or library time, and the delay cells, buffers, logic
-and wire on the path. The part with the largest effect on the arc is its main cause. The table of every move, with its
-parts and registers, is runs/view_arc_moves_pru.tsv, written by that target.
+``make view-arc-paths`` traced 2,535 of the 2,545 moves over 0.1 ns at 75 MHz and 1,979 of the 1,991 at 90 MHz,
+each path within 20 ps of its view in both layouts. The moves left are the period arcs above that moved by more than
+0.1 ns, a rise and a fall each (10 at 75 MHz, 12 at 90 MHz). Each traced move is split into its parts: the clock
+latency at the port's register, the register's own delay or library time, and the delay cells, buffers, logic and
+wire on the path. The part with the largest effect on the arc is its main cause. The table of every move, with its
+parts and registers, is runs/view_arc_moves_pru.tsv for the 75 MHz grade and runs/view_arc_moves_pru_90.tsv for the
+90 MHz grade, written by that target.
 
 .. list-table:: Main cause of the moves over 0.1 ns, all corners, 75 MHz grade
    :header-rows: 1
@@ -871,69 +957,128 @@ parts and registers, is runs/view_arc_moves_pru.tsv, written by that target.
      - Register changed
      - Main cause (moves)
    * - Receive inputs
-     - 598
+     - 626
      - 0
-     - Delay cells (570), clock latency (20), buffers (8)
+     - Delay cells (613), buffers (9), clock latency (4)
    * - Moment outputs
-     - 1,153
+     - 1,423
      - 0
-     - Buffers (789), the register's own delay (198), clock latency (155), wire (11)
+     - Buffers (668), clock latency (611), the register's own delay (141), wire (3)
    * - ``mo_ready``
-     - 7
+     - 8
      - 6
-     - Buffers (4), clock latency, logic, wire (1 each)
+     - Logic (3), buffers (3), clock latency (2)
    * - AHB outputs
-     - 225
-     - 111
-     - Logic (138), buffers (69), clock latency (14), the register's own delay (4)
+     - 191
+     - 150
+     - Logic (111), buffers (36), clock latency (24), the register's own delay (20)
    * - AHB inputs
-     - 125
-     - 88
-     - Buffers (66), clock latency (29), logic (28), library time (2)
+     - 162
+     - 101
+     - Buffers (111), logic (28), clock latency (13), delay cells (10)
    * - Scan inputs and outputs
-     - 98
-     - 98
-     - Delay cells (43), buffers (38), clock latency (12), wire (3), the register's own delay (2)
+     - 97
+     - 97
+     - Buffers (44), delay cells (42), clock latency (7), wire (4)
    * - Resets
      - 9
      - 3
      - Buffers (9)
    * - Clock insertion
-     - 15
+     - 19
      -
      - The clock tree (latest or earliest sink)
+
+.. list-table:: Main cause of the moves over 0.1 ns, all corners, 90 MHz grade
+   :header-rows: 1
+
+   * - Ports
+     - Moves
+     - Register changed
+     - Main cause (moves)
+   * - Receive inputs
+     - 231
+     - 0
+     - Buffers (137), delay cells (74), clock latency (20)
+   * - Moment outputs
+     - 1,392
+     - 0
+     - Clock latency (759), buffers (571), the register's own delay (60), wire (2)
+   * - ``mo_ready``
+     - 3
+     - 3
+     - Logic (2), buffers (1)
+   * - AHB outputs
+     - 132
+     - 95
+     - Buffers (72), logic (47), clock latency (13)
+   * - AHB inputs
+     - 104
+     - 49
+     - Clock latency (49), logic (29), buffers (22), library time (4)
+   * - Scan inputs and outputs
+     - 108
+     - 98
+     - Buffers (76), clock latency (15), wire (8), library time (5), delay cells (2), the register's own delay (2)
+   * - Resets
+     - 9
+     - 6
+     - Buffers (6), clock latency (3)
 
 We read the causes as follows.
 
 * Receive inputs. These are timed against the ``clk_rx`` pin with a minimum input delay of zero, so the flow's hold
-  repair at ff delays each input by at least the ``clk_rx`` tree's insertion. Revision B's ``clk_rx`` tree reaches the
-  capture registers later, 2.878 ns against 2.555 ns at ss and 1.135 ns against 0.998 ns at ff on average. The repair
-  therefore added about one delay cell to each input (5.2 against 4.1 on average), and in 47 of the 53 inputs traced
-  at ss the input buffer is now a delay cell itself (``dlygate4sd3_1`` or ``clkdlybuf4s50_1``, against 14 before).
-  A delay cell takes about 1.2 ns at ss, so the setup arcs grow and the hold arcs shrink by up to about 1.2 ns there.
-  On the register of ``rx_v_q[13]`` the tree's trunk up to the tap is 0.26 ns later, with more load on the pin's
-  driver (0.250 against 0.193 pF) and on the root inverter (0.230 against 0.138 pF), and the balance pad behind the
-  tap gives 0.10 ns back.
-* Moment outputs. Each output leaves the same register of the output stage in both layouts (``u_out.out_word_q`` for
-  the data), 0.2 to 1.6 mm from its pin (0.95 mm for the median). Timing repair buffers these long wires with chains
-  of inverters, and the chains differ from layout to layout in length and sizes, and with them the register's load
-  and own delay. The moves go both ways, and their mean is under 10 ps at every corner.
+  repair at ff delays each input by at least the ``clk_rx`` tree's insertion. At 75 MHz placement left the receive
+  mux at (1,168, 941) um, about 0.9 mm east of the receive registers, where release 1.3 had it at (678, 1,281) um.
+  The ``clk_rx`` tree therefore starts with a longer wire from the pin's driver (0.260 against 0.193 pF) and reaches
+  the capture registers later, 2.832 ns against 2.553 ns at ss and 1.114 ns against 0.996 ns at ff on average. The
+  repair added about one delay cell to each input (5.4 against 4.1 on average over the 58 inputs traced at ss), and
+  in 55 of them the input buffer is now a delay cell itself (``dlygate4sd3_1`` or ``clkdlybuf4s50_1``, against 15
+  before). A delay cell takes about 1.2 ns at ss, so the setup arcs grow and the hold arcs shrink by up to about
+  1.3 ns there. The 90 MHz grade's settings place the receive mux at (600, 1,250) um in both releases, and the
+  75 MHz grade's give no such place. At 90 MHz the capture registers are clocked 0.08 ns sooner at ss (2.503 against
+  2.585 ns), and the repair gave the inputs as much delay as before on average (4.0 delay cells and 4.65 ns at ss over
+  the 42 inputs traced there) but shared it out differently, with fewer buffers on some inputs. Those moves go both
+  ways, and their mean is under 10 ps at every corner.
+* Moment outputs. Each output leaves the same register of the output stage in both layouts (``u_out.out_word_q``).
+  Revision B hangs the early taps of the SRAM clock gates (section Macro clock gating) on the ``clk_core`` tree, 10
+  of the 14 at 75 MHz and 9 at 90 MHz on its hub nets. On the paths of the largest moves the hub that feeds the output
+  stage carries two of them (0.307 against 0.227 pF at 75 MHz, 0.320 against 0.282 pF at 90 MHz), and the output
+  stage's tap is reached 0.17 ns (75 MHz) and 0.10 ns (90 MHz) later at ss. The output registers are clocked later on
+  average, by 0.15 ns at ss and 0.07 ns at ff at 75 MHz (2.694 against 2.548 ns at ss), and by 0.17 and 0.08 ns at
+  90 MHz (2.717 against 2.544 ns). Clock latency is the main cause of 611 of the 1,423 moves at 75 MHz and 759 of the
+  1,392 at 90 MHz, and the mean move of the clock-to-output arcs at ss is +119 ps and +156 ps. The registers lie 0.2
+  to 1.7 mm from their pins, and timing repair buffers these long wires with chains of inverters, which differ from
+  layout to layout in length and sizes, and with them the register's load and own delay. Those moves go both ways.
 * AHB read data. Release 1.3 wired ECO 1 in metal, and its ``ahb_hrdata[1:0]`` passed the ECO's spare gates of the
-  register slave's cluster, about 130 um from the read multiplexer (``spare_eco_registers_or2_5``, an ``or2_1`` of
-  1.05 ns at ss on ``ahb_hrdata[1]``). Revision B synthesizes the same function with the rest of the multiplexer, so
-  the late arcs of these two bits shrank by 1.16 to 1.54 ns at ss, and their early arcs by 0.23 to 0.98 ns. The
-  other bits' decode and multiplexer gates were mapped again with the folded RTL, and the latest register into each
-  output differs in about half of the moves.
+  register slave's cluster (``spare_eco_registers_or2_5``, an ``or2_1`` of 1.05 ns at ss on ``ahb_hrdata[1]``, and
+  ``spare_eco_registers_and2_1`` at 75 MHz, ``spare_eco_registers_or2_1`` of 0.96 ns and
+  ``spare_eco_registers_and2_7`` at 90 MHz). Revision B synthesizes the same function with the rest of the
+  multiplexer, so the late arcs of these two bits shrank at ss by 1.14 to 1.67 ns at 75 MHz and by 0.54 to 1.13 ns at
+  90 MHz, and their early arcs by 0.22 to 1.10 ns. The other bits' decode and multiplexer gates were mapped again
+  with the folded RTL, and the latest register into each output differs in 150 of the 191 moves at 75 MHz and 95 of
+  the 132 at 90 MHz. At 75 MHz logic is the main cause of 111 of the 191 moves, and the late arcs came 0.32 ns and the
+  early ones 0.12 ns sooner on average at ss. At 90 MHz the moves go both ways, with means under 50 ps.
 * AHB inputs. Each input feeds many configuration registers, and the capture register with the worst check differs
-  in 88 of the 125 moves, with its own leaf of the ``clk_fab`` tree and its own buffering.
-* Scan ports. Revision B stitches its chains again by location, so the first and last flip-flop of every chain
-  differ, and with them the delay cells, buffers and clock leaf of each scan port's path.
-* Resets. Each reset's buffer tree to its synchronizer was built again with fewer buffers (``rst_core_n`` 9 to 4,
-  ``rst_rx_n`` 9 to 6, ``rst_fab_n`` 14 to 9), so every recovery arc shrank.
+  in 101 of the 162 moves at 75 MHz and 49 of the 104 at 90 MHz, with its own leaf of the ``clk_fab`` tree and its
+  own buffering. The rebuilt ``clk_fab`` tree moved the registers' clock by up to about 0.17 ns either way, while its
+  mean over the register slave stayed within 0.04 ns (2.136 against 2.174 ns at 75 MHz and 2.124 against 2.117 ns at
+  90 MHz, at ss). In both grades some of release 1.3's worst registers were the spare flip-flop that ECO 1 took for
+  CORR_BYPASS (``spare_eco_registers_fab_flop_2``), on the paths of ``ahb_hwdata[1]`` and the early arcs of
+  ``ahb_hrdata[1]``.
+* Scan ports. Revision B stitches its chains again by location, so the first and last flip-flops of the chains
+  differ, and with them the delay cells, buffers and clock leaf of each scan port's path. At 90 MHz ``scan_out[3]``'s
+  chain now ends on ``u_burst.ang_valid_q``, which also drives nine loads of the burst analyzer (0.190 pF), so its
+  clock to Q alone is 0.53 ns longer at ss.
+* Resets. At 75 MHz each reset's buffer chain to its synchronizer was built again with fewer buffers (``rst_core_n``
+  9 to 4, ``rst_rx_n`` 9 to 5, ``rst_fab_n`` 14 to 11), so every recovery arc shrank. At 90 MHz the ``rst_core_n``
+  synchronizer lies farther from its pin (749 against 426 um) behind 7 buffers against 2, so its recovery arc grew by
+  0.94 ns at ss. The ``rst_rx_n`` chain went from 4 buffers to 2 (-0.56 ns), and ``rst_fab_n`` moved with its
+  synchronizer's clock (+0.10 ns).
 
-The largest move of each group, at ss, with the figures in ns and the effect of each part on the arc in ps:
+The largest move of each group, at ss, with the figures in ns and the effect of each part on the arc in ps, at 75 MHz:
 
-.. list-table:: ``rx_v_q[13]`` setup, falling, +1,187.5 ps (2.939 to 4.126 ns)
+.. list-table:: ``rx_valid`` setup, falling, +1,316.6 ps (3.138 to 4.455 ns), 75 MHz
    :header-rows: 1
 
    * - Part
@@ -941,27 +1086,35 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
      - Revision B
      - Effect
    * - Register
-     - ``u_rx_fifo.port_data_q[55]``
+     - ``u_rx_fifo.port_valid_q``
      - the same
      -
    * - Clock latency
-     - 2.427
-     - 2.590
-     - -163
+     - 2.340
+     - 2.498
+     - -159
+   * - Library setup time
+     - 0.661
+     - 0.963
+     - +303
    * - Delay cells
-     - 4.409 (4)
-     - 6.258 (5)
-     - +1,849
+     - 4.292 (4)
+     - 5.976 (5)
+     - +1,684
    * - Buffers
-     - 0.492 (2)
+     - 0.508 (1)
      - 0 (0)
-     - -492
+     - -508
    * - Cells
-     - ``buf_1``, 3 ``dlygate4sd3_1``, ``clkbuf_1``, ``clkdlybuf4s50_1``
-     - 5 ``dlygate4sd3_1``
+     - ``buf_2``, 3 ``dlygate4sd3_1``, ``clkdlybuf4s25_2``
+     - 4 ``dlygate4sd3_1``, ``clkdlybuf4s25_2``
+     -
+   * - Path length
+     - 512 um
+     - 723 um
      -
 
-.. list-table:: ``mo_data[177]`` clock to output, late, rising, -1,141.4 ps (5.690 to 4.549 ns)
+.. list-table:: ``mo_data[177]`` clock to output, late, rising, -1,003.8 ps (5.690 to 4.687 ns), 75 MHz
    :header-rows: 1
 
    * - Part
@@ -974,26 +1127,26 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
      -
    * - Clock latency
      - 2.480
-     - 2.477
-     - -3
+     - 2.613
+     - +134
    * - Register clock to Q
      - 1.123
-     - 0.823
-     - -300
+     - 0.822
+     - -301
    * - Buffers
      - 1.971 (5)
-     - 1.181 (3)
-     - -790
+     - 1.186 (3)
+     - -785
    * - Wire
      - 0.116
-     - 0.068
-     - -49
+     - 0.064
+     - -52
    * - Cells
      - ``inv_1``, ``inv_2``, ``inv_4``, ``inv_1``, ``buf_1``
      - ``inv_6``, ``inv_1``, ``buf_1``
      -
 
-.. list-table:: ``ahb_hrdata[1]`` clock to output, late, falling, -1,539.9 ps (8.189 to 6.649 ns)
+.. list-table:: ``ahb_hrdata[1]`` clock to output, late, falling, -1,667.0 ps (8.189 to 6.522 ns), 75 MHz
    :header-rows: 1
 
    * - Part
@@ -1006,26 +1159,26 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
      -
    * - Clock latency
      - 2.297
-     - 2.133
-     - -164
+     - 2.120
+     - -177
    * - Register clock to Q
      - 0.847
-     - 0.813
-     - -34
+     - 0.812
+     - -35
    * - Logic
      - 4.380 (10)
-     - 2.383 (8)
-     - -1,997
+     - 2.670 (8)
+     - -1,710
    * - Buffers
      - 0.647 (2)
-     - 1.312 (5)
-     - +665
+     - 0.911 (3)
+     - +264
    * - Path length
      - 1,037 um, through ``spare_eco_registers_or2_5``
-     - 609 um
+     - 591 um
      -
 
-.. list-table:: ``scan_in[4]`` setup, falling, +697.0 ps (2.991 to 3.687 ns)
+.. list-table:: ``scan_in[4]`` setup, falling, +728.4 ps (2.991 to 3.719 ns), 75 MHz
    :header-rows: 1
 
    * - Part
@@ -1038,22 +1191,26 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
      -
    * - Clock latency
      - 2.142
-     - 2.371
-     - -229
+     - 2.385
+     - -243
    * - Delay cells
      - 3.866 (3)
-     - 3.673 (3)
-     - -192
+     - 3.670 (3)
+     - -196
    * - Buffers
      - 0.621 (1)
-     - 1.728 (3)
-     - +1,107
+     - 1.843 (3)
+     - +1,222
+   * - Wire
+     - 0.091
+     - 0.043
+     - -48
    * - Path length
      - 1,028 um
      - 1,226 um
      -
 
-.. list-table:: ``rst_core_n`` recovery, rising, -1,076.9 ps (-0.377 to -1.454 ns)
+.. list-table:: ``rst_core_n`` recovery, rising, -1,083.0 ps (-0.377 to -1.460 ns), 75 MHz
    :header-rows: 1
 
    * - Part
@@ -1066,22 +1223,185 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
      -
    * - Clock latency
      - 2.250
-     - 2.152
-     - +98
+     - 2.203
+     - +47
+   * - Library recovery time
+     - -0.368
+     - -0.400
+     - -32
    * - Buffers
      - 2.186 (9)
-     - 1.064 (4)
-     - -1,122
+     - 1.114 (4)
+     - -1,072
    * - Path length
      - 1,229 um
      - 1,030 um
      -
 
+At 90 MHz:
+
+.. list-table:: ``rx_v_q[10]`` setup, falling, -929.8 ps (3.939 to 3.009 ns), 90 MHz
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_rx_fifo.port_data_q[52]``
+     - the same
+     -
+   * - Clock latency
+     - 2.361
+     - 2.237
+     - +125
+   * - Library setup time
+     - 0.468
+     - 0.432
+     - -36
+   * - Delay cells
+     - 4.731 (4)
+     - 4.616 (4)
+     - -115
+   * - Buffers
+     - 1.087 (3)
+     - 0.179 (1)
+     - -908
+   * - Cells
+     - ``buf_2``, ``buf_4``, 3 ``dlygate4sd3_1``, ``clkbuf_1``, ``dlygate4sd3_1``
+     - ``dlygate4sd1_1``, 3 ``dlygate4sd3_1``, ``clkbuf_1``
+     -
+   * - Path length
+     - 524 um
+     - 368 um
+     -
+
+.. list-table:: ``mo_data[183]`` clock to output, late, falling, +1,081.1 ps (4.103 to 5.184 ns), 90 MHz
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_out.out_word_q[183]``
+     - the same
+     -
+   * - Clock latency
+     - 2.552
+     - 2.818
+     - +266
+   * - Register clock to Q
+     - 0.702
+     - 0.734
+     - +31
+   * - Buffers
+     - 0.825 (3)
+     - 1.513 (3)
+     - +688
+   * - Wire
+     - 0.022
+     - 0.121
+     - +99
+   * - Cells
+     - ``inv_1``, ``inv_4``, ``buf_1``
+     - ``inv_2``, ``clkinv_4``, ``buf_1``
+     -
+   * - Path length
+     - 1,988 um (740 um from register to pin)
+     - 4,256 um (1,479 um)
+     -
+
+.. list-table:: ``ahb_hrdata[1]`` clock to output, late, falling, -1,128.5 ps (6.714 to 5.585 ns), 90 MHz
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_ahb_regs.index_q[0]``
+     - ``u_ahb_regs.overflow_sync[5].u_sync.sync_q[1]``
+     -
+   * - Clock latency
+     - 2.064
+     - 2.233
+     - +169
+   * - Register clock to Q
+     - 0.917
+     - 0.806
+     - -111
+   * - Buffers
+     - 1.646 (10)
+     - 0.602 (3)
+     - -1,044
+   * - Logic
+     - 2.062 (7)
+     - 1.933 (9)
+     - -128
+   * - Path length
+     - 955 um, through ``spare_eco_registers_or2_1``
+     - 582 um
+     -
+
+.. list-table:: ``scan_out[3]`` clock to output, late, rising, +1,310.5 ps (5.392 to 6.702 ns), 90 MHz
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_burst.close_q``
+     - ``u_burst.ang_valid_q``
+     -
+   * - Clock latency
+     - 2.511
+     - 2.533
+     - +22
+   * - Register clock to Q
+     - 0.857
+     - 1.388
+     - +531
+   * - Buffers
+     - 1.882 (4)
+     - 2.692 (5)
+     - +810
+   * - Wire
+     - 0.141
+     - 0.088
+     - -54
+   * - Cells
+     - ``inv_6``, ``buf_2``, ``inv_1``, ``buf_1``
+     - ``inv_1``, ``inv_8``, 2 ``inv_2``, ``buf_1``
+     -
+
+.. list-table:: ``rst_core_n`` recovery, rising, +938.0 ps (-1.900 to -0.962 ns), 90 MHz
+   :header-rows: 1
+
+   * - Part
+     - Release 1.3 ECO 1
+     - Revision B
+     - Effect
+   * - Register
+     - ``u_rst_core_sync.meta_q``
+     - ``u_rst_core_sync.sync_q``
+     -
+   * - Clock latency
+     - 2.247
+     - 2.252
+     - -5
+   * - Buffers
+     - 0.702 (2)
+     - 1.656 (7)
+     - +954
+   * - Path length
+     - 430 um
+     - 763 um
+     -
+
 The port budgets themselves are judged by sign-off on each layout. These tables say how far the views that the chip
 is timed against have moved, and why.
-
-FIGURE: setup and hold arcs of the inputs, and clock-to-output arcs, 90 MHz grade, with the causes of its moves over
-0.1 ns
 
 FIGURE: views reading of both grades' release builds
 
