@@ -28,37 +28,58 @@ by a ``--release`` run, one whole sign-off run at a time.
      - Verdict
      - Final DEF (sha256)
    * - Fold alone, ``pru``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - 2edf83c
+     - ``make finish``, then ``signoff run --only power,timing``
+     - PARTIAL, 9 passed, 122.47 mW
+     - measured, not recorded
    * - Fold alone, ``pru_90``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - 2edf83c
+     - ``make GRADE=90 finish``, then ``signoff run --only power,timing``
+     - PARTIAL, 9 passed, 150.83 mW
+     - measured, not recorded
    * - Record, ``pru``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - 544a9e8
+     - ``make signoff SIGNOFF_FLAGS=--record``, 84 min with the own checks
+     - SIGNOFF PASS pru: 30 passed; not applicable: frozen, rebuilt, levels, record
+     - 597e320f…
    * - Record, ``pru_90``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - 544a9e8
+     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--record``, the layout built beside the 75 MHz run
+     - SIGNOFF PASS pru_90: 30 passed; not applicable: frozen, rebuilt, levels, record
+     - 2da797a0…
    * - Release, ``pru``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - not run
+     - -
+     - -
+     - -
    * - Release, ``pru_90``
-     - FIGURE: commit
-     - FIGURE: command and time
-     - FIGURE: verdict line
-     - FIGURE: checksum
+     - not run
+     - -
+     - -
+     - -
 
-FIGURE: the release runs' sign-off lines (groups passed, goals, faults, record), as a text block
+The record runs' figures (sign-off, ss for setup, ff for hold; power is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power (goal)
+     - Setup / hold slack
+     - Goals, faults
+     - Own checks
+   * - ``pru``
+     - 103.48 mW (110.0)
+     - +0.538 / +0.039 ns
+     - 7 of 7; 2 of 2 (10 more are planted only at a release)
+     - all passed but the route room (2%)
+   * - ``pru_90``
+     - 124.42 mW (134.3)
+     - +0.636 / +0.027 ns
+     - 7 of 7; 2 of 2
+     - all passed but the route room (2%) and the synchronizer stages (4 of 63 pairs over 5.0 um)
+
+No ``--release`` run was made: the release waits for the three own-check misses below.
 
 Release 1.3 is rebuilt from 10fca63 with its own limits and bench and without the lock beside it. A dry run of the
 four rebuild commands on a fresh clone of that commit is in runs/rebuild_1.3.rst.
@@ -186,10 +207,10 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 0.000
      -
    * - Total, and ``power_mw``
-     - 393469.000
-     - 398957.000
-     - 417956.000
-     -
+     - 122.472
+     - 103.482
+     - 150.826
+     - 124.42
 
 FIGURE: power by unit before and after, both grades (each unit's macro, clock tree, clock pins, registers,
 combinational logic and total, with the shared clock trunk and the cells of no unit apart)
@@ -515,9 +536,18 @@ Open
 * Lever 3 is named and left, and lever 4 is left off (section Levers).
 * Every power figure rests on the typical-only SRAM view.
 
-FIGURE: every item of the pending list at the release, with its figure and cause
+* 75 MHz route room: 2% on the record layout (3 tracks at a 3% cut), in the burst analyzer's north part (255 to
+  304 um, 1449 to 1787 um). Trial layouts of the same flow before the scan trees' aim changed read 4%.
+* 90 MHz route room: 2% on the record layout, at the first channel's north mouth (1283 to 1304 um, 1331 to 1387 um).
+* 90 MHz synchronizer stages: u_rst_core_sync 8.16 um, u_ahb_regs.overflow_sync[3] and [8] 9.08 um and [6] 5.44 um
+  apart against 5.0 um; the cause is not traced.
+* scan_clk's skew at ss reads 0.596 ns against the clock report's 0.60 on the 75 MHz record layout, and clk_core's
+  0.573 ns (release 1.3's base 0.421), with the sized leaves.
+* The balance pads did not fall with the sized leaves (366 on the 75 MHz fold, 348 after).
+* Lever 1 was not measured alone at 90 MHz.
 
 Not run
 -------
 
-FIGURE: each check or run that was not made for the release, with its reason
+* The ``--release`` runs of both grades, for the three misses above.
+* The fold-alone layouts' own checks and whole sign-off runs: they were measured for power and timing only.

@@ -53,6 +53,13 @@ clock of every SRAM port and sizes the clock leaves for their load, with goals o
 134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts. Its runs are recorded in
 runs/release_1.4.rst, and release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
 
+Revision B's `--record` runs on fresh clones of commit 544a9e8 gave **SIGNOFF PASS** in both grades: `pru` 30 passed,
+103.48 mW against the goal of 110.0, setup +0.538 ns and hold +0.039 ns; `pru_90` 30 passed, 124.42 mW against 134.3,
+setup +0.636 ns and hold +0.027 ns (power figures are estimates on the SRAM's typical-only view). Every SRAM clock pin
+lies inside its band behind its gate. Three own checks stay open on the pending list: the route room of both grades
+(2% against 4%) and four synchronizer stage pairs of the 90 MHz grade (5.44 to 9.08 um against 5.0 um). No release
+run has been made, and the table above stays release 1.2.1's until one is.
+
 Release 1.2.1: both grades are signed off.
 
 - `pru`: `signoff run signoff/pru.toml --release` gave **SIGNOFF PASS** on commit 2b6357e (31 passed, faults 10 of 10, record 18 of 18), with every planted
