@@ -150,62 +150,62 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 14.499
      - 6.812
      - 17.399
-     -
+     - 6.950
    * - Macros, ``clk1`` edges
      - 14.499
      - 6.082
      - 17.399
-     -
+     - 6.206
    * - Macros, outputs and leakage
      - 0.169
      - 0.163
      - 0.163
-     -
+     - 0.166
    * - Macros, fixed charge of the limits
      - 56.000
      - 56.000
      - 67.200
-     -
+     - 67.200
    * - Clock network, buffers, delay cells, inverters and muxes
      - 13.556
      - 11.555
      - 18.927
-     -
+     - 14.667
    * - Clock network, balance pads
      - 1.637
      - 1.384
      - 1.832
-     -
+     - 1.847
    * - Clock network, offset pads
      - 0.164
      - 0.050
      - 0.186
-     -
+     - 0.054
    * - Clock network, clock gates
      - 2.966
      - 2.639
      - 4.105
-     -
+     - 3.916
    * - Clock network, register clock pins
      - 6.684
      - 6.670
      - 9.854
-     -
+     - 9.836
    * - Registers without their clock pins
      - 2.443
      - 2.391
      - 3.285
-     -
+     - 3.238
    * - Combinational logic
      - 9.854
      - 9.736
      - 10.476
-     -
+     - 10.343
    * - Physical cells
      - 0.000
      - 0.000
      - 0.000
-     -
+     - 0.000
    * - Total, and ``power_mw``
      - 122.472
      - 103.482
