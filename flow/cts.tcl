@@ -27,7 +27,13 @@ if {![read_constraints]} {
 # set before it starts.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
 keep_synchronizers 0 1
+if {$SYNCHRONIZERS_HELD} {
+    lock_synchronizers 1
+}
 source [file join [file dirname [file normalize [info script]]] clock_tree.tcl]
+if {$SYNCHRONIZERS_HELD} {
+    lock_synchronizers 0
+}
 global_connect
 check_placement -verbose
 

@@ -203,6 +203,10 @@ set mouth_x0 [expr {[um [[$spine_macro getBBox] xMin]] - $MACRO_PLACE_HALO}]
 set mouth_x1 [expr {[um [[$spine_macro getBBox] xMax]] + $MACRO_PLACE_HALO}]
 set next_column [expr {[lindex $column_x 1] - $MACRO_PLACE_HALO}]
 set mouths [list [expr {$mouth_x0 - $MOUTH_BLOCKAGE}] $spine_y0 $mouth_x0 $spine_y1 $mouth_x1 $spine_y0 $next_column $spine_y1]
+if {[llength $MOUTH_CORNER]} {
+    lassign $MOUTH_CORNER corner_width corner_height
+    lappend mouths $next_column [expr {$spine_y1 - $corner_height}] [expr {$next_column + $corner_width}] $spine_y1
+}
 foreach {x0 y0 x1 y1} $mouths {
     set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     $blockage setSoft

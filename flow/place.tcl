@@ -255,14 +255,7 @@ estimate_parasitics -placement
 repair_electrical
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $CELL_PAD_CONB -right $CELL_PAD_CONB
-set stage_cells [concat {*}[synchronizers]]
-foreach inst $stage_cells {
-    $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $stage_cells {
-    $inst setPlacementStatus PLACED
-}
+legalize_around_synchronizers
 
 check_placement -verbose
 

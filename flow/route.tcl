@@ -34,9 +34,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
     # lengthen, so the long paths are repaired again here.
     if {$GLOBAL_ROUTE_REPAIR} {
         global_route -start_incremental
+        if {$SYNCHRONIZERS_HELD} {
+            lock_synchronizers 1
+        }
         repair_electrical
         repair_timing -setup_margin 0.0 -hold_margin $GLOBAL_ROUTE_HOLD_MARGIN
         detailed_placement
+        if {$SYNCHRONIZERS_HELD} {
+            lock_synchronizers 0
+        }
         global_route -end_incremental
         global_connect
         estimate_parasitics -global_routing

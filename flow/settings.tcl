@@ -16,6 +16,10 @@ set FAST_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib $SRAM_DIR/li
 set DONT_USE_CELLS {*probe* *lpflow*}
 set POWER_NET VPWR
 set GROUND_NET VGND
+# Synchronizer stages locked in place through the clock tree step and the repair after global routing (1), or only
+# through the placement's legalization (0). On revision B's 90 MHz record layout the repair behind the tree moved
+# four pairs of stages 5.4 to 9.1 um apart, and the 75 MHz record layout, made with 0, kept every pair together.
+set SYNCHRONIZERS_HELD 0
 set CELL_PAD_CONB 1                      ;# sites either side of conb_1, before every legalization
 set RCX_DIR $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set RCX_RULES {ss max ff min}            ;# extraction rules of each timing corner
@@ -33,6 +37,9 @@ set MACRO_CHANNEL 100                    ;# west of, between and east of the col
 # Soft, west of the spine macro's column and across its channels' mouths. At 40 um revision B's first layout
 # overflowed by 1 track where the first channel leaves the spine, as the 90 MHz grade's lanes did.
 set MOUTH_BLOCKAGE 60
+# Soft, in the first column's rows at the north end of the first channel's east mouth: width and height in um, or
+# none. Wires of the lanes and the correction NCO turn there between the channel and the column.
+set MOUTH_CORNER {}
 set MACRO_EDGE_GAP 70                    ;# outer rows from the core's north and south edges
 set MACRO_TOP_GRID {6.9 0.8}             ;# top edges this far above a multiple of the pitch
 set WEST_REGION_MIN 200

@@ -1,3 +1,8 @@
+# SETUP
+# The repair behind the clock tree moved four pairs of the grade's synchronizer stages 5.4 to 9.1 um apart on
+# revision B's record layout.
+set SYNCHRONIZERS_HELD 1
+
 # FLOORPLAN
 # The outline was frozen with the grade's RTL at 46% utilization of the core by its cells, counted as their scan
 # twins (43,852 cells, 456,120 um2), and the macros, by the released rule.
@@ -6,6 +11,11 @@ set CORE_AREA {15.18 16.32 2849.70 1893.12}
 # The grade's three-stage lanes crowd the mouths of the first channel, where global routing overflowed by 3 tracks
 # (2 at the west face of the hv_re SRAM) behind the released 40 um of soft blockage. 60 um routes clean.
 set MOUTH_BLOCKAGE 60
+# The grade's last routing room lay in the column's first 40 um east of that mouth, in the 90 um below the north
+# macro, where the lanes' wires to the west SRAMs and the correction NCO's wires turn out of the channel and the
+# cells' pins leave 11 to 16 horizontal tracks a global routing cell (19 in the empty halo above them). Placement is
+# kept out of that corner, so that its tracks carry the wires.
+set MOUTH_CORNER {50 100}
 
 # PLACE
 # The grade's burst analyzer holds 119,343 um2 of cells, 18% more than the released one, which overflowed global

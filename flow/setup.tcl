@@ -185,6 +185,27 @@ proc synchronizer_gap {} {
     return $largest
 }
 
+# Every synchronizer's stages locked in place (1) or placed again (0). A locked cell is fixed for the legalizer
+# and for the repairs' own legalization, so that a cell put on top of a stage moves instead of it.
+proc lock_synchronizers {locked} {
+    set status [expr {$locked ? "LOCKED" : "PLACED"}]
+    set count 0
+    foreach stages [synchronizers] {
+        foreach inst $stages {
+            $inst setPlacementStatus $status
+            incr count
+        }
+    }
+    puts "setup: $count synchronizer stages [lindex {placed locked} $locked]"
+}
+
+# Legalization that leaves every synchronizer's stages where placement stacked them
+proc legalize_around_synchronizers {} {
+    lock_synchronizers 1
+    detailed_placement
+    lock_synchronizers 0
+}
+
 # STAGE FIGURES
 # Worst and total slack of one corner, in ns. Both spellings of the timer's
 # call are tried, since scenes replaced corners in newer versions.
