@@ -761,9 +761,12 @@ only unless VIEW_ARCS_LISTED gives it with its reason. ``make view-arc-paths`` t
 that moved by more than 0.1 ns in both final layouts, each timed on its own views' SPEF and SDC, and takes a path only
 if it gives its view's figure within 20 ps.
 
-The figures below compare the views of revision B's record builds (commit 544a9e8, final DEF sha256 597e320f... at
-75 MHz and 2da797a0... at 90 MHz) with those of release 1.3's ECO 1 builds of the same grade (commit 5b8f010, final
-DEF df17f546... and 5489e642..., the layouts of the release record), by the scripts of commit 6a874d7.
+The figures below compare the views of revision B's record builds with those of release 1.3's ECO 1 builds of the same
+grade (commit 5b8f010, final DEF sha256 df17f546... at 75 MHz and 5489e642... at 90 MHz, the layouts of the release
+record). At 75 MHz revision B's build is the record build of commit 544a9e8 (final DEF 597e320f...), compared by the
+scripts of commit 6a874d7. At 90 MHz it is the record build of commit 336a7a7 (final DEF 7d792ef4...), whose layout
+holds the synchronizer stages together and keeps cells out of the corner east of the first channel's north mouth,
+compared by the same scripts, with the list of ports in one set only as commit c0309a1 gives it.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -822,29 +825,29 @@ Moves are in ps, at ss / tt / ff.
      - Largest decrease
    * - AHB (``ahb_*``)
      - 35 (140)
-     - 67 / 29 / 8
-     - +426 / +229 / +152 (``ahb_hwrite`` hold, ``ahb_haddr[0]`` setup at ff)
-     - -358 / -164 / -88 (``ahb_haddr[2]`` setup, ``ahb_hwdata[15]`` setup at ff)
+     - 67 / 23 / 4
+     - +396 / +225 / +117 (``ahb_hwrite`` hold)
+     - -266 / -121 / -62 (``ahb_hwdata[8]`` setup)
    * - Moment output ready (``mo_ready``)
      - 1 (4)
-     - 3 / 0 / 0
-     - none / +21 / +22 (hold)
-     - -211 / -68 / -62 (setup, hold at tt)
+     - 2 / 3 / 1
+     - +181 / +142 / +56 (setup)
+     - -249 / -169 / -136 (hold)
    * - Receive (``rx_*``)
      - 59 (236)
-     - 146 / 66 / 19
-     - +816 / +421 / +284 (``rx_v_q[10]`` hold)
-     - -930 / -478 / -321 (``rx_v_q[10]`` setup)
+     - 151 / 82 / 39
+     - +692 / +331 / +230 (``rx_v_q[9]`` hold)
+     - -771 / -370 / -257 (``rx_v_q[9]`` setup)
    * - Scan (``scan_in``)
      - 8 (32)
-     - 28 / 15 / 10
-     - +446 / +257 / +150 (``scan_in[2]`` setup, ``scan_in[1]`` at tt and ff)
-     - -431 / -288 / -160 (``scan_in[4]`` setup)
+     - 24 / 14 / 7
+     - +752 / +256 / +186 (``scan_in[2]`` setup)
+     - -639 / -208 / -152 (``scan_in[2]`` hold)
    * - Resets (recovery)
      - 3 (3)
-     - 3 / 3 / 3
-     - +938 / +510 / +337 (``rst_core_n``)
-     - -561 / -293 / -186 (``rst_rx_n``)
+     - 3 / 1 / 1
+     - +912 / +538 / +365 (``rst_fab_n``)
+     - none
 
 Output arcs
 ~~~~~~~~~~~
@@ -890,26 +893,28 @@ reports of both layouts. The scan ports matter in shift mode only, where every c
      - Largest decrease
    * - AHB (``ahb_*``)
      - 34 (136)
-     - 76 / 40 / 16
-     - +419 / +199 / +123 (``ahb_hrdata[27]`` early, ``ahb_hrdata[3]`` late at ff)
-     - -1,129 / -493 / -306 (``ahb_hrdata[1]``, late at ss, early at tt and ff)
+     - 82 / 45 / 20
+     - +532 / +293 / +173 (``ahb_hrdata[4]`` late)
+     - -1,256 / -575 / -358 (``ahb_hrdata[1]`` early)
    * - Moment output (``mo_*``)
      - 202 (808)
-     - 610 / 469 / 313
-     - +1,081 / +604 / +388 (``mo_data[183]`` late)
-     - -801 / -406 / -244 (``mo_gate[1]`` late, ``mo_data[68]`` at tt and ff)
+     - 549 / 402 / 230
+     - +843 / +481 / +337 (``mo_data[147]`` late)
+     - -911 / -520 / -326 (``mo_data[68]`` late)
    * - Scan (``scan_out``)
      - 7 (28)
-     - 21 / 20 / 14
-     - +1,311 / +650 / +393 (``scan_out[3]`` late)
-     - -282 / -155 / -105 (``scan_out[5]`` late)
+     - 18 / 16 / 14
+     - +845 / +401 / +234 (``scan_out[7]`` late)
+     - -854 / -410 / -235 (``scan_out[3]`` late)
 
 The clock pins' arcs moved too. At 75 MHz the ``clk_rx`` insertion grew by 0.19 to 0.25 ns at ss (latest sink
 2.932 ns on a rise, against 2.684 ns) and by 0.10 ns at ff, and the latest ``clk_core`` sink, now a register of the
 output stage, came 0.15 to 0.17 ns later at ss (2.784 ns on a rise, against 2.638 ns). The earliest ``clk_fab`` sink
 came 0.15 to 0.20 ns sooner at ss. At 90 MHz no insertion arc moved by 0.1 ns, the largest being the earliest
-``clk_core`` sink, 0.085 ns later at ss. No pulse width arc moved by 0.1 ns or more in either grade, the largest by
-70 ps.
+``clk_core`` sink, 0.083 ns later at ss. No pulse width arc moved by 0.1 ns or more at 75 MHz, the largest by 70 ps.
+At 90 MHz the ``clk_core`` high pulse width arc shrank by 125 ps at ss and 103 ps at tt (0.868 against 0.993 ns at
+ss), which eases the chip's check on that clock. Like the period arcs below, it comes from the whole domain and was
+not traced.
 
 The period arcs are the model's own minimum period of each domain, against periods of 13.333 ns (11.111 ns at
 90 MHz), 20 ns and 16.666 ns. No single path of a port gives them, so they were not traced.
@@ -925,29 +930,29 @@ The period arcs are the model's own minimum period of each domain, against perio
    * - ``clk_core``
      - 12.797
      - +110 / +24 / -28
-     - 10.477
-     - +65 / +16 / +253
+     - 10.773
+     - +362 / +104 / +147
    * - ``clk_rx``
      - 8.569
      - +208 / +139 / +40
-     - 8.061
-     - -534 / -357 / -89
+     - 7.969
+     - -626 / -420 / -43
    * - ``clk_fab``
      - 6.010
      - -155 / -118 / -51
-     - 7.061
-     - +1,077 / +539 / +322
+     - 6.619
+     - +635 / +264 / +127
 
 Every move over 0.1 ns and its path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make view-arc-paths`` traced 2,535 of the 2,545 moves over 0.1 ns at 75 MHz and 1,979 of the 1,991 at 90 MHz,
-each path within 20 ps of its view in both layouts. The moves left are the period arcs above that moved by more than
-0.1 ns, a rise and a fall each (10 at 75 MHz, 12 at 90 MHz). Each traced move is split into its parts: the clock
-latency at the port's register, the register's own delay or library time, and the delay cells, buffers, logic and
-wire on the path. The part with the largest effect on the arc is its main cause. The table of every move, with its
-parts and registers, is runs/view_arc_moves_pru.tsv for the 75 MHz grade and runs/view_arc_moves_pru_90.tsv for the
-90 MHz grade, written by that target.
+``make view-arc-paths`` traced 2,535 of the 2,545 moves over 0.1 ns at 75 MHz and 1,798 of the 1,816 at 90 MHz, each
+path within 20 ps of its view in both layouts. The moves left are the period arcs above that moved by more than 0.1
+ns, a rise and a fall each (10 at 75 MHz, 16 at 90 MHz), and at 90 MHz the two ``clk_core`` pulse width arcs above.
+Each traced move is split into its parts: the clock latency at the port's register, the register's own delay or
+library time, and the delay cells, buffers, logic and wire on the path. The part with the largest effect on the arc is
+its main cause. The table of every move, with its parts and registers, is runs/view_arc_moves_pru.tsv for the 75 MHz
+grade and runs/view_arc_moves_pru_90.tsv for the 90 MHz grade, written by that target.
 
 .. list-table:: Main cause of the moves over 0.1 ns, all corners, 75 MHz grade
    :header-rows: 1
@@ -997,33 +1002,33 @@ parts and registers, is runs/view_arc_moves_pru.tsv for the 75 MHz grade and run
      - Register changed
      - Main cause (moves)
    * - Receive inputs
-     - 231
+     - 272
      - 0
-     - Buffers (137), delay cells (74), clock latency (20)
+     - Buffers (149), delay cells (113), clock latency (10)
    * - Moment outputs
-     - 1,392
+     - 1,181
      - 0
-     - Clock latency (759), buffers (571), the register's own delay (60), wire (2)
+     - Buffers (717), clock latency (385), the register's own delay (75), wire (4)
    * - ``mo_ready``
-     - 3
-     - 3
-     - Logic (2), buffers (1)
-   * - AHB outputs
-     - 132
-     - 95
-     - Buffers (72), logic (47), clock latency (13)
-   * - AHB inputs
-     - 104
-     - 49
-     - Clock latency (49), logic (29), buffers (22), library time (4)
-   * - Scan inputs and outputs
-     - 108
-     - 98
-     - Buffers (76), clock latency (15), wire (8), library time (5), delay cells (2), the register's own delay (2)
-   * - Resets
-     - 9
      - 6
-     - Buffers (6), clock latency (3)
+     - 3
+     - Buffers (5), clock latency (1)
+   * - AHB outputs
+     - 147
+     - 123
+     - Logic (76), buffers (60), clock latency (8), the register's own delay (3)
+   * - AHB inputs
+     - 94
+     - 42
+     - Buffers (36), logic (33), clock latency (24), library time (1)
+   * - Scan inputs and outputs
+     - 93
+     - 75
+     - Buffers (51), delay cells (30), clock latency (4), the register's own delay (4), wire (4)
+   * - Resets
+     - 5
+     - 0
+     - Buffers (4), clock latency (1)
 
 We read the causes as follows.
 
@@ -1036,45 +1041,56 @@ We read the causes as follows.
   in 55 of them the input buffer is now a delay cell itself (``dlygate4sd3_1`` or ``clkdlybuf4s50_1``, against 15
   before). A delay cell takes about 1.2 ns at ss, so the setup arcs grow and the hold arcs shrink by up to about
   1.3 ns there. The 90 MHz grade's settings place the receive mux at (600, 1,250) um in both releases, and the
-  75 MHz grade's give no such place. At 90 MHz the capture registers are clocked 0.08 ns sooner at ss (2.503 against
-  2.585 ns), and the repair gave the inputs as much delay as before on average (4.0 delay cells and 4.65 ns at ss over
-  the 42 inputs traced there) but shared it out differently, with fewer buffers on some inputs. Those moves go both
-  ways, and their mean is under 10 ps at every corner.
+  75 MHz grade's give no such place. At 90 MHz the capture registers are clocked 0.06 ns sooner at ss (2.523 against
+  2.585 ns), and the repair gave the inputs about as much delay as before on average (4.0 delay cells and 4.63 against
+  4.70 ns at ss over the 45 inputs traced there) but shared it out differently among the inputs, with other sizes of
+  delay cell and buffer. The input cell of ``rx_v_q[9]``, for instance, is now a ``dlygate4sd1_1`` of 0.85 ns at ss
+  where it was a ``dlygate4sd3_1`` of 1.62 ns. Those moves go both ways, and their mean is under 10 ps at every
+  corner.
 * Moment outputs. Each output leaves the same register of the output stage in both layouts (``u_out.out_word_q``).
-  Revision B hangs the early taps of the SRAM clock gates (section Macro clock gating) on the ``clk_core`` tree, 10
-  of the 14 at 75 MHz and 9 at 90 MHz on its hub nets. On the paths of the largest moves the hub that feeds the output
-  stage carries two of them (0.307 against 0.227 pF at 75 MHz, 0.320 against 0.282 pF at 90 MHz), and the output
-  stage's tap is reached 0.17 ns (75 MHz) and 0.10 ns (90 MHz) later at ss. The output registers are clocked later on
-  average, by 0.15 ns at ss and 0.07 ns at ff at 75 MHz (2.694 against 2.548 ns at ss), and by 0.17 and 0.08 ns at
-  90 MHz (2.717 against 2.544 ns). Clock latency is the main cause of 611 of the 1,423 moves at 75 MHz and 759 of the
-  1,392 at 90 MHz, and the mean move of the clock-to-output arcs at ss is +119 ps and +156 ps. The registers lie 0.2
-  to 1.7 mm from their pins, and timing repair buffers these long wires with chains of inverters, which differ from
-  layout to layout in length and sizes, and with them the register's load and own delay. Those moves go both ways.
+  Revision B hangs the early taps of the SRAM clock gates (section Macro clock gating) on the ``clk_core`` tree, 10 of
+  the 14 at 75 MHz and 12 at 90 MHz on its hub nets. At 75 MHz the hub that feeds the output stage on the paths of the
+  largest moves carries two of them (0.307 against 0.227 pF), and the output stage's tap is reached 0.17 ns later at
+  ss. At 90 MHz the hub behind the largest increase (``mo_data[147]``) carries three of them (0.388 pF, against 0.246
+  pF on the hub that fed the register in release 1.3), and the register's tap is reached 0.31 ns later at ss. The
+  output registers are clocked later on average, by 0.15 ns at ss and 0.07 ns at ff at 75 MHz (2.694 against 2.548 ns
+  at ss), and by 0.09 and 0.04 ns at 90 MHz (2.637 against 2.544 ns). Clock latency is the main cause of 611 of the
+  1,423 moves at 75 MHz and 385 of the 1,181 at 90 MHz, and the mean move of the clock-to-output arcs at ss is +119 ps
+  and +60 ps. The registers lie 0.2 to 1.7 mm from their pins, and timing repair buffers these long wires with chains
+  of inverters, which differ from layout to layout in length and sizes, and with them the register's load and own
+  delay. Those moves go both ways, and at 90 MHz buffers are the main cause of 717 of the 1,181. The largest decrease
+  there, ``mo_data[68]``, leaves a register that placement put 360 um from its pin, against 1,353 um in release 1.3,
+  behind two buffers in place of three.
 * AHB read data. Release 1.3 wired ECO 1 in metal, and its ``ahb_hrdata[1:0]`` passed the ECO's spare gates of the
   register slave's cluster (``spare_eco_registers_or2_5``, an ``or2_1`` of 1.05 ns at ss on ``ahb_hrdata[1]``, and
   ``spare_eco_registers_and2_1`` at 75 MHz, ``spare_eco_registers_or2_1`` of 0.96 ns and
   ``spare_eco_registers_and2_7`` at 90 MHz). Revision B synthesizes the same function with the rest of the
-  multiplexer, so the late arcs of these two bits shrank at ss by 1.14 to 1.67 ns at 75 MHz and by 0.54 to 1.13 ns at
-  90 MHz, and their early arcs by 0.22 to 1.10 ns. The other bits' decode and multiplexer gates were mapped again
-  with the folded RTL, and the latest register into each output differs in 150 of the 191 moves at 75 MHz and 95 of
-  the 132 at 90 MHz. At 75 MHz logic is the main cause of 111 of the 191 moves, and the late arcs came 0.32 ns and the
-  early ones 0.12 ns sooner on average at ss. At 90 MHz the moves go both ways, with means under 50 ps.
+  multiplexer, so the late arcs of these two bits shrank at ss by 1.14 to 1.67 ns at 75 MHz and by 0.50 to 0.92 ns at
+  90 MHz, and their early arcs by 0.23 to 0.98 ns and by 0.31 to 1.26 ns. The other bits' decode and multiplexer
+  gates were mapped again with the folded RTL, and the latest register into each output differs in 150 of the 191
+  moves at 75 MHz and 123 of the 147 at 90 MHz. Logic is the main cause of 111 of the 191 moves at 75 MHz and 76 of
+  the 147 at 90 MHz. At 75 MHz the late arcs came 0.32 ns and the early ones 0.12 ns sooner on average at ss. At
+  90 MHz the moves go both ways, and the late arcs came 0.02 ns and the early ones 0.06 ns later on average at ss.
 * AHB inputs. Each input feeds many configuration registers, and the capture register with the worst check differs
-  in 101 of the 162 moves at 75 MHz and 49 of the 104 at 90 MHz, with its own leaf of the ``clk_fab`` tree and its
-  own buffering. The rebuilt ``clk_fab`` tree moved the registers' clock by up to about 0.17 ns either way, while its
-  mean over the register slave stayed within 0.04 ns (2.136 against 2.174 ns at 75 MHz and 2.124 against 2.117 ns at
+  in 101 of the 162 moves at 75 MHz and 42 of the 94 at 90 MHz, with its own leaf of the ``clk_fab`` tree and its
+  own buffering. The rebuilt ``clk_fab`` tree moved the registers' clock by up to about 0.18 ns either way, while its
+  mean over the register slave stayed within 0.04 ns (2.136 against 2.174 ns at 75 MHz and 2.128 against 2.117 ns at
   90 MHz, at ss). In both grades some of release 1.3's worst registers were the spare flip-flop that ECO 1 took for
   CORR_BYPASS (``spare_eco_registers_fab_flop_2``), on the paths of ``ahb_hwdata[1]`` and the early arcs of
   ``ahb_hrdata[1]``.
-* Scan ports. Revision B stitches its chains again by location, so the first and last flip-flops of the chains
-  differ, and with them the delay cells, buffers and clock leaf of each scan port's path. At 90 MHz ``scan_out[3]``'s
-  chain now ends on ``u_burst.ang_valid_q``, which also drives nine loads of the burst analyzer (0.190 pF), so its
-  clock to Q alone is 0.53 ns longer at ss.
-* Resets. At 75 MHz each reset's buffer chain to its synchronizer was built again with fewer buffers (``rst_core_n``
-  9 to 4, ``rst_rx_n`` 9 to 5, ``rst_fab_n`` 14 to 11), so every recovery arc shrank. At 90 MHz the ``rst_core_n``
-  synchronizer lies farther from its pin (749 against 426 um) behind 7 buffers against 2, so its recovery arc grew by
-  0.94 ns at ss. The ``rst_rx_n`` chain went from 4 buffers to 2 (-0.56 ns), and ``rst_fab_n`` moved with its
-  synchronizer's clock (+0.10 ns).
+* Scan ports. Revision B stitches its chains again by location, so the first and last flip-flops of the chains differ,
+  and with them the delay cells, buffers and clock leaf of each scan port's path. At 90 MHz ``scan_out[7]``'s chain
+  now ends on ``u_out.read_pointer_q[1]``, where release 1.3 ended it on a spare flip-flop of the output stage, and
+  its path to the pin starts with two ``clkbuf_4`` that take 1.58 ns at ss, so its late arcs grew by up to 0.84 ns.
+  ``scan_out[3]``'s chain ends on ``u_burst.ang_valid_q``, whose clock to Q is 0.19 to 0.28 ns longer at ss than that
+  of release 1.3's last flip-flop, but its path to the pin now starts with a ``buf_12`` and has three buffers in place
+  of four, so its late arcs shrank by up to 0.85 ns.
+* Resets. At 75 MHz each reset's buffer chain to its synchronizer was built again with fewer buffers (``rst_core_n`` 9
+  to 4, ``rst_rx_n`` 9 to 5, ``rst_fab_n`` 14 to 11), so every recovery arc shrank. At 90 MHz every recovery arc grew.
+  The ``rst_fab_n`` synchronizer lies 2.2 mm from its pin (2.5 mm in release 1.3), but its chain was built with 16
+  buffers against 11, six of them ``buf_1`` and ``clkbuf_1``, and takes 4.11 against 3.26 ns at ss, so its arc grew by
+  0.91 ns. The ``rst_core_n`` chain has 3 buffers against 2 (+0.21 ns, less 0.10 ns by which its synchronizer is
+  clocked later), and the ``rst_rx_n`` synchronizer is clocked 0.18 ns sooner, so those arcs grew by 0.12 and 0.17 ns.
 
 The largest move of each group, at ss, with the figures in ns and the effect of each part on the arc in ps, at 75 MHz:
 
@@ -1240,7 +1256,7 @@ The largest move of each group, at ss, with the figures in ns and the effect of 
 
 At 90 MHz:
 
-.. list-table:: ``rx_v_q[10]`` setup, falling, -929.8 ps (3.939 to 3.009 ns), 90 MHz
+.. list-table:: ``rx_v_q[9]`` setup, falling, -771.4 ps (3.784 to 3.013 ns), 90 MHz
    :header-rows: 1
 
    * - Part
@@ -1248,35 +1264,35 @@ At 90 MHz:
      - Revision B
      - Effect
    * - Register
-     - ``u_rx_fifo.port_data_q[52]``
+     - ``u_rx_fifo.port_data_q[51]``
      - the same
      -
    * - Clock latency
-     - 2.361
-     - 2.237
-     - +125
+     - 2.289
+     - 2.257
+     - +32
    * - Library setup time
-     - 0.468
      - 0.432
-     - -36
+     - 0.433
+     - +1
    * - Delay cells
-     - 4.731 (4)
-     - 4.616 (4)
-     - -115
+     - 5.451 (4)
+     - 4.653 (4)
+     - -798
    * - Buffers
-     - 1.087 (3)
+     - 0.185 (1)
      - 0.179 (1)
-     - -908
+     - -6
    * - Cells
-     - ``buf_2``, ``buf_4``, 3 ``dlygate4sd3_1``, ``clkbuf_1``, ``dlygate4sd3_1``
+     - 4 ``dlygate4sd3_1``, ``clkbuf_1``
      - ``dlygate4sd1_1``, 3 ``dlygate4sd3_1``, ``clkbuf_1``
      -
    * - Path length
-     - 524 um
-     - 368 um
+     - 362 um
+     - 363 um
      -
 
-.. list-table:: ``mo_data[183]`` clock to output, late, falling, +1,081.1 ps (4.103 to 5.184 ns), 90 MHz
+.. list-table:: ``mo_data[68]`` clock to output, late, falling, -911.3 ps (4.957 to 4.045 ns), 90 MHz
    :header-rows: 1
 
    * - Part
@@ -1284,35 +1300,35 @@ At 90 MHz:
      - Revision B
      - Effect
    * - Register
-     - ``u_out.out_word_q[183]``
+     - ``u_out.out_word_q[68]``
      - the same
      -
    * - Clock latency
-     - 2.552
-     - 2.818
-     - +266
+     - 2.551
+     - 2.597
+     - +45
    * - Register clock to Q
-     - 0.702
-     - 0.734
-     - +31
+     - 0.757
+     - 0.719
+     - -38
    * - Buffers
-     - 0.825 (3)
-     - 1.513 (3)
-     - +688
+     - 1.579 (3)
+     - 0.720 (2)
+     - -860
    * - Wire
-     - 0.022
-     - 0.121
-     - +99
+     - 0.069
+     - 0.008
+     - -61
    * - Cells
-     - ``inv_1``, ``inv_4``, ``buf_1``
-     - ``inv_2``, ``clkinv_4``, ``buf_1``
+     - ``inv_1``, ``clkinv_4``, ``buf_1``
+     - ``buf_2``, ``buf_1``
      -
    * - Path length
-     - 1,988 um (740 um from register to pin)
-     - 4,256 um (1,479 um)
+     - 3,886 um (1,353 um from register to pin)
+     - 948 um (360 um)
      -
 
-.. list-table:: ``ahb_hrdata[1]`` clock to output, late, falling, -1,128.5 ps (6.714 to 5.585 ns), 90 MHz
+.. list-table:: ``ahb_hrdata[1]`` clock to output, early, falling, -1,256.3 ps (4.719 to 3.462 ns), 90 MHz
    :header-rows: 1
 
    * - Part
@@ -1320,31 +1336,35 @@ At 90 MHz:
      - Revision B
      - Effect
    * - Register
-     - ``u_ahb_regs.index_q[0]``
-     - ``u_ahb_regs.overflow_sync[5].u_sync.sync_q[1]``
+     - ``u_ahb_regs.u_rx_reset_sync.sync_q``
+     - ``u_ahb_regs.status_q[33]``
      -
    * - Clock latency
-     - 2.064
-     - 2.233
-     - +169
+     - 1.878
+     - 1.898
+     - +19
    * - Register clock to Q
-     - 0.917
-     - 0.806
-     - -111
+     - 0.697
+     - 0.612
+     - -85
    * - Buffers
-     - 1.646 (10)
-     - 0.602 (3)
-     - -1,044
+     - 0.861 (5)
+     - 0.342 (2)
+     - -518
    * - Logic
-     - 2.062 (7)
-     - 1.933 (9)
-     - -128
+     - 1.249 (4)
+     - 0.600 (5)
+     - -649
+   * - Wire
+     - 0.032
+     - 0.007
+     - -24
    * - Path length
-     - 955 um, through ``spare_eco_registers_or2_1``
-     - 582 um
+     - 1,918 um, through ``spare_eco_registers_or2_1``
+     - 549 um
      -
 
-.. list-table:: ``scan_out[3]`` clock to output, late, rising, +1,310.5 ps (5.392 to 6.702 ns), 90 MHz
+.. list-table:: ``scan_out[3]`` clock to output, late, falling, -853.6 ps (5.586 to 4.732 ns), 90 MHz
    :header-rows: 1
 
    * - Part
@@ -1357,26 +1377,30 @@ At 90 MHz:
      -
    * - Clock latency
      - 2.511
-     - 2.533
-     - +22
+     - 2.520
+     - +9
    * - Register clock to Q
-     - 0.857
-     - 1.388
-     - +531
+     - 0.908
+     - 1.101
+     - +193
    * - Buffers
-     - 1.882 (4)
-     - 2.692 (5)
-     - +810
+     - 2.019 (4)
+     - 0.973 (3)
+     - -1,046
    * - Wire
-     - 0.141
-     - 0.088
-     - -54
+     - 0.147
+     - 0.136
+     - -10
    * - Cells
      - ``inv_6``, ``buf_2``, ``inv_1``, ``buf_1``
-     - ``inv_1``, ``inv_8``, 2 ``inv_2``, ``buf_1``
+     - ``buf_12``, 2 ``buf_1``
+     -
+   * - Path length
+     - 5,030 um
+     - 4,657 um
      -
 
-.. list-table:: ``rst_core_n`` recovery, rising, +938.0 ps (-1.900 to -0.962 ns), 90 MHz
+.. list-table:: ``rst_fab_n`` recovery, rising, +912.2 ps (1.047 to 1.959 ns), 90 MHz
    :header-rows: 1
 
    * - Part
@@ -1384,20 +1408,28 @@ At 90 MHz:
      - Revision B
      - Effect
    * - Register
-     - ``u_rst_core_sync.meta_q``
-     - ``u_rst_core_sync.sync_q``
+     - ``u_rst_fab_sync.sync_q``
+     - the same
      -
    * - Clock latency
-     - 2.247
-     - 2.252
-     - -5
+     - 1.922
+     - 1.870
+     - +52
+   * - Library recovery time
+     - -0.390
+     - -0.378
+     - +12
    * - Buffers
-     - 0.702 (2)
-     - 1.656 (7)
-     - +954
+     - 3.260 (11)
+     - 4.114 (16)
+     - +854
+   * - Cells
+     - 2 ``buf_2``, 2 ``buf_8``, 7 ``buf_6``
+     - 4 ``clkbuf_1``, 2 ``buf_1``, 2 ``buf_2``, 3 ``buf_6``, 3 ``buf_8``, 2 ``buf_12``
+     -
    * - Path length
-     - 430 um
-     - 763 um
+     - 2,664 um
+     - 2,273 um
      -
 
 The port budgets themselves are judged by sign-off on each layout. These tables say how far the views that the chip
