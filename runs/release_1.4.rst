@@ -212,8 +212,183 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 150.826
      - 124.42
 
-FIGURE: power by unit before and after, both grades (each unit's macro, clock tree, clock pins, registers,
-combinational logic and total, with the shared clock trunk and the cells of no unit apart)
+By unit, each cell gives the fold's figure and then the release layout's. A unit holds its cells, its macros with
+their share of the fixed charge, and the clock cells that drive its registers alone. The clock cells that drive
+several units form the shared trunk. The clock mux units draw nothing of their own and are left out.
+
+.. list-table:: ``pru`` power by unit in mW, before / after (estimates)
+   :header-rows: 1
+
+   * - Unit
+     - Macro
+     - Clock tree
+     - Clock pins
+     - Registers
+     - Combinational
+     - Total
+   * - ``u_lane_hh``
+     - 12.167 / 9.910
+     - 0.695 / 0.621
+     - 0.502 / 0.503
+     - 0.133 / 0.152
+     - 0.769 / 0.891
+     - 14.265 / 12.076
+   * - ``u_lane_vv``
+     - 12.167 / 9.909
+     - 0.827 / 0.726
+     - 0.510 / 0.498
+     - 0.149 / 0.136
+     - 0.424 / 0.426
+     - 14.076 / 11.695
+   * - ``u_lane_hv_re``
+     - 12.170 / 9.910
+     - 0.645 / 0.504
+     - 0.501 / 0.505
+     - 0.213 / 0.187
+     - 0.474 / 0.463
+     - 14.004 / 11.569
+   * - ``u_lane_hv_im``
+     - 12.170 / 9.911
+     - 0.765 / 0.483
+     - 0.499 / 0.499
+     - 0.190 / 0.174
+     - 0.529 / 0.599
+     - 14.153 / 11.666
+   * - ``u_lane_r1_re``
+     - 12.165 / 9.907
+     - 1.077 / 0.473
+     - 0.495 / 0.490
+     - 0.139 / 0.134
+     - 0.407 / 0.410
+     - 14.283 / 11.415
+   * - ``u_lane_r1_im``
+     - 12.166 / 9.907
+     - 0.752 / 0.678
+     - 0.493 / 0.492
+     - 0.128 / 0.124
+     - 0.428 / 0.448
+     - 13.968 / 11.650
+   * - ``u_prev_h``
+     - 12.163 / 9.603
+     - 0.097 / 0.032
+     - 0.030 / 0.025
+     - 0.027 / 0.020
+     - 0.272 / 0.243
+     - 12.590 / 9.923
+   * - ``u_burst``
+     - 0.000 / 0.000
+     - 0.704 / 0.641
+     - 0.130 / 0.127
+     - 0.056 / 0.051
+     - 2.280 / 2.236
+     - 3.169 / 3.055
+   * - ``u_rx_fifo``
+     - 0.000 / 0.000
+     - 1.672 / 1.376
+     - 0.564 / 0.565
+     - 0.331 / 0.309
+     - 0.495 / 0.607
+     - 3.063 / 2.857
+   * - ``u_rot_h``
+     - 0.000 / 0.000
+     - 0.544 / 0.494
+     - 0.385 / 0.373
+     - 0.292 / 0.297
+     - 1.180 / 1.053
+     - 2.400 / 2.217
+   * - ``u_rot_v``
+     - 0.000 / 0.000
+     - 0.602 / 0.384
+     - 0.379 / 0.382
+     - 0.337 / 0.352
+     - 1.009 / 0.870
+     - 2.326 / 1.989
+   * - ``u_corr_nco``
+     - 0.000 / 0.000
+     - 0.928 / 0.569
+     - 0.405 / 0.396
+     - 0.204 / 0.200
+     - 0.473 / 0.418
+     - 2.010 / 1.583
+   * - ``u_seq``
+     - 0.000 / 0.000
+     - 0.602 / 0.464
+     - 0.776 / 0.785
+     - 0.127 / 0.123
+     - 0.360 / 0.362
+     - 1.865 / 1.735
+   * - ``u_out``
+     - 0.000 / 0.000
+     - 1.222 / 1.331
+     - 0.247 / 0.257
+     - 0.109 / 0.114
+     - 0.626 / 0.578
+     - 2.204 / 2.281
+   * - ``u_ahb_regs``
+     - 0.000 / 0.000
+     - 0.648 / 0.725
+     - 0.422 / 0.423
+     - 0.002 / 0.002
+     - 0.090 / 0.092
+     - 1.163 / 1.242
+   * - ``u_cfg_cdc``
+     - 0.000 / 0.000
+     - 0.256 / 0.167
+     - 0.282 / 0.289
+     - 0.004 / 0.008
+     - 0.010 / 0.004
+     - 0.552 / 0.469
+   * - ``u_tracker``
+     - 0.000 / 0.000
+     - 0.293 / 0.154
+     - 0.047 / 0.041
+     - 0.001 / 0.005
+     - 0.005 / 0.002
+     - 0.346 / 0.202
+   * - ``u_rst_core_sync``
+     - 0.000 / 0.000
+     - 0.073 / 0.000
+     - 0.007 / 0.007
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.080 / 0.007
+   * - ``u_rst_rx_sync``
+     - 0.000 / 0.000
+     - 0.048 / 0.051
+     - 0.005 / 0.006
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.053 / 0.057
+   * - ``u_rst_fab_sync``
+     - 0.000 / 0.000
+     - 0.016 / 0.043
+     - 0.006 / 0.006
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.022 / 0.049
+   * - Shared clock trunk
+     - 0.000 / 0.000
+     - 5.857 / 5.680
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 5.857 / 5.680
+   * - No unit
+     - 0.000 / 0.000
+     - 0.000 / 0.030
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.024 / 0.035
+     - 0.024 / 0.065
+   * - Total
+     -
+     -
+     -
+     -
+     -
+     - 122.472 / 103.482
+
+FIGURE: power by unit of ``pru_90``, before and after
 
 FIGURE: the breakdown's line of the groups against ``power_mw`` for each of the four runs
 
@@ -264,8 +439,33 @@ Each SRAM port's clock passes a clock gate in the SRAM wrapper, enabled in exact
 their edges on the workload, where the gated pins take 45.1% of the ``clk_core`` edges at 75 MHz and 36.9% at
 90 MHz, and every edge comes with its select.
 
-FIGURE: the macros' ``clk0`` and ``clk1`` power before and after, both grades, and the lever's gain on its own where
-it was measured alone
+.. list-table:: Macro clock edges in mW (estimates, typical-only view)
+   :header-rows: 1
+
+   * - Figure
+     - ``pru`` before
+     - ``pru`` after
+     - ``pru_90`` before
+     - ``pru_90`` after
+   * - ``clk0`` edges, seven macros
+     - 14.499
+     - 6.812
+     - 17.399
+     -
+   * - ``clk1`` edges, seven macros
+     - 14.499
+     - 6.082
+     - 17.399
+     -
+   * - Both
+     - 28.998
+     - 12.894
+     - 34.798
+     -
+
+The gates take 16.104 mW off the macros' edges at 75 MHz. Measured alone, on the trial layout of 85058da against the
+fold, the lever took sign-off's power from 122.47 to 105.51 mW (16.96 mW), which also holds the gates' own power and
+the tree's change around them. At 90 MHz it was not measured alone.
 
 Clock network
 ~~~~~~~~~~~~~
@@ -273,11 +473,102 @@ Clock network
 Each leaf buffer behind a clock gate and each free cluster buffer takes the smallest of clkbuf_4, clkbuf_8 and
 clkbuf_16 that keeps its registers' clock slew under 0.15 ns at ss.
 
-FIGURE: leaf buffers of each size and balance pads, before and after, both grades
+The counts come from the tree step's log (``clock_tree:`` lines) of each layout. The fold's leaves were all
+clkbuf_16.
 
-FIGURE: clock network power before and after, both grades, and the lever's gain on its own where it was measured alone
+.. list-table:: Leaf buffers and balance pads
+   :header-rows: 1
 
-FIGURE: clk_core skew and insertion at ss, tt and ff after the sizing, both grades
+   * - Figure
+     - ``pru`` before
+     - ``pru`` after
+     - ``pru_90`` before
+     - ``pru_90`` after
+   * - Leaf buffers behind the clock gates
+     - 775
+     - 759
+     - 906
+     -
+   * - Free cluster buffers
+     - 139
+     - 121
+     - 160
+     -
+   * - Leaves as clkbuf_4 / clkbuf_8 / clkbuf_16
+     - 0 / 0 / 914
+     - 337 / 392 / 151
+     - 0 / 0 / 1,066
+     -
+   * - Balance pads
+     - 366
+     - 348
+     - 355
+     -
+
+.. list-table:: Clock network power in mW (breakdown groups)
+   :header-rows: 1
+
+   * - Figure
+     - ``pru`` before
+     - ``pru`` after
+     - ``pru_90`` before
+     - ``pru_90`` after
+   * - Buffers, delay cells, inverters and muxes
+     - 13.556
+     - 11.555
+     - 18.927
+     -
+   * - Balance and offset pads
+     - 1.801
+     - 1.434
+     - 2.018
+     -
+   * - Clock gates
+     - 2.966
+     - 2.639
+     - 4.105
+     -
+   * - Register clock pins
+     - 6.684
+     - 6.670
+     - 9.854
+     -
+   * - Clock network
+     - 25.007
+     - 22.298
+     - 34.903
+     -
+
+The clock network draws 2.709 mW less at 75 MHz. The sizing was measured only together with the early taps, on the
+trial layout of 4ec77f2 against that of 85058da (105.51 to 103.24 mW, 2.27 mW). At 90 MHz it was not measured apart
+from lever 1.
+
+``clk_core`` after the sizing, from the clock report of each run (the requirements' limits are 3.0 ns of insertion
+and 0.6 ns of skew):
+
+.. list-table:: ``clk_core`` insertion and skew (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``pru`` insertion
+     - ``pru`` skew
+     - ``pru_90`` insertion
+     - ``pru_90`` skew
+   * - ss
+     - 2.842
+     - 0.573
+     -
+     -
+   * - tt
+     - 1.654
+     - 0.392
+     -
+     -
+   * - ff
+     - 1.165
+     - 0.308
+     -
+     -
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -321,9 +612,11 @@ Schedule behind the gates
 -------------------------
 
 The SRAM clock pins keep their target of -0.12 ns from the ``clk_core`` register mean, within 0.15 ns at ss, tt and
-ff after routing, each behind its port clock gate on an early tap (PRU Integration Notes, section Macro clock gating).
-
-FIGURE: every empty cell of the table below, from the clock report of each release run
+ff after routing, each behind its port clock gate (PRU Integration Notes, section Macro clock gating). The table
+comes from the clock report of each run on sign-off's parasitics. The 75 MHz release layout is the record's, so
+runs/skew_schedule_pins_1.4.rst, written in the record run, gives its every pin as the release run's report does.
+Every SRAM clock pin lies inside its band at every corner. The offsets rest on the SRAM's typical-only view and are
+estimates.
 
 .. list-table:: SRAM clock pins behind their gates (target -0.12 ns, band 0.15 ns)
    :header-rows: 1
@@ -335,19 +628,19 @@ FIGURE: every empty cell of the table below, from the clock report of each relea
      - Least room inside the band (ns)
    * - ``pru``
      - ss
-     -
-     -
-     -
+     - -0.147
+     - -0.229 to -0.066
+     - 0.041 (``u_lane_vv`` ``clk1``)
    * - ``pru``
      - tt
-     -
-     -
-     -
+     - -0.097
+     - -0.138 to -0.041
+     - 0.071 (``u_lane_hh`` ``clk1``)
    * - ``pru``
      - ff
-     -
-     -
-     -
+     - -0.073
+     - -0.108 to -0.023
+     - 0.053 (``u_lane_hh`` ``clk1``)
    * - ``pru_90``
      - ss
      -
@@ -364,14 +657,81 @@ FIGURE: every empty cell of the table below, from the clock report of each relea
      -
      -
 
-FIGURE: early taps and the net that each gate hangs on, both grades (count, and any pin on a net other than its own
-early tap)
+The tree step builds an early tap (a clkinv_16) for each of the 14 pins. In the 75 MHz layout 8 gates hang on their
+own early tap and 6 on a ``clk_core`` leaf tap net that came nearer the pin's aim: ``clk0`` and ``clk1`` of
+``u_lane_hv_im`` and ``u_prev_h``, and ``clk1`` of ``u_lane_hv_re`` and ``u_lane_r1_im``. No gate hangs on another
+pin's early tap. The six early taps that took no gate stay placed with no load on their output, and draw 0.030 mW.
 
-FIGURE: the ECO stage's pad swaps behind the gates, both grades
+FIGURE: early taps of the 90 MHz record layout
 
-FIGURE: worst setup slack at ss into the port clock gate enables, both grades
+The ECO stage swaps the offset pad behind a gate whose pin lies less than 0.05 ns inside its band at ss or ff. It
+swapped four pads in the 75 MHz layout and added no delay cell (4 cells resized, 8 nets routed again):
 
-FIGURE: worst hold slack at ff into each port of the macros, both grades, beside release 1.3's
+.. list-table:: Pad swaps behind the gates (room inside the band at the worse corner, as the ECO stage estimated it)
+   :header-rows: 1
+
+   * - Grade
+     - Pin
+     - Pad before
+     - Pad after
+     - Room before (ns)
+     - Room after (ns)
+   * - ``pru``
+     - ``u_lane_vv`` ``clk0``
+     - clkdlybuf4s18_2
+     - clkbuf_4
+     - 0.022
+     - 0.074
+   * - ``pru``
+     - ``u_lane_hv_im`` ``clk1``
+     - clkbuf_4
+     - clkbuf_1
+     - 0.046
+     - 0.087
+   * - ``pru``
+     - ``u_lane_vv`` ``clk1``
+     - clkdlybuf4s25_2
+     - clkbuf_4
+     - -0.010
+     - 0.039
+   * - ``pru``
+     - ``u_prev_h`` ``clk1``
+     - clkdlybuf4s18_2
+     - clkdlybuf4s25_2
+     - 0.046
+     - 0.095
+
+FIGURE: pad swaps of the 90 MHz record layout
+
+``make enable-paths`` times every gate's enable on sign-off's parasitics. In the 75 MHz layout all 14 gates meet
+setup at ss and hold at ff. The worst setup slack is +6.842 ns, into the read gate of ``u_lane_hh`` from
+``u_corr_nco.valid_q[7]`` through seven cells, with the gate's clock 0.830 ns earlier than the launching register's.
+The worst hold slack at ff is +0.501 ns, into the read gate of ``u_prev_h`` from ``u_seq.prev_valid_q[4]``.
+
+FIGURE: enable slack of the 90 MHz record layout
+
+Hold into the macros was read from sign-off's hold tables at ff, which give the same worst paths in functional and
+shift mode. Release 1.3's figures are those of its ECO 1 release runs (final DEFs df17f546... and 5489e642...). The
+figures rest on the SRAM's typical-only view and are estimates.
+
+.. list-table:: Worst hold slack at ff into the macro ports (ns)
+   :header-rows: 1
+
+   * - Port
+     - ``pru_eco1`` 1.3
+     - ``pru`` 1.4
+     - ``pru_90_eco1`` 1.3
+     - ``pru_90`` 1.4
+   * - Write port (``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``)
+     - +0.158 (``u_lane_r1_re`` ``din0[27]``)
+     - +0.254 (``u_lane_r1_im`` ``din0[28]``)
+     - +0.249 (``u_lane_r1_im`` ``din0[26]``)
+     -
+   * - Read port (``addr1``, ``csb1``)
+     - +0.430 (``u_prev_h`` ``addr1[8]``)
+     - +0.266 (``u_prev_h`` ``csb1``)
+     - +0.245 (``u_prev_h`` ``csb1``)
+     -
 
 Both grades beside release 1.3
 ------------------------------
@@ -391,47 +751,47 @@ FIGURE: every empty cell of the table below, from the release runs and their own
      - ``pru_90`` 1.4
    * - Setup / hold slack (ns)
      - +0.646 / +0.037
-     -
+     - +0.538 / +0.039
      - +0.702 / +0.026
      -
    * - Power (mW; goal at most 110.0 and 134.3)
      - 122.3
-     -
+     - 103.48
      - 149.3
      -
    * - Design cells at the final stage, spares apart
      - 43,801 (base)
-     -
+     - 44,073
      - 52,150 (base)
      -
    * - Spare cells
      - 578, 44 taken by ECO 1
-     -
+     - 401, none taken
      - 658, 44 taken by ECO 1
      -
    * - clk_core insertion / skew at ss (ns)
      - 2.700 / 0.421 (base)
-     -
+     - 2.842 / 0.573
      - 2.758 / 0.466 (base)
      -
    * - SRAM clock pins at ff, offset range (ns)
      - -0.080 to -0.014 (base)
-     -
+     - -0.108 to -0.023
      - -0.077 to +0.015 (base)
      -
    * - Hold buffers
      - 0.61%
-     -
+     - 0.74%
      - 0.50% (base)
      -
    * - Route room (bound 4%)
      - 2% (base)
-     -
+     - 2%
      - 6% (base)
      -
    * - Mutants caught, all and control
      - 100%, 85%
-     -
+     - 100%, 85%
      - 100%, 80%
      -
 
@@ -443,15 +803,75 @@ grades. runs/macro_clock_gates.rst gives the gates' function checks on the RTL b
 passed in both grades, coverage 99.843% and 99.860% of lines, and mutants 30 of 30 and 17 of 20 (``pru``), 30 of 30
 and 16 of 20 (``pru_90``).
 
-FIGURE: bench, gate-level simulation, coverage and mutants of both grades in the release runs
+.. list-table:: Sign-off's function checks (``--release`` run of ``pru``, ``--record`` run of ``pru_90``)
+   :header-rows: 1
 
-FIGURE: every surviving mutant of the release runs, with its disposition (proved, set aside, or listed with its
-reason)
+   * - Check
+     - ``pru``
+     - ``pru_90``
+   * - Bench, nine runs
+     - 15 of 15 items passed
+     -
+   * - Gate-level simulation, synthesized and final netlists, three random starts and all ones
+     - 18 of 18 items passed
+     -
+   * - Coverage, lines / branches
+     - 99.843% / 99.621%
+     -
+   * - Mutants caught, all
+     - 30 of 30 (4 set aside)
+     -
+   * - Mutants caught, control
+     - 17 of 20 (1 proved equivalent)
+     -
+   * - Gate rate, burst latency
+     - 100%, 26 cycles
+     -
+
+The one line and branch left uncovered is release 1.3's (``rtl/pru_ahb_regs.sv:158``).
+
+.. list-table:: Mutants that were not caught
+   :header-rows: 1
+
+   * - Grade
+     - Mutant
+     - Change
+     - Disposition
+   * - ``pru``
+     - 96, control
+     - ``!status_ack_q`` stuck at 1 in the fabric slave's status capture
+     - Survivor, listed. Proved without effect by the project's mutant proof ``status_capture`` (a CI step), within
+       that proof's stated limit
+   * - ``pru``
+     - 100, control
+     - ``u_cfg_cdc.status_req_q`` without reset
+     - Survivor, listed. Proved by ``status_request`` (CI)
+   * - ``pru``
+     - 108, control
+     - ``u_seq.u_sample_clock_gate.enable`` stuck at 1
+     - Survivor, listed. Proved by ``sample_gate`` (CI)
+   * - ``pru``
+     - 109, control
+     - ``u_out.out_valid_q`` stuck at 1 in its next value
+     - Proved equivalent by sign-off and redrawn
+   * - ``pru``
+     - 10, 15, 19, 32
+     - ``u_rot_h.sum_valid_q`` and ``u_prev_h.read_pending_q`` without reset, a clock gate's ``scan_en`` stuck at 0,
+       ``u_lane_vv.write3_q`` stuck at 1 in ``csb0`` (the write gate's enable)
+     - Set aside by sign-off's rule and redrawn: each changes only a RAM's idle pins, unused reads or scan mode
+
+FIGURE: mutants of ``pru_90`` that were not caught
+
+Every survivor lies in logic that the power changes do not touch. The only mutant drawn on a macro gate's enable
+(32, ``u_lane_vv`` ``csb0``) changes the macro's pins only while it is idle, and sign-off set it aside.
 
 Own checks
 ----------
 
-FIGURE: every empty cell of the table below, from the own checks of the release builds
+The own checks ran as ``make -k own-checks`` after each grade's sign-off run, on the same build, so every check ran
+whatever the others gave. Each cell gives the check's own result line.
+
+FIGURE: the 90 MHz column, from the own checks of the record build of 336a7a7
 
 .. list-table::
    :header-rows: 1
@@ -460,49 +880,59 @@ FIGURE: every empty cell of the table below, from the own checks of the release 
      - ``pru``
      - ``pru_90``
    * - Scan flush, eight chains
-     -
+     - PASSED, 5,981 flops in chains of 747 and 748
      -
    * - Reset check, RTL and final netlist, with the 14 gate enables and 14 macro clock pins
-     -
+     - PASSED on both, 185 and 225 registers
      -
    * - Clock report at ss, tt and ff against the grade's schedule
-     -
+     - every clock and scheduled group met
      -
    * - Hold-buffer share (limit 8%)
-     -
+     - 0.74% (381 hold buffers and 28 other delay cells)
      -
    * - Floorplan and scan targets
-     -
+     - 30 passed, 0 failed
      -
    * - Synchronizer stages
-     -
+     - PASSED, 63 of 63 pairs within 5.0 um, largest gap 0.00 um
      -
    * - Route room (bound 4%)
-     -
+     - FAILED, 2% (3 tracks of overflow at a 3% cut, 1 at 4%, in the burst analyzer's north part)
      -
    * - Worst paths
+     - every group at ss, tt and ff in both modes, equal to sign-off's worst slacks
      -
+   * - Enable paths of the 14 SRAM clock gates, setup at ss and hold at ff
+     - every gate met, worst +6.842 ns setup and +0.501 ns hold
      -
    * - Reading of the hand-off views
-     -
+     - PASSED, worst arc 4.2 ps from the block at ss
      -
    * - Power breakdown, groups against ``power_mw``
-     -
+     - PASSED, +0.0000 mW
      -
    * - Macro clock edges on the workload (CI)
-     -
+     - not run in the release build
      -
    * - Status bound (CI)
+     - not run in the release build
      -
-     -
+
+The last two are CI's tests and no part of ``make own-checks``, so they did not run on these builds. The RTL has not
+changed since be0fa80, on which the edge test passed in both grades (runs/macro_clock_gates.rst).
 
 Pictures
 --------
 
-FIGURE: runs/layout_1.4.png and runs/layout_1.4_90.png, the routed layouts of the release runs, drawn by the flow's
-final picture step
+runs/layout_1.4.png and runs/layout_1.4_90.png are the routed layouts of the two grades, drawn by the flow's final
+picture step: the die with the SRAM columns east, the spine between the macro rows, the west region and the routing
+over them. The 75 MHz picture was drawn in the record run of 544a9e8 and is byte for byte the one that the release
+run of 5af360c drew, since the two final DEFs are the same. The 90 MHz picture is still that of the record layout of
+544a9e8. The layout of 336a7a7 differs from it at the first channel's mouth, so its own picture is to take that place.
 
-FIGURE: the unit and congestion pictures of the release layouts, if they changed against release 1.3's
+The unit and congestion pictures of the release layouts were not compared with release 1.3's, and none is
+committed.
 
 Review cases
 ------------
