@@ -334,3 +334,48 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 44 spare cells taken, no cell added
+   * - Revision B, fold alone, 75 MHz, sign-off's power and timing only (runs/release_1.4.rst)
+     - 2edf83c
+     - GDS
+     - +0.994 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 2
+     - 0, deck not run
+     - 490,378 and 3,181 of spares
+   * - Revision B, fold alone, 90 MHz, sign-off's power and timing only (runs/release_1.4.rst)
+     - 2edf83c
+     - GDS
+     - +0.506 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0, deck not run
+     - 573,219 and 3,810 of spares
+   * - Revision B record, 75 MHz, macro clock gates and sized leaves, SIGNOFF PASS with --record (runs/release_1.4.rst)
+     - 544a9e8
+     - GDS
+     - +0.538 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0, deck clean
+     - 475,018 and 3,177 of spares
+   * - Revision B record, 90 MHz, macro clock gates and sized leaves, SIGNOFF PASS with --record, superseded by 336a7a7 (runs/release_1.4.rst)
+     - 544a9e8
+     - GDS
+     - +0.636 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0, deck clean
+     - 547,664 and 3,810 of spares
+   * - Release 1.4, 75 MHz, SIGNOFF PASS with --release, the record's final DEF (runs/release_1.4.rst)
+     - 5af360c
+     - GDS
+     - +0.538 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0, deck clean
+     - 475,018 and 3,177 of spares
