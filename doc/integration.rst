@@ -494,13 +494,13 @@ Its power changes are the macro clock gates (section Macro clock gating) and the
      - 122.3
      - 149.3
    * - Release 1.4
-     - FIGURE: ``power_mw``, 75 MHz release run
+     - 103.48
      - FIGURE: ``power_mw``, 90 MHz release run
    * - Release 1.4, macros
-     - FIGURE: macros group, 75 MHz release run
+     - 69.06
      - FIGURE: macros group, 90 MHz release run
    * - Release 1.4, clock network
-     - FIGURE: clock network group, 75 MHz release run
+     - 22.30
      - FIGURE: clock network group, 90 MHz release run
 
 The breakdown of both grades by group and by unit, before and after the power changes, is in runs/release_1.4.rst.
