@@ -43,10 +43,11 @@ by a ``--release`` run, one whole sign-off run at a time.
      - SIGNOFF PASS pru: 30 passed; not applicable: frozen, rebuilt, levels, record
      - 597e320f…
    * - Record, ``pru_90``
-     - 544a9e8
-     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--record``, the layout built beside the 75 MHz run
+     - 336a7a7
+     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--record``, the layout built beside the 75 MHz release
+       run, 49 min of sign-off
      - SIGNOFF PASS pru_90: 30 passed; not applicable: frozen, rebuilt, levels, record
-     - 2da797a0…
+     - 7d792ef4…
    * - Release, ``pru``
      - not run
      - -
@@ -74,12 +75,23 @@ The record runs' figures (sign-off, ss for setup, ff for hold; power is an estim
      - 7 of 7; 2 of 2 (10 more are planted only at a release)
      - all passed but the route room (2%)
    * - ``pru_90``
-     - 124.42 mW (134.3)
-     - +0.636 / +0.027 ns
+     - 124.31 mW (134.3)
+     - +0.337 / +0.020 ns
      - 7 of 7; 2 of 2
-     - all passed but the route room (2%) and the synchronizer stages (4 of 63 pairs over 5.0 um)
+     - all passed but the reading of the views (one output arc 5.0 ps off at ss)
 
-No ``--release`` run was made: the release waits for the three own-check misses below.
+The 90 MHz record of 336a7a7 replaces that of 544a9e8 (SIGNOFF PASS pru_90, 30 passed, 124.42 mW, setup +0.636 ns,
+hold +0.027 ns, final DEF 2da797a0…), whose own checks missed the route room (2%) and the synchronizer stages (four
+pairs 5.44 to 9.08 um apart). Commit 336a7a7 changed only the 90 MHz layout: the synchronizer stages are locked
+through the clock tree step and the repair after global routing, and a soft blockage of 50 by 100 um keeps cells out
+of the first column's corner east of the first channel's north mouth. The route room rose from 2% to 4%, with its
+last tracks now in the burst analyzer, and the largest stage gap fell from 9.08 to 0.00 um. The setup slack at ss
+fell from +0.636 to +0.337 ns, on the burst analyzer's product stage (``u_seq.sample_q[0]`` to
+``u_burst.product_re_q[0][10]``), and the hold slack at ff from +0.027 to +0.020 ns, both inside their limits. The
+grade's ``--release`` run follows on the commit that holds this record, on the same layout.
+
+The 75 MHz release run of 5af360c rebuilt the record's layout, whose final DEF it repeats (597e320f…), and its own
+checks passed but the route room, as in the record run.
 
 Release 1.3 is rebuilt from 10fca63 with its own limits and bench and without the lock beside it. A dry run of the
 four rebuild commands on a fresh clone of that commit is in runs/rebuild_1.3.rst.
@@ -134,9 +146,8 @@ Power breakdown
 
 ``make power-breakdown`` splits sign-off's power on the workload by group and by unit, on the final DEF and the
 grade's sign-off run (PRU Integration Notes, section Power). "Before" is the fold alone and "after" the release
-layout, both on the same workload, corner and mode.
-
-FIGURE: every empty cell of the table below, from the breakdown of the fold's and the release runs' sign-off folders
+layout, both on the same workload, corner and mode. The 75 MHz "after" is the release run of 5af360c, and the 90 MHz
+"after" the record run of 336a7a7, whose layout the grade's release run keeps.
 
 .. list-table:: Power by group in mW (estimates)
    :header-rows: 1
@@ -160,7 +171,7 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 0.169
      - 0.163
      - 0.163
-     - 0.166
+     - 0.160
    * - Macros, fixed charge of the limits
      - 56.000
      - 56.000
@@ -170,37 +181,37 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 13.556
      - 11.555
      - 18.927
-     - 14.667
+     - 14.868
    * - Clock network, balance pads
      - 1.637
      - 1.384
      - 1.832
-     - 1.847
+     - 1.514
    * - Clock network, offset pads
      - 0.164
      - 0.050
      - 0.186
-     - 0.054
+     - 0.051
    * - Clock network, clock gates
      - 2.966
      - 2.639
      - 4.105
-     - 3.916
+     - 3.846
    * - Clock network, register clock pins
      - 6.684
      - 6.670
      - 9.854
-     - 9.836
+     - 9.838
    * - Registers without their clock pins
      - 2.443
      - 2.391
      - 3.285
-     - 3.238
+     - 3.230
    * - Combinational logic
      - 9.854
      - 9.736
      - 10.476
-     - 10.343
+     - 10.442
    * - Physical cells
      - 0.000
      - 0.000
@@ -210,9 +221,9 @@ FIGURE: every empty cell of the table below, from the breakdown of the fold's an
      - 122.472
      - 103.482
      - 150.826
-     - 124.42
+     - 124.306
 
-By unit, each cell gives the fold's figure and then the release layout's. A unit holds its cells, its macros with
+By unit, each cell gives the fold's figure and then the after layout's. A unit holds its cells, its macros with
 their share of the fixed charge, and the clock cells that drive its registers alone. The clock cells that drive
 several units form the shared trunk. The clock mux units draw nothing of their own and are left out.
 
@@ -388,9 +399,182 @@ several units form the shared trunk. The clock mux units draw nothing of their o
      -
      - 122.472 / 103.482
 
-FIGURE: power by unit of ``pru_90``, before and after
+.. list-table:: ``pru_90`` power by unit in mW, before / after (estimates)
+   :header-rows: 1
 
-FIGURE: the breakdown's line of the groups against ``power_mw`` for each of the four runs
+   * - Unit
+     - Macro
+     - Clock tree
+     - Clock pins
+     - Registers
+     - Combinational
+     - Total
+   * - ``u_lane_hh``
+     - 14.595 / 11.547
+     - 1.194 / 0.992
+     - 0.913 / 0.886
+     - 0.255 / 0.245
+     - 0.731 / 0.773
+     - 17.687 / 14.443
+   * - ``u_lane_vv``
+     - 14.595 / 11.548
+     - 1.306 / 1.183
+     - 0.890 / 0.888
+     - 0.253 / 0.246
+     - 0.571 / 0.574
+     - 17.615 / 14.439
+   * - ``u_lane_hv_re``
+     - 14.596 / 11.549
+     - 1.179 / 0.882
+     - 0.894 / 0.896
+     - 0.334 / 0.309
+     - 0.644 / 0.644
+     - 17.647 / 14.280
+   * - ``u_lane_hv_im``
+     - 14.595 / 11.548
+     - 1.335 / 1.248
+     - 0.895 / 0.885
+     - 0.303 / 0.335
+     - 0.846 / 0.833
+     - 17.975 / 14.849
+   * - ``u_lane_r1_re``
+     - 14.593 / 11.545
+     - 1.453 / 0.825
+     - 0.881 / 0.877
+     - 0.223 / 0.215
+     - 0.519 / 0.512
+     - 17.670 / 13.974
+   * - ``u_lane_r1_im``
+     - 14.593 / 11.545
+     - 1.813 / 0.920
+     - 0.883 / 0.880
+     - 0.225 / 0.225
+     - 0.626 / 0.578
+     - 18.139 / 14.148
+   * - ``u_prev_h``
+     - 14.593 / 11.235
+     - 0.037 / 0.030
+     - 0.027 / 0.027
+     - 0.013 / 0.017
+     - 0.099 / 0.109
+     - 14.769 / 11.417
+   * - ``u_burst``
+     - 0.000 / 0.000
+     - 0.936 / 0.660
+     - 0.266 / 0.268
+     - 0.055 / 0.053
+     - 2.455 / 2.560
+     - 3.713 / 3.541
+   * - ``u_rx_fifo``
+     - 0.000 / 0.000
+     - 2.302 / 1.304
+     - 0.599 / 0.585
+     - 0.307 / 0.295
+     - 0.615 / 0.632
+     - 3.822 / 2.815
+   * - ``u_rot_h``
+     - 0.000 / 0.000
+     - 0.832 / 0.696
+     - 0.479 / 0.481
+     - 0.404 / 0.421
+     - 0.853 / 0.856
+     - 2.568 / 2.454
+   * - ``u_rot_v``
+     - 0.000 / 0.000
+     - 0.533 / 0.583
+     - 0.463 / 0.476
+     - 0.365 / 0.373
+     - 0.785 / 0.831
+     - 2.148 / 2.263
+   * - ``u_corr_nco``
+     - 0.000 / 0.000
+     - 1.147 / 0.550
+     - 0.506 / 0.507
+     - 0.227 / 0.208
+     - 0.496 / 0.369
+     - 2.377 / 1.633
+   * - ``u_seq``
+     - 0.000 / 0.000
+     - 0.783 / 0.359
+     - 0.935 / 0.926
+     - 0.140 / 0.123
+     - 0.577 / 0.471
+     - 2.435 / 1.879
+   * - ``u_out``
+     - 0.000 / 0.000
+     - 1.346 / 1.721
+     - 0.392 / 0.422
+     - 0.162 / 0.152
+     - 0.541 / 0.572
+     - 2.441 / 2.867
+   * - ``u_ahb_regs``
+     - 0.000 / 0.000
+     - 0.533 / 0.495
+     - 0.427 / 0.423
+     - 0.012 / 0.007
+     - 0.102 / 0.105
+     - 1.073 / 1.029
+   * - ``u_cfg_cdc``
+     - 0.000 / 0.000
+     - 0.293 / 0.202
+     - 0.343 / 0.343
+     - 0.002 / 0.002
+     - 0.007 / 0.007
+     - 0.645 / 0.554
+   * - ``u_tracker``
+     - 0.000 / 0.000
+     - 0.236 / 0.370
+     - 0.040 / 0.051
+     - 0.001 / 0.004
+     - 0.003 / 0.007
+     - 0.281 / 0.432
+   * - ``u_rst_core_sync``
+     - 0.000 / 0.000
+     - 0.026 / 0.012
+     - 0.009 / 0.009
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.034 / 0.021
+   * - ``u_rst_rx_sync``
+     - 0.000 / 0.000
+     - 0.065 / 0.058
+     - 0.007 / 0.005
+     - 0.004 / 0.000
+     - 0.000 / 0.000
+     - 0.076 / 0.063
+   * - ``u_rst_fab_sync``
+     - 0.000 / 0.000
+     - 0.000 / 0.008
+     - 0.006 / 0.006
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.006 / 0.014
+   * - Shared clock trunk
+     - 0.000 / 0.000
+     - 7.699 / 7.147
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 7.699 / 7.147
+   * - No unit
+     - 0.000 / 0.000
+     - 0.000 / 0.035
+     - 0.000 / 0.000
+     - 0.000 / 0.000
+     - 0.005 / 0.010
+     - 0.005 / 0.045
+   * - Total
+     -
+     -
+     -
+     -
+     -
+     - 150.826 / 124.306
+
+Each breakdown holds its groups to sign-off's ``power_mw`` within 0.05 mW. All four runs' breakdowns give the same
+line, ``groups against power_mw: +0.0000 mW (bound 0.05 mW)`` (the 90 MHz fold's prints -0.0000), and their
+registers' and macros' internal power equals sign-off's table. The four files are in runs/power_1.4 (fold_pru.txt,
+fold_pru_90.txt, release_5af360c_pru.txt, record_336a7a7_pru_90.txt).
 
 Levers
 ------
@@ -451,19 +635,19 @@ their edges on the workload, where the gated pins take 45.1% of the ``clk_core``
      - 14.499
      - 6.812
      - 17.399
-     -
+     - 6.950
    * - ``clk1`` edges, seven macros
      - 14.499
      - 6.082
      - 17.399
-     -
+     - 6.206
    * - Both
      - 28.998
      - 12.894
      - 34.798
-     -
+     - 13.156
 
-The gates take 16.104 mW off the macros' edges at 75 MHz. Measured alone, on the trial layout of 85058da against the
+The gates take 16.104 mW off the macros' edges at 75 MHz and 21.642 mW at 90 MHz. Measured alone, on the trial layout of 85058da against the
 fold, the lever took sign-off's power from 122.47 to 105.51 mW (16.96 mW), which also holds the gates' own power and
 the tree's change around them. At 90 MHz it was not measured alone.
 
@@ -488,22 +672,22 @@ clkbuf_16.
      - 775
      - 759
      - 906
-     -
+     - 873
    * - Free cluster buffers
      - 139
      - 121
      - 160
-     -
+     - 140
    * - Leaves as clkbuf_4 / clkbuf_8 / clkbuf_16
      - 0 / 0 / 914
      - 337 / 392 / 151
      - 0 / 0 / 1,066
-     -
+     - 334 / 505 / 174
    * - Balance pads
      - 366
      - 348
      - 355
-     -
+     - 346
 
 .. list-table:: Clock network power in mW (breakdown groups)
    :header-rows: 1
@@ -517,29 +701,29 @@ clkbuf_16.
      - 13.556
      - 11.555
      - 18.927
-     -
+     - 14.868
    * - Balance and offset pads
      - 1.801
      - 1.434
      - 2.018
-     -
+     - 1.565
    * - Clock gates
      - 2.966
      - 2.639
      - 4.105
-     -
+     - 3.846
    * - Register clock pins
      - 6.684
      - 6.670
      - 9.854
-     -
+     - 9.838
    * - Clock network
      - 25.007
      - 22.298
      - 34.903
-     -
+     - 30.118
 
-The clock network draws 2.709 mW less at 75 MHz. The sizing was measured only together with the early taps, on the
+The clock network draws 2.709 mW less at 75 MHz and 4.785 mW less at 90 MHz. The sizing was measured only together with the early taps, on the
 trial layout of 4ec77f2 against that of 85058da (105.51 to 103.24 mW, 2.27 mW). At 90 MHz it was not measured apart
 from lever 1.
 
@@ -557,18 +741,18 @@ and 0.6 ns of skew):
    * - ss
      - 2.842
      - 0.573
-     -
-     -
+     - 2.789
+     - 0.511
    * - tt
      - 1.654
      - 0.392
-     -
-     -
+     - 1.612
+     - 0.349
    * - ff
      - 1.165
      - 0.308
-     -
-     -
+     - 1.133
+     - 0.275
 
 Register clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -643,29 +827,30 @@ estimates.
      - 0.053 (``u_lane_hh`` ``clk1``)
    * - ``pru_90``
      - ss
-     -
-     -
-     -
+     - -0.133
+     - -0.199 to -0.053
+     - 0.071 (``u_prev_h`` ``clk0``)
    * - ``pru_90``
      - tt
-     -
-     -
-     -
+     - -0.082
+     - -0.134 to -0.036
+     - 0.066 (``u_lane_hh`` ``clk1``)
    * - ``pru_90``
      - ff
-     -
-     -
-     -
+     - -0.061
+     - -0.105 to -0.016
+     - 0.046 (``u_lane_hh`` ``clk1``)
 
-The tree step builds an early tap (a clkinv_16) for each of the 14 pins. In the 75 MHz layout 8 gates hang on their
-own early tap and 6 on a ``clk_core`` leaf tap net that came nearer the pin's aim: ``clk0`` and ``clk1`` of
-``u_lane_hv_im`` and ``u_prev_h``, and ``clk1`` of ``u_lane_hv_re`` and ``u_lane_r1_im``. No gate hangs on another
-pin's early tap. The six early taps that took no gate stay placed with no load on their output, and draw 0.030 mW.
-
-FIGURE: early taps of the 90 MHz record layout
+The tree step builds an early tap (a clkinv_16) for each of the 14 pins. In each grade 8 gates hang on their own
+early tap and 6 on a ``clk_core`` leaf tap net that came nearer the pin's aim. At 75 MHz these are ``clk0`` and
+``clk1`` of ``u_lane_hv_im`` and ``u_prev_h``, and ``clk1`` of ``u_lane_hv_re`` and ``u_lane_r1_im``. At 90 MHz they
+are ``clk0`` and ``clk1`` of ``u_lane_hv_im`` and ``u_prev_h``, and ``clk1`` of ``u_lane_r1_im`` and
+``u_lane_r1_re``. No gate hangs on another pin's early tap. The six early taps that took no gate stay placed with no
+load on their output, and draw 0.030 mW at 75 MHz and 0.035 mW at 90 MHz.
 
 The ECO stage swaps the offset pad behind a gate whose pin lies less than 0.05 ns inside its band at ss or ff. It
-swapped four pads in the 75 MHz layout and added no delay cell (4 cells resized, 8 nets routed again):
+swapped four pads in the 75 MHz layout (4 cells resized, 8 nets routed again) and two in the 90 MHz layout (2 cells
+resized, 4 nets routed again), and added no delay cell in either:
 
 .. list-table:: Pad swaps behind the gates (room inside the band at the worse corner, as the ECO stage estimated it)
    :header-rows: 1
@@ -700,15 +885,30 @@ swapped four pads in the 75 MHz layout and added no delay cell (4 cells resized,
      - clkdlybuf4s25_2
      - 0.046
      - 0.095
+   * - ``pru_90``
+     - ``u_lane_hh`` ``clk0``
+     - clkdlybuf4s25_2
+     - clkdlybuf4s18_2
+     - 0.018
+     - 0.057
+   * - ``pru_90``
+     - ``u_lane_hh`` ``clk1``
+     - clkdlybuf4s25_2
+     - clkdlybuf4s18_2
+     - 0.007
+     - 0.046
 
-FIGURE: pad swaps of the 90 MHz record layout
+At 90 MHz the stage also tried ``u_lane_hv_re`` ``clk1``, 0.050 ns inside its band, and found no cell better than its
+clkdlybuf4s25_2.
 
 ``make enable-paths`` times every gate's enable on sign-off's parasitics. In the 75 MHz layout all 14 gates meet
 setup at ss and hold at ff. The worst setup slack is +6.842 ns, into the read gate of ``u_lane_hh`` from
 ``u_corr_nco.valid_q[7]`` through seven cells, with the gate's clock 0.830 ns earlier than the launching register's.
-The worst hold slack at ff is +0.501 ns, into the read gate of ``u_prev_h`` from ``u_seq.prev_valid_q[4]``.
-
-FIGURE: enable slack of the 90 MHz record layout
+The worst hold slack at ff is +0.501 ns, into the read gate of ``u_prev_h`` from ``u_seq.prev_valid_q[4]``. In the
+90 MHz layout all 14 gates meet both as well. The worst setup slack is +5.582 ns, into the read gate of ``u_lane_vv``
+from ``u_corr_nco.g_stage[7].stage_tag_q[9]`` through five cells, with the gate's clock 0.964 ns earlier than the
+launching register's, and the worst hold slack at ff is +0.481 ns, into the write gate of ``u_lane_hv_im`` from
+``u_lane_hv_im.write4_q``.
 
 Hold into the macros was read from sign-off's hold tables at ff, which give the same worst paths in functional and
 shift mode. Release 1.3's figures are those of its ECO 1 release runs (final DEFs df17f546... and 5489e642...). The
@@ -726,20 +926,18 @@ figures rest on the SRAM's typical-only view and are estimates.
      - +0.158 (``u_lane_r1_re`` ``din0[27]``)
      - +0.254 (``u_lane_r1_im`` ``din0[28]``)
      - +0.249 (``u_lane_r1_im`` ``din0[26]``)
-     -
+     - +0.296 (``u_lane_r1_im`` ``csb0``)
    * - Read port (``addr1``, ``csb1``)
      - +0.430 (``u_prev_h`` ``addr1[8]``)
      - +0.266 (``u_prev_h`` ``csb1``)
      - +0.245 (``u_prev_h`` ``csb1``)
-     -
+     - +0.397 (``u_lane_r1_re`` ``csb1``)
 
 Both grades beside release 1.3
 ------------------------------
 
 Release 1.3's column is its ECO 1 layout, which carries the same function. Rows marked "base" are release 1.3's base
 figures, whose clock tree and cells the metal-only ECO kept.
-
-FIGURE: every empty cell of the table below, from the release runs and their own checks
 
 .. list-table:: Release 1.4 against release 1.3 (sign-off, ss for setup, ff for hold)
    :header-rows: 1
@@ -753,47 +951,47 @@ FIGURE: every empty cell of the table below, from the release runs and their own
      - +0.646 / +0.037
      - +0.538 / +0.039
      - +0.702 / +0.026
-     -
+     - +0.337 / +0.020
    * - Power (mW; goal at most 110.0 and 134.3)
      - 122.3
      - 103.48
      - 149.3
-     -
+     - 124.31
    * - Design cells at the final stage, spares apart
      - 43,801 (base)
      - 44,073
      - 52,150 (base)
-     -
+     - 52,022
    * - Spare cells
      - 578, 44 taken by ECO 1
      - 401, none taken
      - 658, 44 taken by ECO 1
-     -
+     - 479, none taken
    * - clk_core insertion / skew at ss (ns)
      - 2.700 / 0.421 (base)
      - 2.842 / 0.573
      - 2.758 / 0.466 (base)
-     -
+     - 2.789 / 0.511
    * - SRAM clock pins at ff, offset range (ns)
      - -0.080 to -0.014 (base)
      - -0.108 to -0.023
      - -0.077 to +0.015 (base)
-     -
+     - -0.105 to -0.016
    * - Hold buffers
      - 0.61%
      - 0.74%
      - 0.50% (base)
-     -
+     - 0.53%
    * - Route room (bound 4%)
      - 2% (base)
      - 2%
      - 6% (base)
-     -
+     - 4%
    * - Mutants caught, all and control
      - 100%, 85%
      - 100%, 85%
      - 100%, 80%
-     -
+     - 100%, 80%
 
 Function
 --------
@@ -811,24 +1009,24 @@ and 16 of 20 (``pru_90``).
      - ``pru_90``
    * - Bench, nine runs
      - 15 of 15 items passed
-     -
+     - 15 of 15 items passed
    * - Gate-level simulation, synthesized and final netlists, three random starts and all ones
      - 18 of 18 items passed
-     -
+     - 18 of 18 items passed
    * - Coverage, lines / branches
      - 99.843% / 99.621%
-     -
+     - 99.860% / 99.628%
    * - Mutants caught, all
      - 30 of 30 (4 set aside)
-     -
+     - 30 of 30 (3 set aside)
    * - Mutants caught, control
      - 17 of 20 (1 proved equivalent)
-     -
+     - 16 of 20 (1 proved equivalent)
    * - Gate rate, burst latency
      - 100%, 26 cycles
-     -
+     - 100%, 27 cycles
 
-The one line and branch left uncovered is release 1.3's (``rtl/pru_ahb_regs.sv:158``).
+The one line and branch left uncovered in both grades is release 1.3's (``rtl/pru_ahb_regs.sv:158``).
 
 .. list-table:: Mutants that were not caught
    :header-rows: 1
@@ -859,19 +1057,33 @@ The one line and branch left uncovered is release 1.3's (``rtl/pru_ahb_regs.sv:1
      - ``u_rot_h.sum_valid_q`` and ``u_prev_h.read_pending_q`` without reset, a clock gate's ``scan_en`` stuck at 0,
        ``u_lane_vv.write3_q`` stuck at 1 in ``csb0`` (the write gate's enable)
      - Set aside by sign-off's rule and redrawn: each changes only a RAM's idle pins, unused reads or scan mode
+   * - ``pru_90``
+     - 95, 99, 107, control
+     - As 96, 100 and 108 of ``pru``
+     - Survivors, listed. Proved by ``status_capture``, ``status_request`` and ``sample_gate`` (CI)
+   * - ``pru_90``
+     - 110, control
+     - ``u_seq.smp_valid_q`` without reset
+     - Survivor, listed. Proved by ``sample_valid`` (CI)
+   * - ``pru_90``
+     - 108, control
+     - ``u_out.out_valid_q`` stuck at 1 in its next value
+     - Proved equivalent by sign-off and redrawn
+   * - ``pru_90``
+     - 11, 15, 20
+     - ``u_rot_h.sum_valid_q`` and ``u_prev_h.read_pending_q`` without reset, a clock gate's ``scan_en`` stuck at 0
+     - Set aside by sign-off's rule and redrawn
 
-FIGURE: mutants of ``pru_90`` that were not caught
-
-Every survivor lies in logic that the power changes do not touch. The only mutant drawn on a macro gate's enable
-(32, ``u_lane_vv`` ``csb0``) changes the macro's pins only while it is idle, and sign-off set it aside.
+Every survivor lies in logic that the power changes do not touch, and every one is a survivor of the draws on the
+RTL before the release (runs/macro_clock_gates.rst). The only mutant drawn on a macro gate's enable (32 of ``pru``,
+``u_lane_vv`` ``csb0``) changes the macro's pins only while it is idle, and sign-off set it aside.
 
 Own checks
 ----------
 
 The own checks ran as ``make -k own-checks`` after each grade's sign-off run, on the same build, so every check ran
-whatever the others gave. Each cell gives the check's own result line.
-
-FIGURE: the 90 MHz column, from the own checks of the record build of 336a7a7
+whatever the others gave. Each cell gives the check's own result line. The 90 MHz column is the record build's of
+336a7a7.
 
 .. list-table::
    :header-rows: 1
@@ -881,43 +1093,43 @@ FIGURE: the 90 MHz column, from the own checks of the record build of 336a7a7
      - ``pru_90``
    * - Scan flush, eight chains
      - PASSED, 5,981 flops in chains of 747 and 748
-     -
+     - PASSED, 7,203 flops in chains of 900 and 901
    * - Reset check, RTL and final netlist, with the 14 gate enables and 14 macro clock pins
      - PASSED on both, 185 and 225 registers
-     -
+     - PASSED on both, 194 and 242 registers
    * - Clock report at ss, tt and ff against the grade's schedule
      - every clock and scheduled group met
-     -
+     - every clock and scheduled group met
    * - Hold-buffer share (limit 8%)
      - 0.74% (381 hold buffers and 28 other delay cells)
-     -
+     - 0.53% (327 hold buffers and 14 other delay cells)
    * - Floorplan and scan targets
      - 30 passed, 0 failed
-     -
+     - 30 passed, 0 failed
    * - Synchronizer stages
      - PASSED, 63 of 63 pairs within 5.0 um, largest gap 0.00 um
-     -
+     - PASSED, 63 of 63 pairs within 5.0 um, largest gap 0.00 um
    * - Route room (bound 4%)
      - FAILED, 2% (3 tracks of overflow at a 3% cut, 1 at 4%, in the burst analyzer's north part)
-     -
+     - PASSED, 4% (2 tracks of overflow at a 4% cut, in the burst analyzer)
    * - Worst paths
      - every group at ss, tt and ff in both modes, equal to sign-off's worst slacks
-     -
+     - every group at ss, tt and ff in both modes, equal to sign-off's worst slacks
    * - Enable paths of the 14 SRAM clock gates, setup at ss and hold at ff
      - every gate met, worst +6.842 ns setup and +0.501 ns hold
-     -
+     - every gate met, worst +5.582 ns setup and +0.481 ns hold
    * - Reading of the hand-off views
      - PASSED, worst arc 4.2 ps from the block at ss
-     -
+     - FAILED at ss on one output arc, ``mo_data[173]`` fall early, 5.0 ps from the block (view 4.4818 ns, block 4.4768 ns) against a tolerance of 5 ps; tt and ff passed
    * - Power breakdown, groups against ``power_mw``
      - PASSED, +0.0000 mW
-     -
+     - PASSED, +0.0000 mW
    * - Macro clock edges on the workload (CI)
      - not run in the release build
-     -
+     - not run in the record build
    * - Status bound (CI)
      - not run in the release build
-     -
+     - not run in the record build
 
 The last two are CI's tests and no part of ``make own-checks``, so they did not run on these builds. The RTL has not
 changed since be0fa80, on which the edge test passed in both grades (runs/macro_clock_gates.rst).
@@ -937,7 +1149,8 @@ committed.
 Review cases
 ------------
 
-The review of the release 1.4 plan (PRU Design Review) left three cases to the release runs.
+The review of the release 1.4 plan (PRU Design Review) left three cases to the release runs. The 90 MHz results
+come from the record run of 336a7a7, whose layout the grade's release run keeps.
 
 .. list-table::
    :header-rows: 1
@@ -947,13 +1160,16 @@ The review of the release 1.4 plan (PRU Design Review) left three cases to the r
      - Result
    * - P2, the clock gate in place of an SRAM pin's pad
      - The schedule of both grades at ss, tt and ff after routing, every SRAM pin inside its band
-     - FIGURE: result, from section Schedule behind the gates
+     - Met in both grades. Every SRAM clock pin lies inside its band at ss, tt and ff behind its gate, the nearest
+       0.041 ns from the band's edge at 75 MHz and 0.046 ns at 90 MHz, after the ECO stage swapped four and two pads
    * - P3, the 90 MHz power goal
      - Sign-off's goal on ``power_mw`` in ``pru_90``, at most 134.3 mW
-     - FIGURE: result, from the 90 MHz release run
+     - Met. ``power_mw`` is 124.31 mW against at most 134.3 mW, and sign-off's goals passed 7 of 7
    * - P5, mutant survivors in the gate enables
      - Sign-off's mutants of both grades at the release, every survivor listed
-     - FIGURE: result, from section Function
+     - Met. ``pru`` caught 30 of 30 and 17 of 20, ``pru_90`` 30 of 30 and 16 of 20. Every survivor is listed with its
+       disposition (section Function), none lies in a gate enable, and the one mutant drawn on a gate enable was set
+       aside by sign-off
 
 Open
 ----
@@ -966,18 +1182,31 @@ Open
 * Lever 3 is named and left, and lever 4 is left off (section Levers).
 * Every power figure rests on the typical-only SRAM view.
 
-* 75 MHz route room: 2% on the record layout (3 tracks at a 3% cut), in the burst analyzer's north part (255 to
-  304 um, 1449 to 1787 um). Trial layouts of the same flow before the scan trees' aim changed read 4%.
-* 90 MHz route room: 2% on the record layout, at the first channel's north mouth (1283 to 1304 um, 1331 to 1387 um).
-* 90 MHz synchronizer stages: u_rst_core_sync 8.16 um, u_ahb_regs.overflow_sync[3] and [8] 9.08 um and [6] 5.44 um
-  apart against 5.0 um; the cause is not traced.
-* scan_clk's skew at ss reads 0.596 ns against the clock report's 0.60 on the 75 MHz record layout, and clk_core's
-  0.573 ns (release 1.3's base 0.421), with the sized leaves.
-* The balance pads did not fall with the sized leaves (366 on the 75 MHz fold, 348 after).
-* Lever 1 was not measured alone at 90 MHz.
+* 75 MHz route room: 2% on the release layout, as on the record (3 tracks at a 3% cut, 1 at 4%), in the burst
+  analyzer's north part (255 to 304 um, 1449 to 1787 um). Trial layouts of the same flow before the scan trees' aim
+  changed read 4%.
+* 90 MHz views reading: on the record build of 336a7a7 one output arc at ss, ``mo_data[173]`` fall early, lies
+  5.0 ps from the block's timing (view 4.4818 ns, block 4.4768 ns) against the check's 5 ps. The other 951 arcs at ss
+  and every arc at tt and ff lie within it. Release 1.3's bases left 4.7 ps on such arcs.
+* scan_clk's skew at ss reads 0.596 ns against the clock report's 0.60 on the 75 MHz layout, and clk_core's 0.573 ns
+  (release 1.3's base 0.421), with the sized leaves. The 90 MHz layout reads 0.522 and 0.511 ns (0.466).
+* The balance pads fell little with the sized leaves (366 to 348 at 75 MHz, 355 to 346 at 90 MHz).
+* Six early taps in each grade carry no gate and stay placed with no load, drawing 0.030 mW (75 MHz) and 0.035 mW
+  (90 MHz).
+* The pending list at 336a7a7 still holds the 90 MHz route room and synchronizer rows, which that commit's own checks
+  no longer fail, and no row for the views reading.
+
+Answered by 336a7a7 in the 90 MHz grade:
+
+* Route room: 4% (2 tracks at a 4% cut, in the burst analyzer), against 2% on the record layout of 544a9e8 at the
+  first channel's north mouth.
+* Synchronizer stages: all 63 pairs within 5.0 um and the largest gap 0.00 um, against four pairs 5.44 to 9.08 um
+  apart on the record layout of 544a9e8 (``u_rst_core_sync`` and ``u_ahb_regs.overflow_sync[3]``, ``[6]``, ``[8]``).
 
 Not run
 -------
 
-* The ``--release`` runs of both grades, for the three misses above.
+* The ``--release`` run of ``pru_90``, which follows on the commit that holds the record of 336a7a7.
+* The CI tests of the macro clock edges and of the status bound on the release and record builds.
+* Lever 4 on the 90 MHz grade, and levers 1 and 2 apart from each other at 90 MHz.
 * The fold-alone layouts' own checks and whole sign-off runs: they were measured for power and timing only.
