@@ -495,13 +495,13 @@ Its power changes are the macro clock gates (section Macro clock gating) and the
      - 149.3
    * - Release 1.4
      - 103.48
-     - FIGURE: ``power_mw``, 90 MHz release run
+     - 124.31
    * - Release 1.4, macros
      - 69.06
-     - FIGURE: macros group, 90 MHz release run
+     - 80.52
    * - Release 1.4, clock network
      - 22.30
-     - FIGURE: clock network group, 90 MHz release run
+     - 30.12
 
 The breakdown of both grades by group and by unit, before and after the power changes, is in runs/release_1.4.rst.
 
