@@ -379,3 +379,12 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 475,018 and 3,177 of spares
+   * - Revision B record, 90 MHz, synchronizer stages held and the first column's mouth corner blocked, SIGNOFF PASS with --record (runs/release_1.4.rst)
+     - 336a7a7
+     - GDS
+     - +0.337 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0, deck clean
+     - 548,691 and 3,802 of spares
