@@ -305,14 +305,16 @@ plan now carries its fix. No target was eased.
        the gate first and the pad behind it. The schedule budgets the gate's spread from ff to ss, and the pad swap
        acts on the pad behind the gate.
      - The achieved schedule of both grades at ss, tt and ff after routing, with every SRAM clock pin inside its band
-     - To be run at release 1.4.
+     - Met in both grades. Every SRAM clock pin lies inside its band at ss, tt and ff behind its gate, the nearest
+       0.041 ns from the band's edge in the 75 MHz release run of 5af360c and 0.046 ns in the 90 MHz record run of
+       336a7a7 (runs/release_1.4.rst, section Schedule behind the gates).
    * - P3
      - The 90 MHz power goal was not a 10% cut: 0.9 x 149.3 = 134.37 mW, so a result of 134.38 to 134.40 mW met a goal
        of at most 134.4 mW while lying 9.97% below release 1.3.
      - minor
      - The goal is at most 134.3 mW.
      - Sign-off's goal on ``power_mw`` in ``pru_90``
-     - To be run at release 1.4.
+     - Met. The 90 MHz record run of 336a7a7 gave 124.31 mW, and sign-off's goals passed 7 of 7.
    * - P4
      - The locked pending row ``*`` was taken to cover no key, so that a missed power goal could not be listed and an
        interim run would fail rather than stand open. A trial showed no fault: with revision B's lock beside a clone,
@@ -321,7 +323,9 @@ plan now carries its fix. No target was eased.
      - none
      - None needed.
      - The lock trial above
-     - To be run at release 1.4.
+     - Passed. Sign-off's lock check passed in the record runs of 544a9e8, with an empty pending list, and in the
+       75 MHz release run of 5af360c and the 90 MHz record run of 336a7a7, each with three rows of the project's own
+       under the locked row ``*``.
    * - P5
      - The plan's answer to a surviving mutant did not count at a release. An extra bench counts outside a release
        only, and an own CI test never counts. Three control survivors in new clock-gate enables would take the
@@ -332,7 +336,9 @@ plan now carries its fix. No target was eased.
        idle macro pins or only power is set aside or proved by sign-off. A survivor that the locked bench cannot
        reach stays a listed miss with its mutant and reason, to be answered at the next change of the bench.
      - Sign-off's mutants of both grades at the release, with every survivor listed
-     - To be run at release 1.4.
+     - Met. Mutants caught 30 of 30 and 17 of 20 in ``pru`` (release run of 5af360c), 30 of 30 and 16 of 20 in
+       ``pru_90`` (record run of 336a7a7). Every survivor is listed with its disposition in runs/release_1.4.rst,
+       section Function, and none lies in a gate enable.
 
 These cases held for the plan as written: the folded bench and model equal release 1.3's patched files byte for
 byte; the macro clock gates alone reach about 107 mW at 75 MHz and 128 mW at 90 MHz on the workload's access counts
