@@ -12,37 +12,42 @@ lag-1 covariance of H for 512 gates over dwells of up to 128 pulses. It is one b
 
 ## Targets and results
 
-Release 1.2.1 holds both grades, and both are signed off. All figures come from its sign-off runs
-(runs/release_1.2.1.rst) on a fresh clone of commit 2b6357e, built with `make signoff SIGNOFF_FLAGS=--release` and
-`make GRADE=90 signoff SIGNOFF_FLAGS=--release`, unless the row says otherwise. Figures on paths into and out of the
-SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on the macro's typical-only timing view and are
-estimates. The 90 MHz grade's targets are the requirements' apart from the clk_core period, with the moment-output
-budgets kept at the requirements' absolute figures and each SRAM taken at 9.6 mW.
+The table gives release 1.4, revision B of both grades (runs/release_1.4.rst). The 75 MHz column comes from the
+`--release` run of `pru` on a fresh clone of commit 5af360c, built with the steps of `make signoff
+SIGNOFF_FLAGS=--release` (`signoff run signoff/pru.toml --release` and the own checks). The 90 MHz column comes from the
+`--record` run of `pru_90` on a fresh clone of commit 336a7a7, built with the steps of `make GRADE=90 signoff
+SIGNOFF_FLAGS=--record`, whose layout the grade's `--release` run keeps. Slack, power, IR drop, sizes and the function
+checks are sign-off's, the clock figures come from each run's clock report on sign-off's parasitics, the hold buffers,
+outline and accumulator slack from its own checks and the overflow from its global routing, unless the row says
+otherwise. Figures on paths into and out of the SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on
+the macro's typical-only timing view and are estimates. The 90 MHz grade's targets are the requirements' apart from the
+clk_core period, with the moment-output budgets kept at the requirements' absolute figures and each SRAM taken at 9.6
+mW.
 
 | Target | Limit | 75 MHz, `pru` | 90 MHz, `pru_90` |
 | --- | --- | --- | --- |
 | clk_core period; crossing bound | 13.333 / 11.111 ns | 13.333; 13.333 ns | 11.111; 11.111 ns |
-| Setup at ss, 1.60 V, 100 C | >= 0 ns | +0.969 ns (shift +5.388) | +0.622 ns (shift +2.849) |
-| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.411 at ss, +0.017 at ff (functional +0.022) | +0.458 at ss, +0.061 at ff (both modes) |
+| Setup at ss, 1.60 V, 100 C | >= 0 ns | +0.538 ns (shift +5.859) | +0.337 ns (shift +1.926) |
+| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.406 at ss (functional +0.442), +0.039 at ff (both modes) | +0.450 at ss (functional +0.469), +0.020 at ff (both modes) |
 | Setup uncertainty clk_core, clk_rx and clk_fab, scan_clk; hold | 0.4, 0.6, 1.0; 0.05 ns | as limited (sign-off `sdc`) | as limited (sign-off `sdc`) |
-| clk_core insertion, offsets included | <= 3.0 ns | 2.709 / 1.567 / 1.095 ns at ss / tt / ff | 2.729 / 1.561 / 1.083 ns |
-| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 2.579, 2.283, 2.801 ns | 2.626, 2.224, 2.981 ns |
-| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.474, clk_rx 0.288, clk_fab 0.147, scan_clk over all trees 0.474 | 0.465, 0.190, 0.125, 0.465 |
-| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.031 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.036 ns inside (estimate) |
-| Hold buffers | < 8% of cell area | 0.62% | 0.49% |
-| Outline | 1.5:1, long side east-west, 46% at start | 2,829.46 x 1,887.68 um, 45.97% at the floorplan | 2,864.88 x 1,909.44 um, sized from the grade's synthesis at 46% |
+| clk_core insertion, offsets included | <= 3.0 ns | 2.842 / 1.654 / 1.165 ns at ss / tt / ff | 2.789 / 1.612 / 1.133 ns |
+| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 3.004, 2.219, 3.110 ns | 2.572, 2.232, 2.886 ns |
+| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.573, clk_rx 0.399, clk_fab 0.312, scan_clk over all trees 0.596 | 0.511, 0.183, 0.266, 0.522 |
+| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.041 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.046 ns inside (estimate) |
+| Hold buffers | < 8% of cell area | 0.74% | 0.53% |
+| Outline | 1.5:1, long side east-west, 46% at start | 2,829.46 x 1,887.68 um, 46.00% at the floorplan | 2,864.88 x 1,909.44 um, 46.08% at the floorplan |
 | Layers | signals met1 to met4, power met5 | as limited | as limited |
-| SRAM address and mask pin transition | 0.04 ns | 0.0386 ns at ss | 0.0385 ns at ss |
+| SRAM address and mask pin transition | 0.04 ns | 0.0389 ns at ss | 0.0389 ns at ss |
 | Global routing | no overflow | 0 | 0 |
-| Static IR drop | <= 3% per rail | 0.40%, SRAMs at 8 mW | 0.51%, SRAMs at 9.6 mW |
+| Static IR drop | <= 3% per rail | 0.33%, SRAMs at 8 mW | 0.41%, SRAMs at 9.6 mW |
 | Burst to first corrected gate | <= 36 core cycles | 26 | 27 |
 | Throughput | one gate per core cycle | 100% | 100% |
-| Correction phase accumulator | 24-bit add in one cycle | single-cycle loop | single-cycle loop, parallel-prefix adder |
-| Status to the register slave | stated per grade in the interface specification | 296.7 ns (22.25 core cycles); 263.3 ns measured | 272.2 ns (24.5 core cycles); 261.1 ns measured |
-| Size | about 39,000 cells; ceiling 78,000 | 36,297 synthesized, 43,821 placed | 43,852 synthesized, 52,142 placed |
-| Power on the workload | | 121.4 mW, SRAMs 85.2 (estimate) | 149.5 mW, SRAMs 102.2 (estimate) |
+| Correction phase accumulator | 24-bit add in one cycle | single-cycle loop, +1.050 ns at ss | single-cycle loop, parallel-prefix adder, +5.610 ns at ss |
+| Status to the register slave | stated per grade in the interface specification | 296.7 ns (22.25 core cycles); 263.3 ns measured by the status bound test in release 1.2.1, not in these runs | 272.2 ns (24.5 core cycles); 261.1 ns measured in release 1.2.1, not in these runs |
+| Size | about 39,000 cells; ceiling 78,000 | 36,732 synthesized, 44,586 placed | 44,094 synthesized, 52,615 placed |
+| Power on the workload | | 103.48 mW (goal at most 110.0), SRAMs 69.06 (estimate) | 124.31 mW (goal at most 134.3), SRAMs 80.52 (estimate) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.84% lines; 30 of 30, 16 of 20 | pass; 99.86% lines; 30 of 30, 16 of 20 |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.84% lines; 30 of 30, 17 of 20 | pass; 99.86% lines; 30 of 30, 16 of 20 |
 
 ## Status
 
