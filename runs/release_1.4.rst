@@ -8,7 +8,9 @@ their load. ``pru`` and ``pru_90`` judge it with their locked limits unchanged, 
 most 110.0 mW and 134.3 mW. This record gives the fold's own run, the power breakdown before and after, each lever's
 gain, the schedule behind the gates, both grades beside release 1.3, the record and release runs, and what is open.
 
-FIGURE: verdict of each grade's release run, in one sentence
+The ``--release`` run of ``pru`` on 5af360c gave SIGNOFF PASS with every own check passed but the route room (2%
+against 4%), and the ``--release`` run of ``pru_90`` is running on the layout of the record of 336a7a7, which gave
+SIGNOFF PASS with every own check passed but the reading of the views (one arc 5.0 ps off at ss).
 
 Every power figure includes the SRAM macros, whose view is typical-only, and is an estimate. So are the slack of
 paths into and out of the macros and the SRAM clock offsets.
@@ -49,14 +51,14 @@ by a ``--release`` run, one whole sign-off run at a time.
      - SIGNOFF PASS pru_90: 30 passed; not applicable: frozen, rebuilt, levels, record
      - 7d792ef4…
    * - Release, ``pru``
-     - not run
-     - -
-     - -
-     - -
+     - 5af360c
+     - the steps of ``make signoff SIGNOFF_FLAGS=--release``, 65 min of sign-off
+     - SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
+     - 597e320f…, the record's
    * - Release, ``pru_90``
-     - not run
-     - -
-     - -
+     - the commit that holds the record of 336a7a7
+     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--release``
+     - running
      - -
 
 The record runs' figures (sign-off, ss for setup, ff for hold; power is an estimate):
@@ -84,11 +86,12 @@ The 90 MHz record of 336a7a7 replaces that of 544a9e8 (SIGNOFF PASS pru_90, 30 p
 hold +0.027 ns, final DEF 2da797a0…), whose own checks missed the route room (2%) and the synchronizer stages (four
 pairs 5.44 to 9.08 um apart). Commit 336a7a7 changed only the 90 MHz layout: the synchronizer stages are locked
 through the clock tree step and the repair after global routing, and a soft blockage of 50 by 100 um keeps cells out
-of the first column's corner east of the first channel's north mouth. The route room rose from 2% to 4%, with its
-last tracks now in the burst analyzer, and the largest stage gap fell from 9.08 to 0.00 um. The setup slack at ss
-fell from +0.636 to +0.337 ns, on the burst analyzer's product stage (``u_seq.sample_q[0]`` to
-``u_burst.product_re_q[0][10]``), and the hold slack at ff from +0.027 to +0.020 ns, both inside their limits. The
-grade's ``--release`` run follows on the commit that holds this record, on the same layout.
+of the first column's corner east of the first channel's north mouth. The route room rose from 2% to 4%, with its last
+tracks now in the burst analyzer, and the largest stage gap fell from 9.08 to 0.00 um. The setup slack at ss fell from
++0.636 to +0.337 ns, and its worst path moved from the tracker to the burst analyzer's product stage
+(``u_seq.sample_q[0]`` to ``u_burst.product_re_q[0][10]``). The hold slack at ff fell from +0.027 to +0.020 ns. Both
+stay inside their limits, and the cause of the setup change was not traced. The grade's ``--release`` run follows on
+the commit that holds this record, on the same layout.
 
 The 75 MHz release run of 5af360c rebuilt the record's layout, whose final DEF it repeats (597e320f…), and its own
 checks passed but the route room, as in the record run.
@@ -647,9 +650,9 @@ their edges on the workload, where the gated pins take 45.1% of the ``clk_core``
      - 34.798
      - 13.156
 
-The gates take 16.104 mW off the macros' edges at 75 MHz and 21.642 mW at 90 MHz. Measured alone, on the trial layout of 85058da against the
-fold, the lever took sign-off's power from 122.47 to 105.51 mW (16.96 mW), which also holds the gates' own power and
-the tree's change around them. At 90 MHz it was not measured alone.
+The gates take 16.104 mW off the macros' edges at 75 MHz and 21.642 mW at 90 MHz. Measured alone, on the trial layout
+of 85058da against the fold, the lever took sign-off's power from 122.47 to 105.51 mW (16.96 mW), which also holds the
+gates' own power and the tree's change around them. At 90 MHz it was not measured alone.
 
 Clock network
 ~~~~~~~~~~~~~
@@ -723,9 +726,9 @@ clkbuf_16.
      - 34.903
      - 30.118
 
-The clock network draws 2.709 mW less at 75 MHz and 4.785 mW less at 90 MHz. The sizing was measured only together with the early taps, on the
-trial layout of 4ec77f2 against that of 85058da (105.51 to 103.24 mW, 2.27 mW). At 90 MHz it was not measured apart
-from lever 1.
+The clock network draws 2.709 mW less at 75 MHz and 4.785 mW less at 90 MHz. The sizing was measured only together
+with the early taps, on the trial layout of 4ec77f2 against that of 85058da (105.51 to 103.24 mW, 2.27 mW). At 90 MHz
+it was not measured apart from lever 1.
 
 ``clk_core`` after the sizing, from the clock report of each run (the requirements' limits are 3.0 ns of insertion
 and 0.6 ns of skew):
@@ -1120,7 +1123,8 @@ whatever the others gave. Each cell gives the check's own result line. The 90 MH
      - every gate met, worst +5.582 ns setup and +0.481 ns hold
    * - Reading of the hand-off views
      - PASSED, worst arc 4.2 ps from the block at ss
-     - FAILED at ss on one output arc, ``mo_data[173]`` fall early, 5.0 ps from the block (view 4.4818 ns, block 4.4768 ns) against a tolerance of 5 ps; tt and ff passed
+     - FAILED at ss on one output arc, ``mo_data[173]`` fall early, 5.0 ps from the block (view 4.4818 ns, block
+       4.4768 ns) against a tolerance of 5 ps; tt and ff passed
    * - Power breakdown, groups against ``power_mw``
      - PASSED, +0.0000 mW
      - PASSED, +0.0000 mW
