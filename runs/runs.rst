@@ -388,3 +388,12 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 548,691 and 3,802 of spares
+   * - Release 1.4, 90 MHz, SIGNOFF PASS with --release, the record's final DEF (runs/release_1.4.rst)
+     - 5ba3c41
+     - GDS
+     - +0.337 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0, deck clean
+     - 548,691 and 3,802 of spares
