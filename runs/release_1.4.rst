@@ -8,9 +8,10 @@ their load. ``pru`` and ``pru_90`` judge it with their locked limits unchanged, 
 most 110.0 mW and 134.3 mW. This record gives the fold's own run, the power breakdown before and after, each lever's
 gain, the schedule behind the gates, both grades beside release 1.3, the record and release runs, and what is open.
 
-The ``--release`` run of ``pru`` on 5af360c gave SIGNOFF PASS with every own check passed but the route room (2%
-against 4%), and the ``--release`` run of ``pru_90`` is running on the layout of the record of 336a7a7, which gave
-SIGNOFF PASS with every own check passed but the reading of the views (one arc 5.0 ps off at ss).
+Both grades gave SIGNOFF PASS in their ``--release`` runs on the release commit 5ba3c41, which holds both records,
+with every planted fault caught (12 of 12) and each final DEF equal to its record's. Their own checks passed but the
+75 MHz route room (2% against 4%) and the 90 MHz reading of the hand-off views (one arc 5.02 ps off at ss against
+5 ps), both on the pending list.
 
 Every power figure includes the SRAM macros, whose view is typical-only, and is an estimate. So are the slack of
 paths into and out of the macros and the SRAM clock offsets.
@@ -56,10 +57,15 @@ by a ``--release`` run, one whole sign-off run at a time.
      - SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
      - 597e320f…, the record's
    * - Release, ``pru_90``
-     - the commit that holds the record of 336a7a7
-     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--release``
-     - running
-     - -
+     - 5ba3c41, which holds both records
+     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--release``, 69 min of sign-off
+     - SIGNOFF PASS pru_90: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
+     - 7d792ef4…, the record's
+   * - Release, ``pru``
+     - 5ba3c41
+     - the steps of ``make signoff SIGNOFF_FLAGS=--release``, the layout built beside the 90 MHz release run
+     - SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
+     - 597e320f…, the record's
 
 The record runs' figures (sign-off, ss for setup, ff for hold; power is an estimate):
 
@@ -1195,10 +1201,12 @@ Open
 * scan_clk's skew at ss reads 0.596 ns against the clock report's 0.60 on the 75 MHz layout, and clk_core's 0.573 ns
   (release 1.3's base 0.421), with the sized leaves. The 90 MHz layout reads 0.522 and 0.511 ns (0.466).
 * The balance pads fell little with the sized leaves (366 to 348 at 75 MHz, 355 to 346 at 90 MHz).
-* Six early taps in each grade carry no gate and stay placed with no load, drawing 0.030 mW (75 MHz) and 0.035 mW
-  (90 MHz).
-* The pending list at 336a7a7 still holds the 90 MHz route room and synchronizer rows, which that commit's own checks
-  no longer fail, and no row for the views reading.
+* Eight of the 14 gated SRAM pins in each grade hang on their early taps. For the other six the schedule step found a
+  pad on a regular tap that keeps the pin inside its band, and left that pin's early tap placed with no load: six
+  clkinv_16 in each grade that serve nothing, drawing 0.030 mW (75 MHz) and 0.035 mW (90 MHz). The tree step should
+  remove an early tap that it does not use, which changes the layout and waits for the next base.
+* The pending list of the release commit 5ba3c41 no longer holds the 90 MHz route room and synchronizer rows. The
+  views reading's row was added after the release runs (commit bcdb6b0).
 
 Answered by 336a7a7 in the 90 MHz grade:
 
@@ -1210,7 +1218,7 @@ Answered by 336a7a7 in the 90 MHz grade:
 Not run
 -------
 
-* The ``--release`` run of ``pru_90``, which follows on the commit that holds the record of 336a7a7.
-* The CI tests of the macro clock edges and of the status bound on the release and record builds.
+* The CI tests of the macro clock edges and of the status bound on the release and record builds. CI ran at the
+  release commit 5ba3c41 (a fresh clone with an empty HOME, ``.ci/run``): 21 passed, 0 failed, 1,722 s.
 * Lever 4 on the 90 MHz grade, and levers 1 and 2 apart from each other at 90 MHz.
 * The fold-alone layouts' own checks and whole sign-off runs: they were measured for power and timing only.

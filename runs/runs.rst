@@ -397,3 +397,12 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 548,691 and 3,802 of spares
+   * - Release 1.4, 75 MHz, SIGNOFF PASS with --release on the release commit, the record's final DEF (runs/release_1.4.rst)
+     - 5ba3c41
+     - GDS
+     - +0.538 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0, deck clean
+     - 475,018 and 3,177 of spares

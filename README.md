@@ -7,8 +7,8 @@ lag-1 covariance of H for 512 gates over dwells of up to 128 pulses. It is one b
 512 x 32 SRAM macros, four clocks and a scheduled clock skew, in two speed grades: the released grade `pru` with
 `clk_core` at 75 MHz and the grade `pru_90` at 90 MHz. Both have the same function, ports, registers and testbench.
 
-<img src="runs/layout_1.3.png" width="420" alt="Routed layout of the PRU release 1.3 base, 75 MHz grade">
-<img src="runs/layout_1.3_90.png" width="420" alt="Routed layout of the PRU release 1.3 base, 90 MHz grade">
+<img src="runs/layout_1.4.png" width="420" alt="Routed layout of the PRU release 1.4, 75 MHz grade">
+<img src="runs/layout_1.4_90.png" width="420" alt="Routed layout of the PRU release 1.4, 90 MHz grade">
 
 ## Targets and results
 
@@ -16,7 +16,8 @@ The table gives release 1.4, revision B of both grades (runs/release_1.4.rst). T
 `--release` run of `pru` on a fresh clone of commit 5af360c, built with the steps of `make signoff
 SIGNOFF_FLAGS=--release` (`signoff run signoff/pru.toml --release` and the own checks). The 90 MHz column comes from the
 `--record` run of `pru_90` on a fresh clone of commit 336a7a7, built with the steps of `make GRADE=90 signoff
-SIGNOFF_FLAGS=--record`, whose layout the grade's `--release` run keeps. Slack, power, IR drop, sizes and the function
+SIGNOFF_FLAGS=--record`. The `--release` runs of both grades on the release commit 5ba3c41 rebuilt the same final
+DEFs and passed their record checks, 18 of 18. Slack, power, IR drop, sizes and the function
 checks are sign-off's, the clock figures come from each run's clock report on sign-off's parasitics, the hold buffers,
 outline and accumulator slack from its own checks and the overflow from its global routing, unless the row says
 otherwise. Figures on paths into and out of the SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on
@@ -51,19 +52,25 @@ mW.
 
 ## Status
 
-Revision B of release 1.4 is in progress, and the checkout is not signed off. Release 1.3 is the signed-off release.
-Revision B is a new base in both grades. CTRL[1] CORR_BYPASS and the ID 0x5052_5502, which release 1.3 wired in metal
-as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the ECO configurations are gone. It gates the
-clock of every SRAM port and sizes the clock leaves for their load, with goals of at most 110.0 mW (`pru`) and
-134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts. Its runs are recorded in
-runs/release_1.4.rst, and release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
+Release 1.4 is revision B, a new base in both grades (runs/release_1.4.rst). CTRL[1] CORR_BYPASS and the ID
+0x5052_5502, which release 1.3 wired in metal as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the
+ECO configurations are gone. It gates the clock of every SRAM port and sizes the clock leaves for their load, with
+goals of at most 110.0 mW (`pru`) and 134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts.
+Release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
 
-Revision B's `--record` runs on fresh clones of commit 544a9e8 gave **SIGNOFF PASS** in both grades: `pru` 30 passed,
-103.48 mW against the goal of 110.0, setup +0.538 ns and hold +0.039 ns; `pru_90` 30 passed, 124.42 mW against 134.3,
-setup +0.636 ns and hold +0.027 ns (power figures are estimates on the SRAM's typical-only view). Every SRAM clock pin
-lies inside its band behind its gate. Three own checks stay open on the pending list: the route room of both grades
-(2% against 4%) and four synchronizer stage pairs of the 90 MHz grade (5.44 to 9.08 um against 5.0 um). No release
-run has been made, and the table above stays release 1.2.1's until one is.
+Both grades give **SIGNOFF PASS** in their `--release` runs on fresh clones of the release commit 5ba3c41, which
+holds both records, with every planted fault caught and each final DEF equal to its record's. The
+table above gives release 1.4's figures. Two own checks stay open on the pending list, one in each grade.
+
+| Configuration | Record run | Release run | Own checks |
+| --- | --- | --- | --- |
+| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending), on the release build of 5af360c, whose final DEF is the same |
+| `pru_90` | 336a7a7: SIGNOFF PASS, 30 passed, 124.31 mW, setup +0.337 ns, hold +0.020 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the reading of the views (one output arc at ss 5.02 ps off against 5 ps, pending) |
+
+Power figures are estimates on the SRAM's typical-only view. Every SRAM clock pin lies inside its band behind its
+gate in both grades. Open on the pending list: the 75 MHz route room, which needs a new placement of the burst
+analyzer's north part, and the 90 MHz views reading, the gap between the timer that writes the views and the one that
+reads them.
 
 Release 1.2.1: both grades are signed off.
 
@@ -89,7 +96,7 @@ give the new bit, the spare plan and how a metal-only change is made.
 | `pru_90_eco1` | ECO 1 on the 90 MHz base | SIGNOFF PASS, 32 passed, frozen 6 of 6, no cell added, removed, resized or moved, 99 nets rerouted | all pass, scan flush through the taken spare flip-flops included; the ECO 1 views reading with the views of 5b8f010 |
 
 The 75 MHz base's route room stays on the pending list, because more room moves cells below metal and needs a new
-base. The table above the status gives release 1.2.1's figures; release 1.3's are in its record.
+base. Release 1.3's figures are in its record.
 
 Releases 1.2 (commit c51cfa1), 1.1 (b92af7d) and 1.0 (88de183) are in runs/.
 
@@ -121,18 +128,22 @@ Open points and estimates:
   neighbouring flops, and its clk_core skew rose from 0.355 to 0.474 ns at ss with the synchronizer change. The
   cause was the clock hub's placement, fixed in release 1.3, whose 75 MHz base has 0.421 ns at ss and +0.037 ns of
   hold (release 1.3 record, section clk_core skew).
-- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs: 4.7 ps in both bases'
-  views, the difference between the two timers. These are the figures of the views reading on copies of the base
-  record builds of 394feb8 and a7c3eec, with the views written one corner a session (release 1.3 record, section
-  Hand-off views).
-- Global routing of the release 1.3 bases keeps a room of 6% (90 MHz) and 2% (75 MHz) of further capacity cut
-  with at most 2 tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list).
+- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs, the difference between
+  the two timers: 4.7 ps on release 1.3's bases, and 5.02 ps on one arc of the 90 MHz record build of 336a7a7
+  (`mo_data[173]` falling early), which fails the reading and stands on the pending list.
+- Global routing of release 1.4 keeps a room of 2% (75 MHz) and 4% (90 MHz) of further capacity cut with at most 2
+  tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list), with its last tracks in
+  the burst analyzer's north part.
+- Six early taps in each grade of release 1.4 carry no clock gate and stay placed with no load (0.030 mW at 75 MHz,
+  0.035 mW at 90 MHz); the clock tree step should remove them at the next layout.
 - Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
   set still until its request has been seen low twice, the status request and sample valid flops without reset
   differ at their unit's ports until the first clock edge of a reset, and the sample clock gate is proved at the
   sequencer's ports only.
 - All SRAM timing and power figures, and the IR drop, are estimates, because the macro has a typical view only.
-- The limiting path is in the lanes at 75 MHz (+0.969 ns at ss) and in the burst analyzer's product stage (+0.622 ns) at 90 MHz.
+- The limiting path of release 1.4 at ss is in the V rotator at 75 MHz (`u_rot_v.i_re_q[7]` to `re_sum_q[12]`,
+  +0.538 ns) and in the burst analyzer's product stage at 90 MHz (`u_seq.sample_q[0]` to
+  `u_burst.product_re_q[0][10]`, +0.337 ns).
 - DRC runs without the kit's density rules, and the SRAMs are black boxes to DRC and LVS.
 
 Closed in release 1.2.1:
