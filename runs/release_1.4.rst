@@ -96,8 +96,8 @@ of the first column's corner east of the first channel's north mouth. The route 
 tracks now in the burst analyzer, and the largest stage gap fell from 9.08 to 0.00 um. The setup slack at ss fell from
 +0.636 to +0.337 ns, and its worst path moved from the tracker to the burst analyzer's product stage
 (``u_seq.sample_q[0]`` to ``u_burst.product_re_q[0][10]``). The hold slack at ff fell from +0.027 to +0.020 ns. Both
-stay inside their limits, and the cause of the setup change was not traced. The grade's ``--release`` run follows on
-the commit that holds this record, on the same layout.
+stay inside their limits, and the cause of the setup change was not traced. The grade's ``--release`` run on 5ba3c41, the
+commit that holds this record, rebuilt the same final DEF.
 
 The 75 MHz release run of 5af360c rebuilt the record's layout, whose final DEF it repeats (597e320f…), and its own
 checks passed but the route room, as in the record run.
