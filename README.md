@@ -64,7 +64,7 @@ table above gives release 1.4's figures. Two own checks stay open on the pending
 
 | Configuration | Record run | Release run | Own checks |
 | --- | --- | --- | --- |
-| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending), on the release build of 5af360c, whose final DEF is the same |
+| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending) |
 | `pru_90` | 336a7a7: SIGNOFF PASS, 30 passed, 124.31 mW, setup +0.337 ns, hold +0.020 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the reading of the views (one output arc at ss 5.02 ps off against 5 ps, pending) |
 
 Power figures are estimates on the SRAM's typical-only view. Every SRAM clock pin lies inside its band behind its
