@@ -828,25 +828,6 @@ foreach choice $choices {
   puts [format "clock_tree: %-40s %-30s %s  worst miss %.3f ns" $pin_name [$net getName] $cell $miss]
   if {$miss > 0.1} { puts "clock_tree: warning: $pin_name misses its target by [format %.3f $miss] ns" }
 }
-
-# UNUSED EARLY TAPS
-# Where the trials hang a gated pin on one of the tree's own nets, its early tap drives nothing and only burns the
-# clock's power, so it is removed.
-if {$::DROP_UNUSED_EARLY_TAPS} {
-  set dropped 0
-  dict for {pin_name net_name} $early_tap_of {
-    set net [$block findNet $net_name]
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1 || [llength [$net getBTerms]]} continue
-    set tap [[lindex $iterms 0] getInst]
-    puts "clock_tree: [$tap getName] for $pin_name drives nothing and is removed"
-    $tap setDoNotTouch 0
-    odb::dbInst_destroy $tap
-    odb::dbNet_destroy $net
-    incr dropped
-  }
-  puts "clock_tree: $dropped of $early_taps early taps removed"
-}
 detailed_placement
 estimate_parasitics -placement
 foreach entry $scheduled {

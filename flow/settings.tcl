@@ -76,12 +76,8 @@ set PDN_PIN_LENGTH 3.2                   ;# supply pins at both ends of every me
 set PLACE_DENSITY 0.35                    ;# 0.5 and 0.6 overflowed east of the previous-H SRAM, 0.3 too
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 0
-# The burst analyzer is guided into the west region's north rows. Its guide reaches down to 1130 um, where its
-# cells take 32% of the guide. At 1200 um (36%) revision B's first record layout kept a route room of a 2% cut only,
-# with the last tracks in the analyzer's north-east rows, where its own wires had 12 to 15 horizontal tracks a
-# global routing cell.
 set PLACE_GUIDES {
-    burst_guide   {u_burst}                    {15.18 1130 440 1871.36}
+    burst_guide   {u_burst}                    {15.18 1200 440 1871.36}
 }
 set GUIDE_TYPE INCLUSIVE
 set PADDED_UNITS {u_corr_nco u_rot_h u_rot_v}
@@ -141,10 +137,6 @@ set SKEW_SCHEDULE [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHED
 # the sized leaves the receive tree, the latest, lay above the widest tree's middle: aimed at that middle, scan_clk's
 # skew at ss came to 0.604 ns against the clock report's 0.60 on revision B's first 75 MHz layout.
 set SCAN_BALANCE_AIM latest
-
-# Early taps that the trials leave without a gated pin are removed (1) or kept (0). Revision B's first record
-# layouts kept six clkinv_16 taps without load in each grade.
-set DROP_UNUSED_EARLY_TAPS 1
 
 # ROUTE
 set MIN_ROUTING_LAYER met1

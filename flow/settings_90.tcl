@@ -40,5 +40,3 @@ set RECEIVE_MUX_LOCATION {600 1250}
 # With the mux there the receive tree is no longer the widest, and padding towards the widest tree's middle left
 # scan_clk 0.682 ns of skew at ss. The grade aims at the latest tree's middle.
 set SCAN_BALANCE_AIM latest
-# The grade's record layout was made with its unused early taps kept: six clkinv_16 taps without load.
-set DROP_UNUSED_EARLY_TAPS 0
