@@ -406,3 +406,48 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - 0
      - 0, deck clean
      - 475,018 and 3,177 of spares
+   * - 75 MHz trial, unused early taps removed and the burst analyzer's guide grown south to 1130 um: route room 6%, but the clock report put the analyzer's registers 0.152 ns late at ss (tolerance 0.15); taken back in 3748e78
+     - 6ab5cc3
+     - GDS
+     - +0.887 (sign-off)
+     - 0
+     - +0.018 (sign-off)
+     - 0
+     - 0
+     - 479,471 and 3,216 of spares
+   * - 75 MHz trial, unused early taps removed alone: route room 3%
+     - 6ab5cc3 with the guide at 1200 um
+     - global route
+     - +0.516
+     - 0
+     - +0.101
+     - 0
+     - not run
+     - 473,181 and 3,177 of spares
+   * - 75 MHz trial, unused early taps removed and the burst analyzer's cells padded by a site either side in global placement
+     - 6ab5cc3 with the guide at 1200 um
+     - global route
+     - +0.687
+     - 0
+     - +0.102
+     - 1
+     - not run
+     - 476,487 and 3,184 of spares
+   * - 75 MHz trial, unused early taps removed and the burst analyzer's guide at 1170 um: the flow's global route kept 2 tracks of overflow and stopped
+     - 6ab5cc3 with the guide at 1170 um
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - 2
+     - not run
+     - not kept
+   * - 75 MHz trial, unused early taps removed and a soft keep-out over the burst analyzer's north-east rows (270 to 320 um, 1730 to 1800 um): placement found no free column for a synchronizer's stages and stopped
+     - 6ab5cc3 with the keep-out
+     - placement
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
