@@ -561,13 +561,16 @@ each of ss, tt and ff a Liberty timing view, a SPEF and the SDC of each mode as 
 pin written out). Each corner's SDC is read with the same corner's Liberty view and SPEF. The SPEF of each corner is
 extracted from the final DEF as sign-off extracts it, with the kit's rules and the same cut resistances
 (flow/extract.tcl), and in both grades' release 1.2.1 record runs each equals sign-off's own extraction line for
-line, the header's date line aside. The other views come from the final database in twelve short sessions
-(flow/views.tcl), each with one corner alone:
+line, the header's date line aside. The other views come from fifteen short sessions (flow/views.tcl), each with one
+corner alone:
 
 * A reference session for each corner and mode picks the registers that the port budgets count from at that corner.
-* Each corner has a session of its own for its Liberty view and its functional SDC. The typical one also writes the
-  LEF and the netlist.
-* A shift-mode session at each corner writes that corner's shift SDC.
+* A constraints session for each corner and mode writes that corner's SDC of the mode from the final database. The
+  functional one also writes the tables of the corner's timing model, and the typical one the LEF and the netlist.
+* A model session for each corner times every point of those tables again and writes the corner's Liberty view.
+
+The reference and model sessions run in OpenROAD on the final DEF and the corner's SPEF, because OpenROAD times the
+block as sign-off does.
 
 The views' SDCs leave out the ports' driving cells, so that a driver is not counted twice at the top.
 
@@ -624,14 +627,21 @@ at its corner, and the reading check below allows 10 ps.
 Port arcs in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model writer leaves the constraints' derates out of the clock-to-output arcs, and is early even without them. The
-flow therefore times every point of each clock-to-output table again with the derates, at the clock transition and
-output load of that point, and writes those delays into the Liberty view (flow/views.tcl). A table's load axis is the
-output's whole net, its own capacitance inside the block (the pin's ``capacitance`` in the view, up to 17 fF) and the
-load outside, as a timer reads it, so each point is timed with the output's own capacitance taken off its load. Each
-table holds every load point of its output's transition table, so that a load between the writer's few points is not
-interpolated across up to 94 fF. The setup and hold arcs of the inputs are the model writer's own. They do not depend
-on the reference pins.
+The model writer of the layout tool leaves the constraints' derates out of the clock-to-output arcs, and is early even
+without them. Its timer also gives the ``clk_core`` mux a 6 ps slower output transition at ss than sign-off's, which
+carries into every ``clk_core`` arc. The model session therefore times every point of each port's table again in
+OpenROAD, with the derates, and writes those figures into the Liberty view (flow/views.tcl).
+
+* A clock-to-output point is timed at its clock transition and output load. A table's load axis is the output's whole
+  net, its own capacitance inside the block (the pin's ``capacitance`` in the view, up to 17 fF) and the load outside,
+  as a timer reads it, so each point is timed with the output's own capacitance taken off its load. Each table holds
+  every load point of its output's transition table, so that a load between the writer's few points is not
+  interpolated across up to 94 fF.
+* A setup or hold point is timed at its clock and input transitions: the input's latest or earliest arrival at a
+  register or clock gate, against that pin's clock arrival, with the cell's own setup or hold time. These arcs do not
+  depend on the reference pins.
+* The arcs that no clocked path of the functional mode times keep the writer's figures: the setup of the resets and of
+  ``scan_in``. So do the clock pins' own arcs (insertion delay, pulse width and period).
 
 Release 1.1's views, and those of the first build of release 1.2, timed each point at its whole axis value as the
 load outside, which counts the output's own net twice, and the reading check read the tables at the outside load

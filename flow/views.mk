@@ -3,10 +3,12 @@
 # extracts it (see PARASITICS). Every other session has one corner alone,
 # so that no corner's delays leak into another's views. For each corner and
 # mode a reference session picks the registers that the port budgets count
-# from, as sign-off's helper picks them at that corner. The corner's own
-# session then writes its Liberty and functional SDC, and a shift-mode
-# session its shift SDC. The typical session also writes the LEF and the
-# netlist.
+# from, as sign-off's helper picks them at that corner. A constraints session
+# of each mode then writes the corner's SDC, and the functional one also the
+# tables of the timing model, and at tt the LEF and the netlist. A model
+# session times every port table again and writes the corner's Liberty. The
+# reference and model sessions run in OpenROAD on the final DEF, the
+# constraints sessions in the layout tool on its database (flow/views.tcl).
 # A metal-only change's views are written by a make that reads this file
 # alone, with the change's final layout in FINAL_DEF, FINAL_GDS and
 # VIEW_DATABASE and its folder in PNR_DIR. No rule here builds a layout, so
@@ -24,6 +26,7 @@ PNR_VIEW_SPEFS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(co
 PNR_VIEW_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_func_$(corner).tcl)
 PNR_VIEW_SHIFT_REFERENCES := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/reference_shift_$(corner).tcl)
 PNR_VIEW_LIBS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).lib)
+PNR_VIEW_MODELS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/source/pru_$(corner).model.lib)
 PNR_VIEW_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_$(corner).sdc)
 PNR_VIEW_SHIFT_SDCS := $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS_DIR)/pru_shift_$(corner).sdc)
 PNR_VIEW_FILES := $(PNR_VIEW_SPEFS) $(PNR_VIEW_LIBS) $(PNR_VIEW_SDCS) $(PNR_VIEW_SHIFT_SDCS) $(PNR_VIEWS_DIR)/pru.lef \
@@ -45,8 +48,10 @@ VIEW_DEPS = flow/views.tcl flow/setup.tcl flow/units.tcl flow/spares.tcl $(VIEW_
 view_extract_inputs = $(FINAL_DEF) flow/extract.tcl $(VIEW_SETTINGS)/setup.tcl $(VIEW_SETTINGS)/views.tcl $(PNR_SRAM_LEF) \
 	$(VIEW_KIT_STAMP)
 view_reference_inputs = $(PNR_VIEWS_DIR)/pru_$1.spef $(FINAL_DEF) $(wildcard $2) $(VIEW_DEPS)
-view_model_inputs = $(PNR_VIEWS_DIR)/source/reference_func_$1.tcl $(PNR_VIEWS_DIR)/pru_$1.spef $(VIEW_DATABASE) \
+view_constraints_inputs = $(PNR_VIEWS_DIR)/source/reference_func_$1.tcl $(PNR_VIEWS_DIR)/pru_$1.spef $(VIEW_DATABASE) \
 	$(wildcard $(SDC_FILE)) $(VIEW_DEPS) tools/views.tcl $(VIEW_SETTINGS)/floorplan.tcl $(VIEW_SETTINGS)/finish.tcl
+view_model_inputs = $(PNR_VIEWS_DIR)/source/pru_$1.model.lib $(PNR_VIEWS_DIR)/source/reference_func_$1.tcl \
+	$(PNR_VIEWS_DIR)/pru_$1.spef $(FINAL_DEF) $(wildcard $(SDC_FILE)) $(VIEW_DEPS)
 view_shift_inputs = $(PNR_VIEWS_DIR)/source/reference_shift_$1.tcl $(PNR_VIEWS_DIR)/pru_$1.spef $(VIEW_DATABASE) \
 	$(wildcard $(SHIFT_SDC_FILE)) $(VIEW_DEPS)
 
@@ -56,7 +61,8 @@ define view_stamps
 $(call view_stamp,extract_$1,$(view_extract_inputs),VIEW_OPENROAD_SETTINGS)
 $(call view_stamp,reference_func_$1,$(call view_reference_inputs,$1,$(SDC_FILE)),VIEW_OPENROAD_SETTINGS)
 $(call view_stamp,reference_shift_$1,$(call view_reference_inputs,$1,$(SHIFT_SDC_FILE)),VIEW_OPENROAD_SETTINGS)
-$(call view_stamp,$1,$(call view_model_inputs,$1),VIEW_LAYOUT_SETTINGS)
+$(call view_stamp,constraints_$1,$(call view_constraints_inputs,$1),VIEW_LAYOUT_SETTINGS)
+$(call view_stamp,model_$1,$(call view_model_inputs,$1),VIEW_OPENROAD_SETTINGS)
 $(call view_stamp,shift_$1,$(call view_shift_inputs,$1),VIEW_LAYOUT_SETTINGS)
 endef
 
@@ -83,22 +89,25 @@ define run_view
 	@cat $(PNR_DIR)/logs/$(1).time
 endef
 
-# The reference sessions run in OpenROAD on the final DEF (see flow/views.tcl).
+# The reference and model sessions run in OpenROAD on the final DEF (see flow/views.tcl).
 $(PNR_VIEW_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_func_%.tcl: $(VIEW_STAMPS)/views_reference_func_%.stamp
 	$(call run_view,views_reference_func_$*,VIEW_STEP=reference VIEW_MODE=func VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
 $(PNR_VIEW_SHIFT_REFERENCES): $(PNR_VIEWS_DIR)/source/reference_shift_%.tcl: $(VIEW_STAMPS)/views_reference_shift_%.stamp
 	$(call run_view,views_reference_shift_$*,VIEW_STEP=reference VIEW_MODE=shift VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
-$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(VIEW_STAMPS)/views_%.stamp
-	$(call run_view,views_$*,VIEW_CORNER=$*,$(PNR))
+$(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(VIEW_STAMPS)/views_constraints_%.stamp
+	$(call run_view,views_constraints_$*,VIEW_STEP=constraints VIEW_CORNER=$*,$(PNR))
 
-$(PNR_VIEW_SDCS): $(PNR_VIEWS_DIR)/pru_%.sdc: $(PNR_VIEWS_DIR)/pru_%.lib
+$(PNR_VIEW_MODELS): $(PNR_VIEWS_DIR)/source/pru_%.model.lib: $(PNR_VIEWS_DIR)/pru_%.sdc
 
-$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.lib
+$(PNR_VIEWS_DIR)/pru.lef $(PNR_VIEWS_DIR)/pru.v: $(PNR_VIEWS_DIR)/pru_tt_025C_1v80.sdc
 
 $(PNR_VIEW_SHIFT_SDCS): $(PNR_VIEWS_DIR)/pru_shift_%.sdc: $(VIEW_STAMPS)/views_shift_%.stamp
-	$(call run_view,views_shift_$*,VIEW_CORNER=$* VIEW_MODE=shift,$(PNR))
+	$(call run_view,views_shift_$*,VIEW_STEP=constraints VIEW_CORNER=$* VIEW_MODE=shift,$(PNR))
+
+$(PNR_VIEW_LIBS): $(PNR_VIEWS_DIR)/pru_%.lib: $(VIEW_STAMPS)/views_model_%.stamp
+	$(call run_view,views_model_$*,VIEW_STEP=model VIEW_CORNER=$* FINAL_DEF=$(FINAL_DEF),$(OPENROAD) -no_splash)
 
 $(PNR_VIEWS_DIR)/pru.gds: $(VIEW_STAMPS)/views_gds.stamp
 	@mkdir -p $(@D)

@@ -1,11 +1,14 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set views $::env(PNR_VIEWS_DIR)
-set step [expr {[info exists ::env(VIEW_STEP)] ? $::env(VIEW_STEP) : "corner"}]
+set step $::env(VIEW_STEP)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set corner $::env(VIEW_CORNER)
-if {$step ni {reference corner}} {
+if {$step ni {reference constraints model}} {
     error "views: no step $step"
+}
+if {$step eq "model" && $mode ne "func"} {
+    error "views: the timing model has no $mode mode"
 }
 if {![dict exists $VIEW_CORNERS $corner]} {
     error "views: no corner $corner in the settings"
@@ -24,14 +27,15 @@ foreach lef $ADDITIONAL_LEFS {
 read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
 read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
 
-# The reference step runs in OpenROAD on the final DEF, as sign-off does. In
-# the layout tool the helper falls back to procs that leave the scan lockup
-# latches out of the mean clock arrival, and its timer differs slightly, which
-# put the 90 MHz base's clk_fab budgets 17.7 ps from sign-off's at tt.
-if {$step eq "reference"} {
-    read_def $::env(FINAL_DEF)
-} else {
+# The reference and model steps run in OpenROAD on the final DEF, whose timer
+# is sign-off's. In the layout tool the helper leaves the scan lockup latches
+# out of the mean clock arrival, which put the 90 MHz base's clk_fab budgets
+# 17.7 ps from sign-off's at tt, and its timer gives the clk_core mux output a
+# 6 ps slower transition at ss, which carries into every clk_core arc.
+if {$step eq "constraints"} {
     read_db $::env(VIEW_DATABASE)
+} else {
+    read_def $::env(FINAL_DEF)
 }
 
 # Read before the constraints, because the helper finds the reference pins
@@ -56,7 +60,7 @@ switch $mode {
     }
 }
 set input [open $sdc]
-set filtered $views/source/${mode}_$corner.sdc
+set filtered $views/source/${step}_${mode}_$corner.sdc
 set output [open $filtered w]
 set dropped 0
 set budgets 0
@@ -125,37 +129,38 @@ if {$step eq "reference"} {
 read_spef $views/pru_$corner.spef
 
 # CONSTRAINT VIEW
-# Written before the arc timing below changes the port loads and clock
-# transitions.
-write_sdc $view_sdc
-puts "views: $mode constraints at $corner written to $view_sdc"
-if {$mode eq "shift"} {
+set model $views/source/pru_$corner.model.lib
+if {$step eq "constraints"} {
+    write_sdc $view_sdc
+    puts "views: $mode constraints at $corner written to $view_sdc"
+    if {$mode eq "shift"} {
+        exit
+    }
+
+    # MODEL TABLES
+    # OpenROAD's model writer gives each output one late arc and each input
+    # scalar checks, without the derates, so the layout tool writes the
+    # tables, early and late, and the model step times their points again.
+    # Its timer settings serve the arcs that the model step keeps.
+    source [file join [file dirname [info script]] .. tools views.tcl]
+    write_timing_model -library_name pru_$corner $model
+
+    # PHYSICAL AND NETLIST VIEWS
+    # Written once, from the typical session.
+    if {[string match tt_* $corner]} {
+        # Each routing layer is closed over the whole die, pins included, which
+        # keeps the abstract small and leaves nothing for the top to squeeze in.
+        write_abstract_lef -bloat_occupied_layers $views/pru.lef
+        write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $views/pru.v
+    }
     exit
 }
-
-# PHYSICAL AND NETLIST VIEWS
-# Written once, from the typical session.
-if {[string match tt_* $corner]} {
-    # Each routing layer is closed over the whole die, pins included, which
-    # keeps the abstract small and leaves nothing for the top to squeeze in.
-    write_abstract_lef -bloat_occupied_layers $views/pru.lef
-    write_verilog -remove_cells [concat $FILL_CELLS [list $TAP_CELL_NAME]] $views/pru.v
-}
-
-# TIMING MODEL
-# The layout tool's own timer settings make it time as sign-off does. Without
-# them it delays a gate whose inputs carry one signal as if they switched
-# together, which sign-off's timer does not.
-source [file join [file dirname [info script]] .. tools views.tcl]
-
-set model $views/pru_$corner.model.lib
-write_timing_model -library_name pru_$corner $model
 
 # OUTPUT ARC TABLES
 # Every point of each clock-to-output delay table is timed again here, derates
 # included, at the clock transition and output load of that point. The model
 # writer leaves the derates out of these arcs, and runs up to 31 ps early even
-# without them. Its input checks agree with the timer and are kept.
+# without them.
 # A table's load is the whole net's. A timer that reads the view adds the
 # output's own capacitance (the port's net inside the block) to the load
 # outside, so each point is timed with that capacitance taken off its load.
@@ -169,6 +174,7 @@ close $file
 
 set templates {}
 set tables {}
+set checks {}
 set capacitances {}
 set load_templates {}
 set open_template ""
@@ -182,11 +188,11 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
             while {![regexp {\);\s*$} [lindex $lines $index]]} {
                 incr index
             }
-            lappend tables [dict create port $pin clock $related type $type early $early \
+            lappend $kind [dict create port $pin clock $related type $type early $early \
                 table $table template $table_template header $header first $first last $index]
             set table ""
         } elseif {![regexp {^\s*$} $line]} {
-            error "views: unexpected line $index in a delay table of $pin: $line"
+            error "views: unexpected line $index in a table of $pin: $line"
         }
     } elseif {[regexp {^\s*lu_table_template\(([^)]+)\)\s*\{} $line -> open_template]} {
         dict set templates $open_template {}
@@ -215,14 +221,28 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
         if {$type ni {rising_edge falling_edge}} {
             error "views: $pin has a $type delay arc, which is not timed here"
         }
+        set kind tables
         set header $index
         dict lappend load_templates $pin $table_template
+    } elseif {$direction eq "input" && [regexp {^\s*(rise_constraint|fall_constraint)\(([^)]+)\)\s*\{} $line -> table table_template]} {
+        if {$type in {min_pulse_width minimum_period}} {
+            # A clock pin's own checks are the writer's.
+            set table ""
+        } elseif {$type ni {setup_rising hold_rising} || $early} {
+            error "views: $pin has a [expr {$early ? "conditional " : ""}]$type check, which is not timed here"
+        } else {
+            set kind checks
+            set header $index
+        }
     } elseif {$direction eq "output" && [regexp {^\s*(rise|fall)_transition\(([^)]+)\)\s*\{} $line -> edge name]} {
         dict lappend load_templates $pin $name
     }
 }
 if {![llength $tables]} {
     error "views: the model has no clock-to-output arc"
+}
+if {![llength $checks]} {
+    error "views: the model has no setup or hold arc"
 }
 
 # Load points of each output, from all of its tables
@@ -289,14 +309,19 @@ foreach arc $tables {
 set tables $retemplated
 
 # Points of a template, in the order of its values
-proc template_points {name axes} {
+proc template_points {name templates} {
+    if {$name eq "scalar"} {
+        return [list {slew 0 load 0 data 0}]
+    }
+    set axes [dict get $templates $name]
     set rows {{}}
     foreach key {variable_1 variable_2 variable_3} index {index_1 index_2 index_3} {
         if {![dict exists $axes $key]} {
             break
         }
         switch [dict get $axes $key] {
-            input_net_transition { set axis slew }
+            input_net_transition - related_pin_transition { set axis slew }
+            constrained_pin_transition { set axis data }
             total_output_net_capacitance { set axis load }
             default { error "views: $name has the axis [dict get $axes $key]" }
         }
@@ -308,14 +333,14 @@ proc template_points {name axes} {
         }
         set rows $expanded
     }
-    return [lmap row $rows { dict merge {slew 0 load 0} $row }]
+    return [lmap row $rows { dict merge {slew 0 load 0 data 0} $row }]
 }
 
 set slews {}
 set loads {}
 set points {}
 foreach arc $tables {
-    set table_points [template_points [dict get $arc template] [dict get $templates [dict get $arc template]]]
+    set table_points [template_points [dict get $arc template] $templates]
     foreach point $table_points {
         dict set slews [dict get $arc clock] [dict get $point slew] 1
         dict set loads [dict get $arc port] [dict get $point load] 1
@@ -346,6 +371,9 @@ dict for {port values} $loads {
 
 # In each round every clock port takes one of its transitions and every
 # output one of its loads. An arc depends on its own clock and output alone.
+# The timer keeps the reduced parasitics of a net whose load changed after
+# the SPEF was read, which put one output 29 ps early, so the SPEF is read
+# again after the loads change.
 proc nth {values round} {
     set sorted [lsort -real $values]
     return [lindex $sorted [expr {min($round, [llength $sorted] - 1)}]]
@@ -353,13 +381,14 @@ proc nth {values round} {
 set slew_rounds [tcl::mathfunc::max {*}[lmap {clock values} $slews { dict size $values }]]
 set load_rounds [tcl::mathfunc::max {*}[lmap {port values} $loads { dict size $values }]]
 set arrivals {}
-for {set slew_round 0} {$slew_round < $slew_rounds} {incr slew_round} {
-    dict for {clock values} $slews {
-        set_input_transition [nth [dict keys $values] $slew_round] [get_ports $clock]
+for {set load_round 0} {$load_round < $load_rounds} {incr load_round} {
+    dict for {port values} $loads {
+        set_load [dict get $outside $port [nth [dict keys $values] $load_round]] [get_ports $port]
     }
-    for {set load_round 0} {$load_round < $load_rounds} {incr load_round} {
-        dict for {port values} $loads {
-            set_load [dict get $outside $port [nth [dict keys $values] $load_round]] [get_ports $port]
+    read_spef $views/pru_$corner.spef
+    for {set slew_round 0} {$slew_round < $slew_rounds} {incr slew_round} {
+        dict for {clock values} $slews {
+            set_input_transition [nth [dict keys $values] $slew_round] [get_ports $clock]
         }
         dict for {port values} $loads {
             set load [nth [dict keys $values] $load_round]
@@ -377,7 +406,29 @@ for {set slew_round 0} {$slew_round < $slew_rounds} {incr slew_round} {
     }
 }
 
-# Each table rewritten with the timed delays, one line for each row
+# A table's values, one line for each row
+proc values_text {values template templates indent} {
+    if {$template eq "scalar"} {
+        set columns 1
+    } else {
+        set columns [llength [dict get $templates $template [expr {[dict exists $templates $template index_2] ? "index_2" : "index_1"}]]]
+    }
+    set rows {}
+    for {set start 0} {$start < [llength $values]} {incr start $columns} {
+        lappend rows "\"[join [lrange $values $start [expr {$start + $columns - 1}]] ,]\""
+    }
+    return "${indent}values([join $rows ",\\\n$indent"]);"
+}
+
+proc model_values {lines first last} {
+    set values {}
+    foreach {whole row} [regexp -all -inline {"([^"]*)"} [join [lrange $lines $first $last] ""]] {
+        lappend values {*}[split [string map {" " ""} $row] ,]
+    }
+    return $values
+}
+
+# Each table rewritten with the timed delays
 set change 0.0
 set rewritten {}
 foreach arc $tables table_points $points {
@@ -396,11 +447,8 @@ foreach arc $tables table_points $points {
         lappend values [format %.5f $value]
     }
     # Change from the model at the model's own points
-    set old {}
-    foreach {whole row} [regexp -all -inline {"([^"]*)"} [join [lrange $lines $first $last] ""]] {
-        lappend old {*}[split [string map {" " ""} $row] ,]
-    }
-    set model_points [template_points $model_template [dict get $templates $model_template]]
+    set old [model_values $lines $first $last]
+    set model_points [template_points $model_template $templates]
     if {[llength $old] != [llength $model_points]} {
         error "views: $table of $port from $clock holds [llength $old] values, its template [llength $model_points]"
     }
@@ -412,18 +460,121 @@ foreach arc $tables table_points $points {
         }
         set change [expr {max($change, abs([lindex $values $at] - $before))}]
     }
-    set columns [llength [dict get $templates $template [expr {[dict exists $templates $template index_2] ? "index_2" : "index_1"}]]]
-    set rows {}
-    for {set start 0} {$start < [llength $values]} {incr start $columns} {
-        lappend rows "\"[join [lrange $values $start [expr {$start + $columns - 1}]] ,]\""
-    }
     dict set rewritten $header [regsub {\([^)]+\)} [lindex $lines $header] "($template)"]
     set indent [lindex [regexp -inline {^\s*} [lindex $lines $first]] 0]
-    dict set rewritten $first "${indent}values([join $rows ",\\\n$indent"]);"
+    dict set rewritten $first [values_text $values $template $templates $indent]
     for {set skipped [expr {$first + 1}]} {$skipped <= $last} {incr skipped} {
         dict set rewritten $skipped {}
     }
 }
+# INPUT CHECK TABLES
+# Every point of each setup and hold table is timed again at the transitions
+# of its clock and its input, derates included: the input's latest (setup) or
+# earliest (hold) arrival at a register or clock gate against that pin's clock
+# arrival, with the cell's own setup or hold time. A check that has no clocked
+# path here keeps the writer's table: the resets, which only a maximum delay
+# bounds, and the scan inputs' setup, which the functional mode holds off.
+# One search from all inputs lists every path to every endpoint, which takes
+# under a second where a search from each input took half a minute.
+set clock_slews {}
+set data_slews {}
+set check_points {}
+foreach arc $checks {
+    set table_points [template_points [dict get $arc template] $templates]
+    foreach point $table_points {
+        dict set clock_slews [dict get $arc clock] [dict get $point slew] 1
+        dict set data_slews [dict get $arc port] [dict get $point data] 1
+    }
+    lappend check_points $table_points
+}
+
+proc start_arrival {end} {
+    get_property [lindex [get_property $end points] 0] arrival
+}
+
+set inputs [lmap port [dict keys $data_slews] { get_ports $port }]
+set endpoint_limit 1000
+set search_limit 1000000
+set clock_rounds [tcl::mathfunc::max {*}[lmap {clock values} $clock_slews { dict size $values }]]
+set data_rounds [tcl::mathfunc::max {*}[lmap {port values} $data_slews { dict size $values }]]
+set constraints {}
+for {set clock_round 0} {$clock_round < $clock_rounds} {incr clock_round} {
+    dict for {clock values} $clock_slews {
+        set_input_transition [nth [dict keys $values] $clock_round] [get_ports $clock]
+    }
+    for {set data_round 0} {$data_round < $data_rounds} {incr data_round} {
+        dict for {port values} $data_slews {
+            set_input_transition [nth [dict keys $values] $data_round] [get_ports $port]
+        }
+        foreach edge {rise fall} {
+            foreach {check side} {setup max hold min} {
+                set ends [find_timing_paths -${edge}_from $inputs -path_delay $side \
+                    -group_path_count $search_limit -endpoint_path_count $endpoint_limit]
+                set endpoint_paths {}
+                foreach end $ends {
+                    dict incr endpoint_paths [get_full_name [$end pin]]
+                    if {![$end is_check] || [$end is_path_delay]} {
+                        continue
+                    }
+                    set clock [get_name [$end target_clk]]
+                    if {![dict exists $clock_slews $clock]} {
+                        continue
+                    }
+                    set port [get_full_name [get_property $end startpoint]]
+                    set data [expr {[$end data_arrival_time] * 1e9 - [start_arrival $end]}]
+                    set latency [expr {[$end target_clk_delay] * 1e9}]
+                    set margin [expr {[$end margin] * 1e9}]
+                    set value [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
+                    set key [list $port $clock ${edge}_constraint $check \
+                        [nth [dict keys [dict get $clock_slews $clock]] $clock_round] \
+                        [nth [dict keys [dict get $data_slews $port]] $data_round]]
+                    if {![dict exists $constraints {*}$key] || $value > [dict get $constraints {*}$key]} {
+                        dict set constraints {*}$key $value
+                    }
+                }
+                if {[llength $ends] >= $search_limit
+                        || [tcl::mathfunc::max 0 {*}[dict values $endpoint_paths]] >= $endpoint_limit} {
+                    error "views: the $check paths from the inputs reach the search's limits, so some may be missing"
+                }
+            }
+        }
+    }
+}
+
+set check_change 0.0
+set kept {}
+foreach arc $checks table_points $check_points {
+    dict with arc {}
+    set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+    if {![dict exists $constraints $port $clock $table $check]} {
+        lappend kept "$port $table $check"
+        continue
+    }
+    set values {}
+    foreach point $table_points {
+        set key [list $port $clock $table $check [dict get $point slew] [dict get $point data]]
+        if {![dict exists $constraints {*}$key]} {
+            error "views: no $check of $port against $clock at [dict get $point slew] and [dict get $point data] ns"
+        }
+        lappend values [format %.5f [dict get $constraints {*}$key]]
+    }
+    set old [model_values $lines $first $last]
+    if {[llength $old] != [llength $values]} {
+        error "views: $table of $port against $clock holds [llength $old] values, its template [llength $values]"
+    }
+    foreach before $old after $values {
+        set check_change [expr {max($check_change, abs($after - $before))}]
+    }
+    set indent [lindex [regexp -inline {^\s*} [lindex $lines $first]] 0]
+    dict set rewritten $first [values_text $values $template $templates $indent]
+    for {set skipped [expr {$first + 1}]} {$skipped <= $last} {incr skipped} {
+        dict set rewritten $skipped {}
+    }
+}
+if {[llength $kept] == [llength $checks]} {
+    error "views: no setup or hold table could be timed"
+}
+
 if {[llength $added_text]} {
     dict set rewritten $templates_end [join [concat [list [lindex $lines $templates_end]] $added_text] \n]
 }
@@ -436,8 +587,10 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
     }
 }
 close $output
-file delete $model
 puts [format "views: %d output delay tables timed at %d transitions and %d loads, by up to %.3f ns from the model;\
     %d given all of their output's load points in %d templates" \
     [llength $tables] $slew_rounds $load_rounds $change $widened $template_number]
+puts [format "views: %d input check tables timed at %d clock and %d input transitions, by up to %.3f ns from the\
+    model; %d kept from the model: %s" [expr {[llength $checks] - [llength $kept]}] $clock_rounds $data_rounds \
+    $check_change [llength $kept] [join $kept ", "]]
 puts "views: $corner written to $views"
