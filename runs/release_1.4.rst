@@ -96,8 +96,21 @@ of the first column's corner east of the first channel's north mouth. The route 
 tracks now in the burst analyzer, and the largest stage gap fell from 9.08 to 0.00 um. The setup slack at ss fell from
 +0.636 to +0.337 ns, and its worst path moved from the tracker to the burst analyzer's product stage
 (``u_seq.sample_q[0]`` to ``u_burst.product_re_q[0][10]``). The hold slack at ff fell from +0.027 to +0.020 ns. Both
-stay inside their limits, and the cause of the setup change was not traced. The grade's ``--release`` run on 5ba3c41, the
-commit that holds this record, rebuilt the same final DEF.
+stay inside their limits. The grade's ``--release`` run on 5ba3c41, the commit that holds this record, rebuilt the
+same final DEF.
+
+The setup change was traced on that path in OpenROAD, on both record layouts' final DEFs with sign-off's ss
+parasitics. Its slack fell from +1.256 to +0.337 ns:
+
+* The launching register's clock comes 0.180 ns later. The tree step put a balance pad (clkbuf_2, 0.218 ns) in front
+  of its clock gate copy, whose leaf the new placement left early.
+* The data path takes 0.706 ns more after the repair behind the tree sized and buffered it anew. The register's
+  output passes three inverters where one stood, a nor2_1 drives four loads with a 0.588 ns transition (0.377 ns),
+  an fa_1 stands where an fa_2 stood (0.960 against 0.776 ns), and a buf_1 (0.200 ns) was added ahead of the last
+  full adder.
+* The capture clock comes 0.023 ns earlier.
+
+The burst analyzer's worst path on the layout of 544a9e8 had +0.738 ns.
 
 The 75 MHz release run of 5af360c rebuilt the record's layout, whose final DEF it repeats (597e320f…), and its own
 checks passed but the route room, as in the record run.
@@ -1150,8 +1163,8 @@ Pictures
 runs/layout_1.4.png and runs/layout_1.4_90.png are the routed layouts of the two grades, drawn by the flow's final
 picture step: the die with the SRAM columns east, the spine between the macro rows, the west region and the routing
 over them. The 75 MHz picture was drawn in the record run of 544a9e8 and is byte for byte the one that the release
-run of 5af360c drew, since the two final DEFs are the same. The 90 MHz picture is still that of the record layout of
-544a9e8. The layout of 336a7a7 differs from it at the first channel's mouth, so its own picture is to take that place.
+run of 5af360c drew, since the two final DEFs are the same. The 90 MHz picture was drawn in the record run of
+336a7a7.
 
 The unit and congestion pictures of the release layouts were not compared with release 1.3's, and none is
 committed.
