@@ -735,8 +735,10 @@ netlist, one session a mode, and then checks:
        10 fF, as a timer reads it
 
 Timed without the derates, the block would differ from these views by up to 405 ps on the inputs and
-339 ps on the outputs at ss, so the views carry the derates. The remaining 4.7 ps at ss on the outputs is the
-difference between the layout tool's timer, which writes the views, and OpenROAD, which reads them.
+339 ps on the outputs at ss, so the views carry the derates. The remaining 4.7 ps at ss on the outputs was the
+difference between the layout tool's timer, which then timed the Liberty tables, and OpenROAD, which reads them.
+With the tables timed in OpenROAD, the views of both release 1.4 builds read within 1.0 ps (section Views reading of
+the release builds).
 
 What the views still leave to the integrator:
 
@@ -1445,7 +1447,49 @@ At 90 MHz:
 The port budgets themselves are judged by sign-off on each layout. These tables say how far the views that the chip
 is timed against have moved, and why.
 
-FIGURE: views reading of both grades' release builds
+Views reading of the release builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release builds of 5ba3c41 wrote their Liberty tables with the layout tool's timer. At 90 MHz one arc failed the
+reading: the early fall of ``mo_data[173]`` at ss read 4.4818 ns in the view against the block's 4.4768 ns, 5.02 ps
+apart where the reading allows 5 ps. The layout tool's timer gives the ``clk_core`` mux a slower output transition at
+ss than OpenROAD (0.15058 against 0.14467 ns into 42.3 fF), and the difference carries down the tree into every
+``clk_core`` arc. We wrote both grades' views again from the same layouts with every port table timed in OpenROAD
+(section Port arcs in the Liberty views). Their SDCs, LEF, netlist, SPEF and GDS are the same byte for byte, and
+both sets read as below, every other item passing.
+
+.. list-table:: Liberty arcs against the block's timing, largest difference in ps at ss / tt / ff (release builds
+   of 5ba3c41)
+   :header-rows: 1
+
+   * - Grade
+     - Arcs
+     - Tables timed by the layout tool
+     - Tables timed in OpenROAD
+   * - 75 MHz
+     - 396 of 103 inputs
+     - 3.8 / 1.5 / 2.9
+     - 0.0 / 0.0 / 0.0
+   * - 75 MHz
+     - 950 of 239 outputs
+     - 4.2 / 1.6 / 1.0
+     - 0.0 / 0.0 / 0.0
+   * - 90 MHz
+     - 396 of 103 inputs
+     - 4.2 / 2.7 / 2.0
+     - 0.0 / 0.0 / 0.0
+   * - 90 MHz
+     - 952 of 240 outputs
+     - 5.0 (fails) / 1.9 / 0.7
+     - 1.0 / 1.0 / 0.6
+
+The 1.0 ps left on the 90 MHz outputs comes from reading a table between its load points. At the reading's load and
+transition the arcs moved by at most 5.8 ps (75 MHz, early rise of ``scan_out[0]`` at ss) and 5.0 ps (90 MHz, early
+fall of ``mo_data[173]`` at ss), and the clock pins' own arcs did not move. Away from that point, table values moved
+by more than 10 ps only at the largest clock transition of the tables, about 1.5 ns (up to 14.0 ps on an output and
+13.5 ps on an input), and at an output's maximum capacitance and beyond (up to 53.4 ps, on ``ahb_hrdata[8]`` at
+1.68 pF at ss in the 90 MHz grade), where the two timers extrapolate the output buffer's delay apart. Below 0.65 ns of
+clock transition and 99% of each output's maximum capacitance no value moved by more than 6.5 ps.
 
 The 90 MHz grade
 ----------------

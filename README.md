@@ -69,8 +69,9 @@ table above gives release 1.4's figures. Two own checks stay open on the pending
 
 Power figures are estimates on the SRAM's typical-only view. Every SRAM clock pin lies inside its band behind its
 gate in both grades. Open on the pending list: the 75 MHz route room, which needs a new placement of the burst
-analyzer's north part, and the 90 MHz views reading, the gap between the timer that writes the views and the one that
-reads them.
+analyzer's north part, and the 90 MHz views reading. The Liberty views now take every clocked port arc from
+OpenROAD, which times as sign-off does, and the views of both release builds, written again from the same layouts,
+pass the reading. The row stays until the grade's own checks run with them.
 
 Release 1.2.1: both grades are signed off.
 
@@ -128,9 +129,12 @@ Open points and estimates:
   neighbouring flops, and its clk_core skew rose from 0.355 to 0.474 ns at ss with the synchronizer change. The
   cause was the clock hub's placement, fixed in release 1.3, whose 75 MHz base has 0.421 ns at ss and +0.037 ns of
   hold (release 1.3 record, section clk_core skew).
-- The views reading at ss leaves little margin against its 5 ps tolerance on the output arcs, the difference between
-  the two timers: 4.7 ps on release 1.3's bases, and 5.02 ps on one arc of the 90 MHz record build of 336a7a7
-  (`mo_data[173]` falling early), which fails the reading and stands on the pending list.
+- The views reading at ss left little margin against its 5 ps tolerance on the output arcs, the difference between
+  the router's timer, which timed the Liberty views, and the one that reads them: 4.7 ps on release 1.3's bases, and
+  5.02 ps on one arc of the 90 MHz record build of 336a7a7 (`mo_data[173]` falling early), which failed the reading
+  and stands on the pending list. OpenROAD now times every port table of the Liberty views, and on both release
+  builds their arcs lie within 1.0 ps of the block's timing at every corner (PRU Integration Notes, section Reading
+  the views).
 - Global routing of release 1.4 keeps a room of 2% (75 MHz) and 4% (90 MHz) of further capacity cut with at most 2
   tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list), with its last tracks in
   the burst analyzer's north part.
@@ -231,9 +235,9 @@ for that report, because at 10fca63 the dry run would then start the whole sign-
 The project needs the `signoff` command, which is its sign-off: only `SIGNOFF PASS` from it signs the design off.
 Synthesis, the router, the simulator and the equivalence checker are the team's tools; `tools/README.rst` says which
 tool runs each step, with their versions. OpenROAD extracts the routed layout's parasitics as sign-off does, draws
-the pictures and times the worst-path tables and the reading of the views, KLayout merges the GDS and draws the cells
-by unit, Yosys with ABC runs the mutant proofs and lists the RTL's registers for the reset check, and Icarus Verilog
-can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
+the pictures and times the worst-path tables, the Liberty views' port arcs and the reading of the views, KLayout
+merges the GDS and draws the cells by unit, Yosys with ABC runs the mutant proofs and lists the RTL's registers for the
+reset check, and Icarus Verilog can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
 
 ## Layout of the repository
 
