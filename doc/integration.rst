@@ -780,6 +780,12 @@ scripts of commit 6a874d7. At 90 MHz it is the record build of commit 336a7a7 (f
 holds the synchronizer stages together and keeps cells out of the corner east of the first channel's north mouth,
 compared by the same scripts, with the list of ports in one set only as commit c0309a1 gives it.
 
+The Liberty tables of those record builds were timed by the layout tool. The hand-off views of the release commit
+986793e time them in OpenROAD (section Views reading of the release builds), which moves an arc by at most 5.8 ps
+(75 MHz) and 5.0 ps (90 MHz) at the load and transition at which the arcs below are read. Every figure below holds
+within that, and an arc near 0.1 ns may now fall on the other side of it. The comparison was not run again on the
+release commit's views.
+
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
@@ -1454,7 +1460,7 @@ The release builds of 5ba3c41 wrote their Liberty tables with the layout tool's 
 reading: the early fall of ``mo_data[173]`` at ss read 4.4818 ns in the view against the block's 4.4768 ns, 5.02 ps
 apart where the reading allows 5 ps. The layout tool's timer gives the ``clk_core`` mux a slower output transition at
 ss than OpenROAD (0.15058 against 0.14467 ns into 42.3 fF), and the difference carries down the tree into every
-``clk_core`` arc. We wrote both grades' views again from the same layouts with every port table timed in OpenROAD
+``clk_core`` arc. Both grades' views were written again from the same layouts with every port table timed in OpenROAD
 (section Port arcs in the Liberty views). Their SDCs, LEF, netlist, SPEF and GDS are the same byte for byte, and
 both sets read as below, every other item passing.
 
