@@ -783,8 +783,37 @@ compared by the same scripts, with the list of ports in one set only as commit c
 The Liberty tables of those record builds were timed by the layout tool. The hand-off views of the release commit
 986793e time them in OpenROAD (section Views reading of the release builds), which moves an arc by at most 5.8 ps
 (75 MHz) and 5.0 ps (90 MHz) at the load and transition at which the arcs below are read. Every figure below holds
-within that, and an arc near 0.1 ns may now fall on the other side of it. The comparison was not run again on the
-release commit's views.
+within that. ``make view-arcs`` was run again with the views of both release builds of 986793e against the same
+ECO 1 views. Every move that the record builds' paths explain stays within 4.8 ps (75 MHz) and 5.0 ps (90 MHz) of its
+figure here. Six moves at 75 MHz and ten at 90 MHz, each within 1 ps of 0.1 ns, now fall under it, and four cross it,
+each traced by ``make view-arc-paths`` on the release builds:
+
+.. list-table:: Moves over 0.1 ns on the release commit's views only
+   :header-rows: 1
+
+   * - Grade
+     - Arc
+     - Move
+     - Main cause on its path
+   * - 75 MHz
+     - ``mo_gate[5]`` clock to output min, rise, ss
+     - -101.9 ps
+     - buffers, two inv_1 in place of a clkbuf_1
+   * - 75 MHz
+     - ``ahb_hrdata[31]`` clock to output min, fall, ss
+     - -101.0 ps
+     - the register's clock, 1.929 to 1.785 ns
+   * - 90 MHz
+     - ``mo_data[188]`` clock to output min, rise, ss
+     - -101.4 ps
+     - buffers, an inv_1 and an inv_6 in place of a clkinv_4 and an inv_4
+   * - 90 MHz
+     - ``rx_v_i[4]`` hold, fall, ff
+     - +100.1 ps
+     - delay cells, a clkbuf_1 and a clkdlybuf4s50_1 in place of a buf_2 and a dlygate4sd3_1
+
+With them, 2,541 arcs moved by more than 0.1 ns at 75 MHz and 1,808 at 90 MHz on the release commit's views. The
+counts and tables below are those of the record builds.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
