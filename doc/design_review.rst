@@ -314,8 +314,8 @@ plan now carries its fix. No target was eased.
      - minor
      - The goal is at most 134.3 mW.
      - Sign-off's goal on ``power_mw`` in ``pru_90``
-     - Met. The 90 MHz record run of 336a7a7 and the release run of 5ba3c41 gave 124.31 mW, and sign-off's goals
-       passed 7 of 7 in both.
+     - Met. The 90 MHz record run of 336a7a7 and the release runs of 5ba3c41 and 986793e gave 124.31 mW, and sign-off's
+       goals passed 7 of 7 in each.
    * - P4
      - The locked pending row ``*`` was taken to cover no key, so that a missed power goal could not be listed and an
        interim run would fail rather than stand open. A trial showed no fault: with revision B's lock beside a clone,

@@ -8,10 +8,11 @@ their load. ``pru`` and ``pru_90`` judge it with their locked limits unchanged, 
 most 110.0 mW and 134.3 mW. This record gives the fold's own run, the power breakdown before and after, each lever's
 gain, the schedule behind the gates, both grades beside release 1.3, the record and release runs, and what is open.
 
-Both grades gave SIGNOFF PASS in their ``--release`` runs on the release commit 5ba3c41, which holds both records,
+Both grades gave SIGNOFF PASS in their ``--release`` runs on the release commit 986793e, which holds both records,
 with every planted fault caught (12 of 12) and each final DEF equal to its record's. Their own checks passed but the
-75 MHz route room (2% against 4%) and the 90 MHz reading of the hand-off views (one arc 5.02 ps off at ss against
-5 ps), both on the pending list.
+75 MHz route room (2% against 4%), which stays on the pending list with its figure. The first release runs, on
+5ba3c41, gave the same verdicts, and there the 90 MHz reading of the hand-off views missed by one arc at ss (5.02 ps
+against 5 ps). The views of 986793e take every port table from OpenROAD, and read within 1.0 ps.
 
 Every power figure includes the SRAM macros, whose view is typical-only, and is an estimate. So are the slack of
 paths into and out of the macros and the SRAM clock offsets.
@@ -66,6 +67,16 @@ by a ``--release`` run, one whole sign-off run at a time.
      - the steps of ``make signoff SIGNOFF_FLAGS=--release``, the layout built beside the 90 MHz release run
      - SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
      - 597e320f…, the record's
+   * - Release, ``pru_90``
+     - 986793e, which holds both records and the views timed in OpenROAD
+     - the steps of ``make GRADE=90 signoff SIGNOFF_FLAGS=--release``, 64 min of sign-off
+     - SIGNOFF PASS pru_90: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
+     - 7d792ef4…, the record's
+   * - Release, ``pru``
+     - 986793e
+     - the steps of ``make signoff SIGNOFF_FLAGS=--release``, 56 min of sign-off
+     - SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels (faults 12 of 12, record 18 of 18)
+     - 597e320f…, the record's
 
 The record runs' figures (sign-off, ss for setup, ff for hold; power is an estimate):
 
@@ -86,7 +97,8 @@ The record runs' figures (sign-off, ss for setup, ff for hold; power is an estim
      - 124.31 mW (134.3)
      - +0.337 / +0.020 ns
      - 7 of 7; 2 of 2
-     - all passed but the reading of the views (one output arc 5.0 ps off at ss)
+     - all passed but the reading of the views (one output arc 5.0 ps off at ss); all passed on the release build
+       of 986793e
 
 The 90 MHz record of 336a7a7 replaces that of 544a9e8 (SIGNOFF PASS pru_90, 30 passed, 124.42 mW, setup +0.636 ns,
 hold +0.027 ns, final DEF 2da797a0…), whose own checks missed the route room (2%) and the synchronizer stages (four
@@ -114,6 +126,11 @@ The burst analyzer's worst path on the layout of 544a9e8 had +0.738 ns.
 
 The 75 MHz release run of 5af360c rebuilt the record's layout, whose final DEF it repeats (597e320f…), and its own
 checks passed but the route room, as in the record run.
+
+For the release runs of 986793e both grades' layouts were built side by side on fresh clones of 30552ea, each through
+``make finish`` and the ECO stage's ``signoff run --only slack,electrical``. Each clone was then moved to 986793e, whose
+changes from 30552ea are the views' sessions and documents, and built its views and ran the sign-off run and the own
+checks there. No layout stage ran again after the move, and each final DEF is its record's.
 
 Release 1.3 is rebuilt from 10fca63 with its own limits and bench and without the lock beside it. A dry run of the
 four rebuild commands on a fresh clone of that commit is in runs/rebuild_1.3.rst.
@@ -1103,9 +1120,12 @@ RTL before the release (runs/macro_clock_gates.rst). The only mutant drawn on a 
 Own checks
 ----------
 
-The own checks ran as ``make -k own-checks`` after each grade's sign-off run, on the same build, so every check ran
-whatever the others gave. Each cell gives the check's own result line. The 90 MHz column is the record build's of
-336a7a7.
+The own checks ran on each grade's release build of 986793e with ``make -k``, so every check ran whatever the others
+gave. At 90 MHz ``make -k own-checks`` ran after the sign-off run. At 75 MHz the checks that read sign-off's
+parasitics but not its report ran beside the sign-off run, and the worst paths and the power breakdown, which read
+its report, after it. Each cell gives the check's own result line. Their final
+DEFs are the records', so every figure but the views reading's equals that of the builds of 5ba3c41 and of the
+90 MHz record build of 336a7a7.
 
 .. list-table::
    :header-rows: 1
@@ -1141,9 +1161,9 @@ whatever the others gave. Each cell gives the check's own result line. The 90 MH
      - every gate met, worst +6.842 ns setup and +0.501 ns hold
      - every gate met, worst +5.582 ns setup and +0.481 ns hold
    * - Reading of the hand-off views
-     - PASSED, worst arc 4.2 ps from the block at ss
-     - FAILED at ss on one output arc, ``mo_data[173]`` fall early, 5.0 ps from the block (view 4.4818 ns, block
-       4.4768 ns) against a tolerance of 5 ps; tt and ff passed
+     - PASSED, every arc within 0.0 ps of the block at ss, tt and ff (4.2 ps on the build of 5ba3c41)
+     - PASSED, every arc within 1.0 ps of the block at ss, tt and ff (on the build of 5ba3c41 one output arc at ss,
+       ``mo_data[173]`` fall early, read 5.0 ps off against a tolerance of 5 ps)
    * - Power breakdown, groups against ``power_mw``
      - PASSED, +0.0000 mW
      - PASSED, +0.0000 mW
@@ -1208,18 +1228,29 @@ Open
 * 75 MHz route room: 2% on the release layout, as on the record (3 tracks at a 3% cut, 1 at 4%), in the burst
   analyzer's north part (255 to 304 um, 1449 to 1787 um). Trial layouts of the same flow before the scan trees' aim
   changed read 4%.
-* 90 MHz views reading: on the record build of 336a7a7 one output arc at ss, ``mo_data[173]`` fall early, lies
-  5.0 ps from the block's timing (view 4.4818 ns, block 4.4768 ns) against the check's 5 ps. The other 951 arcs at ss
-  and every arc at tt and ff lie within it. Release 1.3's bases left 4.7 ps on such arcs.
+* 75 MHz route room, trials of this release: with the unused early taps removed, the burst analyzer's guide down to
+  1130 um reached a room of 6%, but the clock report put the analyzer's registers 0.152 ns late at ss against its
+  0.15 ns, since 561 of them fell under one late hub. The taps alone left 3%, the guide at 1170 um and the analyzer's
+  cells padded in global placement overflowed global routing, and a soft keep-out over its north-east rows stopped
+  placement (run table). The layout change was taken back, and the row stays on the pending list with its figure.
 * scan_clk's skew at ss reads 0.596 ns against the clock report's 0.60 on the 75 MHz layout, and clk_core's 0.573 ns
   (release 1.3's base 0.421), with the sized leaves. The 90 MHz layout reads 0.522 and 0.511 ns (0.466).
 * The balance pads fell little with the sized leaves (366 to 348 at 75 MHz, 355 to 346 at 90 MHz).
 * Eight of the 14 gated SRAM pins in each grade hang on their early taps. For the other six the schedule step found a
-  pad on a regular tap that keeps the pin inside its band, and left that pin's early tap placed with no load: six
-  clkinv_16 in each grade that serve nothing, drawing 0.030 mW (75 MHz) and 0.035 mW (90 MHz). The tree step should
-  remove an early tap that it does not use, which changes the layout and waits for the next base.
-* The pending list of the release commit 5ba3c41 no longer holds the 90 MHz route room and synchronizer rows. The
-  views reading's row was added after the release runs (commit bcdb6b0).
+  pad on a tree net of the tree's own, which the clock reaches at least 0.3 ns before the pin's aim at ss, that keeps
+  the pin inside its band, and left that pin's early tap placed with no load: six clkinv_16 in each grade that serve
+  nothing, drawing 0.030 mW (75 MHz) and 0.035 mW (90 MHz). A tree step that removes them was tried in the 75 MHz
+  grade (6ab5cc3) and taken back with that trial's layout; it waits for the next base.
+* The pending list of the release commit 986793e holds the 75 MHz route room's row and still the 90 MHz views reading's,
+  which the commit after the release runs takes off.
+
+Answered by 986793e:
+
+* 90 MHz views reading: the views of 5ba3c41 left one output arc at ss, ``mo_data[173]`` fall early, 5.0 ps from the
+  block's timing (view 4.4818 ns, block 4.4768 ns) against the check's 5 ps, the gap between the layout tool's timer
+  and sign-off's on the ``clk_core`` mux's output transition. The views now take every port table from OpenROAD, and
+  on the release build of 986793e every arc of both grades reads within 1.0 ps of the block (PRU Integration Notes,
+  section Views reading of the release builds).
 
 Answered by 336a7a7 in the 90 MHz grade:
 
@@ -1232,6 +1263,7 @@ Not run
 -------
 
 * The CI tests of the macro clock edges and of the status bound on the release and record builds. CI ran at the
-  release commit 5ba3c41 (a fresh clone with an empty HOME, ``.ci/run``): 21 passed, 0 failed, 1,722 s.
+  release commits 5ba3c41 (a fresh clone with an empty HOME, ``.ci/run``): 21 passed, 0 failed, 1,722 s, and 986793e:
+  21 passed, 0 failed, 1,703 s.
 * Lever 4 on the 90 MHz grade, and levers 1 and 2 apart from each other at 90 MHz.
 * The fold-alone layouts' own checks and whole sign-off runs: they were measured for power and timing only.

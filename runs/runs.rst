@@ -451,3 +451,21 @@ routing, or the kit deck where sign-off ran it. Area is standard-cell area in um
      - not run
      - not run
      - not run
+   * - Release 1.4, 90 MHz, SIGNOFF PASS with --release on the release commit with the views timed in OpenROAD, the record's final DEF (runs/release_1.4.rst)
+     - 986793e
+     - GDS
+     - +0.337 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - 0
+     - 0, deck clean
+     - 548,691 and 3,802 of spares
+   * - Release 1.4, 75 MHz, SIGNOFF PASS with --release on the release commit with the views timed in OpenROAD, the record's final DEF (runs/release_1.4.rst)
+     - 986793e
+     - GDS
+     - +0.538 (sign-off)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0, deck clean
+     - 475,018 and 3,177 of spares

@@ -16,8 +16,8 @@ The table gives release 1.4, revision B of both grades (runs/release_1.4.rst). T
 `--release` run of `pru` on a fresh clone of commit 5af360c, built with the steps of `make signoff
 SIGNOFF_FLAGS=--release` (`signoff run signoff/pru.toml --release` and the own checks). The 90 MHz column comes from the
 `--record` run of `pru_90` on a fresh clone of commit 336a7a7, built with the steps of `make GRADE=90 signoff
-SIGNOFF_FLAGS=--record`. The `--release` runs of both grades on the release commit 5ba3c41 rebuilt the same final
-DEFs and passed their record checks, 18 of 18. Slack, power, IR drop, sizes and the function
+SIGNOFF_FLAGS=--record`. The `--release` runs of both grades on the release commit 986793e (and before it on 5ba3c41)
+rebuilt the same final DEFs and passed their record checks, 18 of 18. Slack, power, IR drop, sizes and the function
 checks are sign-off's, the clock figures come from each run's clock report on sign-off's parasitics, the hold buffers,
 outline and accumulator slack from its own checks and the overflow from its global routing, unless the row says
 otherwise. Figures on paths into and out of the SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on
@@ -58,20 +58,21 @@ ECO configurations are gone. It gates the clock of every SRAM port and sizes the
 goals of at most 110.0 mW (`pru`) and 134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts.
 Release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
 
-Both grades give **SIGNOFF PASS** in their `--release` runs on fresh clones of the release commit 5ba3c41, which
-holds both records, with every planted fault caught and each final DEF equal to its record's. The
-table above gives release 1.4's figures. Two own checks stay open on the pending list, one in each grade.
+Both grades give **SIGNOFF PASS** in their `--release` runs on the release commit 986793e, which holds both records
+and the hand-off views timed in OpenROAD, with every planted fault caught and each final DEF equal to its record's.
+The table above gives release 1.4's figures. Every own check passes but the 75 MHz route room, which stays open on
+the pending list with its figure.
 
 | Configuration | Record run | Release run | Own checks |
 | --- | --- | --- | --- |
-| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending) |
-| `pru_90` | 336a7a7: SIGNOFF PASS, 30 passed, 124.31 mW, setup +0.337 ns, hold +0.020 ns | 5ba3c41: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the reading of the views (one output arc at ss 5.02 ps off against 5 ps, pending) |
+| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 986793e: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending) |
+| `pru_90` | 336a7a7: SIGNOFF PASS, 30 passed, 124.31 mW, setup +0.337 ns, hold +0.020 ns | 986793e: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass; views read within 1.0 ps |
 
 Power figures are estimates on the SRAM's typical-only view. Every SRAM clock pin lies inside its band behind its
 gate in both grades. Open on the pending list: the 75 MHz route room, which needs a new placement of the burst
-analyzer's north part, and the 90 MHz views reading. The Liberty views now take every clocked port arc from
-OpenROAD, which times as sign-off does, and the views of both release builds, written again from the same layouts,
-pass the reading. The row stays until the grade's own checks run with them.
+analyzer's north part; the one trial of this release that reached 4% put the analyzer's registers late against the
+clock schedule (runs/release_1.4.rst, section Open). The Liberty views take every clocked port arc from OpenROAD,
+which times as sign-off does, and on the release builds of 986793e they read within 1.0 ps of the block.
 
 Release 1.2.1: both grades are signed off.
 
@@ -131,10 +132,9 @@ Open points and estimates:
   hold (release 1.3 record, section clk_core skew).
 - The views reading at ss left little margin against its 5 ps tolerance on the output arcs, the difference between
   the router's timer, which timed the Liberty views, and the one that reads them: 4.7 ps on release 1.3's bases, and
-  5.02 ps on one arc of the 90 MHz record build of 336a7a7 (`mo_data[173]` falling early), which failed the reading
-  and stands on the pending list. OpenROAD now times every port table of the Liberty views, and on both release
-  builds their arcs lie within 1.0 ps of the block's timing at every corner (PRU Integration Notes, section Reading
-  the views).
+  5.02 ps on one arc of the 90 MHz record build of 336a7a7 (`mo_data[173]` falling early), which failed the reading.
+  OpenROAD now times every port table of the Liberty views, and on the release builds of 986793e their arcs lie within
+  1.0 ps of the block's timing at every corner (PRU Integration Notes, section Views reading of the release builds).
 - Global routing of release 1.4 keeps a room of 2% (75 MHz) and 4% (90 MHz) of further capacity cut with at most 2
   tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list), with its last tracks in
   the burst analyzer's north part.
