@@ -1491,7 +1491,8 @@ apart where the reading allows 5 ps. The layout tool's timer gives the ``clk_cor
 ss than OpenROAD (0.15058 against 0.14467 ns into 42.3 fF), and the difference carries down the tree into every
 ``clk_core`` arc. Both grades' views were written again from the same layouts with every port table timed in OpenROAD
 (section Port arcs in the Liberty views). Their SDCs, LEF, netlist, SPEF and GDS are the same byte for byte, and
-both sets read as below, every other item passing.
+both sets read as below, every other item passing. The release builds of 986793e, whose views are written this way
+from the start, read the same figures in their own checks.
 
 .. list-table:: Liberty arcs against the block's timing, largest difference in ps at ss / tt / ff (release builds
    of 5ba3c41)
