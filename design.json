@@ -80,6 +80,8 @@
       "+test=config",
       "+test=resets",
       "+test=review",
+      "+test=long_bursts",
+      "+test=core_reset_status",
       "+test=counters",
       "+test=scan"
     ]

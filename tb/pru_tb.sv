@@ -2431,6 +2431,177 @@ module pru_tb;
       checkpoint("short pulse then a full one");
     endtask
 
+    // LONG BURSTS
+    // Returns at the clk_rx edge that takes sample count of the open burst.
+    task automatic wait_burst_samples(int count);
+      int guard;
+      guard = 0;
+      while (!(burst_open && burst_buffer.size() >= count) && guard < 200000) begin
+        @(posedge clk_rx);
+        guard++;
+      end
+      if (guard >= 200000)
+        fail($sformatf("sample %0d of the burst never arrived", count));
+    endtask
+
+    // A burst of length samples whose first direct gates follow on the clk_rx edge that tags its last sample, and
+    // whose other gates come from 0.5 us after it on.
+    function automatic pulse_t direct_gate_pulse(bit dwell, int length, int direct, int gates);
+      pulse_t p;
+      p = make_pulse(dwell, length, 1, 1, gates, 30);
+      p.pause_after = direct - 1;
+      p.pause = 25 - direct;
+      return p;
+    endfunction
+
+    // A sample lost here breaks the model's sums, so the count is taken in to judge each pulse alone.
+    task automatic check_no_overflow(string label);
+      logic [31:0] value;
+      ahb_read(REG_RX_OVERFLOW, value);
+      if (int'(value) != model.rx_overflow) begin
+        fail($sformatf("RX_OVERFLOW %0d after %s, expected %0d", value, label, model.rx_overflow));
+        model.rx_overflow = int'(value);
+      end
+    endtask
+
+    task automatic test_long_bursts();
+      int length [12] = '{140, 129, 133, 145, 200, 255, 256, 257, 384, 140, 128, 131};
+      int direct [12] = '{8, 12, 12, 12, 12, 10, 12, 12, 12, 8, 12, 12};
+      int cut_length [2] = '{140, 400};
+      int cut_at [2] = '{132, 300};
+      int k_old [2] = '{16'hC000, 16'h2000};
+      int k_new [2];
+      pulse_t p;
+      int marker;
+      int guard;
+      int latency;
+      int burst_length;
+      realtime span;
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+
+      // gates directly behind bursts of more than 128 samples wait in the FIFO and lose nothing
+      configure(make_config(16, 1, 1));
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      queue_pulse(make_pulse(0, 24, 25, 1, 16, 30));
+      wait_rx_empty();
+      foreach (length[k]) begin
+        marker = gate0_words;
+        p = direct_gate_pulse(k % 2 == 0, length[k], direct[k], 16);
+        p.burst_gaps = (k == 9) ? 4 : 0;
+        p.burst_trail = (k >= 10) ? 2 : 0;
+        queue_pulse(p);
+        wait_rx_empty();
+        check_no_overflow($sformatf("a burst of %0d samples and %0d direct gates", length[k], direct[k]));
+        if (k % 2 == 0) begin
+          guard = 0;
+          while (gate0_words == marker && guard < 2000) begin
+            @(posedge clk_core);
+            guard++;
+          end
+          if (gate0_words == marker) begin
+            fail($sformatf("no word for gate 0 in a first pulse with a burst of %0d samples", length[k]));
+          end else begin
+            // The span starts at the clk_rx edge before the tag, so rx_burst held high after the last sample
+            // does not count against the design.
+            span = gate0_valid_edge - (last_burst_close + rx_period);
+            latency = int'($ceil(span / core_period)) - 3 - 3;
+            note($sformatf("burst-to-gate latency %0d cycles after a burst of %0d samples", latency, length[k]));
+            if (latency > 36)
+              fail($sformatf("burst-to-gate latency %0d cycles after a burst of %0d samples", latency, length[k]));
+          end
+        end
+      end
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      checkpoint("direct gates behind long bursts");
+
+      // a receive reset after sample 128 of a long dwell-start burst drops the pulse, uncounted in PULSE_ERROR
+      reset_pulse(1'b1, 1'b1, 1'b0, 100.0);
+      wait_fifo_ready();
+      configure(make_config(16, 25, 1));
+      foreach (cut_length[k]) begin
+        queue_dwell(2, 24, 16, 30);
+        wait_rx_empty();
+        queue_pulse(make_pulse(1, cut_length[k], 25, 1, 16, 30));
+        wait_burst_samples(cut_at[k]);
+        #2;
+        reset_pulse(1'b0, 1'b1, 1'b0, 100.0);
+        rx_pause = 1'b1;
+        rx_queue.delete();
+        wait_fifo_ready();
+        rx_pause = 1'b0;
+        queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+        queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+        checkpoint($sformatf("receive reset after sample %0d of a dwell-start burst of %0d", cut_at[k],
+                             cut_length[k]));
+      end
+
+      // K1 written in a long dwell-start burst, after its 128th sample, loads at its last sample
+      reset_pulse(1'b1, 1'b1, 1'b0, 100.0);
+      wait_fifo_ready();
+      foreach (k_old[k]) begin
+        k_new[k] = (k == 0) ? random.range(16'h1000, 16'h3000) : random.range(16'hD000, 16'hF000);
+        configure(make_config(16, 25, 1, 1'b0, k_old[k], 16'h199A));
+        queue_dwell(2, 24, 16, 30);
+        wait_rx_empty();
+        burst_length = random.range(300, 700);
+        // A step in the frequency difference gives the tracker an innovation, so that the gain shows in its state.
+        scene.alpha_dv = scene.alpha_dv + 1.0e-4;
+        queue_pulse(make_pulse(1, burst_length, 25, 1, 16, 30));
+        queue_pulse(make_pulse(0, 24, 25, 1, 16, 30));
+        wait_burst_samples(200);
+        ahb_write(REG_K1, 32'(k_new[k]));
+        if (burst_buffer.size() > burst_length - 100)
+          fail("bench stimulus: the K1 write ended less than 2 us before the last burst sample");
+        note($sformatf("K1 0x%04h written at sample %0d of %0d", k_new[k], burst_buffer.size(), burst_length));
+        wait_rx_empty();
+        queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+        checkpoint($sformatf("K1 written in a dwell-start burst of %0d samples", burst_length));
+      end
+    endtask
+
+    // STATUS THROUGH A CORE RESET
+    // STATUS is read in every clk_fab cycle around a core reset, which starts at a new phase of clk_fab each time.
+    task automatic test_core_reset_status();
+      localparam int READS = 48;
+      int id [READS];
+      logic [31:0] value [READS];
+      logic [31:0] data;
+      bit error;
+      int reset_reads;
+      scene = default_scene();
+      ready_mode = READY_HIGH;
+      configure(make_config(16, 25, 1));
+      queue_dwell(2, 24, 16, 30);
+      checkpoint("traffic before the core resets");
+
+      for (int k = 0; k < 8; k++) begin
+        ahb_read(REG_STATUS, data);
+        if (data !== 32'h0)
+          fail($sformatf("STATUS 0x%08h with the configuration settled", data));
+        foreach (id[n])
+          id[n] = ahb_issue(1'b0, REG_STATUS, 0);
+        reset_at($realtime + 5.0 * fab_period + fab_period * real'(k) / 8.0, 1'b1, 1'b0, 1'b0, 200.0);
+        foreach (id[n])
+          ahb_wait(id[n], value[n], error);
+        reset_reads = 0;
+        foreach (value[n]) begin
+          if (value[n][1] === 1'b1)
+            reset_reads++;
+          if (value[n][1] === 1'b1 && value[n][0] !== 1'b1)
+            fail($sformatf("STATUS read %0d of a core reset at phase %0d/8 gave 0x%08h, CORE_RESET without CFG_BUSY",
+                           n, k, value[n]));
+        end
+        if (reset_reads < 10)
+          fail($sformatf("only %0d STATUS reads showed the core reset at phase %0d/8", reset_reads, k));
+        wait_fifo_ready();
+        settle();
+      end
+      queue_dwell(2, 24, 16, 30);
+      queue_pulse(make_pulse(1, 24, 25, 1, 16, 30));
+      checkpoint("STATUS through core resets");
+    endtask
+
     // TEST MODE
     // Every flop runs on scan_clk and the resets bypass their synchronizers. The bench drives all its clocks from
     // the one waveform on scan_clk, so its own timing holds for the single clock.
@@ -2551,6 +2722,8 @@ module pru_tb;
       "scan": run.test_scan();
       "resets": run.test_resets();
       "review": run.test_review();
+      "long_bursts": run.test_long_bursts();
+      "core_reset_status": run.test_core_reset_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (cordic_overflows != 0)
