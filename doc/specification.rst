@@ -115,8 +115,10 @@ forms
 * L = sum of s[n] * conj(s[n - 1]) over n = 1 to N - 1, where the real part of each term is
   I[n] I[n-1] + Q[n] Q[n-1] and the imaginary part Q[n] I[n-1] - I[n] Q[n-1].
 
-Only the first 128 samples of a burst are used. A burst of fewer than 4 samples makes the pulse invalid (PRU
-Interface Specification, section Receive input).
+Only the first 128 samples of a burst are used. A longer burst still ends at its last sample, the one with the
+last-burst tag: the sequencer reads the samples after the 128th as they arrive and discards them, and the dwell start,
+the configuration load and the wait for the tracker all come at the tagged sample. A burst of fewer than 4 samples
+makes the pulse invalid (PRU Interface Specification, section Receive input).
 
 Four vectoring CORDICs then give theta_c = angle(S_c) and alpha_c = angle(L_c). Each CORDIC works on 28-bit signed
 x and y and a 24-bit angle z:

@@ -240,7 +240,7 @@ module pru_ahb_regs
   assign cfg_req = cfg_req_q;
   assign cfg_data = cfg_send_q;
   assign cfg_corr_bypass = corr_bypass_send_q;
-  assign cfg_busy = cfg_dirty_q || cfg_req_q;
+  assign cfg_busy = cfg_dirty_q || cfg_req_q || core_reset_fab;
 
   // STATUS HANDSHAKE
   pru_sync #(

@@ -151,7 +151,7 @@ module pru_burst (
       pair_q <= '0;
       ang_valid_q <= 1'b0;
     end else begin
-      close_q <= smp_valid & smp_last & smp_ok;
+      close_q <= smp_last & smp_ok;
       ang_valid_q <= run_q & pair_q[7];
       if (close_q) begin
         run_q <= 1'b1;

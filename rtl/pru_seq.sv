@@ -45,7 +45,7 @@ module pru_seq
   typedef enum logic [2:0] {
     GAP,    // no valid pulse: gate samples are dropped
     PASS,   // burst samples go to the burst analyzer
-    TAIL,   // samples beyond 128 of a valid burst are discarded
+    TAIL,   // samples beyond 128 of a burst are discarded until its tagged last sample
     SKIP,   // the burst of an ignored or dropped pulse is discarded
     GATES,  // gate samples of a valid pulse
     FLUSH   // finished gates above the gate count are read out
@@ -93,8 +93,9 @@ module pru_seq
   logic       pass_sample;
   logic [6:0] current_index;
   logic       current_dwell;
-  logic       sample_last;
   logic       sample_ok;
+  logic       tail_end;
+  logic       burst_full;
   logic       burst_end;
   logic       valid_burst_end;
   logic       short_burst;
@@ -108,13 +109,18 @@ module pru_seq
 
   assign current_index = burst_start ? 7'd0 : sample_index_q;
   assign current_dwell = burst_start ? entry_dwell : dwell_flag_q;
-  assign sample_last = entry_last || current_index == 7'(MAX_BURST - 1);
   assign sample_ok = current_index >= 7'(MIN_BURST - 1);
 
-  assign burst_end = pass_sample && sample_last;
-  assign valid_burst_end = burst_end && sample_ok;
-  assign short_burst = burst_end && !sample_ok;
-  assign long_burst = burst_end && !entry_last;
+  // A burst ends at its tagged last sample, whatever its length. Its first 128 samples go to the burst analyzer; an
+  // untagged 128th sample moves to TAIL, which reads and discards the rest as they arrive, so the dwell start, the
+  // configuration load and the tracker's wait all come at the tagged sample. PULSE_ERROR counts a long burst there
+  // too, so that a burst cut by a receive reset is not counted.
+  assign tail_end = take && state_q == TAIL && entry_burst && entry_last;
+  assign burst_full = pass_sample && !entry_last && current_index == 7'(MAX_BURST - 1);
+  assign burst_end = (pass_sample && entry_last) || tail_end;
+  assign valid_burst_end = burst_end && (sample_ok || tail_end);
+  assign short_burst = burst_end && !(sample_ok || tail_end);
+  assign long_burst = tail_end;
   assign dwell_start = valid_burst_end && current_dwell;
 
   // GATES
@@ -133,7 +139,7 @@ module pru_seq
   logic [9:0] gate_count_plus;
 
   assign gate_entry = take && !entry_burst;
-  assign in_pulse = state_q == GATES || state_q == TAIL;
+  assign in_pulse = state_q == GATES;
   assign gate_in_range = gate_count_q < active_gates_q;
   assign take_gate = gate_entry && in_pulse && gate_in_range;
   assign excess_gate = gate_entry && !(in_pulse && gate_in_range);
@@ -160,25 +166,25 @@ module pru_seq
     end else if (burst_start && !accept_burst) begin
       state_next = entry_last ? GAP : SKIP;
     end else if (pass_sample) begin
-      if (!burst_end) begin
+      if (burst_full) begin
+        state_next = TAIL;
+      end else if (!burst_end) begin
         state_next = PASS;
       end else if (!sample_ok) begin
         state_next = GAP;
       end else begin
-        state_next = entry_last ? GATES : TAIL;
+        state_next = GATES;
       end
+    end else if (tail_end) begin
+      state_next = GATES;
     end else if (flush_start) begin
       state_next = FLUSH;
     end else if (take) begin
       case (state_q)
-        PASS, SKIP: begin
+        // A gate sample before the tagged one means that the tag was lost: the pulse is dropped.
+        PASS, SKIP, TAIL: begin
           if (entry_last || !entry_burst) begin
             state_next = GAP;
-          end
-        end
-        TAIL: begin
-          if (entry_last || !entry_burst) begin
-            state_next = GATES;
           end
         end
         default: begin
