@@ -135,14 +135,17 @@ Rules and what happens when they are broken:
        until a dwell start) are dropped and counted in GATE_EXCESS.
    * - The first gate sample comes at least 0.5 us after the last burst sample (the receive window)
      - Up to 12 gate samples at 50 MHz may follow the burst directly; they wait in the input FIFO. Beyond that the
-       FIFO overflows: samples are dropped and counted in RX_OVERFLOW, and the sums of those gates are wrong.
+       FIFO overflows: samples are dropped and counted in RX_OVERFLOW, and the sums of those gates are wrong. An
+       overflow that drops a burst's last sample leaves the burst open. A gate sample kept after it then drops the
+       pulse, and otherwise the next burst joins the open burst, so its ``rx_dwell`` is lost and a dwell that it
+       starts merges with the one before. This holds for a burst of more than 128 samples too.
    * - Gates lie GATE_SPACING ``clk_rx`` cycles apart, gate 0 GATE_DELAY cycles after the last burst sample
      - The data path is unaffected; the correction phase is then wrong for the gates that break it.
    * - After a pulse that ends with a flush of N finished gates above the gate count (PRU Specification, section
        Dwell and pulse rules), the next pulse's first burst sample comes at least N + 40 ``clk_core`` cycles after
        this pulse's last gate sample
      - The sequencer takes nothing from the input FIFO during the flush, so the next burst waits there and may
-       overflow it.
+       overflow it, with the outcomes given for the receive window.
 
 The input FIFO never stalls the writer. When it is full, a sample is dropped and RX_OVERFLOW counts it.
 
@@ -216,7 +219,7 @@ has no wait states. Fields not listed read 0 and ignore writes.
    * - 0x01C
      - STATUS
      - RO
-     - 0x0
+     - 0x1
      - [0] CFG_BUSY: a configuration set is on its way to the core; [1] CORE_RESET: the core domain is in reset;
        [2] RX_RESET: the receive domain is in reset
    * - 0x020
@@ -240,7 +243,8 @@ has no wait states. Fields not listed read 0 and ignore writes.
      - RO
      - 0
      - [15:0] bursts of fewer than 4 or more than 128 samples, and pulses beyond 128 in a dwell (pulses ignored
-       while waiting for a dwell start and pulses cut by a reset are not counted)
+       while waiting for a dwell start and pulses cut by a reset are not counted, but a burst that carries ``rx_dwell``
+       counts as any other, also while pulses are ignored)
    * - 0x030
      - TRACK_X1
      - RO
@@ -255,8 +259,8 @@ has no wait states. Fields not listed read 0 and ignore writes.
      - DWELL
      - RO
      - 0
-     - [15:0] dwells started since the core reset; [23:16] pulses of the finished dwell now being sent (saturates
-       at 255)
+     - [15:0] dwells started since the core reset (stops at 0xFFFF); [23:16] pulses of the finished dwell now being
+       sent (saturates at 255)
 
 Release 1.3's base layouts and every earlier release read ID 0x5052_5501, and their CTRL[1] reads 0 and ignores writes.
 
@@ -269,7 +273,10 @@ phase of the first read that returns it. This bound holds at any phase of the tw
 crossings of up to one ``clk_core`` period each (66.7 ns), three ``clk_fab`` and two ``clk_core`` waits for a first
 sampling edge (76.7 ns), and six ``clk_fab`` and four ``clk_core`` edges through the synchronizers and handshake
 steps (153.3 ns). A new RX_OVERFLOW count shows within 63.3 ns of the ``clk_rx`` edge at which it changes, at the
-latest at the fourth ``clk_fab`` edge after it. The PRU Specification derives both bounds (section Status crossing).
+latest at the fourth ``clk_fab`` edge after it. The count changes at the edge that would have written the dropped
+sample, which is the second ``clk_rx`` edge after a gate sample's own edge, and for a burst sample the edge after the
+first later edge with a sample or with ``rx_burst`` low. The PRU Specification derives both bounds (section Status
+crossing).
 
 An access to an address outside the table, a write to a read-only register, or a size other than 32 bits gets the
 two-cycle ERROR response and changes nothing.
@@ -280,8 +287,9 @@ Configuration
 A write to CTRL, GATES, GATE_DELAY, GATE_SPACING, K1 or K2 takes effect in the register at once (read-back shows the
 new value) and sends the whole configuration set to the core. The core holds the last set it received and loads it at
 the start of the next dwell, so a dwell never runs with a mix of old and new values. Writes that come while a set is on
-its way are gathered into one further send. A dwell that starts within about 20 ``clk_core`` cycles of a write may still
-run with the old set.
+its way are gathered into one further send. A dwell whose last burst sample comes 300 ns or more after the end of the
+data phase of the last write runs with the new set. An earlier one runs with the new set or with a set that the
+registers held before it.
 
 Resets
 ------
@@ -303,7 +311,10 @@ Resets may be asserted alone or together, in any order.
        ``mo_valid`` is low from the reset on.
    * - ``rst_rx_n``
      - Clears the input FIFO on both sides and RX_OVERFLOW. The core drops the pulse in progress and ignores pulses until
-       one carries ``rx_dwell``; the sums of the dwell in progress stay and are sent at that dwell start.
+       one carries ``rx_dwell``; the sums of the dwell in progress stay and are sent at that dwell start. A burst whose
+       first ``clk_rx`` edge with ``rx_burst`` low lies more than 1 ``clk_rx`` cycle plus 4 ``clk_core`` cycles
+       before the reset keeps its tracker update and dwell start, and the reset cuts only its gates. For a burst
+       nearer the reset either outcome may occur.
    * - ``rst_fab_n``
      - Clears the registers to their reset values and sends that set to the core, where it loads at the next dwell
        start. The core and receive domains go on.
@@ -314,13 +325,17 @@ No port accepts a transfer while the logic behind it is in reset:
   In the first two ``clk_rx`` edges after ``rst_core_n`` falls, a sample may still enter the FIFO and one overflow may
   still be counted; the clear removes that sample, and it is never delivered. The first sample taken after a reset is
   the one at the later of the third ``clk_rx`` edge after ``rst_rx_n`` rises, and the second ``clk_rx`` edge after the
-  third ``clk_core`` edge after ``rst_core_n`` rises.
+  third ``clk_core`` edge after ``rst_core_n`` rises. The first sample taken with ``rx_burst`` high after a reset
+  opens a burst, and its ``rx_dwell`` is read.
 * Moment output: ``mo_valid`` is low while ``rst_core_n`` is low, from the first ``clk_core`` edge of the reset.
 * AHB: ``ahb_hreadyout`` is low while ``rst_fab_n`` is low, from the first ``clk_fab`` edge of the reset, so a transfer
-  to the PRU waits. If ``ahb_hready`` is low at the first ``clk_fab`` edge after the release (a transfer was waiting on
-  the PRU), the slave ends that transfer with the two-cycle ERROR response; otherwise it is ready at once. Transfers
-  whose address phase is sampled at the first or second ``clk_fab`` edge after the release also get ERROR; from the
-  third edge on, transfers are served normally. When the PRU is not selected, the bus ignores its response.
+  to the PRU waits. The slave samples ``ahb_hready`` at the third ``clk_fab`` edge after the release. If it is low (a
+  transfer was waiting on the PRU), the slave ends that transfer with the two-cycle ERROR response, whose cycles the
+  master samples at the fourth and fifth edges; otherwise it is ready at once. An IDLE transfer that selects the PRU
+  and whose data phase meets the reset is treated in the same way. It waits through the reset and ends with the ERROR
+  response, where AHB-Lite would give an IDLE a zero-wait OKAY. Transfers whose address phase is sampled at the first
+  or second ``clk_fab`` edge after the release also get ERROR; from the third edge on, transfers are served normally.
+  When the PRU is not selected, the bus ignores its response.
 
 While ``rst_core_n`` alone is low, the status registers keep the set that they took from the core before the reset.
 A core reset returns the core to the reset configuration even while ``rst_fab_n`` holds the register slave, so a
@@ -328,9 +343,15 @@ dwell that starts before the slave sends again runs with the reset values. The c
 after its request was seen low at two ``clk_fab`` edges, and it keeps the set unchanged while the slave takes it.
 
 After ``rst_fab_n`` the status registers (MO_DROP to DWELL) read 0 until the first status set arrives from the core,
-and that set may be as old as the reset. RX_OVERFLOW reads 0 for 3 ``clk_fab`` edges after the release and while
-RX_RESET is 1. STATUS.CORE_RESET and STATUS.RX_RESET read 1 for the first 2 edges. STATUS.CFG_BUSY is 1 from a
-configuration write or a reset until the core has taken the set, including while the core is in reset.
+and that set may be as old as the reset. From 320 ns after the release (300 ns in the 90 MHz grade), every change
+shows within the status bound of section Registers again. Counted at the ``clk_fab`` edge that samples a read's
+address phase, RX_OVERFLOW reads 0 for the first 4 ``clk_fab`` edges after the release and while RX_RESET is 1, and
+STATUS.CORE_RESET and STATUS.RX_RESET read 1 for the first 3. The first read that the slave serves, at the third edge,
+therefore returns 0x7 from STATUS. STATUS.CFG_BUSY is 1 from a configuration write or a reset until the core has taken
+the set, and it reads 1 whenever STATUS.CORE_RESET reads 1.
+
+STATUS.CORE_RESET and STATUS.RX_RESET follow their reset ports, counted in the same way. Each bit reads 1 within 47 ns
+after its port falls, and 0 within 3 cycles of its own domain's clock plus 47 ns after the port rises.
 
 Outputs are defined from the first edge of their own clock after power-up; before it, a flip-flop that powers up at a
 random value and is held in reset by an asynchronous reset that was low from the start may still show that value in

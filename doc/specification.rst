@@ -380,9 +380,11 @@ takes nothing more from the FIFO (no gate and no sample of the next burst) until
 it takes gate 0 in that same cycle. The active configuration changes only at a dwell start, so it never changes while
 the tracker works.
 
-For the latency figure measured at the ports, the input FIFO counts as 2 ``clk_rx`` cycles plus 3 ``clk_core``
-cycles (the cycle in which the sample leaves the FIFO is the latency's first), and the depth after the rotators (first corrected gate to ``mo_valid`` of that gate in a first pulse) is 3
-cycles. Both depths are the same in the two grades.
+For the latency figure measured at the ports, counted from the first ``clk_rx`` edge with ``rx_burst`` low, the input
+FIFO counts as 1 ``clk_rx`` cycle plus 3 ``clk_core`` cycles, which end where the latency's first cycle begins. The
+last burst sample is written into the FIFO at the next ``clk_rx`` edge, and ``rx_valid`` may be low between that
+sample and the fall of ``rx_burst``. The depth after the rotators (first corrected gate to ``mo_valid`` of that gate
+in a first pulse) is 3 cycles. Both depths are the same in the two grades.
 
 Burst analyzer and tracker in the 90 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
