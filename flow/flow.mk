@@ -56,16 +56,30 @@ PLACE_IMAGE_SETTINGS = $(PICTURE_SETTINGS) resolution=$(PLACE_IMAGE_RESOLUTION)
 # $(call step_stamp,NAME,INPUTS,SETTINGS_VARIABLE) makes $(STAMPS)/NAME.stamp
 step_stamp = $(eval $(call content_stamp,$(STAMPS)/$1.stamp,$2,$3))
 
+# SRAM TIMING VIEW WITH THE READ HOLD
+# The kit's view gives dout1 arcs from the falling edge of clk1 alone, so no timer would check a read capture
+# against the old word's hold after the rising edge of the next selected read. Every timing step and sign-off read a
+# copy that adds that hold as a rising-edge arc. In the kit's transistor netlist at ff, with the array cut to the two
+# rows read, the old word holds on dout1 until the sense enable falls and then droops, and the first bit leaves it
+# by a tenth of the supply 3.01 ns after the rising edge (runs/sram_read_hold.rst). ss and tt give no figure there,
+# and ff is the fastest corner, so 3.0 ns is taken at every corner. The arc's transition is the largest of the kit's
+# dout1 table.
+SRAM_KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_READ_HOLD_NS ?= 3.0
+SRAM_READ_HOLD_TRANSITION_NS ?= 0.016
+SRAM_LIB_VIEW := $(abspath $(PNR_DIR)/lib/$(SRAM)_read_hold.lib)
+SRAM_VIEW_SETTINGS = hold=$(SRAM_READ_HOLD_NS) transition=$(SRAM_READ_HOLD_TRANSITION_NS)
+export SRAM_LIB_VIEW
+
 # KIT
 # The kit's files that the sessions read, and sign-off's SDC procedures, which the constraints source
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
-SRAM_KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/make_tracks.tcl $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 	$(PLATFORM_DIR)/sky130hd.lyt \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,\
 		$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
-	$(SRAM_LEF) $(SRAM_KIT_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT_DIR)/gds/$(SRAM).gds \
+	$(SRAM_LEF) $(SRAM_LIB_VIEW) $(SRAM_KIT_DIR)/gds/$(SRAM).gds \
 	$(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre) \
 	$(wildcard /opt/signoff/sdc.tcl)
 KIT_STAMP := $(STAMPS)/kit.stamp
@@ -104,6 +118,15 @@ $(PNR_SRAM_LEF): $(STAMPS)/sram_lef.stamp
 		test $$inputs -gt 0 -a $$added -eq $$inputs \
 		|| { echo "SRAM LEF: $$added gate areas for $$inputs inputs"; rm -f $@.new; exit 1; }
 	@mv $@.new $@
+
+$(call step_stamp,sram_view,$(SRAM_KIT_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib scripts/sram_view.py,SRAM_VIEW_SETTINGS)
+
+$(SRAM_LIB_VIEW): $(STAMPS)/sram_view.stamp
+	@mkdir -p $(@D)
+	@python3 scripts/sram_view.py --lib $(SRAM_KIT_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --hold-ns $(SRAM_READ_HOLD_NS) \
+		--transition-ns $(SRAM_READ_HOLD_TRANSITION_NS) --out $@
+
+sram-view: $(SRAM_LIB_VIEW)
 
 SETUP_DEPS = flow/setup.tcl flow/units.tcl flow/spares.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF) $(KIT_STAMP)
 FUNC_SDC := $(wildcard $(SDC_FILE))

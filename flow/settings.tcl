@@ -11,8 +11,13 @@ set SRAM_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set SRAM_LEF [expr {[info exists ::env(SRAM_LEF)] ? $::env(SRAM_LEF) : "$SRAM_DIR/lef/$SRAM_CELL.lef"}]
 set ADDITIONAL_LEFS [list $SRAM_LEF]
 set LIB_DIR $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set SLOW_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
-set FAST_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib]
+# The SRAM view is the kit's with the read data's hold after the rising edge of clk1 (flow/flow.mk). A script run
+# without it gets no library list, so it stops where it would time.
+if {[info exists ::env(SRAM_LIB_VIEW)]} {
+    set SRAM_LIB $::env(SRAM_LIB_VIEW)
+    set SLOW_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ss_100C_1v60.lib $SRAM_LIB]
+    set FAST_LIB_FILES [list $LIB_DIR/sky130_fd_sc_hd__ff_n40C_1v95.lib $SRAM_LIB]
+}
 set DONT_USE_CELLS {*probe* *lpflow*}
 set POWER_NET VPWR
 set GROUND_NET VGND
@@ -40,6 +45,9 @@ set MOUTH_BLOCKAGE 60
 # Soft, in the first column's rows at the north end of the first channel's east mouth: width and height in um, or
 # none. Wires of the lanes and the correction NCO turn there between the channel and the column.
 set MOUTH_CORNER {}
+# Soft, in the first channel north of the spine, between the halos of the two north macros: height in um, or 0.
+# Wires from the spine go north there along the macros' south faces.
+set CHANNEL_NORTH 0
 set MACRO_EDGE_GAP 70                    ;# outer rows from the core's north and south edges
 set MACRO_TOP_GRID {6.9 0.8}             ;# top edges this far above a multiple of the pitch
 set WEST_REGION_MIN 200

@@ -17,7 +17,10 @@ set skew_schedule {
       (-0.153, -0.065 and -0.039 ns at ss, tt and ff for this target). The released -0.12 ns is kept, and the ECO
       stage swaps the pad of any pin left less than 0.05 ns inside its band on the extracted layout. A late macro
       clock would add hold exposure at the fast corner on both ports, and clk_core's latest sink is already near its
-      3.0 ns insertion limit, so no group is late. Each pin has a clock gate of its own, which passes only the cycles that select its port; the tree step hangs the
+      3.0 ns insertion limit, so no group is late. An early pin in turn shortens the read captures' hold by its offset: each
+      capture register takes dout1 at the rising edge that is also the macro's next selected read, so the macro's output
+      hold after that edge must cover the offset, the capture's clock skew and its hold time. The SRAM view that every
+      timing step reads carries that hold, so the captures' hold is timed at ss and ff with the offset as built. Each pin has a clock gate of its own, which passes only the cycles that select its port; the tree step hangs the
       gate at least a gate delay higher than a pad alone would hang, with the pad behind the gate, and measures both at
       every corner, so the target holds with the gate's wider spread from ff to ss.}
   }

@@ -25,7 +25,7 @@ foreach lef $ADDITIONAL_LEFS {
     read_lef $lef
 }
 read_liberty $LIB_DIR/[lindex [dict get $VIEW_CORNERS $corner] 0]
-read_liberty $SRAM_DIR/lib/${SRAM_CELL}_TT_1p8V_25C.lib
+read_liberty $SRAM_LIB
 
 # The reference and model steps run in OpenROAD on the final DEF, whose timer
 # is sign-off's. In the layout tool the helper leaves the scan lockup latches

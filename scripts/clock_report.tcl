@@ -278,7 +278,7 @@ read_lef [need_file [setting CLOCK_REPORT_TECH_LEF $platform/lef/sky130_fd_sc_hd
 read_lef [need_file [setting CLOCK_REPORT_CELL_LEF $platform/lef/sky130_fd_sc_hd_merged.lef]]
 read_lef [need_file $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef]
 read_liberty [need_file $pdk/sky130_fd_sc_hd/lib/[dict get $libraries $corner]]
-read_liberty [need_file [setting CLOCK_REPORT_SRAM_LIB $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]]
+read_liberty [need_file [setting SRAM_LIB_VIEW]]
 read_def [need_file [setting CLOCK_REPORT_DEF]]
 set ::clock_tree_built 1
 read_sdc [need_file [dict get $modes $mode]]

@@ -18,7 +18,7 @@ read_lef [need_file $platform/lef/sky130_fd_sc_hd.tlef]
 read_lef [need_file $platform/lef/sky130_fd_sc_hd_merged.lef]
 read_lef [need_file $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef]
 read_liberty [need_file $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib]
-read_liberty [need_file $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+read_liberty [need_file [setting SRAM_LIB_VIEW]]
 read_def [need_file [setting ECO_SLACK_DEF]]
 set spef [need_file [setting ECO_SLACK_SPEF]]
 

@@ -33,7 +33,7 @@ read_lef [need_file $platform/lef/sky130_fd_sc_hd.tlef]
 read_lef [need_file $platform/lef/sky130_fd_sc_hd_merged.lef]
 read_lef [need_file $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef]
 read_liberty [need_file $pdk/sky130_fd_sc_hd/lib/[dict get $libraries $corner]]
-read_liberty [need_file $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib]
+read_liberty [need_file [setting SRAM_LIB_VIEW]]
 read_def [need_file [setting BUDGET_DEF]]
 
 # A placed layout (BUDGET_SPEF_DIR=placement) has no tree yet, so it is timed with ideal clocks on the placement's

@@ -9,7 +9,7 @@ read_lef $::env(READ_VIEWS_TECH_LEF)
 read_lef $::env(READ_VIEWS_CELL_LEF)
 read_lef $pdk/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+read_liberty $::env(SRAM_LIB_VIEW)
 read_verilog $views/pru.v
 link_design pru
 puts "read_views: sdc begin"

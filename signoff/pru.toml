@@ -16,9 +16,14 @@ name = "shift"
 sdc = ["constraints/pru_shift.sdc"]
 vars = { CORE_PERIOD_NS = "13.333" }
 
+# The SRAM's timing view is the kit's with one arc added (scripts/sram_view.py, built by make): dout1 holds the old
+# word for the macro's output hold after the rising edge of clk1, an estimate at ff from the kit's transistor netlist.
+# The kit's view gives dout1 falling-edge arcs alone, so without it no read capture's hold against the next selected
+# read, at that same rising edge, would be timed.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/pnr/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_read_hold.lib", typical = "build/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_read_hold.lib", fast = "build/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_read_hold.lib" }
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[timing.port]]

@@ -31,7 +31,7 @@ release = true
 # The planting scripts read the constraints outside make, so their build gives them the grade's clk_core period.
 [[fault]]
 name = "sram_clock_on_late_leaf"
-build = "CORE_PERIOD_NS=11.111 FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
+build = "CORE_PERIOD_NS=11.111 SRAM_LIB_VIEW=build/pru_90/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_read_hold.lib FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_sram_clock.tcl"
 command = "make GRADE=90 clock-report-extracted THREADS=1"
 says = "clock_report: sram_clocks missed its target"
 needs = ["build/pru_90/pnr/final/pru.def", "build/pru_90/pnr/views/pru_ss_100C_1v60.spef"]
@@ -39,7 +39,7 @@ release = true
 
 [[fault]]
 name = "scan_branch_late"
-build = "CORE_PERIOD_NS=11.111 SKEW_SCHEDULE=flow/skew_schedule_90.tcl FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
+build = "CORE_PERIOD_NS=11.111 SRAM_LIB_VIEW=build/pru_90/pnr/lib/sky130_sram_2kbyte_1rw1r_32x512_8_read_hold.lib SKEW_SCHEDULE=flow/skew_schedule_90.tcl FAULT_DEF=build/pru_90/pnr/final/pru.def FAULT_SPEF=build/pru_90/pnr/views/pru_ss_100C_1v60.spef openroad -exit -no_init -no_splash -threads 1 tests/faults/late_scan_branch.tcl"
 command = "make GRADE=90 clock-report-extracted THREADS=1"
 says = "clock_report: scan_clk skew at ss is"
 needs = ["build/pru_90/pnr/final/pru.def", "build/pru_90/pnr/views/pru_ss_100C_1v60.spef"]
