@@ -207,6 +207,9 @@ if {[llength $MOUTH_CORNER]} {
     lassign $MOUTH_CORNER corner_width corner_height
     lappend mouths $next_column [expr {$spine_y1 - $corner_height}] [expr {$next_column + $corner_width}] $spine_y1
 }
+if {$CHANNEL_NORTH > 0} {
+    lappend mouths [expr {$next_column - $MOUTH_BLOCKAGE}] $spine_y1 $next_column [expr {$spine_y1 + $CHANNEL_NORTH}]
+}
 foreach {x0 y0 x1 y1} $mouths {
     set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
     $blockage setSoft

@@ -16,6 +16,10 @@ set MOUTH_BLOCKAGE 60
 # cells' pins leave 11 to 16 horizontal tracks a global routing cell (19 in the empty halo above them). Placement is
 # kept out of that corner, so that its tracks carry the wires.
 set MOUTH_CORNER {50 100}
+# Without it global routing overflowed by 8 to 12 tracks, 1 or 2 a gcell edge, on the vertical tracks of the first
+# channel from 5 um below to 15 um above the north macros' south faces, where placement had put cells of the lanes
+# between the macros' halos.
+set CHANNEL_NORTH 40
 
 # PLACE
 # The grade's burst analyzer holds 119,343 um2 of cells, 18% more than the released one, which overflowed global
