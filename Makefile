@@ -149,10 +149,10 @@ eq-placed: $(EQ_DIR)/placed/verdict.txt
 
 # SIGN-OFF
 # Constraints and taps before routing, on the synthesized netlist and on the placed design.
-early: $(SYN_NETLIST) $(SRAM_LIB_VIEW)
+early: $(SYN_NETLIST) $(SRAM_VIEW_FILE)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(SYN_NETLIST) --out $(SYN_DIR)/early
 
-early-placed: $(CI_PLACED_DEF) $(SRAM_LIB_VIEW)
+early-placed: $(CI_PLACED_DEF) $(SRAM_VIEW_FILE)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(BUILD)/ci/signoff-early
 
 bench:
@@ -167,7 +167,7 @@ bench:
 # and --release.
 # The whole run stands on a line of its own and leaves its status in a file, because make -n runs every line that
 # calls make, and would otherwise start it.
-SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS) $(SRAM_LIB_VIEW)
+SIGNOFF_LAYOUT ?= $(FINAL_DEF) $(FINAL_GDS) $(SRAM_VIEW_FILE)
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 SIGNOFF_ECO_INPUT := $(BUILD)/signoff-eco
 SIGNOFF_FLAGS ?=

@@ -488,6 +488,40 @@ foreach swap $pad_swaps {
     $pad setDoNotTouch 1
 }
 
+# SCAN BRANCHES OF SYNCHRONIZER STAGES
+# A net between two stages is kept from repair, and besides the next stage it drives the scan input of the next
+# flop of its chain. Where that scan input lies far off and puts the stage net over a limit, a buffer beside the
+# driving stage takes the scan branch, so that the stage net joins its stages and the buffer's input alone.
+set branches 0
+foreach stages [synchronizers] {
+    foreach inst [lrange $stages 0 end-1] {
+        set net [[$inst findITerm Q] getNet]
+        set over 0
+        set scan_inputs {}
+        foreach iterm [$net getITerms] {
+            set pin_name [get_full_name [sta::db_to_sta_pin $iterm]]
+            if {$pin_name in $electrical} {
+                set over 1
+            }
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend scan_inputs [sta::db_to_sta_pin $iterm]
+            }
+        }
+        if {!$over || ![llength $scan_inputs]} {
+            continue
+        }
+        lassign [[$inst findITerm Q] getAvgXY] ok x y
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set buffer [insert_buffer -load_pins $scan_inputs -buffer_cell $ECO_SCAN_BRANCH_CELL \
+            -buffer_name eco_scan_branch_$branches -net_name eco_scan_branch_net_$branches -location [list [um $x] [um $y]]]
+        $net setDoNotTouch $kept
+        puts "eco: [get_full_name [lindex $scan_inputs 0]] hangs on [get_full_name $buffer] beside [$inst getName]"
+        incr branches
+    }
+}
+puts "eco: $branches scan branches of synchronizer stages buffered"
+
 # SLEW AND CAPACITANCE
 # Sign-off's extraction can put a pin just over a limit that the flow's own
 # parasitics keep it under, so the repair keeps a margin below the limits.

@@ -67,7 +67,9 @@ step_stamp = $(eval $(call content_stamp,$(STAMPS)/$1.stamp,$2,$3))
 SRAM_KIT_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_READ_HOLD_NS ?= 3.0
 SRAM_READ_HOLD_TRANSITION_NS ?= 0.016
-SRAM_LIB_VIEW := $(abspath $(PNR_DIR)/lib/$(SRAM)_read_hold.lib)
+# The stamps name the view by its path in the build, and the sessions get it as an absolute path.
+SRAM_VIEW_FILE := $(PNR_DIR)/lib/$(SRAM)_read_hold.lib
+SRAM_LIB_VIEW := $(abspath $(SRAM_VIEW_FILE))
 SRAM_VIEW_SETTINGS = hold=$(SRAM_READ_HOLD_NS) transition=$(SRAM_READ_HOLD_TRANSITION_NS)
 export SRAM_LIB_VIEW
 
@@ -79,7 +81,7 @@ KIT_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130
 	$(PLATFORM_DIR)/sky130hd.lyt \
 	$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,\
 		$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
-	$(SRAM_LEF) $(SRAM_LIB_VIEW) $(SRAM_KIT_DIR)/gds/$(SRAM).gds \
+	$(SRAM_LEF) $(SRAM_VIEW_FILE) $(SRAM_KIT_DIR)/gds/$(SRAM).gds \
 	$(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre) \
 	$(wildcard /opt/signoff/sdc.tcl)
 KIT_STAMP := $(STAMPS)/kit.stamp
@@ -121,12 +123,12 @@ $(PNR_SRAM_LEF): $(STAMPS)/sram_lef.stamp
 
 $(call step_stamp,sram_view,$(SRAM_KIT_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib scripts/sram_view.py,SRAM_VIEW_SETTINGS)
 
-$(SRAM_LIB_VIEW): $(STAMPS)/sram_view.stamp
+$(SRAM_VIEW_FILE): $(STAMPS)/sram_view.stamp
 	@mkdir -p $(@D)
 	@python3 scripts/sram_view.py --lib $(SRAM_KIT_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --hold-ns $(SRAM_READ_HOLD_NS) \
 		--transition-ns $(SRAM_READ_HOLD_TRANSITION_NS) --out $@
 
-sram-view: $(SRAM_LIB_VIEW)
+sram-view: $(SRAM_VIEW_FILE)
 
 SETUP_DEPS = flow/setup.tcl flow/units.tcl flow/spares.tcl $(PNR_DIR)/settings/setup.tcl $(PNR_SRAM_LEF) $(KIT_STAMP)
 FUNC_SDC := $(wildcard $(SDC_FILE))

@@ -167,6 +167,7 @@ set DETAIL_ROUTE_TIME_LIMIT 3600         ;# seconds, then the route stops with i
 # ECO
 set ECO_SETUP_MARGIN 0.0
 set ECO_ELECTRICAL_MARGIN 5              ;# percent below the slew and capacitance limits
+set ECO_SCAN_BRANCH_CELL sky130_fd_sc_hd__buf_4   ;# takes a synchronizer stage's scan branch over a limit
 set ECO_HOLD_CELL sky130_fd_sc_hd__dlygate4sd3_1
 set ECO_HOLD_FALLBACK_CELL sky130_fd_sc_hd__buf_1
 set ECO_HOLD_LIMIT 0.5                   ;# ns of hold miss that one delay cell mends at ff

@@ -115,12 +115,25 @@ proc is_flop {inst} {
   expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm D] ne "NULL"}
 }
 
-# The scan path may take one more load: the next flop's scan input, or the lockup latch ahead of another tree.
+# The scan path may take one more load: the next flop's scan input, the lockup latch ahead of another tree, or the
+# ECO's buffer beside the stage that drives such scan loads alone.
 proc scan_load {iterm} {
   set pin [[$iterm getMTerm] getName]
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {$pin eq "A" && [string match eco_scan_branch_* [plain [$inst getName]]]} {
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {![scan_load $load]} { return 0 }
+      incr loads
+    }
+    return [expr {$loads > 0}]
+  }
   expr {($pin eq "SCD" && [$master findMTerm SCE] ne "NULL")
-        || ($pin eq "D" && [$master findMTerm GATE_N] ne "NULL" && [string match scan_lockup_* [plain [[$iterm getInst] getName]]])}
+        || ($pin eq "D" && [$master findMTerm GATE_N] ne "NULL" && [string match scan_lockup_* [plain [$inst getName]]])}
 }
 
 proc gap_um {a b} {
