@@ -262,12 +262,13 @@ route-room: $(PNR_DIR)/5_1_groute.odb
 
 # Another folder of SPEF under sign-off's names may stand in for its parasitics.
 CLOCK_REPORT_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLOCK_REPORT_RUN ?= the sign-off run
 
 clock-report-signoff: $(FINAL_DEF)
 clock-report-signoff clock-report-signoff-built:
 	@mkdir -p $(CHECKS_DIR)/clock
 	CLOCK_REPORT_DEF=$(FINAL_DEF) CLOCK_REPORT_DIR=$(CHECKS_DIR)/clock CLOCK_REPORT_SPEF_DIR=$(CLOCK_REPORT_SPEF_DIR) \
-		CLOCK_REPORT_RUN="the sign-off run" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) CLOCK_REPORT_THREADS=$(THREADS) \
+		CLOCK_REPORT_RUN="$(CLOCK_REPORT_RUN)" CLOCK_REPORT_COMMIT=$$(git rev-parse --short HEAD) CLOCK_REPORT_THREADS=$(THREADS) \
 		$(PNR) -exit -no_init -threads $(THREADS) scripts/clock_report.tcl > $(CHECKS_DIR)/clock/clock_report.log 2>&1 \
 		|| { tail -n 40 $(CHECKS_DIR)/clock/clock_report.log; exit 1; }
 	@sed -n '/^clock  *corner/,$$p' $(CHECKS_DIR)/clock/clock_report.log
@@ -291,7 +292,8 @@ clock-parasitics:
 	done
 
 clock-report-extracted: clock-parasitics
-	$(MAKE) --no-print-directory clock-report-signoff-built CLOCK_REPORT_SPEF_DIR=$(CLOCK_EXTRACT_DIR)
+	$(MAKE) --no-print-directory clock-report-signoff-built CLOCK_REPORT_SPEF_DIR=$(CLOCK_EXTRACT_DIR) \
+		CLOCK_REPORT_RUN="the layout's own extraction"
 
 # Worst setup and hold path of each path group, each mode and corner, on sign-off's parasitics, timed as sign-off
 # times them. The layout tool's timer differs from sign-off's by some tens of picoseconds, so OpenROAD reads the
