@@ -24,14 +24,15 @@ set CHANNEL_NORTH 40
 # PLACE
 # The grade's burst analyzer holds 119,343 um2 of cells, 18% more than the released one, which overflowed global
 # routing inside the released guide (12 tracks), and by 1 track at the released density of 36%. The guide is grown
-# south to 32% and reaches the grade's core edge.
+# south to 30% and reaches the grade's core edge. From 1000 um up it left the route room check a cut of 2%, with the
+# last tracks in its north part, and from 950 um up 6%.
 # The receive FIFO is guided into the west region's rows below that guide, at the receive pins. Left free there,
 # global placement split every FIFO entry and put 55% of the storage flops north of the previous-H SRAM, and 93 of
 # the FIFO's nets crossed the west channel's mouth and the burst analyzer's south rows, where global routing
 # overflowed.
 set PLACE_GUIDES {
-    burst_guide   {u_burst}                    {15.18 1000 440 1893.12}
-    fifo_guide    {u_rx_fifo}                  {15.18 480 400 1000}
+    burst_guide   {u_burst}                    {15.18 950 440 1893.12}
+    fifo_guide    {u_rx_fifo}                  {15.18 480 400 950}
 }
 
 # CLOCK TREE
