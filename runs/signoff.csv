@@ -17,20 +17,20 @@ pru,timed_endpoints,28226
 pru,wire_length_um,3.01835e+06
 pru_90,bench_burst_latency_cycles,27
 pru_90,bench_gate_rate_pct,100
-pru_90,cell_area_um2,552779
+pru_90,cell_area_um2,562024
 pru_90,core_area_um2,5.31983e+06
 pru_90,die_area_um2,5.47032e+06
 pru_90,die_aspect,1.50038
-pru_90,excepted_endpoints,2573
+pru_90,excepted_endpoints,2582
 pru_90,exceptions,17
-pru_90,hold_slack_ns,0.02044
+pru_90,hold_slack_ns,0.002069
 pru_90,max_delays_ns,11.111
 pru_90,period_ns,11.111
-pru_90,power_mw,124.306
-pru_90,setup_slack_ns,0.337165
-pru_90,synth_cells,44094
-pru_90,timed_endpoints,33374
-pru_90,wire_length_um,3.27702e+06
+pru_90,power_mw,124.933
+pru_90,setup_slack_ns,0.567275
+pru_90,synth_cells,44001
+pru_90,timed_endpoints,33327
+pru_90,wire_length_um,3.30634e+06
 pru_90_eco1,bench_burst_latency_cycles,27
 pru_90_eco1,bench_gate_rate_pct,100
 pru_90_eco1,cell_area_um2,569022
