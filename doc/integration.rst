@@ -205,7 +205,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (release 1.2.1 record run of 75937e6)
+.. list-table:: Clock arrival after the pin in ns (75 MHz layout of commit 726d5c6, the layout's own extraction)
    :header-rows: 1
 
    * - Clock
@@ -215,31 +215,34 @@ spread within each domain without the scheduled offsets.
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.454 / 1.386 / 0.953
-     - 2.709 / 1.567 / 1.095
-     - 0.474 / 0.326 / 0.252
+     - 2.679 / 1.515 / 1.046
+     - 2.956 / 1.718 / 1.209
+     - 0.503 / 0.352 / 0.281
    * - ``clk_rx``
      - ss / tt / ff
-     - 2.457 / 1.374 / 0.933
-     - 2.579 / 1.442 / 0.980
-     - 0.288 / 0.132 / 0.093
+     - 2.751 / 1.556 / 1.055
+     - 2.858 / 1.617 / 1.097
+     - 0.229 / 0.132 / 0.090
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.220 / 1.291 / 0.903
-     - 2.283 / 1.336 / 0.937
-     - 0.147 / 0.086 / 0.063
+     - 2.134 / 1.206 / 0.822
+     - 2.234 / 1.262 / 0.862
+     - 0.271 / 0.176 / 0.131
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.554 / 1.442 / 0.988
-     - 2.801 / 1.620 / 1.129
-     - 0.474 / 0.326 / 0.252
+     - 2.717 / 1.534 / 1.053
+     - 2.997 / 1.743 / 1.226
+     - 0.503 / 0.352 / 0.281
 
-The mean is sign-off's mean clock arrival at the port registers, and the latest arrival and skew come from the clock
-report (scripts/clock_report.tcl). The skew of ``scan_clk`` is over all its flip-flops, across the three trees.
-The achieved skew schedule of the same run, each group against its target at ss, tt and ff, is
-runs/skew_schedule_achieved.rst. There the SRAM clock pins reach means of -0.161 ns (ss), -0.074 ns (tt) and
--0.049 ns (ff) against their target of -0.12 ns, every pin at least 0.058 ns (ss), 0.051 ns (tt) and 0.031 ns (ff)
-inside its band of 0.15 ns.
+The mean is over every register of the clock, and the three figures come from the clock report
+(scripts/clock_report.tcl) on OpenROAD's extraction of the final DEF, which extracts as sign-off does. The skew of
+``scan_clk`` is over all its flip-flops, across the three trees. The achieved skew schedule of the same layout, each
+group against its target at ss, tt and ff, is runs/skew_schedule_achieved.rst, and each scheduled pin with its path
+is runs/skew_schedule_pins.rst. There the SRAM clock pins reach means of -0.153 ns (ss), -0.095 ns (tt) and
+-0.071 ns (ff) against their target of -0.12 ns. Every pin lies inside its band of 0.15 ns at tt and ff, at least
+0.065 ns and 0.052 ns, but at ss ``u_lane_hv_im.u_sram.u_macro/clk0`` lies 0.024 ns outside it, at -0.294 ns, and the
+burst analyzer's registers reach a mean of +0.164 ns against 0.15 ns. The 75 MHz layout is not released with that
+schedule (run record Release 1.5, section Open).
 
 Macro clock gating
 ------------------
@@ -1540,15 +1543,16 @@ Floorplan and pins
 The grade's cells take 456,120 um2 as their scan twins, 3.3% more than the 75 MHz grade's, so the outline sized at 46%
 is 2,864.88 x 1,909.44 um (5.470 mm2, ratio 1.5004) around a core of 2,834.52 x 1,876.80 um. The topology is the
 released one. Every pin stays on its edge and layer in the same order, with positions that follow the longer edges.
-The burst analyzer's placement region is larger (15 to 440 um from the west edge, from 1,000 um up to the core's
-north edge), and the soft blockage at the mouths of the first channel is 60 um wide. The floorplan check measures
+The burst analyzer's placement region is larger (15 to 440 um from the west edge, from 950 um up to the core's
+north edge), the soft blockage at the mouths of the first channel is 60 um wide, and another keeps placement out of
+the first channel's first 40 um north of the spine. The floorplan check measures
 the north SRAM row 63.8 um below the core's north edge and the south row 64.7 um above its south edge, so the spine
 is 915 um high. Each rail has 138 supply pins.
 
 Clock arrival
 ~~~~~~~~~~~~~
 
-.. list-table:: Clock arrival after the pin in ns, 90 MHz grade
+.. list-table:: Clock arrival after the pin in ns, 90 MHz grade (record run of commit f32b7f6)
    :header-rows: 1
 
    * - Clock
@@ -1558,28 +1562,28 @@ Clock arrival
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.495 / 1.409 / 0.969
-     - 2.729 / 1.561 / 1.083
-     - 0.465 / 0.305 / 0.230
+     - 2.608 / 1.475 / 1.015
+     - 2.863 / 1.649 / 1.149
+     - 0.518 / 0.348 / 0.265
    * - ``clk_rx``
      - ss / tt / ff
-     - 2.544 / 1.421 / 0.964
-     - 2.626 / 1.482 / 1.012
-     - 0.190 / 0.131 / 0.097
+     - 2.481 / 1.381 / 0.939
+     - 2.564 / 1.434 / 0.979
+     - 0.199 / 0.125 / 0.091
    * - ``clk_fab``
      - ss / tt / ff
-     - 2.165 / 1.231 / 0.850
-     - 2.224 / 1.266 / 0.877
-     - 0.125 / 0.070 / 0.053
+     - 2.160 / 1.225 / 0.834
+     - 2.288 / 1.316 / 0.893
+     - 0.288 / 0.209 / 0.144
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.744 / 1.544 / 1.056
-     - 2.981 / 1.698 / 1.174
-     - 0.465 / 0.305 / 0.230
+     - 2.700 / 1.525 / 1.043
+     - 2.928 / 1.683 / 1.171
+     - 0.523 / 0.348 / 0.265
 
 The skew schedule is the released one at 11.111 ns (flow/skew_schedule_90.tcl): the SRAM clock pins 0.12 ns early, and
-no late group. They reach means of -0.164, -0.074 and -0.048 ns at ss, tt and ff, every pin at least 0.056, 0.073 and
-0.036 ns inside its band.
+no late group. They reach means of -0.144, -0.094 and -0.072 ns at ss, tt and ff, every pin at least 0.063, 0.071 and
+0.055 ns inside its band (runs/skew_schedule_achieved_90.rst and runs/skew_schedule_pins_90.rst, from the same run).
 
 The grade's tree step places the receive clock mux at the spine's west end, north of the previous-H SRAM (600, 1,250
 um, ``RECEIVE_MUX_LOCATION`` in flow/settings_90.tcl), where placement had left it 1.2 mm east of the ``clk_rx`` pin.

@@ -535,7 +535,16 @@ Between pulses, and on the first pulse of a dwell for gates with nothing to send
 ports take no edge. No write is selected between pulses or during a flush.
 
 A lane uses a read word only at the rising edge after its selected read (edge 2), as the base of the accumulate path
-or as the finished word. The macro drives the word after the falling edge and holds it until its next selected read.
+or as the finished word. The macro drives the word after the falling edge and keeps it into the rising edge of its
+next selected read, which is also the capture edge. After that edge the word holds on ``dout1`` until the sense
+enable falls, then droops, and its first bit leaves it 3.01 ns after the edge at ff (estimate from the kit's
+transistor netlist, run record SRAM read-data hold after the rising clk1 edge). The capture therefore meets hold when
+that hold covers the macro pin's early offset, the capture register's later clock and its hold time. The kit's
+timing view has no arc for it, so every timing step and sign-off read a copy of the view with a rising-edge arc from
+``clk1`` to ``dout1`` of 3.0 ns at every corner. The -0.12 ns offset is kept. On the 75 MHz layout of commit 726d5c6 and
+the 90 MHz layout of commit f32b7f6 the least hold slack of a read capture at ff is 2.453 ns (``u_lane_vv.read_q[6]``)
+and 2.490 ns (``u_lane_vv.read_q[24]``), timed in OpenROAD on the final DEF and its extraction, so any macro hold above
+0.28 ns (75 MHz) and 0.24 ns (90 MHz) meets it.
 In a cycle after an unselected read a lane's capture register may take a word held from an earlier read, and no
 result uses it, so the gated edges change no result. The previous-H store captures only in the cycle after its
 selected read.

@@ -52,6 +52,19 @@ mW.
 
 ## Status
 
+Release 1.5 is in progress on this branch and not released (runs/release_1.5.rst). Its RTL ends a burst of more than
+128 samples at its tagged last sample, with the first 128 samples in the sums, and STATUS shows CFG_BUSY whenever
+the core is in reset. The testbench runs `long_bursts` and `core_reset_status` fail on release 1.4's RTL and pass on
+this one in both grades. Every timing step and sign-off time each SRAM read capture's hold against the macro's
+output hold after the rising edge of `clk1`, 3.0 ns, an estimate from the kit's transistor netlist at ff (PRU
+Specification, section SRAM port clocks). The 90 MHz layout of commit f32b7f6 has its `--record` run: SIGNOFF PASS
+pru_90, 30 passed, 124.93 mW, setup +0.567 ns, hold +0.002 ns, and every own check passes (route room 6%).
+The 75 MHz layout passes sign-off's slack and electrical checks but misses its clock schedule at ss by 0.024 ns on one
+SRAM clock pin and 0.014 ns on the burst analyzer's mean, so it has no record yet (pending list). The achieved skew
+schedules (runs/skew_schedule_achieved.rst and runs/skew_schedule_pins.rst, with `_90` for the 90 MHz grade) and the
+clock arrival in the integration notes come from these layouts. The table above stays release 1.4's until the
+release runs.
+
 Release 1.4 is revision B, a new base in both grades (runs/release_1.4.rst). CTRL[1] CORR_BYPASS and the ID
 0x5052_5502, which release 1.3 wired in metal as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the
 ECO configurations are gone. It gates the clock of every SRAM port and sizes the clock leaves for their load, with
@@ -115,7 +128,8 @@ proofs, the status bound test and the SRAM clock edge test, the grade's prefix-a
 synthesis, the flow through global placement, equivalence, the early sign-off run and the floorplan check.
 
 The integrator's material is in the PRU Integration Notes (doc/integration.rst), with a section for the 90 MHz grade.
-The achieved skew schedules are runs/skew_schedule_achieved.rst and runs/skew_schedule_achieved_90.rst. The grade's
+The achieved skew schedules are runs/skew_schedule_achieved.rst and runs/skew_schedule_achieved_90.rst, with each
+scheduled pin in runs/skew_schedule_pins.rst and runs/skew_schedule_pins_90.rst. The grade's
 RTL changes follow its endpoint budget (runs/grade_90_budget.rst) and sit behind the macro `PRU_GRADE_90`, which only
 design_90.json defines; without it the RTL is the released design.
 
@@ -237,7 +251,8 @@ Synthesis, the router, the simulator and the equivalence checker are the team's 
 tool runs each step, with their versions. OpenROAD extracts the routed layout's parasitics as sign-off does, draws
 the pictures and times the worst-path tables, the Liberty views' port arcs and the reading of the views, KLayout
 merges the GDS and draws the cells by unit, Yosys with ABC runs the mutant proofs and lists the RTL's registers for the
-reset check, and Icarus Verilog can run the scan flush. The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
+reset check, Icarus Verilog can run the scan flush, and ngspice runs the SRAM read-hold estimate on the kit's
+transistor netlist (scripts/sram_hold). The sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros is read from `$PDK_ROOT`.
 
 ## Layout of the repository
 
