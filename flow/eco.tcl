@@ -389,7 +389,139 @@ proc band_margin {pins clock target means} {
     }
     return $margin
 }
+
+# GROUP MEANS
+# A group at a zero target can come out late against its clock's mean on the routed layout where one hub carries
+# its part of the tree over a long wire: on the 75 MHz layout the burst analyzer's hub wire runs about 1.4 mm from
+# the hub place to its branch nodes, which the placement estimate of the tree step underrates. Speeding that hub
+# needs a new tree; instead, the hubs whose subtrees come earliest at the slow corner take the smaller node cell,
+# one at a time and earliest first, which delays their registers towards the late group and moves the clock's mean
+# with them, and shortens the clock's spread. A swap is kept only where it takes the group further inside its
+# tolerance at every corner and leaves the clock's latest register no later at any corner, and the swaps stop once
+# the group keeps the margin.
+proc register_figures {registers group_pins clock} {
+    set figures {}
+    foreach {corner rules} $::RCX_RULES {
+        set sum 0.0
+        set latest -1e9
+        foreach pin $registers {
+            set arrival [clock_arrival $pin $clock $corner]
+            set sum [expr {$sum + $arrival}]
+            set latest [expr {max($latest, $arrival)}]
+        }
+        set group_sum 0.0
+        foreach pin $group_pins {
+            set group_sum [expr {$group_sum + [clock_arrival $pin $clock $corner]}]
+        }
+        dict set figures $corner [list [expr {$sum / [llength $registers]}] $latest \
+            [expr {$group_sum / [llength $group_pins]}]]
+    }
+    return $figures
+}
+proc group_margin {figures} {
+    set margin 1e9
+    dict for {corner entry} $figures {
+        lassign $entry mean latest group_mean
+        set margin [expr {min($margin, $::ECO_CLOCK_BAND - abs($group_mean - $mean))}]
+    }
+    return $margin
+}
+proc no_later {trial figures} {
+    dict for {corner entry} $figures {
+        if {[lindex [dict get $trial $corner] 1] > [lindex $entry 1] + 1e-4} {
+            return 0
+        }
+    }
+    return 1
+}
+# The hub above a register clock pin, or "" where none is, by the tree step's names
+proc hub_of {pin clock} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set level 0} {$net ne "NULL" && $level < 16} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ${clock}_hub_* [$driver getName]]} {
+            return $driver
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set node_swaps {}
+set slow_corner [lindex $RCX_RULES 0]
+dict for {group spec} $skew_schedule {
+    if {[dict get $spec target] != 0} {
+        continue
+    }
+    set clock [dict get $spec clock]
+    set registers [all_registers -clock $clock -edge_triggered -clock_pins]
+    set group_pins [uplevel #0 [dict get $spec query]]
+    set figures [register_figures $registers $group_pins $clock]
+    set margin [group_margin $figures]
+    if {$margin >= $ECO_GROUP_MARGIN} {
+        puts [format "eco: %-40s %.3f ns inside its tolerance" $group $margin]
+        continue
+    }
+    lassign [dict get $figures $slow_corner] mean latest group_mean
+    if {$group_mean < $mean} {
+        puts [format "eco: %-40s %.3f ns inside its tolerance, early, left as it is" $group $margin]
+        continue
+    }
+    set subtrees [dict create]
+    foreach pin $registers {
+        set hub [hub_of $pin $clock]
+        if {$hub ne ""} {
+            dict lappend subtrees $hub [expr {[clock_arrival $pin $clock $slow_corner] - $mean}]
+        }
+    }
+    set order {}
+    dict for {hub offsets} $subtrees {
+        lappend order [list $hub [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]]
+    }
+    set start $margin
+    foreach entry [lsort -real -index 1 $order] {
+        lassign $entry hub offset
+        if {$margin >= $ECO_GROUP_MARGIN || $offset >= 0} {
+            break
+        }
+        set original [[$hub getMaster] getName]
+        if {$original eq $ECO_GROUP_NODE_CELL} {
+            continue
+        }
+        $hub setDoNotTouch 0
+        $hub swapMaster [[ord::get_db] findMaster $ECO_GROUP_NODE_CELL]
+        set trial [register_figures $registers $group_pins $clock]
+        set trial_margin [group_margin $trial]
+        if {$trial_margin > $margin && [no_later $trial $figures]} {
+            puts [format "eco: %-40s %s (subtree %+.3f ns at %s) takes %s: %.3f ns inside its tolerance" $group \
+                [$hub getName] $offset $slow_corner $ECO_GROUP_NODE_CELL $trial_margin]
+            set figures $trial
+            set margin $trial_margin
+            lappend node_swaps [list $hub $ECO_GROUP_NODE_CELL $original]
+        } else {
+            $hub swapMaster [[ord::get_db] findMaster $original]
+        }
+        $hub setDoNotTouch 1
+    }
+    puts [format "eco: %-40s %.3f ns inside its tolerance, %.3f ns before the hub swaps" $group $margin $start]
+}
+
 set pad_swaps {}
+set tap_swaps {}
 dict for {group spec} $skew_schedule {
     set target [dict get $spec target]
     if {$target == 0} {
@@ -434,6 +566,52 @@ dict for {group spec} $skew_schedule {
         }
         $pad swapMaster [[ord::get_db] findMaster $original]
 
+        # EARLY TAP SIZES
+        # A gated pin hangs on its early tap through its gate and pad. Where no pad keeps the margin, and the tap
+        # drives that gate alone, the tap takes each smaller inverter with each pad: a smaller tap is slower into
+        # the long wire that it drives to the gate.
+        set tap ""
+        set tap_original ""
+        if {[lindex $best 1] < $ECO_CLOCK_MARGIN} {
+            set gate ""
+            foreach iterm [[[$pad findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+                    set gate [$iterm getInst]
+                }
+            }
+            if {$gate ne ""} {
+                set gate_net [[$gate findITerm CLK] getNet]
+                foreach iterm [$gate_net getITerms] {
+                    if {[$iterm isOutputSignal] && [string match clock_early_tap_* [[$iterm getInst] getName]]
+                        && [llength [$gate_net getITerms]] == 2} {
+                        set tap [$iterm getInst]
+                    }
+                }
+            }
+        }
+        if {$tap ne ""} {
+            set tap_original [[$tap getMaster] getName]
+            set best [list [lindex $best 0] [lindex $best 1] $tap_original]
+            $tap setDoNotTouch 0
+            foreach tap_cell $ECO_CLOCK_TAP_CELLS {
+                $tap swapMaster [[ord::get_db] findMaster $tap_cell]
+                foreach cell $ECO_CLOCK_PAD_CELLS {
+                    $pad swapMaster [[ord::get_db] findMaster $cell]
+                    set trial [band_margin [list $pin] $clock $target $means]
+                    if {$trial > [lindex $best 1]} {
+                        set best [list $cell $trial $tap_cell]
+                    }
+                }
+            }
+            $tap swapMaster [[ord::get_db] findMaster $tap_original]
+            $tap setDoNotTouch 1
+            $pad swapMaster [[ord::get_db] findMaster $original]
+            if {[lindex $best 2] ne $tap_original} {
+                puts [format "eco: %-40s takes %s on its early tap %s" $name [lindex $best 2] [$tap getName]]
+                lappend tap_swaps [list $tap [lindex $best 2] $tap_original]
+            }
+        }
+
         # FALLBACK PADS
         # Where no listed pad keeps the pin inside its band, a stronger buffer is tried.
         if {[lindex $best 1] < 0.0} {
@@ -442,6 +620,9 @@ dict for {group spec} $skew_schedule {
                 set trial [band_margin [list $pin] $clock $target $means]
                 if {$trial > [lindex $best 1]} {
                     set best [list $cell $trial]
+                    if {$tap ne "" && [lindex $tap_swaps end 0] eq $tap} {
+                        set tap_swaps [lrange $tap_swaps 0 end-1]
+                    }
                 }
             }
             $pad swapMaster [[ord::get_db] findMaster $original]
@@ -458,10 +639,24 @@ set file [open $PNR_DIR/reports/eco_fixes.txt a]
 foreach swap $pad_swaps {
     puts $file "pad [[lindex $swap 0] getName] [lindex $swap 1]"
 }
+foreach swap $tap_swaps {
+    puts $file "tap [[lindex $swap 0] getName] [lindex $swap 1]"
+}
+foreach swap $node_swaps {
+    puts $file "node [[lindex $swap 0] getName] [lindex $swap 1]"
+}
 close $file
 
+# The tree's swaps are taken back until the incremental route begins, so that it takes their nets as changed.
+foreach swap $node_swaps {
+    lassign $swap inst cell original
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    $inst setDoNotTouch 1
+}
+
 if {![dict size $recovered] && ![dict size $setup_ends] && ![dict size $hold_ends] && ![llength $electrical]
-    && ![llength $pad_swaps]} {
+    && ![llength $pad_swaps] && ![llength $tap_swaps] && ![llength $node_swaps]} {
     puts "eco: nothing to fix, the routed database is kept"
     save_stage 5_3_eco
     report_figures 5_3_eco
@@ -480,12 +675,12 @@ dict for {name entry} $recovered {
     $inst swapMaster $size
 }
 
-# PAD SWAPS
-foreach swap $pad_swaps {
-    lassign $swap pad cell
-    $pad setDoNotTouch 0
-    $pad swapMaster [[ord::get_db] findMaster $cell]
-    $pad setDoNotTouch 1
+# PAD, TAP AND HUB SWAPS
+foreach swap [concat $pad_swaps $tap_swaps $node_swaps] {
+    lassign $swap inst cell
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    $inst setDoNotTouch 1
 }
 
 # SCAN BRANCHES OF SYNCHRONIZER STAGES

@@ -178,8 +178,12 @@ set ECO_CLOCK_PAD_CELLS {
     sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
+# Tried, each with every pad, on the early tap of a gated pin that no listed pad keeps the margin inside its band
+set ECO_CLOCK_TAP_CELLS {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 # Tried only for a pin that no listed pad keeps inside its band
 set ECO_CLOCK_FALLBACK_CELLS {sky130_fd_sc_hd__clkbuf_16}
+set ECO_GROUP_MARGIN 0.03                ;# ns inside its tolerance that a group at a zero target keeps at ss and ff
+set ECO_GROUP_NODE_CELL sky130_fd_sc_hd__clkbuf_8   ;# hub cell that delays an early subtree, see eco.tcl
 
 # Power recovery, ahead of the list of fixes. It is off: on the 75 MHz layout with the macro clock gates it resized
 # 3,465 cells and saved 0.22 mW of 105.51 (sign-off power) for 0.70 ns of the worst setup slack at ss, which the
