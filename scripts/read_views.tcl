@@ -49,7 +49,8 @@ if {$mode eq "func"} {
       puts "read_views: unannotated $name port 0"
       continue
     }
-    puts "read_views: unannotated $name [get_property [$pin instance] ref_name] [loads $pin]"
+    # The annotation report escapes the brackets of a name, which the loadless list below gives plain.
+    puts "read_views: unannotated [get_full_name $pin] [get_property [$pin instance] ref_name] [loads $pin]"
   }
   foreach pin [get_pins -hierarchical * -filter "direction == output"] {
     if {[loads $pin] == 0} {
