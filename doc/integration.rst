@@ -551,8 +551,11 @@ The flow in flow/ runs one stage per file and saves a database after each. Choic
 * The routed layout is extracted as sign-off extracts it, with the kit's rules and the same cut resistances, and the
   ECO stage and the views use that extraction.
 * The ECO stage takes its fixes from sign-off's own timing and electrical tables of the routed layout, repairs slew
-  and capacitance 5% inside their limits, leaves hold misses over 0.5 ns to the report, and swaps the pad cell of a
-  scheduled clock pin that is left less than 0.05 ns inside its band.
+  and capacitance 5% inside their limits, and leaves hold misses over 0.5 ns to the report. Where a group at a zero
+  target lies less than 0.03 ns inside its 0.15 ns tolerance, the hubs of the earliest subtrees take clkbuf_8 in
+  place of clkbuf_16, earliest first, each kept only where the group gains and the clock's latest register comes no
+  later. It swaps the pad cell of a scheduled clock pin that is left less than 0.05 ns inside its band, and where no
+  pad keeps that margin for a gated pin, its early tap is tried at clkinv_16, clkinv_8 and clkinv_4 with every pad.
 * The hand-off LEF's obstructions cover every routing layer over the whole die, the pins included.
 
 Views

@@ -1,20 +1,20 @@
 name,figure,value
 pru,bench_burst_latency_cycles,26
 pru,bench_gate_rate_pct,100
-pru,cell_area_um2,478475
+pru,cell_area_um2,479456
 pru,core_area_um2,5.19244e+06
 pru,die_area_um2,5.34112e+06
 pru,die_aspect,1.49891
-pru,excepted_endpoints,2607
+pru,excepted_endpoints,2599
 pru,exceptions,17
-pru,hold_slack_ns,0.038761
+pru,hold_slack_ns,0.015071
 pru,max_delays_ns,13.333
 pru,period_ns,13.333
-pru,power_mw,103.482
-pru,setup_slack_ns,0.537658
-pru,synth_cells,36732
-pru,timed_endpoints,28226
-pru,wire_length_um,3.01835e+06
+pru,power_mw,103.062
+pru,setup_slack_ns,0.742626
+pru,synth_cells,36383
+pru,timed_endpoints,28224
+pru,wire_length_um,3.03857e+06
 pru_90,bench_burst_latency_cycles,27
 pru_90,bench_gate_rate_pct,100
 pru_90,cell_area_um2,562024
