@@ -173,12 +173,15 @@ group by query, its target and its reason.
 Each clock tree is built by the flow as its own trunk, from the domain's clock mux through clkbuf_16 branch and hub
 nodes on a double-width, double-spacing rule on met3 and met4, to the clock gates. Each clock gate is copied for
 every 16 of its registers within 200 um, and each copy drives one clkbuf_16 at the centre of its registers; free
-registers are grouped the same way. Balance pads even out the leaves: 249 of them, of 0.16 to 0.54 ns at ss with
-sign-off's parasitics. The SRAM clock pins hang on the tree net that comes nearest to each pin, padded to the target;
+registers are grouped the same way. Balance pads even out the leaves: 315 of them in the 75 MHz layout of release
+1.5. The SRAM clock pins hang on the tree net that comes nearest to each pin, padded to the target;
 the pads aim 0.06 ns (ss) and 0.02 ns (ff) later than the target, because routing makes their wires faster than the
 placement estimate. On the routed layout the ECO stage swaps the pad of any SRAM clock pin left less than 0.05 ns
-inside its band at ss or ff. In this run it swapped three (``u_lane_r1_re`` clk0 from clkbuf_4 to clkbuf_8,
-``u_prev_h`` clk0 from clkbuf_1 to clkdlybuf4s18_2, ``u_lane_vv`` clk1 from clkbuf_8 to clkbuf_4). The functional
+inside its band at ss or ff, and, for a gated pin that no pad brings there, tries its early tap in smaller sizes. In
+the 75 MHz record run of release 1.5 it swapped three pads (``u_lane_r1_im`` clk0 and ``u_lane_r1_re`` clk0 to
+clkdlybuf4s25_2, ``u_prev_h`` clk1 to clkdlybuf4s18_2) and two early taps (``u_lane_hv_re`` clk1 to clkinv_4,
+``u_lane_vv`` clk1 to clkinv_8), after it had given three hubs clkbuf_8 for the burst analyzer's mean (section Clock
+arrival). The functional
 domains are asynchronous and are not balanced against each other.
 
 From revision B on, each leaf buffer behind a clock gate and each free cluster buffer takes the smallest of clkbuf_4,
@@ -205,7 +208,7 @@ the clock. The mean arrival at the block's registers is what the port budgets co
 at the other end of each interface. The latest arrival is the insertion, SRAM clock pins included, and the skew is the
 spread within each domain without the scheduled offsets.
 
-.. list-table:: Clock arrival after the pin in ns (75 MHz layout of commit 726d5c6, the layout's own extraction)
+.. list-table:: Clock arrival after the pin in ns (75 MHz record run of commit 90e1833, sign-off's parasitics)
    :header-rows: 1
 
    * - Clock
@@ -215,9 +218,9 @@ spread within each domain without the scheduled offsets.
      - Skew
    * - ``clk_core``
      - ss / tt / ff
-     - 2.679 / 1.515 / 1.046
-     - 2.956 / 1.718 / 1.209
-     - 0.503 / 0.352 / 0.281
+     - 2.727 / 1.537 / 1.058
+     - 2.934 / 1.703 / 1.198
+     - 0.448 / 0.319 / 0.254
    * - ``clk_rx``
      - ss / tt / ff
      - 2.751 / 1.556 / 1.055
@@ -230,19 +233,19 @@ spread within each domain without the scheduled offsets.
      - 0.271 / 0.176 / 0.131
    * - ``scan_clk`` (shift mode)
      - ss / tt / ff
-     - 2.717 / 1.534 / 1.053
-     - 2.997 / 1.743 / 1.226
-     - 0.503 / 0.352 / 0.281
+     - 2.753 / 1.550 / 1.062
+     - 2.975 / 1.728 / 1.214
+     - 0.448 / 0.319 / 0.267
 
 The mean is over every register of the clock, and the three figures come from the clock report
-(scripts/clock_report.tcl) on OpenROAD's extraction of the final DEF, which extracts as sign-off does. The skew of
-``scan_clk`` is over all its flip-flops, across the three trees. The achieved skew schedule of the same layout, each
-group against its target at ss, tt and ff, is runs/skew_schedule_achieved.rst, and each scheduled pin with its path
-is runs/skew_schedule_pins.rst. There the SRAM clock pins reach means of -0.153 ns (ss), -0.095 ns (tt) and
--0.071 ns (ff) against their target of -0.12 ns. Every pin lies inside its band of 0.15 ns at tt and ff, at least
-0.065 ns and 0.052 ns, but at ss ``u_lane_hv_im.u_sram.u_macro/clk0`` lies 0.024 ns outside it, at -0.294 ns, and the
-burst analyzer's registers reach a mean of +0.164 ns against 0.15 ns. The 75 MHz layout is not released with that
-schedule (run record Release 1.5, section Open).
+(scripts/clock_report.tcl) on sign-off's parasitics of the record run. The skew of ``scan_clk`` is over all its
+flip-flops, across the three trees. The achieved skew schedule of the same layout, each group against its target at
+ss, tt and ff, is runs/skew_schedule_achieved.rst, and each scheduled pin with its path is
+runs/skew_schedule_pins.rst. There the SRAM clock pins reach means of -0.136 ns (ss), -0.088 ns (tt) and -0.069 ns
+(ff) against their target of -0.12 ns, every pin inside its band of 0.15 ns at every corner (least 0.026 ns, at ss),
+and the burst analyzer's registers reach a mean of +0.113 ns at ss. To bring that mean inside its tolerance the ECO
+stage gave the hubs of the three earliest subtrees (``clk_core_hub_6``, ``_5`` and ``_2``) clkbuf_8 in place of
+clkbuf_16, and the early taps of ``u_lane_hv_re`` clk1 and ``u_lane_vv`` clk1 clkinv_4 and clkinv_8.
 
 Macro clock gating
 ------------------

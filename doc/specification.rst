@@ -541,10 +541,10 @@ enable falls, then droops, and its first bit leaves it 3.01 ns after the edge at
 transistor netlist, run record SRAM read-data hold after the rising clk1 edge). The capture therefore meets hold when
 that hold covers the macro pin's early offset, the capture register's later clock and its hold time. The kit's
 timing view has no arc for it, so every timing step and sign-off read a copy of the view with a rising-edge arc from
-``clk1`` to ``dout1`` of 3.0 ns at every corner. The -0.12 ns offset is kept. On the 75 MHz layout of commit 726d5c6 and
-the 90 MHz layout of commit f32b7f6 the least hold slack of a read capture at ff is 2.453 ns (``u_lane_vv.read_q[6]``)
+``clk1`` to ``dout1`` of 3.0 ns at every corner. The -0.12 ns offset is kept. On the 75 MHz layout of commit 90e1833 and
+the 90 MHz layout of commit f32b7f6 the least hold slack of a read capture at ff is 2.488 ns (``u_lane_vv.read_q[6]``)
 and 2.490 ns (``u_lane_vv.read_q[24]``), timed in OpenROAD on the final DEF and its extraction, so any macro hold above
-0.28 ns (75 MHz) and 0.24 ns (90 MHz) meets it.
+about 0.24 ns meets it in either grade (with a 0.1 ns arc the 75 MHz capture misses by 0.122 ns).
 In a cycle after an unselected read a lane's capture register may take a word held from an earlier read, and no
 result uses it, so the gated edges change no result. The previous-H store captures only in the cycle after its
 selected read.
