@@ -140,6 +140,32 @@ Lines of the 90 MHz record run of f32b7f6::
     PASS  faults       2 of 2 items passed, 8 s
     SIGNOFF PASS pru_90: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+Release runs
+------------
+
+Both on the release commit eb54470, one whole sign-off at a time, with ``make [GRADE=90] signoff
+SIGNOFF_FLAGS=--release THREADS=8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Clone
+     - Verdict
+     - Own checks
+   * - 75 MHz
+     - the fresh clone of 90e1833 that made the record, moved to eb54470; no layout stage ran again
+     - ``SIGNOFF PASS pru: 31 passed; not applicable: frozen, rebuilt, levels`` (faults 12 of 12, record 18 of 18),
+       final DEF 2a3e0229… as recorded; drc 1,117 s, the longest group
+     - all pass but the route room (a cut of 2% against 4%, pending)
+   * - 90 MHz
+     - a fresh clone of 90e1833, whole flow, sign-off's slack and electrical tables, the ECO again and the views,
+       then moved to eb54470
+     - ``SIGNOFF PASS pru_90: 31 passed; not applicable: frozen, rebuilt, levels`` (faults 12 of 12, record 18 of
+       18), final DEF 4b0d0185… as recorded; drc 1,335 s
+     - all pass (clock report met at ss, tt and ff, route room at least 4%, hold buffers 0.55%, views read, power
+       breakdown +0.0000 mW)
+
 Clock schedule at 75 MHz
 ------------------------
 

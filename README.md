@@ -7,85 +7,81 @@ lag-1 covariance of H for 512 gates over dwells of up to 128 pulses. It is one b
 512 x 32 SRAM macros, four clocks and a scheduled clock skew, in two speed grades: the released grade `pru` with
 `clk_core` at 75 MHz and the grade `pru_90` at 90 MHz. Both have the same function, ports, registers and testbench.
 
-<img src="runs/layout_1.4.png" width="420" alt="Routed layout of the PRU release 1.4, 75 MHz grade">
-<img src="runs/layout_1.4_90.png" width="420" alt="Routed layout of the PRU release 1.4, 90 MHz grade">
+<img src="runs/layout_1.5.png" width="420" alt="Routed layout of the PRU release 1.5, 75 MHz grade">
+<img src="runs/layout_1.5_90.png" width="420" alt="Routed layout of the PRU release 1.5, 90 MHz grade">
 
 ## Targets and results
 
-The table gives release 1.4, revision B of both grades (runs/release_1.4.rst). The 75 MHz column comes from the
-`--release` run of `pru` on a fresh clone of commit 5af360c, built with the steps of `make signoff
-SIGNOFF_FLAGS=--release` (`signoff run signoff/pru.toml --release` and the own checks). The 90 MHz column comes from the
-`--record` run of `pru_90` on a fresh clone of commit 336a7a7, built with the steps of `make GRADE=90 signoff
-SIGNOFF_FLAGS=--record`. The `--release` runs of both grades on the release commit 986793e (and before it on 5ba3c41)
-rebuilt the same final DEFs and passed their record checks, 18 of 18. Slack, power, IR drop, sizes and the function
-checks are sign-off's, the clock figures come from each run's clock report on sign-off's parasitics, the hold buffers,
-outline and accumulator slack from its own checks and the overflow from its global routing, unless the row says
-otherwise. Figures on paths into and out of the SRAMs, the SRAM clock offsets, the macro power and the IR drop rest on
-the macro's typical-only timing view and are estimates. The 90 MHz grade's targets are the requirements' apart from the
-clk_core period, with the moment-output budgets kept at the requirements' absolute figures and each SRAM taken at 9.6
-mW.
+The table gives release 1.5 of both grades (runs/release_1.5.rst). The 75 MHz column comes from the `--release` run
+of `pru` on the release commit eb54470, in a fresh clone of 90e1833 that made the record and moved to eb54470 (`make
+signoff SIGNOFF_FLAGS=--release`: `signoff run signoff/pru.toml --release` and the own checks). The 90 MHz column comes
+from the `--record` run of `pru_90` on commit f32b7f6 (`make GRADE=90 signoff SIGNOFF_FLAGS=--record`); the `--release`
+run of `pru_90` on eb54470 rebuilt the same final DEF on a fresh clone and passed its record check. Slack, power, IR
+drop, sizes and the function checks are sign-off's, the clock figures come from each run's clock report on sign-off's
+parasitics, the hold buffers, outline and accumulator slack from its own checks and the overflow from its global
+routing, unless the row says otherwise. Figures on paths into and out of the SRAMs, the SRAM clock offsets, the macro
+power and the IR drop rest on the macro's typical-only timing view and are estimates. The 90 MHz grade's targets are
+the requirements' apart from the clk_core period, with the moment-output budgets kept at the requirements' absolute
+figures and each SRAM taken at 9.6 mW.
 
 | Target | Limit | 75 MHz, `pru` | 90 MHz, `pru_90` |
 | --- | --- | --- | --- |
 | clk_core period; crossing bound | 13.333 / 11.111 ns | 13.333; 13.333 ns | 11.111; 11.111 ns |
-| Setup at ss, 1.60 V, 100 C | >= 0 ns | +0.538 ns (shift +5.859) | +0.337 ns (shift +1.926) |
-| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.406 at ss (functional +0.442), +0.039 at ff (both modes) | +0.450 at ss (functional +0.469), +0.020 at ff (both modes) |
+| Setup at ss, 1.60 V, 100 C | >= 0 ns | +0.743 ns (shift +5.525) | +0.567 ns (shift +3.087) |
+| Hold at ss and at ff, 1.95 V, -40 C | >= 0 ns | +0.448 at ss (functional +0.459), +0.015 at ff (functional +0.053) | +0.342 at ss (both modes), +0.002 at ff (both modes) |
+| SRAM read capture hold after the rising `clk1` edge, at ff | >= 0 ns | +2.488 ns against a 3.0 ns macro hold (estimate; OpenROAD on the final DEF) | +2.490 ns (estimate) |
 | Setup uncertainty clk_core, clk_rx and clk_fab, scan_clk; hold | 0.4, 0.6, 1.0; 0.05 ns | as limited (sign-off `sdc`) | as limited (sign-off `sdc`) |
-| clk_core insertion, offsets included | <= 3.0 ns | 2.842 / 1.654 / 1.165 ns at ss / tt / ff | 2.789 / 1.612 / 1.133 ns |
-| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 3.004, 2.219, 3.110 ns | 2.572, 2.232, 2.886 ns |
-| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.573, clk_rx 0.399, clk_fab 0.312, scan_clk over all trees 0.596 | 0.511, 0.183, 0.266, 0.522 |
-| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.041 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.046 ns inside (estimate) |
-| Hold buffers | < 8% of cell area | 0.74% | 0.53% |
+| clk_core insertion, offsets included | <= 3.0 ns | 2.934 / 1.703 / 1.198 ns at ss / tt / ff | 2.863 / 1.649 / 1.149 ns |
+| Insertion of clk_rx, clk_fab, scan_clk at ss | <= 3.5 ns | 2.858, 2.234, 2.975 ns | 2.564, 2.288, 2.928 ns |
+| Skew per domain at ss, apart from the offsets | <= 0.6 ns | clk_core 0.448, clk_rx 0.229, clk_fab 0.271, scan_clk over all trees 0.448 | 0.518, 0.199, 0.288, 0.523 |
+| Scheduled offsets after routing | within 0.15 ns at ss, tt, ff | all 7 groups met; SRAM pins at least 0.026 ns inside their band (estimate) | all 7 groups met; SRAM pins at least 0.055 ns inside (estimate) |
+| Hold buffers | < 8% of cell area | 0.72% | 0.55% |
 | Outline | 1.5:1, long side east-west, 46% at start | 2,829.46 x 1,887.68 um, 46.00% at the floorplan | 2,864.88 x 1,909.44 um, 46.08% at the floorplan |
 | Layers | signals met1 to met4, power met5 | as limited | as limited |
-| SRAM address and mask pin transition | 0.04 ns | 0.0389 ns at ss | 0.0389 ns at ss |
+| SRAM address and mask pin transition | 0.04 ns | 0.0387 ns at ss | 0.0388 ns at ss |
 | Global routing | no overflow | 0 | 0 |
 | Static IR drop | <= 3% per rail | 0.33%, SRAMs at 8 mW | 0.41%, SRAMs at 9.6 mW |
 | Burst to first corrected gate | <= 36 core cycles | 26 | 27 |
 | Throughput | one gate per core cycle | 100% | 100% |
-| Correction phase accumulator | 24-bit add in one cycle | single-cycle loop, +1.050 ns at ss | single-cycle loop, parallel-prefix adder, +5.610 ns at ss |
+| Correction phase accumulator | 24-bit add in one cycle | single-cycle loop, +0.933 ns at ss | single-cycle loop, parallel-prefix adder, +5.563 ns at ss |
 | Status to the register slave | stated per grade in the interface specification | 296.7 ns (22.25 core cycles); 263.3 ns measured by the status bound test in release 1.2.1, not in these runs | 272.2 ns (24.5 core cycles); 261.1 ns measured in release 1.2.1, not in these runs |
-| Size | about 39,000 cells; ceiling 78,000 | 36,732 synthesized, 44,586 placed | 44,094 synthesized, 52,615 placed |
-| Power on the workload | | 103.48 mW (goal at most 110.0), SRAMs 69.06 (estimate) | 124.31 mW (goal at most 134.3), SRAMs 80.52 (estimate) |
+| Size | about 39,000 cells; ceiling 78,000 | 36,383 synthesized, 44,254 placed | 44,001 synthesized, 53,132 placed |
+| Power on the workload | | 103.06 mW (goal at most 110.0), SRAMs 69.06 (estimate) | 124.93 mW (goal at most 134.3), SRAMs 80.52 (estimate) |
 | DRC, LVS, antennas | clean | clean | clean |
-| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.84% lines; 30 of 30, 17 of 20 | pass; 99.86% lines; 30 of 30, 16 of 20 |
+| Testbench, coverage, mutants | pass; 90%; 85% and 70% | pass; 99.84% lines; 30 of 30, 17 of 20 | pass; 99.86% lines; 30 of 30, 17 of 20 |
 
 ## Status
 
-Release 1.5 is in progress on this branch and not released (runs/release_1.5.rst). Its RTL ends a burst of more than
-128 samples at its tagged last sample, with the first 128 samples in the sums, and STATUS shows CFG_BUSY whenever
-the core is in reset. The testbench runs `long_bursts` and `core_reset_status` fail on release 1.4's RTL and pass on
-this one in both grades. Every timing step and sign-off time each SRAM read capture's hold against the macro's
-output hold after the rising edge of `clk1`, 3.0 ns, an estimate from the kit's transistor netlist at ff (PRU
-Specification, section SRAM port clocks). The 90 MHz layout of commit f32b7f6 has its `--record` run: SIGNOFF PASS
-pru_90, 30 passed, 124.93 mW, setup +0.567 ns, hold +0.002 ns, and every own check passes (route room 6%).
-The 75 MHz layout passes sign-off's slack and electrical checks but misses its clock schedule at ss by 0.024 ns on one
-SRAM clock pin and 0.014 ns on the burst analyzer's mean, so it has no record yet (pending list). The achieved skew
-schedules (runs/skew_schedule_achieved.rst and runs/skew_schedule_pins.rst, with `_90` for the 90 MHz grade) and the
-clock arrival in the integration notes come from these layouts. The table above stays release 1.4's until the
-release runs.
+Release 1.5 (runs/release_1.5.rst) mends two RTL faults of release 1.4 in both grades: a burst of more than 128
+samples now ends at its tagged last sample, with the first 128 samples in the sums, and STATUS shows CFG_BUSY whenever
+the core is in reset. The testbench runs `long_bursts` and `core_reset_status` fail on release 1.4's RTL (791e1ed) and
+pass on this one in both grades. Every timing step and sign-off time each SRAM read capture's hold against the
+macro's output hold after the rising edge of `clk1`, 3.0 ns, an estimate from the kit's transistor netlist at ff (PRU
+Specification, section SRAM port clocks); the least read-capture hold slack at ff is +2.488 ns (75 MHz) and +2.490 ns
+(90 MHz). Where a group at a zero target comes out late on the routed layout, the ECO stage gives the hubs of the
+earliest subtrees a smaller cell, and a gated SRAM clock pin that no pad brings inside its band gets a smaller early
+tap; on the 75 MHz layout that met the clock schedule at every corner. The achieved skew schedules
+(runs/skew_schedule_achieved.rst and runs/skew_schedule_pins.rst, with `_90` for the 90 MHz grade) and the clock
+arrival in the integration notes come from the record layouts.
+
+Both grades give **SIGNOFF PASS** in their `--release` runs on the release commit eb54470, which holds both records,
+with every planted fault caught and each final DEF equal to its record's. The table above gives release 1.5's
+figures. Every own check passes but the 75 MHz route room, which stays open on the pending list with its figure.
+
+| Configuration | Record run | Release run | Own checks |
+| --- | --- | --- | --- |
+| `pru` | 90e1833: SIGNOFF PASS, 30 passed, 103.06 mW, setup +0.743 ns, hold +0.015 ns, final DEF 2a3e0229… | eb54470: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending) |
+| `pru_90` | f32b7f6: SIGNOFF PASS, 30 passed, 124.93 mW, setup +0.567 ns, hold +0.002 ns, final DEF 4b0d0185… | eb54470: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass (route room at least 4%, 6% in the record run) |
+
+Power figures are estimates on the SRAM's typical-only view. Hold at ff is thin in both grades (+0.015 ns and
++0.002 ns, sign-off).
 
 Release 1.4 is revision B, a new base in both grades (runs/release_1.4.rst). CTRL[1] CORR_BYPASS and the ID
 0x5052_5502, which release 1.3 wired in metal as ECO 1, are part of its RTL, so `pru` and `pru_90` judge them and the
 ECO configurations are gone. It gates the clock of every SRAM port and sizes the clock leaves for their load, with
 goals of at most 110.0 mW (`pru`) and 134.3 mW (`pru_90`) on sign-off's power, 10% below release 1.3's ECO 1 layouts.
+Both grades gave SIGNOFF PASS in their `--release` runs on its release commit 986793e (records 544a9e8 and 336a7a7).
 Release 1.3 is rebuilt from 10fca63 (section Rebuilding release 1.3).
-
-Both grades give **SIGNOFF PASS** in their `--release` runs on the release commit 986793e, which holds both records
-and the hand-off views timed in OpenROAD, with every planted fault caught and each final DEF equal to its record's.
-The table above gives release 1.4's figures. Every own check passes but the 75 MHz route room, which stays open on
-the pending list with its figure.
-
-| Configuration | Record run | Release run | Own checks |
-| --- | --- | --- | --- |
-| `pru` | 544a9e8: SIGNOFF PASS, 30 passed, 103.48 mW, setup +0.538 ns, hold +0.039 ns | 986793e: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass but the route room (2% against 4%, pending) |
-| `pru_90` | 336a7a7: SIGNOFF PASS, 30 passed, 124.31 mW, setup +0.337 ns, hold +0.020 ns | 986793e: SIGNOFF PASS, 31 passed, faults 12 of 12, record 18 of 18 | all pass; views read within 1.0 ps |
-
-Power figures are estimates on the SRAM's typical-only view. Every SRAM clock pin lies inside its band behind its
-gate in both grades. Open on the pending list: the 75 MHz route room, which needs a new placement of the burst
-analyzer's north part; the one trial of this release that reached 4% put the analyzer's registers late against the
-clock schedule (runs/release_1.4.rst, section Open). The Liberty views take every clocked port arc from OpenROAD,
-which times as sign-off does, and on the release builds of 986793e they read within 1.0 ps of the block.
 
 Release 1.2.1: both grades are signed off.
 
@@ -149,19 +145,22 @@ Open points and estimates:
   5.02 ps on one arc of the 90 MHz record build of 336a7a7 (`mo_data[173]` falling early), which failed the reading.
   OpenROAD now times every port table of the Liberty views, and on the release builds of 986793e their arcs lie within
   1.0 ps of the block's timing at every corner (PRU Integration Notes, section Views reading of the release builds).
-- Global routing of release 1.4 keeps a room of 2% (75 MHz) and 4% (90 MHz) of further capacity cut with at most 2
-  tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list), with its last tracks in
-  the burst analyzer's north part.
-- Six early taps in each grade of release 1.4 carry no clock gate and stay placed with no load (0.030 mW at 75 MHz,
-  0.035 mW at 90 MHz); the clock tree step should remove them at the next layout.
+- Global routing of release 1.5 keeps a room of 2% (75 MHz) and 6% (90 MHz) of further capacity cut with at most 2
+  tracks of overflow; the 75 MHz figure is under the route room check's 4% (pending list), with its last tracks
+  spread over the configuration crossing and sequencer, the correction NCO and the burst analyzer.
+- Six early taps in each grade carry no clock gate and stay placed with no load (release 1.4: 0.030 mW at 75 MHz,
+  0.035 mW at 90 MHz; in the 75 MHz layout of release 1.5 taps 2, 6, 8, 10, 11 and 13); the clock tree step should
+  remove them at the next new layout.
+- The ECO stage's hub swaps hold the burst analyzer's mean at +0.113 ns at ss on the 75 MHz layout; its hub wire of
+  about 1.4 mm from the spine is the cause, and a new tree with a hub nearer the analyzer would remove it.
 - Each mutant proof has a limit: the fabric slave's status capture is proved for a core side that keeps its status
   set still until its request has been seen low twice, the status request and sample valid flops without reset
   differ at their unit's ports until the first clock edge of a reset, and the sample clock gate is proved at the
   sequencer's ports only.
 - All SRAM timing and power figures, and the IR drop, are estimates, because the macro has a typical view only.
-- The limiting path of release 1.4 at ss is in the V rotator at 75 MHz (`u_rot_v.i_re_q[7]` to `re_sum_q[12]`,
-  +0.538 ns) and in the burst analyzer's product stage at 90 MHz (`u_seq.sample_q[0]` to
-  `u_burst.product_re_q[0][10]`, +0.337 ns).
+- The limiting path of release 1.5 at ss is from the H rotator into the HH lane at 75 MHz (`u_rot_h.out_q_q[6]` to
+  `u_lane_hh.cd_low_q[16]`, +0.743 ns) and in the burst analyzer's product stage at 90 MHz (`u_seq.sample_q[40]` to
+  `u_burst.product_im_q[1][27]`, +0.567 ns).
 - DRC runs without the kit's density rules, and the SRAMs are black boxes to DRC and LVS.
 
 Closed in release 1.2.1:
