@@ -4,9 +4,11 @@ PRU Integration Notes
 These notes give the PRU's floorplan, clocking and port timing as the chip integration sees them, and derive the main
 sizes and margins. The function and the ports are in the PRU Specification and the PRU Interface Specification.
 
-Measured figures are marked with the run they come from: the release 1.2.1 record run of commit 75937e6 (a whole
-sign-off run with ``--record``), and the project's scripts on that layout. The 90 MHz grade's figures come from its
-own record run (section The 90 MHz grade). The spare cells have a section of their own. CTRL[1] CORR_BYPASS, which
+Measured figures are marked with the run they come from. Tables whose caption names no run give the release 1.2.1
+record run of commit 75937e6 (a whole sign-off run with ``--record``) and the project's scripts on that layout; the
+IR drop, clock arrival, port budget, scan chain and hold-buffer tables give release 1.5 (the 75 MHz record layout of
+90e1833, as rebuilt by the release run on eb54470). The 90 MHz grade's figures come from its own record runs (section
+The 90 MHz grade). The spare cells have a section of their own. CTRL[1] CORR_BYPASS, which
 release 1.3 wired into its bases in metal as ECO 1, is part of the RTL from revision B on (section Correction bypass).
 Revision B also gates the clock of every SRAM port and sizes the clock leaves for their load. The sections Macro
 clock gating, Power and Hand-off view changes against release 1.3 describe revision B and take their figures from the
@@ -87,7 +89,7 @@ The requirement allows a static drop of 3% of the supply on each rail, with each
 add, so what the block uses is no longer available to the chip's grid between its pads and the block's pins. Sign-off
 measured the block with ideal supplies on all its pins.
 
-.. list-table:: Static IR drop at 1.8 V (release 1.2.1 record run of 75937e6)
+.. list-table:: Static IR drop at 1.8 V (release 1.5, release run of eb54470)
    :header-rows: 1
 
    * - Rail
@@ -95,12 +97,12 @@ measured the block with ideal supplies on all its pins.
      - Left for the chip grid
      - Worst point
    * - ``VPWR``
-     - 0.397% (7.14 mV)
-     - 2.60% (46.9 mV)
+     - 0.325% (5.86 mV)
+     - 2.67% (48.1 mV)
      - ``u_lane_hv_im.u_sram.u_macro``
    * - ``VGND``
-     - 0.396% (7.12 mV)
-     - 2.60% (46.9 mV)
+     - 0.324% (5.83 mV)
+     - 2.68% (48.2 mV)
      - ``u_lane_hv_re.u_sram.u_macro``
 
 Clocks
@@ -321,7 +323,7 @@ its worst path of the interface, in either direction. The moment-output and AHB 
 of their clock at the block's registers (the table above), so the integrator times the other end from that arrival.
 The receive inputs are timed against the ``clk_rx`` pin, since the downconverter launches its data with that clock.
 
-.. list-table:: Port budgets and slack in ns (release 1.2.1 record run of 75937e6)
+.. list-table:: Port budgets and slack in ns (release 1.5, own worst-path check of the release build of eb54470)
    :header-rows: 1
 
    * - Interface
@@ -334,26 +336,26 @@ The receive inputs are timed against the ``clk_rx`` pin, since the downconverter
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 6.615
-     - 1.720 / 0.420
+     - 6.104
+     - 1.882 / 0.522
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 2.085
-     - 0.892 / 0.283
+     - 1.917
+     - 1.002 / 0.312
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 2.780
-     - 0.664 / 0.127
+     - 2.999
+     - 0.613 / 0.129
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 23.231
-     - 1.384 / 0.430
+     - 22.362
+     - 1.387 / 0.412
 
 The worst moment-output path runs from ``mo_ready`` to the enable of an output-buffer clock gate. The slack comes from
 scripts/worst_paths.tcl, whose whole-design figures equal sign-off's.
@@ -395,38 +397,38 @@ In shift mode (``test_mode`` = 1, ``scan_en`` = 1) every flip-flop runs on ``sca
 and the reset synchronizers pass the reset ports straight through. Eight scan chains are stitched by location after
 the first global placement, with a lockup latch wherever a chain passes from one clock tree to another.
 
-.. list-table:: Scan chains (release 1.2.1 record run of 75937e6)
+.. list-table:: Scan chains (release 1.5, layout of 90e1833)
    :header-rows: 1
 
    * - Chain
      - Flip-flops
      - Lockup latches
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 743
+     - 748
      - 10
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 742
+     - 748
      - 34
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 742
-     - 26
+     - 748
+     - 23
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 742
-     - 25
+     - 747
+     - 16
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 742
+     - 748
      - 18
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 742
-     - 31
+     - 747
+     - 17
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 742
-     - 6
+     - 748
+     - 7
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 742
-     - 9
+     - 747
+     - 10
 
-A load therefore takes 743 ``scan_clk`` cycles. The layout flow writes the chains' order in its scan report, and the
+A load therefore takes 748 ``scan_clk`` cycles. The layout flow writes the chains' order in its scan report, and the
 scan flush check shifts a pattern through every chain of the final netlist.
 
 The shift-mode constraints (constraints/pru_shift.sdc) hold ``test_mode`` and ``scan_en`` at 1 and create ``scan_clk``
@@ -438,15 +440,15 @@ mode the scan ports are bounded by a maximum delay of 13.333 ns on ``clk_core``.
 Hold buffers
 ------------
 
-.. list-table:: Hold-buffer area (release 1.2.1 record run of 75937e6)
+.. list-table:: Hold-buffer area (release 1.5, layout of 90e1833)
    :header-rows: 1
 
    * - Cells
      - Area (um2)
      - Share of standard-cell area
-   * - 355 hold buffers and 12 delay cells
-     - 3,031.7 of 489,015.3
-     - 0.62% (limit 8%)
+   * - 379 hold buffers and 26 other delay cells
+     - 3,420.8 of 475,916.4
+     - 0.72% (limit 8%)
 
 Power
 -----
@@ -1541,7 +1543,8 @@ The 90 MHz grade
 
 The 90 MHz grade (``pru_90``, built with ``make GRADE=90``) has the same ports, pins, clocks, resets, eight scan
 chains and register map as the 75 MHz grade, and the same views. Only the figures below differ. They come from the
-release 1.2.1 record run of the grade on commit 8b97bb5.
+release 1.2.1 record run of the grade on commit 8b97bb5, except where a caption names the release 1.5 record run of
+f32b7f6.
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1607,7 +1610,7 @@ Port timing
 The budgets are the requirements' absolute figures in both grades, so the moment-output paths have 2.222 ns less of
 the period.
 
-.. list-table:: Port budgets and slack in ns, 90 MHz grade
+.. list-table:: Port budgets and slack in ns, 90 MHz grade (release 1.5, own worst-path check of the record build of f32b7f6)
    :header-rows: 1
 
    * - Interface
@@ -1620,56 +1623,55 @@ the period.
      - ``clk_rx``
      - input 9.0 max, 0.0 min
      - ``clk_rx`` pin
-     - 6.490
-     - 1.695 / 0.409
+     - 6.420
+     - 1.671 / 0.441
    * - Moment output (``mo_*``)
      - ``clk_core``
      - output 5.3, ``mo_ready`` input 6.0
      - mean arrival
-     - 0.975
-     - 0.987 / 0.320
+     - 1.005
+     - 1.099 / 0.232
    * - AHB-Lite (``ahb_*``)
      - ``clk_fab``
      - input 7.5, output 8.3
      - mean arrival
-     - 4.166
-     - 0.606 / 0.129
+     - 4.143
+     - 0.564 / 0.094
    * - Scan (``scan_in``, ``scan_out``, shift mode)
      - ``scan_clk``
      - input 20.0, output 20.0
      - mean arrival
-     - 22.672
-     - 1.437 / 0.434
+     - 22.671
+     - 1.617 / 0.481
 
-The worst moment-output path at ss runs from ``mo_ready`` into the output buffer's count. No clock-gate enable of the
+The worst moment-output path at ss runs from ``mo_ready`` into the output buffer's drop flag. No clock-gate enable of the
 buffer depends on ``mo_ready`` in this grade.
 
 Other figures
 ~~~~~~~~~~~~~
 
-.. list-table:: Figures of the 90 MHz grade that differ from the 75 MHz grade's
+.. list-table:: Figures of the 90 MHz grade that differ from the 75 MHz grade's (release 1.5, record run of f32b7f6)
    :header-rows: 1
 
    * - Item
      - 90 MHz grade
    * - Static IR drop at 1.8 V
-     - ``VPWR`` 0.486% (8.74 mV), ``VGND`` 0.505% (9.09 mV), both worst at ``u_lane_hv_im.u_sram.u_macro``
+     - ``VPWR`` 0.392% (7.05 mV), ``VGND`` 0.407% (7.33 mV), both worst at ``u_lane_hv_im.u_sram.u_macro``
    * - Scan chains
-     - 894 flip-flops in chains 0 to 6 and 893 in chain 7, with 12, 33, 22, 13, 16, 11, 7 and 7 lockup latches, so
-       a load takes 894 ``scan_clk`` cycles
+     - 901 flip-flops in chains 0, 2 and 4 and 900 in the others, with 29, 20, 26, 13, 17, 15, 8 and 7 lockup
+       latches, so a load takes 901 ``scan_clk`` cycles
    * - Hold buffers
-     - 286 hold buffers and 16 delay cells, 2,738.9 of 563,082.5 um2 (0.49%, limit 8%)
+     - 364 hold buffers and 17 other delay cells, 3,062.9 of 557,890.1 um2 (0.55%, limit 8%)
    * - Balance pads
-     - 298, of 0.16 to 0.54 ns at ss with sign-off's parasitics
+     - 399
    * - SRAM clock pad swaps of the ECO stage
-     - Three: ``u_lane_r1_im`` clk0 from clkbuf_4 to clkbuf_1, ``u_lane_r1_re`` clk0 from clkbuf_2 to clkbuf_8,
-       ``u_lane_vv`` clk1 from clkbuf_4 to clkbuf_8
-   * - Shift mode
-     - The tree step's shift-mode hold repair inserted 2 buffers. The worst shift-mode hold path at ff, +0.061 ns,
-       lies inside the burst analyzer's CORDIC and is also the functional mode's worst.
+     - Three, each to clkdlybuf4s18_2: ``u_lane_r1_im`` clk0, ``u_lane_r1_re`` clk0 and ``u_lane_vv`` clk1; no hub
+       or early-tap swap, since every group kept its margin
+   * - Hold at ff
+     - +0.002 ns in both modes, on ``u_seq.dwell_count_q[11]`` to ``u_cfg_cdc.status_snapshot_q[123]``
    * - Drivers without parasitics
-     - 845: 500 open outputs of spare gates, buffers and delay cells, 71 tie cells' ``HI``, 12 antenna buffers
-       (``buf_1``) and 12 full adders' ``COUT``, where the 75 MHz base has 442, 62, 11 and 8
+     - 706 in the views reading of the release build of eb54470 (75 MHz: 650), each an output or input that drives
+       nothing
 
 Views
 ~~~~~
